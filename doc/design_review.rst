@@ -1,0 +1,132 @@
+Design review
+=============
+
+The plan was reviewed before design work by readers who had no part in it and
+who got only the requirements and the plan. They worked concrete cases through
+it and reported faults that they could show. A second reading of the plan gave
+six more cases (rows 11 to 16). Each row gives the failing case, its severity,
+what was changed, and the run that covers it. Runs are the testbench's
+``+test=`` names, and layout runs are recorded in runs/.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 8 30 18
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 1
+     - Each zero byte was a PADDING frame, so a padded beat made 32 starts and
+       a 1,450-byte probe took about 363 cycles instead of 46.
+     - high
+     - A zero byte starts a PADDING frame that runs to the next nonzero byte,
+       the end of its reach or the packet end. Padding is counted in bytes.
+     - ``padding``, ``workload``
+   * - 2
+     - The exception copy went to the control queue at 12 bytes every two
+       cycles, so a 1,450-byte packet behind an unsized ACK_ECN frame took 242
+       cycles.
+     - high
+     - Exceptions go to the datagram queues as payload beats at the beat rate.
+       CRYPTO goes to the stream queues.
+     - ``exceptions``
+   * - 3
+     - Toggle crossings lost their parity when one domain was reset alone.
+     - medium
+     - Four-phase level handshakes, a full configuration reload after either
+       reset, a snapshot register without reset, and ERROR for a counter read
+       during ``rst_n``.
+     - ``reset_clk``, ``reset_ring``
+   * - 4
+     - ``in_ready`` stayed high on the edge at which the reset took effect, and
+       the ring node dropped the first word after ``ring_rst_n`` rose.
+     - medium
+     - The ports close one cycle before the logic resets. ``ring_rst_n`` is
+       synchronous, so the first word after it is handled.
+     - ``reset_clk``, ``reset_ring``
+   * - 5
+     - A functional-mode false path on the scan ports made them asynchronous
+       and removed the hold check of ``scan_out``.
+     - medium
+     - The scan ports keep their delays in functional mode, and ``scan_en`` is
+       held by case analysis.
+     - ``signoff run --early`` in CI, both modes
+   * - 6
+     - An ACK and four control frames in one beat left at 13 to 19 cycles,
+       because the macro took one entry every two cycles.
+     - medium
+     - Each entry queue has an output buffer that takes one entry a cycle.
+     - ``latency``
+   * - 7
+     - A gap inside a packet delayed the frames of the beat before it past
+       16 cycles.
+     - medium
+     - The latency bound applies to back-to-back beats. A gap is allowed and
+       delays the beat before it.
+     - ``latency``, ``backpressure``
+   * - 8
+     - The drawn macro column did not fit the 180 um core.
+     - high
+     - The payload pairs form a block in the middle of the east half, and the
+       other macros stand in one column at the east edge.
+     - first placement run, floorplan check in CI
+   * - 9
+     - The resolver loop and its hold did not close: 775 to 815 ps of logic
+       against 828 ps, and stopping about 1,100 decoder registers took 805 to
+       845 ps.
+     - high
+     - The decoder registers each position's successor and second successor.
+       The hold is registered, with a one-beat skid between decoder and
+       resolver.
+     - placed timing at the slow corner, loop path in runs/
+   * - 10
+     - Stage-1 transmit flip-flops drive 27 to 31 fF over the macros with no
+       room for a repeater, giving 390 to 450 ps of slew against 320 ps.
+     - low
+     - Each stage-1 bit is driven by a strong flip-flop or an x4 buffer.
+     - sign-off electrical check, first full pass
+   * - 11
+     - Exception descriptors had room for only two kind bits, so two
+       exceptions of one connection from different packet types could not be
+       told apart.
+     - high
+     - Each exception and long-frame payload starts with a header beat that
+       holds the packet type and the frame's offset.
+     - ``exceptions``
+   * - 12
+     - A legal STREAM offset of 2\ :sup:`48` or more was an error and closed
+       the connection.
+     - high
+     - A stream ID or offset beyond its descriptor field makes the frame an
+       exception, which loses nothing.
+     - ``exceptions``
+   * - 13
+     - After ``rst_n`` alone, the first packets were checked with the reset
+       configuration, so a client rejected HANDSHAKE_DONE.
+     - high
+     - ``in_ready`` stays low after ``rst_n`` until the first configuration
+       has been loaded from the ring domain.
+     - ``reset_clk``
+   * - 14
+     - The asynchronous assertion of ``rst_n`` changed ``in_ready`` and
+       ``q_*_valid`` inside the neighbours' setup window.
+     - medium
+     - ``rst_n`` is synchronized on both edges, and the ports close from a
+       register one cycle before the logic resets.
+     - ``reset_clk``, port timing at sign-off
+   * - 15
+     - A counter read had no free ring slot for its response.
+     - medium
+     - A read is a SNAPSHOT and a later FETCH, and every response goes out in
+       its request's own slot.
+     - ``ring``
+   * - 16
+     - ACK and control frames of several entries stalled beats that must take
+       one cycle.
+     - medium
+     - ACK and control frames of at most 12 bytes take one entry. A longer
+       sized frame goes alone to the datagram queues as a long frame, and
+       parsing goes on after it.
+     - ``exceptions``, ``workload``

@@ -1,0 +1,21 @@
+// Simulation model of ICGx1_ASAP7_75t_R
+
+module ICGx1_ASAP7_75t_R (
+  output GCLK,
+  input  ENA,
+  input  SE,
+  input  CLK
+);
+
+  reg enable_latch;
+
+  // Open while the clock is low
+  always @(*) begin
+    if (!CLK) begin
+      enable_latch = ENA | SE;
+    end
+  end
+
+  assign GCLK = CLK & enable_latch;
+
+endmodule

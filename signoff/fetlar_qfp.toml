@@ -1,0 +1,43 @@
+# Fetlar-QFP sign-off configuration
+
+include = "signoff/fetlar_qfp.limits.toml"
+design = "design.json"
+patience = 4
+
+[files]
+synth = "build/fetlar_qfp/synth/netlist.v"
+odb = "build/fetlar_qfp/final/final.odb"
+gds = "build/fetlar_qfp/final/final.gds"
+
+# modes
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+# SRAM models
+[[macro]]
+name = "fakeram7_64x256"
+model = ["models/fakeram7_64x256.v"]
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["models/fakeram_256x64.v"]
+
+[[macro]]
+name = "fakeram7_256x32"
+model = ["models/fakeram7_256x32.v"]
+
+[[macro]]
+name = "fakeram_256x128"
+model = ["models/fakeram_256x128.v"]
+
+# scan
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan chains are stitched after placement; functional mode holds scan_en at 0"
