@@ -1,0 +1,154 @@
+// Payload input port
+
+module qfp_input (
+  input  logic         clk,
+  input  logic         rst_logic,
+  input  logic         rst_ports,
+
+  // Payload port
+  input  logic         in_valid,
+  output logic         in_ready,
+  input  logic [255:0] in_data,
+  input  logic         in_sop,
+  input  logic [13:0]  in_len,
+  input  logic [1:0]   in_space,
+  input  logic [15:0]  in_tag,
+
+  // Configuration
+  input  logic         config_role,
+  input  logic [4:0]   config_enable,
+  input  logic         config_loaded,
+
+  // Beat to the look-ahead
+  input  logic         advance,
+  output logic         beat_valid,
+  output logic [255:0] beat_data,
+  output logic         beat_last,
+  output logic [13:0]  beat_offset,
+  output logic [13:0]  beat_remaining,
+  output logic [1:0]   beat_space,
+  output logic [15:0]  beat_tag,
+  output logic         beat_role,
+  output logic [4:0]   beat_enable,
+
+  // Counter events
+  output logic         event_packet,
+  output logic         event_framing
+);
+
+  localparam int WIDTH = 256 + 1 + 14 + 2 + 16 + 1 + 5;
+
+  // Input register and skid buffer
+
+  logic             hold_valid;
+  logic [WIDTH-1:0] hold_word;
+  logic             skid_valid;
+  logic [WIDTH-1:0] skid_word;
+  logic [WIDTH-1:0] port_word;
+  logic             take;
+  logic             hold_free;
+  logic             hold_load;
+  logic             skid_load;
+
+  assign port_word = {config_enable, config_role, in_tag, in_space, in_len, in_sop, in_data};
+  assign take      = in_valid & in_ready;
+  assign hold_free = ~hold_valid | advance;
+  assign hold_load = hold_free & (skid_valid | take);
+  assign skid_load = ~hold_free & take;
+
+  always_ff @(posedge clk) begin
+    if (rst_logic) begin
+      hold_valid <= 1'b0;
+      skid_valid <= 1'b0;
+      in_ready   <= 1'b0;
+    end else begin
+      if (hold_free) begin
+        hold_valid <= skid_valid | take;
+        skid_valid <= 1'b0;
+      end else if (take) begin
+        skid_valid <= 1'b1;
+      end
+      in_ready <= ~rst_ports & config_loaded & ~(skid_load | (skid_valid & ~hold_free));
+    end
+  end
+
+  // Keep the port registers on the free clock, since the port data are
+  // sampled straight from the pins and a gated clock would race them in
+  // simulation
+  always_ff @(posedge clk) begin
+    if (hold_load) begin
+      hold_word <= skid_valid ? skid_word : port_word;
+    end
+    if (skid_load) begin
+      skid_word <= port_word;
+    end
+  end
+
+  // Packet framing
+
+  logic [255:0] word_data;
+  logic         word_sop;
+  logic [13:0]  word_len;
+  logic [1:0]   word_space;
+  logic [15:0]  word_tag;
+  logic         word_role;
+  logic [4:0]   word_enable;
+
+  assign {word_enable, word_role, word_tag, word_space, word_len, word_sop, word_data} = hold_word;
+
+  logic        expect_first;
+  logic [13:0] packet_offset;
+  logic [13:0] packet_remaining;
+  logic [1:0]  packet_space;
+  logic [15:0] packet_tag;
+  logic        packet_role;
+  logic [4:0]  packet_enable;
+  logic        starts_packet;
+  logic        misframed;
+
+  assign starts_packet = expect_first & word_sop;
+  assign misframed     = hold_valid & expect_first & ~word_sop;
+
+  // Take the packet context from a first beat, else from the packet in work
+  assign beat_valid     = hold_valid & ~misframed;
+  assign beat_data      = word_data;
+  assign beat_offset    = starts_packet ? 14'd0       : packet_offset;
+  assign beat_remaining = starts_packet ? word_len    : packet_remaining;
+  assign beat_space     = starts_packet ? word_space  : packet_space;
+  assign beat_tag       = starts_packet ? word_tag    : packet_tag;
+  assign beat_role      = starts_packet ? word_role   : packet_role;
+  assign beat_enable    = starts_packet ? word_enable : packet_enable;
+  assign beat_last      = (beat_remaining <= 14'd32);
+
+  // Step the framing state as each beat leaves
+  always_ff @(posedge clk) begin
+    if (rst_logic) begin
+      expect_first <= 1'b1;
+    end else if (advance && beat_valid) begin
+      expect_first <= beat_last;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (advance && beat_valid) begin
+      packet_offset    <= beat_offset + 14'd32;
+      packet_remaining <= beat_remaining - 14'd32;
+      packet_space     <= beat_space;
+      packet_tag       <= beat_tag;
+      packet_role      <= beat_role;
+      packet_enable    <= beat_enable;
+    end
+  end
+
+  // Report accepted packets and dropped beats
+  always_ff @(posedge clk) begin
+    if (rst_logic) begin
+      event_packet  <= 1'b0;
+      event_framing <= 1'b0;
+    end else begin
+      event_packet  <= advance & hold_valid & starts_packet;
+      event_framing <= advance & misframed;
+    end
+  end
+
+endmodule
