@@ -1,8 +1,131 @@
 Fetlar-QFP design plan
 ======================
 
-.. This section fixes the interfaces between the units. The sections on
-   sizes, floorplan, clocking and power follow.
+Fetlar-QFP parses the decrypted payload of QUIC packets for one 200 Gb/s port
+of the DPU receive pipeline and sorts the frames into six queues. It runs at
+1.0 GHz on ASAP7, takes one 32-byte beat per cycle, and is implemented flat as
+one level, ``fetlar_qfp``. What is seen at its ports and registers is specified
+in the interface document. This plan gives the units, the budgets they were
+sized from, the floorplan, and the clock and power plans.
+
+Sizes and margins
+-----------------
+
+Throughput
+~~~~~~~~~~
+
+A beat of 32 bytes a cycle at 1.0 GHz carries 256 Gb/s. The port needs
+200 Gb/s of packet bytes, so beats may be held for at most 22% of the cycles,
+partial last beats included. Holds come only from beats with more starts than
+slots and from a second frame to one queue within two cycles.
+
+Latency
+~~~~~~~
+
+The budget is 16 cycles from the edge that accepts a beat to the first
+descriptor or entry of a frame in it, with back-to-back beats and empty, ready
+queues.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Cycles
+   * - input register and look-ahead (waits for the next beat)
+     - 2
+   * - position decoder
+     - 2 to 3
+   * - boundary resolver, first issue of the beat
+     - 1
+   * - further issues of a beat with many starts (at most 3 for the worst
+       case of the review, an ACK and four control frames in one beat)
+     - 0 to 3
+   * - extraction slot
+     - 3
+   * - dispatcher
+     - 2
+   * - queue, empty, to its output register
+     - 1
+   * - total
+     - 11 to 15
+
+Cycle budget
+~~~~~~~~~~~~
+
+At the slow corner (SS, 0.63 V, 100 C) a cycle of 1,000 ps loses 30 ps to
+setup uncertainty, about 50 ps to clock-to-output and setup of the flip-flops,
+and 5% to on-chip variation on the data path. That leaves about 830 ps, or 20
+to 24 gate levels, of logic per stage. The resolver's carried-state loop has
+to fit one such stage, so the decoder registers successors and second
+successors and the loop needs only two dependent selects per issue.
+
+Port budgets
+~~~~~~~~~~~~
+
+The outside world takes the stated share of each port's cycle, counted from
+the mean clock arrival at the port registers. What is left for the block is:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Outside
+     - Inside, before uncertainty
+   * - ``in_*``, ``scan_*``
+     - 380 ps
+     - 620 ps from pin to register
+   * - ``q_*``
+     - 450 ps
+     - 550 ps from register to pin
+   * - ``tx_in``, ``tx_out``
+     - 550 ps
+     - 450 ps, pin to stage 1 and stage 2 to pin
+   * - ``ring_*``
+     - 2.0 ns of 5.0 ns
+     - 3.0 ns
+
+Every port has a register next to its pin, so these budgets hold only wire and
+buffer delay.
+
+Memories
+~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Queue
+     - Macro
+     - Count
+     - Size (um)
+     - Area (um2)
+   * - stream payload, datagram payload
+     - ``fakeram7_64x256``
+     - 4
+     - 33.25 x 46.80
+     - 6,224
+   * - stream descriptors
+     - ``fakeram_256x64``
+     - 2
+     - 16.72 x 42.00
+     - 1,404
+   * - datagram descriptors
+     - ``fakeram7_256x32``
+     - 1
+     - 8.36 x 42.00
+     - 351
+   * - ACK entries, control entries
+     - ``fakeram_256x128``
+     - 2
+     - 16.72 x 84.00
+     - 2,809
+   * - total
+     -
+     - 9
+     -
+     - 10,788
+
+The macros have a typical timing view only, so sign-off derates them by 10%
+and every figure that rests on them is an estimate.
 
 Pipeline and unit interfaces
 ----------------------------
@@ -174,9 +297,11 @@ The resolver keeps these rules, so that the units after it never stall:
   queue, and likewise for the datagram descriptor, ACK and control queues.
   Errors count for the control queue, long frames and exceptions for the
   datagram descriptor queue.
-- At most one segment per payload queue per issue. A first segment is not
-  issued in the same cycle as, or in the cycle after, the last segment of the
-  frame before it in that payload queue.
+- At most one segment per payload queue per issue. A first datagram segment
+  is not issued in the cycle after the last datagram segment of the frame
+  before it, because that cycle may be taken by a header beat or the flush of
+  the last partial beat. The stream realigner has no header beats and keeps
+  one beat in reserve, so stream frames need no such gap.
 - No issue writes to a queue whose ``room`` bit is 0.
 
 Queue write ports
@@ -225,3 +350,58 @@ from reset until the first configuration has arrived from the ring domain.
 ``qfp_input`` keeps ``in_ready`` at 0 while ``config_loaded`` is 0, and latches
 the configuration with each packet's first beat, so the packet carries it down
 the pipeline.
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Period
+     - Uncertainty (hold, setup)
+     - Domain
+   * - ``clk``
+     - 1.0 ns
+     - 8 ps, 30 ps
+     - everything but the ring node
+   * - ``ring_clk``
+     - 5.0 ns, asynchronous to ``clk``
+     - 8 ps, 150 ps
+     - ring node and configuration registers
+
+``rst_n`` is synchronized on both edges by two ``clk`` flip-flops, so every
+reset action starts at a ``clk`` edge and the port registers see only timed
+paths. ``ring_rst_n`` comes from the ring master, synchronous to ``ring_clk``,
+and resets the ring node directly. All resets inside the block are
+synchronous, because ASAP7's scan flip-flop has no asynchronous reset.
+
+Two handshakes cross between the domains, each a four-phase request and
+acknowledge on level signals through two-flop synchronizers, with its data
+held in a register while the request is up:
+
+- configuration, from the ring node to ``qfp_config_sync``, sent after every
+  write, after a ring reset, and whenever the ``clk`` side asks for a reload
+  after its own reset;
+- counter snapshot, from the ring node to ``qfp_counters``, which copies one
+  counter into a snapshot register without reset.
+
+A status bit, synchronized into the ring domain, tells the ring node that the
+``clk`` domain is in reset, so a snapshot then fails at once.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Clocks
+     - Held
+   * - ``func``
+     - ``clk`` 1.0 ns, ``ring_clk`` 5.0 ns
+     - ``scan_en`` = 0
+   * - ``shift``
+     - both at 10 ns
+     - ``scan_en`` = 1, ``rst_n`` = 1, ``ring_rst_n`` = 1
+
+Scan chains hold at most 400 flip-flops, never mix the two clocks, and end
+near their ``scan_out`` pins. Clock gates are the kit's ICG cell behind
+``qfp_clock_gate``, with the test enable on ``scan_en``.
