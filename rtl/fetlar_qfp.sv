@@ -88,6 +88,7 @@ module fetlar_qfp #(
 
   // Input to look-ahead
   logic                 advance;
+  logic                 advance_next;
   logic                 beat_valid;
   logic [255:0]         beat_data;
   logic                 beat_last;
@@ -120,11 +121,13 @@ module fetlar_qfp #(
   logic [32*4-1:0]      decode_outcome;
   logic [32*5-1:0]      decode_header;
   logic [32*14-1:0]     decode_length;
+  logic [32*6-1:0]      decode_data_start;
+  logic [31:0]          decode_end_out;
+  logic [32*2-1:0]      decode_payload;
   logic [32*6-1:0]      decode_queue;
   logic [32*6-1:0]      decode_queue_successor;
-  logic [32*6-1:0]      decode_queue_second;
-  logic [32*24-1:0]     decode_successor;
-  logic [32*24-1:0]     decode_second;
+  logic [32*7-1:0]      decode_successor;
+  logic [32*7-1:0]      decode_second;
 
   // Issue bundle
   logic                 issue_valid;
@@ -217,6 +220,7 @@ module fetlar_qfp #(
     .config_enable (config_enable),
     .config_loaded (config_loaded),
     .advance       (advance),
+    .advance_next  (advance_next),
     .beat_valid    (beat_valid),
     .beat_data     (beat_data),
     .beat_last     (beat_last),
@@ -281,9 +285,11 @@ module fetlar_qfp #(
     .decode_outcome        (decode_outcome),
     .decode_header         (decode_header),
     .decode_length         (decode_length),
+    .decode_data_start     (decode_data_start),
+    .decode_end_out        (decode_end_out),
+    .decode_payload        (decode_payload),
     .decode_queue          (decode_queue),
     .decode_queue_successor(decode_queue_successor),
-    .decode_queue_second   (decode_queue_second),
     .decode_successor      (decode_successor),
     .decode_second         (decode_second)
   );
@@ -307,12 +313,15 @@ module fetlar_qfp #(
     .decode_outcome         (decode_outcome),
     .decode_header          (decode_header),
     .decode_length          (decode_length),
+    .decode_data_start      (decode_data_start),
+    .decode_end_out         (decode_end_out),
+    .decode_payload         (decode_payload),
     .decode_queue           (decode_queue),
     .decode_queue_successor (decode_queue_successor),
-    .decode_queue_second    (decode_queue_second),
     .decode_successor       (decode_successor),
     .decode_second          (decode_second),
     .advance                (advance),
+    .advance_next           (advance_next),
     .room                   (room),
     .issue_valid            (issue_valid),
     .issue_data             (issue_data),

@@ -18,12 +18,15 @@ module qfp_boundary_resolver #(
   input  logic [32*4-1:0]       decode_outcome,
   input  logic [32*5-1:0]       decode_header,
   input  logic [32*14-1:0]      decode_length,
+  input  logic [32*6-1:0]       decode_data_start,
+  input  logic [31:0]           decode_end_out,
+  input  logic [32*2-1:0]       decode_payload,
   input  logic [32*6-1:0]       decode_queue,
   input  logic [32*6-1:0]       decode_queue_successor,
-  input  logic [32*6-1:0]       decode_queue_second,
-  input  logic [32*24-1:0]      decode_successor,
-  input  logic [32*24-1:0]      decode_second,
+  input  logic [32*7-1:0]       decode_successor,
+  input  logic [32*7-1:0]       decode_second,
   output logic                  advance,
+  output logic                  advance_next,
 
   // Queue room, ordered sd, sp, dd, dp, ack, ctl
   input  logic [5:0]            room,
@@ -64,102 +67,98 @@ module qfp_boundary_resolver #(
   // Queue mask bits
   localparam logic [5:0] DESCRIPTOR_QUEUES = 6'b110101;
 
-  // Record fields: [13:0] value, [14] leaves the beat, [15] skips the next
-  // beat, [17:16] payload queue of the rest, [22:18] data start, [23] first
-  // segment still to come
+  // Record fields: [4:0] next start, [5] leaves the beat, [6] skips the next beat
 
   // Skid register
 
-  logic                 use_skid;
-  logic                 skid_load;
-  logic                 skid_clock;
-  logic [383:0]         skid_data;
-  logic                 skid_last;
-  logic [13:0]          skid_offset;
-  logic [1:0]           skid_space;
-  logic [15:0]          skid_tag;
-  logic [31:0]          skid_start;
-  logic [32*4-1:0]      skid_outcome;
-  logic [32*5-1:0]      skid_header;
-  logic [32*14-1:0]     skid_length;
-  logic [32*6-1:0]      skid_queue;
-  logic [32*6-1:0]      skid_queue_successor;
-  logic [32*6-1:0]      skid_queue_second;
-  logic [32*24-1:0]     skid_successor;
-  logic [32*24-1:0]     skid_second;
+  // Copy the decoder output while it is fresh, so the skid enable comes from
+  // registers only and the hold never gates a clock in the cycle it is found
+  logic             use_skid;
+  logic             skid_clock;
+  logic             skid_last;
+  logic [31:0]      skid_start;
+  logic [32*4-1:0]  skid_outcome;
+  logic [32*5-1:0]  skid_header;
+  logic [32*14-1:0] skid_length;
+  logic [32*6-1:0]  skid_data_start;
+  logic [31:0]      skid_end_out;
+  logic [32*2-1:0]  skid_payload;
+  logic [32*6-1:0]  skid_queue;
+  logic [32*6-1:0]  skid_queue_successor;
+  logic [32*7-1:0]  skid_successor;
+  logic [32*7-1:0]  skid_second;
 
-  // Gate the skid bank, which loads only when a beat from the decoder is held
   qfp_clock_gate u_skid_gate (
     .clk        (clk),
-    .enable     (skid_load),
+    .enable     (~use_skid & decode_valid),
     .test_enable(scan_en),
     .gated_clk  (skid_clock)
   );
 
   always_ff @(posedge skid_clock) begin
-    skid_data            <= decode_data;
     skid_last            <= decode_last;
-    skid_offset          <= decode_offset;
-    skid_space           <= decode_space;
-    skid_tag             <= decode_tag;
     skid_start           <= decode_start;
     skid_outcome         <= decode_outcome;
     skid_header          <= decode_header;
     skid_length          <= decode_length;
+    skid_data_start      <= decode_data_start;
+    skid_end_out         <= decode_end_out;
+    skid_payload         <= decode_payload;
     skid_queue           <= decode_queue;
     skid_queue_successor <= decode_queue_successor;
-    skid_queue_second    <= decode_queue_second;
     skid_successor       <= decode_successor;
     skid_second          <= decode_second;
   end
 
   // Select the beat in work
-  logic                 current_valid;
-  logic [383:0]         current_data;
-  logic                 current_last;
-  logic [13:0]          current_offset;
-  logic [1:0]           current_space;
-  logic [15:0]          current_tag;
-  logic [31:0]          current_start;
-  logic [3:0]           outcome         [32];
-  logic [4:0]           header          [32];
-  logic [13:0]          length          [32];
-  logic [5:0]           queue           [32];
-  logic [5:0]           queue_successor [32];
-  logic [5:0]           queue_second    [32];
-  logic [23:0]          successor       [32];
-  logic [23:0]          second          [32];
+  logic        current_valid;
+  logic        current_last;
+  logic [3:0]  outcome         [32];
+  logic [4:0]  header          [32];
+  logic [13:0] length          [32];
+  logic [5:0]  data_start      [32];
+  logic        end_out         [32];
+  logic [1:0]  payload         [32];
+  logic [5:0]  queue           [32];
+  logic [5:0]  queue_successor [32];
+  logic [6:0]  successor       [32];
+  logic [6:0]  second          [32];
 
-  assign current_valid  = use_skid | decode_valid;
-  assign current_data   = use_skid ? skid_data   : decode_data;
-  assign current_last   = use_skid ? skid_last   : decode_last;
-  assign current_offset = use_skid ? skid_offset : decode_offset;
-  assign current_space  = use_skid ? skid_space  : decode_space;
-  assign current_tag    = use_skid ? skid_tag    : decode_tag;
-  assign current_start  = use_skid ? skid_start  : decode_start;
+  assign current_valid = use_skid | decode_valid;
+  assign current_last  = use_skid ? skid_last : decode_last;
 
   always_comb begin
     for (int p = 0; p < 32; p++) begin
-      outcome[p]         = use_skid ? skid_outcome[4*p +: 4]          : decode_outcome[4*p +: 4];
-      header[p]          = use_skid ? skid_header[5*p +: 5]           : decode_header[5*p +: 5];
-      length[p]          = use_skid ? skid_length[14*p +: 14]         : decode_length[14*p +: 14];
-      queue[p]           = use_skid ? skid_queue[6*p +: 6]            : decode_queue[6*p +: 6];
-      queue_successor[p] = use_skid ? skid_queue_successor[6*p +: 6]  : decode_queue_successor[6*p +: 6];
-      queue_second[p]    = use_skid ? skid_queue_second[6*p +: 6]     : decode_queue_second[6*p +: 6];
-      successor[p]       = use_skid ? skid_successor[24*p +: 24]      : decode_successor[24*p +: 24];
-      second[p]          = use_skid ? skid_second[24*p +: 24]         : decode_second[24*p +: 24];
+      outcome[p]         = use_skid ? skid_outcome[4*p +: 4]           : decode_outcome[4*p +: 4];
+      header[p]          = use_skid ? skid_header[5*p +: 5]            : decode_header[5*p +: 5];
+      length[p]          = use_skid ? skid_length[14*p +: 14]          : decode_length[14*p +: 14];
+      data_start[p]      = use_skid ? skid_data_start[6*p +: 6]        : decode_data_start[6*p +: 6];
+      end_out[p]         = use_skid ? skid_end_out[p]                  : decode_end_out[p];
+      payload[p]         = use_skid ? skid_payload[2*p +: 2]           : decode_payload[2*p +: 2];
+      queue[p]           = use_skid ? skid_queue[6*p +: 6]             : decode_queue[6*p +: 6];
+      queue_successor[p] = use_skid ? skid_queue_successor[6*p +: 6]   : decode_queue_successor[6*p +: 6];
+      successor[p]       = use_skid ? skid_successor[7*p +: 7]         : decode_successor[7*p +: 7];
+      second[p]          = use_skid ? skid_second[7*p +: 7]            : decode_second[7*p +: 7];
     end
   end
 
   // Carried state
 
+  // The frame carried into this beat is kept as its start, length and data
+  // start in the beat where it began; the tail fields are worked out from
+  // them here, outside the loop.
   logic [31:0] state_position;
-  logic [23:0] state_record;
-  logic        last_stream;
+  logic [4:0]  state_index;
+  logic        state_leaves;
+  logic [4:0]  state_base;
+  logic [13:0] state_length;
+  logic [5:0]  state_data_start;
+  logic [1:0]  state_payload;
   logic        last_datagram;
 
   // Read the tail of the frame carried into this beat
-  logic        entry_leaves;
+  logic [14:0] tail_end;
+  logic        tail_beyond;
   logic [1:0]  tail_queue;
   logic [5:0]  tail_low;
   logic [5:0]  tail_high;
@@ -170,62 +169,110 @@ module qfp_boundary_resolver #(
   logic        tail_full;
   logic        tail_blocked;
 
-  assign entry_leaves  = state_record[14];
-  assign tail_queue    = state_record[17:16];
-  assign tail_low      = {1'b0, state_record[22:18]};
-  assign tail_high     = entry_leaves ? 6'd32 : {1'b0, state_record[4:0]};
-  assign tail_first    = state_record[23];
-  assign tail_last     = ~entry_leaves;
+  assign tail_end      = 15'(state_base) + 15'(state_length);
+  assign tail_beyond   = (tail_end >= 15'd96);
+  assign tail_queue    = state_payload;
+  assign tail_low      = state_data_start[5] ? {1'b0, state_data_start[4:0]} : 6'd0;
+  assign tail_high     = state_leaves ? 6'd32 : {1'b0, state_index};
+  assign tail_first    = state_data_start[5];
+  assign tail_last     = ~state_leaves | (tail_end == 15'd64);
   assign tail_active   = (tail_queue != 2'd0);
-  assign tail_conflict = tail_first & ((tail_queue == 2'd1) ? last_stream : last_datagram);
+  assign tail_conflict = tail_first & (tail_queue == 2'd2) & last_datagram;
   assign tail_full     = (tail_queue == 2'd1) ? ~room[1] : ~room[3];
   assign tail_blocked  = tail_active & (tail_conflict | tail_full);
 
-  // Start chain: record, position and queues of starts 0 to SLOTS
+  // Start chain: successor for odd starts, second successor for even ones
 
-  logic [23:0] chain_record   [SLOTS+1];
+  logic [6:0]  chain_record   [SLOTS+1];
   logic [31:0] chain_position [SLOTS+1];
   logic [31:0] chain_decoded  [SLOTS+1];
   logic [5:0]  chain_queue    [SLOTS+1];
   logic        chain_active   [SLOTS+1];
 
+  // Read the first start's records from the decoder and the skid side by
+  // side and choose afterwards, so the wide use_skid select stays off the loop
+  logic [31:0] entry_fresh;
+  logic [31:0] entry_held;
+  logic [6:0]  first_successor;
+  logic [6:0]  first_second;
+  logic [5:0]  first_queue;
+  logic [5:0]  first_queue_successor;
   always_comb begin
-    logic [23:0] record   [SLOTS+1];
-    logic [31:0] position [SLOTS+1];
-    logic [31:0] decoded  [SLOTS+1];
-    logic [5:0]  queues   [SLOTS+1];
-
-    // Take the first start from the carried state
-    record[0]   = state_record;
-    decoded[0]  = 32'd1 << state_record[4:0];
-    position[0] = state_position & current_start;
-    queues[0]   = '0;
+    logic [6:0] fresh_successor;
+    logic [6:0] fresh_second;
+    logic [5:0] fresh_queue;
+    logic [5:0] fresh_queue_successor;
+    logic [6:0] held_successor;
+    logic [6:0] held_second;
+    logic [5:0] held_queue;
+    logic [5:0] held_queue_successor;
+    entry_fresh           = state_position & decode_start;
+    entry_held            = state_position & skid_start;
+    fresh_successor       = '0;
+    fresh_second          = '0;
+    fresh_queue           = '0;
+    fresh_queue_successor = '0;
+    held_successor        = '0;
+    held_second           = '0;
+    held_queue            = '0;
+    held_queue_successor  = '0;
     for (int p = 0; p < 32; p++) begin
-      if (position[0][p]) begin
-        queues[0] = queues[0] | queue[p];
+      if (entry_fresh[p]) begin
+        fresh_successor       = fresh_successor | decode_successor[7*p +: 7];
+        fresh_second          = fresh_second | decode_second[7*p +: 7];
+        fresh_queue           = fresh_queue | decode_queue[6*p +: 6];
+        fresh_queue_successor = fresh_queue_successor | decode_queue_successor[6*p +: 6];
+      end
+      if (entry_held[p]) begin
+        held_successor       = held_successor | skid_successor[7*p +: 7];
+        held_second          = held_second | skid_second[7*p +: 7];
+        held_queue           = held_queue | skid_queue[6*p +: 6];
+        held_queue_successor = held_queue_successor | skid_queue_successor[6*p +: 6];
       end
     end
+    first_successor       = use_skid ? held_successor : fresh_successor;
+    first_second          = use_skid ? held_second : fresh_second;
+    first_queue           = use_skid ? held_queue : fresh_queue;
+    first_queue_successor = use_skid ? held_queue_successor : fresh_queue_successor;
+  end
 
-    // Follow the successor for odd starts and the second successor for even ones
+  always_comb begin
+    chain_record[0]   = {2'b00, state_index};
+    chain_decoded[0]  = 32'd1 << state_index;
+    chain_position[0] = use_skid ? entry_held : entry_fresh;
+    chain_active[0]   = use_skid ? (|entry_held) : (|entry_fresh);
+
     for (int i = 1; i <= SLOTS; i++) begin
-      record[i] = (|position[(i % 2 == 1) ? i - 1 : i - 2]) ? 24'd0 : record[(i % 2 == 1) ? i - 1 : i - 2];
-      queues[i] = '0;
-      for (int p = 0; p < 32; p++) begin
-        if (position[(i % 2 == 1) ? i - 1 : i - 2][p]) begin
-          record[i] = record[i] | ((i % 2 == 1) ? successor[p] : second[p]);
-          queues[i] = queues[i] | ((i % 2 == 1) ? queue_successor[p] : queue_second[p]);
+      logic [6:0] picked;
+      picked = '0;
+      if (i <= 2) begin
+        picked = (i == 1) ? first_successor : first_second;
+      end else begin
+        for (int p = 0; p < 32; p++) begin
+          if (chain_position[i - 1 - (i + 1) % 2][p]) begin
+            picked = picked | ((i % 2 == 1) ? successor[p] : second[p]);
+          end
         end
       end
-      decoded[i]  = 32'd1 << record[i][4:0];
-      position[i] = record[i][14] ? 32'd0 : decoded[i];
+      chain_record[i]   = chain_active[i - 1 - (i + 1) % 2] ? picked : chain_record[i - 1 - (i + 1) % 2];
+      chain_decoded[i]  = 32'd1 << chain_record[i][4:0];
+      chain_position[i] = (chain_active[i - 1 - (i + 1) % 2] & ~picked[5]) ? chain_decoded[i] : 32'd0;
+      chain_active[i]   = |chain_position[i];
     end
 
-    for (int i = 0; i <= SLOTS; i++) begin
-      chain_record[i]   = record[i];
-      chain_position[i] = position[i];
-      chain_decoded[i]  = decoded[i];
-      chain_queue[i]    = queues[i];
-      chain_active[i]   = |position[i];
+    // Take the queues of even starts from their own position
+    chain_queue[0] = first_queue;
+    chain_queue[1] = first_queue_successor;
+    for (int i = 2; i <= SLOTS; i++) begin
+      chain_queue[i] = '0;
+      for (int p = 0; p < 32; p++) begin
+        if ((i % 2 == 0) && chain_position[i][p]) begin
+          chain_queue[i] = chain_queue[i] | queue[p];
+        end
+        if ((i % 2 == 1) && chain_position[i - (i % 2)][p]) begin
+          chain_queue[i] = chain_queue[i] | queue_successor[p];
+        end
+      end
     end
   end
 
@@ -245,7 +292,7 @@ module qfp_boundary_resolver #(
     used = '0;
     for (int i = 0; i <= SLOTS; i++) begin
       conflict[i] = (|(chain_queue[i] & used & DESCRIPTOR_QUEUES))
-                  | (chain_queue[i][1] & (stream_last_now | last_stream))
+                  | (chain_queue[i][1] & stream_last_now)
                   | (chain_queue[i][3] & (datagram_last_now | last_datagram));
       full[i]     = |(chain_queue[i] & ~room);
       stop[i]     = (i == SLOTS) | ~chain_active[i] | conflict[i] | full[i];
@@ -266,7 +313,7 @@ module qfp_boundary_resolver #(
   end
 
   // Pick the state at the cut
-  logic [23:0] cut_record;
+  logic [6:0]  cut_record;
   logic [31:0] cut_decoded;
   logic        cut_active;
   logic        cut_conflict;
@@ -288,46 +335,65 @@ module qfp_boundary_resolver #(
     end
   end
 
+  // Count a hold as a slot stall while more starts remain than slots
+  logic crowded;
+
+  assign crowded = cut_slots | chain_active[SLOTS];
+
   // Decide between finishing the beat and holding it
   logic work;
   logic hold;
   logic finish;
-  logic skip_beat;
 
-  assign work      = current_valid & ~tail_blocked;
-  assign finish    = work & ~cut_active;
-  assign hold      = current_valid & (tail_blocked | cut_active);
-  assign skip_beat = entry_leaves;
+  assign work   = current_valid & ~tail_blocked;
+  assign finish = work & ~cut_active;
+  assign hold   = current_valid & (tail_blocked | cut_active);
 
   // Compute the next carried state
+  logic [4:0]  exit_base;
+  logic [13:0] exit_length;
+  logic [5:0]  exit_data_start;
+  logic [1:0]  exit_payload;
   logic [31:0] next_position;
-  logic [23:0] next_record;
-  logic [13:0] skipped_value;
+  logic [4:0]  next_index;
+  logic        next_leaves;
+  logic [4:0]  next_base;
+  logic [13:0] next_length;
+  logic [5:0]  next_data_start;
+  logic [1:0]  next_payload;
   always_comb begin
-    next_position = state_position;
-    next_record   = state_record;
-    skipped_value = state_record[13:0] - 14'd32;
+    next_position   = state_position;
+    next_index      = state_index;
+    next_leaves     = state_leaves;
+    next_base       = state_base;
+    next_length     = state_length;
+    next_data_start = state_data_start;
+    next_payload    = state_payload;
     if (work) begin
       if (finish && current_last) begin
         next_position = 32'd1;
-        next_record   = '0;
-      end else if (finish && skip_beat) begin
-        next_record[13:0]  = skipped_value;
-        next_record[14]    = state_record[15];
-        next_record[15]    = (state_record[13:0] >= 14'd96);
-        next_record[22:18] = 5'd0;
-        next_record[23]    = state_record[23] & ~tail_active;
-        next_position      = state_record[15] ? 32'd0 : (32'd1 << skipped_value[4:0]);
+        next_index    = '0;
+        next_leaves   = 1'b0;
+        next_payload  = '0;
+      end else if (finish && state_leaves) begin
+        next_length     = state_length - 14'd32;
+        next_data_start = '0;
+        next_leaves     = tail_beyond;
+        next_position   = tail_beyond ? 32'd0 : (32'd1 << state_index);
+        next_payload    = (tail_end == 15'd64) ? 2'd0 : state_payload;
       end else if (finish) begin
-        next_record[13:0]  = cut_record[13:0];
-        next_record[14]    = cut_record[15];
-        next_record[15]    = (cut_record[13:0] >= 14'd64);
-        next_record[23:16] = cut_record[23:16];
-        next_position      = cut_record[15] ? 32'd0 : cut_decoded;
+        next_position   = cut_record[6] ? 32'd0 : cut_decoded;
+        next_index      = cut_record[4:0];
+        next_leaves     = cut_record[6];
+        next_base       = exit_base;
+        next_length     = exit_length;
+        next_data_start = exit_data_start;
+        next_payload    = exit_payload;
       end else begin
-        next_record       = '0;
-        next_record[4:0]  = cut_record[4:0];
-        next_position     = cut_decoded;
+        next_position   = cut_decoded;
+        next_index      = cut_record[4:0];
+        next_leaves     = 1'b0;
+        next_payload    = '0;
       end
     end
   end
@@ -335,60 +401,49 @@ module qfp_boundary_resolver #(
   always_ff @(posedge clk) begin
     if (rst_logic) begin
       state_position <= 32'd1;
-      state_record   <= '0;
+      state_index    <= '0;
+      state_leaves   <= 1'b0;
+      state_payload  <= '0;
       use_skid       <= 1'b0;
     end else begin
       state_position <= next_position;
-      state_record   <= next_record;
+      state_index    <= next_index;
+      state_leaves   <= next_leaves;
+      state_payload  <= next_payload;
       use_skid       <= hold;
     end
   end
 
-  assign skid_load = ~use_skid & hold;
-  assign advance   = ~use_skid;
+  always_ff @(posedge clk) begin
+    state_base       <= next_base;
+    state_length     <= next_length;
+    state_data_start <= next_data_start;
+  end
+
+  assign advance      = ~use_skid;
+  assign advance_next = ~hold;
 
   // Issue bundle
 
-  // Locate the payload of every position in this beat
-  logic [5:0] segment_low  [32];
-  logic [5:0] segment_high [32];
-  logic       segment_last [32];
-  logic       segment_whole[32];
-  always_comb begin
-    for (int p = 0; p < 32; p++) begin
-      logic [14:0] frame_end;
-      frame_end        = 15'(p) + 15'(length[p]);
-      segment_whole[p] = (outcome[p] == OUTCOME_LONG) | (outcome[p] == OUTCOME_EXCEPTION);
-      segment_low[p]   = segment_whole[p] ? 6'(p) : 6'(p) + 6'(header[p]);
-      segment_high[p]  = (frame_end >= 15'd32) ? 6'd32 : frame_end[5:0];
-      segment_last[p]  = (frame_end <= 15'd32);
-    end
-  end
-
-  // Gather the starts and segments of this issue
-  logic [31:0]  issued;
-  logic         stream_here;
-  logic         datagram_here;
-  logic [5:0]   stream_low;
-  logic [5:0]   stream_high;
-  logic         stream_first;
-  logic         stream_last;
-  logic [5:0]   datagram_low;
-  logic [5:0]   datagram_high;
-  logic         datagram_first;
-  logic         datagram_last;
-  logic         datagram_header;
+  // Gather the fields and payload of every start
   logic [SLOTS*4-1:0]  slot_outcome;
   logic [SLOTS*14-1:0] slot_length;
   logic [SLOTS*5-1:0]  slot_header;
   logic [SLOTS*5-1:0]  slot_position;
+  logic [5:0]          slot_low   [SLOTS];
+  logic [5:0]          slot_high  [SLOTS];
+  logic                slot_last  [SLOTS];
+  logic                slot_whole [SLOTS];
+  logic [1:0]          slot_payload [SLOTS];
 
   always_comb begin
-    issued = '0;
     for (int i = 0; i < SLOTS; i++) begin
-      if (take[i]) begin
-        issued = issued | chain_position[i];
-      end
+      logic [5:0] low;
+      logic       beyond;
+      logic [1:0] rest;
+      low    = '0;
+      beyond = 1'b0;
+      rest   = '0;
       slot_position[5*i +: 5] = chain_record[i][4:0];
       slot_outcome[4*i +: 4]  = '0;
       slot_length[14*i +: 14] = '0;
@@ -398,10 +453,49 @@ module qfp_boundary_resolver #(
           slot_outcome[4*i +: 4]  = slot_outcome[4*i +: 4] | outcome[p];
           slot_length[14*i +: 14] = slot_length[14*i +: 14] | length[p];
           slot_header[5*i +: 5]   = slot_header[5*i +: 5] | header[p];
+          low                     = low | data_start[p];
+          beyond                  = beyond | end_out[p];
+          rest                    = rest | payload[p];
         end
       end
+      slot_low[i]     = low;
+      slot_payload[i] = rest;
+      slot_high[i]  = beyond ? 6'd32 : {1'b0, chain_record[i+1][4:0]};
+      slot_last[i]  = ~beyond | (~chain_record[i+1][6] & (chain_record[i+1][4:0] == 5'd0));
+      slot_whole[i] = (slot_outcome[4*i +: 4] == OUTCOME_LONG) | (slot_outcome[4*i +: 4] == OUTCOME_EXCEPTION);
     end
+  end
 
+  // Take the frame that leaves the beat from the slot fields, beside the loop
+  always_comb begin
+    exit_base       = '0;
+    exit_length     = '0;
+    exit_data_start = '0;
+    exit_payload    = '0;
+    for (int i = 0; i < SLOTS; i++) begin
+      if (chain_active[i] && !chain_active[i+1]) begin
+        exit_base       = exit_base | chain_record[i][4:0];
+        exit_length     = exit_length | slot_length[14*i +: 14];
+        exit_data_start = exit_data_start | slot_low[i];
+        exit_payload    = exit_payload | slot_payload[i];
+      end
+    end
+  end
+
+  // Merge the carried tail with the segment of the start that has one
+  logic       stream_here;
+  logic       datagram_here;
+  logic [5:0] stream_low;
+  logic [5:0] stream_high;
+  logic       stream_first;
+  logic       stream_last;
+  logic [5:0] datagram_low;
+  logic [5:0] datagram_high;
+  logic       datagram_first;
+  logic       datagram_last;
+  logic       datagram_header;
+
+  always_comb begin
     stream_here     = tail_active & (tail_queue == 2'd1);
     stream_low      = stream_here ? tail_low : 6'd0;
     stream_high     = stream_here ? tail_high : 6'd0;
@@ -413,21 +507,21 @@ module qfp_boundary_resolver #(
     datagram_first  = datagram_here & tail_first;
     datagram_last   = datagram_here & tail_last;
     datagram_header = 1'b0;
-    for (int p = 0; p < 32; p++) begin
-      if (issued[p] && queue[p][1]) begin
+    for (int i = 0; i < SLOTS; i++) begin
+      if (take[i] && chain_queue[i][1]) begin
         stream_here  = 1'b1;
-        stream_low   = stream_low | segment_low[p];
-        stream_high  = stream_high | segment_high[p];
+        stream_low   = stream_low | slot_low[i];
+        stream_high  = stream_high | slot_high[i];
         stream_first = 1'b1;
-        stream_last  = stream_last | segment_last[p];
+        stream_last  = stream_last | slot_last[i];
       end
-      if (issued[p] && queue[p][3]) begin
+      if (take[i] && chain_queue[i][3]) begin
         datagram_here   = 1'b1;
-        datagram_low    = datagram_low | segment_low[p];
-        datagram_high   = datagram_high | segment_high[p];
+        datagram_low    = datagram_low | slot_low[i];
+        datagram_high   = datagram_high | slot_high[i];
         datagram_first  = 1'b1;
-        datagram_last   = datagram_last | segment_last[p];
-        datagram_header = datagram_header | segment_whole[p];
+        datagram_last   = datagram_last | slot_last[i];
+        datagram_header = datagram_header | slot_whole[i];
       end
     end
   end
@@ -439,7 +533,6 @@ module qfp_boundary_resolver #(
       start_valid            <= '0;
       stream_segment_valid   <= 1'b0;
       datagram_segment_valid <= 1'b0;
-      last_stream            <= 1'b0;
       last_datagram          <= 1'b0;
       event_stall_slots      <= 1'b0;
       event_stall_conflict   <= 1'b0;
@@ -449,20 +542,15 @@ module qfp_boundary_resolver #(
       start_valid            <= work ? take[SLOTS-1:0] : '0;
       stream_segment_valid   <= work & stream_here;
       datagram_segment_valid <= work & datagram_here;
-      last_stream            <= work & stream_here & stream_last;
       last_datagram          <= work & datagram_here & datagram_last;
-      event_stall_slots      <= hold & ~tail_blocked & cut_slots;
-      event_stall_conflict   <= hold & (tail_blocked ? tail_conflict : (~cut_slots & cut_conflict));
-      event_stall_full       <= hold & (tail_blocked ? ~tail_conflict : (~cut_slots & ~cut_conflict));
+      event_stall_slots      <= hold & ~tail_blocked & crowded;
+      event_stall_conflict   <= hold & (tail_blocked ? tail_conflict : (~crowded & cut_conflict));
+      event_stall_full       <= hold & (tail_blocked ? ~tail_conflict : (~crowded & ~cut_conflict));
     end
   end
 
   always_ff @(posedge clk) begin
     if (current_valid) begin
-      issue_data              <= current_data;
-      issue_tag               <= current_tag;
-      issue_space             <= current_space;
-      issue_offset            <= current_offset;
       start_position          <= slot_position;
       start_outcome           <= slot_outcome;
       start_length            <= slot_length;
@@ -477,6 +565,23 @@ module qfp_boundary_resolver #(
       datagram_segment_last   <= datagram_last;
       datagram_segment_header <= datagram_header;
     end
+  end
+
+  // Keep the beat itself in the bundle register while the skid is in use,
+  // since the skid holds no copy of it
+  logic bundle_clock;
+  qfp_clock_gate u_bundle_gate (
+    .clk        (clk),
+    .enable     (~use_skid & decode_valid),
+    .test_enable(scan_en),
+    .gated_clk  (bundle_clock)
+  );
+
+  always_ff @(posedge bundle_clock) begin
+    issue_data   <= decode_data;
+    issue_tag    <= decode_tag;
+    issue_space  <= decode_space;
+    issue_offset <= decode_offset;
   end
 
 endmodule

@@ -21,6 +21,7 @@ module qfp_input (
 
   // Beat to the look-ahead
   input  logic         advance,
+  input  logic         advance_next,
   output logic         beat_valid,
   output logic [255:0] beat_data,
   output logic         beat_last,
@@ -38,37 +39,28 @@ module qfp_input (
 
   localparam int WIDTH = 256 + 1 + 14 + 2 + 16 + 1 + 5;
 
-  // Input register and skid buffer
+  // Input register
 
+  // in_ready follows the pipeline's own advance for the next cycle, so a
+  // beat is taken only when the input register moves on at the same edge
+  // and no skid buffer is needed
   logic             hold_valid;
   logic [WIDTH-1:0] hold_word;
-  logic             skid_valid;
-  logic [WIDTH-1:0] skid_word;
   logic [WIDTH-1:0] port_word;
   logic             take;
-  logic             hold_free;
-  logic             hold_load;
-  logic             skid_load;
 
   assign port_word = {config_enable, config_role, in_tag, in_space, in_len, in_sop, in_data};
   assign take      = in_valid & in_ready;
-  assign hold_free = ~hold_valid | advance;
-  assign hold_load = hold_free & (skid_valid | take);
-  assign skid_load = ~hold_free & take;
 
   always_ff @(posedge clk) begin
     if (rst_logic) begin
       hold_valid <= 1'b0;
-      skid_valid <= 1'b0;
       in_ready   <= 1'b0;
     end else begin
-      if (hold_free) begin
-        hold_valid <= skid_valid | take;
-        skid_valid <= 1'b0;
-      end else if (take) begin
-        skid_valid <= 1'b1;
+      if (advance) begin
+        hold_valid <= take;
       end
-      in_ready <= ~rst_ports & config_loaded & ~(skid_load | (skid_valid & ~hold_free));
+      in_ready <= ~rst_ports & config_loaded & advance_next;
     end
   end
 
@@ -76,11 +68,8 @@ module qfp_input (
   // sampled straight from the pins and a gated clock would race them in
   // simulation
   always_ff @(posedge clk) begin
-    if (hold_load) begin
-      hold_word <= skid_valid ? skid_word : port_word;
-    end
-    if (skid_load) begin
-      skid_word <= port_word;
+    if (take) begin
+      hold_word <= port_word;
     end
   end
 

@@ -202,8 +202,9 @@ module qfp_payload_realigner #(
     held_data <= hold_data_next;
   end
 
-  // Check that no cycle brings a third beat. Only a first segment issued too
-  // soon after the last one of the frame before can cause it.
+  // Check that no cycle brings a third beat. A spill needs a partial first
+  // segment, which drains the held beat, so only a header beat in the cycle
+  // after the last segment of the frame before can cause it.
   always @(posedge clk) begin
     if (!rst_logic) begin
       assert ((held_valid + header_valid + merged_valid + spill_valid) <= 2)

@@ -28,11 +28,13 @@ module qfp_position_decoder (
   output logic [32*4-1:0]  decode_outcome,
   output logic [32*5-1:0]  decode_header,
   output logic [32*14-1:0] decode_length,
+  output logic [32*6-1:0]  decode_data_start,
+  output logic [31:0]      decode_end_out,
+  output logic [32*2-1:0]  decode_payload,
   output logic [32*6-1:0]  decode_queue,
   output logic [32*6-1:0]  decode_queue_successor,
-  output logic [32*6-1:0]  decode_queue_second,
-  output logic [32*24-1:0] decode_successor,
-  output logic [32*24-1:0] decode_second
+  output logic [32*7-1:0]  decode_successor,
+  output logic [32*7-1:0]  decode_second
 );
 
   // Outcome codes
@@ -48,36 +50,49 @@ module qfp_position_decoder (
   localparam logic [3:0] OUTCOME_VIOLATION = 4'd9;
   localparam logic [3:0] OUTCOME_DROP      = 4'd10;
 
-  // Frame classes
-  localparam logic [2:0] CLASS_PAD      = 3'd0;
-  localparam logic [2:0] CLASS_STREAM   = 3'd1;
-  localparam logic [2:0] CLASS_CRYPTO   = 3'd2;
-  localparam logic [2:0] CLASS_DATAGRAM = 3'd3;
-  localparam logic [2:0] CLASS_ACK      = 3'd4;
-  localparam logic [2:0] CLASS_CONTROL  = 3'd5;
+  // Field positions past the reach of every frame saturate to this value
+  localparam logic [5:0] BEYOND = 6'd63;
 
-  // Stage 1: field positions, values and the ACK field chain
+  // Select a field-table entry at a byte position that is known only at run
+  // time. Positions outside lo to hi can't lead to a sized frame, so they
+  // give BEYOND, which keeps the select to the thirteen positions of a reach.
+  function automatic logic [5:0] table_at(
+    input logic [56*6-1:0] table_entries,
+    input logic [5:0]      position,
+    input int              lo,
+    input int              hi
+  );
+    logic [5:0] result;
+    result = '0;
+    for (int k = lo; k <= hi; k++) begin
+      if (position == 6'(k)) begin
+        result = result | table_entries[6*k +: 6];
+      end
+    end
+    if (position < 6'(lo) || position > 6'(hi)) begin
+      result = BEYOND;
+    end
+    return result;
+  endfunction
+
+  // Stage 1: fields, values, lengths and the first ACK steps
 
   // Spread the view into bytes, zero past byte 47
   logic [7:0] view_byte [64];
+  logic [1:0] code      [64];
   always_comb begin
     for (int k = 0; k < 64; k++) begin
       view_byte[k] = (k < 48) ? view_data[8*(k % 48) +: 8] : 8'h00;
+      code[k]      = view_byte[k][7:6];
     end
   end
 
-  // Decode a varint at every byte
-  logic [1:0]  code          [64];
-  logic [3:0]  hop           [64];
-  logic [13:0] value         [56];
-  logic        value_over    [56];
-  logic        id_large      [56];
-  logic        offset_large  [56];
+  // Decode a varint value at every byte
+  logic [13:0] value        [56];
+  logic        value_over   [56];
+  logic        id_large     [56];
+  logic        offset_large [56];
   always_comb begin
-    for (int k = 0; k < 64; k++) begin
-      code[k] = view_byte[k][7:6];
-      hop[k]  = 4'd1 << code[k];
-    end
     for (int k = 0; k < 56; k++) begin
       case (code[k])
         2'd0: begin
@@ -104,38 +119,36 @@ module qfp_position_decoder (
     end
   end
 
-  // Look up the second field from every byte
-  logic [4:0]  reach_second        [48];
+  // Look up the second and third field values from every byte
   logic [13:0] value_second        [48];
   logic        value_over_second   [48];
   logic        offset_large_second [48];
   logic [7:0]  byte_second         [48];
+  logic [13:0] value_third         [40];
+  logic        value_over_third    [40];
+  logic [7:0]  byte_third          [40];
   always_comb begin
     for (int k = 0; k < 48; k++) begin
       case (code[k])
         2'd0: begin
-          reach_second[k]        = 5'd1 + 5'(hop[k+1]);
           value_second[k]        = value[k+1];
           value_over_second[k]   = value_over[k+1];
           offset_large_second[k] = offset_large[k+1];
           byte_second[k]         = view_byte[k+1];
         end
         2'd1: begin
-          reach_second[k]        = 5'd2 + 5'(hop[k+2]);
           value_second[k]        = value[k+2];
           value_over_second[k]   = value_over[k+2];
           offset_large_second[k] = offset_large[k+2];
           byte_second[k]         = view_byte[k+2];
         end
         2'd2: begin
-          reach_second[k]        = 5'd4 + 5'(hop[k+4]);
           value_second[k]        = value[k+4];
           value_over_second[k]   = value_over[k+4];
           offset_large_second[k] = offset_large[k+4];
           byte_second[k]         = view_byte[k+4];
         end
         default: begin
-          reach_second[k]        = 5'd8 + 5'(hop[k+8]);
           value_second[k]        = value[k+8];
           value_over_second[k]   = value_over[k+8];
           offset_large_second[k] = offset_large[k+8];
@@ -143,36 +156,24 @@ module qfp_position_decoder (
         end
       endcase
     end
-  end
-
-  // Look up the third field from every byte
-  logic [4:0]  reach_third      [40];
-  logic [13:0] value_third      [40];
-  logic        value_over_third [40];
-  logic [7:0]  byte_third       [40];
-  always_comb begin
     for (int k = 0; k < 40; k++) begin
       case (code[k])
         2'd0: begin
-          reach_third[k]      = 5'd1 + reach_second[k+1];
           value_third[k]      = value_second[k+1];
           value_over_third[k] = value_over_second[k+1];
           byte_third[k]       = byte_second[k+1];
         end
         2'd1: begin
-          reach_third[k]      = 5'd2 + reach_second[k+2];
           value_third[k]      = value_second[k+2];
           value_over_third[k] = value_over_second[k+2];
           byte_third[k]       = byte_second[k+2];
         end
         2'd2: begin
-          reach_third[k]      = 5'd4 + reach_second[k+4];
           value_third[k]      = value_second[k+4];
           value_over_third[k] = value_over_second[k+4];
           byte_third[k]       = byte_second[k+4];
         end
         default: begin
-          reach_third[k]      = 5'd8 + reach_second[k+8];
           value_third[k]      = value_second[k+8];
           value_over_third[k] = value_over_second[k+8];
           byte_third[k]       = byte_second[k+8];
@@ -181,523 +182,539 @@ module qfp_position_decoder (
     end
   end
 
-  // Walk the field chain over the next 8 bytes from every byte.
-  // window_node[k][d] marks a field start d bytes after k, and window_exit[k][m]
-  // the first start past 8 bytes, at m in 9 to 16.
-  logic [8:0]  window_node [49];
-  logic [16:9] window_exit [49];
+  // Build the field tables: the byte after 1, 2, 3 and 4 varints from every
+  // byte, as positions in the view
+  logic [6*56-1:0] after_one;
+  logic [6*56-1:0] after_two;
+  logic [6*56-1:0] after_three;
+  logic [6*56-1:0] after_four;
   always_comb begin
-    for (int k = 0; k < 49; k++) begin
-      window_node[k]    = '0;
-      window_node[k][0] = 1'b1;
-      for (int d = 1; d <= 8; d++) begin
-        for (int h = 0; h < 4; h++) begin
-          if ((1 << h) <= d) begin
-            if (window_node[k][d - (1 << h)] && code[k + d - (1 << h)] == h[1:0]) begin
-              window_node[k][d] = 1'b1;
-            end
-          end
-        end
+    for (int k = 0; k < 56; k++) begin
+      after_one[6*k +: 6] = BEYOND;
+      case (code[k])
+        2'd0:    after_one[6*k +: 6] = (k + 1 <= 48) ? 6'(k + 1) : BEYOND;
+        2'd1:    after_one[6*k +: 6] = (k + 2 <= 48) ? 6'(k + 2) : BEYOND;
+        2'd2:    after_one[6*k +: 6] = (k + 4 <= 48) ? 6'(k + 4) : BEYOND;
+        default: after_one[6*k +: 6] = (k + 8 <= 48) ? 6'(k + 8) : BEYOND;
+      endcase
+      if (k >= 48) begin
+        after_one[6*k +: 6] = BEYOND;
       end
-      window_exit[k] = '0;
-      for (int m = 9; m <= 16; m++) begin
-        for (int h = 0; h < 4; h++) begin
-          if (m - (1 << h) >= 0 && m - (1 << h) <= 8) begin
-            if (window_node[k][m - (1 << h)] && code[k + m - (1 << h)] == h[1:0]) begin
-              window_exit[k][m] = 1'b1;
-            end
-          end
+    end
+    after_two   = {6*56{1'b1}};
+    after_three = {6*56{1'b1}};
+    after_four  = {6*56{1'b1}};
+    for (int k = 0; k < 48; k++) begin
+      case (code[k])
+        2'd0:    after_two[6*k +: 6] = after_one[6*(k+1) +: 6];
+        2'd1:    after_two[6*k +: 6] = after_one[6*(k+2) +: 6];
+        2'd2:    after_two[6*k +: 6] = after_one[6*(k+4) +: 6];
+        default: after_two[6*k +: 6] = after_one[6*(k+8) +: 6];
+      endcase
+    end
+    for (int k = 0; k < 48; k++) begin
+      case (code[k])
+        2'd0:    after_three[6*k +: 6] = after_two[6*(k+1) +: 6];
+        2'd1:    after_three[6*k +: 6] = after_two[6*(k+2) +: 6];
+        2'd2:    after_three[6*k +: 6] = after_two[6*(k+4) +: 6];
+        default: after_three[6*k +: 6] = after_two[6*(k+8) +: 6];
+      endcase
+    end
+    for (int k = 0; k < 48; k++) begin
+      case (code[k])
+        2'd0:    after_four[6*k +: 6] = after_three[6*(k+1) +: 6];
+        2'd1:    after_four[6*k +: 6] = after_three[6*(k+2) +: 6];
+        2'd2:    after_four[6*k +: 6] = after_three[6*(k+4) +: 6];
+        default: after_four[6*k +: 6] = after_three[6*(k+8) +: 6];
+      endcase
+    end
+  end
+
+  // Read the padding run over the 16 bytes after every position
+  logic [4:0] padding_run [32];
+  always_comb begin
+    for (int p = 0; p < 32; p++) begin
+      padding_run[p] = 5'd17;
+      for (int j = 16; j >= 1; j--) begin
+        if (view_byte[p+j] != 8'h00) begin
+          padding_run[p] = 5'(j);
         end
       end
     end
   end
 
   // Classify and size the frame at every position
-  logic [2:0]  size_class      [32];
-  logic        size_defined    [32];
-  logic        size_allowed    [32];
-  logic        size_enabled    [32];
-  logic        size_sized      [32];
-  logic        size_to_end     [32];
-  logic        size_large      [32];
-  logic        size_ack        [32];
-  logic [4:0]  size_prefix     [32];
-  logic [14:0] size_length     [32];
-  logic [4:0]  size_padding    [32];
-  logic [16:1] size_ack_node   [32];
-  logic [4:0]  size_ack_fields [32];
-  logic        size_ack_fits   [32];
-
-  logic [2:0]  sizing_class      [32];
-  logic        sizing_defined    [32];
-  logic        sizing_allowed    [32];
-  logic        sizing_enabled    [32];
-  logic        sizing_sized      [32];
-  logic        sizing_to_end     [32];
-  logic        sizing_large      [32];
-  logic        sizing_ack        [32];
-  logic [4:0]  sizing_prefix     [32];
-  logic [14:0] sizing_length     [32];
-  logic [4:0]  sizing_padding    [32];
-  logic [16:1] sizing_ack_node   [32];
-  logic [4:0]  sizing_ack_fields [32];
-  logic        sizing_ack_fits   [32];
+  logic [3:0]  early_outcome [32];
+  logic        early_enabled [32];
+  logic        early_to_end  [32];
+  logic        early_large   [32];
+  logic        early_sized   [32];
+  logic        early_ack     [32];
+  logic [4:0]  early_header  [32];
+  logic [14:0] early_end     [32];
+  logic [5:0]  early_walk    [32];
+  logic [1:0]  early_pairs   [32];
+  logic        early_carries [32];
 
   always_comb begin
     for (int p = 0; p < 32; p++) begin
       logic [7:0]  frame_type;
-      logic [3:0]  first_reach;
-      logic [4:0]  second_reach;
-      logic [4:0]  third_reach;
-      logic [4:0]  prefix;
-      logic [13:0] field_value;
-      logic        field_over;
-      logic [8:0]  field_extra;
+      logic [5:0]  field_one;
+      logic [5:0]  field_two;
+      logic [5:0]  field_three;
+      logic [5:0]  prefix_end;
+      logic [3:0]  class_outcome;
+      logic        defined;
       logic        any_space;
       logic        ack_space;
       logic        late_space;
       logic        other_space;
-      logic [3:0]  ack_ranges;
-      logic [4:0]  zero_run;
-      logic        zero_open;
+      logic        allowed;
+      logic        enabled;
+      logic [13:0] field_value;
+      logic        field_over;
+      logic [8:0]  field_extra;
+      logic [2:0]  ranges;
+      logic        count_fits;
+      logic [5:0]  walk;
 
-      frame_type   = view_byte[p];
-      first_reach  = hop[p+1];
-      second_reach = reach_second[p+1];
-      third_reach  = reach_third[p+1];
+      frame_type  = view_byte[p];
+      field_one   = after_one[6*(p+1) +: 6];
+      field_two   = after_two[6*(p+1) +: 6];
+      field_three = after_three[6*(p+1) +: 6];
 
-      // Sort the type into its class and the packet types that allow it
-      sizing_class[p]   = CLASS_CONTROL;
-      sizing_defined[p] = 1'b1;
-      sizing_to_end[p]  = 1'b0;
-      sizing_ack[p]     = 1'b0;
-      any_space         = 1'b0;
-      ack_space         = 1'b0;
-      late_space        = 1'b0;
-      other_space       = 1'b0;
-      prefix            = 5'd1;
-      field_value       = '0;
-      field_over        = 1'b0;
-      field_extra       = '0;
-      sizing_large[p]   = 1'b0;
+      // Sort the type into its outcome class and allowed packet types
+      class_outcome        = OUTCOME_CONTROL;
+      defined              = 1'b1;
+      early_to_end[p]      = 1'b0;
+      early_ack[p]         = 1'b0;
+      early_large[p]       = 1'b0;
+      any_space            = 1'b0;
+      ack_space            = 1'b0;
+      late_space           = 1'b0;
+      other_space          = 1'b0;
+      prefix_end           = 6'(p + 1);
+      field_value          = '0;
+      field_over           = 1'b0;
+      field_extra          = '0;
       casez (frame_type)
         8'h00: begin
-          sizing_class[p] = CLASS_PAD;
-          any_space       = 1'b1;
+          class_outcome = OUTCOME_PAD;
+          any_space     = 1'b1;
         end
         8'h01, 8'h1e: begin
           any_space  = (frame_type == 8'h01);
           late_space = (frame_type == 8'h1e);
         end
         8'h02, 8'h03: begin
-          sizing_class[p] = CLASS_ACK;
-          sizing_ack[p]   = 1'b1;
-          ack_space       = 1'b1;
+          class_outcome = OUTCOME_ACK;
+          early_ack[p]  = 1'b1;
+          ack_space     = 1'b1;
         end
         8'h04: begin
           other_space = 1'b1;
-          prefix      = 5'd1 + third_reach;
+          prefix_end  = field_three;
         end
         8'h05, 8'h11, 8'h15: begin
           other_space = 1'b1;
-          prefix      = 5'd1 + second_reach;
+          prefix_end  = field_two;
         end
         8'h06: begin
-          sizing_class[p] = CLASS_CRYPTO;
-          ack_space       = 1'b1;
-          prefix          = 5'd1 + second_reach;
-          field_value     = value_second[p+1];
-          field_over      = value_over_second[p+1];
-          sizing_large[p] = offset_large[p+1];
+          class_outcome  = OUTCOME_CRYPTO;
+          ack_space      = 1'b1;
+          prefix_end     = field_two;
+          field_value    = value_second[p+1];
+          field_over     = value_over_second[p+1];
+          early_large[p] = offset_large[p+1];
         end
         8'h07: begin
           late_space  = 1'b1;
-          prefix      = 5'd1 + 5'(first_reach);
+          prefix_end  = field_one;
           field_value = value[p+1];
           field_over  = value_over[p+1];
         end
         8'b0000_1???: begin
-          sizing_class[p] = CLASS_STREAM;
-          other_space     = 1'b1;
+          class_outcome = OUTCOME_STREAM;
+          other_space   = 1'b1;
           case (frame_type[2:1])
             2'b00: begin
-              prefix           = 5'd1 + 5'(first_reach);
-              sizing_to_end[p] = 1'b1;
+              prefix_end      = field_one;
+              early_to_end[p] = 1'b1;
             end
             2'b01: begin
-              prefix      = 5'd1 + second_reach;
+              prefix_end  = field_two;
               field_value = value_second[p+1];
               field_over  = value_over_second[p+1];
             end
             2'b10: begin
-              prefix           = 5'd1 + second_reach;
-              sizing_to_end[p] = 1'b1;
+              prefix_end      = field_two;
+              early_to_end[p] = 1'b1;
             end
             default: begin
-              prefix      = 5'd1 + third_reach;
+              prefix_end  = field_three;
               field_value = value_third[p+1];
               field_over  = value_over_third[p+1];
             end
           endcase
-          sizing_large[p] = id_large[p+1] | (frame_type[2] & offset_large_second[p+1]);
+          early_large[p] = id_large[p+1] | (frame_type[2] & offset_large_second[p+1]);
         end
         8'h10, 8'h12, 8'h13, 8'h14, 8'h16, 8'h17, 8'h19: begin
           other_space = 1'b1;
-          prefix      = 5'd1 + 5'(first_reach);
+          prefix_end  = field_one;
         end
         8'h18: begin
           other_space = 1'b1;
-          prefix      = 5'd2 + second_reach;
+          prefix_end  = (field_two == BEYOND) ? BEYOND : field_two + 6'd1;
           field_extra = 9'(byte_third[p+1]) + 9'd16;
         end
         8'h1a, 8'h1b: begin
           other_space = (frame_type == 8'h1a);
           late_space  = (frame_type == 8'h1b);
-          prefix      = 5'd9;
+          prefix_end  = 6'(p + 9);
         end
         8'h1c: begin
           any_space   = 1'b1;
-          prefix      = 5'd1 + third_reach;
+          prefix_end  = field_three;
           field_value = value_third[p+1];
           field_over  = value_over_third[p+1];
         end
         8'h1d: begin
           other_space = 1'b1;
-          prefix      = 5'd1 + second_reach;
+          prefix_end  = field_two;
           field_value = value_second[p+1];
           field_over  = value_over_second[p+1];
         end
         8'h30: begin
-          sizing_class[p]  = CLASS_DATAGRAM;
-          other_space      = 1'b1;
-          sizing_to_end[p] = 1'b1;
+          class_outcome   = OUTCOME_DATAGRAM;
+          other_space     = 1'b1;
+          early_to_end[p] = 1'b1;
         end
         8'h31: begin
-          sizing_class[p] = CLASS_DATAGRAM;
-          other_space     = 1'b1;
-          prefix          = 5'd1 + 5'(first_reach);
-          field_value     = value[p+1];
-          field_over      = value_over[p+1];
+          class_outcome = OUTCOME_DATAGRAM;
+          other_space   = 1'b1;
+          prefix_end    = field_one;
+          field_value   = value[p+1];
+          field_over    = value_over[p+1];
         end
         default: begin
-          sizing_defined[p] = 1'b0;
+          defined = 1'b0;
         end
       endcase
 
       // Check the packet type and the endpoint role
-      sizing_allowed[p] = any_space
-                        | (ack_space & (view_space != 2'd1))
-                        | (late_space & (view_space == 2'd3))
-                        | (other_space & view_space[0]);
+      allowed = any_space
+              | (ack_space & (view_space != 2'd1))
+              | (late_space & (view_space == 2'd3))
+              | (other_space & view_space[0]);
       if (view_role == 1'b0 && (frame_type == 8'h07 || frame_type == 8'h1e)) begin
-        sizing_allowed[p] = 1'b0;
+        allowed = 1'b0;
       end
       if (view_role == 1'b1 && view_space == 2'd1) begin
-        sizing_allowed[p] = 1'b0;
+        allowed = 1'b0;
       end
 
       // Look up the class enable
-      case (sizing_class[p])
-        CLASS_STREAM:   sizing_enabled[p] = view_enable[0];
-        CLASS_CRYPTO:   sizing_enabled[p] = view_enable[1];
-        CLASS_DATAGRAM: sizing_enabled[p] = view_enable[2];
-        CLASS_ACK:      sizing_enabled[p] = view_enable[3];
-        CLASS_CONTROL:  sizing_enabled[p] = view_enable[4];
-        default:        sizing_enabled[p] = 1'b1;
+      case (class_outcome)
+        OUTCOME_STREAM:   enabled = view_enable[0];
+        OUTCOME_CRYPTO:   enabled = view_enable[1];
+        OUTCOME_DATAGRAM: enabled = view_enable[2];
+        OUTCOME_ACK:      enabled = view_enable[3];
+        OUTCOME_CONTROL:  enabled = view_enable[4];
+        default:          enabled = 1'b1;
       endcase
 
-      // Add the data or the token to the sized prefix
-      sizing_prefix[p] = prefix;
-      sizing_sized[p]  = (prefix <= 5'd17);
-      sizing_length[p] = 15'(prefix) + 15'(field_value) + 15'(field_extra);
-      if (field_over) begin
-        sizing_length[p][14] = 1'b1;
-      end
-
-      // Count the padding run, type byte included
-      zero_run  = 5'd1;
-      zero_open = 1'b1;
-      for (int j = 1; j <= 16; j++) begin
-        if (zero_open && view_byte[p+j] == 8'h00) begin
-          zero_run = zero_run + 5'd1;
-        end else begin
-          zero_open = 1'b0;
-        end
-      end
-      sizing_padding[p] = zero_run;
-
-      // Mark the ACK field starts after the type byte
-      sizing_ack_node[p] = '0;
-      for (int y = 1; y <= 8; y++) begin
-        sizing_ack_node[p][y] = window_node[p+1][y];
-      end
-      for (int y = 9; y <= 16; y++) begin
-        sizing_ack_node[p][y] = window_exit[p+1][y];
-        for (int z = 9; z < y; z++) begin
-          if (window_exit[p+1][z] && window_node[p+1+z][y-z]) begin
-            sizing_ack_node[p][y] = 1'b1;
-          end
-        end
-      end
-
-      // Count the fields the ACK needs, from its range count
-      ack_ranges = value_third[p+1][3:0];
-      if (frame_type[0]) begin
-        sizing_ack_fields[p] = 5'd7 + {ack_ranges[3:0], 1'b0};
-        sizing_ack_fits[p]   = ~value_over_third[p+1] & (value_third[p+1] <= 14'd4);
+      if (!defined) begin
+        early_outcome[p] = OUTCOME_ENCODING;
+      end else if (!allowed) begin
+        early_outcome[p] = OUTCOME_VIOLATION;
       end else begin
-        sizing_ack_fields[p] = 5'd4 + {ack_ranges[3:0], 1'b0};
-        sizing_ack_fits[p]   = ~value_over_third[p+1] & (value_third[p+1] <= 14'd6);
+        early_outcome[p] = class_outcome;
       end
+      early_enabled[p] = enabled;
+
+      // Add the data or the token to the sized prefix
+      early_sized[p]  = (prefix_end <= 6'(p + 17));
+      early_header[p] = 5'(prefix_end - 6'(p));
+      early_end[p]    = 15'(prefix_end) + 15'(field_value) + 15'(field_extra);
+      early_carries[p] = (field_value != 14'd0) | field_over;
+      if (field_over) begin
+        early_end[p][14] = 1'b1;
+      end
+
+      // Pad the end with the zero run instead for PADDING
+      if (frame_type == 8'h00) begin
+        early_end[p]    = 15'(p) + 15'(padding_run[p]);
+        early_header[p] = padding_run[p];
+      end
+
+      // Walk the ACK fields: four fixed ones, then one range pair and the ECN
+      // counts here, the other range pairs in stage 2
+      ranges     = value_third[p+1][2:0];
+      count_fits = ~value_over_third[p+1] & (value_third[p+1] <= (frame_type[0] ? 14'd4 : 14'd6));
+      walk       = after_four[6*(p+1) +: 6];
+      if (ranges[0]) begin
+        walk = table_at(after_two, walk, p + 5, p + 15);
+      end
+      if (frame_type[0]) begin
+        walk = table_at(after_three, walk, p + 5, p + 14);
+      end
+      early_walk[p]  = count_fits ? walk : BEYOND;
+      early_pairs[p] = ranges[2:1];
     end
   end
 
-  // Hold the sizing results
-  logic        size_valid;
-  logic        size_last;
-  logic [13:0] size_offset;
-  logic [13:0] size_remaining;
-  logic [1:0]  size_space;
-  logic [15:0] size_tag;
-  logic [383:0] size_data;
+  // Hold the stage 1 results
+  logic         first_valid;
+  logic         first_last;
+  logic [13:0]  first_offset;
+  logic [13:0]  first_remaining;
+  logic [1:0]   first_space;
+  logic [15:0]  first_tag;
+  logic [383:0] first_data;
+  logic [56*6-1:0] first_after_four;
+  logic [3:0]   first_outcome [32];
+  logic         first_enabled [32];
+  logic         first_to_end  [32];
+  logic         first_large   [32];
+  logic         first_sized   [32];
+  logic         first_ack     [32];
+  logic [4:0]   first_header  [32];
+  logic [14:0]  first_end     [32];
+  logic [5:0]   first_walk    [32];
+  logic [1:0]   first_pairs   [32];
+  logic         first_carries [32];
 
   always_ff @(posedge clk) begin
     if (rst_logic) begin
-      size_valid <= 1'b0;
+      first_valid <= 1'b0;
     end else if (advance) begin
-      size_valid <= view_valid;
+      first_valid <= view_valid;
     end
   end
 
-  logic size_clock;
-  qfp_clock_gate u_size_gate (
+  logic first_clock;
+  qfp_clock_gate u_first_gate (
     .clk        (clk),
     .enable     (advance & view_valid),
     .test_enable(scan_en),
-    .gated_clk  (size_clock)
+    .gated_clk  (first_clock)
   );
 
-  always_ff @(posedge size_clock) begin
-    size_last      <= view_last;
-    size_offset    <= view_offset;
-    size_remaining <= view_remaining;
-    size_space     <= view_space;
-    size_tag       <= view_tag;
-    size_data      <= view_data;
+  always_ff @(posedge first_clock) begin
+    first_last       <= view_last;
+    first_offset     <= view_offset;
+    first_remaining  <= view_remaining;
+    first_space      <= view_space;
+    first_tag        <= view_tag;
+    first_data       <= view_data;
+    first_after_four <= after_four;
     for (int p = 0; p < 32; p++) begin
-      size_class[p]      <= sizing_class[p];
-      size_defined[p]    <= sizing_defined[p];
-      size_allowed[p]    <= sizing_allowed[p];
-      size_enabled[p]    <= sizing_enabled[p];
-      size_sized[p]      <= sizing_sized[p];
-      size_to_end[p]     <= sizing_to_end[p];
-      size_large[p]      <= sizing_large[p];
-      size_ack[p]        <= sizing_ack[p];
-      size_prefix[p]     <= sizing_prefix[p];
-      size_length[p]     <= sizing_length[p];
-      size_padding[p]    <= sizing_padding[p];
-      size_ack_node[p]   <= sizing_ack_node[p];
-      size_ack_fields[p] <= sizing_ack_fields[p];
-      size_ack_fits[p]   <= sizing_ack_fits[p];
+      first_outcome[p] <= early_outcome[p];
+      first_enabled[p] <= early_enabled[p];
+      first_to_end[p]  <= early_to_end[p];
+      first_large[p]   <= early_large[p];
+      first_sized[p]   <= early_sized[p];
+      first_ack[p]     <= early_ack[p];
+      first_header[p]  <= early_header[p];
+      first_end[p]     <= early_end[p];
+      first_walk[p]    <= early_walk[p];
+      first_pairs[p]   <= early_pairs[p];
+      first_carries[p] <= early_carries[p];
     end
   end
 
-  // Stage 2: ACK length, checks and outcome
+  // Stage 2: the other ACK range pairs and the checks
 
   logic [3:0]  checking_outcome [32];
-  logic [13:0] checking_length  [32];
+  logic [13:0] checking_end     [32];
   logic [4:0]  checking_header  [32];
+  logic        checking_ack     [32];
+  logic        checking_carries [32];
 
   always_comb begin
     for (int p = 0; p < 32; p++) begin
-      logic [14:0] left;
-      logic [16:0] rank;
-      logic [4:0]  ack_end;
-      logic        ack_sized;
-      logic        sized;
-      logic [14:0] length;
+      logic [5:0]  walk;
+      logic        short_packet;
       logic        fits;
-      logic [4:0]  padding;
       logic        short_frame;
+      logic [14:0] frame_end;
+      logic [14:0] packet_end;
 
-      left = 15'(size_remaining) - 15'(p);
-
-      // Find the end of the last ACK field by a running one-hot count
-      rank      = 17'd1;
-      ack_end   = '0;
-      ack_sized = 1'b0;
-      for (int y = 1; y <= 16; y++) begin
-        if (size_ack_node[p][y]) begin
-          rank = rank << 1;
-        end
-        if (size_ack_node[p][y] && rank[size_ack_fields[p]]) begin
-          ack_end   = 5'(y);
-          ack_sized = 1'b1;
-        end
+      // Finish the ACK walk with two and four more range pairs
+      walk = first_walk[p];
+      if (first_pairs[p][0]) begin
+        walk = table_at(first_after_four, walk, p + 5, p + 13);
       end
-      ack_sized = ack_sized & size_ack_fits[p];
-
-      // Pick the sized length
-      if (size_ack[p]) begin
-        sized  = ack_sized;
-        length = 15'(ack_end) + 15'd1;
-      end else begin
-        sized  = size_sized[p];
-        length = size_length[p];
+      if (first_pairs[p][1]) begin
+        walk = table_at(first_after_four, walk, p + 5, p + 9);
+        walk = table_at(first_after_four, walk, p + 9, p + 13);
       end
-      if (size_to_end[p]) begin
-        fits = (15'(size_prefix[p]) <= left);
-      end else begin
-        fits = (length <= left);
-      end
-      padding = (15'(size_padding[p]) <= left) ? size_padding[p] : left[4:0];
-      short_frame = (length <= 15'd12);
 
-      // Apply the checks in order
-      if (!size_defined[p]) begin
-        checking_outcome[p] = OUTCOME_ENCODING;
-      end else if (!size_allowed[p]) begin
-        checking_outcome[p] = OUTCOME_VIOLATION;
-      end else if (!sized && left < 15'd17) begin
-        checking_outcome[p] = OUTCOME_ENCODING;
-      end else if (!sized) begin
-        checking_outcome[p] = OUTCOME_EXCEPTION;
+      // Apply the checks in order; ACK frames finish in stage 3
+      packet_end   = 15'(first_remaining);
+      frame_end    = first_end[p];
+      short_packet = (packet_end < 15'(p + 17));
+      fits         = first_to_end[p] ? (15'(p) + 15'(first_header[p]) <= packet_end) : (frame_end <= packet_end);
+      short_frame  = (frame_end <= 15'(p + 12));
+      checking_ack[p] = 1'b0;
+
+      // Note whether a STREAM, CRYPTO or DATAGRAM frame carries data
+      checking_carries[p] = first_to_end[p] ? (15'(p) + 15'(first_header[p]) < packet_end) : first_carries[p];
+
+      if (first_outcome[p] == OUTCOME_ENCODING || first_outcome[p] == OUTCOME_VIOLATION) begin
+        checking_outcome[p] = first_outcome[p];
+      end else if (first_outcome[p] == OUTCOME_PAD) begin
+        checking_outcome[p] = OUTCOME_PAD;
+      end else if (first_ack[p]) begin
+        checking_outcome[p] = first_enabled[p] ? OUTCOME_ACK : OUTCOME_DROP;
+        checking_ack[p]     = 1'b1;
+      end else if (!first_sized[p]) begin
+        checking_outcome[p] = short_packet ? OUTCOME_ENCODING : OUTCOME_EXCEPTION;
       end else if (!fits) begin
         checking_outcome[p] = OUTCOME_ENCODING;
-      end else if (size_large[p]) begin
+      end else if (first_large[p]) begin
         checking_outcome[p] = OUTCOME_EXCEPTION;
-      end else if (size_class[p] == CLASS_PAD) begin
-        checking_outcome[p] = OUTCOME_PAD;
-      end else if (!size_enabled[p]) begin
+      end else if (!first_enabled[p]) begin
         checking_outcome[p] = OUTCOME_DROP;
+      end else if (first_outcome[p] == OUTCOME_CONTROL && !short_frame) begin
+        checking_outcome[p] = OUTCOME_LONG;
       end else begin
-        case (size_class[p])
-          CLASS_STREAM:   checking_outcome[p] = OUTCOME_STREAM;
-          CLASS_CRYPTO:   checking_outcome[p] = OUTCOME_CRYPTO;
-          CLASS_DATAGRAM: checking_outcome[p] = OUTCOME_DATAGRAM;
-          CLASS_ACK:      checking_outcome[p] = short_frame ? OUTCOME_ACK : OUTCOME_LONG;
-          default:        checking_outcome[p] = short_frame ? OUTCOME_CONTROL : OUTCOME_LONG;
-        endcase
+        checking_outcome[p] = first_outcome[p];
       end
 
-      // Give the frame and header lengths
-      case (checking_outcome[p])
-        OUTCOME_PAD: begin
-          checking_length[p] = 14'(padding);
-          checking_header[p] = padding;
-        end
-        OUTCOME_EXCEPTION, OUTCOME_ENCODING, OUTCOME_VIOLATION: begin
-          checking_length[p] = left[13:0];
-          checking_header[p] = 5'd1;
-        end
-        default: begin
-          checking_length[p] = size_to_end[p] ? left[13:0] : length[13:0];
-          checking_header[p] = size_ack[p] ? length[4:0] : size_prefix[p];
-        end
-      endcase
+      // Give the frame end and header length
+      if (checking_ack[p]) begin
+        checking_end[p]    = 14'(walk);
+        checking_header[p] = 5'd1;
+      end else if (checking_outcome[p] == OUTCOME_PAD) begin
+        checking_end[p]    = (frame_end <= packet_end) ? frame_end[13:0] : first_remaining;
+        checking_header[p] = 5'(checking_end[p] - 14'(p));
+      end else if (checking_outcome[p] == OUTCOME_EXCEPTION || checking_outcome[p] == OUTCOME_ENCODING
+                   || checking_outcome[p] == OUTCOME_VIOLATION || first_to_end[p]) begin
+        checking_end[p]    = first_remaining;
+        checking_header[p] = (checking_outcome[p] == OUTCOME_EXCEPTION || checking_outcome[p] == OUTCOME_ENCODING
+                              || checking_outcome[p] == OUTCOME_VIOLATION) ? 5'd1 : first_header[p];
+      end else begin
+        checking_end[p]    = frame_end[13:0];
+        checking_header[p] = first_header[p];
+      end
     end
   end
 
-  // Hold the checked outcomes
-  logic        check_valid;
-  logic        check_last;
-  logic [13:0] check_offset;
-  logic [13:0] check_remaining;
-  logic [1:0]  check_space;
-  logic [15:0] check_tag;
-  logic [383:0] check_data;
-  logic [3:0]  check_outcome [32];
-  logic [13:0] check_length  [32];
-  logic [4:0]  check_header  [32];
+  // Hold the stage 2 results
+  logic         second_valid;
+  logic         second_last;
+  logic [13:0]  second_offset;
+  logic [13:0]  second_remaining;
+  logic [1:0]   second_space;
+  logic [15:0]  second_tag;
+  logic [383:0] second_data;
+  logic [3:0]   second_outcome [32];
+  logic [13:0]  second_end     [32];
+  logic [4:0]   second_header  [32];
+  logic         second_ack     [32];
+  logic         second_carries [32];
 
   always_ff @(posedge clk) begin
     if (rst_logic) begin
-      check_valid <= 1'b0;
+      second_valid <= 1'b0;
     end else if (advance) begin
-      check_valid <= size_valid;
+      second_valid <= first_valid;
     end
   end
 
-  logic check_clock;
-  qfp_clock_gate u_check_gate (
+  logic second_clock;
+  qfp_clock_gate u_second_gate (
     .clk        (clk),
-    .enable     (advance & size_valid),
+    .enable     (advance & first_valid),
     .test_enable(scan_en),
-    .gated_clk  (check_clock)
+    .gated_clk  (second_clock)
   );
 
-  always_ff @(posedge check_clock) begin
-    check_last      <= size_last;
-    check_offset    <= size_offset;
-    check_remaining <= size_remaining;
-    check_space     <= size_space;
-    check_tag       <= size_tag;
-    check_data      <= size_data;
+  always_ff @(posedge second_clock) begin
+    second_last      <= first_last;
+    second_offset    <= first_offset;
+    second_remaining <= first_remaining;
+    second_space     <= first_space;
+    second_tag       <= first_tag;
+    second_data      <= first_data;
     for (int p = 0; p < 32; p++) begin
-      check_outcome[p] <= checking_outcome[p];
-      check_length[p]  <= checking_length[p];
-      check_header[p]  <= checking_header[p];
+      second_outcome[p] <= checking_outcome[p];
+      second_end[p]     <= checking_end[p];
+      second_header[p]  <= checking_header[p];
+      second_ack[p]     <= checking_ack[p];
+      second_carries[p] <= checking_carries[p];
     end
   end
 
-  // Stage 3: successors, queues and second successors
+  // Stage 3: ACK outcome, successors and queues
 
-  logic [23:0] successor [32];
-  logic [5:0]  queue     [32];
-  logic [23:0] second    [32];
-  logic [5:0]  queue_successor [32];
-  logic [5:0]  queue_second    [32];
+  logic [3:0]  final_outcome [32];
+  logic [13:0] final_end     [32];
+  logic [4:0]  final_header  [32];
+  logic [13:0] final_length  [32];
+  logic [5:0]  data_start    [32];
+  logic        end_out       [32];
+  logic [1:0]  payload_rest  [32];
+  logic [6:0]  successor     [32];
+  logic [5:0]  queue         [32];
 
-  // Build each position's successor record
   always_comb begin
     for (int p = 0; p < 32; p++) begin
-      logic [14:0] next;
+      logic        short_packet;
       logic        leaves;
       logic [1:0]  payload;
-      logic [5:0]  data_start;
-      logic        has_data;
-      logic        data_here;
       logic        whole;
-      logic [13:0] carry;
+      logic        has_data;
 
-      next   = 15'(p) + 15'(check_length[p]);
-      leaves = (next >= 15'd32) | (next >= 15'(check_remaining));
-      whole  = (check_outcome[p] == OUTCOME_LONG) | (check_outcome[p] == OUTCOME_EXCEPTION);
-      case (check_outcome[p])
-        OUTCOME_STREAM, OUTCOME_CRYPTO:                       payload = 2'd1;
-        OUTCOME_DATAGRAM, OUTCOME_LONG, OUTCOME_EXCEPTION:    payload = 2'd2;
-        default:                                              payload = 2'd0;
-      endcase
-      data_start = whole ? 6'(p) : 6'(p) + 6'(check_header[p]);
-      has_data   = (payload != 2'd0) & (next > 15'(data_start));
-      data_here  = has_data & (data_start < 6'd32);
-
-      // Keep the skip into the next beat for frames that leave this one
-      carry = next[13:0] - 14'd32;
-      successor[p] = '0;
-      if (leaves) begin
-        successor[p][13:0] = carry;
-        successor[p][14]   = 1'b1;
-        successor[p][15]   = (next >= 15'd64);
-        if (has_data && next > 15'd32) begin
-          successor[p][17:16] = payload;
-          successor[p][22:18] = data_start[5] ? data_start[4:0] : 5'd0;
-          successor[p][23]    = data_start[5];
+      // Finish the ACK checks from its end
+      short_packet     = (second_remaining < 14'(p + 17));
+      final_outcome[p] = second_outcome[p];
+      final_end[p]     = second_end[p];
+      final_header[p]  = second_header[p];
+      if (second_ack[p]) begin
+        if (second_end[p] > 14'(p + 17)) begin
+          final_outcome[p] = short_packet ? OUTCOME_ENCODING : OUTCOME_EXCEPTION;
+          final_end[p]     = second_remaining;
+        end else if (second_end[p] > second_remaining) begin
+          final_outcome[p] = OUTCOME_ENCODING;
+          final_end[p]     = second_remaining;
+        end else if (second_outcome[p] == OUTCOME_ACK && second_end[p] > 14'(p + 12)) begin
+          final_outcome[p] = OUTCOME_LONG;
+          final_header[p]  = 5'(second_end[p] - 14'(p));
+        end else begin
+          final_header[p]  = 5'(second_end[p] - 14'(p));
         end
-      end else begin
-        successor[p][4:0] = next[4:0];
       end
+      final_length[p] = final_end[p] - 14'(p);
+
+      // Build the successor record: skips the next beat, leaves, next start
+      leaves       = (final_end[p] >= 14'd32) | (final_end[p] >= second_remaining);
+      successor[p] = {(final_end[p] >= 14'd64), leaves, final_end[p][4:0]};
+      end_out[p]   = (final_end[p] >= 14'd32);
+
+      // Locate the payload
+      whole = (final_outcome[p] == OUTCOME_LONG) | (final_outcome[p] == OUTCOME_EXCEPTION);
+      case (final_outcome[p])
+        OUTCOME_STREAM, OUTCOME_CRYPTO:                    payload = 2'd1;
+        OUTCOME_DATAGRAM, OUTCOME_LONG, OUTCOME_EXCEPTION: payload = 2'd2;
+        default:                                           payload = 2'd0;
+      endcase
+      // Frames sent whole always carry data from a start inside the packet
+      data_start[p]   = whole ? 6'(p) : 6'(p) + 6'(final_header[p]);
+      has_data        = (payload != 2'd0) & (whole | second_carries[p]);
+      payload_rest[p] = (has_data && final_end[p] > 14'd32) ? payload : 2'd0;
 
       // Mark the queues written in this beat, ordered sd, sp, dd, dp, ack, ctl
       queue[p] = '0;
-      case (check_outcome[p])
+      case (final_outcome[p])
         OUTCOME_STREAM, OUTCOME_CRYPTO: begin
           queue[p][0] = 1'b1;
-          queue[p][1] = data_here;
+          queue[p][1] = has_data & ~data_start[p][5];
         end
         OUTCOME_DATAGRAM, OUTCOME_LONG, OUTCOME_EXCEPTION: begin
           queue[p][2] = 1'b1;
-          queue[p][3] = data_here;
+          queue[p][3] = has_data & ~data_start[p][5];
         end
         OUTCOME_ACK: begin
           queue[p][4] = 1'b1;
@@ -711,33 +728,22 @@ module qfp_position_decoder (
     end
   end
 
-  // Follow each successor one more frame
+  // Follow each successor one more frame; a record that leaves is kept
+  logic [6:0] second      [32];
+  logic [5:0] queue_after [32];
   always_comb begin
     for (int p = 0; p < 32; p++) begin
-      second[p]          = successor[p];
-      queue_successor[p] = '0;
-      if (!successor[p][14]) begin
-        second[p] = '0;
-        for (int q = p + 1; q < 32; q++) begin
-          if (successor[p][4:0] == 5'(q)) begin
-            second[p]          = second[p] | successor[q];
-            queue_successor[p] = queue_successor[p] | queue[q];
-          end
+      second[p]      = '0;
+      queue_after[p] = '0;
+      for (int q = p + 1; q < 32; q++) begin
+        if (successor[p][4:0] == 5'(q)) begin
+          second[p]      = second[p] | successor[q];
+          queue_after[p] = queue_after[p] | queue[q];
         end
       end
-    end
-  end
-
-  // Take the queues of the second successor from the successor's own
-  always_comb begin
-    for (int p = 0; p < 32; p++) begin
-      queue_second[p] = '0;
-      if (!successor[p][14]) begin
-        for (int q = p + 1; q < 32; q++) begin
-          if (successor[p][4:0] == 5'(q)) begin
-            queue_second[p] = queue_second[p] | queue_successor[q];
-          end
-        end
+      if (successor[p][5]) begin
+        second[p]      = successor[p];
+        queue_after[p] = '0;
       end
     end
   end
@@ -747,34 +753,36 @@ module qfp_position_decoder (
     if (rst_logic) begin
       decode_valid <= 1'b0;
     end else if (advance) begin
-      decode_valid <= check_valid;
+      decode_valid <= second_valid;
     end
   end
 
   logic decode_clock;
   qfp_clock_gate u_decode_gate (
     .clk        (clk),
-    .enable     (advance & check_valid),
+    .enable     (advance & second_valid),
     .test_enable(scan_en),
     .gated_clk  (decode_clock)
   );
 
   always_ff @(posedge decode_clock) begin
-    decode_last   <= check_last;
-    decode_offset <= check_offset;
-    decode_space  <= check_space;
-    decode_tag    <= check_tag;
-    decode_data   <= check_data;
+    decode_last   <= second_last;
+    decode_offset <= second_offset;
+    decode_space  <= second_space;
+    decode_tag    <= second_tag;
+    decode_data   <= second_data;
     for (int p = 0; p < 32; p++) begin
-      decode_start[p]                   <= (15'(p) < 15'(check_remaining));
-      decode_outcome[4*p +: 4]          <= check_outcome[p];
-      decode_length[14*p +: 14]         <= check_length[p];
-      decode_header[5*p +: 5]           <= check_header[p];
-      decode_queue[6*p +: 6]            <= queue[p];
-      decode_queue_successor[6*p +: 6]  <= queue_successor[p];
-      decode_queue_second[6*p +: 6]     <= queue_second[p];
-      decode_successor[24*p +: 24]      <= successor[p];
-      decode_second[24*p +: 24]         <= second[p];
+      decode_start[p]                  <= (14'(p) < second_remaining);
+      decode_outcome[4*p +: 4]         <= final_outcome[p];
+      decode_header[5*p +: 5]          <= final_header[p];
+      decode_length[14*p +: 14]        <= final_length[p];
+      decode_data_start[6*p +: 6]      <= data_start[p];
+      decode_end_out[p]                <= end_out[p];
+      decode_payload[2*p +: 2]         <= payload_rest[p];
+      decode_queue[6*p +: 6]           <= queue[p];
+      decode_queue_successor[6*p +: 6] <= queue_after[p];
+      decode_successor[7*p +: 7]       <= successor[p];
+      decode_second[7*p +: 7]          <= second[p];
     end
   end
 
