@@ -592,6 +592,8 @@ is passed on unchanged. No response ever needs a slot of its own.
    * - any other request, such as an unknown address or a write to ``ID``
      - ERROR, data 0
 
+An unknown address is refused with ERROR before any BUSY.
+
 FETCH ignores its address. A completed snapshot can be fetched again until the
 next SNAPSHOT starts. A snapshot completes within 8 ``ring_clk`` cycles of its
 request while ``clk`` runs. Its value is the counter at some ``clk`` edge
@@ -674,14 +676,17 @@ cleared by ``rst_n``. Read a counter with SNAPSHOT, then FETCH.
    * - 0x0d
      - beats dropped for a missing ``in_sop``
    * - 0x0e
-     - cycles a beat was held for more starts than slots
+     - cycles a beat was held while more of its starts remained than there
+       are slots
    * - 0x0f
-     - cycles a beat was held for a second frame to one queue
+     - other cycles a beat was held for a second frame to one queue
    * - 0x10
-     - cycles a beat was held for a full queue
+     - other cycles a beat was held for a full queue
 
 Counters 0x00 to 0x0d count events and are exact. The stall counters 0x0e to
-0x10 depend on the pipeline's timing: each is 0 when its cause never arises.
+0x10 depend on the pipeline's timing. A held cycle counts once, under the
+first cause in the order of the table, and each counter stays 0 while its
+cause never arises.
 
 Resets
 ------
