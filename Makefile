@@ -1,0 +1,145 @@
+# Fetlar-QFP
+
+DESIGN      := fetlar_qfp
+RUN         ?= $(DESIGN)
+NUM_THREADS ?= 4
+RTL_FILES   ?= $(sort $(wildcard rtl/*.sv))
+
+BUILD  := build/$(RUN)
+STAMPS := $(BUILD)/stamps
+KIT    := $(FLOW_HOME)/platforms/asap7
+
+export TECH_DIR    := $(BUILD)/tech
+export RUN_DIR     := $(BUILD)
+export NUM_THREADS
+export TMPDIR      ?= /tmp
+
+OPENROAD := openroad -no_init -exit
+COMMON   := flow/settings.tcl flow/load.tcl $(STAMPS)/tech
+KIT_FILES = $(sort $(wildcard $(KIT)/lib/NLDM/* $(KIT)/lef/*)) $(KIT)/openRoad/make_tracks.tcl $(KIT)/setRC.tcl
+
+# Run one OpenROAD stage with its log
+# $(1) stage folder, $(2) script, $(3) log name, $(4) extra environment
+define openroad_stage
+	@mkdir -p $(BUILD)/$(1)
+	@echo "== $(1): $(2) $(4)"
+	@set -o pipefail; $(4) $(OPENROAD) $(2) 2>&1 | tee $(BUILD)/$(1)/$(3).log > /dev/null || \
+	    { tail -20 $(BUILD)/$(1)/$(3).log; echo "== $(1) failed, see $(BUILD)/$(1)/$(3).log"; exit 1; }
+	@grep -hE '^(floorplan|scan|pdn|place|check)[_a-z]*:' $(BUILD)/$(1)/$(3).log || true
+endef
+
+SHELL := /bin/bash
+
+.PHONY: all tech synth floorplan scan pdn place-global place ci ci-flow check-flow check-floorplan \
+        check-floorplan-bad early clean FORCE
+
+all: place
+
+# Technology set-up
+tech: $(BUILD)/tech/tech.tcl
+
+$(STAMPS)/tech: FORCE
+	@flow/stamp.sh $@ flow/tech.tcl $(KIT_FILES)
+
+$(BUILD)/tech/tech.tcl: $(STAMPS)/tech
+	@echo "== tech"
+	@tclsh flow/tech.tcl $(BUILD)/tech
+
+# Synthesis
+synth: $(BUILD)/synth/netlist.v
+
+$(STAMPS)/synth: $(STAMPS)/tech FORCE
+	@flow/stamp.sh $@ $(STAMPS)/tech flow/settings.tcl flow/synth.tcl $(RTL_FILES)
+
+$(BUILD)/synth/netlist.v: $(STAMPS)/synth | $(BUILD)/tech/tech.tcl
+	@mkdir -p $(BUILD)/synth
+	@echo "== synth: $(words $(RTL_FILES)) RTL files"
+	@set -o pipefail; REPORTS=$(BUILD)/synth NETLIST=$@.tmp RTL_FILES="$(RTL_FILES)" \
+	    yosys -c flow/synth.tcl 2>&1 | tee $(BUILD)/synth/synth.log > /dev/null || \
+	    { tail -20 $(BUILD)/synth/synth.log; echo "== synth failed"; exit 1; }
+	@mv $@.tmp $@
+	@grep -E 'cells$$|Chip area' $(BUILD)/synth/synth_stat.txt
+
+# Floorplan, scan flip-flops and power grid
+floorplan: $(BUILD)/floorplan/floorplan.odb
+
+$(STAMPS)/floorplan: $(BUILD)/synth/netlist.v FORCE
+	@flow/stamp.sh $@ $(COMMON) $< flow/floorplan.tcl constraints/func.sdc
+
+$(BUILD)/floorplan/floorplan.odb: $(STAMPS)/floorplan
+	$(call openroad_stage,floorplan,flow/floorplan.tcl,floorplan)
+
+scan: $(BUILD)/scan/scan.odb
+
+$(STAMPS)/scan: $(BUILD)/floorplan/floorplan.odb FORCE
+	@flow/stamp.sh $@ $(COMMON) $< flow/scan.tcl
+
+$(BUILD)/scan/scan.odb: $(STAMPS)/scan
+	$(call openroad_stage,scan,flow/scan.tcl,scan)
+
+pdn: $(BUILD)/pdn/pdn.odb
+
+$(STAMPS)/pdn: $(BUILD)/scan/scan.odb FORCE
+	@flow/stamp.sh $@ $(COMMON) $< flow/pdn.tcl
+
+$(BUILD)/pdn/pdn.odb: $(STAMPS)/pdn
+	$(call openroad_stage,pdn,flow/pdn.tcl,pdn)
+
+# Placement
+place-global: $(BUILD)/place/global.odb
+
+$(STAMPS)/place-global: $(BUILD)/pdn/pdn.odb FORCE
+	@flow/stamp.sh $@ $(COMMON) $< flow/place_global.tcl constraints/func.sdc
+
+$(BUILD)/place/global.odb: $(STAMPS)/place-global
+	$(call openroad_stage,place,flow/place_global.tcl,global)
+
+place: $(BUILD)/place/detail.odb
+
+$(STAMPS)/place-detail: $(BUILD)/place/global.odb FORCE
+	@flow/stamp.sh $@ $(COMMON) $< flow/place_detail.tcl constraints/func.sdc
+
+$(BUILD)/place/detail.odb: $(STAMPS)/place-detail
+	$(call openroad_stage,place,flow/place_detail.tcl,detail)
+
+# Checks for CI
+# ci-flow stops after global placement and holds the result to the flow's rules and targets.
+ci-flow: check-flow check-floorplan
+
+check-flow: $(BUILD)/place/global.odb
+	$(call openroad_stage,check,scripts/check_flow.tcl,flow_func,MODE=func)
+	$(call openroad_stage,check,scripts/check_flow.tcl,flow_shift,MODE=shift)
+
+CHECK_DB ?= $(BUILD)/place/global.odb
+
+check-floorplan: $(CHECK_DB)
+	@mkdir -p $(BUILD)/check
+	@echo "== check-floorplan: $(CHECK_DB)"
+	@set -o pipefail; CHECK_DB=$(CHECK_DB) $(OPENROAD) scripts/check_floorplan.tcl 2>&1 | \
+	    tee $(BUILD)/check/floorplan.log | grep -E '^check'
+
+# Show that the floorplan check fails on a bad floorplan
+check-floorplan-bad: $(BUILD)/tech/tech.tcl
+	@mkdir -p $(BUILD)/check
+	@echo "== check-floorplan-bad: tests/cases/bad_floorplan.def must fail"
+	@CHECK_DEF=tests/cases/bad_floorplan.def $(OPENROAD) scripts/check_floorplan.tcl > $(BUILD)/check/bad.log 2>&1; \
+	    status=$$?; grep -E '^check' $(BUILD)/check/bad.log; \
+	    if [ $$status -eq 0 ]; then echo "== the check passed a bad floorplan"; exit 1; fi; \
+	    grep -q '^check: FAIL' $(BUILD)/check/bad.log || { echo "== the check broke instead of failing"; exit 1; }; \
+	    echo "== the check failed as it must"
+
+# Early sign-off on a placed database
+EARLY_DB ?= $(BUILD)/place/global.odb
+
+early: $(EARLY_DB)
+	@mkdir -p $(BUILD)/check
+	@echo "== early: $(EARLY_DB)"
+	@set -o pipefail; signoff run signoff/$(DESIGN).toml -j $(NUM_THREADS) --out $(BUILD)/early --early $(EARLY_DB) 2>&1 | tee $(BUILD)/check/early.log | tail -40
+
+# Everything CI runs from the flow
+ci: ci-flow check-floorplan-bad early
+
+clean:
+	rm -rf $(BUILD)
+
+FORCE:

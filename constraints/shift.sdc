@@ -1,0 +1,57 @@
+# Fetlar-QFP scan shift mode
+
+# Units are ps and fF, from the cell libraries
+
+# clk
+create_clock -name clk -period 10000 [get_ports clk]
+set_clock_uncertainty -setup 30 [get_clocks clk]
+set_clock_uncertainty -hold 8 [get_clocks clk]
+
+# ring_clk
+# The tester drives both shift clocks in phase from one source, so they are timed together here.
+create_clock -name ring_clk -period 10000 [get_ports ring_clk]
+set_clock_uncertainty -setup 30 [get_clocks ring_clk]
+set_clock_uncertainty -hold 8 [get_clocks ring_clk]
+
+# Hold shift
+# Shift selects the scan inputs and opens every clock gate, with both resets released.
+set_case_analysis 1 [get_ports scan_en]
+set_case_analysis 1 [get_ports rst_n]
+set_case_analysis 1 [get_ports ring_rst_n]
+
+# Derate for on-chip variation
+set_timing_derate -early -cell_delay 0.95
+set_timing_derate -late -cell_delay 1.05
+set_timing_derate -early -net_delay 0.95
+set_timing_derate -late -net_delay 1.05
+
+# Derate the SRAMs further
+# The macros have a typical view only, so their arcs take 10% each way at every corner.
+set sram_cells [get_lib_cells {*/fakeram7_64x256 */fakeram_256x64 */fakeram7_256x32 */fakeram_256x128}]
+set_timing_derate -early -cell_delay 0.90 $sram_cells
+set_timing_derate -late -cell_delay 1.10 $sram_cells
+
+# Drive and load every port
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+set_load 5 [all_outputs]
+
+# Count port budgets from the registers' mean clock arrival
+source /opt/signoff/sdc.tcl
+set clk_outside [at_mean_arrival clk]
+set ring_outside [at_mean_arrival ring_clk]
+
+# Ports of the clk domain
+set clk_inputs [get_ports {in_valid in_data[*] in_sop in_len[*] in_space[*] in_tag[*] scan_en scan_in[*] rst_n q_*_ready tx_in[*]}]
+set clk_outputs [get_ports {in_ready scan_out[*] q_*_valid q_*_data[*] tx_out[*]}]
+set_input_delay {*}$clk_outside -max 4000 $clk_inputs
+set_input_delay {*}$clk_outside -min 0 $clk_inputs
+set_output_delay {*}$clk_outside -max 4000 $clk_outputs
+set_output_delay {*}$clk_outside -min 0 $clk_outputs
+
+# Ports of the ring domain
+set ring_inputs [get_ports {ring_in_valid ring_in_data[*] ring_rst_n}]
+set ring_outputs [get_ports {ring_out_valid ring_out_data[*]}]
+set_input_delay {*}$ring_outside -max 4000 $ring_inputs
+set_input_delay {*}$ring_outside -min 0 $ring_inputs
+set_output_delay {*}$ring_outside -max 4000 $ring_outputs
+set_output_delay {*}$ring_outside -min 0 $ring_outputs

@@ -1,0 +1,30 @@
+# Fetlar-QFP detailed placement
+
+source flow/load.tcl
+read_db $run_dir/place/global.odb
+read_constraints $design(func_sdc)
+set_wires_and_cells
+estimate_parasitics -placement
+
+# Repair slew, capacitance and fanout
+repair_design
+
+# Repair setup at the placement margin
+allow_vt $place(repair_vt)
+repair_timing -setup -setup_margin $place(setup_margin)
+
+# Legalize
+# Cells crowded into the column's pair channels by global placement must move further than the
+# default 27 um to find a row, so the reach is 108 um each way. A failed run keeps its database.
+if {[catch {detailed_placement -max_displacement {108 108}} message]} {
+    write_db $run_dir/place/detail-failed.odb
+    error $message
+}
+optimize_mirroring
+check_placement -verbose
+
+estimate_parasitics -placement
+report_stage place_detail
+
+write_db $run_dir/place/detail.odb
+puts "place: wrote $run_dir/place/detail.odb"
