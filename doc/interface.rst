@@ -496,7 +496,7 @@ dropped for lack of room.
 Throughput and latency
 ----------------------
 
-A beat takes one cycle, except where it starts more frames than the four
+A beat takes one cycle, except where it starts more frames than the three
 extraction slots can take, or where it brings one queue a second frame within
 two cycles. Such a beat is held for another cycle.
 

@@ -1,7 +1,7 @@
 // Fetlar-QFP top
 
 module fetlar_qfp #(
-  parameter int SLOTS       = 4,
+  parameter int SLOTS       = 3,
   parameter int SCAN_CHAINS = 32
 ) (
   input  logic                   clk,

@@ -51,7 +51,7 @@ package qfp_reference_model;
   localparam int ERROR_PROTOCOL_VIOLATION = 'h0a;
 
   localparam int REACH = 17;
-  localparam int SLOT_COUNT = 4;
+  localparam int SLOT_COUNT = 3;
   localparam int ENTRY_BYTES = 12;
 
   typedef enum int {
@@ -569,8 +569,8 @@ package qfp_reference_model;
     endfunction
 
     // Find the stall causes that are certain within the packet. A beat with
-    // more starts than slots counts only where it meets no queue twice, since
-    // its held cycles may otherwise be counted as conflicts.
+    // more starts than slots always holds as a slot stall first, so a
+    // conflict is certain only in a beat that fits the slots.
     function void find_causes();
       int writes[QUEUE_COUNT];
       int queue;
@@ -584,8 +584,8 @@ package qfp_reference_model;
           if (queue >= 0) writes[queue]++;
         end
         foreach (writes[q]) if (writes[q] > 1) conflict = 1;
-        if (conflict) result.conflict_cause = 1;
-        else if (result.starts_per_beat[b] > SLOT_COUNT) result.slots_cause = 1;
+        if (result.starts_per_beat[b] > SLOT_COUNT) result.slots_cause = 1;
+        else if (conflict) result.conflict_cause = 1;
         if (result.starts_per_beat[b] > SLOT_COUNT) result.slots_possible = 1;
       end
     endfunction
