@@ -34,7 +34,7 @@ queues.
    * - input register and look-ahead (waits for the next beat)
      - 2
    * - position decoder
-     - 2 to 3
+     - 3
    * - boundary resolver, first issue of the beat
      - 1
    * - further issues of a beat with many starts (at most 3 for the worst
@@ -47,7 +47,7 @@ queues.
    * - queue, empty, to its output register
      - 1
    * - total
-     - 11 to 15
+     - 12 to 15
 
 Cycle budget
 ~~~~~~~~~~~~
@@ -142,8 +142,8 @@ The parse pipeline runs on ``clk`` from west to east:
    * - Input port
      - ``qfp_input``
      - 1
-     - input register and skid buffer, packet framing, per-packet
-       configuration, ``in_ready``
+     - input register, packet framing, per-packet configuration,
+       ``in_ready`` from the resolver's hold
    * - Look-ahead
      - ``qfp_lookahead``
      - 1
@@ -151,7 +151,7 @@ The parse pipeline runs on ``clk`` from west to east:
        forms the 48-byte view (beat plus 16 bytes)
    * - Position decoder
      - ``qfp_position_decoder``
-     - 2
+     - 3
      - 32 decoder cells: outcome, header length, frame length, successor and
        second successor of every position
    * - Boundary resolver
