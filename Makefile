@@ -31,7 +31,7 @@ endef
 SHELL := /bin/bash
 
 .PHONY: all tech synth floorplan scan pdn place-global place ci ci-flow check-flow check-floorplan \
-        check-floorplan-bad early clean FORCE
+        check-floorplan-bad early ci-function clean FORCE
 
 all: place
 
@@ -136,8 +136,15 @@ early: $(EARLY_DB)
 	@echo "== early: $(EARLY_DB)"
 	@set -o pipefail; signoff run signoff/$(DESIGN).toml -j $(NUM_THREADS) --out $(BUILD)/early --early $(EARLY_DB) 2>&1 | tee $(BUILD)/check/early.log | tail -40
 
-# Everything CI runs from the flow
-ci: ci-flow check-floorplan-bad early
+# Function checks of the RTL and testbench
+ci-function:
+	@mkdir -p $(BUILD)/check
+	@echo "== ci-function: lock, design, bench, coverage, mutants"
+	@set -o pipefail; signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants \
+	    --out $(BUILD)/ci-function 2>&1 | tee $(BUILD)/check/ci-function.log | tail -40
+
+# Everything CI runs
+ci: ci-function ci-flow check-floorplan-bad early
 
 clean:
 	rm -rf $(BUILD)
