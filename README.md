@@ -1,0 +1,79 @@
+# Fetlar-QFP
+
+Fetlar-QFP is a QUIC frame parser and dispatcher for one 200 Gb/s port of a
+DPU receive pipeline. It takes decrypted packet payload as 32-byte beats,
+finds up to three frame starts a cycle with a position decoder and a boundary
+resolver, and sorts the frames into six queues held in nine SRAM macros:
+stream and datagram descriptors and payload, ACK entries and control entries.
+It also carries the host transmit bus through two register stages and sits on
+the chip's register ring. It is built flat on ASAP7 at 1.0 GHz with our own
+Yosys and OpenROAD flow.
+
+**Status: not signed off.** The RTL, testbench and flow through global
+placement are in place; placement does not meet timing yet, and the clock
+tree, routing and a whole sign-off run are still open. The table below says
+what is closed.
+
+![Layout after global placement, run r02](runs/r02-global-placement.png)
+
+## Targets and results
+
+| Target (from the specification) | Limit | Result | Run |
+|---|---|---|---|
+| Sustained workload | at least 200 Gb/s | 214.5 Gb/s | bench `workload`, commit e2b837b |
+| Latency without contention | at most 16 cycles | 15 cycles | bench `latency`, commit e2b837b |
+| Bench, coverage, mutants | all runs pass; 90% lines and branches; 85% and 70% of mutants | 12 of 12 runs pass; 99.8% lines, 99.6% branches; mutants pass with 7 survivors | signoff `--only bench,coverage,mutants`, commit bb45b50 |
+| Size | about 50,000 placed cells (ceiling 100,000 planned) | 120,952 cells after synthesis, `SLOTS` = 3 | r01 |
+| Main clock | 1.0 GHz at SS, 0.63 V, 100 C with OCV; hold at FF | open: placement not yet legal on this RTL | r02 |
+| Outline | about 1.25:1, 46% at start | 1.250, 46.0% | r02 |
+| Port budgets, exceptions, constrained endpoints | as locked | early sign-off passes | r02 |
+| Signals on M2 to M7, M8 and M9 for power | | flow settings checked in CI | r02 |
+| SLVT share | at most 28% of cells | open | |
+| Scan chains | at most 400 flip-flops, 100 MHz shift | open: flip-flops swapped, chains not stitched | |
+| Static IR drop | within 3% per rail | open | |
+| RC correlation | 10% on 90% of nets over 20 um, 5% in total | open | |
+| Stage margins | at most 80 ps, no more optimistic than extracted slack on 95% of the 1,000 worst endpoints | open: placement margin set to 40 ps | |
+
+The design is flat, so flat timing across a hierarchy does not apply.
+
+## Using it
+
+You need the tools of this machine on the PATH: `signoff`, `yosys` (with
+`read_slang`), `openroad`, `sta`, `verilator`, `iverilog` and `klayout`, and
+ASAP7 as installed in `$FLOW_HOME/platforms/asap7`. `build/` holds every
+result and is rebuilt from the committed files.
+
+The test command, which CI runs, is:
+
+    make ci
+
+It runs signoff's lock, design, bench, coverage and mutant checks, the flow
+through global placement with its checks of constraints, macros, supplies and
+the floorplan, a check that the floorplan check fails on a bad floorplan, and
+`signoff run --early` on the placed database. At full size it takes about an
+hour, well over the 20 minutes aimed at.
+
+Other targets: `make synth`, `floorplan`, `scan`, `pdn`, `place-global`,
+`place`. `RUN=name` picks the build folder and `NUM_THREADS` the thread count
+(4 by default; runs repeat exactly at a fixed count).
+
+## Layout of the repository
+
+| Folder | Contents |
+|---|---|
+| `rtl/` | SystemVerilog, one module a file; top `fetlar_qfp` |
+| `models/` | simulation models of the SRAM macros and the clock gate |
+| `tb/`, `tests/` | testbench, reference model, directed cases, own checks |
+| `constraints/` | SDC for the functional and scan shift modes |
+| `flow/` | technology set-up, synthesis and physical design stages |
+| `scripts/` | the flow's own checks |
+| `signoff/` | sign-off configuration, locked limits and open items |
+| `doc/` | plan, interface specification and design review |
+| `runs/` | run table, run records and layout pictures |
+
+## Documents
+
+- `doc/plan.rst`: the specification's plan: units, budgets, floorplan and clocking.
+- `doc/interface.rst`: everything seen at the ports and registers.
+- `doc/design_review.rst`: the review of the plan and the tests that cover it.
+- `runs/runs.rst`: the run table.
