@@ -123,6 +123,7 @@ proc queue_area {prefix} {
     set seen [dict create]
     foreach object [concat $flops [get_fanin -to $sinks -flat -only_cells -trace_arcs timing]] {
         set inst [sta::sta_to_db_inst $object]
+        if {$inst eq "NULL"} continue
         set cell [$inst getName]
         set master [$inst getMaster]
         set name [$master getName]
