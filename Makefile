@@ -35,6 +35,9 @@ SHELL := /bin/bash
 
 all: place
 
+# Own checks of targets that signoff does not measure
+include flow/checks.mk
+
 # Technology set-up
 tech: $(BUILD)/tech/tech.tcl
 
@@ -144,7 +147,7 @@ ci-function:
 	    --out $(BUILD)/ci-function 2>&1 | tee $(BUILD)/check/ci-function.log | tail -40
 
 # Everything CI runs
-ci: ci-function ci-flow check-floorplan-bad early
+ci: ci-function ci-flow check-floorplan-bad early fourstate fourstate-bad scan-shift-bad slvt-share-bad clock-check-bad
 
 clean:
 	rm -rf $(BUILD)

@@ -1,6 +1,5 @@
 # Scan chain trace
 
-source flow/settings.tcl
 source $::env(TECH_DIR)/tech.tcl
 set netlist $::env(SCAN_NETLIST)
 set out $::env(SCAN_OUT)
@@ -114,6 +113,7 @@ foreach bterm [$block getBTerms] {
 }
 set scan_inputs [lsort -integer -index 0 $scan_inputs]
 if {![llength $scan_inputs]} { error "$netlist has no scan_in port" }
+if {[lindex $scan_inputs end 0] != [llength $scan_inputs] - 1} { error "the scan_in bits of $netlist are not numbered from 0 without gaps" }
 puts "scan-shift: [llength $scan_inputs] scan inputs"
 
 # Trace every chain
@@ -154,6 +154,7 @@ foreach entry $scan_inputs {
     }
     if {$end eq ""} continue
     if {$end ne "scan_out\[$bit\]"} { lappend problems "chain $bit ends at $end" }
+    if {$length == 0} { lappend problems "chain $bit holds no flop" }
     if {$length > $max_length} { lappend problems "chain $bit holds $length flops, over the specification's $max_length" }
     if {[dict size $domains] != 1 || [lindex [dict keys $domains] 0] ni {clk ring_clk}} {
         lappend problems "chain $bit is clocked from [join [dict keys $domains] {, }]"
@@ -189,12 +190,23 @@ foreach row $table {
 }
 close $channel
 set longest 0
-foreach row $table { set longest [expr {max($longest, [lindex $row 1])}] }
-set channel [open $out/chains.mk w]
-puts $channel "SCAN_CHAIN_COUNT := [llength $table]"
-puts $channel "SCAN_LONGEST := $longest"
+foreach row $table {
+    set longest [expr {max($longest, [lindex $row 1])}]
+}
+set channel [open $out/chains.sh w]
+puts $channel "SCAN_CHAIN_COUNT=[llength $table]"
+puts $channel "SCAN_LONGEST=$longest"
 close $channel
 
+# Write empty models of the physical cells
+# Tap, fill and decap cells have supply pins only, so a netlist names them without ports.
+set channel [open $out/physical.v w]
+foreach cell [lsort -unique [concat $tech(cells,tap) $tech(cells,fill)]] {
+    puts $channel "module $cell;\nendmodule\n"
+}
+close $channel
+
+# Judge the trace
 if {[llength $problems]} {
     foreach problem [lrange $problems 0 19] { puts "scan-shift: $problem" }
     if {[llength $problems] > 20} { puts "scan-shift: and [expr {[llength $problems] - 20}] more" }

@@ -1,0 +1,172 @@
+# Fetlar-QFP checks beyond sign-off
+
+CHECKS ?= $(BUILD)/checks
+
+# Stage outputs
+PLACE_DB      ?= $(BUILD)/place/detail.odb
+CTS_DB        ?= $(BUILD)/cts/cts.odb
+GROUTE_DB     ?= $(BUILD)/route/global.odb
+ROUTE_DB      ?= $(BUILD)/route/detail.odb
+FINAL_DB      ?= $(BUILD)/final/final.odb
+FINAL_NETLIST ?= $(BUILD)/final/final.v
+SYNTH_NETLIST ?= $(BUILD)/synth/netlist.v
+
+# Inputs of each check
+SCAN_NETLIST ?= $(FINAL_NETLIST)
+SLVT_DB      ?= $(FINAL_DB)
+CLOCK_DB     ?= $(CTS_DB)
+CLOCK_SDC    ?= constraints/func.sdc
+CLOCK_CORNERS ?= SS FF
+RC_DB        ?= $(ROUTE_DB)
+RC_LAYERS    ?= $(BUILD)/tech/rc.tcl
+MARGIN_SDC   ?= constraints/func.sdc
+MARGIN_SETTINGS ?= flow/settings.tcl
+MARGIN_FINAL_DB ?= $(FINAL_DB)
+MARGIN_STAGES   ?= place cts global_route
+MARGIN_DB_place        ?= $(PLACE_DB)
+MARGIN_DB_cts          ?= $(CTS_DB)
+MARGIN_DB_global_route ?= $(GROUTE_DB)
+MARGIN_KEY_place        ?= place(setup_margin)
+MARGIN_KEY_cts          ?= cts(setup_margin)
+MARGIN_KEY_global_route ?= route(setup_margin)
+FOURSTATE_NETLIST ?= $(SYNTH_NETLIST)
+
+CELL_VERILOG = $(KIT)/verilog/stdcell
+SRAM_MODELS  = $(sort $(wildcard models/fakeram*.v))
+REPORT_LINES = ^([a-z-]+: |Error|\[ERROR)
+
+.PHONY: checks checks-bad scan-shift scan-shift-bad slvt-share slvt-share-bad clock-check clock-check-bad \
+        rc-correlation rc-correlation-bad stage-margins stage-margins-bad fourstate fourstate-rtl \
+        fourstate-netlist fourstate-bad
+
+checks: scan-shift slvt-share clock-check rc-correlation stage-margins fourstate
+
+checks-bad: scan-shift-bad slvt-share-bad clock-check-bad rc-correlation-bad stage-margins-bad fourstate-bad
+
+# Run one OpenROAD check with its log
+# A session that stops before its verdict gets a FAIL line of its own.
+# $(1) check, $(2) log, $(3) script, $(4) environment
+define openroad_run
+set -o pipefail; $(4) $(OPENROAD) $(3) 2>&1 | tee $(2) | grep -E '$(REPORT_LINES)' || \
+    { grep -q '^$(1): FAIL' $(2) || echo "$(1): FAIL the check stopped, see $(2)"; false; }
+endef
+
+# Run a check on a bad input, which must fail
+# $(1) target, $(2) variables, $(3) the failure line it must print
+define expect_failure
+	@mkdir -p $(CHECKS)/bad
+	@echo "== $(1) with $(2) must fail"
+	@$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $(1) $(2) > $(CHECKS)/bad/$(1).log 2>&1; \
+	    status=$$?; grep -iE '^$(firstword $(subst -, ,$(1)))' $(CHECKS)/bad/$(1).log | tail -12; \
+	    if [ $$status -eq 0 ]; then echo "== $(1) passed a bad input"; exit 1; fi; \
+	    grep -q '^$(3)' $(CHECKS)/bad/$(1).log || { echo "== $(1) broke instead of failing"; exit 1; }; \
+	    echo "== $(1) failed as it must"
+endef
+
+# Scan shift
+# The trace writes the chain table. Cell models for the simulation come from the slow Liberty of
+# every Vt, written out by Yosys, which leaves out the clock gate: that model is the project's own.
+SCAN_DIR = $(CHECKS)/scan
+
+scan-shift: $(BUILD)/tech/tech.tcl
+	@echo "== scan-shift: $(SCAN_NETLIST)"
+	@rm -rf $(SCAN_DIR) && mkdir -p $(SCAN_DIR)
+	@$(call openroad_run,scan-shift,$(SCAN_DIR)/trace.log,scripts/scan_chains.tcl,SCAN_NETLIST=$(SCAN_NETLIST) SCAN_TOP=$(DESIGN) SCAN_OUT=$(SCAN_DIR))
+	@echo "scan-shift: writing cell models"
+	@yosys -q -l $(SCAN_DIR)/cells.log -p "$(foreach lib,$(sort $(wildcard $(BUILD)/tech/lib/SS/*/*.lib*)),read_liberty -overwrite -ignore_miss_func $(lib);) write_verilog -noattr $(SCAN_DIR)/cells.v" || \
+	    { echo "scan-shift: FAIL no cell models, see $(SCAN_DIR)/cells.log"; exit 1; }
+	@echo "scan-shift: compiling"
+	@. $(SCAN_DIR)/chains.sh && iverilog -g2012 -o $(SCAN_DIR)/scan_shift.vvp \
+	    -P scan_shift_tb.CHAINS=$$SCAN_CHAIN_COUNT -P scan_shift_tb.LONGEST=$$SCAN_LONGEST \
+	    tests/scan/scan_shift_tb.sv $(SCAN_NETLIST) $(SCAN_DIR)/cells.v $(SCAN_DIR)/physical.v models/ICGx1_ASAP7_75t_R.v $(SRAM_MODELS) \
+	    > $(SCAN_DIR)/compile.log 2>&1 || { tail -20 $(SCAN_DIR)/compile.log; echo "scan-shift: FAIL the netlist does not compile"; exit 1; }
+	@echo "scan-shift: simulating"
+	@timeout 3600 vvp -n $(SCAN_DIR)/scan_shift.vvp +chains=$(SCAN_DIR)/chains.hex 2>&1 | \
+	    tee $(SCAN_DIR)/simulate.log | grep -E '^scan-shift: ' || true
+	@grep -q '^scan-shift: PASS' $(SCAN_DIR)/simulate.log || \
+	    { grep -q '^scan-shift: FAIL' $(SCAN_DIR)/simulate.log || echo "scan-shift: FAIL the simulation stopped, see $(SCAN_DIR)/simulate.log"; exit 1; }
+
+# Show that a broken link and a flop held out of shift both fail
+scan-shift-bad:
+	$(call expect_failure,scan-shift,SCAN_NETLIST=tests/cases/scan_broken_link.v CHECKS=$(CHECKS)/bad/link,scan-shift: FAIL)
+	$(call expect_failure,scan-shift,SCAN_NETLIST=tests/cases/scan_held_flop.v CHECKS=$(CHECKS)/bad/held,scan-shift: FAIL)
+
+# SLVT share
+slvt-share: $(BUILD)/tech/tech.tcl
+	@echo "== slvt-share: $(SLVT_DB)"
+	@mkdir -p $(CHECKS)
+	@$(call openroad_run,slvt-share,$(CHECKS)/slvt_share.log,scripts/slvt_share.tcl,SLVT_DB=$(SLVT_DB))
+
+slvt-share-bad:
+	$(call expect_failure,slvt-share,SLVT_DB=tests/cases/slvt_heavy.def,slvt-share: FAIL)
+
+# Clock skew and insertion delay, one session a corner
+clock-check: $(BUILD)/tech/tech.tcl
+	@echo "== clock-check: $(CLOCK_DB)"
+	@mkdir -p $(CHECKS)
+	@status=0; $(foreach corner,$(CLOCK_CORNERS),\
+	    $(call openroad_run,clock-check,$(CHECKS)/clock_$(corner).log,scripts/clock_check.tcl,CLOCK_DB=$(CLOCK_DB) CLOCK_CORNER=$(corner) CLOCK_SDC=$(CLOCK_SDC)) || status=1;) \
+	    exit $$status
+
+clock-check-bad:
+	$(call expect_failure,clock-check,CLOCK_DB=tests/cases/clock_late_port.def CLOCK_SDC=tests/cases/clock_late_port.sdc,clock-check: FAIL)
+
+# Global-route against extracted capacitance
+rc-correlation: $(BUILD)/tech/tech.tcl
+	@echo "== rc-correlation: $(RC_DB)"
+	@mkdir -p $(CHECKS)/rc
+	@$(call openroad_run,rc-correlation,$(CHECKS)/rc/rc_correlation.log,scripts/rc_correlation.tcl,RC_DB=$(RC_DB) RC_LAYERS=$(RC_LAYERS) RC_OUT=$(CHECKS)/rc)
+
+rc-correlation-bad:
+	$(call expect_failure,rc-correlation,RC_LAYERS=tests/cases/rc_doubled.tcl CHECKS=$(CHECKS)/bad,rc-correlation: FAIL)
+
+# Stage margins against extracted slack
+# The extracted design's worst endpoints come first, then each stage is held to them.
+MARGIN_ENVIRONMENT = MARGIN_SETTINGS=$(MARGIN_SETTINGS) MARGIN_SDC=$(MARGIN_SDC) MARGIN_OUT=$(CHECKS)/margins
+
+stage-margins: $(BUILD)/tech/tech.tcl
+	@echo "== stage-margins: $(MARGIN_FINAL_DB)"
+	@mkdir -p $(CHECKS)/margins
+	@$(call openroad_run,stage-margins,$(CHECKS)/margins/final.log,scripts/stage_margins.tcl,MARGIN_STAGE=final $(MARGIN_ENVIRONMENT) MARGIN_DB=$(MARGIN_FINAL_DB))
+	@status=0; $(foreach stage,$(MARGIN_STAGES),\
+	    $(call openroad_run,stage-margins,$(CHECKS)/margins/$(stage).log,scripts/stage_margins.tcl,MARGIN_STAGE=$(stage) $(MARGIN_ENVIRONMENT) MARGIN_DB=$(MARGIN_DB_$(stage)) MARGIN_KEY='$(MARGIN_KEY_$(stage))') || status=1;) \
+	    exit $$status
+
+stage-margins-bad:
+	$(call expect_failure,stage-margins,MARGIN_SETTINGS=tests/cases/margins_optimistic.tcl CHECKS=$(CHECKS)/bad,stage-margins: FAIL)
+
+# Four-state reset check on RTL and on the synthesized netlist
+# The kit ships cell Verilog for RVT only, so the LVT and SLVT models are renamed copies.
+FOURSTATE_DIR = $(CHECKS)/fourstate
+FOURSTATE_CELLS = $(wildcard $(CELL_VERILOG)/asap7sc7p5t_*_RVT_*.v)
+
+fourstate: fourstate-rtl fourstate-netlist
+
+fourstate-rtl:
+	@echo "== fourstate-rtl"
+	@mkdir -p $(FOURSTATE_DIR)
+	@iverilog -g2012 -o $(FOURSTATE_DIR)/rtl.vvp tests/fourstate/fourstate_tb.sv $(RTL_FILES) models/ICGx1_ASAP7_75t_R.v $(SRAM_MODELS) \
+	    > $(FOURSTATE_DIR)/rtl_compile.log 2>&1 || { cat $(FOURSTATE_DIR)/rtl_compile.log; echo "FOURSTATE FAIL RTL does not compile"; exit 1; }
+	@timeout 600 vvp -n $(FOURSTATE_DIR)/rtl.vvp $(FOURSTATE_ARGS) 2>&1 | tee $(FOURSTATE_DIR)/rtl.log | grep -iE '^fourstate' || true
+	@grep -q '^FOURSTATE PASS' $(FOURSTATE_DIR)/rtl.log || \
+	    { grep -q '^FOURSTATE FAIL' $(FOURSTATE_DIR)/rtl.log || echo "FOURSTATE FAIL the simulation stopped, see $(FOURSTATE_DIR)/rtl.log"; exit 1; }
+
+fourstate-netlist:
+	@echo "== fourstate-netlist: $(FOURSTATE_NETLIST)"
+	@test -f $(FOURSTATE_NETLIST) || { echo "FOURSTATE FAIL no netlist at $(FOURSTATE_NETLIST)"; exit 1; }
+	@mkdir -p $(FOURSTATE_DIR)/cells
+	@for file in $(FOURSTATE_CELLS); do \
+	    name=$$(basename $$file); cp $$file $(FOURSTATE_DIR)/cells/$$name; \
+	    sed 's/_ASAP7_75t_R\b/_ASAP7_75t_L/g' $$file > $(FOURSTATE_DIR)/cells/$${name/RVT/LVT}; \
+	    sed 's/_ASAP7_75t_R\b/_ASAP7_75t_SL/g' $$file > $(FOURSTATE_DIR)/cells/$${name/RVT/SLVT}; \
+	done
+	@iverilog -g2012 -o $(FOURSTATE_DIR)/netlist.vvp tests/fourstate/fourstate_tb.sv $(FOURSTATE_NETLIST) \
+	    $(FOURSTATE_DIR)/cells/*.v $(SRAM_MODELS) > $(FOURSTATE_DIR)/netlist_compile.log 2>&1 || \
+	    { tail -20 $(FOURSTATE_DIR)/netlist_compile.log; echo "FOURSTATE FAIL the netlist does not compile"; exit 1; }
+	@timeout 1800 vvp -n $(FOURSTATE_DIR)/netlist.vvp 2>&1 | tee $(FOURSTATE_DIR)/netlist.log | grep -iE '^fourstate' || true
+	@grep -q '^FOURSTATE PASS' $(FOURSTATE_DIR)/netlist.log || \
+	    { grep -q '^FOURSTATE FAIL' $(FOURSTATE_DIR)/netlist.log || echo "FOURSTATE FAIL the simulation stopped, see $(FOURSTATE_DIR)/netlist.log"; exit 1; }
+
+# Show that the check fails when the resets are never applied
+fourstate-bad:
+	$(call expect_failure,fourstate-rtl,FOURSTATE_ARGS=+skip_reset=1 FOURSTATE_DIR=$(CHECKS)/bad/fourstate,FOURSTATE FAIL)
