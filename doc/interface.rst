@@ -701,13 +701,17 @@ is sampled at ``ring_clk`` edges.
    * - Event
      - What you see
    * - ``rst_n`` falls
-     - Transfers may complete at the first three rising edges of ``clk`` at
-       which ``rst_n`` is sampled low. From the fourth, ``in_ready`` and every
-       ``q_*_valid`` are 0. Everything inside the ``clk`` domain is lost:
-       beats accepted, queued entries, counters.
+     - The reset takes effect at the fourth rising edge of ``clk`` counted
+       from the first edge at which ``rst_n`` is sampled low, however short
+       the pulse. Transfers may complete at the three edges before it. From
+       that edge until the reset ends, ``in_ready`` and every ``q_*_valid``
+       are 0. Everything inside the ``clk`` domain is lost, beats accepted
+       before that edge included, as are queued entries and counters.
    * - ``rst_n`` rises
-     - ``in_ready`` stays 0 until the configuration has been loaded from the
+     - ``in_ready`` stays 0 until a configuration has been loaded from the
        ring domain, which needs ``ring_clk`` running and ``ring_rst_n`` high.
+       The loaded configuration is the one the ring domain held when the
+       reload began. A write made after that applies as any write does.
        The first beat offered after ``in_ready`` rises is taken at once.
        Counters read 0.
    * - ``ring_rst_n`` is 0 at a ``ring_clk`` edge

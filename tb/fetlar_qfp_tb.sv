@@ -201,6 +201,19 @@ module fetlar_qfp_tb;
   bit ring_role_client = 0;
   bit [4:0] ring_enable = 5'h1f;
 
+  // Configurations that the registers held, in the order of the writes
+  typedef struct packed {
+    bit role_client;
+    bit [4:0] enable;
+  } configuration_t;
+
+  configuration_t ring_history[$];
+
+  // A packet whose configuration is open, and the words it produced
+  bit configuration_open = 0;
+  tb_packet open_packet;
+  item_t collected[$];
+
   // Expected queue contents and counters
   item_t expected_sd[$];
   item_t expected_sp[$];
@@ -367,23 +380,18 @@ module fetlar_qfp_tb;
     if (!good) fail($sformatf("case with tag %h does not end as its record states (%h)", packet.tag, packet.intent));
   endfunction
 
-  // Parse an accepted packet and queue what it must produce
-  function automatic void start_packet(tb_packet packet);
-    packet_result result;
+  // Take a parsed packet into the expected queues, counters and stall causes
+  function automatic void account_packet(tb_packet packet, packet_result result, bit expect_words);
     item_t item;
-    int base = global_beats;
+    int base = packet.first_global_beat;
     int beat;
-    packet.index = packets.size();
-    packets.push_back(packet);
-    packet.role_client = clk_role_client;
-    packet.enable = clk_enable;
-    packet.first_global_beat = base;
-    result = parse_packet(packet.bytes, packet.length, packet.space, packet.tag, clk_role_client, clk_enable);
     packet.result = result;
-    foreach (result.items[i]) begin
-      item = result.items[i];
-      item.packet = packet.index;
-      expect_push(item);
+    if (expect_words) begin
+      foreach (result.items[i]) begin
+        item = result.items[i];
+        item.packet = packet.index;
+        expect_push(item);
+      end
     end
     for (int c = 0; c < COUNTER_COUNT; c++) model_counter[c] += result.counter_delta[c];
     if (result.slots_cause) cause_slots = 1;
@@ -404,9 +412,68 @@ module fetlar_qfp_tb;
     end
 
     total_frames += result.frames.size();
-    packets_started++;
     check_intent(packet);
+  endfunction
+
+  // Parse an accepted packet and queue what it must produce. While the
+  // configuration is open, the packet's words are collected and matched later.
+  function automatic void start_packet(tb_packet packet);
+    packet.index = packets.size();
+    packets.push_back(packet);
+    packet.role_client = clk_role_client;
+    packet.enable = clk_enable;
+    packet.first_global_beat = global_beats;
+    packets_started++;
     if (packets_started % 100 == 0) $display("progress: %0d packets accepted by cycle %0d", packets_started, cycle);
+    if (configuration_open) begin
+      open_packet = packet;
+      return;
+    end
+    account_packet(packet, parse_packet(packet.bytes, packet.length, packet.space, packet.tag, clk_role_client, clk_enable), 1);
+  endfunction
+
+  // Compare the words collected for the open packet with a parse of it
+  function automatic bit collected_match(packet_result result);
+    bit [255:0] wanted[$];
+    bit [255:0] seen[$];
+    for (int q = 0; q < QUEUE_COUNT; q++) begin
+      wanted.delete();
+      seen.delete();
+      foreach (result.items[i]) if (result.items[i].queue == q) wanted.push_back(result.items[i].data);
+      foreach (collected[i]) if (collected[i].queue == q) seen.push_back(collected[i].data);
+      if (wanted.size() != seen.size()) return 0;
+      foreach (wanted[i]) if (wanted[i] != seen[i]) return 0;
+    end
+    return 1;
+  endfunction
+
+  // Find which configuration that the registers held parsed the open packet
+  function automatic void settle_open_packet(string phase);
+    packet_result result;
+    bit found = 0;
+    if (open_packet == null) begin
+      fail($sformatf("%s: no packet accepted while the configuration was open", phase));
+      return;
+    end
+    foreach (ring_history[h]) begin
+      if (!found) begin
+        result = parse_packet(open_packet.bytes, open_packet.length, open_packet.space, open_packet.tag, ring_history[h].role_client, ring_history[h].enable);
+        if (collected_match(result)) begin
+          found = 1;
+          open_packet.role_client = ring_history[h].role_client;
+          open_packet.enable = ring_history[h].enable;
+          account_packet(open_packet, result, 0);
+          $display("%s: packet %0d parsed with role %0d, enable %b, configuration %0d of %0d held", phase, open_packet.index,
+                   ring_history[h].role_client, ring_history[h].enable, h, ring_history.size());
+        end
+      end
+    end
+    if (!found) begin
+      fail($sformatf("%s: the %0d words of packet %0d match no configuration that ROLE and ENABLE held", phase, collected.size(), open_packet.index));
+      foreach (collected[i]) $display("%s: queue %s word %h", phase, queue_name(collected[i].queue), collected[i].data);
+    end
+    collected.delete();
+    open_packet = null;
   endfunction
 
   // Count the reset edges and hold the ports closed from the fourth
@@ -505,7 +572,13 @@ module fetlar_qfp_tb;
         else if ((queue_data[q] & mask) != (previous_data[q] & mask)) fail($sformatf("queue %s: data changed while valid and not ready", queue_name(q)));
       end
       if (queue_valid[q] && queue_ready[q]) begin
-        if (expect_size(q) == 0) begin
+        if (configuration_open) begin
+          item = '0;
+          item.queue = q;
+          item.data = queue_data[q] & mask;
+          collected.push_back(item);
+          delivered[q]++;
+        end else if (expect_size(q) == 0) begin
           fail($sformatf("queue %s: unexpected word %h", queue_name(q), queue_data[q] & mask));
         end else if ((queue_data[q] & mask) == expect_head(q).data) begin
           item = expect_pop(q);
@@ -815,6 +888,7 @@ module fetlar_qfp_tb;
           ring_allowed = 8'(1 << RING_OK);
           ring_response_data = {27'b0, ring_enable};
         end
+        if (address == ADDRESS_ROLE || address == ADDRESS_ENABLE) ring_history.push_back(configuration_t'{ring_role_client, ring_enable});
       end
       // Require BUSY in the ring cycle after a SNAPSHOT was taken, since no
       // snapshot can cross to the clk domain and back within one ring cycle.
@@ -1084,6 +1158,17 @@ module fetlar_qfp_tb;
     $display("reset: rst_n released at cycle %0d", cycle);
   endtask
 
+  // Pull rst_n low across one rising edge of clk only
+  task automatic pulse_clk_reset();
+    @(negedge clk);
+    #(period_ns * 0.2);
+    rst_n = 1'b0;
+    @(posedge clk);
+    #(period_ns * 0.3);
+    rst_n = 1'b1;
+    $display("reset: rst_n pulsed low across one edge at cycle %0d", cycle);
+  endtask
+
   task automatic wait_in_ready(int limit = 5000);
     int waited = 0;
     while (in_ready !== 1'b1 && waited < limit) begin
@@ -1215,6 +1300,39 @@ module fetlar_qfp_tb;
       endcase
     end
     packet.finish();
+    return packet;
+  endfunction
+
+  // Build a 1-RTT packet of short DATAGRAM frames
+  function automatic tb_packet datagram_packet(int tag);
+    tb_packet packet = new();
+    packet.space = SPACE_ONE_RTT;
+    packet.tag = tag;
+    while (packet.bytes.size() < 160) builder.put_datagram(packet, 1, stimulus.range(1, 10));
+    packet.finish();
+    return packet;
+  endfunction
+
+  // Build a packet with a beat that ends a DATAGRAM frame and then a STREAM
+  // header, so that the STREAM data starts with the next beat
+  function automatic tb_packet header_at_beat_end(int tag, int beat);
+    tb_packet packet = new();
+    packet.space = SPACE_ONE_RTT;
+    packet.tag = tag;
+    if (beat > 0) begin
+      builder.put_path(packet, 0);
+      builder.put_padding(packet, 32 * beat - packet.bytes.size());
+    end
+    packet.bytes.push_back(8'h31);
+    builder.put_varint(packet, 20, 1);
+    builder.put_bytes(packet, 20);
+    builder.put_padding(packet, 32 * beat + 28 - packet.bytes.size());
+    packet.bytes.push_back(8'h0a);
+    builder.put_varint(packet, 4, 1);
+    builder.put_varint(packet, 10, 2);
+    builder.put_bytes(packet, 10);
+    packet.finish();
+    packet.intent = 'hfe;
     return packet;
   endfunction
 
@@ -1611,6 +1729,59 @@ module fetlar_qfp_tb;
     for (int i = 0; i < 20; i++) send(builder.workload_packet(16'h6400 + i, 1));
     drain("reset phase 4");
     check_counters("after rst_n under back-pressure");
+
+    // Write ROLE and then ENABLE well into the reset. The first packet after
+    // it may see any configuration that the registers held since before the
+    // reset, but never ROLE of one and ENABLE of another.
+    $display("reset: phase 5, ROLE and then ENABLE written during rst_n, first packet after it parsed with a configuration the registers held");
+    ring_history.delete();
+    ring_history.push_back(configuration_t'{ring_role_client, ring_enable});
+    assert_clk_reset();
+    wait_ring_cycles(8);
+    ring_request(RING_WRITE, ADDRESS_ROLE, 1, response);
+    ring_request(RING_WRITE, ADDRESS_ENABLE, 32'h0f, response);
+    packet = new();
+    packet.space = SPACE_ONE_RTT;
+    packet.tag = 16'h6500;
+    builder.put_ping(packet);
+    builder.put_handshake_done(packet);
+    builder.put_ping(packet);
+    packet.finish();
+    configuration_open = 1;
+    offer_after_ready = 1;
+    send(packet);
+    release_clk_reset();
+    wait_idle();
+    wait_cycles(60);
+    configuration_open = 0;
+    settle_open_packet("reset phase 5");
+    wait_ring_cycles(11);
+    wait_cycles(10);
+    clk_role_client = ring_role_client;
+    clk_enable = ring_enable;
+    for (int i = 0; i < 10; i++) send(builder.workload_packet(16'h6510 + i, 1));
+    drain("reset phase 5");
+    check_counters("after writes during rst_n");
+    config_write(ADDRESS_ROLE, 0);
+    config_write(ADDRESS_ENABLE, 32'h1f);
+
+    // Pulse rst_n low across one clk edge, the shortest reset the block can
+    // see, at several distances from the last beat. The counters read 0 after it.
+    $display("reset: phase 6, rst_n low at a single clk edge while DATAGRAM frames are dispatched");
+    for (int delay = 0; delay < 6; delay++) begin
+      for (int i = 0; i < 12; i++) send(datagram_packet(16'h6600 + 16 * delay + i));
+      wait_packets(packets_started + 6);
+      driver_hold_request = 1;
+      while (!driver_held) @(negedge clk);
+      wait_cycles(delay);
+      pulse_clk_reset();
+      wait_cycles(4);
+      flush_after_reset();
+      driver_hold_request = 0;
+      wait_in_ready();
+      wait_ring_cycles(4);
+      check_counters($sformatf("%0d cycles after the last beat and a single-edge rst_n pulse", delay), 1);
+    end
   endtask
 
   // Reset of the ring domain in mid-traffic, then the reload of its configuration
@@ -1768,7 +1939,15 @@ module fetlar_qfp_tb;
       packet.gaps.push_back(6);
       send(packet);
     end
+
+    // STREAM data that starts a beat right after a DATAGRAM ended
+    for (int beat = 0; beat < 2; beat++) begin
+      packet = header_at_beat_end(16'h9010 + beat, beat);
+      packet.gaps.push_back(6);
+      send(packet);
+    end
     drain("ring light traffic");
+    if (slots_possible || conflict_possible) fail("ring: the light traffic has a beat with a stall cause");
     check_counters("light traffic", 1);
 
     // BUSY on a second SNAPSHOT and on an early FETCH
