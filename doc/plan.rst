@@ -405,3 +405,99 @@ A status bit, synchronized into the ring domain, tells the ring node that the
 Scan chains hold at most 400 flip-flops, never mix the two clocks, and end
 near their ``scan_out`` pins. Clock gates are the kit's ICG cell behind
 ``qfp_clock_gate``, with the test enable on ``scan_en``.
+
+Floorplan
+---------
+
+The data flows from west to east, and the floorplan follows it. The core is a
+rectangle of 1.25 to 1, wider east to west, whose area holds the synthesized
+cells with their scan twins and the nine macros at 46% utilization. The
+floorplan stage measures both from the netlist and sizes the core from them,
+so the outline follows the RTL. With three slots it is about 276 by 221 um
+(run r03 in the run table gives the figures of each run).
+
+.. code-block:: text
+
+   x: 0                                   ~150          ~210           276
+      +-----------------------------------+-------------+--------------+
+      | in_ pins, byte 0 at the south     | tx stage 2  | ACK |ch| CTL |
+      | input, look-ahead                 +-------------+  (MY | R0)  |  q_
+      | position decoder                  | SP0 |ch| SP1+--------------+  pins
+      | resolver at the decoder's centre  | DP0 |ch| DP1| SD0 |ch| SD1 |
+      | slots, dispatcher                 +-------------+--------------+
+      | ring and scan pins                | tx stage 1  | DD  |        |
+      +-----------------------------------+-------------+--------------+
+                                           south: tx_in, north: tx_out
+
+- The west edge takes the payload input on M4, byte 0 at the south end, so
+  that each decoder cell lies level with its bytes. The ring and scan pins sit
+  at the south end of the west edge, and the clocks and resets in its middle.
+- The payload macros stand as two mirrored pairs, ``MY`` beside ``R0``, in a
+  block in the middle of the east half. Their pins face a shared channel,
+  which holds that queue's write, output buffer and read logic.
+- The ACK, control and stream descriptor pairs and the datagram descriptor
+  macro stand in one column flush with the east core edge.
+- Each channel is sized from the area of the cells that its queue keeps
+  there (its flip-flops and their fan-in), at 50% density, and is never
+  narrower than 14 um. Global placement sees a density limit in the channels,
+  which is lifted before legalization.
+- Every macro has a 2 um halo covered by a hard blockage. Macros are never
+  rotated and sit on the manufacturing grid.
+- ``q_*`` pins are on M6 on the east edge, in the order of their macros.
+- ``tx_in`` and ``tx_out`` spread over the payload block's width on M5 and M7,
+  on the south and north edges. The stage-1 registers sit in the band below
+  the block and the stage-2 registers in the band above, and the wires
+  between them cross the macros on M5 and M7.
+- Taps stand every 25 um, inside the kit's 30 um, and rows beside the macros
+  get end caps.
+
+Layers and power grid
+---------------------
+
+Signals route on M2 to M7. M8 and M9 carry power only.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Use
+     - Width and pitch (um)
+   * - M1, M2
+     - rails along the rows
+     - 0.018
+   * - M5, M6
+     - straps
+     - 0.12 and 0.288, pitch 5.4
+   * - M7
+     - sparse straps, leaving tracks for the transmit bus
+     - 0.544, pitch 21.6
+   * - M8, M9
+     - mesh; the M9 straps are the block's supply pins
+     - 1.6, pitch 21.6
+
+The macros join the grid through M4 to M5 connections. The via arrays
+between M6 and M7 and between M8 and M9 use a wider cut pitch than the
+grid generator's default, because its default breaks the kit's via spacing.
+Static IR drop must stay within 3% on each rail (19 mV at 0.63 V) with 6 mW
+for each 256x128 or 64x256 macro, 4 mW for each 256x64 and 3 mW for the
+256x32.
+
+Clock tree
+----------
+
+The ``clk`` tree starts at the middle of the west edge, with its trunk on M6
+and M7 at double width and spacing. The SRAM clock pins hang on the register
+tree rather than on an early macro tree, so the macros are clocked with the
+registers that feed them. The registers at every port lie within 50 ps of the
+mean arrival (5% of the period) at every corner. The ``ring_clk`` tree is
+small and stays in the west.
+
+LVT is the main threshold voltage. SLVT is used only where timing repair needs
+it, and stays under 28% of the cells.
+
+Stage margins
+-------------
+
+Each stage before routing repairs setup against a fixed margin, so that its
+estimate is no more optimistic than the extracted slack at the end. The
+margin is at most 8% of the period (80 ps). Placement uses 40 ps.
