@@ -418,7 +418,7 @@ so the outline follows the RTL. With three slots it is about 276 by 221 um
 
 .. code-block:: text
 
-   x: 0                                   ~150          ~210           276
+   x: 0                                   ~105          ~195 ~207      276
       +-----------------------------------+-------------+--------------+
       | in_ pins, byte 0 at the south     | tx stage 2  | ACK |ch| CTL |
       | input, look-ahead                 +-------------+  (MY | R0)  |  q_
