@@ -37,11 +37,11 @@ REPORT_LINES = ^([a-z-]+: |Error|\[ERROR)
 
 .PHONY: checks checks-bad scan-shift scan-shift-bad slvt-share slvt-share-bad clock-check clock-check-bad \
         rc-correlation rc-correlation-bad stage-margins stage-margins-bad fourstate fourstate-rtl \
-        fourstate-netlist fourstate-bad
+        fourstate-netlist fourstate-bad check-flow-bad
 
 checks: scan-shift slvt-share clock-check rc-correlation stage-margins fourstate
 
-checks-bad: scan-shift-bad slvt-share-bad clock-check-bad rc-correlation-bad stage-margins-bad fourstate-bad
+checks-bad: check-flow-bad scan-shift-bad slvt-share-bad clock-check-bad rc-correlation-bad stage-margins-bad fourstate-bad
 
 # Run one OpenROAD check with its log
 # A session that stops before its verdict gets a FAIL line of its own.
@@ -170,3 +170,19 @@ fourstate-netlist:
 # Show that the check fails when the resets are never applied
 fourstate-bad:
 	$(call expect_failure,fourstate-rtl,FOURSTATE_ARGS=+skip_reset=1 FOURSTATE_DIR=$(CHECKS)/bad/fourstate,FOURSTATE FAIL)
+
+# Show that the flow check fails on bad constraints
+# The bad files are the functional SDC with one constraint naming a port that does not exist, and
+# with the output delays of tx_out left out, which leaves those endpoints unconstrained.
+check-flow-bad: $(BUILD)/place/global.odb
+	@mkdir -p $(CHECKS)/bad
+	@sed '$$a set_false_path -to [get_ports no_such_port]' constraints/func.sdc > $(CHECKS)/bad/unmatched.sdc
+	@grep -v 'tx_out' constraints/func.sdc > $(CHECKS)/bad/unconstrained.sdc
+	@for sdc in unmatched unconstrained; do \
+	    echo "== check_flow with $$sdc.sdc must fail"; \
+	    CHECK_SDC=$(CHECKS)/bad/$$sdc.sdc MODE=func $(OPENROAD) scripts/check_flow.tcl > $(CHECKS)/bad/check_flow_$$sdc.log 2>&1; \
+	    status=$$?; grep -E '^check_flow: (FAIL|pass)' $(CHECKS)/bad/check_flow_$$sdc.log | head -4; \
+	    if [ $$status -eq 0 ]; then echo "== check_flow passed $$sdc.sdc"; exit 1; fi; \
+	    grep -q '^check_flow: FAIL' $(CHECKS)/bad/check_flow_$$sdc.log || { echo "== check_flow broke instead of failing"; exit 1; }; \
+	    echo "== check_flow failed as it must"; \
+	done

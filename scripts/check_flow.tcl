@@ -20,7 +20,11 @@ proc verdict {name problems} {
 # Read the constraints of both modes
 # A name that matches nothing stops read_constraints with an error.
 set mode [expr {[info exists ::env(MODE)] ? $::env(MODE) : "func"}]
-read_constraints $design(${mode}_sdc)
+set sdc [expr {[info exists ::env(CHECK_SDC)] ? $::env(CHECK_SDC) : $design(${mode}_sdc)}]
+if {[catch {read_constraints $sdc} message]} {
+    puts "check_flow: FAIL constraints of $mode: $message"
+    exit 1
+}
 set_wires_and_cells
 estimate_parasitics -placement
 puts "check_flow: mode $mode, $database"
