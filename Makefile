@@ -147,7 +147,7 @@ ci-function:
 	    --out $(BUILD)/ci-function 2>&1 | tee $(BUILD)/check/ci-function.log | tail -40
 
 # Everything CI runs
-ci: ci-function ci-flow check-floorplan-bad early fourstate fourstate-bad scan-shift-bad slvt-share-bad clock-check-bad
+ci: ci-function ci-flow check-floorplan-bad check-flow-bad early fourstate fourstate-bad scan-shift-bad slvt-share-bad clock-check-bad
 
 clean:
 	rm -rf $(BUILD)
