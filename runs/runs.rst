@@ -38,3 +38,13 @@ figure that the run did not reach.
      - \-
      - 21,652 with scan
      - r02-first-placement.rst
+   * - r03
+     - ``bb45b50``
+     - detailed placement, legal
+     - -590
+     - -623
+     - -8.4 (before the clock tree)
+     - \-
+     - \-
+     - 30,075 with buffers
+     - r03-legal-placement.rst

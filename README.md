@@ -14,7 +14,7 @@ placement are in place; placement does not meet timing yet, and the clock
 tree, routing and a whole sign-off run are still open. The table below says
 what is closed.
 
-![Layout after global placement, run r02](runs/r02-global-placement.png)
+![Cells after global placement, run r03](runs/r03-global-placement.png)
 
 ## Targets and results
 
