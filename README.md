@@ -9,10 +9,11 @@ It also carries the host transmit bus through two register stages and sits on
 the chip's register ring. It is built flat on ASAP7 at 1.0 GHz with our own
 Yosys and OpenROAD flow.
 
-**Status: not signed off.** The RTL, testbench and flow through global
-placement are in place; placement does not meet timing yet, and the clock
-tree, routing and a whole sign-off run are still open. The table below says
-what is closed.
+**Status: not signed off.** The RTL, testbench, constraints and the flow
+through detailed placement are in place. Placement misses timing by 590 ps in
+the resolver loop, the design is more than twice the size estimate, and the
+clock tree, routing and a whole sign-off run are still open; each miss stands
+in `signoff/pending`. The table below says what is closed.
 
 ![Cells after global placement, run r03](runs/r03-global-placement.png)
 
@@ -24,15 +25,15 @@ what is closed.
 | Latency without contention | at most 16 cycles | 15 cycles | bench `latency`, commit e2b837b |
 | Bench, coverage, mutants | all runs pass; 90% lines and branches; 85% and 70% of mutants | 12 of 12 runs pass; 99.8% lines, 99.6% branches; mutants pass with 7 survivors | signoff `--only bench,coverage,mutants`, commit bb45b50 |
 | Size | about 50,000 placed cells (ceiling 100,000 planned) | 120,952 cells after synthesis, `SLOTS` = 3 | r01 |
-| Main clock | 1.0 GHz at SS, 0.63 V, 100 C with OCV; hold at FF | open: placement not yet legal on this RTL | r02 |
-| Outline | about 1.25:1, 46% at start | 1.250, 46.0% | r02 |
+| Main clock | 1.0 GHz at SS, 0.63 V, 100 C with OCV; hold at FF | open: WNS -590 ps, TNS -623 ns after detailed placement, all in the resolver loop; hold -8.4 ps before the clock tree | r03 (four slots) |
+| Outline | about 1.25:1, 46% at start | core 279.9 x 224.1 um (1.249), 46.0% | r03 |
 | Port budgets, exceptions, constrained endpoints | as locked | early sign-off passes | r02 |
 | Signals on M2 to M7, M8 and M9 for power | | flow settings checked in CI | r02 |
-| SLVT share | at most 28% of cells | open | |
-| Scan chains | at most 400 flip-flops, 100 MHz shift | open: flip-flops swapped, chains not stitched | |
+| SLVT share | at most 28% of cells | 2.6% after placement; not measured after the clock tree | r03 |
+| Scan chains | at most 400 flip-flops, 100 MHz shift | open: 60 chains fixed in the RTL for 20,991 flip-flops; swapped, not stitched | |
 | Static IR drop | within 3% per rail | open | |
 | RC correlation | 10% on 90% of nets over 20 um, 5% in total | open | |
-| Stage margins | at most 80 ps, no more optimistic than extracted slack on 95% of the 1,000 worst endpoints | open: placement margin set to 40 ps | |
+| Stage margins | at most 80 ps, no more optimistic than extracted slack on 95% of the 1,000 worst endpoints | open: placement margin 40 ps; not measured without a routed database | |
 
 The design is flat, so flat timing across a hierarchy does not apply.
 
