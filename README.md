@@ -37,6 +37,14 @@ in `signoff/pending`. The table below says what is closed.
 
 The design is flat, so flat timing across a hierarchy does not apply.
 
+Three mutants of signoff's default draw are not caught by the bench. Each
+changes no behaviour that the interface specification defines: a look-ahead
+byte past the packet end that only decides between two outcomes that both
+give error 0x07 with the same entry, an OR operand that is always 0 where a
+slot takes datagram payload, and a data-start register read only while a
+payload flag that the same branch clears is set. The mutant check passes with
+them.
+
 ## Using it
 
 You need the tools of this machine on the PATH: `signoff`, `yosys` (with
@@ -50,9 +58,14 @@ The test command, which CI runs, is:
 
 It runs signoff's lock, design, bench, coverage and mutant checks, the flow
 through global placement with its checks of constraints, macros, supplies and
-the floorplan, a check that the floorplan check fails on a bad floorplan, and
-`signoff run --early` on the placed database. At full size it takes about an
-hour, well over the 20 minutes aimed at.
+the floorplan, `signoff run --early` on the placed database, the four-state
+reset check on RTL and netlist, and each own check on its bad input, which
+must fail. At full size it takes about 35 minutes on this machine, over the
+20 minutes aimed at; synthesis and global placement take most of it.
+
+The own checks that need later stages run with `make checks` once the stages
+exist: `scan-shift`, `slvt-share`, `clock-check`, `rc-correlation` and
+`stage-margins` (see `flow/checks.mk` for the databases they read).
 
 Other targets: `make synth`, `floorplan`, `scan`, `pdn`, `place-global`,
 `place`. `RUN=name` picks the build folder and `NUM_THREADS` the thread count
