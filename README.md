@@ -23,7 +23,7 @@ in `signoff/pending`. The table below says what is closed.
 |---|---|---|---|
 | Sustained workload | at least 200 Gb/s | 214.5 Gb/s | bench `workload`, commit e2b837b |
 | Latency without contention | at most 16 cycles | 15 cycles | bench `latency`, commit e2b837b |
-| Bench, coverage, mutants | all runs pass; 90% lines and branches; 85% and 70% of mutants | 12 of 12 runs pass; 99.8% lines, 99.6% branches; mutants pass with 7 survivors | signoff `--only bench,coverage,mutants`, commit bb45b50 |
+| Bench, coverage, mutants | all runs pass; 90% lines and branches; 85% and 70% of mutants | 12 of 12 runs pass; 99.8% lines, 99.6% branches; mutants pass with 1 survivor | `make ci`, commit 4895e6c |
 | Size | about 50,000 placed cells (ceiling 100,000 planned) | 120,952 cells after synthesis, `SLOTS` = 3 | r01 |
 | Main clock | 1.0 GHz at SS, 0.63 V, 100 C with OCV; hold at FF | open: WNS -590 ps, TNS -623 ns after detailed placement, all in the resolver loop; hold -8.4 ps before the clock tree | r03 (four slots) |
 | Outline | about 1.25:1, 46% at start | core 279.9 x 224.1 um (1.249), 46.0% | r03 |
@@ -37,13 +37,11 @@ in `signoff/pending`. The table below says what is closed.
 
 The design is flat, so flat timing across a hierarchy does not apply.
 
-Three mutants of signoff's default draw are not caught by the bench. Each
-changes no behaviour that the interface specification defines: a look-ahead
-byte past the packet end that only decides between two outcomes that both
-give error 0x07 with the same entry, an OR operand that is always 0 where a
-slot takes datagram payload, and a data-start register read only while a
-payload flag that the same branch clears is set. The mutant check passes with
-them.
+One mutant of signoff's default draw survives the bench: a look-ahead bit
+held at 1 (``u_lookahead.held_reach[5]``). It only matters for a byte past
+the packet end, where it decides between two outcomes that both write error
+0x07 with the same entry, so no behaviour that the interface specification
+defines changes. The mutant check passes with it.
 
 ## Using it
 
