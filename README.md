@@ -38,7 +38,7 @@ in `signoff/pending`. The table below says what is closed.
 The design is flat, so flat timing across a hierarchy does not apply.
 
 One mutant of signoff's default draw survives the bench: a look-ahead bit
-held at 1 (``u_lookahead.held_reach[5]``). It only matters for a byte past
+held at 1 (`u_lookahead.held_reach[5]`). It only matters for a byte past
 the packet end, where it decides between two outcomes that both write error
 0x07 with the same entry, so no behaviour that the interface specification
 defines changes. The mutant check passes with it.
