@@ -23,7 +23,7 @@ in `signoff/pending`. The table below says what is closed.
 |---|---|---|---|
 | Sustained workload | at least 200 Gb/s | 214.5 Gb/s | bench `workload`, commit e2b837b |
 | Latency without contention | at most 16 cycles | 15 cycles | bench `latency`, commit e2b837b |
-| Bench, coverage, mutants | all runs pass; 90% lines and branches; 85% and 70% of mutants | 12 of 12 runs pass; 99.8% lines, 99.6% branches; mutants pass with 1 survivor | `make ci`, commit 4895e6c |
+| Bench, coverage, mutants | all runs pass; 90% lines and branches; 85% and 70% of mutants | 12 of 12 runs pass; 99.8% lines, 99.6% branches; 29 of 30 mutants and 20 of 20 in control logic caught | `make ci`, commit 4895e6c |
 | Size | about 50,000 placed cells (ceiling 100,000 planned) | 120,952 cells after synthesis, `SLOTS` = 3 | r01 |
 | Main clock | 1.0 GHz at SS, 0.63 V, 100 C with OCV; hold at FF | open: WNS -590 ps, TNS -623 ns after detailed placement, all in the resolver loop; hold -8.4 ps before the clock tree | r03 (four slots) |
 | Outline | about 1.25:1, 46% at start | core 279.9 x 224.1 um (1.249), 46.0% | r03 |
