@@ -25,13 +25,13 @@ define openroad_stage
 	@echo "== $(1): $(2) $(4)"
 	@set -o pipefail; $(4) $(OPENROAD) $(2) 2>&1 | tee $(BUILD)/$(1)/$(3).log > /dev/null || \
 	    { tail -20 $(BUILD)/$(1)/$(3).log; echo "== $(1) failed, see $(BUILD)/$(1)/$(3).log"; exit 1; }
-	@grep -hE '^(floorplan|scan|pdn|place|check)[_a-z]*:' $(BUILD)/$(1)/$(3).log || true
+	@grep -hE '^(floorplan|scan|pdn|place|cts|route|finish|views|check)[_a-z]*:' $(BUILD)/$(1)/$(3).log || true
 endef
 
 SHELL := /bin/bash
 
-.PHONY: all tech synth floorplan scan pdn place-global place ci ci-flow check-flow check-floorplan \
-        check-floorplan-bad early ci-function clean FORCE
+.PHONY: all tech synth floorplan scan pdn place-global place stitch cts route-global route-detail final gds \
+        views ci ci-flow check-flow check-floorplan check-floorplan-bad early ci-function clean FORCE
 
 all: place
 
@@ -104,6 +104,72 @@ $(STAMPS)/place-detail: $(BUILD)/place/global.odb FORCE
 
 $(BUILD)/place/detail.odb: $(STAMPS)/place-detail
 	$(call openroad_stage,place,flow/place_detail.tcl,detail)
+
+# Scan chains
+stitch: $(BUILD)/scan/stitched.odb
+
+$(STAMPS)/stitch: $(BUILD)/place/detail.odb FORCE
+	@flow/stamp.sh $@ $(COMMON) $< flow/scan_stitch.tcl constraints/shift.sdc
+
+$(BUILD)/scan/stitched.odb: $(STAMPS)/stitch
+	$(call openroad_stage,scan,flow/scan_stitch.tcl,stitch)
+
+# Clock tree and its repair
+cts: $(BUILD)/cts/cts.odb
+
+$(STAMPS)/cts: $(BUILD)/scan/stitched.odb FORCE
+	@flow/stamp.sh $@ $(COMMON) $< flow/cts.tcl constraints/func.sdc
+
+$(BUILD)/cts/cts.odb: $(STAMPS)/cts
+	$(call openroad_stage,cts,flow/cts.tcl,cts)
+
+# Routing
+route-global: $(BUILD)/route/global.odb
+
+$(STAMPS)/route-global: $(BUILD)/cts/cts.odb FORCE
+	@flow/stamp.sh $@ $(COMMON) $< flow/route_global.tcl constraints/func.sdc
+
+$(BUILD)/route/global.odb: $(STAMPS)/route-global
+	$(call openroad_stage,route,flow/route_global.tcl,global)
+
+route-detail: $(BUILD)/route/detail.odb
+
+$(STAMPS)/route-detail: $(BUILD)/route/global.odb FORCE
+	@flow/stamp.sh $@ $(COMMON) $< flow/route_detail.tcl
+
+$(BUILD)/route/detail.odb: $(STAMPS)/route-detail
+	$(call openroad_stage,route,flow/route_detail.tcl,detail)
+
+# Fill, final database and GDS
+final: $(BUILD)/final/final.odb
+
+$(STAMPS)/final: $(BUILD)/route/detail.odb FORCE
+	@flow/stamp.sh $@ $(COMMON) $< flow/finish.tcl
+
+$(BUILD)/final/final.odb: $(STAMPS)/final
+	$(call openroad_stage,final,flow/finish.tcl,finish)
+
+CELL_GDS = $(sort $(wildcard $(KIT)/gds/asap7sc7p5t_28_*_220121a.gds))
+
+gds: $(BUILD)/final/final.gds
+
+$(STAMPS)/gds: $(BUILD)/final/final.odb FORCE
+	@flow/stamp.sh $@ $(STAMPS)/final flow/stream.py $(KIT)/KLayout/asap7.lyt $(CELL_GDS)
+
+$(BUILD)/final/final.gds: $(STAMPS)/gds
+	@echo "== gds: flow/stream.py"
+	@set -o pipefail; KIT=$(KIT) RUN_DIR=$(BUILD) TOP=$(DESIGN) \
+	    LEFS="$$(tclsh <<< 'source $(BUILD)/tech/tech.tcl; puts [concat $$tech(tech_lef) $$tech(cell_lefs) $$tech(macro_lefs)]')" \
+	    CELL_GDS="$(CELL_GDS)" klayout -zz -r flow/stream.py 2>&1 | tee $(BUILD)/final/stream.log | grep -E '^stream: (wrote|ERROR)'
+
+# Hand-off views
+# Each corner's Liberty is written in a session of its own, since a session with both corners
+# loaded gives the fast view the slow clock-to-output.
+views: $(BUILD)/final/final.odb
+	$(call openroad_stage,views,flow/views.tcl,common,VIEW=common CORNERS=SS)
+	$(call openroad_stage,views,flow/views.tcl,liberty_SS,VIEW=liberty CORNERS=SS)
+	$(call openroad_stage,views,flow/views.tcl,liberty_TT,VIEW=liberty CORNERS=TT)
+	$(call openroad_stage,views,flow/views.tcl,liberty_FF,VIEW=liberty CORNERS=FF)
 
 # Checks for CI
 # ci-flow stops after global placement and holds the result to the flow's rules and targets.

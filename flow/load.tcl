@@ -2,6 +2,7 @@
 
 source flow/settings.tcl
 source $::env(TECH_DIR)/tech.tcl
+if {[info exists ::env(CORNERS)]} { set place(corners) $::env(CORNERS) }
 set_thread_count $::env(NUM_THREADS)
 
 # Silence the kit's known Liberty warnings

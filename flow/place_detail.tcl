@@ -14,8 +14,8 @@ allow_vt $place(repair_vt)
 repair_timing -setup -setup_margin $place(setup_margin)
 
 # Legalize
-# Cells crowded into the column's pair channels by global placement must move further than the
-# default 27 um to find a row, so the reach is 108 um each way. A failed run keeps its database.
+# The reach is wider than the default so that a crowded spot costs displacement rather than the
+# run. A failed run keeps its database.
 if {[catch {detailed_placement -max_displacement {108 108}} message]} {
     write_db $run_dir/place/detail-failed.odb
     error $message

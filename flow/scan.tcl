@@ -17,13 +17,17 @@ if {$scan_enable eq "NULL"} {
 # Swap each flip-flop for its scan twin
 # The twins add SE and SI, so the instance is rebuilt under the same name with the same
 # connections. SE takes scan_en, and SI takes the flop's own QN until the chains are stitched.
+# The transmit bus's first stage drives 27 to 31 fF across the payload macros, where no repeater
+# can stand, so its flops take the x4 twin.
 set twin [dict create {*}$tech(cells,scan_pairs)]
+set strong_master [$db findMaster $scan(strong_flop)]
 set swapped [dict create]
 foreach inst [$block getInsts] {
     set old_master [[$inst getMaster] getName]
     if {![dict exists $twin $old_master]} continue
     set new_master [$db findMaster [dict get $twin $old_master]]
     set name [$inst getName]
+    if {[string match $scan(strong_pattern) $name]} { set new_master $strong_master }
     set connections {}
     foreach iterm [$inst getITerms] {
         set net [$iterm getNet]
@@ -38,7 +42,7 @@ foreach inst [$block getInsts] {
     set output [[$scan_flop findITerm QN] getNet]
     if {$output eq "NULL"} { error "$name drives nothing" }
     [$scan_flop findITerm SI] connect $output
-    dict incr swapped "$old_master -> [dict get $twin $old_master]"
+    dict incr swapped "$old_master -> [$new_master getName]"
 }
 
 # Report the swap

@@ -22,6 +22,10 @@ set floorplan(pin_layer_west) M4
 set floorplan(pin_layer_east) M6
 set floorplan(pin_layers_bus) {M5 M7}
 
+# Scan flip-flops
+set scan(strong_flop) SDFHx4_ASAP7_75t_L
+set scan(strong_pattern) {u_tx.stage_1*}
+
 # Placement
 # The setup margin is the one fixed margin of the placement stages, in ps, and is held to at
 # most 8% of the clk period.
@@ -29,3 +33,23 @@ set place(setup_margin) 40
 set place(density) 0.62
 set place(corners) {SS FF}
 set place(repair_vt) {LVT SLVT}
+
+# Scan chains
+# A chain's order runs through radial bands of this width, seen from the scan pins.
+set scan(max_length) 400
+set scan(band) 4.0
+
+# Clock tree
+set cts(root_buffer) BUFx16f_ASAP7_75t_L
+set cts(cluster_size) 30
+set cts(cluster_diameter) 50
+set cts(trunk_layers) {M6 M7}
+set cts(setup_margin) 40
+set cts(hold_margin) 15
+
+# Routing
+# M2 and M3 carry the cells' pin access, so global routing leaves more of them free.
+set route(adjustment) {M2 0.5 M3 0.4 M4 0.2 M5 0.2 M6 0.2 M7 0.2}
+set route(setup_margin) 20
+set route(congestion_iterations) 100
+set route(drc_iterations) 64

@@ -47,6 +47,18 @@ foreach line [split $setup_report \n] {
 }
 verdict "check_setup in $mode" $problems
 
+# Check the layout once
+# Macros and supplies are the same in both modes, so only the functional run judges them.
+if {$mode ne "func"} {
+    puts "check_flow: macros and supplies are judged in the func run"
+    if {$failures} {
+        puts "check_flow: FAIL, $failures checks failed"
+        exit 1
+    }
+    puts "check_flow: PASS"
+    exit
+}
+
 # Check macro legality
 set core [$block getCoreArea]
 set grid [[ord::get_db_tech] getManufacturingGrid]

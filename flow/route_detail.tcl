@@ -1,0 +1,35 @@
+# Fetlar-QFP detailed routing
+
+source flow/load.tcl
+read_db $run_dir/route/global.odb
+set_thread_count $::env(NUM_THREADS)
+set signal_layers $tech(signal_layers)
+
+# Route
+detailed_route -bottom_routing_layer [lindex $signal_layers 0] -top_routing_layer [lindex $signal_layers 1] \
+    -droute_end_iter $route(drc_iterations) -output_drc $reports/route_detail.drc.rpt -verbose 1
+write_db $run_dir/route/detail.odb
+
+# Repair antennas
+# The kit's technology LEF states no antenna rule, so a clean check here is expected and a
+# violation means the LEF in use is not the kit's.
+set violations [check_antennas -report_file $reports/route_detail.antenna.rpt]
+puts "route: $violations antenna violations"
+if {$violations > 0} {
+    repair_antennas -iterations 5
+    detailed_route -bottom_routing_layer [lindex $signal_layers 0] -top_routing_layer [lindex $signal_layers 1] \
+        -droute_end_iter $route(drc_iterations) -output_drc $reports/route_antenna.drc.rpt
+    check_antennas -report_file $reports/route_antenna.antenna.rpt
+}
+
+# Count what the router left
+set markers 0
+if {[file exists $reports/route_detail.drc.rpt]} {
+    set channel [open $reports/route_detail.drc.rpt]
+    set markers [regexp -all -line {^\s*violation type:} [read $channel]]
+    close $channel
+}
+puts "route: $markers DRC markers after detailed routing"
+
+write_db $run_dir/route/detail.odb
+puts "route: wrote $run_dir/route/detail.odb"

@@ -1,0 +1,39 @@
+# Fetlar-QFP global routing
+
+source flow/load.tcl
+read_db $run_dir/cts/cts.odb
+set ::clock_tree_built 1
+read_constraints $design(func_sdc)
+set_propagated_clock [all_clocks]
+set_wires_and_cells
+
+# Reserve pin access on the low layers
+foreach {layer adjustment} $route(adjustment) {
+    set_global_routing_layer_adjustment $layer $adjustment
+}
+
+# Route
+global_route -congestion_iterations $route(congestion_iterations) \
+    -congestion_report_file $reports/route_global.congestion.rpt -verbose
+estimate_parasitics -global_routing
+report_stage route_global_routed
+
+# Repair setup and hold on the routed wires
+allow_vt $place(repair_vt)
+global_route -start_incremental
+repair_design
+repair_timing -setup -setup_margin $route(setup_margin)
+repair_timing -hold -hold_margin $cts(hold_margin)
+detailed_placement
+check_placement
+global_route -end_incremental -congestion_report_file $reports/route_global.incremental.rpt
+
+# Check antennas on the guides
+check_antennas -report_file $reports/route_global.antenna.rpt
+
+estimate_parasitics -global_routing
+report_stage route_global
+report_wire_length -summary -global_route -file $reports/route_global.wires.rpt
+
+write_db $run_dir/route/global.odb
+puts "route: wrote $run_dir/route/global.odb"
