@@ -48,3 +48,13 @@ figure that the run did not reach.
      - \-
      - 30,075 with buffers
      - r03-legal-placement.rst
+   * - r04
+     - ``bb45b50``
+     - clock tree built, repair stopped
+     - -716
+     - -898
+     - -208
+     - \-
+     - \-
+     - \-
+     - r04-clock-tree.rst
