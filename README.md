@@ -30,7 +30,7 @@ in `signoff/pending`. The table below says what is closed.
 | Port budgets, exceptions, constrained endpoints | as locked | early sign-off passes | r02 |
 | Signals on M2 to M7, M8 and M9 for power | | flow settings checked in CI | r02 |
 | SLVT share | at most 28% of cells | 2.6% after placement; not measured after the clock tree | r03 |
-| Scan chains | at most 400 flip-flops, 100 MHz shift | open: 60 chains fixed in the RTL for 20,991 flip-flops; swapped, not stitched | |
+| Scan chains | at most 400 flip-flops, 100 MHz shift | open: 60 chains fixed in the RTL for 20,991 flip-flops; the stitch stage ran only on the older 32-port RTL | r04 |
 | Static IR drop | within 3% per rail | open | |
 | RC correlation | 10% on 90% of nets over 20 um, 5% in total | open | |
 | Stage margins | at most 80 ps, no more optimistic than extracted slack on 95% of the 1,000 worst endpoints | open: placement margin 40 ps; not measured without a routed database | |
@@ -65,9 +65,13 @@ The own checks that need later stages run with `make checks` once the stages
 exist: `scan-shift`, `slvt-share`, `clock-check`, `rc-correlation` and
 `stage-margins` (see `flow/checks.mk` for the databases they read).
 
-Other targets: `make synth`, `floorplan`, `scan`, `pdn`, `place-global`,
-`place`. `RUN=name` picks the build folder and `NUM_THREADS` the thread count
-(4 by default; runs repeat exactly at a fixed count).
+Other targets, one a stage, each redone only when the content of its inputs
+changes: `make synth`, `floorplan`, `scan`, `pdn`, `place-global`, `place`,
+`stitch`, `cts`, `route-global`, `route-detail`, `final`, `gds` and `views`.
+The stages after `place` are written but have not yet run through on the
+design (runs r03 and r04). `RUN=name` picks the build folder and
+`NUM_THREADS` the thread count (4 by default; runs repeat exactly at a fixed
+count). There is no `make signoff` yet.
 
 ## Layout of the repository
 
