@@ -38,14 +38,14 @@ what was changed, and the run that covers it. Runs are the testbench's
      - Four-phase level handshakes, a full configuration reload after either
        reset, a snapshot register without reset, and ERROR for a counter read
        during ``rst_n``.
-     - ``reset_clk``, ``reset_ring``
+     - ``reset``, ``ring_reset``
    * - 4
      - ``in_ready`` stayed high on the edge at which the reset took effect, and
        the ring node dropped the first word after ``ring_rst_n`` rose.
      - medium
      - The ports close one cycle before the logic resets. ``ring_rst_n`` is
        synchronous, so the first word after it is handled.
-     - ``reset_clk``, ``reset_ring``
+     - ``reset``, ``ring_reset``
    * - 5
      - A functional-mode false path on the scan ports made them asynchronous
        and removed the hold check of ``scan_out``.
@@ -80,13 +80,15 @@ what was changed, and the run that covers it. Runs are the testbench's
      - The decoder registers each position's successor and second successor.
        The hold is registered, with a one-beat skid between decoder and
        resolver.
-     - placed timing at the slow corner, loop path in runs/
+     - placed timing at the slow corner, loop path in run r03 (open:
+       -590 ps)
    * - 10
      - Stage-1 transmit flip-flops drive 27 to 31 fF over the macros with no
        room for a repeater, giving 390 to 450 ps of slew against 320 ps.
      - low
      - Each stage-1 bit is driven by a strong flip-flop or an x4 buffer.
-     - sign-off electrical check, first full pass
+     - x4 scan flip-flops on stage 1 (run r04); sign-off electrical
+       check not yet run
    * - 11
      - Exception descriptors had room for only two kind bits, so two
        exceptions of one connection from different packet types could not be
@@ -108,14 +110,14 @@ what was changed, and the run that covers it. Runs are the testbench's
      - high
      - ``in_ready`` stays low after ``rst_n`` until the first configuration
        has been loaded from the ring domain.
-     - ``reset_clk``
+     - ``reset``
    * - 14
      - The asynchronous assertion of ``rst_n`` changed ``in_ready`` and
        ``q_*_valid`` inside the neighbours' setup window.
      - medium
      - ``rst_n`` is synchronized on both edges, and the ports close from a
        register one cycle before the logic resets.
-     - ``reset_clk``, port timing at sign-off
+     - ``reset``, port timing at sign-off
    * - 15
      - A counter read had no free ring slot for its response.
      - medium
