@@ -87,8 +87,8 @@ what was changed, and the run that covers it. Runs are the testbench's
        room for a repeater, giving 390 to 450 ps of slew against 320 ps.
      - low
      - Each stage-1 bit is driven by a strong flip-flop or an x4 buffer.
-     - x4 scan flip-flops on stage 1 (run r04); sign-off electrical
-       check not yet run
+     - the scan stage gives stage 1 x4 scan flip-flops; sign-off
+       electrical check not yet run
    * - 11
      - Exception descriptors had room for only two kind bits, so two
        exceptions of one connection from different packet types could not be
