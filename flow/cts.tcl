@@ -44,7 +44,7 @@ puts "cts: [expr {[llength $macro_clocks] / 2}] SRAM clock pins held back"
 # Clock wires are estimated on M5, the lowest layer of the trunk's reach.
 clock_tree_synthesis -root_buf $cts(root_buffer) -buf_list $tech(cells,clock) \
     -sink_clustering_enable -sink_clustering_size $cts(cluster_size) \
-    -sink_clustering_max_diameter $cts(cluster_diameter) -balance_levels -apply_ndr none
+    -sink_clustering_max_diameter $cts(cluster_diameter) -apply_ndr none
 
 # Hang each SRAM on the nearest leaf of its own tree
 set leaves {}

@@ -2,7 +2,6 @@
 
 source flow/load.tcl
 read_db $run_dir/route/detail.odb
-set_thread_count $::env(NUM_THREADS)
 
 # Fill every row
 filler_placement $tech(cells,fill)

@@ -2,7 +2,6 @@
 
 source flow/load.tcl
 read_db $run_dir/route/global.odb
-set_thread_count $::env(NUM_THREADS)
 set signal_layers $tech(signal_layers)
 
 # Route
@@ -13,19 +12,22 @@ write_db $run_dir/route/detail.odb
 # Repair antennas
 # The kit's technology LEF states no antenna rule, so a clean check here is expected and a
 # violation means the LEF in use is not the kit's.
+set drc_report $reports/route_detail.drc.rpt
 set violations [check_antennas -report_file $reports/route_detail.antenna.rpt]
 puts "route: $violations antenna violations"
 if {$violations > 0} {
     repair_antennas -iterations 5
+    set drc_report $reports/route_antenna.drc.rpt
     detailed_route -bottom_routing_layer [lindex $signal_layers 0] -top_routing_layer [lindex $signal_layers 1] \
-        -droute_end_iter $route(drc_iterations) -output_drc $reports/route_antenna.drc.rpt
+        -droute_end_iter $route(drc_iterations) -output_drc $drc_report
     check_antennas -report_file $reports/route_antenna.antenna.rpt
 }
 
 # Count what the router left
+# The router writes no report when it ends clean.
 set markers 0
-if {[file exists $reports/route_detail.drc.rpt]} {
-    set channel [open $reports/route_detail.drc.rpt]
+if {[file exists $drc_report]} {
+    set channel [open $drc_report]
     set markers [regexp -all -line {^\s*violation type:} [read $channel]]
     close $channel
 }
