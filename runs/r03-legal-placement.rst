@@ -67,3 +67,38 @@ flip-flops. The ten AO211 and OA31 stages in a row are a priority chain over
 the byte positions that ABC mapped as a ripple. Both lie in the loop that the
 plan allows one cycle, so they are the next RTL work, before the clock tree
 and routing.
+
+Worst slack by unit after placement:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - WNS (ps)
+   * - resolver outputs, resolver loop
+     - -590, -586 (the loop alone -555)
+   * - position decoder
+     - -536
+   * - counters
+     - -298
+   * - input port
+     - -268
+   * - datagram and stream payload queues
+     - -236, -177
+   * - extraction slots
+     - -47 to -195
+   * - dispatcher
+     - -129
+   * - transmit pipeline, ring node, synchronizers
+     - met
+
+The RTL changes these call for, in order: a skid select that is chosen before
+a register or kept in protected copies per group of positions; the 26 bits per
+position that the loop reads registered in one compact block beside the
+resolver, since 190 ps of buffered wire lie between its two selects; a
+log-depth priority after the cut; a third stage for the decoder's ACK walk; a
+registered carry in the 32-bit counters; and the skid select of the input port
+and the fill count of the payload queues. Buffering before placement was
+tried and built chains of 16 large buffers in series, and repairing a fifth
+of the failing endpoints reached the same slack in the same time; both were
+dropped.

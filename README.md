@@ -15,7 +15,7 @@ the resolver loop, the design is more than twice the size estimate, and the
 clock tree, routing and a whole sign-off run are still open; each miss stands
 in `signoff/pending`. The table below says what is closed.
 
-![Cells after global placement, run r03](runs/r03-global-placement.png)
+![Placed cells, run r03](runs/r03-placed.png)
 
 ## Targets and results
 
