@@ -96,7 +96,7 @@ The RTL changes these call for, in order: a skid select that is chosen before
 a register or kept in protected copies per group of positions; the 26 bits per
 position that the loop reads registered in one compact block beside the
 resolver, since 190 ps of buffered wire lie between its two selects; a
-log-depth priority after the cut; a third stage for the decoder's ACK walk; a
+log-depth priority after the cut; a shorter decoder stage around the ACK walk; a
 registered carry in the 32-bit counters; and the skid select of the input port
 and the fill count of the payload queues. Buffering before placement was
 tried and built chains of 16 large buffers in series, and repairing a fifth
