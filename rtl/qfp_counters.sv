@@ -57,12 +57,18 @@ module qfp_counters (
   logic [13:0] datagram_bytes;
 
   logic [13:0] amount [COUNTERS];
-  logic [31:0] counter [COUNTERS];
-  logic [31:0] selected;
+  logic [COUNTERS-1:0] load;
+  logic        clear;
+  logic [15:0] counter_low [COUNTERS];
+  logic [15:0] counter_high [COUNTERS];
+  logic [15:0] selected_low;
+  logic [15:0] selected_high;
 
   logic        request_seen;
   logic        capture;
-  logic        snapshot_clk;
+  logic        capture_high;
+  logic        snapshot_low_clk;
+  logic        snapshot_high_clk;
 
   // Register the events
   // The units report from all over the block, so the counters add one cycle later.
@@ -106,6 +112,32 @@ module qfp_counters (
     end
   end
 
+  // Register the clock enables with the events
+  // The counters clear one cycle after the logic, which is safe because the
+  // event registers hold zero in that cycle.
+  always_ff @(posedge clk) begin
+    clear <= rst_logic;
+    load  <= {COUNTERS{rst_logic}} | {
+      event_stall_full,
+      event_stall_conflict,
+      event_stall_slots,
+      event_framing,
+      event_dropped != 3'd0,
+      event_long,
+      event_exception,
+      event_error,
+      event_datagram_bytes != 14'd0,
+      event_stream_bytes != 14'd0,
+      event_padding_bytes != 7'd0,
+      event_control,
+      event_ack,
+      event_datagram,
+      event_crypto,
+      event_stream,
+      event_packet
+    };
+  end
+
   // Map the events to counter addresses
   assign amount[0]  = 14'(packet);
   assign amount[1]  = 14'(stream);
@@ -126,30 +158,62 @@ module qfp_counters (
   assign amount[16] = 14'(stall_full);
 
   // Counters
-  // Each counter's clock runs only when it adds or resets.
+  // Each counter is a low and a high half with the carry between them registered.
+  // Its value is the high half plus the pending carry, then the low half, which
+  // the snapshot reads by taking the high half one cycle after the low half.
   for (genvar i = 0; i < COUNTERS; i++) begin : gen_counter
-    logic        load;
-    logic        gated_clk;
-    logic [31:0] count;
+    logic        low_clk;
+    logic        high_clk;
+    logic [16:0] low_sum;
+    logic [15:0] count_low;
+    logic [15:0] count_high;
+    logic        carry;
 
-    assign load = rst_logic | (amount[i] != 14'd0);
+    assign low_sum = {1'b0, count_low} + 17'(amount[i]);
 
-    qfp_clock_gate u_gate (
+    // Add the events to the low half
+    qfp_clock_gate u_low_gate (
       .clk        (clk),
-      .enable     (load),
+      .enable     (load[i]),
       .test_enable(scan_en),
-      .gated_clk  (gated_clk)
+      .gated_clk  (low_clk)
     );
 
-    always_ff @(posedge gated_clk) begin
-      if (rst_logic) begin
-        count <= 32'd0;
+    always_ff @(posedge low_clk) begin
+      if (clear) begin
+        count_low <= 16'd0;
       end else begin
-        count <= count + 32'(amount[i]);
+        count_low <= low_sum[15:0];
       end
     end
 
-    assign counter[i] = count;
+    // Pass the carry on the free clock, since it must fall again
+    always_ff @(posedge clk) begin
+      if (clear) begin
+        carry <= 1'b0;
+      end else begin
+        carry <= low_sum[16];
+      end
+    end
+
+    // Add the carry to the high half
+    qfp_clock_gate u_high_gate (
+      .clk        (clk),
+      .enable     (clear | carry),
+      .test_enable(scan_en),
+      .gated_clk  (high_clk)
+    );
+
+    always_ff @(posedge high_clk) begin
+      if (clear) begin
+        count_high <= 16'd0;
+      end else begin
+        count_high <= count_high + 16'd1;
+      end
+    end
+
+    assign counter_low[i]  = count_low;
+    assign counter_high[i] = count_high;
   end
 
   // Synchronize the snapshot request
@@ -165,14 +229,17 @@ module qfp_counters (
     .sync_out(request_seen)
   );
 
-  assign capture = request_seen & ~snapshot_acknowledge & ~snapshot_blocked;
+  assign capture = request_seen & ~capture_high & ~snapshot_acknowledge & ~snapshot_blocked;
 
   always_ff @(posedge clk) begin
     if (rst_logic) begin
+      capture_high         <= 1'b0;
       snapshot_acknowledge <= 1'b0;
       snapshot_blocked     <= 1'b1;
     end else begin
-      if (capture) begin
+      capture_high <= capture;
+
+      if (capture_high) begin
         snapshot_acknowledge <= 1'b1;
       end else if (!request_seen) begin
         snapshot_acknowledge <= 1'b0;
@@ -186,24 +253,39 @@ module qfp_counters (
 
   // Select the counter
   always_comb begin
-    selected = 32'd0;
+    selected_low  = 16'd0;
+    selected_high = 16'd0;
     for (int i = 0; i < COUNTERS; i++) begin
       if (snapshot_address == 5'(i)) begin
-        selected = counter[i];
+        selected_low  = counter_low[i];
+        selected_high = counter_high[i];
       end
     end
   end
 
   // Snapshot register
-  qfp_clock_gate u_snapshot_gate (
+  // The high half is taken one cycle late, once it holds the carry pending at
+  // the low half's capture.
+  qfp_clock_gate u_snapshot_low_gate (
     .clk        (clk),
     .enable     (capture),
     .test_enable(scan_en),
-    .gated_clk  (snapshot_clk)
+    .gated_clk  (snapshot_low_clk)
   );
 
-  always_ff @(posedge snapshot_clk) begin
-    snapshot_value <= selected;
+  qfp_clock_gate u_snapshot_high_gate (
+    .clk        (clk),
+    .enable     (capture_high),
+    .test_enable(scan_en),
+    .gated_clk  (snapshot_high_clk)
+  );
+
+  always_ff @(posedge snapshot_low_clk) begin
+    snapshot_value[15:0] <= selected_low;
+  end
+
+  always_ff @(posedge snapshot_high_clk) begin
+    snapshot_value[31:16] <= selected_high;
   end
 
 endmodule

@@ -127,6 +127,7 @@ module qfp_extract_slot (
   logic         fine_valid;
   logic [135:0] reach;
   logic [3:0]   outcome;
+  logic         crypto;
   logic [13:0]  length;
   logic [15:0]  tag;
   logic [1:0]   space;
@@ -150,6 +151,7 @@ module qfp_extract_slot (
   always_ff @(posedge fine_clk) begin
     reach <= fine_window;
     outcome <= coarse_outcome;
+    crypto <= coarse_outcome == CRYPTO;
     length <= fine_length_next;
     tag <= coarse_tag;
     space <= coarse_space;
@@ -166,8 +168,9 @@ module qfp_extract_slot (
   assign frame_type = reach[7:0];
   assign stream_id = 46'(varint(reach[71:8]));
 
+  // Decode CRYPTO a stage early, since it steers the wide offset select
   always_comb begin
-    if (outcome == CRYPTO) begin
+    if (crypto) begin
       offset_bytes = reach[71:8];
     end else begin
       case (reach[15:14])
@@ -180,7 +183,7 @@ module qfp_extract_slot (
   end
 
   assign offset_value = 48'(varint(offset_bytes));
-  assign stream_offset = (outcome == CRYPTO) | frame_type[2] ? offset_value : 48'd0;
+  assign stream_offset = crypto | frame_type[2] ? offset_value : 48'd0;
 
   // Pick the descriptor kinds
   logic [2:0] stream_kind;

@@ -48,6 +48,7 @@ module qfp_input (
   logic [WIDTH-1:0] hold_word;
   logic [WIDTH-1:0] port_word;
   logic             take;
+  logic             load_word;
 
   assign port_word = {config_enable, config_role, in_tag, in_space, in_len, in_sop, in_data};
   assign take      = in_valid & in_ready;
@@ -64,11 +65,17 @@ module qfp_input (
     end
   end
 
-  // Keep the port registers on the free clock, since the port data are
-  // sampled straight from the pins and a gated clock would race them in
-  // simulation
+  // Load on a copy of in_ready, so that neither in_valid nor the in_ready pin
+  // sees the wide select. in_ready implies advance, and hold_valid marks an
+  // empty load. The copy has no reset (rst_ports covers rst_logic), which also
+  // keeps synthesis from merging it with in_ready. A gated clock here would race
+  // the pins in simulation.
   always_ff @(posedge clk) begin
-    if (take) begin
+    load_word <= ~rst_ports & config_loaded & advance_next;
+  end
+
+  always_ff @(posedge clk) begin
+    if (load_word) begin
       hold_word <= port_word;
     end
   end

@@ -28,18 +28,27 @@ module qfp_payload_realigner #(
   logic [4:0]   fill_start;
   logic [5:0]   count;
   logic [5:0]   total;
+  logic [4:0]   rotate;
   logic [255:0] segment_bytes;
+  logic [255:0] segment_rotate_1;
+  logic [255:0] segment_rotate_2;
 
   assign take = issue_valid & segment_valid;
   assign fill_start = segment_first ? 5'd0 : fill;
   assign count = segment_high - segment_low;
   assign total = {1'b0, fill_start} + count;
+  assign rotate = fill_start - segment_low[4:0];
 
   always_comb begin
     for (int i = 0; i < 32; i++) begin
       segment_bytes[8*i +: 8] = (6'(i) >= segment_low && 6'(i) < segment_high) ? issue_data[8*i +: 8] : 8'd0;
     end
   end
+
+  // Rotate by the first two byte steps here, to leave the wide selects behind
+  // the register only three levels
+  assign segment_rotate_1 = rotate[0] ? {segment_bytes[247:0], segment_bytes[255:248]} : segment_bytes;
+  assign segment_rotate_2 = rotate[1] ? {segment_rotate_1[239:0], segment_rotate_1[255:240]} : segment_rotate_1;
 
   always_ff @(posedge clk) begin
     if (rst_logic) begin
@@ -53,7 +62,7 @@ module qfp_payload_realigner #(
   logic         align_clk;
   logic         align_valid;
   logic [255:0] align_data;
-  logic [4:0]   align_rotate;
+  logic [2:0]   align_rotate;
   logic [4:0]   align_fill;
   logic         align_full;
   logic         align_last;
@@ -78,8 +87,8 @@ module qfp_payload_realigner #(
   end
 
   always_ff @(posedge align_clk) begin
-    align_data <= segment_bytes;
-    align_rotate <= fill_start - segment_low[4:0];
+    align_data <= segment_rotate_2;
+    align_rotate <= rotate[4:2];
     align_fill <= fill_start;
     align_full <= total[5];
     align_last <= segment_last;
@@ -89,18 +98,14 @@ module qfp_payload_realigner #(
     align_space <= issue_space;
   end
 
-  // Rotate the segment to the fill level
-  logic [255:0] rotate_1;
-  logic [255:0] rotate_2;
+  // Finish the rotation to the fill level
   logic [255:0] rotate_4;
   logic [255:0] rotate_8;
   logic [255:0] rotated;
 
-  assign rotate_1 = align_rotate[0] ? {align_data[247:0], align_data[255:248]} : align_data;
-  assign rotate_2 = align_rotate[1] ? {rotate_1[239:0], rotate_1[255:240]} : rotate_1;
-  assign rotate_4 = align_rotate[2] ? {rotate_2[223:0], rotate_2[255:224]} : rotate_2;
-  assign rotate_8 = align_rotate[3] ? {rotate_4[191:0], rotate_4[255:192]} : rotate_4;
-  assign rotated = align_rotate[4] ? {rotate_8[127:0], rotate_8[255:128]} : rotate_8;
+  assign rotate_4 = align_rotate[0] ? {align_data[223:0], align_data[255:224]} : align_data;
+  assign rotate_8 = align_rotate[1] ? {rotate_4[191:0], rotate_4[255:192]} : rotate_4;
+  assign rotated = align_rotate[2] ? {rotate_8[127:0], rotate_8[255:128]} : rotate_8;
 
   // Merge with the partial beat
   logic [255:0] partial;

@@ -38,13 +38,17 @@ module qfp_queue_entry #(
 
   logic [WIDTH-1:0] staging [STAGING];
   logic [WIDTH-1:0] staging_head;
-  logic [2:0]       staging_write_pointer;
-  logic [2:0]       staging_read_pointer;
+  logic [STAGING-1:0] staging_write_select;
+  logic [STAGING-1:0] staging_read_select;
   logic [2:0]       staging_count;
+  logic [2:0]       staging_count_up;
+  logic [2:0]       staging_count_down;
 
   logic [7:0]       ram_write_address;
   logic [7:0]       ram_read_address;
   logic [8:0]       ram_count;
+  logic [8:0]       ram_count_up;
+  logic [8:0]       ram_count_down;
   logic             read_pending;
   logic             last_read;
 
@@ -57,6 +61,7 @@ module qfp_queue_entry #(
   logic             buffer_space;
   logic             ram_empty;
   logic             staging_empty;
+  logic [BUFFER-1:0] behind;
   logic             write_to_buffer;
   logic             write_to_staging;
   logic             staging_to_buffer;
@@ -71,8 +76,6 @@ module qfp_queue_entry #(
   // Route the write
   assign pop           = out_valid & out_ready;
   assign buffer_space  = buffer_count != 3'(BUFFER);
-  assign ram_empty     = ram_count == 9'd0;
-  assign staging_empty = staging_count == 3'd0;
 
   assign write_to_buffer   = write & staging_empty & ram_empty & ~read_pending & buffer_space;
   assign write_to_staging  = write & ~write_to_buffer;
@@ -110,7 +113,7 @@ module qfp_queue_entry #(
     logic             gated_clk;
     logic [WIDTH-1:0] entry;
 
-    assign load = write_to_staging & (staging_write_pointer == 3'(i));
+    assign load = write_to_staging & staging_write_select[i];
 
     qfp_clock_gate u_gate (
       .clk        (clk),
@@ -126,25 +129,25 @@ module qfp_queue_entry #(
     assign staging[i] = entry;
   end
 
-  assign staging_head = staging[staging_read_pointer];
+  // Select the head with a one-hot pointer, since it feeds both the macro and
+  // the output buffer in the same cycle
+  always_comb begin
+    staging_head = '0;
+    for (int i = 0; i < STAGING; i++) begin
+      staging_head = staging_head | (staging[i] & {WIDTH{staging_read_select[i]}});
+    end
+  end
 
   // Output buffer entries
   // Entry 0 drives the port, and a pop shifts the valid entries down by one. The
-  // data select comes from the count alone and the ready input reaches only the
+  // data select is a register of its own and the ready input reaches only the
   // clock gates, which keeps the port's input budget off the wide fanout.
   for (genvar i = 0; i < BUFFER; i++) begin : gen_buffer
-    logic             behind;
     logic             load;
     logic             gated_clk;
     logic [WIDTH-1:0] entry;
 
-    if (i < BUFFER - 1) begin : gen_behind
-      assign behind = buffer_count > 3'(i + 1);
-    end else begin : gen_last
-      assign behind = 1'b0;
-    end
-
-    assign load = (pop & behind) | (push & (push_index == 3'(i)));
+    assign load = (pop & behind[i]) | (push & (push_index == 3'(i)));
 
     qfp_clock_gate u_gate (
       .clk        (clk),
@@ -155,7 +158,7 @@ module qfp_queue_entry #(
 
     if (i < BUFFER - 1) begin : gen_shift_data
       always_ff @(posedge gated_clk) begin
-        entry <= behind ? buffer[i + 1] : push_data;
+        entry <= behind[i] ? buffer[i + 1] : push_data;
       end
     end else begin : gen_last_data
       always_ff @(posedge gated_clk) begin
@@ -169,35 +172,62 @@ module qfp_queue_entry #(
   assign out_data = buffer[0];
 
   // Update the counts
-  assign buffer_count_next = buffer_count - 3'(pop) + 3'(push);
+  // The next values of the staging and macro counts are formed from the
+  // registers alone, so the read and write decisions only select among them.
+  assign buffer_count_next  = buffer_count - 3'(pop) + 3'(push);
+  assign staging_count_up   = staging_count + 3'd1;
+  assign staging_count_down = staging_count - 3'd1;
+  assign ram_count_up       = ram_count + 9'd1;
+  assign ram_count_down     = ram_count - 9'd1;
 
   always_ff @(posedge clk) begin
     if (rst_logic) begin
-      buffer_count          <= 3'd0;
-      staging_count         <= 3'd0;
-      staging_write_pointer <= 3'd0;
-      staging_read_pointer  <= 3'd0;
-      ram_count             <= 9'd0;
-      ram_write_address     <= 8'd0;
-      ram_read_address      <= 8'd0;
-      read_pending          <= 1'b0;
-      last_read             <= 1'b0;
-      room                  <= 1'b0;
+      buffer_count         <= 3'd0;
+      behind               <= '0;
+      staging_count        <= 3'd0;
+      staging_empty        <= 1'b1;
+      staging_write_select <= STAGING'(1);
+      staging_read_select  <= STAGING'(1);
+      ram_count            <= 9'd0;
+      ram_empty            <= 1'b1;
+      ram_write_address    <= 8'd0;
+      ram_read_address     <= 8'd0;
+      read_pending         <= 1'b0;
+      last_read            <= 1'b0;
+      room                 <= 1'b0;
     end else begin
-      buffer_count  <= buffer_count_next;
-      staging_count <= staging_count + 3'(write_to_staging) - 3'(staging_pop);
-      ram_count     <= ram_count + 9'(write_grant) - 9'(read_grant);
-      read_pending  <= read_grant;
-      last_read     <= read_grant;
-      room          <= ({1'b0, ram_count} + 10'(staging_count) <= 10'(BACKING_LIMIT))
-                     & (staging_count <= 3'(STAGING_LIMIT));
+      buffer_count <= buffer_count_next;
+      read_pending <= read_grant;
+      last_read    <= read_grant;
+      room         <= ({1'b0, ram_count} + 10'(staging_count) <= 10'(BACKING_LIMIT))
+                    & (staging_count <= 3'(STAGING_LIMIT));
+
+      for (int i = 0; i < BUFFER; i++) begin
+        behind[i] <= (i < BUFFER - 1) && (buffer_count_next > 3'(i + 1));
+      end
+
+      if (write_to_staging && !staging_pop) begin
+        staging_count <= staging_count_up;
+        staging_empty <= 1'b0;
+      end else if (staging_pop && !write_to_staging) begin
+        staging_count <= staging_count_down;
+        staging_empty <= staging_count == 3'd1;
+      end
+
+      if (write_grant && !read_grant) begin
+        ram_count <= ram_count_up;
+        ram_empty <= 1'b0;
+      end else if (read_grant && !write_grant) begin
+        ram_count <= ram_count_down;
+        ram_empty <= ram_count == 9'd1;
+      end
 
       if (write_to_staging) begin
-        staging_write_pointer <= (staging_write_pointer == 3'(STAGING - 1)) ? 3'd0 : staging_write_pointer + 3'd1;
+        staging_write_select <= {staging_write_select[STAGING-2:0], staging_write_select[STAGING-1]};
       end
 
       if (staging_pop) begin
-        staging_read_pointer <= (staging_read_pointer == 3'(STAGING - 1)) ? 3'd0 : staging_read_pointer + 3'd1;
+        staging_read_select <= {staging_read_select[STAGING-2:0], staging_read_select[STAGING-1]};
       end
 
       if (write_grant) begin

@@ -35,6 +35,9 @@ module qfp_queue_payload #(
   logic [6:0]       write_index;
   logic [6:0]       read_index;
   logic [7:0]       ram_count;
+  logic [7:0]       ram_count_up;
+  logic [7:0]       ram_count_down;
+  logic             ram_one;
   logic             read_pending;
   logic             read_bank;
 
@@ -50,6 +53,7 @@ module qfp_queue_payload #(
   logic             pop;
   logic             buffer_space;
   logic             ram_empty;
+  logic [BUFFER-1:0] behind;
   logic             write_to_buffer;
   logic             write_to_ram;
   logic             read_wanted;
@@ -60,7 +64,6 @@ module qfp_queue_payload #(
   // Route the write
   assign pop          = out_valid & out_ready;
   assign buffer_space = buffer_count != 2'(BUFFER);
-  assign ram_empty    = ram_count == 8'd0;
 
   assign write_to_buffer = write & ram_empty & ~read_pending & buffer_space;
   assign write_to_ram    = write & ~write_to_buffer;
@@ -93,21 +96,14 @@ module qfp_queue_payload #(
 
   // Output buffer entries
   // Entry 0 drives the port, and a pop shifts the valid entries down by one. The
-  // data select comes from the count alone and the ready input reaches only the
+  // data select is a register of its own and the ready input reaches only the
   // clock gates, which keeps the port's input budget off the wide fanout.
   for (genvar i = 0; i < BUFFER; i++) begin : gen_buffer
-    logic             behind;
     logic             load;
     logic             gated_clk;
     logic [WIDTH-1:0] entry;
 
-    if (i < BUFFER - 1) begin : gen_behind
-      assign behind = buffer_count > 2'(i + 1);
-    end else begin : gen_last
-      assign behind = 1'b0;
-    end
-
-    assign load = (pop & behind) | (push & (push_index == 2'(i)));
+    assign load = (pop & behind[i]) | (push & (push_index == 2'(i)));
 
     qfp_clock_gate u_gate (
       .clk        (clk),
@@ -118,7 +114,7 @@ module qfp_queue_payload #(
 
     if (i < BUFFER - 1) begin : gen_shift_data
       always_ff @(posedge gated_clk) begin
-        entry <= behind ? buffer[i + 1] : push_data;
+        entry <= behind[i] ? buffer[i + 1] : push_data;
       end
     end else begin : gen_last_data
       always_ff @(posedge gated_clk) begin
@@ -132,21 +128,40 @@ module qfp_queue_payload #(
   assign out_data = buffer[0];
 
   // Update the counts
+  // The macro count's next values are formed from the register alone, so the
+  // read and write decisions only select among them.
   assign buffer_count_next = buffer_count - 2'(pop) + 2'(push);
+  assign ram_count_up      = ram_count + 8'd1;
+  assign ram_count_down    = ram_count - 8'd1;
+  assign ram_one           = ram_count == 8'd1;
 
   always_ff @(posedge clk) begin
     if (rst_logic) begin
       buffer_count <= 2'd0;
+      behind       <= '0;
       write_index  <= 7'd0;
       read_index   <= 7'd0;
       ram_count    <= 8'd0;
+      ram_empty    <= 1'b1;
       read_pending <= 1'b0;
       room         <= 1'b0;
     end else begin
       buffer_count <= buffer_count_next;
-      ram_count    <= ram_count + 8'(write_to_ram) - 8'(read_grant);
       read_pending <= read_grant;
-      room         <= ram_count <= 8'(RAM_LIMIT);
+
+      for (int i = 0; i < BUFFER; i++) begin
+        behind[i] <= (i < BUFFER - 1) && (buffer_count_next > 2'(i + 1));
+      end
+
+      if (write_to_ram && !read_grant) begin
+        ram_count <= ram_count_up;
+        ram_empty <= 1'b0;
+      end else if (read_grant && !write_to_ram) begin
+        ram_count <= ram_count_down;
+        ram_empty <= ram_one;
+      end
+
+      room <= ram_count <= 8'(RAM_LIMIT);
 
       if (write_to_ram) begin
         write_index <= write_index + 7'd1;
