@@ -75,7 +75,23 @@ module qfp_position_decoder (
     return result;
   endfunction
 
-  // Stage 1: fields, values, lengths and the first ACK steps
+  // Advance a field table by one varint at every byte, from one-hot sizes
+  function automatic logic [56*6-1:0] next_field(
+    input logic [56*6-1:0] table_entries,
+    input logic [48*4-1:0] sizes
+  );
+    logic [56*6-1:0] result;
+    result = {56*6{1'b1}};
+    for (int k = 0; k < 48; k++) begin
+      result[6*k +: 6] = ({6{sizes[4*k]}}   & table_entries[6*(k+1) +: 6])
+                       | ({6{sizes[4*k+1]}} & table_entries[6*(k+2) +: 6])
+                       | ({6{sizes[4*k+2]}} & table_entries[6*(k+4) +: 6])
+                       | ({6{sizes[4*k+3]}} & table_entries[6*(k+8) +: 6]);
+    end
+    return result;
+  endfunction
+
+  // Stage 1: fields, values, lengths and the ACK range count
 
   // Spread the view into bytes, zero past byte 47
   logic [7:0] view_byte [64];
@@ -84,6 +100,19 @@ module qfp_position_decoder (
     for (int k = 0; k < 64; k++) begin
       view_byte[k] = (k < 48) ? view_data[8*(k % 48) +: 8] : 8'h00;
       code[k]      = view_byte[k][7:6];
+    end
+  end
+
+  // Flag the nonzero bytes, and the bits that put a four-byte varint past
+  // 14 bits
+  logic byte_set   [64];
+  logic upper_four [62];
+  always_comb begin
+    for (int k = 0; k < 64; k++) begin
+      byte_set[k] = (view_byte[k] != 8'h00);
+    end
+    for (int k = 0; k < 62; k++) begin
+      upper_four[k] = (view_byte[k][5:0] != 6'd0) | byte_set[k+1] | (code[k+2] != 2'd0);
     end
   end
 
@@ -105,17 +134,16 @@ module qfp_position_decoder (
         end
         2'd2: begin
           value[k]      = {view_byte[k+2][5:0], view_byte[k+3]};
-          value_over[k] = (|view_byte[k][5:0]) | (|view_byte[k+1]) | (|view_byte[k+2][7:6]);
+          value_over[k] = upper_four[k];
         end
         default: begin
           value[k]      = {view_byte[k+6][5:0], view_byte[k+7]};
-          value_over[k] = (|view_byte[k][5:0]) | (|view_byte[k+1]) | (|view_byte[k+2])
-                        | (|view_byte[k+3]) | (|view_byte[k+4]) | (|view_byte[k+5])
-                        | (|view_byte[k+6][7:6]);
+          value_over[k] = upper_four[k] | byte_set[k+2] | byte_set[k+3] | byte_set[k+4] | byte_set[k+5]
+                        | (code[k+6] != 2'd0);
         end
       endcase
-      id_large[k]     = (code[k] == 2'd3) & ((|view_byte[k][5:0]) | (|view_byte[k+1]) | (|view_byte[k+2][7:6]));
-      offset_large[k] = (code[k] == 2'd3) & ((|view_byte[k][5:0]) | (|view_byte[k+1]));
+      id_large[k]     = (code[k] == 2'd3) & upper_four[k];
+      offset_large[k] = (code[k] == 2'd3) & ((view_byte[k][5:0] != 6'd0) | byte_set[k+1]);
     end
   end
 
@@ -236,7 +264,7 @@ module qfp_position_decoder (
     for (int p = 0; p < 32; p++) begin
       padding_run[p] = 5'd17;
       for (int j = 16; j >= 1; j--) begin
-        if (view_byte[p+j] != 8'h00) begin
+        if (byte_set[p+j]) begin
           padding_run[p] = 5'(j);
         end
       end
@@ -251,10 +279,10 @@ module qfp_position_decoder (
   logic        early_sized   [32];
   logic        early_ack     [32];
   logic [4:0]  early_header  [32];
-  logic [14:0] early_end     [32];
-  logic [5:0]  early_walk    [32];
-  logic [1:0]  early_pairs   [32];
-  logic        early_carries [32];
+  logic [13:0] early_value   [32];
+  logic        early_over    [32];
+  logic [2:0]  early_ranges  [32];
+  logic        early_counted [32];
 
   always_comb begin
     for (int p = 0; p < 32; p++) begin
@@ -273,10 +301,6 @@ module qfp_position_decoder (
       logic        enabled;
       logic [13:0] field_value;
       logic        field_over;
-      logic [8:0]  field_extra;
-      logic [2:0]  ranges;
-      logic        count_fits;
-      logic [5:0]  walk;
 
       frame_type  = view_byte[p];
       field_one   = after_one[6*(p+1) +: 6];
@@ -296,7 +320,6 @@ module qfp_position_decoder (
       prefix_end           = 6'(p + 1);
       field_value          = '0;
       field_over           = 1'b0;
-      field_extra          = '0;
       casez (frame_type)
         8'h00: begin
           class_outcome = OUTCOME_PAD;
@@ -365,7 +388,7 @@ module qfp_position_decoder (
         8'h18: begin
           other_space = 1'b1;
           prefix_end  = (field_two == BEYOND) ? BEYOND : field_two + 6'd1;
-          field_extra = 9'(byte_third[p+1]) + 9'd16;
+          field_value = 14'(byte_third[p+1]) + 14'd16;
         end
         8'h1a, 8'h1b: begin
           other_space = (frame_type == 8'h1a);
@@ -432,34 +455,20 @@ module qfp_position_decoder (
       end
       early_enabled[p] = enabled;
 
-      // Add the data or the token to the sized prefix
-      early_sized[p]  = (prefix_end <= 6'(p + 17));
-      early_header[p] = 5'(prefix_end - 6'(p));
-      early_end[p]    = 15'(prefix_end) + 15'(field_value) + 15'(field_extra);
-      early_carries[p] = (field_value != 14'd0) | field_over;
-      if (field_over) begin
-        early_end[p][14] = 1'b1;
-      end
+      // Keep the sized prefix and the data or token length for stage 2
+      early_sized[p]   = (prefix_end <= 6'(p + 17));
+      early_header[p]  = 5'(prefix_end - 6'(p));
+      early_value[p]   = field_value;
+      early_over[p]    = field_over;
 
-      // Pad the end with the zero run instead for PADDING
+      // Use the zero run as the header for PADDING
       if (frame_type == 8'h00) begin
-        early_end[p]    = 15'(p) + 15'(padding_run[p]);
         early_header[p] = padding_run[p];
       end
 
-      // Walk the ACK fields: four fixed ones, then one range pair and the ECN
-      // counts here, the other range pairs in stage 2
-      ranges     = value_third[p+1][2:0];
-      count_fits = ~value_over_third[p+1] & (value_third[p+1] <= (frame_type[0] ? 14'd4 : 14'd6));
-      walk       = after_four[6*(p+1) +: 6];
-      if (ranges[0]) begin
-        walk = table_at(after_two, walk, p + 5, p + 15);
-      end
-      if (frame_type[0]) begin
-        walk = table_at(after_three, walk, p + 5, p + 14);
-      end
-      early_walk[p]  = count_fits ? walk : BEYOND;
-      early_pairs[p] = ranges[2:1];
+      // Read the ACK range count for the walk in stage 2
+      early_ranges[p]  = value_third[p+1][2:0];
+      early_counted[p] = ~value_over_third[p+1] & (value_third[p+1][13:3] == 11'd0);
     end
   end
 
@@ -479,10 +488,17 @@ module qfp_position_decoder (
   logic         first_sized   [32];
   logic         first_ack     [32];
   logic [4:0]   first_header  [32];
-  logic [14:0]  first_end     [32];
-  logic [5:0]   first_walk    [32];
-  logic [1:0]   first_pairs   [32];
-  logic         first_carries [32];
+  logic [13:0]  first_value   [32];
+  logic         first_over    [32];
+  logic [2:0]   first_ranges  [32];
+  logic         first_counted [32];
+
+  // Give stage 2 the varint size at every byte, one-hot
+  logic [48*4-1:0] first_size;
+
+  // Count the bytes left in the packet from every position. Each position
+  // has its own copy to keep the fanout of the packet end off its checks.
+  logic signed [14:0] first_left [32];
 
   always_ff @(posedge clk) begin
     if (rst_logic) begin
@@ -508,6 +524,12 @@ module qfp_position_decoder (
     first_tag        <= view_tag;
     first_data       <= view_data;
     first_after_four <= after_four;
+    for (int k = 0; k < 48; k++) begin
+      first_size[4*k +: 4] <= 4'b0001 << code[k];
+    end
+    for (int p = 0; p < 32; p++) begin
+      first_left[p] <= 15'(view_remaining) - 15'(p);
+    end
     for (int p = 0; p < 32; p++) begin
       first_outcome[p] <= early_outcome[p];
       first_enabled[p] <= early_enabled[p];
@@ -516,14 +538,26 @@ module qfp_position_decoder (
       first_sized[p]   <= early_sized[p];
       first_ack[p]     <= early_ack[p];
       first_header[p]  <= early_header[p];
-      first_end[p]     <= early_end[p];
-      first_walk[p]    <= early_walk[p];
-      first_pairs[p]   <= early_pairs[p];
-      first_carries[p] <= early_carries[p];
+      first_value[p]   <= early_value[p];
+      first_over[p]    <= early_over[p];
+      first_ranges[p]  <= early_ranges[p];
+      first_counted[p] <= early_counted[p];
     end
   end
 
-  // Stage 2: the other ACK range pairs and the checks
+  // Stage 2: the ACK walk and the checks
+
+  // Extend the field tables to eight varints from every byte
+  logic [6*56-1:0] after_five;
+  logic [6*56-1:0] after_six;
+  logic [6*56-1:0] after_seven;
+  logic [6*56-1:0] after_eight;
+  always_comb begin
+    after_five  = next_field(first_after_four, first_size);
+    after_six   = next_field(after_five, first_size);
+    after_seven = next_field(after_six, first_size);
+    after_eight = next_field(after_seven, first_size);
+  end
 
   logic [3:0]  checking_outcome [32];
   logic [13:0] checking_end     [32];
@@ -533,34 +567,87 @@ module qfp_position_decoder (
 
   always_comb begin
     for (int p = 0; p < 32; p++) begin
+      logic        ecn;
+      logic [2:0]  short_step;
+      logic [1:0]  long_step;
       logic [5:0]  walk;
+      logic signed [15:0] left;
+      logic [15:0] header_part;
+      logic [15:0] value_part;
+      logic [15:0] left_part;
+      logic [15:0] save_sum;
+      logic [15:0] save_carry;
+      logic [15:0] total;
       logic        short_packet;
       logic        fits;
       logic        short_frame;
       logic [14:0] frame_end;
-      logic [14:0] packet_end;
+      logic        pad;
+      logic        whole;
+      logic        use_remaining;
 
-      // Finish the ACK walk with two and four more range pairs
-      walk = first_walk[p];
-      if (first_pairs[p][0]) begin
+      // Split the ranges and ECN counts into a short step of up to four
+      // varints and a long step of four or eight
+      ecn = first_data[8*p];
+      case ({ecn, first_ranges[p]})
+        4'b0_001, 4'b0_011, 4'b0_101: short_step = 3'd2;
+        4'b0_110:                     short_step = 3'd4;
+        4'b1_000, 4'b1_010, 4'b1_100: short_step = 3'd3;
+        4'b1_001, 4'b1_011:           short_step = 3'd1;
+        default:                      short_step = 3'd0;
+      endcase
+      case ({ecn, first_ranges[p]})
+        4'b0_010, 4'b0_011, 4'b1_001, 4'b1_010:           long_step = 2'd1;
+        4'b0_100, 4'b0_101, 4'b0_110, 4'b1_011, 4'b1_100: long_step = 2'd2;
+        default:                                          long_step = 2'd0;
+      endcase
+
+      // Take the short step from the tables at the first field
+      case (short_step)
+        3'd1:    walk = after_five[6*(p+1) +: 6];
+        3'd2:    walk = after_six[6*(p+1) +: 6];
+        3'd3:    walk = after_seven[6*(p+1) +: 6];
+        3'd4:    walk = after_eight[6*(p+1) +: 6];
+        default: walk = first_after_four[6*(p+1) +: 6];
+      endcase
+
+      // Take the long step from where the short one ended
+      if (long_step == 2'd1) begin
         walk = table_at(first_after_four, walk, p + 5, p + 13);
+      end else if (long_step == 2'd2) begin
+        walk = table_at(after_eight, walk, p + 5, p + 9);
       end
-      if (first_pairs[p][1]) begin
-        walk = table_at(first_after_four, walk, p + 5, p + 9);
-        walk = table_at(first_after_four, walk, p + 9, p + 13);
+      if (!first_counted[p] || first_ranges[p] > (ecn ? 3'd4 : 3'd6)) begin
+        walk = BEYOND;
+      end
+
+      // Measure against the packet end from this position
+      left         = 16'(first_left[p]);
+      short_packet = (left < 16'sd17);
+      frame_end    = 15'(p) + 15'(first_header[p]) + 15'(first_value[p]);
+
+      // Compare the frame end with the packet end as one carry-save sum, so
+      // that no adder stands in front of the comparison
+      header_part = 16'(first_header[p]);
+      value_part  = 16'(first_value[p]);
+      left_part   = ~left;
+      save_sum    = header_part ^ value_part ^ left_part;
+      save_carry  = {(header_part[14:0] & value_part[14:0]) | (header_part[14:0] & left_part[14:0])
+                     | (value_part[14:0] & left_part[14:0]), 1'b0};
+      total       = save_sum + save_carry;
+      fits        = total[15] & ~first_over[p];
+      short_frame = (first_value[p][13:4] == 10'd0) & (6'(first_header[p]) + 6'(first_value[p][3:0]) <= 6'd12);
+      checking_ack[p] = 1'b0;
+
+      // Note whether a STREAM, CRYPTO or DATAGRAM frame carries data. A sized
+      // frame that runs to the packet end has its header end as its end.
+      if (first_to_end[p]) begin
+        checking_carries[p] = fits & (header_part + value_part != left);
+      end else begin
+        checking_carries[p] = (first_value[p] != 14'd0) | first_over[p];
       end
 
       // Apply the checks in order; ACK frames finish in stage 3
-      packet_end   = 15'(first_remaining);
-      frame_end    = first_end[p];
-      short_packet = (packet_end < 15'(p + 17));
-      fits         = first_to_end[p] ? (15'(p) + 15'(first_header[p]) <= packet_end) : (frame_end <= packet_end);
-      short_frame  = (frame_end <= 15'(p + 12));
-      checking_ack[p] = 1'b0;
-
-      // Note whether a STREAM, CRYPTO or DATAGRAM frame carries data
-      checking_carries[p] = first_to_end[p] ? (15'(p) + 15'(first_header[p]) < packet_end) : first_carries[p];
-
       if (first_outcome[p] == OUTCOME_ENCODING || first_outcome[p] == OUTCOME_VIOLATION) begin
         checking_outcome[p] = first_outcome[p];
       end else if (first_outcome[p] == OUTCOME_PAD) begin
@@ -582,20 +669,24 @@ module qfp_position_decoder (
         checking_outcome[p] = first_outcome[p];
       end
 
-      // Give the frame end and header length
+      // Give the frame end and header length. Errors and exceptions run to
+      // the packet end with a header of one byte.
+      pad           = (first_outcome[p] == OUTCOME_PAD);
+      whole         = (first_outcome[p] == OUTCOME_ENCODING) | (first_outcome[p] == OUTCOME_VIOLATION)
+                    | (~pad & ~checking_ack[p] & (~first_sized[p] | ~fits | first_large[p]));
+      use_remaining = whole | first_to_end[p] | (pad & ~fits);
       if (checking_ack[p]) begin
-        checking_end[p]    = 14'(walk);
-        checking_header[p] = 5'd1;
-      end else if (checking_outcome[p] == OUTCOME_PAD) begin
-        checking_end[p]    = (frame_end <= packet_end) ? frame_end[13:0] : first_remaining;
-        checking_header[p] = 5'(checking_end[p] - 14'(p));
-      end else if (checking_outcome[p] == OUTCOME_EXCEPTION || checking_outcome[p] == OUTCOME_ENCODING
-                   || checking_outcome[p] == OUTCOME_VIOLATION || first_to_end[p]) begin
-        checking_end[p]    = first_remaining;
-        checking_header[p] = (checking_outcome[p] == OUTCOME_EXCEPTION || checking_outcome[p] == OUTCOME_ENCODING
-                              || checking_outcome[p] == OUTCOME_VIOLATION) ? 5'd1 : first_header[p];
+        checking_end[p] = 14'(walk);
+      end else if (use_remaining) begin
+        checking_end[p] = first_remaining;
       end else begin
-        checking_end[p]    = frame_end[13:0];
+        checking_end[p] = frame_end[13:0];
+      end
+      if (checking_ack[p] || whole) begin
+        checking_header[p] = 5'd1;
+      end else if (pad && !fits) begin
+        checking_header[p] = 5'(left);
+      end else begin
         checking_header[p] = first_header[p];
       end
     end
