@@ -31,7 +31,7 @@ endef
 SHELL := /bin/bash
 
 .PHONY: all tech synth floorplan scan pdn place-global place stitch cts route-global route-detail final gds \
-        views ci ci-flow check-flow check-floorplan check-floorplan-bad early ci-function clean FORCE
+        views signoff ci ci-flow check-flow check-floorplan check-floorplan-bad early ci-function clean FORCE
 
 all: place
 
@@ -170,6 +170,18 @@ views: $(BUILD)/final/final.odb
 	$(call openroad_stage,views,flow/views.tcl,liberty_SS,VIEW=liberty CORNERS=SS)
 	$(call openroad_stage,views,flow/views.tcl,liberty_TT,VIEW=liberty CORNERS=TT)
 	$(call openroad_stage,views,flow/views.tcl,liberty_FF,VIEW=liberty CORNERS=FF)
+
+# Whole sign-off
+# Every stage to the GDS and the views, then the command and the project's own checks. Each part
+# runs even when one before it fails, and the target fails if any of them did.
+signoff: gds views
+	@mkdir -p $(BUILD)/check
+	@echo "== signoff: signoff/$(DESIGN).toml on $(BUILD)"
+	@set -o pipefail; status=0; \
+	    signoff run signoff/$(DESIGN).toml -D run=$(RUN) -j $(NUM_THREADS) --out $(BUILD)/signoff 2>&1 | \
+	        tee $(BUILD)/check/signoff.log | tail -60 || status=1; \
+	    $(MAKE) --no-print-directory -k checks check-floorplan RUN=$(RUN) CHECK_DB=$(BUILD)/final/final.odb || status=1; \
+	    exit $$status
 
 # Checks for CI
 # ci-flow stops after global placement and holds the result to the flow's rules and targets.

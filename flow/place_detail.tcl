@@ -10,8 +10,12 @@ estimate_parasitics -placement
 repair_design
 
 # Repair setup at the placement margin
+# The number of passes is bounded, so that a design far from closure still reaches its later
+# stages, where the report shows what is left. Buffer removal is skipped: on a wide buffered net
+# it spends minutes on each endpoint estimating slews.
 allow_vt $place(repair_vt)
-repair_timing -setup -setup_margin $place(setup_margin)
+repair_timing -setup -setup_margin $place(setup_margin) -max_passes $place(repair_passes) \
+    -repair_tns $place(repair_tns) -skip_buffer_removal
 
 # Legalize
 # The reach is wider than the default so that a crowded spot costs displacement rather than the

@@ -6,8 +6,8 @@ read_constraints $design(func_sdc)
 set_wires_and_cells
 
 # Remove synthesis buffers
-# ABC splits each wide fanout into a chain of BUFx2 with ten loads each, 30 deep on the resolver's
-# skid select, so repair after placement builds those trees again.
+# Synthesis leaves only the buffers of port feedthroughs and constants, and repair after
+# placement buffers every net afresh.
 remove_buffers
 
 # Buffer the ports

@@ -22,8 +22,9 @@ report_stage route_global_routed
 allow_vt $place(repair_vt)
 global_route -start_incremental
 repair_design
-repair_timing -setup -setup_margin $route(setup_margin)
-repair_timing -hold -hold_margin $cts(hold_margin)
+repair_timing -setup -setup_margin $route(setup_margin) -max_passes $place(repair_passes) \
+    -repair_tns $place(repair_tns) -skip_buffer_removal
+repair_timing -hold -hold_margin $cts(hold_margin) -max_buffer_percent $cts(hold_buffer_percent)
 detailed_placement
 check_placement
 global_route -end_incremental -congestion_report_file $reports/route_global.incremental.rpt

@@ -33,6 +33,8 @@ set place(setup_margin) 40
 set place(density) 0.62
 set place(corners) {SS FF}
 set place(repair_vt) {LVT SLVT}
+set place(repair_passes) 200
+set place(repair_tns) 20
 
 # Scan chains
 # A chain's order runs through radial bands of this width, seen from the scan pins.
@@ -46,6 +48,14 @@ set cts(cluster_diameter) 50
 set cts(trunk_layers) {M6 M7}
 set cts(setup_margin) 40
 set cts(hold_margin) 15
+set cts(hold_buffer_percent) 10
+
+# Gated branches are delayed by RVT buffers of about this many ps each until their registers'
+# mean arrival lies within the tolerance of the ungated registers'.
+set cts(delay_buffer) BUFx2_ASAP7_75t_R
+set cts(delay_stage) 25
+set cts(balance_tolerance) 20
+set cts(balance_rounds) 4
 
 # Routing
 # M2 and M3 carry the cells' pin access, so global routing leaves more of them free.

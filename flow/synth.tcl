@@ -65,7 +65,12 @@ set channel [open $constraints w]
 puts $channel "set_driving_cell BUFx2_ASAP7_75t_L"
 puts $channel "set_load 3.9"
 close $channel
-abc {*}$lib_args {*}$dont_use -constr $constraints -D $synth(abc_delay)
+# Leave fanout buffering to placement
+# ABC's own script ends in 'buffer', whose chains of BUFx2 placement removes again, so the
+# script here stops short of it.
+set delay $synth(abc_delay)
+set script "+strash;&get -n;&fraig -x;&put;scorr;dc2;dretime;strash;&get -n;&dch -f;&nf -D $delay;&put;upsize -D $delay;dnsize -D $delay;stime -p"
+abc {*}$lib_args {*}$dont_use -constr $constraints -D $delay -script $script
 
 # Clean up and tie constants
 splitnets

@@ -4,10 +4,14 @@ include = "signoff/fetlar_qfp.limits.toml"
 design = "design.json"
 patience = 4
 
+# build folder of the run under judgement (make RUN=...)
+[vars]
+run = "fetlar_qfp"
+
 [files]
-synth = "build/fetlar_qfp/synth/netlist.v"
-odb = "build/fetlar_qfp/final/final.odb"
-gds = "build/fetlar_qfp/final/final.gds"
+synth = "build/$run/synth/netlist.v"
+odb = "build/$run/final/final.odb"
+gds = "build/$run/final/final.gds"
 
 # modes
 [[mode]]
