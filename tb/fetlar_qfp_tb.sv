@@ -1372,6 +1372,170 @@ module fetlar_qfp_tb;
     endcase
   endfunction
 
+  // ACK layouts of the directed walk: frame type, range count, field sizes
+  typedef struct {
+    bit ecn;
+    longint unsigned count;
+    string sizes;
+  } ack_shape_t;
+
+  ack_shape_t ack_shapes[$] = '{
+    '{0, 2, "11111111"},
+    '{0, 2, "81111111"},
+    '{0, 2, "11811111"},
+    '{0, 2, "11111128"},
+    '{0, 2, "21111128"},
+    '{0, 2, "11411111"},
+    '{0, 3, "1111111112"},
+    '{0, 3, "1111111122"},
+    '{0, 3, "4411111111"},
+    '{0, 4, "114111111111"},
+    '{0, 4, "111111111124"},
+    '{0, 4, "111111111224"},
+    '{0, 5, "11111111111112"},
+    '{0, 5, "11111111111122"},
+    '{0, 5, "11111111111114"},
+    '{0, 6, "1111111111111111"},
+    '{0, 6, "1111111111111112"},
+    '{0, 6, "1121111111111111"},
+    '{0, 7, "111111111111111111"},
+    '{0, 64, "11211111"},
+    '{0, 66, "11211111"},
+    '{0, 16386, "11411111"},
+    '{0, 64'h1_0000_0002, "11811111"},
+    '{0, 64'h3fff_ffff_ffff_ffff, "11811111"},
+    '{1, 2, "11111111111"},
+    '{1, 2, "11111111114"},
+    '{1, 2, "11111111118"},
+    '{1, 1, "111111118"},
+    '{1, 3, "1111111111122"},
+    '{1, 3, "1111111111114"},
+    '{1, 3, "2111111111114"},
+    '{1, 4, "111111111111111"},
+    '{1, 4, "111111111111112"},
+    '{1, 4, "111111111111122"},
+    '{1, 5, "11111111111111111"},
+    '{1, 66, "11211111111"}
+  };
+
+  // Work out from the layout alone how the ACK must end
+  function automatic int ack_expected(ack_shape_t shape, int length, int remaining);
+    int fields = 4 + 2 * int'(shape.count) + (shape.ecn ? 3 : 0);
+    bit sized = shape.count <= 6 && shape.sizes.len() == fields && length <= REACH;
+    if (!sized) return (remaining < REACH) ? OUTCOME_ERROR_ENCODING : OUTCOME_EXCEPTION;
+    if (length > remaining) return OUTCOME_ERROR_ENCODING;
+    return (length <= ENTRY_BYTES) ? OUTCOME_ACK : OUTCOME_LONG;
+  endfunction
+
+  // Build a packet with the ACK at the given offset; a tail of -1 follows it
+  // with frames up to a STREAM to the packet end, else the packet ends that
+  // many bytes after the ACK's type byte
+  function automatic tb_packet ack_walk_packet(ack_shape_t shape, int offset, int tail, int space, int tag);
+    tb_packet packet = new();
+    packet_result result;
+    int ack_length;
+    int length;
+    int wanted;
+    bit found = 0;
+    packet.space = space;
+    packet.tag = tag;
+
+    // Place the type byte
+    if (offset >= 3) begin
+      packet.bytes.push_back(8'h06);
+      builder.put_varint(packet, 0, 1);
+      builder.put_varint(packet, offset - 3, 1);
+      builder.put_bytes(packet, offset - 3);
+    end else begin
+      repeat (offset) builder.put_ping(packet);
+    end
+    builder.put_ack_layout(packet, shape.ecn, shape.count, shape.sizes);
+    ack_length = packet.bytes.size() - offset;
+
+    // Follow with frames that a wrong ACK length would break
+    if (tail < 0) begin
+      if (space == SPACE_ONE_RTT) begin
+        packet.bytes.push_back(8'h0e);
+        builder.put_varint(packet, 4 * offset, 2);
+        builder.put_varint(packet, 7, 1);
+        length = stimulus.range(1, 20);
+        builder.put_varint(packet, length, 1);
+        builder.put_bytes(packet, length);
+      end else begin
+        builder.put_crypto(packet, 100, stimulus.range(1, 20));
+      end
+      builder.put_ping(packet);
+      builder.put_padding(packet, stimulus.range(1, 3));
+      builder.put_small_ack(packet);
+      if (space == SPACE_ONE_RTT) begin
+        builder.put_datagram(packet, 1, stimulus.range(0, 9));
+        builder.put_stream(packet, 0, 0, 1, 4 * offset + 1, 0, 0);
+        builder.put_bytes(packet, stimulus.range(0, 40));
+      end else begin
+        builder.put_ping(packet);
+      end
+    end else begin
+      while (packet.bytes.size() > offset + tail) packet.bytes.pop_back();
+      while (packet.bytes.size() < offset + tail) builder.put_ping(packet);
+    end
+    packet.finish();
+
+    // Hold the model to the outcome that the layout gives
+    wanted = ack_expected(shape, ack_length, packet.length - offset);
+    result = parse_packet(packet.bytes, packet.length, packet.space, packet.tag, 0, 5'h1f);
+    foreach (result.frames[f]) begin
+      if (result.frames[f].offset == offset) begin
+        found = 1;
+        if (result.frames[f].outcome != wanted || ((wanted == OUTCOME_ACK || wanted == OUTCOME_LONG) && result.frames[f].length != ack_length))
+          fail($sformatf("ack walk: model gives %s of %0d bytes for ACK %s count %0d at offset %0d, %0d bytes left; expected %s of %0d bytes",
+                         outcome_name(result.frames[f].outcome), result.frames[f].length, shape.sizes, shape.count, offset,
+                         packet.length - offset, outcome_name(wanted), ack_length));
+      end
+    end
+    if (!found) fail($sformatf("ack walk: model has no frame at offset %0d for ACK %s", offset, shape.sizes));
+    if ((wanted == OUTCOME_ACK || wanted == OUTCOME_LONG) && (result.ended_by_error || result.ended_by_exception))
+      fail($sformatf("ack walk: packet with ACK %s at offset %0d ends at frame type %h at offset %0d, %s", shape.sizes, offset,
+                     result.frames[result.frames.size() - 1].type_byte, result.frames[result.frames.size() - 1].offset,
+                     outcome_name(result.frames[result.frames.size() - 1].outcome)));
+    packet.intent = (wanted == OUTCOME_ACK || wanted == OUTCOME_LONG) ? 'hfe : wanted;
+    return packet;
+  endfunction
+
+  // ACK and ACK_ECN of every layout at each byte of a beat, then at the packet end
+  task automatic test_ack_walk();
+    tb_packet cases[$];
+    int spaces [4] = '{SPACE_ONE_RTT, SPACE_HANDSHAKE, SPACE_ONE_RTT, SPACE_INITIAL};
+    int length;
+    int tails [5];
+    int sent = 0;
+    $display("ack walk: %0d ACK layouts at each byte of a beat, followed by other frames", ack_shapes.size());
+    load_cases("tests/cases/ack_ranges.hex", cases);
+    foreach (cases[i]) send(cases[i]);
+    foreach (ack_shapes[s]) begin
+      for (int position = 0; position < 32; position++) begin
+        send(ack_walk_packet(ack_shapes[s], position + 32 * ((s + position / 2) % 2), -1, spaces[(s + position) % 4], 16'h4300 + s));
+        sent++;
+      end
+    end
+    wait_idle();
+    $display("ack walk: %0d packets of layouts sent, now the ends at and around the packet end", sent);
+
+    // End the packet one byte short of the ACK, at its end, one byte after,
+    // and 16 or 17 bytes after its type byte
+    foreach (ack_shapes[s]) begin
+      length = 1;
+      for (int i = 0; i < ack_shapes[s].sizes.len(); i++) length += ack_shapes[s].sizes.substr(i, i).atoi();
+      tails = '{length - 1, length, length + 1, REACH - 1, REACH};
+      foreach (tails[t]) begin
+        if (t >= 3 && (tails[t] == length - 1 || tails[t] == length || tails[t] == length + 1)) continue;
+        send(ack_walk_packet(ack_shapes[s], stimulus.range(0, 40), tails[t], spaces[(s + t) % 4], 16'h4380 + s));
+        sent++;
+      end
+    end
+    wait_idle();
+    $display("ack walk: %0d packets sent", sent);
+  endtask
+
   // Workload run
   task automatic test_workload();
     tb_packet packet;
@@ -1587,6 +1751,7 @@ module fetlar_qfp_tb;
       if (group[i].result != null && group[i].result.counter_delta[COUNTER_LONG] != 1) fail($sformatf("exceptions: 80-byte packet %0d has no long frame", i));
     end
     check_rate("long frames in 80-byte packets", group, 1.10, 4);
+    test_ack_walk();
     drain("exceptions");
     check_counters("exceptions");
   endtask
@@ -2042,6 +2207,7 @@ module fetlar_qfp_tb;
     int target;
     $display("random: seed %0d, random packets, ready patterns, gaps, configuration and resets", seed);
     ring_busy = stimulus.chance(50);
+    builder.ack_share = 8;
     for (int batch = 0; batch < 6; batch++) begin
       for (int q = 0; q < QUEUE_COUNT; q++) begin
         if (stimulus.chance(60)) set_ready(q, READY_RANDOM, stimulus.range(30, 100));
@@ -2088,6 +2254,8 @@ module fetlar_qfp_tb;
     end
     config_write(ADDRESS_ROLE, 0);
     config_write(ADDRESS_ENABLE, 32'h1f);
+    $display("random: ranged ACKs built with 2 to 6 ranges: %0d %0d %0d %0d %0d, with a count beyond the reach: %0d", builder.ranged_built[2],
+             builder.ranged_built[3], builder.ranged_built[4], builder.ranged_built[5], builder.ranged_built[6], builder.ranged_built[7]);
     drain("random");
     check_counters("random");
     ring_busy = 0;

@@ -108,8 +108,14 @@ package qfp_packet_builder;
   class packet_builder;
     random_source source;
 
+    // Percent of application frames drawn as ranged ACKs, and those built by range count
+    int ack_share;
+    int ranged_built [8];
+
     function new(random_source random);
       source = random;
+      ack_share = 0;
+      foreach (ranged_built[i]) ranged_built[i] = 0;
     endfunction
 
     // Append a varint, widened where the value needs it
@@ -175,6 +181,58 @@ package qfp_packet_builder;
     function void put_field(tb_packet packet, longint unsigned value, int size);
       if (size == 0) put_random_varint(packet, value);
       else put_varint(packet, value, size);
+    endfunction
+
+    // Append an ACK with the field sizes given as digits, in the order largest
+    // acknowledged, delay, range count, first range, gap and range pairs, ECN
+    // counts. The count is written as given, so it can disagree with the layout.
+    function void put_ack_layout(tb_packet packet, input bit ecn, input longint unsigned range_count, input string sizes);
+      int size;
+      packet.bytes.push_back(ecn ? 8'h03 : 8'h02);
+      for (int i = 0; i < sizes.len(); i++) begin
+        size = sizes.substr(i, i).atoi();
+        if (i == 2) put_varint(packet, range_count, size);
+        else if (source.chance(50)) put_varint(packet, random_value(size), size);
+        else put_varint(packet, source.range(0, 63), size);
+      end
+    endfunction
+
+    // Grow random fields from one byte until the frame has about the given length
+    function string ack_layout(input bit ecn, input int ranges, input int length);
+      int fields = 4 + 2 * ranges + (ecn ? 3 : 0);
+      int extra = length - 1 - fields;
+      int sizes[$];
+      int field;
+      int wider;
+      string text = "";
+      repeat (fields) sizes.push_back(1);
+      for (int attempt = 0; extra > 0 && attempt < 200; attempt++) begin
+        field = source.range(0, fields - 1);
+        wider = 1 << source.range(1, 3);
+        if (wider > sizes[field] && wider - sizes[field] <= extra) begin
+          extra -= wider - sizes[field];
+          sizes[field] = wider;
+        end
+      end
+      foreach (sizes[i]) text = {text, $sformatf("%0d", sizes[i])};
+      return text;
+    endfunction
+
+    // Append an ACK of 2 to 6 ranges (4 with ECN) around the reach, now and
+    // then with a range count that no reach can hold
+    function void put_ranged_ack(tb_packet packet);
+      longint unsigned counts [6] = '{7, 64, 66, 16386, 64'h1_0000_0002, 64'h3fff_ffff_ffff_ffff};
+      bit ecn = source.chance(30);
+      int ranges = source.range(2, ecn ? 4 : 6);
+      int shortest = 5 + 2 * ranges + (ecn ? 3 : 0);
+      string layout = ack_layout(ecn, ranges, source.range(shortest, shortest + (source.chance(70) ? 4 : 12)));
+      if (source.chance(6)) begin
+        put_ack_layout(packet, ecn, counts[source.range(0, 5)], layout);
+        ranged_built[7]++;
+      end else begin
+        put_ack_layout(packet, ecn, ranges, layout);
+        ranged_built[ranges]++;
+      end
     endfunction
 
     // Append an ACK of at most 12 bytes
@@ -297,6 +355,10 @@ package qfp_packet_builder;
       int choice;
       while (packet.bytes.size() + 20 < target) begin
         room = target - 16 - packet.bytes.size();
+        if (ack_share > 0 && space != SPACE_ZERO_RTT && source.chance(ack_share)) begin
+          put_ranged_ack(packet);
+          continue;
+        end
         choice = source.range(0, 99);
 
         // Mix stream data, datagrams, ACKs and control frames
@@ -348,6 +410,7 @@ package qfp_packet_builder;
     function void fill_handshake(input tb_packet packet, input int target, input bit padded);
       int count;
       if (source.chance(60)) put_small_ack(packet);
+      if (ack_share > 0 && source.chance(50)) put_ranged_ack(packet);
       if (source.chance(20)) put_ping(packet);
       count = source.range(20, target > 60 ? (target - 30 > 600 ? 600 : target - 30) : 20);
       put_crypto(packet, longint'(source.range(0, 4000)), count);
