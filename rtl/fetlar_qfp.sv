@@ -314,7 +314,6 @@ module fetlar_qfp #(
     .decode_header          (decode_header),
     .decode_length          (decode_length),
     .decode_data_start      (decode_data_start),
-    .decode_end_out         (decode_end_out),
     .decode_payload         (decode_payload),
     .decode_queue           (decode_queue),
     .decode_queue_successor (decode_queue_successor),

@@ -7,7 +7,7 @@ module qfp_boundary_resolver #(
   input  logic                  rst_logic,
   input  logic                  scan_en,
 
-  // Decoded beat from the position decoder
+  // Beat and records from the position decoder, registered there
   input  logic                  decode_valid,
   input  logic [383:0]          decode_data,
   input  logic                  decode_last,
@@ -19,7 +19,6 @@ module qfp_boundary_resolver #(
   input  logic [32*5-1:0]       decode_header,
   input  logic [32*14-1:0]      decode_length,
   input  logic [32*6-1:0]       decode_data_start,
-  input  logic [31:0]           decode_end_out,
   input  logic [32*2-1:0]       decode_payload,
   input  logic [32*6-1:0]       decode_queue,
   input  logic [32*6-1:0]       decode_queue_successor,
@@ -67,78 +66,310 @@ module qfp_boundary_resolver #(
   // Queue mask bits
   localparam logic [5:0] DESCRIPTOR_QUEUES = 6'b110101;
 
-  // Record fields: [4:0] next start, [5] leaves the beat, [6] skips the next beat
+  // Record layout: the decoder's fields of one position
+  localparam int RECORD_BITS = 58;
 
-  // Skid register
+  // Entry layout: the position's own fields, its chain records and queues,
+  // the active and open marks of its chain, the queues and stuck mark of
+  // the whole chain, the start that leaves the beat, then the whole mark of
+  // chain starts 1 to SLOTS-1
+  localparam int ENTRY_RECORD = 32;
+  localparam int ENTRY_QUEUE  = ENTRY_RECORD + 7 * SLOTS;
+  localparam int ENTRY_ACTIVE = ENTRY_QUEUE + 6 * SLOTS;
+  localparam int ENTRY_OPEN   = ENTRY_ACTIVE + SLOTS + 1;
+  localparam int ENTRY_NEEDS  = ENTRY_OPEN + SLOTS;
+  localparam int ENTRY_EXIT   = ENTRY_NEEDS + 7;
+  localparam int ENTRY_LATE   = ENTRY_EXIT + 5;
+  localparam int ENTRY_BITS   = ENTRY_LATE + SLOTS - 1;
 
-  // Copy the decoder output while it is fresh, so the skid enable comes from
-  // registers only and the hold never gates a clock in the cycle it is found
-  logic             use_skid;
-  logic             skid_clock;
-  logic             skid_last;
-  logic [31:0]      skid_start;
-  logic [32*4-1:0]  skid_outcome;
-  logic [32*5-1:0]  skid_header;
-  logic [32*14-1:0] skid_length;
-  logic [32*6-1:0]  skid_data_start;
-  logic [31:0]      skid_end_out;
-  logic [32*2-1:0]  skid_payload;
-  logic [32*6-1:0]  skid_queue;
-  logic [32*6-1:0]  skid_queue_successor;
-  logic [32*7-1:0]  skid_successor;
-  logic [32*7-1:0]  skid_second;
+  // Positions per clock gate
+  localparam int GATE_POSITIONS = 2;
 
-  qfp_clock_gate u_skid_gate (
+  // Chain field bits: [4:0] next start, [5] leaves the beat, [6] skips the next beat
+
+  // Chain stage
+
+  // Pack the decoder's records per position
+  logic [31:0][RECORD_BITS-1:0] decode_record;
+  always_comb begin
+    for (int p = 0; p < 32; p++) begin
+      decode_record[p] = {decode_second[7*p +: 7], decode_successor[7*p +: 7],
+                          decode_queue_successor[6*p +: 6], decode_queue[6*p +: 6],
+                          decode_payload[2*p +: 2], decode_data_start[6*p +: 6],
+                          decode_length[14*p +: 14], decode_header[5*p +: 5],
+                          decode_outcome[4*p +: 4], decode_start[p]};
+    end
+  end
+
+  // The skid takes the records that arrive while a beat is held, and the
+  // working register is the only set that the loop reads. The late hold
+  // reaches only the clock gates of the two.
+  logic                         use_skid;
+  logic                         hold;
+  logic [31:0][RECORD_BITS-1:0] chain_input;
+  logic [31:0][ENTRY_BITS-1:0]  fresh_entry;
+  logic [31:0][ENTRY_BITS-1:0]  work_entry;
+
+  for (genvar g = 0; g < 32 / GATE_POSITIONS; g++) begin : gen_group
+    logic skid_clock;
+    logic work_clock;
+    logic skid_select;
+
+    qfp_clock_gate u_skid_gate (
+      .clk        (clk),
+      .enable     (~(use_skid & hold) | rst_logic),
+      .test_enable(scan_en),
+      .gated_clk  (skid_clock)
+    );
+
+    qfp_clock_gate u_work_gate (
+      .clk        (clk),
+      .enable     (~hold),
+      .test_enable(scan_en),
+      .gated_clk  (work_clock)
+    );
+
+    // Keep a copy of use_skid in every group to split the select fanout.
+    // The copy is clocked by the group's own skid gate, which keeps
+    // synthesis from merging the copies, and it stops only while use_skid
+    // and hold are both 1, so it always equals use_skid.
+    always_ff @(posedge skid_clock) begin
+      if (rst_logic) begin
+        skid_select <= 1'b0;
+      end else begin
+        skid_select <= hold;
+      end
+    end
+
+    for (genvar j = 0; j < GATE_POSITIONS; j++) begin : gen_position
+      logic [RECORD_BITS-1:0] skid_bits;
+      logic [ENTRY_BITS-1:0]  work_bits;
+
+      always_ff @(posedge skid_clock) begin
+        skid_bits <= decode_record[GATE_POSITIONS*g + j];
+      end
+
+      assign chain_input[GATE_POSITIONS*g + j] = skid_select ? skid_bits : decode_record[GATE_POSITIONS*g + j];
+
+      always_ff @(posedge work_clock) begin
+        work_bits <= fresh_entry[GATE_POSITIONS*g + j];
+      end
+
+      assign work_entry[GATE_POSITIONS*g + j] = work_bits;
+    end
+  end
+
+  // Split the chain input into fields
+  logic       input_start      [32];
+  logic [3:0] input_outcome    [32];
+  logic [5:0] input_queue      [32];
+  logic [5:0] input_queue_next [32];
+  logic [6:0] input_successor  [32];
+  logic [6:0] input_second     [32];
+  logic       input_whole      [32];
+
+  always_comb begin
+    for (int p = 0; p < 32; p++) begin
+      input_start[p]      = chain_input[p][0];
+      input_outcome[p]    = chain_input[p][4:1];
+      input_queue[p]      = chain_input[p][37:32];
+      input_queue_next[p] = chain_input[p][43:38];
+      input_successor[p]  = chain_input[p][50:44];
+      input_second[p]     = chain_input[p][57:51];
+      input_whole[p]      = (input_outcome[p] == OUTCOME_LONG) | (input_outcome[p] == OUTCOME_EXCEPTION);
+    end
+  end
+
+  // Follow the chain from each position ahead of the working register, so the
+  // loop needs one select by the carried position. Start 1 is the successor
+  // and every later start the second successor of the start two before it,
+  // which keeps each select on an index that comes from a register. Once the
+  // chain has left the beat, a start keeps the record of the one before it.
+  always_comb begin
+    for (int p = 0; p < 32; p++) begin
+      logic [6:0] record [SLOTS+1];
+      logic [4:0] index  [SLOTS+1];
+      logic       active [SLOTS+1];
+      logic [5:0] queue  [SLOTS];
+      logic       open   [SLOTS];
+      logic       whole  [SLOTS];
+      logic [5:0] used;
+      logic       stuck;
+      logic [4:0] leaving;
+
+      // Start at the position itself
+      record[0] = {2'b00, 5'(p)};
+      index[0]  = 5'(p);
+      active[0] = input_start[p];
+      queue[0]  = input_start[p] ? input_queue[p] : 6'd0;
+      whole[0]  = 1'b0;
+
+      // Follow the chain
+      for (int k = 1; k <= SLOTS; k++) begin
+        logic [6:0] picked;
+        logic [5:0] mask;
+        logic       picked_whole;
+        picked       = '0;
+        mask         = '0;
+        picked_whole = 1'b0;
+        for (int q = p; q < 32; q++) begin
+          if (k >= 2 && index[k-2] == 5'(q)) begin
+            picked = picked | input_second[q];
+          end
+          if (index[k-1] == 5'(q)) begin
+            mask = mask | input_queue_next[q];
+          end
+        end
+        if (k == 1) begin
+          picked = input_successor[p];
+        end
+        index[k]  = picked[4:0];
+        active[k] = active[k-1] & ~picked[5];
+        record[k] = active[k-1] ? picked : record[k-1];
+
+        // Take the whole mark of the start itself
+        if (k < SLOTS) begin
+          for (int q = p + 1; q < 32; q++) begin
+            if (index[k] == 5'(q)) begin
+              picked_whole = picked_whole | input_whole[q];
+            end
+          end
+          queue[k] = active[k-1] ? mask : 6'd0;
+          whole[k] = picked_whole;
+        end
+      end
+
+      // Close starts that meet an earlier one's descriptor queue
+      used  = '0;
+      stuck = active[SLOTS];
+      for (int k = 0; k < SLOTS; k++) begin
+        open[k] = active[k] & ~(|(queue[k] & used & DESCRIPTOR_QUEUES));
+        used    = used | queue[k];
+        stuck   = stuck | (active[k] & ~open[k]);
+      end
+      fresh_entry[p][ENTRY_NEEDS +: 7] = {stuck, used};
+
+      // Note the last start before the chain leaves the beat
+      leaving = 5'(p);
+      for (int k = 1; k < SLOTS; k++) begin
+        if (active[k]) begin
+          leaving = index[k];
+        end
+      end
+      fresh_entry[p][ENTRY_EXIT +: 5] = leaving;
+
+      // Pack the entry
+      fresh_entry[p][31:0] = chain_input[p][31:0];
+      for (int k = 0; k <= SLOTS; k++) begin
+        fresh_entry[p][ENTRY_ACTIVE + k] = active[k];
+      end
+      for (int k = 0; k < SLOTS; k++) begin
+        fresh_entry[p][ENTRY_OPEN + k] = open[k];
+      end
+      for (int k = 1; k <= SLOTS; k++) begin
+        fresh_entry[p][ENTRY_RECORD + 7*(k-1) +: 7] = record[k];
+      end
+      for (int k = 0; k < SLOTS; k++) begin
+        fresh_entry[p][ENTRY_QUEUE + 6*k +: 6] = queue[k];
+      end
+      for (int k = 1; k < SLOTS; k++) begin
+        fresh_entry[p][ENTRY_LATE + k - 1] = whole[k];
+      end
+    end
+  end
+
+  // Delay the beat by the chain stage
+  logic         ready_valid;
+  logic         ready_last;
+  logic [13:0]  ready_offset;
+  logic [1:0]   ready_space;
+  logic [15:0]  ready_tag;
+  logic [383:0] ready_data;
+
+  always_ff @(posedge clk) begin
+    if (rst_logic) begin
+      ready_valid <= 1'b0;
+    end else if (!use_skid) begin
+      ready_valid <= decode_valid;
+    end
+  end
+
+  logic ready_clock;
+  qfp_clock_gate u_ready_gate (
     .clk        (clk),
     .enable     (~use_skid & decode_valid),
     .test_enable(scan_en),
-    .gated_clk  (skid_clock)
+    .gated_clk  (ready_clock)
   );
 
-  always_ff @(posedge skid_clock) begin
-    skid_last            <= decode_last;
-    skid_start           <= decode_start;
-    skid_outcome         <= decode_outcome;
-    skid_header          <= decode_header;
-    skid_length          <= decode_length;
-    skid_data_start      <= decode_data_start;
-    skid_end_out         <= decode_end_out;
-    skid_payload         <= decode_payload;
-    skid_queue           <= decode_queue;
-    skid_queue_successor <= decode_queue_successor;
-    skid_successor       <= decode_successor;
-    skid_second          <= decode_second;
+  always_ff @(posedge ready_clock) begin
+    ready_last   <= decode_last;
+    ready_offset <= decode_offset;
+    ready_space  <= decode_space;
+    ready_tag    <= decode_tag;
+    ready_data   <= decode_data;
   end
 
-  // Select the beat in work
-  logic        current_valid;
-  logic        current_last;
+  // Working stage
+
+  // Keep the last mark of the held beat, which the chain stage replaces
+  logic skid_last;
+  always_ff @(posedge clk) begin
+    if (!use_skid && ready_valid) begin
+      skid_last <= ready_last;
+    end
+  end
+
+  logic current_valid;
+  logic current_last;
+
+  assign current_valid = use_skid | ready_valid;
+  assign current_last  = use_skid ? skid_last : ready_last;
+
+  // Unpack the working register
+  logic        start           [32];
   logic [3:0]  outcome         [32];
   logic [4:0]  header          [32];
   logic [13:0] length          [32];
   logic [5:0]  data_start      [32];
-  logic        end_out         [32];
   logic [1:0]  payload         [32];
-  logic [5:0]  queue           [32];
-  logic [5:0]  queue_successor [32];
-  logic [6:0]  successor       [32];
-  logic [6:0]  second          [32];
-
-  assign current_valid = use_skid | decode_valid;
-  assign current_last  = use_skid ? skid_last : decode_last;
+  logic [6:0]  record          [32][SLOTS+1];
+  logic        active          [32][SLOTS+1];
+  logic [5:0]  queue           [32][SLOTS];
+  logic        open            [32][SLOTS];
+  logic        late_whole      [32][SLOTS];
+  logic [4:0]  leaving         [32];
+  logic [5:0]  needs           [32];
+  logic        stuck           [32];
 
   always_comb begin
     for (int p = 0; p < 32; p++) begin
-      outcome[p]         = use_skid ? skid_outcome[4*p +: 4]           : decode_outcome[4*p +: 4];
-      header[p]          = use_skid ? skid_header[5*p +: 5]            : decode_header[5*p +: 5];
-      length[p]          = use_skid ? skid_length[14*p +: 14]          : decode_length[14*p +: 14];
-      data_start[p]      = use_skid ? skid_data_start[6*p +: 6]        : decode_data_start[6*p +: 6];
-      end_out[p]         = use_skid ? skid_end_out[p]                  : decode_end_out[p];
-      payload[p]         = use_skid ? skid_payload[2*p +: 2]           : decode_payload[2*p +: 2];
-      queue[p]           = use_skid ? skid_queue[6*p +: 6]             : decode_queue[6*p +: 6];
-      queue_successor[p] = use_skid ? skid_queue_successor[6*p +: 6]   : decode_queue_successor[6*p +: 6];
-      successor[p]       = use_skid ? skid_successor[7*p +: 7]         : decode_successor[7*p +: 7];
-      second[p]          = use_skid ? skid_second[7*p +: 7]            : decode_second[7*p +: 7];
+      start[p]      = work_entry[p][0];
+      outcome[p]    = work_entry[p][4:1];
+      header[p]     = work_entry[p][9:5];
+      length[p]     = work_entry[p][23:10];
+      data_start[p] = work_entry[p][29:24];
+      payload[p]    = work_entry[p][31:30];
+
+      record[p][0] = {2'b00, 5'(p)};
+      for (int k = 1; k <= SLOTS; k++) begin
+        record[p][k] = work_entry[p][ENTRY_RECORD + 7*(k-1) +: 7];
+      end
+      for (int k = 0; k <= SLOTS; k++) begin
+        active[p][k] = work_entry[p][ENTRY_ACTIVE + k];
+      end
+      for (int k = 0; k < SLOTS; k++) begin
+        queue[p][k] = work_entry[p][ENTRY_QUEUE + 6*k +: 6];
+        open[p][k]  = work_entry[p][ENTRY_OPEN + k];
+      end
+      needs[p]   = work_entry[p][ENTRY_NEEDS +: 6];
+      leaving[p] = work_entry[p][ENTRY_EXIT +: 5];
+      stuck[p] = work_entry[p][ENTRY_NEEDS + 6];
+
+      late_whole[p][0]   = start[p] & ((outcome[p] == OUTCOME_LONG) | (outcome[p] == OUTCOME_EXCEPTION));
+      for (int k = 1; k < SLOTS; k++) begin
+        late_whole[p][k]   = work_entry[p][ENTRY_LATE + k - 1];
+      end
     end
   end
 
@@ -181,98 +412,54 @@ module qfp_boundary_resolver #(
   assign tail_full     = (tail_queue == 2'd1) ? ~room[1] : ~room[3];
   assign tail_blocked  = tail_active & (tail_conflict | tail_full);
 
-  // Start chain: successor for odd starts, second successor for even ones
-
+  // Select the chain of the carried start
   logic [6:0]  chain_record   [SLOTS+1];
-  logic [31:0] chain_position [SLOTS+1];
-  logic [31:0] chain_decoded  [SLOTS+1];
-  logic [5:0]  chain_queue    [SLOTS+1];
   logic        chain_active   [SLOTS+1];
+  logic [5:0]  chain_queue    [SLOTS];
+  logic        chain_open     [SLOTS];
+  logic        chain_whole    [SLOTS];
+  logic [4:0]  chain_leaving;
+  logic [5:0]  chain_needs;
+  logic        chain_stuck;
+  logic [31:0] chain_decoded  [SLOTS+1];
+  logic [31:0] chain_position [SLOTS+1];
 
-  // Read the first start's records from the decoder and the skid side by
-  // side and choose afterwards, so the wide use_skid select stays off the loop
-  logic [31:0] entry_fresh;
-  logic [31:0] entry_held;
-  logic [6:0]  first_successor;
-  logic [6:0]  first_second;
-  logic [5:0]  first_queue;
-  logic [5:0]  first_queue_successor;
   always_comb begin
-    logic [6:0] fresh_successor;
-    logic [6:0] fresh_second;
-    logic [5:0] fresh_queue;
-    logic [5:0] fresh_queue_successor;
-    logic [6:0] held_successor;
-    logic [6:0] held_second;
-    logic [5:0] held_queue;
-    logic [5:0] held_queue_successor;
-    entry_fresh           = state_position & decode_start;
-    entry_held            = state_position & skid_start;
-    fresh_successor       = '0;
-    fresh_second          = '0;
-    fresh_queue           = '0;
-    fresh_queue_successor = '0;
-    held_successor        = '0;
-    held_second           = '0;
-    held_queue            = '0;
-    held_queue_successor  = '0;
+    for (int k = 0; k <= SLOTS; k++) begin
+      chain_record[k] = '0;
+      chain_active[k] = 1'b0;
+    end
+    chain_needs   = '0;
+    chain_stuck   = 1'b0;
+    chain_leaving = '0;
+    for (int k = 0; k < SLOTS; k++) begin
+      chain_queue[k]   = '0;
+      chain_open[k]    = 1'b0;
+      chain_whole[k]   = 1'b0;
+    end
     for (int p = 0; p < 32; p++) begin
-      if (entry_fresh[p]) begin
-        fresh_successor       = fresh_successor | decode_successor[7*p +: 7];
-        fresh_second          = fresh_second | decode_second[7*p +: 7];
-        fresh_queue           = fresh_queue | decode_queue[6*p +: 6];
-        fresh_queue_successor = fresh_queue_successor | decode_queue_successor[6*p +: 6];
-      end
-      if (entry_held[p]) begin
-        held_successor       = held_successor | skid_successor[7*p +: 7];
-        held_second          = held_second | skid_second[7*p +: 7];
-        held_queue           = held_queue | skid_queue[6*p +: 6];
-        held_queue_successor = held_queue_successor | skid_queue_successor[6*p +: 6];
+      if (state_position[p]) begin
+        chain_needs = chain_needs | needs[p];
+        chain_stuck   = chain_stuck | stuck[p];
+        chain_leaving = chain_leaving | leaving[p];
+        for (int k = 1; k <= SLOTS; k++) begin
+          chain_record[k] = chain_record[k] | record[p][k];
+        end
+        for (int k = 0; k <= SLOTS; k++) begin
+          chain_active[k] = chain_active[k] | active[p][k];
+        end
+        for (int k = 0; k < SLOTS; k++) begin
+          chain_queue[k]   = chain_queue[k] | queue[p][k];
+          chain_open[k]    = chain_open[k] | open[p][k];
+          chain_whole[k]   = chain_whole[k] | late_whole[p][k];
+        end
       end
     end
-    first_successor       = use_skid ? held_successor : fresh_successor;
-    first_second          = use_skid ? held_second : fresh_second;
-    first_queue           = use_skid ? held_queue : fresh_queue;
-    first_queue_successor = use_skid ? held_queue_successor : fresh_queue_successor;
-  end
+    chain_record[0] = {2'b00, state_index};
 
-  always_comb begin
-    chain_record[0]   = {2'b00, state_index};
-    chain_decoded[0]  = 32'd1 << state_index;
-    chain_position[0] = use_skid ? entry_held : entry_fresh;
-    chain_active[0]   = use_skid ? (|entry_held) : (|entry_fresh);
-
-    for (int i = 1; i <= SLOTS; i++) begin
-      logic [6:0] picked;
-      picked = '0;
-      if (i <= 2) begin
-        picked = (i == 1) ? first_successor : first_second;
-      end else begin
-        for (int p = 0; p < 32; p++) begin
-          if (chain_position[i - 1 - (i + 1) % 2][p]) begin
-            picked = picked | ((i % 2 == 1) ? successor[p] : second[p]);
-          end
-        end
-      end
-      chain_record[i]   = chain_active[i - 1 - (i + 1) % 2] ? picked : chain_record[i - 1 - (i + 1) % 2];
-      chain_decoded[i]  = 32'd1 << chain_record[i][4:0];
-      chain_position[i] = (chain_active[i - 1 - (i + 1) % 2] & ~picked[5]) ? chain_decoded[i] : 32'd0;
-      chain_active[i]   = |chain_position[i];
-    end
-
-    // Take the queues of even starts from their own position
-    chain_queue[0] = first_queue;
-    chain_queue[1] = first_queue_successor;
-    for (int i = 2; i <= SLOTS; i++) begin
-      chain_queue[i] = '0;
-      for (int p = 0; p < 32; p++) begin
-        if ((i % 2 == 0) && chain_position[i][p]) begin
-          chain_queue[i] = chain_queue[i] | queue[p];
-        end
-        if ((i % 2 == 1) && chain_position[i - (i % 2)][p]) begin
-          chain_queue[i] = chain_queue[i] | queue_successor[p];
-        end
-      end
+    for (int k = 0; k <= SLOTS; k++) begin
+      chain_decoded[k]  = 32'd1 << chain_record[k][4:0];
+      chain_position[k] = chain_active[k] ? chain_decoded[k] : 32'd0;
     end
   end
 
@@ -280,24 +467,25 @@ module qfp_boundary_resolver #(
 
   logic [SLOTS:0] stop;
   logic [SLOTS:0] conflict;
-  logic [SLOTS:0] full;
   logic           stream_last_now;
   logic           datagram_last_now;
+  logic [5:0]     blocked;
 
   assign stream_last_now   = tail_active & (tail_queue == 2'd1) & tail_last;
   assign datagram_last_now = tail_active & (tail_queue == 2'd2) & tail_last;
 
+  // Mark the queues that can't take a write in this issue
+  assign blocked = ~room | {2'b00, datagram_last_now | last_datagram, 1'b0, stream_last_now, 1'b0};
+
   always_comb begin
-    logic [5:0] used;
-    used = '0;
-    for (int i = 0; i <= SLOTS; i++) begin
-      conflict[i] = (|(chain_queue[i] & used & DESCRIPTOR_QUEUES))
+    for (int i = 0; i < SLOTS; i++) begin
+      conflict[i] = (chain_active[i] & ~chain_open[i])
                   | (chain_queue[i][1] & stream_last_now)
                   | (chain_queue[i][3] & (datagram_last_now | last_datagram));
-      full[i]     = |(chain_queue[i] & ~room);
-      stop[i]     = (i == SLOTS) | ~chain_active[i] | conflict[i] | full[i];
-      used        = used | chain_queue[i];
+      stop[i]     = ~chain_open[i] | (|(chain_queue[i] & blocked));
     end
+    conflict[SLOTS] = 1'b0;
+    stop[SLOTS]     = 1'b1;
   end
 
   logic [SLOTS:0] take;
@@ -315,20 +503,17 @@ module qfp_boundary_resolver #(
   // Pick the state at the cut
   logic [6:0]  cut_record;
   logic [31:0] cut_decoded;
-  logic        cut_active;
   logic        cut_conflict;
   logic        cut_slots;
   always_comb begin
     cut_record   = '0;
     cut_decoded  = '0;
-    cut_active   = 1'b0;
     cut_conflict = 1'b0;
     cut_slots    = 1'b0;
     for (int i = 0; i <= SLOTS; i++) begin
       if (cut[i]) begin
         cut_record   = cut_record | chain_record[i];
-        cut_decoded  = cut_decoded | chain_decoded[i];
-        cut_active   = cut_active | chain_active[i];
+        cut_decoded  = cut_decoded | (chain_record[i][6] ? 32'd0 : chain_decoded[i]);
         cut_conflict = cut_conflict | (chain_active[i] & conflict[i]);
         cut_slots    = cut_slots | ((i == SLOTS) & chain_active[i]);
       end
@@ -340,14 +525,17 @@ module qfp_boundary_resolver #(
 
   assign crowded = cut_slots | chain_active[SLOTS];
 
-  // Decide between finishing the beat and holding it
+  // Decide between finishing the beat and holding it. The start at the cut
+  // is active exactly when some active start stops, so the decision needs
+  // only the chain's own queues and stuck mark, not the cut.
   logic work;
-  logic hold;
   logic finish;
+  logic held_start;
 
-  assign work   = current_valid & ~tail_blocked;
-  assign finish = work & ~cut_active;
-  assign hold   = current_valid & (tail_blocked | cut_active);
+  assign held_start = chain_stuck | (|(chain_needs & blocked));
+  assign work       = current_valid & ~tail_blocked;
+  assign finish     = work & ~held_start;
+  assign hold       = current_valid & (tail_blocked | held_start);
 
   // Compute the next carried state
   logic [4:0]  exit_base;
@@ -362,7 +550,6 @@ module qfp_boundary_resolver #(
   logic [5:0]  next_data_start;
   logic [1:0]  next_payload;
   always_comb begin
-    next_position   = state_position;
     next_index      = state_index;
     next_leaves     = state_leaves;
     next_base       = state_base;
@@ -371,7 +558,6 @@ module qfp_boundary_resolver #(
     next_payload    = state_payload;
     if (work) begin
       if (finish && current_last) begin
-        next_position = 32'd1;
         next_index    = '0;
         next_leaves   = 1'b0;
         next_payload  = '0;
@@ -379,10 +565,8 @@ module qfp_boundary_resolver #(
         next_length     = state_length - 14'd32;
         next_data_start = '0;
         next_leaves     = tail_beyond;
-        next_position   = tail_beyond ? 32'd0 : (32'd1 << state_index);
         next_payload    = (tail_end == 15'd64) ? 2'd0 : state_payload;
       end else if (finish) begin
-        next_position   = cut_record[6] ? 32'd0 : cut_decoded;
         next_index      = cut_record[4:0];
         next_leaves     = cut_record[6];
         next_base       = exit_base;
@@ -390,11 +574,29 @@ module qfp_boundary_resolver #(
         next_data_start = exit_data_start;
         next_payload    = exit_payload;
       end else begin
-        next_position   = cut_decoded;
         next_index      = cut_record[4:0];
         next_leaves     = 1'b0;
         next_payload    = '0;
       end
+    end
+  end
+
+  // Choose the next position with the late cut last. A start at the cut
+  // that is still in the beat never skips the next beat, so the same masked
+  // vector serves a hold and a finish.
+  logic [31:0] leave_position;
+
+  assign leave_position = current_last ? 32'd1 : (tail_beyond ? 32'd0 : (32'd1 << state_index));
+
+  always_comb begin
+    if (!work) begin
+      next_position = state_position;
+    end else if (state_leaves) begin
+      next_position = leave_position;
+    end else if (current_last && !held_start) begin
+      next_position = 32'd1;
+    end else begin
+      next_position = cut_decoded;
     end
   end
 
@@ -425,59 +627,63 @@ module qfp_boundary_resolver #(
 
   // Issue bundle
 
-  // Gather the fields and payload of every start
+  // Gather the fields of every start
   logic [SLOTS*4-1:0]  slot_outcome;
   logic [SLOTS*14-1:0] slot_length;
   logic [SLOTS*5-1:0]  slot_header;
   logic [SLOTS*5-1:0]  slot_position;
-  logic [5:0]          slot_low   [SLOTS];
-  logic [5:0]          slot_high  [SLOTS];
-  logic                slot_last  [SLOTS];
-  logic                slot_whole [SLOTS];
-  logic [1:0]          slot_payload [SLOTS];
+  logic [5:0]          slot_low     [SLOTS];
+  logic [5:0]          slot_high    [SLOTS];
+  logic                slot_last    [SLOTS];
+  logic                slot_whole   [SLOTS];
 
   always_comb begin
     for (int i = 0; i < SLOTS; i++) begin
-      logic [5:0] low;
-      logic       beyond;
-      logic [1:0] rest;
-      low    = '0;
-      beyond = 1'b0;
-      rest   = '0;
+      logic [31:0] here;
+      logic [5:0]  low;
+      logic        beyond;
+      here = (i == 0) ? state_position : chain_position[i];
+      low  = '0;
       slot_position[5*i +: 5] = chain_record[i][4:0];
       slot_outcome[4*i +: 4]  = '0;
       slot_length[14*i +: 14] = '0;
       slot_header[5*i +: 5]   = '0;
       for (int p = 0; p < 32; p++) begin
-        if (chain_position[i][p]) begin
+        if (here[p] && (i != 0 || start[p])) begin
           slot_outcome[4*i +: 4]  = slot_outcome[4*i +: 4] | outcome[p];
           slot_length[14*i +: 14] = slot_length[14*i +: 14] | length[p];
           slot_header[5*i +: 5]   = slot_header[5*i +: 5] | header[p];
           low                     = low | data_start[p];
-          beyond                  = beyond | end_out[p];
-          rest                    = rest | payload[p];
         end
       end
+
+      // Read the end from the successor record. Every end lies within the
+      // packet, so on the last beat a successor that leaves ends the beat only
+      // at byte 32, and elsewhere leaving means ending past byte 31.
+      beyond = chain_record[i+1][5] & (~current_last | (chain_record[i+1][4:0] == 5'd0));
+
       slot_low[i]     = low;
-      slot_payload[i] = rest;
-      slot_high[i]  = beyond ? 6'd32 : {1'b0, chain_record[i+1][4:0]};
-      slot_last[i]  = ~beyond | (~chain_record[i+1][6] & (chain_record[i+1][4:0] == 5'd0));
-      slot_whole[i] = (slot_outcome[4*i +: 4] == OUTCOME_LONG) | (slot_outcome[4*i +: 4] == OUTCOME_EXCEPTION);
+      slot_high[i]    = beyond ? 6'd32 : {1'b0, chain_record[i+1][4:0]};
+      slot_last[i]    = ~beyond | (~chain_record[i+1][6] & (chain_record[i+1][4:0] == 5'd0));
+      slot_whole[i]   = chain_whole[i];
     end
   end
 
-  // Take the frame that leaves the beat from the slot fields, beside the loop
+  // Take the frame that leaves the beat, beside the loop
+  logic [31:0] exit_position;
+
+  assign exit_position = chain_active[0] ? (32'd1 << chain_leaving) : 32'd0;
+  assign exit_base     = chain_leaving;
+
   always_comb begin
-    exit_base       = '0;
     exit_length     = '0;
     exit_data_start = '0;
     exit_payload    = '0;
-    for (int i = 0; i < SLOTS; i++) begin
-      if (chain_active[i] && !chain_active[i+1]) begin
-        exit_base       = exit_base | chain_record[i][4:0];
-        exit_length     = exit_length | slot_length[14*i +: 14];
-        exit_data_start = exit_data_start | slot_low[i];
-        exit_payload    = exit_payload | slot_payload[i];
+    for (int p = 0; p < 32; p++) begin
+      if (exit_position[p]) begin
+        exit_length     = exit_length | length[p];
+        exit_data_start = exit_data_start | data_start[p];
+        exit_payload    = exit_payload | payload[p];
       end
     end
   end
@@ -572,16 +778,16 @@ module qfp_boundary_resolver #(
   logic bundle_clock;
   qfp_clock_gate u_bundle_gate (
     .clk        (clk),
-    .enable     (~use_skid & decode_valid),
+    .enable     (~use_skid & ready_valid),
     .test_enable(scan_en),
     .gated_clk  (bundle_clock)
   );
 
   always_ff @(posedge bundle_clock) begin
-    issue_data   <= decode_data;
-    issue_tag    <= decode_tag;
-    issue_space  <= decode_space;
-    issue_offset <= decode_offset;
+    issue_data   <= ready_data;
+    issue_tag    <= ready_tag;
+    issue_space  <= ready_space;
+    issue_offset <= ready_offset;
   end
 
 endmodule

@@ -753,6 +753,9 @@ module qfp_position_decoder (
   always_comb begin
     for (int p = 0; p < 32; p++) begin
       logic        short_packet;
+      logic        past_reach;
+      logic        past_packet;
+      logic        clamped;
       logic        leaves;
       logic [1:0]  payload;
       logic        whole;
@@ -760,16 +763,17 @@ module qfp_position_decoder (
 
       // Finish the ACK checks from its end
       short_packet     = (second_remaining < 14'(p + 17));
+      past_reach       = (second_end[p] > 14'(p + 17));
+      past_packet      = (second_end[p] > second_remaining);
+      clamped          = second_ack[p] & (past_reach | past_packet);
       final_outcome[p] = second_outcome[p];
-      final_end[p]     = second_end[p];
+      final_end[p]     = clamped ? second_remaining : second_end[p];
       final_header[p]  = second_header[p];
       if (second_ack[p]) begin
-        if (second_end[p] > 14'(p + 17)) begin
+        if (past_reach) begin
           final_outcome[p] = short_packet ? OUTCOME_ENCODING : OUTCOME_EXCEPTION;
-          final_end[p]     = second_remaining;
-        end else if (second_end[p] > second_remaining) begin
+        end else if (past_packet) begin
           final_outcome[p] = OUTCOME_ENCODING;
-          final_end[p]     = second_remaining;
         end else if (second_outcome[p] == OUTCOME_ACK && second_end[p] > 14'(p + 12)) begin
           final_outcome[p] = OUTCOME_LONG;
           final_header[p]  = 5'(second_end[p] - 14'(p));
@@ -779,10 +783,13 @@ module qfp_position_decoder (
       end
       final_length[p] = final_end[p] - 14'(p);
 
-      // Build the successor record: skips the next beat, leaves, next start
-      leaves       = (final_end[p] >= 14'd32) | (final_end[p] >= second_remaining);
-      successor[p] = {(final_end[p] >= 14'd64), leaves, final_end[p][4:0]};
-      end_out[p]   = (final_end[p] >= 14'd32);
+      // Build the successor record: skips the next beat, leaves, next start.
+      // Compare the stage 2 end rather than the final one, so the compares
+      // do not wait for the ACK checks. A clamped end is the packet end,
+      // which always leaves.
+      leaves       = clamped | (second_end[p] >= 14'd32) | past_packet | (second_end[p] == second_remaining);
+      successor[p] = {clamped ? (second_remaining >= 14'd64) : (second_end[p] >= 14'd64), leaves, final_end[p][4:0]};
+      end_out[p]   = clamped ? (second_remaining >= 14'd32) : (second_end[p] >= 14'd32);
 
       // Locate the payload
       whole = (final_outcome[p] == OUTCOME_LONG) | (final_outcome[p] == OUTCOME_EXCEPTION);
