@@ -173,12 +173,13 @@ views: $(BUILD)/final/final.odb
 
 # Whole sign-off
 # Every stage to the GDS and the views, then the command and the project's own checks. Each part
-# runs even when one before it fails, and the target fails if any of them did.
+# runs even when one before it fails, and the target fails if any of them did. SIGNOFF_ARGS=--record
+# also writes runs/signoff.csv.
 signoff: gds views
 	@mkdir -p $(BUILD)/check
 	@echo "== signoff: signoff/$(DESIGN).toml on $(BUILD)"
 	@set -o pipefail; status=0; \
-	    signoff run signoff/$(DESIGN).toml -D run=$(RUN) -j $(NUM_THREADS) --out $(BUILD)/signoff 2>&1 | \
+	    signoff run signoff/$(DESIGN).toml -D run=$(RUN) -j $(NUM_THREADS) --out $(BUILD)/signoff $(SIGNOFF_ARGS) 2>&1 | \
 	        tee $(BUILD)/check/signoff.log | tail -60 || status=1; \
 	    $(MAKE) --no-print-directory -k checks check-floorplan RUN=$(RUN) CHECK_DB=$(BUILD)/final/final.odb || status=1; \
 	    exit $$status

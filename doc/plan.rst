@@ -35,8 +35,8 @@ queues.
      - 2
    * - position decoder
      - 3
-   * - boundary resolver, first issue of the beat
-     - 1
+   * - boundary resolver, chain stage and first issue of the beat
+     - 2
    * - further issues of a beat with many starts (at most 3 for the worst
        case of the review, an ACK and four control frames in one beat)
      - 0 to 3
@@ -47,7 +47,7 @@ queues.
    * - queue, empty, to its output register
      - 1
    * - total
-     - 12 to 15
+     - 13 to 16
 
 Cycle budget
 ~~~~~~~~~~~~
@@ -56,8 +56,14 @@ At the slow corner (SS, 0.63 V, 100 C) a cycle of 1,000 ps loses 30 ps to
 setup uncertainty, about 50 ps to clock-to-output and setup of the flip-flops,
 and 5% to on-chip variation on the data path. That leaves about 830 ps, or 20
 to 24 gate levels, of logic per stage. The resolver's carried-state loop has
-to fit one such stage, so the decoder registers successors and second
-successors and the loop needs only two dependent selects per issue.
+to fit one such stage. The decoder therefore registers successors and second
+successors, and the resolver's chain stage works out, for every position, the
+whole chain of up to ``SLOTS`` starts that follows from it, with their queues,
+the start that leaves the beat and its fields. The loop then reads one
+working register and needs a single select by the carried position per issue.
+The working register holds through clock gates, so the late hold signal
+drives a few gate enables rather than every record bit, and the skid sits
+ahead of the chain stage.
 
 Port budgets
 ~~~~~~~~~~~~
@@ -156,9 +162,10 @@ The parse pipeline runs on ``clk`` from west to east:
        second successor of every position
    * - Boundary resolver
      - ``qfp_boundary_resolver``
-     - 1
-     - carried-state loop, hold and skid, up to ``SLOTS`` starts per issue,
-       payload segments, queue room
+     - 2
+     - skid, chain stage (the chain of starts from every position), working
+       register, carried-state loop and hold, up to ``SLOTS`` starts per
+       issue, payload segments, queue room
    * - Extraction slots
      - ``qfp_extract_slot``
      - 3

@@ -252,8 +252,11 @@ report_clock_skew -digits 1 > $reports/cts.skew.rpt
 write_db $run_dir/cts/cts_built.odb
 
 # Repair setup, then hold
+# Each pass here retimes the propagated tree, about ten seconds on this block, so the passes
+# are fewer than at placement.
+set passes 60
 allow_vt $place(repair_vt)
-repair_timing -setup -setup_margin $cts(setup_margin) -max_passes $place(repair_passes) \
+repair_timing -setup -setup_margin $cts(setup_margin) -max_passes $passes \
     -repair_tns $place(repair_tns) -skip_buffer_removal
 repair_timing -hold -hold_margin $cts(hold_margin) -max_buffer_percent $cts(hold_buffer_percent)
 detailed_placement

@@ -19,10 +19,13 @@ estimate_parasitics -global_routing
 report_stage route_global_routed
 
 # Repair setup and hold on the routed wires
+# Each pass here retimes the propagated tree, about ten seconds on this block, so the passes
+# are fewer than at placement.
+set passes 60
 allow_vt $place(repair_vt)
 global_route -start_incremental
 repair_design
-repair_timing -setup -setup_margin $route(setup_margin) -max_passes $place(repair_passes) \
+repair_timing -setup -setup_margin $route(setup_margin) -max_passes $passes \
     -repair_tns $place(repair_tns) -skip_buffer_removal
 repair_timing -hold -hold_margin $cts(hold_margin) -max_buffer_percent $cts(hold_buffer_percent)
 detailed_placement
