@@ -122,7 +122,6 @@ module fetlar_qfp #(
   logic [32*5-1:0]      decode_header;
   logic [32*14-1:0]     decode_length;
   logic [32*6-1:0]      decode_data_start;
-  logic [31:0]          decode_end_out;
   logic [32*2-1:0]      decode_payload;
   logic [32*6-1:0]      decode_queue;
   logic [32*6-1:0]      decode_queue_successor;
@@ -286,7 +285,6 @@ module fetlar_qfp #(
     .decode_header         (decode_header),
     .decode_length         (decode_length),
     .decode_data_start     (decode_data_start),
-    .decode_end_out        (decode_end_out),
     .decode_payload        (decode_payload),
     .decode_queue          (decode_queue),
     .decode_queue_successor(decode_queue_successor),

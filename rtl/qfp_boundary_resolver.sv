@@ -113,11 +113,14 @@ module qfp_boundary_resolver #(
   for (genvar g = 0; g < 32 / GATE_POSITIONS; g++) begin : gen_group
     logic skid_clock;
     logic work_clock;
-    logic skid_select;
+    (* keep *) logic skid_select;
 
+    // Load the skid in every cycle in which it is not read. Only the cycle
+    // that finds the hold needs the load, and use_skid is early where the
+    // hold is not.
     qfp_clock_gate u_skid_gate (
       .clk        (clk),
-      .enable     (~(use_skid & hold) | rst_logic),
+      .enable     (~use_skid | rst_logic),
       .test_enable(scan_en),
       .gated_clk  (skid_clock)
     );
@@ -129,11 +132,8 @@ module qfp_boundary_resolver #(
       .gated_clk  (work_clock)
     );
 
-    // Keep a copy of use_skid in every group to split the select fanout.
-    // The copy is clocked by the group's own skid gate, which keeps
-    // synthesis from merging the copies, and it stops only while use_skid
-    // and hold are both 1, so it always equals use_skid.
-    always_ff @(posedge skid_clock) begin
+    // Keep a copy of use_skid in every group to split the select fanout
+    always_ff @(posedge clk) begin
       if (rst_logic) begin
         skid_select <= 1'b0;
       end else begin

@@ -29,7 +29,6 @@ module qfp_position_decoder (
   output logic [32*5-1:0]  decode_header,
   output logic [32*14-1:0] decode_length,
   output logic [32*6-1:0]  decode_data_start,
-  output logic [31:0]      decode_end_out,
   output logic [32*2-1:0]  decode_payload,
   output logic [32*6-1:0]  decode_queue,
   output logic [32*6-1:0]  decode_queue_successor,
@@ -564,6 +563,9 @@ module qfp_position_decoder (
   logic [4:0]  checking_header  [32];
   logic        checking_ack     [32];
   logic        checking_carries [32];
+  logic        checking_equal   [32];
+  logic        checking_short   [32];
+  logic        checking_start   [32];
 
   always_comb begin
     for (int p = 0; p < 32; p++) begin
@@ -675,6 +677,12 @@ module qfp_position_decoder (
       whole         = (first_outcome[p] == OUTCOME_ENCODING) | (first_outcome[p] == OUTCOME_VIOLATION)
                     | (~pad & ~checking_ack[p] & (~first_sized[p] | ~fits | first_large[p]));
       use_remaining = whole | first_to_end[p] | (pad & ~fits);
+      // Mark an end at the packet end for stage 3. Every end other than an
+      // ACK end lies within the packet, so only the ACK end is compared there.
+      checking_equal[p] = ~checking_ack[p] & (use_remaining | (header_part + value_part == left));
+      checking_short[p] = short_packet;
+      checking_start[p] = (left > 16'sd0);
+
       if (checking_ack[p]) begin
         checking_end[p] = 14'(walk);
       end else if (use_remaining) begin
@@ -705,6 +713,14 @@ module qfp_position_decoder (
   logic [4:0]   second_header  [32];
   logic         second_ack     [32];
   logic         second_carries [32];
+  logic         second_equal   [32];
+  logic         second_short   [32];
+  logic         second_start   [32];
+
+  // Keep the low packet end bits and the far mark apart for each group of
+  // eight positions, to keep their fanout off the ACK compares
+  logic [5:0]   second_near    [4];
+  logic         second_far     [4];
 
   always_ff @(posedge clk) begin
     if (rst_logic) begin
@@ -735,6 +751,13 @@ module qfp_position_decoder (
       second_header[p]  <= checking_header[p];
       second_ack[p]     <= checking_ack[p];
       second_carries[p] <= checking_carries[p];
+      second_equal[p]   <= checking_equal[p];
+      second_short[p]   <= checking_short[p];
+      second_start[p]   <= checking_start[p];
+    end
+    for (int g = 0; g < 4; g++) begin
+      second_near[g] <= first_remaining[5:0];
+      second_far[g]  <= (first_remaining >= 14'd64);
     end
   end
 
@@ -745,36 +768,37 @@ module qfp_position_decoder (
   logic [4:0]  final_header  [32];
   logic [13:0] final_length  [32];
   logic [5:0]  data_start    [32];
-  logic        end_out       [32];
+  logic        leaves        [32];
   logic [1:0]  payload_rest  [32];
   logic [6:0]  successor     [32];
   logic [5:0]  queue         [32];
 
   always_comb begin
     for (int p = 0; p < 32; p++) begin
-      logic        short_packet;
+      logic [5:0]  ack_end;
       logic        past_reach;
       logic        past_packet;
+      logic        at_packet;
       logic        clamped;
-      logic        leaves;
       logic [1:0]  payload;
       logic        whole;
       logic        has_data;
 
-      // Finish the ACK checks from its end
-      short_packet     = (second_remaining < 14'(p + 17));
-      past_reach       = (second_end[p] > 14'(p + 17));
-      past_packet      = (second_end[p] > second_remaining);
+      // Finish the ACK checks from its end, which never passes byte 63
+      ack_end          = second_end[p][5:0];
+      past_reach       = (ack_end > 6'(p + 17));
+      past_packet      = ~second_far[p / 8] & (ack_end > second_near[p / 8]);
+      at_packet        = ~second_far[p / 8] & (ack_end == second_near[p / 8]);
       clamped          = second_ack[p] & (past_reach | past_packet);
       final_outcome[p] = second_outcome[p];
       final_end[p]     = clamped ? second_remaining : second_end[p];
       final_header[p]  = second_header[p];
       if (second_ack[p]) begin
         if (past_reach) begin
-          final_outcome[p] = short_packet ? OUTCOME_ENCODING : OUTCOME_EXCEPTION;
+          final_outcome[p] = second_short[p] ? OUTCOME_ENCODING : OUTCOME_EXCEPTION;
         end else if (past_packet) begin
           final_outcome[p] = OUTCOME_ENCODING;
-        end else if (second_outcome[p] == OUTCOME_ACK && second_end[p] > 14'(p + 12)) begin
+        end else if (second_outcome[p] == OUTCOME_ACK && ack_end > 6'(p + 12)) begin
           final_outcome[p] = OUTCOME_LONG;
           final_header[p]  = 5'(second_end[p] - 14'(p));
         end else begin
@@ -784,12 +808,9 @@ module qfp_position_decoder (
       final_length[p] = final_end[p] - 14'(p);
 
       // Build the successor record: skips the next beat, leaves, next start.
-      // Compare the stage 2 end rather than the final one, so the compares
-      // do not wait for the ACK checks. A clamped end is the packet end,
-      // which always leaves.
-      leaves       = clamped | (second_end[p] >= 14'd32) | past_packet | (second_end[p] == second_remaining);
-      successor[p] = {clamped ? (second_remaining >= 14'd64) : (second_end[p] >= 14'd64), leaves, final_end[p][4:0]};
-      end_out[p]   = clamped ? (second_remaining >= 14'd32) : (second_end[p] >= 14'd32);
+      // A clamped end is the packet end, which always leaves.
+      leaves[p]    = clamped | (second_end[p] >= 14'd32) | second_equal[p] | (second_ack[p] & at_packet);
+      successor[p] = {clamped ? second_far[p / 8] : (second_end[p] >= 14'd64), leaves[p], final_end[p][4:0]};
 
       // Locate the payload
       whole = (final_outcome[p] == OUTCOME_LONG) | (final_outcome[p] == OUTCOME_EXCEPTION);
@@ -826,7 +847,9 @@ module qfp_position_decoder (
     end
   end
 
-  // Follow each successor one more frame; a record that leaves is kept
+  // Follow each successor one more frame; a record that leaves is kept.
+  // Select by the registered end, since it equals the successor whenever
+  // the record stays in the beat.
   logic [6:0] second      [32];
   logic [5:0] queue_after [32];
   always_comb begin
@@ -834,12 +857,12 @@ module qfp_position_decoder (
       second[p]      = '0;
       queue_after[p] = '0;
       for (int q = p + 1; q < 32; q++) begin
-        if (successor[p][4:0] == 5'(q)) begin
+        if (second_end[p][4:0] == 5'(q)) begin
           second[p]      = second[p] | successor[q];
           queue_after[p] = queue_after[p] | queue[q];
         end
       end
-      if (successor[p][5]) begin
+      if (leaves[p]) begin
         second[p]      = successor[p];
         queue_after[p] = '0;
       end
@@ -870,12 +893,11 @@ module qfp_position_decoder (
     decode_tag    <= second_tag;
     decode_data   <= second_data;
     for (int p = 0; p < 32; p++) begin
-      decode_start[p]                  <= (14'(p) < second_remaining);
+      decode_start[p]                  <= second_start[p];
       decode_outcome[4*p +: 4]         <= final_outcome[p];
       decode_header[5*p +: 5]          <= final_header[p];
       decode_length[14*p +: 14]        <= final_length[p];
       decode_data_start[6*p +: 6]      <= data_start[p];
-      decode_end_out[p]                <= end_out[p];
       decode_payload[2*p +: 2]         <= payload_rest[p];
       decode_queue[6*p +: 6]           <= queue[p];
       decode_queue_successor[6*p +: 6] <= queue_after[p];
