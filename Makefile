@@ -31,7 +31,7 @@ endef
 SHELL := /bin/bash
 
 .PHONY: all tech synth floorplan scan pdn place-global place stitch cts route-global route-detail final gds \
-        views signoff ci ci-flow check-flow check-floorplan check-floorplan-bad early ci-function clean FORCE
+        views picture signoff ci ci-flow check-flow check-floorplan check-floorplan-bad early ci-function clean FORCE
 
 all: place
 
@@ -170,6 +170,16 @@ views: $(BUILD)/final/final.odb
 	$(call openroad_stage,views,flow/views.tcl,liberty_SS,VIEW=liberty CORNERS=SS)
 	$(call openroad_stage,views,flow/views.tcl,liberty_TT,VIEW=liberty CORNERS=TT)
 	$(call openroad_stage,views,flow/views.tcl,liberty_FF,VIEW=liberty CORNERS=FF)
+
+# Layout picture
+# The pictures under runs/ are copies of this file.
+PICTURE_DB ?= $(BUILD)/final/final.odb
+
+picture:
+	@mkdir -p $(BUILD)/final
+	@QT_QPA_PLATFORM=offscreen PICTURE_DB=$(PICTURE_DB) PICTURE=$(BUILD)/final/layout.png \
+	    $(OPENROAD) flow/picture.tcl > $(BUILD)/final/picture.log 2>&1 || { tail -5 $(BUILD)/final/picture.log; exit 1; }
+	@grep '^picture:' $(BUILD)/final/picture.log
 
 # Whole sign-off
 # Every stage to the GDS and the views, then the command and the project's own checks. Each part

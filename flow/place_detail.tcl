@@ -9,6 +9,21 @@ estimate_parasitics -placement
 # Repair slew, capacitance and fanout
 repair_design
 
+# Size up flip-flops on wide nets
+# Timing repair sizes gates but leaves flip-flops alone, so a scan flip-flop that drives five or
+# more loads gets the x3 output stage, which costs 8% more area. At x1 such a flip-flop took
+# about 140 ps from clock to output at 17 fF at SS.
+set flop_fanout 5
+set sized 0
+foreach inst [[ord::get_db_block] getInsts] {
+    if {![regexp {^SDFHx1_ASAP7_75t_(\w+)$} [[$inst getMaster] getName] -> flavour]} continue
+    set net [[$inst findITerm QN] getNet]
+    if {$net eq "NULL" || [llength [$net getITerms]] - 1 < $flop_fanout} continue
+    replace_cell [$inst getName] SDFHx3_ASAP7_75t_$flavour
+    incr sized
+}
+puts "place: $sized flip-flops sized up to x3"
+
 # Repair setup at the placement margin
 # The number of passes is bounded, so that a design far from closure still reaches its later
 # stages, where the report shows what is left. Buffer removal is skipped: on a wide buffered net
