@@ -20,13 +20,20 @@ report_stage route_global_routed
 
 # Repair setup and hold on the routed wires
 # Each pass here retimes the propagated tree, about ten seconds on this block, so the passes
-# are fewer than at placement.
+# are fewer than at placement, and a design that misses by more than 200 ps goes on without
+# setup repair, which would take hours there without closing it.
 set passes 60
+set limit 200
 allow_vt $place(repair_vt)
 global_route -start_incremental
 repair_design
-repair_timing -setup -setup_margin $route(setup_margin) -max_passes $passes \
-    -repair_tns $place(repair_tns) -skip_buffer_removal
+set worst [sta::time_sta_ui [sta::worst_slack_cmd max]]
+if {$worst > -$limit} {
+    repair_timing -setup -setup_margin $route(setup_margin) -max_passes $passes \
+        -repair_tns $place(repair_tns) -skip_buffer_removal
+} else {
+    puts [format "route: setup repair skipped at WNS %.1f ps" $worst]
+}
 repair_timing -hold -hold_margin $cts(hold_margin) -max_buffer_percent $cts(hold_buffer_percent)
 detailed_placement
 check_placement
