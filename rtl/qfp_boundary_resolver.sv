@@ -91,8 +91,8 @@ module qfp_boundary_resolver #(
 
   // Pack the decoder's records per position
   logic [31:0][RECORD_BITS-1:0] decode_record;
-  always_comb begin
-    for (int p = 0; p < 32; p++) begin
+  for (genvar p = 0; p < 32; p++) begin : gen_record
+    always_comb begin
       decode_record[p] = {decode_second[7*p +: 7], decode_successor[7*p +: 7],
                           decode_queue_successor[6*p +: 6], decode_queue[6*p +: 6],
                           decode_payload[2*p +: 2], decode_data_start[6*p +: 6],
@@ -168,8 +168,8 @@ module qfp_boundary_resolver #(
   logic [6:0] input_second     [32];
   logic       input_whole      [32];
 
-  always_comb begin
-    for (int p = 0; p < 32; p++) begin
+  for (genvar p = 0; p < 32; p++) begin : gen_field
+    always_comb begin
       input_start[p]      = chain_input[p][0];
       input_outcome[p]    = chain_input[p][4:1];
       input_queue[p]      = chain_input[p][37:32];
@@ -185,8 +185,8 @@ module qfp_boundary_resolver #(
   // and every later start the second successor of the start two before it,
   // which keeps each select on an index that comes from a register. Once the
   // chain has left the beat, a start keeps the record of the one before it.
-  always_comb begin
-    for (int p = 0; p < 32; p++) begin
+  for (genvar p = 0; p < 32; p++) begin : gen_chain
+    always_comb begin
       logic [6:0] record [SLOTS+1];
       logic [4:0] index  [SLOTS+1];
       logic       active [SLOTS+1];
@@ -342,8 +342,8 @@ module qfp_boundary_resolver #(
   logic [5:0]  needs           [32];
   logic        stuck           [32];
 
-  always_comb begin
-    for (int p = 0; p < 32; p++) begin
+  for (genvar p = 0; p < 32; p++) begin : gen_entry
+    always_comb begin
       start[p]      = work_entry[p][0];
       outcome[p]    = work_entry[p][4:1];
       header[p]     = work_entry[p][9:5];
