@@ -34,7 +34,12 @@ if {$worst > -$limit} {
 } else {
     puts [format "route: setup repair skipped at WNS %.1f ps" $worst]
 }
-repair_timing -hold -hold_margin $cts(hold_margin) -max_buffer_percent $cts(hold_buffer_percent)
+# Repair hold within the buffer budget
+# A tree whose branches spread too far leaves more hold misses than the budget covers, and the
+# repair then stops with an error. The stage goes on with what is left, which the report shows.
+if {[catch {repair_timing -hold -hold_margin $cts(hold_margin) -max_buffer_percent $cts(hold_buffer_percent)} message]} {
+    puts "route: hold repair stopped: $message"
+}
 detailed_placement
 check_placement
 global_route -end_incremental -congestion_report_file $reports/route_global.incremental.rpt
