@@ -30,6 +30,12 @@ hierarchy -check -top $top
 # Keep the clock gates
 setattr -set keep 1 t:ICG*
 
+# Keep register copies
+# A register whose signal carries the keep attribute is a deliberate copy that splits a wide
+# fanout, and without the attribute on the cell itself the merge pass folds the copies into one.
+yosys proc
+setattr -set keep 1 a:keep {%ci1:+$dff[Q]} {t:$dff} %i
+
 # Elaborate and flatten
 synth -top $top -flatten -noabc -run :fine
 opt -purge

@@ -755,10 +755,19 @@ module qfp_position_decoder (
       second_short[p]   <= checking_short[p];
       second_start[p]   <= checking_start[p];
     end
-    for (int g = 0; g < 4; g++) begin
-      second_near[g] <= first_remaining[5:0];
-      second_far[g]  <= (first_remaining >= 14'd64);
+  end
+
+  for (genvar g = 0; g < 4; g++) begin : gen_near
+    (* keep *) logic [5:0] near;
+    (* keep *) logic       far;
+
+    always_ff @(posedge second_clock) begin
+      near <= first_remaining[5:0];
+      far  <= (first_remaining >= 14'd64);
     end
+
+    assign second_near[g] = near;
+    assign second_far[g]  = far;
   end
 
   // Stage 3: ACK outcome, successors and queues
