@@ -32,7 +32,8 @@ module fetlar_qfp_tb;
   localparam int STOP_LIMIT = 2000;
   localparam int WORKLOAD_PACKETS = 500;
   localparam real RING_PERIOD_NS = 5.0;
-  localparam real WATCHDOG_NS = 80000.0;
+  localparam real WATCHDOG_NS = 200000.0;
+  localparam int CARRY_PACKETS = 66000;
 
   // Run selection
   string test_name = "workload";
@@ -1303,6 +1304,20 @@ module fetlar_qfp_tb;
     return packet;
   endfunction
 
+  // Build a 1-RTT packet of STREAM and CRYPTO frames without data
+  function automatic tb_packet descriptor_packet(int tag, int first_id);
+    tb_packet packet = new();
+    packet.space = SPACE_ONE_RTT;
+    packet.tag = tag;
+    for (int i = 0; packet.bytes.size() < 200; i++) begin
+      if (i % 5 == 4) builder.put_crypto(packet, first_id + i, 0);
+      else builder.put_stream(packet, 0, 1, i % 2, first_id + i, 0, 0);
+    end
+    packet.finish();
+    packet.intent = 'hfe;
+    return packet;
+  endfunction
+
   // Build a 1-RTT packet of short DATAGRAM frames
   function automatic tb_packet datagram_packet(int tag);
     tb_packet packet = new();
@@ -1674,6 +1689,46 @@ module fetlar_qfp_tb;
       send(packet);
     end
     drain("padding");
+
+    // Frames that end on the packet end or two bytes short of it. The packet
+    // end lands on every byte of the last beat, and junk follows it.
+    $display("padding: frames ending on the packet end and two bytes before it, at every byte of the last beat");
+    for (int position = 0; position < 32; position++) begin
+      for (int shape = 0; shape < 4; shape++) begin
+        packet = new();
+        packet.space = SPACE_ONE_RTT;
+        packet.tag = 16'h3300 + 4 * position + shape;
+        if (shape >= 2) builder.put_padding(packet, 32);
+        builder.put_padding(packet, position);
+        case (shape)
+          0: begin
+            builder.put_ping(packet);
+            packet.bytes.push_back(8'h10);
+            packet.bytes.push_back(8'h05);
+          end
+          1: begin
+            builder.put_ping(packet);
+          end
+          2: begin
+            packet.bytes.push_back(8'h0a);
+            packet.bytes.push_back(8'h04);
+            packet.bytes.push_back(8'h00);
+            packet.bytes.push_back(8'h01);
+            builder.put_ping(packet);
+          end
+          default: begin
+            packet.bytes.push_back(8'h31);
+            packet.bytes.push_back(8'h02);
+            packet.bytes.push_back(8'hc3);
+            packet.bytes.push_back(8'h3c);
+          end
+        endcase
+        packet.finish();
+        packet.intent = 'hfe;
+        send(packet);
+      end
+    end
+    drain("packet end");
     check_counters("padding");
   endtask
 
@@ -1947,6 +2002,31 @@ module fetlar_qfp_tb;
       wait_ring_cycles(4);
       check_counters($sformatf("%0d cycles after the last beat and a single-edge rst_n pulse", delay), 1);
     end
+
+    // Carry the packet counter out of its low 16 bits, then reset
+    $display("reset: phase 7, %0d one-byte packets carry the packet counter past 65535, then rst_n clears it", CARRY_PACKETS);
+    set_all_ready(READY_ALWAYS);
+    packet = new();
+    packet.space = SPACE_ONE_RTT;
+    packet.tag = 16'h6700;
+    builder.put_padding(packet, 1);
+    packet.finish();
+    packet.intent = 'hfe;
+    for (int batch = 0; batch < CARRY_PACKETS / 1000; batch++) begin
+      repeat (1000) send(packet);
+      wait_idle();
+    end
+    drain("reset phase 7");
+    check_counters("past the packet counter's carry");
+    assert_clk_reset();
+    wait_cycles(12);
+    release_clk_reset();
+    wait_in_ready();
+    wait_ring_cycles(4);
+    check_counters("idle after rst_n with the packet counter past 65535", 1);
+    for (int i = 0; i < 5; i++) send(builder.workload_packet(16'h6710 + i, 1));
+    drain("reset phase 7 after rst_n");
+    check_counters("after rst_n with the packet counter past 65535");
   endtask
 
   // Reset of the ring domain in mid-traffic, then the reload of its configuration
@@ -2015,6 +2095,20 @@ module fetlar_qfp_tb;
       set_ready(q, READY_ALWAYS);
       drain($sformatf("queue %s held", queue_name(q)));
     end
+
+    // Stream descriptors without data, one a cycle, while the descriptor
+    // queue drains from its macro under a random ready
+    $display("backpressure: a stream descriptor every cycle while the queue reads its macro");
+    set_all_ready(READY_ALWAYS);
+    set_ready(QUEUE_SD, READY_OFF);
+    send(descriptor_packet(16'h8010, 0));
+    wait_cycles(200);
+    for (int round = 0; round < 4; round++) begin
+      set_ready(QUEUE_SD, READY_RANDOM, 30 + 20 * round);
+      for (int i = 0; i < 3; i++) send(descriptor_packet(16'h8011 + 4 * round + i, 1000 * (round + 1) + 100 * i));
+      wait_idle();
+    end
+    drain("stream descriptors only");
 
     // Random ready patterns with gaps
     for (int round = 0; round < 4; round++) begin
