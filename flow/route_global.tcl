@@ -37,7 +37,9 @@ if {$worst > -$limit} {
 # Repair hold within the buffer budget
 # A tree whose branches spread too far leaves more hold misses than the budget covers, and the
 # repair then stops with an error. The stage goes on with what is left, which the report shows.
-if {[catch {repair_timing -hold -hold_margin $cts(hold_margin) -max_buffer_percent $cts(hold_buffer_percent)} message]} {
+# The budget here is a fifth of the clock tree stage's, which has had its share already.
+set hold_budget [expr {$cts(hold_buffer_percent) / 5.0}]
+if {[catch {repair_timing -hold -hold_margin $cts(hold_margin) -max_buffer_percent $hold_budget} message]} {
     puts "route: hold repair stopped: $message"
 }
 detailed_placement
