@@ -107,11 +107,13 @@ proc is_flop {inst} {
 # The midpoint of early and late arrival of the rising edge, in ps.
 sta::worst_slack_cmd max
 sta::worst_slack_cmd min
+# A pin that no clock edge reaches gives an empty arrival.
 proc arrival {pin} {
     set vertex [lindex [$pin vertices] 0]
-    set late [[sta::vertex_worst_arrival_path_rf $vertex rise max] arrival]
-    set early [[sta::vertex_worst_arrival_path_rf $vertex rise min] arrival]
-    return [expr {[sta::time_sta_ui [expr {($late + $early) / 2}]]}]
+    set late [sta::vertex_worst_arrival_path_rf $vertex rise max]
+    set early [sta::vertex_worst_arrival_path_rf $vertex rise min]
+    if {$late eq "NULL" || $early eq "NULL"} { return "" }
+    return [expr {[sta::time_sta_ui [expr {([$late arrival] + [$early arrival]) / 2}]]}]
 }
 
 # Find the registers on port paths
@@ -155,6 +157,7 @@ puts "clock-check: $corner, [dict size $port_flops] registers on port paths"
 
 # Measure each clock
 set failures {}
+set unclocked {}
 set figures {}
 foreach clock {clk ring_clk} {
     set period [sta::time_sta_ui [[sta::find_clock $clock] period]]
@@ -162,9 +165,13 @@ foreach clock {clk ring_clk} {
     set times {}
     set port_times {}
     foreach pin [all_registers -clock $clock -clock_pins -edge_triggered] {
-        set inst [$block findInst [get_full_name [$pin instance]]]
+        set inst [[sta::sta_to_db_pin $pin] getInst]
         if {![is_flop $inst]} continue
         set time [arrival $pin]
+        if {$time eq ""} {
+            lappend unclocked [$inst getName]
+            continue
+        }
         lappend times $time
         if {[dict exists $port_flops [$inst getName]]} { lappend port_times [list $time [$inst getName]] }
     }
@@ -187,13 +194,17 @@ foreach clock {clk ring_clk} {
               $corner $clock [llength $port_times] $worst $worst_name $limit]
     lappend figures [format "%s %.1f ps" $clock $worst]
     if {$worst > $limit} {
-        lappend failures [format "%s port register %s is %.1f ps from the mean" $clock $worst_name $worst]
+        lappend failures [format "%s port register %s is %.1f ps from the mean, over the specification's 5%% of the period" \
+                              $clock $worst_name $worst]
     }
 }
 
 # Judge the corner
+if {[llength $unclocked]} {
+    lappend failures "[llength $unclocked] flops get no clock edge, first [lindex $unclocked 0]"
+}
 if {[llength $failures]} {
-    puts "clock-check: FAIL $corner: [join $failures {; }], over the specification's 5% of the period"
+    puts "clock-check: FAIL $corner: [join $failures {; }]"
     exit 1
 }
 puts "clock-check: PASS $corner: port registers from the mean arrival [join $figures {, }], within the specification's 5% of the period"
