@@ -126,7 +126,8 @@ foreach port [get_ports -quiet *] {
 }
 set port_flops [dict create]
 foreach pin [get_fanout -from $data_inputs -endpoints_only -flat] {
-    dict set port_flops [get_full_name [get_cells -of_objects $pin]] 1
+    if {[catch {[[sta::sta_to_db_pin $pin] getInst] getName} name]} continue
+    dict set port_flops $name 1
 }
 
 # Walk back from each output through logic to the flops that drive it

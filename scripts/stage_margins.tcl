@@ -90,6 +90,7 @@ puts $table "endpoint\tstage_ps\textracted_ps\tstage_less_margin_minus_extracted
 foreach line $lines {
     lassign [split $line \t] name final_slack
     set pin [sta::find_pin $name]
+    if {$pin eq "NULL"} { set pin [sta::find_pin [string map {[ \\[ ] \\]} $name]] }
     if {$pin eq "NULL"} { set pin [get_ports -quiet [string map {[ \\[ ] \\]} $name]] }
     if {$pin eq "" || $pin eq "NULL"} {
         incr missing
