@@ -40,6 +40,14 @@ if {[catch {detailed_placement -max_displacement {108 108}} message]} {
     error $message
 }
 optimize_mirroring
+
+# Repair what legalization moved
+# Legalization moves cells by up to 19 um, which cost the worst path 65 ps on this block, so a
+# short repair follows and its changes are legalized within a narrow reach.
+estimate_parasitics -placement
+repair_timing -setup -setup_margin $place(setup_margin) -max_passes 100 -repair_tns 10 \
+    -skip_buffer_removal
+detailed_placement -max_displacement {20 20}
 check_placement -verbose
 
 estimate_parasitics -placement
