@@ -172,13 +172,15 @@ views: $(BUILD)/final/final.odb
 	$(call openroad_stage,views,flow/views.tcl,liberty_FF,VIEW=liberty CORNERS=FF)
 
 # Layout picture
-# The pictures under runs/ are copies of this file.
+# The pictures under runs/ are copies of this file. The tool draws cells only at 1,200 pixels
+# and more, so the picture is drawn there and scaled down.
 PICTURE_DB ?= $(BUILD)/final/final.odb
 
 picture:
 	@mkdir -p $(BUILD)/final
 	@QT_QPA_PLATFORM=offscreen PICTURE_DB=$(PICTURE_DB) PICTURE=$(BUILD)/final/layout.png \
 	    $(OPENROAD) flow/picture.tcl > $(BUILD)/final/picture.log 2>&1 || { tail -5 $(BUILD)/final/picture.log; exit 1; }
+	@convert $(BUILD)/final/layout.png -resize 800x -colors 32 $(BUILD)/final/layout.png
 	@grep '^picture:' $(BUILD)/final/picture.log
 
 # Whole sign-off

@@ -58,3 +58,33 @@ figure that the run did not reach.
      - \-
      - \-
      - r04-clock-tree.rst
+   * - r05
+     - ``dbd4089``, ``038b113``
+     - detailed placement (two runs)
+     - -70.3, -293.4
+     - -8.4, -192.9
+     - -8.7 (before the clock tree)
+     - \-
+     - \-
+     - 27,321 and 27,219 after synthesis
+     - r05-chain-stage.rst
+   * - r06
+     - ``2650ff9`` (RTL), flow of ``c40cccb``
+     - global route (first full pass)
+     - -521.2
+     - -446.9
+     - -182.6
+     - 0
+     - \-
+     - 25,238 after synthesis
+     - r06-first-full-pass.rst
+   * - r07
+     - ``bcb819d``, flow of ``dcd945d``
+     - detailed placement, frozen RTL
+     - +27.4
+     - 0.0
+     - -8.5 (before the clock tree)
+     - \-
+     - \-
+     - 27,231 after synthesis
+     - r07-frozen-rtl-placement.rst

@@ -1,0 +1,76 @@
+Run r07: placement of the frozen RTL
+====================================
+
+The RTL of commit ``bcb819d``, which is the RTL at freeze, placed with
+``make place`` at four threads in an empty build folder (``place8``), with the
+flow of that commit. The repair after legalization that commit ``dcd945d``
+adds to the placement stage was then run on the written database in a
+session of its own, with the same commands and thread count.
+
+Outline
+-------
+
+Synthesis gives 117,682 cells (27,231 um2 with the macros), and 46% starting
+utilization at 1.25:1 then gives:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Size
+   * - die
+     - 286.470 x 230.040 um
+   * - core
+     - 282.150 x 225.720 um (1.250:1)
+   * - standard cells with scan, macros
+     - 18,500 um2, 10,789 um2
+
+Timing
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - WNS at SS (ps)
+     - TNS (ns)
+     - Cells
+   * - fanout repair
+     - not reported
+     - \-
+     - 128,338 before repair
+   * - 4,210 flip-flops with five or more loads sized to x3, setup repair
+       at a 40 ps margin (250 of 1,252 failing endpoints)
+     - -22.6
+     - -23.3 (against the margin)
+     - \-
+   * - legalization (up to 18.9 um)
+     - -87.7
+     - -2.1
+     - 135,480
+   * - repair after legalization (35 of 352 endpoints), legalization
+       within 20 um (up to 1.0 um)
+     - +27.4
+     - 0.0
+     - 135,493
+
+Hold before the clock tree is -8.5 ps at FF. SLVT is 1.9% of the cells.
+The repair after legalization is::
+
+    place_post: setup WNS 27.4 ps, TNS 0.0 ps, hold WNS -8.5 ps
+    place_post: 135493 cells, LVT 98.0%, RVT 0.1%, SLVT 1.9%
+
+Worst slack by unit after the last repair:
+
+UNITS
+
+The resolver's carried-state loop, which missed by 590 ps in run r03 and by
+1,341 ps after fanout repair on the RTL before the rework, is met.
+
+What was not run
+----------------
+
+The clock tree, routing and sign-off were not run on this RTL. Placement
+alone meets timing with the 40 ps margin spent, and run r06 showed that the
+clock tree as now built leaves hold misses on nearly every flip-flop, so the
+next run is the clock tree.

@@ -9,39 +9,79 @@ It also carries the host transmit bus through two register stages and sits on
 the chip's register ring. It is built flat on ASAP7 at 1.0 GHz with our own
 Yosys and OpenROAD flow.
 
-**Status: not signed off.** The RTL, testbench, constraints and the flow
-through detailed placement are in place. Placement misses timing by 590 ps in
-the resolver loop, the design is more than twice the size estimate, and the
-clock tree, routing and a whole sign-off run are still open; each miss stands
-in `signoff/pending`. The table below says what is closed.
+**Status: not signed off.** The RTL is frozen (see below) and its placed
+database meets timing at the slow corner. The first full pass ran on the RTL
+before the last rework and reached global routing: the clock tree leaves
+hold misses on nearly every flip-flop and port registers up to 100 ps from
+the mean clock arrival, and detailed routing, the GDS and a whole sign-off
+run have not completed. Each miss stands in `signoff/pending`. The table
+below says what is closed.
 
-![Placed cells, run r03](runs/r03-placed.png)
+![Placed cells of the frozen RTL, run r07](runs/r07-placed.png)
 
 ## Targets and results
 
 | Target (from the specification) | Limit | Result | Run |
 |---|---|---|---|
-| Sustained workload | at least 200 Gb/s | 214.5 Gb/s | bench `workload`, commit e2b837b |
-| Latency without contention | at most 16 cycles | 15 cycles | bench `latency`, commit e2b837b |
-| Bench, coverage, mutants | all runs pass; 90% lines and branches; 85% and 70% of mutants | 12 of 12 runs pass; 99.8% lines, 99.6% branches; 29 of 30 mutants and 20 of 20 in control logic caught | `make ci`, commit 4895e6c |
-| Size | about 50,000 placed cells (ceiling 100,000 planned) | 120,952 cells after synthesis, `SLOTS` = 3 | r01 |
-| Main clock | 1.0 GHz at SS, 0.63 V, 100 C with OCV; hold at FF | open: WNS -590 ps, TNS -623 ns after detailed placement, all in the resolver loop; hold -8.4 ps before the clock tree | r03 (four slots) |
-| Outline | about 1.25:1, 46% at start | core 279.9 x 224.1 um (1.249), 46.0% | r03 |
-| Port budgets, exceptions, constrained endpoints | as locked | early sign-off passes | r02 |
-| Signals on M2 to M7, M8 and M9 for power | | flow settings checked in CI | r02 |
-| SLVT share | at most 28% of cells | 2.6% after placement; not measured after the clock tree | r03 |
-| Scan chains | at most 400 flip-flops, 100 MHz shift | open: 60 chains fixed in the RTL for 20,991 flip-flops; the stitch stage ran only on the older 32-port RTL | r04 |
-| Static IR drop | within 3% per rail | open | |
-| RC correlation | 10% on 90% of nets over 20 um, 5% in total | open | |
-| Stage margins | at most 80 ps, no more optimistic than extracted slack on 95% of the 1,000 worst endpoints | open: placement margin 40 ps; not measured without a routed database | |
+| Sustained workload | at least 200 Gb/s | 214.5 Gb/s | bench `workload`, CI run at commit e91ee10 |
+| Latency without contention | at most 16 cycles | 16 cycles | bench `latency`, CI run at commit e91ee10 |
+| Bench, coverage, mutants | all runs pass; 90% lines and branches; 85% and 70% of mutants | 12 of 12 runs pass; 99.9% lines, 99.6% branches; 28 of 30 mutants and 19 of 20 in control logic caught | `make ci` at commit e91ee10 |
+| Size | about 50,000 placed cells (planned ceiling 100,000; sign-off allows 150,000 after synthesis) | 117,682 cells after synthesis, 135,493 placed | r07 |
+| Main clock, setup | 1.0 GHz at SS, 0.63 V, 100 C with 5% OCV and 30 ps uncertainty | placed: WNS +27.4 ps, no failing endpoint. After the clock tree: open, -446 ps on the RTL before freeze | r07, r06 |
+| Main clock, hold | at FF, 8 ps uncertainty | open: 20,719 endpoints short after the clock tree, -160 ps after 12,447 hold buffers | r06 |
+| Clock at port registers | within 50 ps of the mean arrival | open: 100.2 ps (`tx_out[540]`) at SS | r06, `clock-check` |
+| Outline | about 1.25:1, 46% at start | die 286.470 x 230.040 um, core 282.150 x 225.720 um (1.250), 46.0% | r07 |
+| Port budgets, exceptions, constrained endpoints | as locked | early sign-off passes on the placed database | CI run at commit e91ee10 |
+| Signals on M2 to M7, M8 and M9 for power | | global route on M2 to M7 without overflow (31.9% of the resources) | r06 |
+| SLVT share | at most 28% of cells | 1.9% after placement, 3.3% after the clock tree | r07, r06 |
+| Scan chains | at most 400 flip-flops, 100 MHz shift | 60 chains of 79 (`ring_clk`) and 363 flip-flops; the shift simulation has not run on a routed netlist | r06 |
+| Static IR drop | within 3% per rail | open: not run | |
+| RC correlation | 10% on 90% of nets over 20 um, 5% in total | open: not run | |
+| Stage margins | at most 80 ps, no more optimistic than extracted slack on 95% of the 1,000 worst endpoints | open: margins of 40 ps (placement, clock tree) and 20 ps (global route) are set, not yet measured | |
 
 The design is flat, so flat timing across a hierarchy does not apply.
 
-One mutant of signoff's default draw survives the bench: a look-ahead bit
-held at 1 (`u_lookahead.held_reach[5]`). It only matters for a byte past
-the packet end, where it decides between two outcomes that both write error
-0x07 with the same entry, so no behaviour that the interface specification
-defines changes. The mutant check passes with it.
+## RTL freeze
+
+The RTL of commit bcb819d is frozen. At 46% starting utilization and 1.25:1
+it gives a die of 286.470 x 230.040 um and a core of 282.150 x 225.720 um
+(run r07). A later RTL change needs a reason from a report, a review or a
+failing test.
+
+## Mutants that survive
+
+Three mutants of signoff's default draw survive the bench, and each is
+argued here. The mutant check passes with them.
+
+- A look-ahead bit held at 1 (`u_lookahead.held_reach[5]`). It only matters
+  for a byte past the packet end, where it decides between two outcomes that
+  both write error 0x07 with the same entry, so no defined behaviour changes.
+- The counters' snapshot held open one cycle longer (`~capture_high` stuck at
+  1 in `u_counters.capture`). The snapshot then takes the low half one `clk`
+  edge later and the high half with its carry one edge after that, which is
+  still one edge's value of the counter. The interface specification leaves
+  the snapshot edge free between the request and the acknowledge, and the
+  acknowledge does not move.
+- The resolver's finish held at 1 where it selects the next data start
+  (`u_resolver.finish`). The changed value is written only on a held beat, in
+  the cycle that also clears the carried frame's queue, and every path that
+  sets that queue again also writes the data start, so the value is never
+  read.
+
+## Known weaknesses
+
+- The reference model is checked only by the directed cases, with their
+  stated intents, and by agreement with the separately written RTL.
+- Stall counters are checked only as zero or nonzero.
+- The entry and payload queues repeat their output-buffer logic.
+- The interface specification does not say whether frames that only write
+  descriptors may reach one queue every cycle. The RTL takes one a cycle, and
+  the backpressure run relies on that.
+- The clock tree spreads the registers of one group over about 160 ps,
+  which causes the hold misses and the port-register misses above.
+- The placed figures of run r07 come from the placement stage of commit
+  bcb819d and its repair after legalization run in a second session, which
+  the stage of commit dcd945d now does in one.
 
 ## Using it
 
@@ -58,20 +98,30 @@ It runs signoff's lock, design, bench, coverage and mutant checks, the flow
 through global placement with its checks of constraints, macros, supplies and
 the floorplan, `signoff run --early` on the placed database, the four-state
 reset check on RTL and netlist, and each own check on its bad input, which
-must fail. At full size it takes about 35 minutes on this machine, over the
-20 minutes aimed at; synthesis and global placement take most of it.
+must fail. At full size it takes 37 to 45 minutes on this machine, over the
+20 minutes aimed at; synthesis, global placement and the mutants take most
+of it.
 
-The own checks that need later stages run with `make checks` once the stages
-exist: `scan-shift`, `slvt-share`, `clock-check`, `rc-correlation` and
-`stage-margins` (see `flow/checks.mk` for the databases they read).
+`make signoff` builds every stage from synthesis to the GDS and the hand-off
+views, runs `signoff run signoff/fetlar_qfp.toml` on the build folder, and
+then the project's own checks: `scan-shift`, `slvt-share`, `clock-check`,
+`rc-correlation`, `stage-margins`, `fourstate` and the floorplan check on the
+final database. Each part runs even when one before it fails. It takes
+several hours at full size, so start it early and in a build folder of its
+own (`RUN=name`). `SIGNOFF_ARGS=--record` also writes `runs/signoff.csv`.
 
 Other targets, one a stage, each redone only when the content of its inputs
 changes: `make synth`, `floorplan`, `scan`, `pdn`, `place-global`, `place`,
 `stitch`, `cts`, `route-global`, `route-detail`, `final`, `gds` and `views`.
-The stages after `place` are written but have not yet run through on the
-design (runs r03 and r04). `RUN=name` picks the build folder and
-`NUM_THREADS` the thread count (4 by default; runs repeat exactly at a fixed
-count). There is no `make signoff` yet.
+`make picture PICTURE_DB=...` draws a database's cells, macros and signal
+wires into the build folder; the pictures under `runs/` are copies. `RUN=name`
+picks the build folder and `NUM_THREADS` the thread count (4 by default; runs
+repeat exactly at a fixed count).
+
+Timing repair after the clock tree and at global route is skipped while the
+design misses by more than 200 ps, and hold repair stops at its buffer
+budget and the stage goes on, so that a design far from closure still runs
+through and its reports show what is left.
 
 ## Layout of the repository
 
