@@ -77,11 +77,14 @@ what was changed, and the run that covers it. Runs are the testbench's
        against 828 ps, and stopping about 1,100 decoder registers took 805 to
        845 ps.
      - high
-     - The decoder registers each position's successor and second successor.
-       The hold is registered, with a one-beat skid between decoder and
-       resolver.
-     - placed timing at the slow corner, loop path in run r03 (open:
-       -590 ps)
+     - The decoder registers each position's successor and second successor,
+       and the resolver's chain stage works out the whole chain of starts
+       from every position ahead of a working register that holds through
+       clock gates. The loop is then one select by the carried position,
+       and the skid sits ahead of the chain stage.
+     - placed timing at the slow corner, run r07 (met: block +27.4 ps,
+       resolver +35.7 ps; -590 ps in run r03); after the clock tree not yet
+       run on this RTL
    * - 10
      - Stage-1 transmit flip-flops drive 27 to 31 fF over the macros with no
        room for a repeater, giving 390 to 450 ps of slew against 320 ps.

@@ -1,9 +1,11 @@
 Run r06: first full pass
 ========================
 
-The first run of every stage to the GDS, the views and a whole sign-off run,
-with ``make signoff`` on a fresh clone, at six threads through the clock tree
-and twelve from there on. Build folder ``clean1`` (a clone of its own). The
+The first run meant to take every stage to the GDS, the views and a whole
+sign-off run, with ``make signoff`` on a fresh clone, at six threads through
+the clock tree and twelve from there on. It reached global routing and was
+stopped there, in hold repair, so no detailed routing, GDS or sign-off run
+came out of it. Build folder ``clean1`` (a clone of its own). The
 RTL is that of commit ``2650ff9``, before the resolver's chain stage, so the
 run shows the whole design with the old loop. The flow's scripts are those of
 commit ``61deffe``, with the clock tree and global route stages of commit
@@ -36,19 +38,17 @@ Stages
      - WNS -445.7 ps, hold -180.7 ps before repair, -160.0 ps after
      - 25 min
    * - global route
-     - no overflow, 31.9% of the resources, WNS -521.2 ps, hold -182.6 ps
-     -
-   * - detailed route
-     - DETAILED_ROUTE
-     -
-   * - sign-off
-     - SIGNOFF_LINE
-     -
+     - no overflow, 31.9% of the resources, WNS -521.2 ps, hold -182.6 ps;
+       hold repair stopped by hand after 40 minutes without a progress line
+     - 50 min, stopped
+   * - detailed route, GDS, views, sign-off
+     - not reached
+     - \-
 
 Clock tree
 ----------
 
-The tree builder gave the 98 clock gates a tree of their own, as in run r04,
+The tree builder gave the clock gates a tree of their own, as in run r04,
 and the stage then balanced the groups of registers::
 
     cts: ungated tree taken at delaybuf_60_clk, 2181 flops
@@ -70,9 +70,53 @@ Setup repair after the tree was skipped, since the design missed by more than
 Violations by class
 -------------------
 
-CLASSES
+Counted on the clock tree stage's database with placement parasitics at SS
+and FF, in functional mode:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Class
+     - Count and worst
+     - Cause
+   * - setup
+     - 2,305 endpoints, WNS -445.8 ps, TNS -310.2 ns
+     - the resolver loop of the RTL before the chain stage, as in run r03
+   * - hold
+     - 9,581 endpoints after 12,447 hold buffers, WNS -160.0 ps (20,719
+       before repair, counted at the repair's 15 ps margin)
+     - registers of one group spread over about 160 ps, and 5% OCV on about
+       550 ps of insertion; most misses are scan inputs between chain
+       neighbours on branches clocked far apart
+   * - slew
+     - 9,121 pins over 320 ps, worst 1,253 ps; all but 10 on the scan enable
+       tree, the rest at the inputs of register-tree leaf buffers
+     - the scan enable tree's root drives 22 column buffers across the die,
+       and repair never sees the net, since functional mode holds it at 0
+   * - capacitance, fanout
+     - 0
+     -
+   * - clock arrival at port registers
+     - 100.2 ps from the mean at SS and 101.6 ps at FF (``tx_out[540]``),
+       against 50 ps
+     - port registers at the die's edges sit at the ends of long branches
+   * - DRC, antenna, IR drop
+     - not reached
+     - the run stopped before detailed routing; the kit's technology LEF has
+       no antenna rules
 
 Planned fixes
 -------------
 
-FIXES
+- Setup: the frozen RTL, whose placement meets timing (run r07).
+- Hold: stitch the scan chains after the clock tree, so that each chain runs
+  from later to earlier clock arrival within its region, and balance the
+  leaves of each group rather than only the group means. A shallower tree
+  (insertion now 270 to 430 ps at FF) also cuts the OCV share.
+- Slew: build and repair the scan enable tree under the scan shift
+  constraints, where the net is not constant.
+- Clock arrival at ports: after the tree, put delay in front of the early
+  port registers' leaves, and take the late ones off their long branches.
+- Hold repair at global route ran without a progress line for 40 minutes
+  at a budget of 2,738 buffers: with the fixes above it should have little
+  to do, and it needs a time bound before the next full pass.

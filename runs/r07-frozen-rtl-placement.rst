@@ -62,10 +62,41 @@ The repair after legalization is::
 
 Worst slack by unit after the last repair:
 
-UNITS
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - WNS (ps)
+     - Worst path
+   * - position decoder
+     - +27.4
+     - ``code`` to ``first_header`` in stage 1
+   * - input port
+     - +32.9
+     - ``load_word`` to ``hold_word``
+   * - resolver
+     - +35.7
+     - a skid select copy to the working register
+   * - dispatcher
+     - +114.4
+     - datagram realigner, rotation to ``partial``
+   * - queues
+     - +143.7 to +207.8
+     - ``q_*_ready`` to the read side
+   * - look-ahead
+     - +160.5
+     -
+   * - transmit pipeline
+     - +335.2
+     - ``tx_in`` to stage 1
+   * - ring node, counters, configuration
+     - +837 and more
+     - crossings into ``clk``
 
 The resolver's carried-state loop, which missed by 590 ps in run r03 and by
-1,341 ps after fanout repair on the RTL before the rework, is met.
+1,341 ps after fanout repair on the RTL before the rework, is met: the
+carried position (``state_position``) has +76.7 ps, and the carried frame's
+length (``state_length``), the loop's slowest output, +44.9 ps.
 
 What was not run
 ----------------
