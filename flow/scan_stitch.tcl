@@ -184,16 +184,27 @@ for {set index 0} {$index < $chains} {incr index} {
     place_near $input_buffer $scan_in
 
     # Thread the flops
+    # A flip-flop whose output has no load yet gets a net for the link.
     foreach inst $chain {
         set si [$inst findITerm SI]
         $si disconnect
         $si connect $serial
-        set serial [[$inst findITerm QN] getNet]
+        set output [$inst findITerm QN]
+        if {[$output getNet] eq "NULL"} {
+            $output connect [odb::dbNet_create $block scan_link_[$inst getId]]
+        }
+        set serial [$output getNet]
     }
 
     # Drive the scan output from the chain
-    # The port keeps its buffer, which took a tie cell until now.
+    # The port keeps its buffer, which took a tie cell until now. Synthesis joins every tied
+    # scan output to one net or leaves it without one, so such a port gets a net of its own.
     set port_net [$scan_out getNet]
+    if {$port_net eq "NULL" || [llength [$port_net getBTerms]] > 1} {
+        if {$port_net ne "NULL"} { $scan_out disconnect }
+        set port_net [odb::dbNet_create $block scan_output_net_$index]
+        $scan_out connect $port_net
+    }
     set driver [driver_of $port_net]
     if {$driver ne "" && [string match BUF* [[[$driver getInst] getMaster] getName]]} {
         set buffer [$driver getInst]
