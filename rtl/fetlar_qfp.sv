@@ -2,7 +2,7 @@
 
 module fetlar_qfp #(
   parameter int SLOTS       = 3,
-  parameter int SCAN_CHAINS = 60
+  parameter int SCAN_CHAINS = 70
 ) (
   input  logic                   clk,
   input  logic                   rst_n,
