@@ -166,6 +166,7 @@ proc place_near {inst bterm} {
 }
 
 set lengths {}
+set old_nets {}
 for {set index 0} {$index < $chains} {incr index} {
     lassign [lindex $chain_list $index] angle root chain
     set scan_in [lindex $scan_ins $index]
@@ -197,40 +198,43 @@ for {set index 0} {$index < $chains} {incr index} {
     }
 
     # Drive the scan output from the chain
-    # The port keeps its buffer, which took a tie cell until now. Synthesis joins every tied
-    # scan output to one net or leaves it without one, so such a port gets a net of its own.
-    set port_net [$scan_out getNet]
-    if {$port_net eq "NULL" || [llength [$port_net getBTerms]] > 1} {
-        if {$port_net ne "NULL"} { $scan_out disconnect }
-        set port_net [odb::dbNet_create $block scan_output_net_$index]
-        $scan_out connect $port_net
+    # Synthesis joins every tied scan output to one net, which a netlist then writes as the
+    # name of one of the ports, so each port gets a fresh net and buffer of its own.
+    set old_net [$scan_out getNet]
+    if {$old_net ne "NULL"} {
+        $scan_out disconnect
+        lappend old_nets $old_net
     }
-    set driver [driver_of $port_net]
-    if {$driver ne "" && [string match BUF* [[[$driver getInst] getMaster] getName]]} {
-        set buffer [$driver getInst]
-        set old_net [[$buffer findITerm A] getNet]
-        [$buffer findITerm A] disconnect
-    } else {
-        if {$driver ne ""} { $driver disconnect }
-        set old_net "NULL"
-        set buffer [odb::dbInst_create $block $buffer_master scan_output_$index]
-        [$buffer findITerm Y] connect $port_net
-        place_near $buffer $scan_out
-    }
+    set port_net [odb::dbNet_create $block scan_output_net_$index]
+    $scan_out connect $port_net
+    set buffer [odb::dbInst_create $block $buffer_master scan_output_$index]
+    [$buffer findITerm Y] connect $port_net
     [$buffer findITerm A] connect $serial
+    place_near $buffer $scan_out
 
-    # Remove a tie cell left without loads
-    if {$old_net ne "NULL" && [llength [$old_net getITerms]] == 1} {
-        set tie [[lindex [$old_net getITerms] 0] getInst]
-        if {[string match TIE* [[$tie getMaster] getName]]} {
-            odb::dbInst_destroy $tie
-            odb::dbNet_destroy $old_net
-        }
-    }
     lappend lengths [llength $chain]
     puts [format "scan: chain %2d  %-9s %4d flops" $index $root [llength $chain]]
 }
 puts "scan: $chains chains, [tcl::mathfunc::min {*}$lengths] to [tcl::mathfunc::max {*}$lengths] flops"
+
+# Remove the tie cells and buffers that drove the scan outputs
+# Each net left without a port or load loses its driver, and the walk goes on up its input.
+set removed 0
+set pending [lsort -unique $old_nets]
+while {[llength $pending]} {
+    set pending [lassign $pending net]
+    if {[llength [$net getBTerms]] || [llength [$net getITerms]] > 1} continue
+    set driver [driver_of $net]
+    if {$driver ne "" && [regexp {^(TIE|BUF)} [[[$driver getInst] getMaster] getName]]} {
+        set inst [$driver getInst]
+        set input [$inst findITerm A]
+        if {$input ne "NULL" && [$input getNet] ne "NULL"} { lappend pending [$input getNet] }
+        odb::dbInst_destroy $inst
+        incr removed
+    }
+    if {[llength [$net getITerms]] == 0} { odb::dbNet_destroy $net }
+}
+puts "scan: $removed tie cells and buffers of the old scan outputs removed"
 if {[tcl::mathfunc::max {*}$lengths] > $scan(max_length)} {
     puts "scan: chains exceed $scan(max_length) flops; the RTL needs more scan ports"
 }

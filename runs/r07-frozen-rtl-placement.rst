@@ -98,6 +98,34 @@ The resolver's carried-state loop, which missed by 590 ps in run r03 and by
 carried position (``state_position``) has +76.7 ps, and the carried frame's
 length (``state_length``), the loop's slowest output, +44.9 ps.
 
+Scan stitch
+-----------
+
+The stitch stage of commit ``9601d3c`` on the repaired database, at four
+threads::
+
+    scan: domain clk        24760 flops,  69 chains of at most 400 with 10% room
+    scan: 24839 flops into 60 chains, 414 flops a chain on average
+    scan: 60 chains, 79 to 420 flops
+    scan: chains exceed 400 flops; the RTL needs more scan ports
+
+The chain stage and the kept register copies added about 3,300 flip-flops
+since the scan port count was fixed, so the frozen RTL has 70 scan ports
+(commit ``9d47046``). The first tries of this stitch also failed on the scan
+outputs, which synthesis joins to one net that a written netlist then names
+after one of the ports; the stitch now gives each output a fresh net and
+buffer and removes the old tie cell (commit after ``9d47046``).
+
+The scan-shift check's trace then finds all 24,839 flip-flops on chains,
+each chain ending at its own ``scan_out`` port, and fails on the 59 ``clk``
+chains of 419 and 420 flip-flops::
+
+    scan-shift: 24839 scan flops, 24839 on chains
+    scan-shift: chain 1 holds 419 flops, over the specification's 400
+
+The flush simulation does not run after a failed trace, so it has not run on
+this design.
+
 What was not run
 ----------------
 

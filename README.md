@@ -9,7 +9,7 @@ It also carries the host transmit bus through two register stages and sits on
 the chip's register ring. It is built flat on ASAP7 at 1.0 GHz with our own
 Yosys and OpenROAD flow.
 
-**Status: not signed off.** The RTL is frozen (see below) and its placed
+**Status: not signed off.** The RTL is frozen (see below), and its placed
 database meets timing at the slow corner. The first full pass ran on the RTL
 before the last rework and reached global routing: the clock tree leaves
 hold misses on nearly every flip-flop and port registers up to 100 ps from
@@ -34,7 +34,7 @@ below says what is closed.
 | Port budgets, exceptions, constrained endpoints | as locked | early sign-off passes on the placed database | CI run at commit e91ee10 |
 | Signals on M2 to M7, M8 and M9 for power | | global route on M2 to M7 without overflow (31.9% of the resources) | r06 |
 | SLVT share | at most 28% of cells | 1.9% after placement, 3.3% after the clock tree | r07, r06 |
-| Scan chains | at most 400 flip-flops, 100 MHz shift | 60 chains of 79 (`ring_clk`) and 363 flip-flops; the shift simulation has not run on a routed netlist | r06 |
+| Scan chains | at most 400 flip-flops, 100 MHz shift | open: 60 chains of up to 420 flip-flops on the placed database of run r07, so the frozen RTL has 70 scan ports (69 `clk` chains of about 359); not yet stitched at 70 | r07 |
 | Static IR drop | within 3% per rail | open: not run | |
 | RC correlation | 10% on 90% of nets over 20 um, 5% in total | open: not run | |
 | Stage margins | at most 80 ps, no more optimistic than extracted slack on 95% of the 1,000 worst endpoints | open: margins of 40 ps (placement, clock tree) and 20 ps (global route) are set, not yet measured | |
@@ -43,10 +43,12 @@ The design is flat, so flat timing across a hierarchy does not apply.
 
 ## RTL freeze
 
-The RTL of commit bcb819d is frozen. At 46% starting utilization and 1.25:1
-it gives a die of 286.470 x 230.040 um and a core of 282.150 x 225.720 um
-(run r07). A later RTL change needs a reason from a report, a review or a
-failing test.
+The RTL of commit 9d47046 is frozen. It is the RTL of run r07 (commit
+bcb819d) with 70 scan ports in place of 60, because the stitch on that run's
+placed database built chains of up to 420 flip-flops. At 46% starting
+utilization and 1.25:1 it gives a die of 286.470 x 230.040 um and a core of
+282.150 x 225.720 um (run r07). A later RTL change needs a reason from a
+report, a review or a failing test.
 
 ## Mutants that survive
 
