@@ -54,7 +54,10 @@ Timing
      - 0.0
      - 135,493
 
-Hold before the clock tree is -8.5 ps at FF. SLVT is 1.9% of the cells.
+Hold before the clock tree is -8.5 ps at FF. The SLVT check on the repaired
+database::
+
+    slvt-share: PASS SLVT 1.98% of placed cells, within the specification's 28%
 The repair after legalization is::
 
     place_post: setup WNS 27.4 ps, TNS 0.0 ps, hold WNS -8.5 ps
