@@ -23,15 +23,15 @@ below says what is closed.
 
 | Target (from the specification) | Limit | Result | Run |
 |---|---|---|---|
-| Sustained workload | at least 200 Gb/s | 214.5 Gb/s | bench `workload`, CI run at commit e91ee10 |
-| Latency without contention | at most 16 cycles | 16 cycles | bench `latency`, CI run at commit e91ee10 |
-| Bench, coverage, mutants | all runs pass; 90% lines and branches; 85% and 70% of mutants | 12 of 12 runs pass; 99.9% lines, 99.6% branches; 28 of 30 mutants and 19 of 20 in control logic caught | `make ci` at commit e91ee10 |
+| Sustained workload | at least 200 Gb/s | 214.5 Gb/s | bench `workload`, CI run at commit 9d47046 |
+| Latency without contention | at most 16 cycles | 16 cycles | bench `latency`, CI run at commit 9d47046 |
+| Bench, coverage, mutants | all runs pass; 90% lines and branches; 85% and 70% of mutants | 12 of 12 runs pass; 99.9% lines, 99.6% branches; 28 of 30 mutants and 19 of 20 in control logic caught | `make ci` at commit 9d47046 |
 | Size | about 50,000 placed cells (planned ceiling 100,000; sign-off allows 150,000 after synthesis) | 117,682 cells after synthesis, 135,493 placed | r07 |
 | Main clock, setup | 1.0 GHz at SS, 0.63 V, 100 C with 5% OCV and 30 ps uncertainty | placed: WNS +27.4 ps, no failing endpoint. After the clock tree: open, -446 ps on the RTL before freeze | r07, r06 |
 | Main clock, hold | at FF, 8 ps uncertainty | open: 20,719 endpoints short after the clock tree, 9,581 after 12,447 hold buffers, WNS -160 ps | r06 |
 | Clock at port registers | within 50 ps of the mean arrival | open: 100.2 ps (`tx_out[540]`) at SS | r06, `clock-check` |
 | Outline | about 1.25:1, 46% at start | die 286.470 x 230.040 um, core 282.150 x 225.720 um (1.250), 46.0% | r07 |
-| Port budgets, exceptions, constrained endpoints | as locked | early sign-off passes on the placed database | CI run at commit e91ee10 |
+| Port budgets, exceptions, constrained endpoints | as locked | early sign-off passes on the placed database | CI run at commit 9d47046 |
 | Signals on M2 to M7, M8 and M9 for power | | global route on M2 to M7 without overflow (31.9% of the resources) | r06 |
 | SLVT share | at most 28% of cells | 1.98% after placement (`slvt-share` passes), 3.3% after the clock tree | r07, r06 |
 | Scan chains | at most 400 flip-flops, 100 MHz shift | open: 60 chains of up to 420 flip-flops on the placed database of run r07, so the frozen RTL has 70 scan ports (69 `clk` chains of about 359); not yet stitched at 70 | r07 |
@@ -100,7 +100,7 @@ It runs signoff's lock, design, bench, coverage and mutant checks, the flow
 through global placement with its checks of constraints, macros, supplies and
 the floorplan, `signoff run --early` on the placed database, the four-state
 reset check on RTL and netlist, and each own check on its bad input, which
-must fail. At full size it takes 37 to 45 minutes on this machine, over the
+must fail. At full size it takes 36 to 45 minutes on this machine, over the
 20 minutes aimed at; synthesis, global placement and the mutants take most
 of it.
 
