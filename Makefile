@@ -30,7 +30,7 @@ endef
 
 SHELL := /bin/bash
 
-.PHONY: all tech synth floorplan scan pdn place-global place stitch cts route-global route-detail final gds \
+.PHONY: all tech synth floorplan scan pdn place-global place cts-tree stitch cts route-global route-detail final gds \
         views picture signoff ci ci-flow check-flow check-floorplan check-floorplan-bad early ci-function clean FORCE
 
 all: place
@@ -105,23 +105,32 @@ $(STAMPS)/place-detail: $(BUILD)/place/global.odb FORCE
 $(BUILD)/place/detail.odb: $(STAMPS)/place-detail
 	$(call openroad_stage,place,flow/place_detail.tcl,detail)
 
-# Scan chains
+# Clock tree, scan chains and repair
+# The chains are stitched once the tree is built, so that each chain can follow the clock
+# arrivals, and timing is repaired on the stitched design.
+cts-tree: $(BUILD)/cts/tree.odb
+
+$(STAMPS)/cts-tree: $(BUILD)/place/detail.odb FORCE
+	@flow/stamp.sh $@ $(COMMON) $< flow/cts.tcl constraints/func.sdc
+
+$(BUILD)/cts/tree.odb: $(STAMPS)/cts-tree
+	$(call openroad_stage,cts,flow/cts.tcl,tree)
+
 stitch: $(BUILD)/scan/stitched.odb
 
-$(STAMPS)/stitch: $(BUILD)/place/detail.odb FORCE
-	@flow/stamp.sh $@ $(COMMON) $< flow/scan_stitch.tcl constraints/shift.sdc
+$(STAMPS)/stitch: $(BUILD)/cts/tree.odb FORCE
+	@flow/stamp.sh $@ $(COMMON) $< flow/scan_stitch.tcl constraints/func.sdc constraints/shift.sdc
 
 $(BUILD)/scan/stitched.odb: $(STAMPS)/stitch
 	$(call openroad_stage,scan,flow/scan_stitch.tcl,stitch)
 
-# Clock tree and its repair
 cts: $(BUILD)/cts/cts.odb
 
 $(STAMPS)/cts: $(BUILD)/scan/stitched.odb FORCE
-	@flow/stamp.sh $@ $(COMMON) $< flow/cts.tcl constraints/func.sdc
+	@flow/stamp.sh $@ $(COMMON) $< flow/cts_repair.tcl constraints/func.sdc constraints/shift.sdc
 
 $(BUILD)/cts/cts.odb: $(STAMPS)/cts
-	$(call openroad_stage,cts,flow/cts.tcl,cts)
+	$(call openroad_stage,cts,flow/cts_repair.tcl,repair)
 
 # Routing
 route-global: $(BUILD)/route/global.odb

@@ -1,7 +1,7 @@
 # Fetlar-QFP clock tree
 
 source flow/load.tcl
-read_db $run_dir/scan/stitched.odb
+read_db $run_dir/place/detail.odb
 read_constraints $design(func_sdc)
 set_wires_and_cells
 set block [ord::get_db_block]
@@ -248,35 +248,7 @@ report_stage cts_built
 report_clock_skew -digits 1 > $reports/cts.skew.rpt
 
 # Keep the built tree
-# Repair on a design far from closure runs long, so the tree is kept on its own first.
-write_db $run_dir/cts/cts_built.odb
-
-# Repair setup, then hold
-# Each pass here retimes the propagated tree, about ten seconds on this block, so the passes
-# are fewer than at placement, and a design that misses by more than 200 ps goes on without
-# setup repair, which would take hours there without closing it.
-set passes 60
-set limit 200
-allow_vt $place(repair_vt)
-set worst [sta::time_sta_ui [sta::worst_slack_cmd max]]
-if {$worst > -$limit} {
-    repair_timing -setup -setup_margin $cts(setup_margin) -max_passes $passes \
-        -repair_tns $place(repair_tns) -skip_buffer_removal
-} else {
-    puts [format "cts: setup repair skipped at WNS %.1f ps" $worst]
-}
-# Repair hold within the buffer budget
-# A tree whose branches spread too far leaves more hold misses than the budget covers, and the
-# repair then stops with an error. The stage goes on with what is left, which the report shows.
-if {[catch {repair_timing -hold -hold_margin $cts(hold_margin) -max_buffer_percent $cts(hold_buffer_percent)} message]} {
-    puts "cts: hold repair stopped: $message"
-}
-detailed_placement
-check_placement
-
-estimate_parasitics -placement
-report_stage cts
-report_clock_skew -digits 1 >> $reports/cts.skew.rpt
-
-write_db $run_dir/cts/cts.odb
-puts "cts: wrote $run_dir/cts/cts.odb"
+# The scan chains are stitched on it, in the order of their clock arrivals, and timing is
+# repaired after that.
+write_db $run_dir/cts/tree.odb
+puts "cts: wrote $run_dir/cts/tree.odb"

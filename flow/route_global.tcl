@@ -6,6 +6,7 @@ set ::clock_tree_built 1
 read_constraints $design(func_sdc)
 set_propagated_clock [all_clocks]
 set_wires_and_cells
+set block [ord::get_db_block]
 
 # Reserve pin access on the low layers
 foreach {layer adjustment} $route(adjustment) {
@@ -37,9 +38,17 @@ if {$worst > -$limit} {
 # Repair hold within the buffer budget
 # A tree whose branches spread too far leaves more hold misses than the budget covers, and the
 # repair then stops with an error. The stage goes on with what is left, which the report shows.
-# The budget here is a fifth of the clock tree stage's, which has had its share already.
+# The budget here is a fifth of the clock tree stage's, which has had its share already. Each
+# buffer here also reroutes its net, so with more endpoints short than the budget could mend
+# the repair is skipped, and its passes are bounded: a run of the first full pass spent 40
+# minutes here without a progress line.
 set hold_budget [expr {$cts(hold_buffer_percent) / 5.0}]
-if {[catch {repair_timing -hold -hold_margin $cts(hold_margin) -max_buffer_percent $hold_budget} message]} {
+set hold_short [sta::endpoint_violation_count min]
+set hold_limit [expr {int([llength [$block getInsts]] * $hold_budget / 100.0)}]
+if {$hold_short > $hold_limit} {
+    puts "route: hold repair skipped, $hold_short endpoints short against a budget of $hold_limit buffers"
+} elseif {[catch {repair_timing -hold -hold_margin $cts(hold_margin) -max_buffer_percent $hold_budget \
+                      -max_passes 20} message]} {
     puts "route: hold repair stopped: $message"
 }
 detailed_placement

@@ -1,9 +1,15 @@
 # Fetlar-QFP scan chains
 
 source flow/load.tcl
-read_db $run_dir/place/detail.odb
+read_db $run_dir/cts/tree.odb
 set block [ord::get_db_block]
 set db [ord::get_db]
+
+# Order of clock arrivals
+# A chain is stitched once the clock tree is built and runs from later to earlier arrival in bands
+# of this width, in ps at the fast corner, so that each scan input is clocked no later than the
+# flip-flop that feeds it, give or take a band. Within a band the chain follows the location.
+set scan(arrival_band) 20.0
 
 # Find the clock root of a pin
 # The walk goes up through buffers, inverters and clock gates to the clock port.
@@ -46,6 +52,29 @@ dict for {root flops} $domains {
     puts [format "scan: domain %-9s %6d flops, %3d chains of at most %d with 10%% room" \
               $root [llength $flops] $needed $scan(max_length)]
 }
+
+# Time the clock tree
+# Each flip-flop's earliest clock arrival, with placement parasitics, at the fast corner where
+# hold binds.
+set ::clock_tree_built 1
+read_constraints $design(func_sdc)
+set_wires_and_cells
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+sta::worst_slack_cmd min
+set arrival [dict create]
+dict for {root flops} $domains {
+    foreach inst $flops {
+        set pin [sta::find_pin "[$inst getName]/CLK"]
+        if {$pin eq ""} { error "no timing pin for [$inst getName]/CLK" }
+        set path [sta::vertex_worst_arrival_path_rf [lindex [$pin vertices] 0] rise min]
+        if {$path eq "NULL"} { error "[$inst getName] has no clock arrival" }
+        dict set arrival $inst [sta::time_sta_ui [$path arrival]]
+    }
+}
+set all_arrivals [dict values $arrival]
+puts [format "scan: clock arrivals %.1f to %.1f ps at the fast corner" \
+          [tcl::mathfunc::min {*}$all_arrivals] [tcl::mathfunc::max {*}$all_arrivals]]
 
 # Find the scan ports
 set scan_ins {}
@@ -116,6 +145,35 @@ proc angle_of {inst} {
     return [expr {atan2($y - $pin_y, $x - $pin_x)}]
 }
 
+# Order a wedge by clock arrival
+# The wedge's flops go into bands of arrival, latest first. The chain runs through each band by
+# location, outwards and back by turns, and through the last band both ways, so that it ends
+# near the pins.
+proc arrival_order {wedge} {
+    global arrival scan
+    set latest [tcl::mathfunc::max {*}[lmap inst $wedge {dict get $arrival $inst}]]
+    set bands [dict create]
+    foreach inst $wedge {
+        set band [expr {int(($latest - [dict get $arrival $inst]) / $scan(arrival_band))}]
+        dict lappend bands $band $inst
+    }
+    set keys [lsort -integer [dict keys $bands]]
+    set chain {}
+    set outwards 1
+    foreach key $keys {
+        set flops [dict get $bands $key]
+        if {$key == [lindex $keys end] && $outwards} {
+            set half [expr {[llength $flops] / 2}]
+            set chain [concat $chain [wedge_order [lrange $flops 0 [expr {$half - 1}]] 1] \
+                                     [wedge_order [lrange $flops $half end] 0]]
+        } else {
+            set chain [concat $chain [wedge_order $flops $outwards]]
+        }
+        set outwards [expr {!$outwards}]
+    }
+    return $chain
+}
+
 set chain_list {}
 dict for {root flops} $domains {
     set keyed [lmap inst $flops {list [angle_of $inst] $inst}]
@@ -126,9 +184,7 @@ dict for {root flops} $domains {
         set last [expr {($index + 1) * [llength $sorted] / $count - 1}]
         set wedge [lrange $sorted $first $last]
         set half [expr {[llength $wedge] / 2}]
-        set chain [concat [wedge_order [lrange $wedge 0 [expr {$half - 1}]] 1] \
-                          [wedge_order [lrange $wedge $half end] 0]]
-        lappend chain_list [list [angle_of [lindex $wedge $half]] $root $chain]
+        lappend chain_list [list [angle_of [lindex $wedge $half]] $root [arrival_order $wedge]]
     }
 }
 

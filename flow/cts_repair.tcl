@@ -1,0 +1,59 @@
+# Fetlar-QFP repair after the clock tree and the scan chains
+
+source flow/load.tcl
+read_db $run_dir/scan/stitched.odb
+set_wires_and_cells
+set block [ord::get_db_block]
+
+# Repair the scan enable
+# Both modes hold scan_en constant, so a repair under either constraint set leaves its net alone,
+# and the one port then drives every flip-flop's scan enable through a few long wires. Capture
+# cycles switch it, so it is repaired here with its case analysis taken off.
+set ::clock_tree_built 1
+read_constraints $design(func_sdc)
+unset_case_analysis [get_ports scan_en]
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+repair_design
+puts "cts: scan enable and other nets repaired for slew, capacitance and fanout"
+
+# Time the built tree
+# The port budgets count from the registers' mean arrival, so the constraints are read again.
+read_constraints $design(func_sdc)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+report_stage cts_built
+report_clock_skew -digits 1 > $reports/cts.skew.rpt
+
+# Repair setup, then hold
+# Each pass here retimes the propagated tree, about ten seconds on this block, so the passes
+# are fewer than at placement, and a design that misses by more than 200 ps goes on without
+# setup repair, which would take hours there without closing it.
+set passes 60
+set limit 200
+allow_vt $place(repair_vt)
+set worst [sta::time_sta_ui [sta::worst_slack_cmd max]]
+if {$worst > -$limit} {
+    repair_timing -setup -setup_margin $cts(setup_margin) -max_passes $passes \
+        -repair_tns $place(repair_tns) -skip_buffer_removal
+} else {
+    puts [format "cts: setup repair skipped at WNS %.1f ps" $worst]
+}
+
+# Repair hold within the buffer budget
+# A tree whose branches spread too far leaves more hold misses than the budget covers, and the
+# repair then stops with an error. The stage goes on with what is left, which the report shows.
+# The shift mode's scan paths are timed in functional mode too, since the flip-flops' scan
+# input checks hold whatever the scan enable, so one repair covers both modes.
+if {[catch {repair_timing -hold -hold_margin $cts(hold_margin) -max_buffer_percent $cts(hold_buffer_percent)} message]} {
+    puts "cts: hold repair stopped: $message"
+}
+detailed_placement
+check_placement
+
+estimate_parasitics -placement
+report_stage cts
+report_clock_skew -digits 1 >> $reports/cts.skew.rpt
+
+write_db $run_dir/cts/cts.odb
+puts "cts: wrote $run_dir/cts/cts.odb"
