@@ -127,7 +127,7 @@ $(BUILD)/scan/stitched.odb: $(STAMPS)/stitch
 cts: $(BUILD)/cts/cts.odb
 
 $(STAMPS)/cts: $(BUILD)/scan/stitched.odb FORCE
-	@flow/stamp.sh $@ $(COMMON) $< flow/cts_repair.tcl constraints/func.sdc constraints/shift.sdc
+	@flow/stamp.sh $@ $(COMMON) $< flow/cts_repair.tcl flow/port_clocks.tcl constraints/func.sdc constraints/shift.sdc
 
 $(BUILD)/cts/cts.odb: $(STAMPS)/cts
 	$(call openroad_stage,cts,flow/cts_repair.tcl,repair)

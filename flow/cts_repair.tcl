@@ -22,7 +22,10 @@ puts "cts: scan enable and other nets repaired for slew, capacitance and fanout"
 read_constraints $design(func_sdc)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
-report_stage cts_built
+
+# Bring early port registers to the mean arrival
+source flow/port_clocks.tcl
+report_stage cts_stitched
 report_clock_skew -digits 1 > $reports/cts.skew.rpt
 
 # Repair setup, then hold

@@ -114,7 +114,10 @@ own (`RUN=name`). `SIGNOFF_ARGS=--record` also writes `runs/signoff.csv`.
 
 Other targets, one a stage, each redone only when the content of its inputs
 changes: `make synth`, `floorplan`, `scan`, `pdn`, `place-global`, `place`,
-`stitch`, `cts`, `route-global`, `route-detail`, `final`, `gds` and `views`.
+`cts-tree`, `stitch`, `cts`, `route-global`, `route-detail`, `final`, `gds`
+and `views`. The scan chains are stitched once the clock tree is built, so
+that each chain runs from later to earlier clock arrival, and `cts` then
+brings the port registers' clocks to the mean arrival and repairs timing.
 `make picture PICTURE_DB=...` draws a database's cells, macros and signal
 wires into the build folder; the pictures under `runs/` are copies. `RUN=name`
 picks the build folder and `NUM_THREADS` the thread count (4 by default; runs
@@ -123,7 +126,8 @@ repeat exactly at a fixed count).
 Timing repair after the clock tree and at global route is skipped while the
 design misses by more than 200 ps, and hold repair stops at its buffer
 budget and the stage goes on, so that a design far from closure still runs
-through and its reports show what is left.
+through and its reports show what is left. At global route, hold repair is
+skipped when more endpoints are short than its budget could mend.
 
 ## Layout of the repository
 
