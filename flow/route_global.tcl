@@ -20,11 +20,12 @@ estimate_parasitics -global_routing
 report_stage route_global_routed
 
 # Repair setup and hold on the routed wires
-# Each pass here retimes the propagated tree, about ten seconds on this block, so the passes
-# are fewer than at placement, and a design that misses by more than 200 ps goes on without
-# setup repair, which would take hours there without closing it.
+# Each pass here retimes the propagated tree, and on the frozen RTL's tree (run r08) the first
+# pass had not ended after 20 minutes at WNS -130 ps, where clock-gating checks lead: a gate
+# is clocked some 300 ps ahead of the registers that make its enable. So a design that misses by
+# more than 100 ps goes on without setup repair; its misses are for an ECO on the routed design.
 set passes 60
-set limit 200
+set limit 100
 allow_vt $place(repair_vt)
 global_route -start_incremental
 repair_design

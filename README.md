@@ -124,7 +124,7 @@ picks the build folder and `NUM_THREADS` the thread count (4 by default; runs
 repeat exactly at a fixed count).
 
 Timing repair after the clock tree and at global route is skipped while the
-design misses by more than 200 ps, and hold repair stops at its buffer
+design misses by more than 100 ps, and hold repair stops at its buffer
 budget and the stage goes on, so that a design far from closure still runs
 through and its reports show what is left. At global route, hold repair is
 skipped when more endpoints are short than its budget could mend.
