@@ -31,7 +31,7 @@ endef
 SHELL := /bin/bash
 
 .PHONY: all tech synth floorplan scan pdn place-global place cts-tree stitch cts route-global route-detail final gds \
-        views picture signoff ci ci-flow check-flow check-floorplan check-floorplan-bad early ci-function clean FORCE
+        views picture signoff signoff-run signoff-checks ci ci-flow check-flow check-floorplan check-floorplan-bad early ci-function clean FORCE
 
 all: place
 
@@ -193,17 +193,20 @@ picture:
 	@grep '^picture:' $(BUILD)/final/picture.log
 
 # Whole sign-off
-# Every stage to the GDS and the views, then the command and the project's own checks. Each part
-# runs even when one before it fails, and the target fails if any of them did. SIGNOFF_ARGS=--record
-# also writes runs/signoff.csv.
-signoff: gds views
+# Every stage to the GDS and the views, then the command and the project's own checks. The three
+# parts need only the GDS and run side by side under make -j3; each runs even when another fails
+# (make -k), and the target fails if any of them did. SIGNOFF_ARGS=--record also writes
+# runs/signoff.csv.
+signoff: views signoff-run signoff-checks
+
+signoff-run: gds
 	@mkdir -p $(BUILD)/check
 	@echo "== signoff: signoff/$(DESIGN).toml on $(BUILD)"
-	@set -o pipefail; status=0; \
-	    signoff run signoff/$(DESIGN).toml -D run=$(RUN) -j $(NUM_THREADS) --out $(BUILD)/signoff $(SIGNOFF_ARGS) 2>&1 | \
-	        tee $(BUILD)/check/signoff.log | tail -60 || status=1; \
-	    $(MAKE) --no-print-directory -k checks check-floorplan RUN=$(RUN) CHECK_DB=$(BUILD)/final/final.odb || status=1; \
-	    exit $$status
+	@set -o pipefail; signoff run signoff/$(DESIGN).toml -D run=$(RUN) -j $(NUM_THREADS) --out $(BUILD)/signoff $(SIGNOFF_ARGS) 2>&1 | \
+	    tee $(BUILD)/check/signoff.log | tail -60
+
+signoff-checks: gds
+	@$(MAKE) --no-print-directory -k checks check-floorplan RUN=$(RUN) CHECK_DB=$(BUILD)/final/final.odb
 
 # Checks for CI
 # ci-flow stops after global placement and holds the result to the flow's rules and targets.

@@ -106,11 +106,13 @@ of it.
 
 `make signoff` builds every stage from synthesis to the GDS and the hand-off
 views, runs `signoff run signoff/fetlar_qfp.toml` on the build folder, and
-then the project's own checks: `scan-shift`, `slvt-share`, `clock-check`,
+the project's own checks: `scan-shift`, `slvt-share`, `clock-check`,
 `rc-correlation`, `stage-margins`, `fourstate` and the floorplan check on the
-final database. Each part runs even when one before it fails. It takes
-several hours at full size, so start it early and in a build folder of its
-own (`RUN=name`). `SIGNOFF_ARGS=--record` also writes `runs/signoff.csv`.
+final database. `make -k -j3 signoff` runs the views, the command and the
+own checks side by side once the GDS is written, and each part runs even
+when another fails. It takes several hours at full size, so start it early
+and in a build folder of its own (`RUN=name`). `SIGNOFF_ARGS=--record` also
+writes `runs/signoff.csv`.
 
 Other targets, one a stage, each redone only when the content of its inputs
 changes: `make synth`, `floorplan`, `scan`, `pdn`, `place-global`, `place`,
