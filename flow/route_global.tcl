@@ -24,11 +24,13 @@ report_stage route_global_routed
 # pass had not ended after 20 minutes at WNS -130 ps, where clock-gating checks lead: a gate
 # is clocked some 300 ps ahead of the registers that make its enable. So a design that misses by
 # more than 100 ps goes on without setup repair; its misses are for an ECO on the routed design.
+# There is no repair_design here: in incremental mode each repeater it made reran the global
+# router's overflow passes on the dirty nets, and on run r08 it had not ended after 35 minutes.
+# Slew and capacitance were repaired after the tree; what routing adds is left to the ECO.
 set passes 60
 set limit 100
 allow_vt $place(repair_vt)
 global_route -start_incremental
-repair_design
 set worst [sta::time_sta_ui [sta::worst_slack_cmd max]]
 if {$worst > -$limit} {
     repair_timing -setup -setup_margin $route(setup_margin) -max_passes $passes \
