@@ -3,10 +3,11 @@
 source flow/load.tcl
 read_db $run_dir/route/global.odb
 set signal_layers $tech(signal_layers)
+# The router takes its layers from the routing layer setting, as the global router does.
+set_routing_layers -signal [join $signal_layers -] -clock [join $tech(clock_layers) -]
 
 # Route
-detailed_route -bottom_routing_layer [lindex $signal_layers 0] -top_routing_layer [lindex $signal_layers 1] \
-    -droute_end_iter $route(drc_iterations) -output_drc $reports/route_detail.drc.rpt -verbose 1
+detailed_route -droute_end_iter $route(drc_iterations) -output_drc $reports/route_detail.drc.rpt -verbose 1
 write_db $run_dir/route/detail.odb
 
 # Repair antennas
@@ -18,8 +19,7 @@ puts "route: $violations antenna violations"
 if {$violations > 0} {
     repair_antennas -iterations 5
     set drc_report $reports/route_antenna.drc.rpt
-    detailed_route -bottom_routing_layer [lindex $signal_layers 0] -top_routing_layer [lindex $signal_layers 1] \
-        -droute_end_iter $route(drc_iterations) -output_drc $drc_report
+    detailed_route -droute_end_iter $route(drc_iterations) -output_drc $drc_report
     check_antennas -report_file $reports/route_antenna.antenna.rpt
 }
 
