@@ -4,7 +4,15 @@ source flow/load.tcl
 read_db $run_dir/route/detail.odb
 
 # Fill every row
-filler_placement $tech(cells,fill)
+# The filler placer fills next to each cell with fillers of its implant, so it needs the fill
+# cells of every Vt in use: the set-up's list is LVT, and its RVT and SLVT twins are added.
+set fill_cells {}
+foreach cell $tech(cells,fill) {
+    foreach suffix {_L _R _SL} {
+        lappend fill_cells [regsub {_L$} $cell $suffix]
+    }
+}
+filler_placement $fill_cells
 global_connect
 check_placement
 
