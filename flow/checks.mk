@@ -14,7 +14,7 @@ SYNTH_NETLIST ?= $(BUILD)/synth/netlist.v
 # Inputs of each check
 SCAN_NETLIST ?= $(FINAL_NETLIST)
 SLVT_DB      ?= $(FINAL_DB)
-CLOCK_DB     ?= $(CTS_DB)
+CLOCK_DB     ?= $(FINAL_DB)
 CLOCK_SDC    ?= constraints/func.sdc
 CLOCK_CORNERS ?= SS FF
 RC_DB        ?= $(ROUTE_DB)

@@ -16,9 +16,23 @@ filler_placement $fill_cells
 global_connect
 check_placement
 
+# Give each net that shares an instance's name a name of its own
+# A Verilog module has one scope for nets and instances, so a netlist with both would not
+# compile; the scan enable tree's buffers and nets were named alike.
+set block [ord::get_db_block]
+set renamed 0
+foreach net [$block getNets] {
+    if {[$block findInst [$net getName]] ne "NULL"} {
+        $net rename "[$net getName]_net"
+        incr renamed
+    }
+}
+puts "finish: $renamed nets renamed apart from instances"
+
 # Write the final database and its DEF
 file mkdir $run_dir/final
 write_db $run_dir/final/final.odb
 write_def $run_dir/final/final.def
-write_verilog $run_dir/final/final.v
+# The netlist leaves out the fill cells, which have no function and no simulation model.
+write_verilog -remove_cells $fill_cells $run_dir/final/final.v
 puts "finish: wrote $run_dir/final/final.odb"

@@ -15,6 +15,7 @@ if {$::env(VIEW) eq "common"} {
     define_process_corner -ext_model_index 0 X
     extract_parasitics -ext_model_file $tech(kit)/rcx_patterns.rules
     write_spef $views/$design(top).spef
+    if {![file exists $views/$design(top).spef]} { error "no SPEF written: the database has no routed wires to extract" }
     write_verilog $views/$design(top).v
     write_abstract_lef -bloat_occupied_layers $views/$design(top).lef
     write_sdc -no_timestamp $views/$design(top).sdc
