@@ -45,3 +45,39 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched after placement; functional mode holds scan_en at 0"
+
+# clock domain crossings (interface specification, Configuration registers, Counters and Resets)
+[[crossing]]
+scheme = "synchroniser"
+from = ["config_request", "config_acknowledge", "config_loaded", "snapshot_request", "snapshot_acknowledge", "snapshot_blocked"]
+reason = "request, acknowledge and status flags of the four-phase handshakes between the ring and clk domains, each into a two-flop synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_reset_sync.u_sync.stage_1"]
+reason = "rst_n is asynchronous and enters the two-flop reset synchronizer of the clk domain only"
+
+[[crossing]]
+scheme = "qualified"
+from = ["config_hold_enable", "config_hold_role"]
+to = ["config_enable", "config_role"]
+reason = "configuration held in the ring domain while config_request is up; the clk domain loads it on its synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["snapshot_address"]
+to = ["snapshot_value"]
+reason = "counter address held in the ring domain while snapshot_request is up; the clk domain takes the snapshot on its synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["snapshot_value"]
+to = ["ring_out_data"]
+reason = "snapshot held in the clk domain while snapshot_acknowledge is up; the ring domain reads it on its synchronized acknowledge"
+
+[[crossing]]
+scheme = "other"
+from = ["ring_out_data"]
+to = ["scan_out"]
+reason = "the ring_clk scan chain's last flip-flop drives its scan output, which carries data only in scan shift"
