@@ -111,7 +111,7 @@ $(BUILD)/place/detail.odb: $(STAMPS)/place-detail
 cts-tree: $(BUILD)/cts/tree.odb
 
 $(STAMPS)/cts-tree: $(BUILD)/place/detail.odb FORCE
-	@flow/stamp.sh $@ $(COMMON) $< flow/cts.tcl constraints/func.sdc
+	@flow/stamp.sh $@ $(COMMON) $< flow/cts.tcl flow/port_clocks.tcl constraints/func.sdc
 
 $(BUILD)/cts/tree.odb: $(STAMPS)/cts-tree
 	$(call openroad_stage,cts,flow/cts.tcl,tree)
@@ -127,7 +127,7 @@ $(BUILD)/scan/stitched.odb: $(STAMPS)/stitch
 cts: $(BUILD)/cts/cts.odb
 
 $(STAMPS)/cts: $(BUILD)/scan/stitched.odb FORCE
-	@flow/stamp.sh $@ $(COMMON) $< flow/cts_repair.tcl flow/port_clocks.tcl constraints/func.sdc constraints/shift.sdc
+	@flow/stamp.sh $@ $(COMMON) $< flow/cts_repair.tcl constraints/func.sdc constraints/shift.sdc
 
 $(BUILD)/cts/cts.odb: $(STAMPS)/cts
 	$(call openroad_stage,cts,flow/cts_repair.tcl,repair)

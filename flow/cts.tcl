@@ -244,6 +244,11 @@ set ::clock_tree_built 1
 read_constraints $design(func_sdc)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
+
+# Bring the port registers to the mean arrival
+# This comes before the stitch, which follows the clock arrivals: moved after it, it left chain
+# links from registers that it had made 100 ps earlier into their neighbours (run r08).
+source flow/port_clocks.tcl
 report_stage cts_built
 report_clock_skew -digits 1 > $reports/cts.skew.rpt
 

@@ -17,16 +17,13 @@ estimate_parasitics -placement
 repair_design
 puts "cts: scan enable and other nets repaired for slew, capacitance and fanout"
 
-# Time the built tree
+# Time the stitched design
 # The port budgets count from the registers' mean arrival, so the constraints are read again.
 read_constraints $design(func_sdc)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
-
-# Bring early port registers to the mean arrival
-source flow/port_clocks.tcl
 report_stage cts_stitched
-report_clock_skew -digits 1 > $reports/cts.skew.rpt
+report_clock_skew -digits 1 >> $reports/cts.skew.rpt
 
 # Repair setup, then hold
 # Each pass here retimes the propagated tree, and on the frozen RTL's tree (run r08) the first

@@ -15,12 +15,17 @@
 # rounds. An early port register gets delay buffers in front of its own clock pin. Arrivals are
 # those of the slow corner, late edge, where the spread is widest, with placement parasitics.
 #
-# Needs: the design loaded with the functional constraints, propagated clocks, parasitics, and
-# the settings of the clock tree stage.
+# Needs: the design loaded with the functional constraints, propagated clocks and parasitics.
 
 set port_clocks(rounds) 5
 set port_clocks(spacing) [ord::microns_to_dbu 40.0]
 set port_clocks(branch_buffer) BUFx12f_ASAP7_75t_L
+
+# Delay cells of the tree's own Vt, so that a branch keeps to the mean at the fast corner too:
+# RVT delay cells tuned at the slow corner left a port register 72.6 ps from the mean at the
+# fast one (run r08). About this many ps a cell at the slow corner.
+set port_clocks(delay_buffer) BUFx2_ASAP7_75t_L
+set port_clocks(delay_stage) 15.0
 
 # The share of the 5% limit that the stage aims within
 set port_clocks(share) 0.6
@@ -208,7 +213,7 @@ proc new_branch {top iterms} {
 set port_flops [port_registers]
 puts "cts: [llength $port_flops] registers on port paths"
 set block [ord::get_db_block]
-set delay_master [[ord::get_db] findMaster $cts(delay_buffer)]
+set delay_master [[ord::get_db] findMaster $port_clocks(delay_buffer)]
 set branch_master [[ord::get_db] findMaster $port_clocks(branch_buffer)]
 set port_clocks(buffers) 0
 set taps [dict create]
@@ -241,7 +246,7 @@ for {set round 1} {$round <= $port_clocks(rounds) + 1} {incr round} {
         set sum 0.0
         foreach inst $insts { set sum [expr {$sum + [dict get $offsets $inst]}] }
         set off [expr {$sum / [llength $insts]}]
-        set stages [expr {int(floor(-0.8 * $off / $cts(delay_stage)))}]
+        set stages [expr {int(floor(-0.8 * $off / $port_clocks(delay_stage)))}]
         if {$stages > 0} { add_delay $head $stages port_clock_delay }
     }
 
@@ -255,7 +260,7 @@ for {set round 1} {$round <= $port_clocks(rounds) + 1} {incr round} {
         if {$off > $tolerance} {
             dict lappend clusters [[$inst findITerm CLK] getNet] $inst
         } elseif {$off < -$tolerance} {
-            set stages [expr {int(round(-$off / $cts(delay_stage)))}]
+            set stages [expr {int(round(-$off / $port_clocks(delay_stage)))}]
             if {$stages > 0} { add_delay [$inst findITerm CLK] $stages port_clock_delay }
         }
     }

@@ -6,9 +6,8 @@ set block [ord::get_db_block]
 set db [ord::get_db]
 
 # Order of clock arrivals
-# A chain is stitched once the clock tree is built and runs from later to earlier arrival in bands
-# of this width, in ps at the fast corner, so that each scan input is clocked no later than the
-# flip-flop that feeds it, give or take a band. Within a band the chain follows the location.
+# A chain is stitched once the clock tree is built and runs from leaf to leaf of the tree in
+# bands of this width of the leaves' arrival, in ps at the fast corner, latest first.
 set scan(arrival_band) 20.0
 
 # Find the clock root of a pin
@@ -146,28 +145,65 @@ proc angle_of {inst} {
 }
 
 # Order a wedge by clock arrival
-# The wedge's flops go into bands of arrival, latest first. The chain runs through each band by
-# location, outwards and back by turns, and through the last band both ways, so that it ends
-# near the pins.
+# Flip-flops on one clock tree leaf share their whole clock path but the leaf's own wire, so a
+# link between them loses nothing to on-chip variation, while a link between leaves that part
+# near the root loses 5% of each side's insertion (about 40 ps at the fast corner). So the chain
+# takes each leaf's flops together, by location, and goes from leaf to leaf in bands of the
+# leaves' mean arrival, latest first, so that a link between leaves is clocked no later at its
+# far end, give or take a band. Within a band the leaves follow the location, outwards and back
+# by turns, and the last band goes both ways, so that the chain ends near the pins.
 proc arrival_order {wedge} {
     global arrival scan
-    set latest [tcl::mathfunc::max {*}[lmap inst $wedge {dict get $arrival $inst}]]
-    set bands [dict create]
+    set leaves [dict create]
     foreach inst $wedge {
-        set band [expr {int(($latest - [dict get $arrival $inst]) / $scan(arrival_band))}]
-        dict lappend bands $band $inst
+        dict lappend leaves [[$inst findITerm CLK] getNet] $inst
+    }
+    set means [dict create]
+    dict for {leaf flops} $leaves {
+        set sum 0.0
+        foreach inst $flops { set sum [expr {$sum + [dict get $arrival $inst]}] }
+        dict set means $leaf [expr {$sum / [llength $flops]}]
+    }
+    set latest [tcl::mathfunc::max {*}[dict values $means]]
+    set bands [dict create]
+    dict for {leaf flops} $leaves {
+        set band [expr {int(($latest - [dict get $means $leaf]) / $scan(arrival_band))}]
+        # A leaf is represented by the flop nearest its flops' centre
+        set sx 0.0
+        set sy 0.0
+        foreach inst $flops {
+            lassign [$inst getLocation] x y
+            set sx [expr {$sx + $x}]
+            set sy [expr {$sy + $y}]
+        }
+        set cx [expr {$sx / [llength $flops]}]
+        set cy [expr {$sy / [llength $flops]}]
+        set best ""
+        foreach inst $flops {
+            lassign [$inst getLocation] x y
+            set d [expr {abs($x - $cx) + abs($y - $cy)}]
+            if {$best eq "" || $d < $best_d} { set best $inst; set best_d $d }
+        }
+        dict lappend bands $band $best
+        dict set leaf_of $best $leaf
     }
     set keys [lsort -integer [dict keys $bands]]
     set chain {}
     set outwards 1
     foreach key $keys {
-        set flops [dict get $bands $key]
+        set representatives [dict get $bands $key]
         if {$key == [lindex $keys end] && $outwards} {
-            set half [expr {[llength $flops] / 2}]
-            set chain [concat $chain [wedge_order [lrange $flops 0 [expr {$half - 1}]] 1] \
-                                     [wedge_order [lrange $flops $half end] 0]]
+            set by_angle [lmap entry [lsort -real -index 0 [lmap inst $representatives {list [angle_of $inst] $inst}]] {lindex $entry 1}]
+            set half [expr {[llength $by_angle] / 2}]
+            set order [concat [wedge_order [lrange $by_angle 0 [expr {$half - 1}]] 1] \
+                              [wedge_order [lrange $by_angle $half end] 0]]
+            set directions [concat [lrepeat $half 1] [lrepeat [expr {[llength $by_angle] - $half}] 0]]
         } else {
-            set chain [concat $chain [wedge_order $flops $outwards]]
+            set order [wedge_order $representatives $outwards]
+            set directions [lrepeat [llength $order] $outwards]
+        }
+        foreach inst $order direction $directions {
+            set chain [concat $chain [wedge_order [dict get $leaves [dict get $leaf_of $inst]] $direction]]
         }
         set outwards [expr {!$outwards}]
     }
