@@ -496,8 +496,16 @@ The ``clk`` tree starts at the middle of the west edge, with its trunk on M6
 and M7 at double width and spacing. The SRAM clock pins hang on the register
 tree rather than on an early macro tree, so the macros are clocked with the
 registers that feed them. The registers at every port lie within 50 ps of the
-mean arrival (5% of the period) at every corner. The ``ring_clk`` tree is
+mean arrival (5% of the period) at every corner: a port register that the
+tree builder leaves late gets a branch of its own from the top of its tree,
+and an early one gets delay at its clock pin, in cells of the tree's own
+threshold voltage so that both corners move alike. The ``ring_clk`` tree is
 small and stays in the west.
+
+The scan chains are stitched once the tree is built. Each chain takes the
+flip-flops of one tree leaf together, so that most links share their whole
+clock path and lose nothing to on-chip variation, and goes from leaf to leaf
+from later to earlier arrival.
 
 LVT is the main threshold voltage. SLVT is used only where timing repair needs
 it, and stays under 28% of the cells.

@@ -10,12 +10,12 @@ the chip's register ring. It is built flat on ASAP7 at 1.0 GHz with our own
 Yosys and OpenROAD flow.
 
 **Status: not signed off.** The RTL is frozen (see below), and its placed
-database meets timing at the slow corner. The first full pass ran on the RTL
-before the last rework and reached global routing: the clock tree leaves
-hold misses on nearly every flip-flop and port registers up to 100 ps from
-the mean clock arrival, and detailed routing, the GDS and a whole sign-off
-run have not completed. Each miss stands in `signoff/pending`. The table
-below says what is closed.
+database meets timing at the slow corner. Run r08 took the frozen RTL through
+the clock tree, scan stitch, repair and global routing, and a detailed route
+bounded to one pass; after the tree, setup misses by about 130 ps on
+clock-gate enables and hold by up to 168 ps on scan and data inputs. Each
+miss stands in `signoff/pending`. The table below says what is closed, and
+from which run and commit.
 
 ![Placed cells of the frozen RTL, run r07](runs/r07-placed.png)
 
@@ -26,15 +26,15 @@ below says what is closed.
 | Sustained workload | at least 200 Gb/s | 214.5 Gb/s | bench `workload`, CI run at commit 9d47046 |
 | Latency without contention | at most 16 cycles | 16 cycles | bench `latency`, CI run at commit 9d47046 |
 | Bench, coverage, mutants | all runs pass; 90% lines and branches; 85% and 70% of mutants | 12 of 12 runs pass; 99.9% lines, 99.6% branches; 28 of 30 mutants and 19 of 20 in control logic caught | `make ci` at commit 9d47046 |
-| Size | about 50,000 placed cells (planned ceiling 100,000; sign-off allows 150,000 after synthesis) | 117,682 cells after synthesis, 135,493 placed | r07 |
-| Main clock, setup | 1.0 GHz at SS, 0.63 V, 100 C with 5% OCV and 30 ps uncertainty | placed: WNS +27.4 ps, no failing endpoint. After the clock tree: open, -446 ps on the RTL before freeze | r07, r06 |
-| Main clock, hold | at FF, 8 ps uncertainty | open: 20,719 endpoints short after the clock tree, 9,581 after 12,447 hold buffers, WNS -160 ps | r06 |
-| Clock at port registers | within 50 ps of the mean arrival | open: 100.2 ps (`tx_out[540]`) at SS | r06, `clock-check` |
+| Size | about 50,000 placed cells (planned ceiling 100,000; sign-off allows 150,000 after synthesis) | 117,682 cells after synthesis, 135,444 placed, 154,733 after the clock tree and its repair (14,068 hold buffers) | r07, r08 |
+| Main clock, setup | 1.0 GHz at SS, 0.63 V, 100 C with 5% OCV and 30 ps uncertainty | placed: WNS +37.1 ps, no failing endpoint. Open after the clock tree: -132.6 ps (TNS -16.0 ns), led by clock-gate enables; -211.2 ps (TNS -46.4 ns) at global route | r08 |
+| Main clock, hold | at FF, 8 ps uncertainty | open: -151.3 ps after the clock tree and 14,068 hold buffers (27,721 endpoints short of the repair's 15 ps margin before it). With the flow of commit 845827f on the same placement: -99.6 ps and 18,833 endpoints short before repair | r08 |
+| Clock at port registers | within 50 ps of the mean arrival at every corner | open on run r08's tree: 26.9 ps at SS, 72.6 ps at FF (`u_input.hold_word[152]`). With the flow of commit 845827f on the same placement: 31.5 ps at SS and 44.5 ps at FF (`clock-check` passes on the tree) | r08 |
 | Outline | about 1.25:1, 46% at start | die 286.470 x 230.040 um, core 282.150 x 225.720 um (1.250), 46.0% | r07 |
 | Port budgets, exceptions, constrained endpoints | as locked | early sign-off passes on the placed database | CI run at commit 9d47046 |
-| Signals on M2 to M7, M8 and M9 for power | | global route on M2 to M7 without overflow (31.9% of the resources) | r06 |
-| SLVT share | at most 28% of cells | 1.98% after placement (`slvt-share` passes), 3.3% after the clock tree | r07, r06 |
-| Scan chains | at most 400 flip-flops, 100 MHz shift | open: 60 chains of up to 420 flip-flops on the placed database of run r07, so the frozen RTL has 70 scan ports (69 `clk` chains of about 359); not yet stitched at 70 | r07 |
+| Signals on M2 to M7, M8 and M9 for power | | global route on M2 to M7 without overflow (36.2% of the resources) | r08 |
+| SLVT share | at most 28% of cells | 1.8% after placement, 1.5% after the clock tree and its repair | r08 |
+| Scan chains | at most 400 flip-flops, 100 MHz shift | 70 chains of 79 to 359 flip-flops, stitched after the tree; `scan-shift` flushes every chain (25,981 bits, pass) on the netlist that the fill stage wrote from run r08's global-route database | r08 |
 | Static IR drop | within 3% per rail | open: not run | |
 | RC correlation | 10% on 90% of nets over 20 um, 5% in total | open: not run | |
 | Stage margins | at most 80 ps, no more optimistic than extracted slack on 95% of the 1,000 worst endpoints | open: margins of 40 ps (placement, clock tree) and 20 ps (global route) are set, not yet measured | |
@@ -79,8 +79,19 @@ argued here. The mutant check passes with them.
 - The interface specification does not say whether frames that only write
   descriptors may reach one queue every cycle. The RTL takes one a cycle, and
   the backpressure run relies on that.
-- The clock tree spreads the registers of one group over about 160 ps,
-  which causes the hold misses and the port-register misses above.
+- Clock gates sit at the top of their own trees, about 300 ps ahead of the
+  registers that make their enables, so after the tree the gates' enable
+  paths lead the setup misses (run r08). A fix is either in the tree (gates
+  cloned or placed nearer their registers) or, with a report as its reason,
+  in the RTL (enables registered a stage earlier).
+- The tree builder ends each branch in a star of up to 15 clusters, and
+  clusters at a star's far end come about 100 ps after the mean. The flow
+  gives late port registers branches of their own, but other registers keep
+  the spread, and 5% OCV on some 400 ps of insertion at FF leaves thousands
+  of hold misses between leaves.
+- In functional mode `scan_in[0]`, timed against `clk` with the scan ports'
+  380 ps budget, feeds the `ring_clk` chain, and the one-period bound on
+  `clk` to `ring_clk` paths leaves that path -41.5 ps (run r08).
 - The placed figures of run r07 come from the placement stage of commit
   bcb819d and its repair after legalization run in a second session, which
   the stage of commit dcd945d now does in one.
@@ -117,9 +128,9 @@ writes `runs/signoff.csv`.
 Other targets, one a stage, each redone only when the content of its inputs
 changes: `make synth`, `floorplan`, `scan`, `pdn`, `place-global`, `place`,
 `cts-tree`, `stitch`, `cts`, `route-global`, `route-detail`, `final`, `gds`
-and `views`. The scan chains are stitched once the clock tree is built, so
-that each chain runs from later to earlier clock arrival, and `cts` then
-brings the port registers' clocks to the mean arrival and repairs timing.
+and `views`. `cts-tree` builds the clock tree and brings the port
+registers' clocks to the mean arrival, the scan chains are then stitched
+leaf by leaf of the tree, and `cts` repairs timing.
 `make picture PICTURE_DB=...` draws a database's cells, macros and signal
 wires into the build folder; the pictures under `runs/` are copies. `RUN=name`
 picks the build folder and `NUM_THREADS` the thread count (4 by default; runs
