@@ -8,8 +8,9 @@ set_routing_layers -signal [join $signal_layers -] -clock [join $tech(clock_laye
 
 # Route
 # DRC_ITERATIONS in the environment bounds the router's passes, for a first look at a large
-# design: its database then keeps the violations that later passes would have mended, and the
-# stage is not redone when the bound changes.
+# design: the router counts from pass 0, so a bound of 1 runs two passes. Its database then keeps
+# the violations that later passes would have mended, and the stage is not redone when the bound
+# changes.
 if {[info exists ::env(DRC_ITERATIONS)]} { set route(drc_iterations) $::env(DRC_ITERATIONS) }
 puts "route: detailed routing with at most $route(drc_iterations) passes"
 detailed_route -droute_end_iter $route(drc_iterations) -output_drc $reports/route_detail.drc.rpt -verbose 1

@@ -88,3 +88,13 @@ figure that the run did not reach.
      - \-
      - 27,231 after synthesis
      - r07-frozen-rtl-placement.rst
+   * - r08
+     - ``9d47046`` (RTL), flow of ``87f0073`` to ``bb238ed``
+     - detailed route, stopped in its second pass (full pass)
+     - -132.6 after the tree, -211.2 at global route
+     - -16.0, -46.4
+     - -151.3 after the tree
+     - 0
+     - 73,818 after the first pass
+     - 33,909 after the tree (53%)
+     - r08-second-full-pass.rst

@@ -11,13 +11,15 @@ Yosys and OpenROAD flow.
 
 **Status: not signed off.** The RTL is frozen (see below), and its placed
 database meets timing at the slow corner. Run r08 took the frozen RTL through
-the clock tree, scan stitch, repair and global routing, and a detailed route
-bounded to one pass; after the tree, setup misses by about 130 ps on
-clock-gate enables and hold by up to 168 ps on scan and data inputs. Each
+the clock tree, scan stitch, repair and global routing without overflow, but
+its detailed route did not end within the session (73,818 violations after
+the router's first pass), so there is no routed database, GDS or whole
+sign-off run yet. After the tree, setup misses by about 130 ps on
+clock-gate enables and hold by up to 151 ps on scan and data inputs. Each
 miss stands in `signoff/pending`. The table below says what is closed, and
 from which run and commit.
 
-![Placed cells of the frozen RTL, run r07](runs/r07-placed.png)
+![Cells of run r08 at global route, after the clock tree and its repair](runs/r08-global-route.png)
 
 ## Targets and results
 
@@ -32,11 +34,12 @@ from which run and commit.
 | Clock at port registers | within 50 ps of the mean arrival at every corner | open on run r08's tree: 26.9 ps at SS, 72.6 ps at FF (`u_input.hold_word[152]`). With the flow of commit 845827f on the same placement: 31.5 ps at SS and 44.5 ps at FF (`clock-check` passes on the tree) | r08 |
 | Outline | about 1.25:1, 46% at start | die 286.470 x 230.040 um, core 282.150 x 225.720 um (1.250), 46.0% | r07 |
 | Port budgets, exceptions, constrained endpoints | as locked | early sign-off passes on the placed database | CI run at commit 9d47046 |
-| Signals on M2 to M7, M8 and M9 for power | | global route on M2 to M7 without overflow (36.2% of the resources) | r08 |
+| Signals on M2 to M7, M8 and M9 for power | | global route on M2 to M7 without overflow (36.2% of the resources); open: detailed route stopped in its second pass, 73,818 violations after the first | r08 |
 | SLVT share | at most 28% of cells | 1.8% after placement, 1.5% after the clock tree and its repair | r08 |
 | Scan chains | at most 400 flip-flops, 100 MHz shift | 70 chains of 79 to 359 flip-flops, stitched after the tree; `scan-shift` flushes every chain (25,981 bits, pass) on the netlist that the fill stage wrote from run r08's global-route database | r08 |
-| Static IR drop | within 3% per rail | open: not run | |
-| RC correlation | 10% on 90% of nets over 20 um, 5% in total | open: not run | |
+| Static IR drop | within 3% per rail | open: not run, no routed database | |
+| RC correlation | 10% on 90% of nets over 20 um, 5% in total | open: not run, no routed database | |
+| Logic checks of signoff | size, structure, equivalence, gate-level simulation, crossings, RTL match | on the stitched netlist of run r08's global-route database: size, structure, equiv, gatesim and crossings pass; rtl open (registers unmatched by name, 37 decoder copies reported differing) | r08 |
 | Stage margins | at most 80 ps, no more optimistic than extracted slack on 95% of the 1,000 worst endpoints | open: margins of 40 ps (placement, clock tree) and 20 ps (global route) are set, not yet measured | |
 
 The design is flat, so flat timing across a hierarchy does not apply.
@@ -134,7 +137,8 @@ leaf by leaf of the tree, and `cts` repairs timing.
 `make picture PICTURE_DB=...` draws a database's cells, macros and signal
 wires into the build folder; the pictures under `runs/` are copies. `RUN=name`
 picks the build folder and `NUM_THREADS` the thread count (4 by default; runs
-repeat exactly at a fixed count).
+repeat exactly at a fixed count). `DRC_ITERATIONS=N` in the environment
+bounds the detailed router's passes (counted from 0) for a first look.
 
 Timing repair after the clock tree and at global route is skipped while the
 design misses by more than 100 ps, and hold repair stops at its buffer
