@@ -46,7 +46,14 @@ if {$worst > -$limit} {
 # repair then stops with an error. The stage goes on with what is left, which the report shows.
 # The shift mode's scan paths are timed in functional mode too, since the flip-flops' scan
 # input checks hold whatever the scan enable, so one repair covers both modes.
-if {[catch {repair_timing -hold -hold_margin $cts(hold_margin) -max_buffer_percent $cts(hold_buffer_percent)} message]} {
+# The margin here is 5 ps, below the stage's own 15 ps. On the frozen RTL's stitched tree (run
+# r08) most endpoints short of 15 ps were scan links within one leaf, from a flip-flop's output
+# to its neighbour's scan input a few microns away, with some 12 ps of slack after the 8 ps
+# uncertainty. Both clock pins share the whole tree, and routing can only make such a link
+# slower, so the wider margin bought buffers that routing does not need. The 5 ps left covers
+# the routed clock wires, which the placement estimate does not see.
+set hold_margin 5
+if {[catch {repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $cts(hold_buffer_percent)} message]} {
     puts "cts: hold repair stopped: $message"
 }
 detailed_placement
