@@ -36,6 +36,12 @@ setattr -set keep 1 t:ICG*
 yosys proc
 setattr -set keep 1 a:keep {%ci1:+$dff[Q]} {t:$dff} %i
 
+# Map arrays to flip-flops word by word
+# Left to the memory passes, the decoder's per-position write ports are merged into two wide
+# words, and its flip-flops are then named by half and bit instead of by position and bit.
+memory_collect
+memory_map
+
 # Elaborate and flatten
 synth -top $top -flatten -noabc -run :fine
 opt -purge
