@@ -46,6 +46,11 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched after placement; functional mode holds scan_en at 0"
 
+# registers that synthesis removes
+[[retimed]]
+registers = ["u_decoder.first_after_four", "u_dispatcher.u_stream_realigner.align_position", "u_dispatcher.u_stream_realigner.align_space"]
+reason = "synthesis removes them: the first_after_four bits of positions that always read beyond the look-ahead or always have bit 5 set are constant, and the stream realigner, whose header beats are off, never reads align_position and align_space"
+
 # clock domain crossings (interface specification, Configuration registers, Counters and Resets)
 [[crossing]]
 scheme = "synchroniser"
