@@ -86,8 +86,13 @@ foreach net [$block getNets] {
     if {![$net isSpecial] && [$net getWire] ne "NULL"} { set routed 1; break }
 }
 if {$routed} {
+    # Extraction fills the database only: timing sees its parasitics once they are read back.
     define_process_corner -ext_model_index 0 X
     extract_parasitics -ext_model_file $tech(kit)/rcx_patterns.rules
+    set spef [file join $::env(TMPDIR) clock_check_[pid].spef]
+    write_spef $spef
+    read_spef $spef
+    file delete $spef
     set parasitics extracted
 } elseif {[grt::have_routes]} {
     estimate_parasitics -global_routing

@@ -38,8 +38,12 @@ if {$::clock_tree_built} { set_propagated_clock [all_clocks] }
 source $tech(rc)
 switch -glob $stage {
     final {
+        # Extraction fills the database only: timing sees its parasitics once they are read
+        # back.
         define_process_corner -ext_model_index 0 X
         extract_parasitics -ext_model_file $tech(kit)/rcx_patterns.rules
+        write_spef $out/final.spef
+        read_spef $out/final.spef
     }
     place - cts {
         estimate_parasitics -placement
