@@ -225,8 +225,10 @@ for {set bit 0} {$bit < 256} {incr bit} {
 verdict "pin sides, layers and byte order" $problems
 
 # Check scan chains
-# A chain runs from scan_in through SI to QN of each flop. Until the chains are stitched, each
-# flop's SI takes its own QN, and no chain exists yet.
+# A chain runs from scan_in through SI to QN of each flop, and through any buffers and inverters
+# that the repair put on its links. Until the chains are stitched, each flop's SI takes its own
+# QN, and no chain exists yet. Once they are, every stitched flop must lie on a chain traced from
+# a scan input, or the lengths are not known and the check fails.
 set problems {}
 set flops 0
 set unstitched 0
@@ -241,22 +243,54 @@ foreach inst [$block getInsts] {
     dict set next [$si getName] $inst
 }
 if {$flops == 0} { lappend problems "no scan flip-flop in the layout" }
-set lengths {}
-foreach bterm [$block getBTerms] {
-    if {![string match scan_in* [$bterm getName]] || [$bterm getNet] eq "NULL"} continue
-    set net [[$bterm getNet] getName]
-    set length 0
-    while {[dict exists $next $net] && $length <= $flops} {
-        set flop [dict get $next $net]
-        incr length
-        set net [[[$flop findITerm QN] getNet] getName]
+
+# The flop whose SI a net reaches, through buffers and inverters, or "" at the chain's end
+proc chain_next {net} {
+    global next
+    set frontier [list $net]
+    for {set depth 0} {$depth < 64 && [llength $frontier]} {incr depth} {
+        set further {}
+        foreach candidate $frontier {
+            if {[dict exists $next [$candidate getName]]} { return [dict get $next [$candidate getName]] }
+            foreach iterm [$candidate getITerms] {
+                if {[[$iterm getMTerm] getIoType] ne "INPUT"} continue
+                set inst [$iterm getInst]
+                if {![regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} continue
+                foreach output [$inst getITerms] {
+                    if {[[$output getMTerm] getIoType] eq "OUTPUT" && [$output getNet] ne "NULL"} {
+                        lappend further [$output getNet]
+                    }
+                }
+            }
+        }
+        set frontier $further
     }
-    if {$length} { lappend lengths $length }
+    return ""
 }
-if {[llength $lengths]} {
-    puts "check: [llength $lengths] chains, longest [tcl::mathfunc::max {*}$lengths] flops"
+
+set stitched [expr {$flops - $unstitched - [llength $problems]}]
+if {$stitched > 0} {
+    set lengths {}
+    set on_chains 0
+    foreach bterm [$block getBTerms] {
+        if {![string match scan_in* [$bterm getName]] || [$bterm getNet] eq "NULL"} continue
+        set length 0
+        set flop [chain_next [$bterm getNet]]
+        while {$flop ne "" && $length <= $flops} {
+            incr length
+            set flop [chain_next [[$flop findITerm QN] getNet]]
+        }
+        if {$length} { lappend lengths $length }
+        incr on_chains $length
+    }
+    if {[llength $lengths]} {
+        puts "check: [llength $lengths] chains, longest [tcl::mathfunc::max {*}$lengths] flops, $on_chains of $stitched stitched flops on them"
+    }
     foreach length $lengths {
         if {$length > 400} { lappend problems "a chain holds $length flops" }
+    }
+    if {$on_chains != $stitched} {
+        lappend problems "[expr {$stitched - $on_chains}] stitched flops lie on no chain traced from a scan input"
     }
     if {$unstitched} { lappend problems "$unstitched flops are left out of the chains" }
     verdict "scan chains of at most 400" $problems
@@ -266,22 +300,66 @@ if {[llength $lengths]} {
 }
 
 # Check that signal routing stays on M2 to M7
-# The layout records the flow's routing layers from placement on, and its route guides after
-# global routing.
+# The layout records the flow's routing layers from placement on, its route guides after global
+# routing and its wires after detailed routing. Guides on M1 lead the router to the cells' pins
+# and stand; a wire segment on M1, or a guide or any wire shape above M7, fails. The router's
+# small patches on M1 pins are counted and shown.
 set problems {}
 set lowest [$block getMinRoutingLayer]
 set highest [$block getMaxRoutingLayer]
 if {$placed > 0 && ($lowest != 2 || $highest != 7)} {
     lappend problems "routing layers are recorded as levels $lowest to $highest"
 }
+
+# Layers on which a wire has segments, and those on which it has patches
+proc wire_layers {wire} {
+    set decoder [odb::dbWireDecoder]
+    $decoder begin $wire
+    set segments {}
+    set patches {}
+    set previous {}
+    while {1} {
+        set op [$decoder next]
+        if {$op == $odb::dbWireDecoder_END_DECODE} break
+        if {$op == $odb::dbWireDecoder_POINT || $op == $odb::dbWireDecoder_POINT_EXT} {
+            set layer [[$decoder getLayer] getName]
+            set point [lrange [$decoder getPoint] 0 1]
+            if {[llength $previous] && [lindex $previous 0] eq $layer && [lrange $previous 1 2] ne $point} {
+                dict set segments $layer 1
+            }
+            set previous [concat $layer $point]
+        } elseif {$op == $odb::dbWireDecoder_VIA || $op == $odb::dbWireDecoder_TECH_VIA} {
+            if {[llength $previous]} { set previous [lreplace $previous 0 0 [[$decoder getLayer] getName]] }
+        } elseif {$op == $odb::dbWireDecoder_RECT} {
+            dict set patches [[$decoder getLayer] getName] 1
+        } else {
+            set previous {}
+        }
+    }
+    return [list [dict keys $segments] [dict keys $patches]]
+}
+
+set wired 0
+set pin_patches 0
 foreach net [$block getNets] {
     if {[$net getSigType] in {POWER GROUND}} continue
     foreach guide [$net getGuides] {
         set layer [[$guide getLayer] getName]
-        if {$layer ni {M2 M3 M4 M5 M6 M7}} { lappend problems "[$net getName] has a route guide on $layer"; break }
+        if {$layer ni {M1 M2 M3 M4 M5 M6 M7}} { lappend problems "[$net getName] has a route guide on $layer"; break }
+    }
+    set wire [$net getWire]
+    if {$wire eq "NULL"} continue
+    incr wired
+    lassign [wire_layers $wire] segments patches
+    foreach layer $segments {
+        if {$layer ni {M2 M3 M4 M5 M6 M7}} { lappend problems "[$net getName] has a wire on $layer"; break }
+    }
+    foreach layer $patches {
+        if {$layer eq "M1"} { incr pin_patches; continue }
+        if {$layer ni {M2 M3 M4 M5 M6 M7}} { lappend problems "[$net getName] has a patch on $layer"; break }
     }
 }
-puts "check: routing layers recorded as levels $lowest to $highest"
+puts "check: routing layers recorded as levels $lowest to $highest; $wired nets routed, $pin_patches of them with patches on M1 pins"
 verdict "signal routing layers" $problems
 
 if {$failures} {
