@@ -3,7 +3,8 @@ Runs
 
 One row for each run that decided something. Slack is at the slow corner
 (SS, 0.63 V, 100 C) in functional mode, hold at the fast corner. A dash is a
-figure that the run did not reach.
+figure that the run did not reach. ``signoff.csv`` holds the sign-off
+command's main figures; ``signoff run --record`` wrote it, in run r10.
 
 .. list-table::
    :header-rows: 1
@@ -98,3 +99,23 @@ figure that the run did not reach.
      - 73,818 after the first pass
      - 33,909 after the tree (53%)
      - r08-second-full-pass.rst
+   * - r09
+     - ``9d47046`` (RTL), flow of ``ea13cfb``
+     - detailed route, two passes; sign-off cut off with the machine
+     - -126.2 after the tree, -176.2 at global route
+     - -14.9, -43.5
+     - -68.2 after the tree
+     - 0
+     - 20,320 after two passes
+     - 34,404 at global route
+     - r09-routed.rst
+   * - r10
+     - ``abe5eb9``
+     - GDS, views, whole sign-off and own checks
+     - -270.5 (sign-off)
+     - -95.8
+     - -81.6 (sign-off)
+     - 0
+     - 20,742 after two passes; 966 shorts
+     - 33,927 at global route
+     - r10-whole-signoff.rst

@@ -9,17 +9,27 @@ It also carries the host transmit bus through two register stages and sits on
 the chip's register ring. It is built flat on ASAP7 at 1.0 GHz with our own
 Yosys and OpenROAD flow.
 
-**Status: not signed off.** The RTL is frozen (see below), and its placed
-database meets timing at the slow corner. Run r08 took the frozen RTL through
-the clock tree, scan stitch, repair and global routing without overflow, but
-its detailed route did not end within the session (73,818 violations after
-the router's first pass), so there is no routed database, GDS or whole
-sign-off run yet. After the tree, setup misses by about 130 ps on
-clock-gate enables and hold by up to 151 ps on scan and data inputs. Each
-miss stands in `signoff/pending`. The table below says what is closed, and
-from which run and commit.
+**Status: not signed off.** Run r10 (commit abe5eb9) built the frozen RTL
+from an empty build folder through every stage to the GDS and the hand-off
+views, and ran the whole sign-off and the project's own checks on the
+routed database (`make signoff`). The logic checks (size, structure,
+equivalence, RTL match, gate-level simulation, crossings), the bench,
+coverage and mutants, placement, macros, grid, power, IR drop, corners,
+parasitics, the scan flush and the SLVT share pass. Open: setup misses by
+270.5 ps at SS and hold by 81.6 ps at FF; detailed routing, bounded to two
+passes, left 20,742 violations, so the GDS has DRC errors and 966 shorts;
+2,603 pins miss the slew limit; port registers sit up to 69.2 ps from the
+mean clock arrival; and RC correlation and stage margins miss their
+targets. Each miss stands in `signoff/pending`, and the run record
+`runs/r10-whole-signoff.rst` gives its diagnosis and planned fix. The
+command's verdict on run r10 was SIGNOFF FAIL: besides the six open checks
+(routing, drc, lvs, slack, clocks, electrical), thirteen checks failed only
+because their pending rows, written for run r08, had nothing left under
+them, and those rows are now removed. Only SIGNOFF PASS from `signoff`
+signs the block off. The table below says what is closed, and from which
+run and commit.
 
-![Cells of run r08 at global route, after the clock tree and its repair](runs/r08-global-route.png)
+![Cells, macros and signal wires of run r10's final database](runs/r10-final.png)
 
 ## Targets and results
 
@@ -28,19 +38,20 @@ from which run and commit.
 | Sustained workload | at least 200 Gb/s | 214.5 Gb/s | bench `workload`, CI run at commit 9d47046 |
 | Latency without contention | at most 16 cycles | 16 cycles | bench `latency`, CI run at commit 9d47046 |
 | Bench, coverage, mutants | all runs pass; 90% lines and branches; 85% and 70% of mutants | 12 of 12 runs pass; 99.9% lines, 99.6% branches; 28 of 30 mutants and 19 of 20 in control logic caught | `make ci` at commit 9d47046 |
-| Size | about 50,000 placed cells (planned ceiling 100,000; sign-off allows 150,000 after synthesis) | 117,682 cells after synthesis, 135,444 placed, 154,733 after the clock tree and its repair (14,068 hold buffers) | r07, r08 |
-| Main clock, setup | 1.0 GHz at SS, 0.63 V, 100 C with 5% OCV and 30 ps uncertainty | placed: WNS +37.1 ps, no failing endpoint. Open after the clock tree: -132.6 ps (TNS -16.0 ns), led by clock-gate enables; -211.2 ps (TNS -46.4 ns) at global route | r08 |
-| Main clock, hold | at FF, 8 ps uncertainty | open: -151.3 ps after the clock tree and 14,068 hold buffers (27,721 endpoints short of the repair's 15 ps margin before it). With the flow of commit 845827f on the same placement: -99.6 ps and 18,833 endpoints short before repair | r08 |
-| Clock at port registers | within 50 ps of the mean arrival at every corner | open on run r08's tree: 26.9 ps at SS, 72.6 ps at FF (`u_input.hold_word[152]`). With the flow of commit 845827f on the same placement: 31.5 ps at SS and 44.5 ps at FF (`clock-check` passes on the tree) | r08 |
-| Outline | about 1.25:1, 46% at start | die 286.470 x 230.040 um, core 282.150 x 225.720 um (1.250), 46.0% | r07 |
+| Size | about 50,000 placed cells (planned ceiling 100,000; sign-off allows 150,000 after synthesis) | 117,812 cells after synthesis (`size` passes), 135,710 placed, 154,657 after the clock tree and its repair (14,061 hold buffers, 7,809 taps) | r10 |
+| Main clock, setup | 1.0 GHz at SS, 0.63 V, 100 C with 5% OCV and 30 ps uncertainty | open: -270.5 ps at SS, 1,564 endpoints, TNS -95.8 ns (sign-off); -47.1 ps at TT. Placed: +33.4 ps; after the tree -101.6 ps; global route -259.7 ps | r10 |
+| Main clock, hold | at FF, 8 ps uncertainty | open: -81.6 ps at FF, 7,178 endpoints and 286 output ports (sign-off), after 14,061 hold buffers stopped at the repair's budget; shift mode -520.7 ps at SS on paths from `ring_clk` to `clk` registers | r10 |
+| Slew and capacitance | as locked: 320 ps and 23.04 fF | open: 2,603 pins over the slew limit at SS (worst `scan_output_18/A`, 626 ps), 61 at FF; 7 to 9 pins over capacitance (sign-off `electrical`) | r10 |
+| Clock at port registers | within 50 ps of the mean arrival at every corner | open: 66.1 ps at SS, 69.2 ps at FF from the mean, extracted (`clock-check`); 28.6 ps at SS when the tree was built, with placement parasitics | r10 |
+| Outline | about 1.25:1, 46% at start | die 286.58 x 230.31 um, core 282.26 x 225.99 um (1.249), 46.0% at start (floorplan check passes) | r10 |
 | Port budgets, exceptions, constrained endpoints | as locked | early sign-off passes on the placed database | CI run at commit 9d47046 |
-| Signals on M2 to M7, M8 and M9 for power | | global route on M2 to M7 without overflow (36.2% of the resources); open: detailed route stopped in its second pass, 73,818 violations after the first | r08 |
-| SLVT share | at most 28% of cells | 1.8% after placement, 1.5% after the clock tree and its repair | r08 |
-| Scan chains | at most 400 flip-flops, 100 MHz shift | 70 chains of 79 to 359 flip-flops, stitched after the tree; `scan-shift` flushes every chain (25,981 bits, pass) on the netlist that the fill stage wrote from run r08's global-route database | r08 |
-| Static IR drop | within 3% per rail | open: not run, no routed database | |
-| RC correlation | 10% on 90% of nets over 20 um, 5% in total | open: not run, no routed database | |
-| Logic checks of signoff | size, structure, equivalence, gate-level simulation, crossings, RTL match | on the stitched netlist of run r08's global-route database: size, structure, equiv, gatesim and crossings pass; rtl open (registers unmatched by name, 37 decoder copies reported differing) | r08 |
-| Stage margins | at most 80 ps, no more optimistic than extracted slack on 95% of the 1,000 worst endpoints | open: margins of 40 ps (placement, clock tree) and 20 ps (global route) are set, not yet measured | |
+| Signals on M2 to M7, M8 and M9 for power | | global route without overflow (36.99% of the resources); detailed route bounded to two passes: 20,742 violations left; wires on M2 to M7 only (floorplan check). Open: DRC (16 rules beyond those that stock blocks break, on 140 of 696 windows) and 966 shorts in the GDS | r10 |
+| SLVT share | at most 28% of cells | 1.82% of the final database's cells (`slvt-share` passes) | r10 |
+| Scan chains | at most 400 flip-flops, 100 MHz shift | 70 chains of 79 to 359 flip-flops; `scan-shift` flushes every chain of the final netlist (25,981 bits, pass) | r10 |
+| Static IR drop | within 3% per rail | VDD 1.83%, VSS 2.87% (sign-off `ir` passes) | r10 |
+| RC correlation | 10% on 90% of nets over 20 um, 5% in total | open: 33.6% of 24,282 nets within 10%, total -7.53% (`rc-correlation`) | r10 |
+| Logic checks of signoff | size, structure, equivalence, gate-level simulation, crossings, RTL match | all pass on the final netlist; the RTL match rests on random cycles for 227 of 78,641 compare points | r10 |
+| Stage margins | at most 80 ps, no more optimistic than extracted slack on 95% of the 1,000 worst endpoints | open: margins of 40, 40 and 20 ps held on 0%, 9.0% and 30.4% of the endpoints (placement, clock tree, global route) | r10 |
 
 The design is flat, so flat timing across a hierarchy does not apply.
 
@@ -50,8 +61,10 @@ The RTL of commit 9d47046 is frozen. It is the RTL of run r07 (commit
 bcb819d) with 70 scan ports in place of 60, because the stitch on that run's
 placed database built chains of up to 420 flip-flops. At 46% starting
 utilization and 1.25:1 it gives a die of 286.470 x 230.040 um and a core of
-282.150 x 225.720 um (run r07). A later RTL change needs a reason from a
-report, a review or a failing test.
+282.150 x 225.720 um (run r07). Synthesis since commit c5b0e6c keeps the
+RTL's register names, and gives the same RTL 117,812 cells and a core of
+282.26 x 225.99 um at the same utilization (run r10). A later RTL change
+needs a reason from a report, a review or a failing test.
 
 ## Mutants that survive
 
@@ -82,11 +95,15 @@ argued here. The mutant check passes with them.
 - The interface specification does not say whether frames that only write
   descriptors may reach one queue every cycle. The RTL takes one a cycle, and
   the backpressure run relies on that.
-- Clock gates sit at the top of their own trees, about 300 ps ahead of the
-  registers that make their enables, so after the tree the gates' enable
-  paths lead the setup misses (run r08). A fix is either in the tree (gates
-  cloned or placed nearer their registers) or, with a report as its reason,
-  in the RTL (enables registered a stage earlier).
+- Clock gates are clocked ahead of the registers that make their enables
+  (by about 190 ps after run r10's tree), so 34 enables miss setup, by up
+  to 137.5 ps. A fix is either in the tree (gates cloned or placed nearer
+  their registers) or, with a report as its reason, in the RTL (enables
+  registered a stage earlier).
+- Synthesis and the repair before the tree drive high-fanout nets through
+  chains of buffers: `u_input.load_word` reaches some 600 loads through 16
+  buffers in a row (run r10), which leads the setup misses with the
+  resolver's `skid_select`.
 - The tree builder ends each branch in a star of up to 15 clusters, and
   clusters at a star's far end come about 100 ps after the mean. The flow
   gives late port registers branches of their own, but other registers keep
@@ -94,7 +111,14 @@ argued here. The mutant check passes with them.
   of hold misses between leaves.
 - In functional mode `scan_in[0]`, timed against `clk` with the scan ports'
   380 ps budget, feeds the `ring_clk` chain, and the one-period bound on
-  `clk` to `ring_clk` paths leaves that path -41.5 ps (run r08).
+  `clk` to `ring_clk` paths leaves that path -49.3 ps (run r10).
+- In shift mode `clk` and `ring_clk` are timed as one clock, so data paths
+  between the two domains miss hold by up to 520.7 ps (run r10). No chain
+  crosses the domains, and the constraints do not yet say so.
+- The `rtl` check's proof leaves 227 of 78,641 compare points, all in the
+  decoder (`u_decoder.second_end`), to 20,000 random cycles.
+- Detailed routing has not yet been run to convergence: each run so far was
+  bounded to two passes to end within the time at hand.
 - The placed figures of run r07 come from the placement stage of commit
   bcb819d and its repair after legalization run in a second session, which
   the stage of commit dcd945d now does in one.
@@ -124,8 +148,11 @@ the project's own checks: `scan-shift`, `slvt-share`, `clock-check`,
 `rc-correlation`, `stage-margins`, `fourstate` and the floorplan check on the
 final database. `make -k -j3 signoff` runs the views, the command and the
 own checks side by side once the GDS is written, and each part runs even
-when another fails. It takes several hours at full size, so start it early
-and in a build folder of its own (`RUN=name`). `SIGNOFF_ARGS=--record` also
+when another fails. From an empty build folder it took 3 hours 55 minutes
+on this machine (run r10: ten threads to global route, fourteen for
+detailed routing bounded with `DRC_ITERATIONS=1`, then `NUM_THREADS=4 make
+-k -j3 signoff SIGNOFF_ARGS="--record -j 10"`), so start it early and in a
+build folder of its own (`RUN=name`). `SIGNOFF_ARGS=--record` also
 writes `runs/signoff.csv`.
 
 Other targets, one a stage, each redone only when the content of its inputs
