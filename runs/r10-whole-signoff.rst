@@ -269,10 +269,13 @@ Slew and capacitance (2,603 pins over the 320 ps slew limit at SS, 61 at FF;
     At SS, 1,962 are inputs of logic gates, 431 scan enables and 162
     flip-flop data and scan inputs; the rest are flip-flop outputs, ten scan
     output buffers, whose ``scan_output_18/A`` is the worst at 626 ps, and
-    six clock leaf buffers' inputs. No ``tx_`` pin is among the slew or
-    capacitance misses, so the stage-1 transmit flip-flops' drive passes
-    the electrical check; their outputs miss output hold at FF by up to
-    16.9 ps on 286 ``tx_out`` ports (hold above). Design repair ran only before routing, and no stage after it
+    six clock leaf buffers' inputs. The stage-1 transmit flip-flops
+    (``u_tx.stage_1``, x4 scan flip-flops) drive their wires to the
+    ``tx_out`` registers within the limits: neither their outputs nor those
+    registers' data inputs are among the misses, as finding 10 of the
+    design review asks. Eleven of their scan-enable inputs are over the
+    slew limit, with the other scan enables. The ``tx_out`` registers miss
+    output hold at FF by up to 16.9 ps on 286 ports (hold above). Design repair ran only before routing, and no stage after it
     repairs on routed parasitics.
 
 DRC (20,742 router violations; 966 shorts in the GDS)
