@@ -90,8 +90,9 @@ what was changed, and the run that covers it. Runs are the testbench's
        room for a repeater, giving 390 to 450 ps of slew against 320 ps.
      - low
      - Each stage-1 bit is driven by a strong flip-flop or an x4 buffer.
-     - the scan stage gives stage 1 x4 scan flip-flops; sign-off
-       electrical check not yet run
+     - the scan stage gives stage 1 x4 scan flip-flops; sign-off's
+       electrical check on run r10 finds no slew or capacitance miss on
+       their outputs or on the ``tx_out`` registers' data inputs
    * - 11
      - Exception descriptors had room for only two kind bits, so two
        exceptions of one connection from different packet types could not be
