@@ -323,7 +323,14 @@ Planned fixes
   trial of the repair after the tree without its 100 ps bound, on this
   run's stitched database at eight threads, was still in its first
   iteration (1,008 endpoints, WNS -101.6 ps) after about half an hour and
-  was stopped, so the repair needs the cheaper start first.
+  was stopped, so the repair needs the cheaper start first. A second trial
+  ran the placement stage's design repair on this run's global placement
+  with a max fanout of 24 (none is set now): the worst path through
+  ``load_word`` then passed four buffers of a tree and arrived at 446 ps,
+  against 16 buffers in a chain and 924 ps without the limit, but the fanout trees are built of
+  BUFx2, and the worst slack before timing repair went from -349.1 to
+  -614.0 ps (``skid_select``'s path -29.1 to -304.1 ps), so the limit needs
+  stronger buffers or timing repair after it before it can be judged.
 - Clock-gate enables: place each gate near the registers that make its
   enable, or clone the gates, so that a gate is clocked with its enable's
   registers.
