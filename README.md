@@ -42,16 +42,16 @@ run and commit.
 | Main clock, setup | 1.0 GHz at SS, 0.63 V, 100 C with 5% OCV and 30 ps uncertainty | open: -270.5 ps at SS, 1,564 endpoints, TNS -95.8 ns (sign-off); -47.1 ps at TT. Placed: +33.4 ps; after the tree -101.6 ps; global route -259.7 ps | r10 |
 | Main clock, hold | at FF, 8 ps uncertainty | open: -81.6 ps at FF, 7,178 endpoints and 286 output ports (sign-off), after 14,061 hold buffers stopped at the repair's budget; shift mode -520.7 ps at SS on paths from `ring_clk` to `clk` registers | r10 |
 | Slew and capacitance | as locked: 320 ps and 23.04 fF | open: 2,603 pins over the slew limit at SS (worst `scan_output_18/A`, 626 ps), 61 at FF; 7 to 9 pins over capacitance (sign-off `electrical`) | r10 |
-| Clock at port registers | within 50 ps of the mean arrival at every corner | open: 66.1 ps at SS, 69.2 ps at FF from the mean, extracted (`clock-check`); 28.6 ps at SS when the tree was built, with placement parasitics | r10 |
-| Outline | about 1.25:1, 46% at start | die 286.58 x 230.31 um, core 282.26 x 225.99 um (1.249), 46.0% at start (floorplan check passes) | r10 |
+| Clock at port registers | within 50 ps of the mean arrival at every corner | open: 66.1 ps at SS, 69.2 ps at FF from the mean, extracted (`clock-check` of commit 9a63c48); 28.6 ps at SS when the tree was built, with placement parasitics | r10 |
+| Outline | about 1.25:1, 46% at start | die 286.58 x 230.31 um, core 282.26 x 225.99 um (1.249), 46.0% at start (floorplan check of commit a7e3913 passes) | r10 |
 | Port budgets, exceptions, constrained endpoints | as locked | early sign-off passes on the placed database | CI run at commit 9d47046 |
-| Signals on M2 to M7, M8 and M9 for power | | global route without overflow (36.99% of the resources); detailed route bounded to two passes: 20,742 violations left; wires on M2 to M7 only (floorplan check). Open: DRC (16 rules beyond those that stock blocks break, on 140 of 696 windows) and 966 shorts in the GDS | r10 |
+| Signals on M2 to M7, M8 and M9 for power | | global route without overflow (36.99% of the resources); detailed route bounded to two passes: 20,742 violations left; wires on M2 to M7 only (floorplan check of commit a7e3913). Open: DRC (16 rules beyond those that stock blocks break, on 140 of 696 windows) and 966 shorts in the GDS | r10 |
 | SLVT share | at most 28% of cells | 1.82% of the final database's cells (`slvt-share` passes) | r10 |
 | Scan chains | at most 400 flip-flops, 100 MHz shift | 70 chains of 79 to 359 flip-flops; `scan-shift` flushes every chain of the final netlist (25,981 bits, pass) | r10 |
 | Static IR drop | within 3% per rail | VDD 1.83%, VSS 2.87% (sign-off `ir` passes) | r10 |
 | RC correlation | 10% on 90% of nets over 20 um, 5% in total | open: 33.6% of 24,282 nets within 10%, total -7.53% (`rc-correlation`) | r10 |
 | Logic checks of signoff | size, structure, equivalence, gate-level simulation, crossings, RTL match | all pass on the final netlist; the RTL match rests on random cycles for 227 of 78,641 compare points | r10 |
-| Stage margins | at most 80 ps, no more optimistic than extracted slack on 95% of the 1,000 worst endpoints | open: margins of 40, 40 and 20 ps held on 0%, 9.0% and 30.4% of the endpoints (placement, clock tree, global route) | r10 |
+| Stage margins | at most 80 ps, no more optimistic than extracted slack on 95% of the 1,000 worst endpoints | open: margins of 40, 40 and 20 ps held on 0%, 9.0% and 30.4% of the endpoints (placement, clock tree, global route; `stage-margins` of commit 9a63c48) | r10 |
 
 The design is flat, so flat timing across a hierarchy does not apply.
 
