@@ -419,9 +419,15 @@ Floorplan
 The data flows from west to east, and the floorplan follows it. The core is a
 rectangle of 1.25 to 1, wider east to west, whose area holds the synthesized
 cells with their scan twins and the nine macros at 46% utilization. The
-floorplan stage measures both from the netlist and sizes the core from them,
-so the outline follows the RTL. With three slots it is about 276 by 221 um
-(run r03 in the run table gives the figures of each run).
+outline is fixed at RTL freeze, so a later change of cell area does not move
+it. Run r10 synthesized the frozen RTL to 18,523 um2 of cells with their scan
+twins and 10,789 um2 of macros, 29,312 um2 in all. At 46% that needs
+63,722 um2 of core, and at 1.25 to 1 a width of 282.23 um. Rounded up to whole
+sites of 0.054 um and rows of 0.27 um, the core is 5,227 sites by 837 rows,
+282.258 by 225.990 um (aspect 1.249, 46.0% at start). A margin of 40 sites and
+8 rows on each side, 2.16 um, gives a die of 286.578 by 230.310 um
+(66,002 um2), which is the specification's ceiling on die area. The flow
+settings hold these two core sides as numbers.
 
 .. code-block:: text
 

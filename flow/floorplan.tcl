@@ -31,15 +31,19 @@ puts [format "floorplan: %d instances, %d flops, cells %.0f um2 with scan, macro
           [llength [$block getInsts]] $flops $cell_area $macro_area]
 
 # Size the core
-# Width and height are rounded up to whole sites and rows.
+# The outline is fixed at RTL freeze and derived in the plan, so a change of cell area no longer
+# moves it. Its sides must be whole sites and rows.
 foreach lib [$db getLibs] {
     if {[set site [$lib findSite $tech(site)]] ne "NULL"} break
 }
 set site_width [ord::dbu_to_microns [$site getWidth]]
 set row_height [ord::dbu_to_microns [$site getHeight]]
-set core_area [expr {($cell_area + $macro_area) / $floorplan(utilization)}]
-set core_width [expr {ceil(sqrt($core_area * $floorplan(aspect)) / $site_width) * $site_width}]
-set core_height [expr {ceil($core_width / $floorplan(aspect) / $row_height) * $row_height}]
+set core_width $floorplan(core_width)
+set core_height $floorplan(core_height)
+foreach {side pitch} [list $core_width $site_width $core_height $row_height] {
+    set steps [expr {$side / $pitch}]
+    if {abs($steps - round($steps)) > 1e-6} { error "core side $side um is not a whole number of $pitch um steps" }
+}
 set margin_x [expr {40 * $site_width}]
 set margin_y [expr {8 * $row_height}]
 set x0 $margin_x

@@ -12,8 +12,9 @@ set synth(vt) LVT
 set synth(abc_delay) 780
 
 # Floorplan
-set floorplan(utilization) 0.46
-set floorplan(aspect) 1.25
+# The core is fixed at RTL freeze: 5,227 sites by 837 rows, derived in the plan.
+set floorplan(core_width) 282.258
+set floorplan(core_height) 225.990
 set floorplan(macro_halo) 2.0
 set floorplan(channel) 14.0
 set floorplan(channel_density) 50

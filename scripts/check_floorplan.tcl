@@ -35,8 +35,8 @@ proc microns {value} {
 
 # Hold the flow's settings to the targets
 set problems {}
-if {abs($floorplan(utilization) - 0.46) > 1e-6} { lappend problems "start utilization is set to $floorplan(utilization)" }
-if {abs($floorplan(aspect) - 1.25) > 0.02} { lappend problems "aspect is set to $floorplan(aspect)" }
+set aspect [expr {$floorplan(core_width) / $floorplan(core_height)}]
+if {abs($aspect - 1.25) > 0.02} { lappend problems [format "core is set to an aspect of %.3f" $aspect] }
 if {$floorplan(macro_halo) < 2.0} { lappend problems "macro halo is set to $floorplan(macro_halo) um" }
 if {$floorplan(channel) < 14.0} { lappend problems "pair channel is set to $floorplan(channel) um" }
 if {$tech(signal_layers) ne {M2 M7}} { lappend problems "signal layers are set to $tech(signal_layers)" }
