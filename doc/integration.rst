@@ -1,0 +1,457 @@
+Fetlar-QFP integration guide
+============================
+
+Fetlar-QFP is a hard block of 286.578 by 230.310 um on ASAP7 that parses the
+frames of one 200 Gb/s receive port at 1.0 GHz. The DPU holds four instances,
+one per port. Payload enters on the west edge and leaves as six queues on the
+east edge. The host transmit bus passes through the block from the south edge
+to the north edge, and the register ring, the scan chains, the clocks and the
+resets enter on the west edge. This guide tells you how to place, connect,
+time and test the instances. What you see at the ports and registers is
+specified in the Fetlar-QFP interface document.
+
+The block is not signed off. The figures below come from run r10 (commit
+``abe5eb9``), the last run through every stage to the GDS, and each one names
+its run so that it can be replaced by a later one.
+
+Outline
+-------
+
+The outline and the core are fixed numbers in the floorplan, so they do not
+change with later runs. Every side and coordinate in this guide is given for
+the block as drawn (orientation R0), with the origin at the lower left corner
+of the die.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - die (the LEF's ``SIZE``)
+     - 286.578 x 230.310 um, 66,002 um2
+   * - core
+     - 282.258 x 225.990 um, from (2.160, 2.160) to (284.418, 228.150)
+   * - rows
+     - 837 rows of 5,227 sites of ``asap7sc7p5t``
+   * - cells at start, with their scan twins, and macros
+     - 18,523 and 10,789 um2, 46.0% of the core (run r10)
+   * - cells after the tree and its repair
+     - 154,657, taps included (run r10)
+   * - SRAM macros
+     - nine, all inside the block
+
+Pins
+----
+
+Every signal pin lies on the die edge, in bit order. West and east pins run
+from south to north, and south and north pins from west to east. The
+transmit bus alternates between M5 and M7 from bit to bit, starting on M5.
+
+.. list-table:: Pin placement of run r10 (positions along the edge in um)
+   :header-rows: 1
+
+   * - Edge
+     - Layer
+     - Ports
+     - From
+     - To
+   * - west
+     - M4
+     - ``ring_clk``, ``ring_rst_n``, ``ring_in_valid``, ``ring_in_data``,
+       ``ring_out_valid``, ``ring_out_data``
+     - 2.22
+     - 16.14
+   * - west
+     - M4
+     - ``scan_en``, ``scan_in[69:0]``, ``scan_out[69:0]``
+     - 16.28
+     - 36.01
+   * - west
+     - M4
+     - ``in_data[127:0]``, byte 0 at the south end
+     - 38.36
+     - 109.88
+   * - west
+     - M4
+     - ``clk``, ``rst_n``, ``in_valid``, ``in_ready``, ``in_sop``,
+       ``in_len``, ``in_space``, ``in_tag``
+     - 110.27
+     - 120.01
+   * - west
+     - M4
+     - ``in_data[255:128]``
+     - 120.59
+     - 227.72
+   * - east
+     - M6
+     - ``q_dd_*``, ``q_dp_*``, ``q_sd_*``, ``q_sp_*``, ``q_ctl_*``,
+       ``q_ack_*`` in this order, each as valid, ready and data
+     - 2.26
+     - 228.05
+   * - south
+     - M5, M7
+     - ``tx_in[575:0]``
+     - 118.67
+     - 204.43
+   * - north
+     - M5, M7
+     - ``tx_out[575:0]``
+     - 118.67
+     - 204.43
+
+In all there are 534 pins on the west edge, 940 on the east edge and 576
+each on the south and north edges. The queue groups on the east edge stand
+level with their macros: ``q_dd`` ends at 10.19 um, ``q_dp`` at 72.27 um,
+``q_sd`` at 103.50 um, ``q_sp`` at 165.52 um and ``q_ctl`` at 196.75 um.
+The transmit bus spans the width of the payload macros, so the bus stays
+straight when the instances are stacked in a column. The DEF of the final
+database holds the same 2,628 pins as the LEF, supplies included.
+
+Routing over the block
+----------------------
+
+Inside the block, signals route on M2 to M7, and M8 and M9 carry power only.
+The transmit bus crosses the payload macros on M5 and M7 between its two
+register stages. The abstract LEF is written with every occupied layer
+obstructed, and it marks M1 to M9 as blocked over the whole outline. Route
+nothing over the block, and connect to it only at its pins. The 2.16 um
+between the die edge and the core holds no cells.
+
+Supplies and IR drop
+--------------------
+
+The supply pins are the grid's M9 straps, which run north to south over the
+core from y = 2.151 um to 228.159 um. The chip grid must reach every strap.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Net
+     - Layer
+     - Straps
+     - Position of the first strap (x, um)
+     - Pitch (um)
+   * - ``VDD``
+     - M9
+     - 13, each 1.6 um wide
+     - 16.16 to 17.76
+     - 21.6
+   * - ``VSS``
+     - M9
+     - 13, each 1.6 um wide
+     - 5.36 to 6.96
+     - 21.6
+
+The specification holds the block's static IR drop within 3% on each rail.
+That limit is the block's own share. The drops of the levels in a hierarchy
+add, so the chip's grid from its supply to these straps must stay within the
+chip's total limit less the block's 3%. The block's figures are measured with
+ideal supplies at its straps, so they hold only where the chip's own drop is
+counted apart from them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+     - Run
+   * - power on the workload, typical corner
+     - 146.6 mW (estimate, because the SRAM models give typical values only)
+     - r10
+   * - supply current at 0.70 V, derived from that power
+     - about 209 mA
+     - r10
+   * - static IR drop on ``VDD`` at 0.70 V
+     - 1.83% (12.8 mV)
+     - r10
+   * - static IR drop on ``VSS`` at 0.70 V
+     - 2.87% (20.1 mV)
+     - r10
+
+Four instances draw about 586 mW on the workload, four times run r10's
+estimate. Reserve the full 3% for each instance rather than the measured
+drop, because the figures above rest on estimated macro power and will move
+with the closure runs.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Period
+     - Uncertainty (hold, setup)
+     - Relation
+   * - ``clk``
+     - 1.0 ns
+     - 8 ps, 30 ps
+     - the main clock of the block
+   * - ``ring_clk``
+     - 5.0 ns
+     - 8 ps, 150 ps
+     - asynchronous to ``clk``, the register ring's clock
+
+The block is timed with these uncertainties, so a chip clock whose jitter
+needs more must be timed again. In scan shift both clocks run at 10 ns, in
+phase from one source.
+
+.. list-table:: Clock pins and insertion delay
+   :header-rows: 1
+
+   * - Figure
+     - SS
+     - TT
+     - FF
+     - Run
+   * - ``clk`` pin capacitance (Liberty view)
+     - 40.3 fF
+     - 40.7 fF
+     - 41.3 fF
+     - r10
+   * - ``clk`` mean arrival at the registers, extracted
+     - 580.4 ps
+     - 442.7 ps
+     - 368.3 ps
+     - r10
+   * - ``clk`` insertion, earliest to latest register
+     - 514.3 to 641.7 ps
+     - not measured
+     - 299.1 to 420.8 ps
+     - r10
+   * - ``ring_clk`` pin capacitance (Liberty view)
+     - 4.0 fF
+     - 4.2 fF
+     - 4.5 fF
+     - r10
+   * - ``ring_clk`` mean arrival at the registers, extracted
+     - 65.3 ps
+     - 48.3 ps
+     - 39.2 ps
+     - r10
+
+Resets
+------
+
+``rst_n`` resets the ``clk`` domain. It is asynchronous and active low, and
+enters a two-flop synchronizer only, so it needs no timing relation to
+``clk`` at the chip level.
+``ring_rst_n`` resets the ring domain. It is active low and must be
+synchronous to ``ring_clk``, as the ring master drives it. A reset of one
+domain alone leaves the other domain running. The interface document,
+section Resets, gives the full behaviour. What a chip must respect is this:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Event
+     - What the block does
+   * - ``rst_n`` falls
+     - The reset takes effect at the fourth rising edge of ``clk`` after the
+       first edge at which ``rst_n`` is sampled low, however short the pulse.
+       Transfers may still complete at the three edges before it. From that
+       edge ``in_ready`` and every ``q_*_valid`` are 0.
+   * - ``rst_n`` rises
+     - ``in_ready`` stays 0 until the ``clk`` domain has loaded a
+       configuration from the ring domain. This needs ``ring_clk`` running
+       and ``ring_rst_n`` high. The first beat offered after ``in_ready``
+       rises is taken at once.
+   * - ``ring_rst_n`` is 0 at a ``ring_clk`` edge
+     - The node drops that cycle's word, and ``ring_out_valid`` is 0 in the
+       next cycle.
+   * - ``ring_rst_n`` rises
+     - The word of the first cycle with ``ring_rst_n`` high is handled.
+
+Note that the payload port never opens while the ring domain is held in
+reset or ``ring_clk`` is stopped. Release ``ring_rst_n`` and run
+``ring_clk`` before you expect ``in_ready``. The testbench's ``reset`` and
+``ring_reset`` runs assert each reset alone in mid-traffic and access the
+block in the first cycle after it. Both passed on the RTL and on the final
+netlist in run r10.
+
+Port budgets
+------------
+
+Every port has a register next to its pin, and no path runs from an input
+to an output. The chip gets the outside share of each port's cycle, and the
+block keeps the rest.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Clock
+     - Outside
+     - Inside
+   * - ``in_*``, ``scan_*``
+     - ``clk``
+     - 380 ps
+     - 620 ps
+   * - ``q_*``
+     - ``clk``
+     - 450 ps
+     - 550 ps
+   * - ``tx_in``, ``tx_out``
+     - ``clk``
+     - 550 ps
+     - 450 ps
+   * - ``ring_*``
+     - ``ring_clk``
+     - 2.0 ns
+     - 3.0 ns
+   * - every port in scan shift
+     - both
+     - 4.0 ns
+     - 6.0 ns
+
+The budgets count from the mean clock arrival at the block's registers, not
+from the clock pin. The block's SDC takes that reference from the register
+whose clock arrival lies nearest the mean over all corners
+(``-reference_pin``).
+In the SDC of the hand-off views these are ``decode_data[102]$_DFF_P_/CLK``
+for ``clk`` and ``ring_out_data[1]$_DFF_P_/CLK`` for ``ring_clk`` (run r10).
+At the chip level, therefore, an input must reach its pin no later than its
+outside budget after the clock edge reaches the block's registers, which is
+the edge at the clock pin plus the mean arrival in the clock table above.
+For an output, the chip's path from the pin to its register may take the
+outside budget, counted back from the next such edge. ``rst_n`` is bounded inside the block to one ``clk`` period and needs
+no budget. The ports are timed with a ``BUFx4_ASAP7_75t_R`` driving every
+input and a load of 5 fF on every output.
+
+The specification holds every port register within 50 ps of the mean
+arrival at every corner. Run r10 misses this, so the budgets are not yet
+exact at the edges of the block:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+     - Run
+   * - port registers farthest from the mean (limit 50 ps)
+     - 66.1 ps at SS (6 of 2,521 registers over), 63.3 ps at TT (126),
+       69.2 ps at FF (430)
+     - r10
+   * - worst output setup slack at SS
+     - +58.9 ps (``tx_out[524]``)
+     - r10
+   * - worst output hold slack at FF
+     - -16.9 ps, 286 ``tx_out`` ports under 0
+     - r10
+
+Transmit bus
+------------
+
+``tx_out`` shows ``tx_in`` exactly two ``clk`` cycles later, and each
+instance that the bus passes through adds those two cycles. The stages have
+no reset and take data in every cycle, so ``tx_out`` is unknown for the
+first two cycles after ``clk`` starts. Each first-stage bit is an
+``SDFHx4`` scan flip-flop, because its wire to the second stage crosses the
+payload macros, where no repeater can stand. In run r10
+neither those flip-flops' outputs nor the second stage's data inputs were
+over the slew or capacitance limits.
+
+Register ring
+-------------
+
+Each instance is one node of the chip's daisy-chained register ring. Connect
+``ring_out_valid`` and ``ring_out_data`` of one node to ``ring_in_valid`` and
+``ring_in_data`` of the next. A node passes a word on one ``ring_clk`` cycle
+after it arrives, and a request is addressed by its hop count, which counts
+the nodes that it passes before the target. Every instance answers with the same ``ID``
+(0x00514650), so software tells the four instances apart only by their
+position on the ring. The word format, the registers and the counters are in
+the interface document, section Register ring.
+
+The Liberty views of run r10 give, at SS, a clock-to-output of 176.6 to
+201.5 ps on ``ring_out_data`` at 5.76 fF, and setup times of up to 353.6 ps
+on ``ring_in_data``, both counted from the ``ring_clk`` pin. Two instances
+connected directly therefore leave most of the 5.0 ns period to the wire and
+to the skew between their ``ring_clk`` pins.
+
+Scan
+----
+
+Each instance has 70 scan chains, which never mix the two clocks and end
+near their ``scan_out`` pins on the west edge. Hold ``scan_en`` at 0 in
+functional mode. For shift, set ``scan_en``, ``rst_n`` and ``ring_rst_n`` to
+1 and run both clocks at 100 MHz. A chain's output is its input delayed by
+the chain's length, and inverted where that length is odd, because ASAP7's
+scan flip-flop stores the inverse of its scan input.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chain
+     - Ports
+     - Clock
+     - Flip-flops (run r10)
+   * - 0
+     - ``scan_in[0]``, ``scan_out[0]``
+     - ``ring_clk``
+     - 79
+   * - 1 to 69
+     - ``scan_in[69:1]``, ``scan_out[69:1]``
+     - ``clk``
+     - 358 (11 chains) or 359 (58 chains)
+
+The specification allows at most 400 flip-flops a chain. The chain lengths
+follow the placement, so read them again from each run. Four instances have
+280 chains in all. In run r10 the ``scan-shift`` check flushed every chain
+of the final netlist (25,981 bits, pass).
+
+Run r10 leaves three points open for a tester. The scan output buffer
+``scan_output_18`` has the worst input slew of the block (626 ps at SS
+against 320 ps). ``scan_out[0]``, driven by the ``ring_clk`` chain, misses
+output hold in shift mode by 368.7 ps at SS and 255.2 ps at FF. In shift
+mode the data paths from ``ring_clk`` to ``clk`` registers miss hold by up
+to 520.7 ps at SS. No chain crosses the two domains, but the constraints do
+not yet say so.
+
+Hand-off views
+--------------
+
+``make views`` writes the views from the final database into
+``build/RUN/views``, and ``make gds`` writes the GDS. Each Liberty view is
+written in a session with one corner only, and with the ports' driving cell
+taken off.
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - File
+     - Contents
+   * - GDS
+     - ``build/RUN/final/final.gds``
+     - the layout with the kit's cell layouts merged, the SRAMs as empty
+       cells
+   * - LEF
+     - ``views/fetlar_qfp.lef``
+     - abstract with pins and obstructions
+   * - Liberty
+     - ``views/fetlar_qfp_SS.lib``, ``_TT.lib``, ``_FF.lib``
+     - timing model per corner, from the extracted SPEF
+   * - netlist
+     - ``views/fetlar_qfp.v``
+     - the final netlist with fill and tap cells
+   * - SPEF
+     - ``views/fetlar_qfp.spef``
+     - OpenRCX extraction with the kit's rules, one set for every corner
+   * - SDC
+     - ``views/fetlar_qfp.sdc``
+     - the functional constraints as read, with the mean-arrival reference
+       pins
+
+The views' netlist holds the fill cells (202,101 in run r10), which have no
+simulation model, so simulate ``build/RUN/final/final.v``, which leaves them
+out. The SRAMs are the kit's abstracts and have no layout of their own, so
+the GDS holds them as empty cells. Run r10 wrote every view, and no record
+shows any of them loaded into a chip level.
+
+Run r10's GDS is not clean. Its detailed route was bounded to two passes and
+left 20,742 violations, and the GDS holds 966 shorts, ``VDD`` to ``VSS``
+among them. Its timing misses setup by 270.5 ps at SS and hold by 81.6 ps at
+FF. A chip level that uses the block through the sign-off command's level
+check needs this block's own run to say SIGNOFF PASS on the same GDS, and run
+r10 said SIGNOFF FAIL.
