@@ -43,9 +43,10 @@ of the die.
 Pins
 ----
 
-Every signal pin lies on the die edge, in bit order. West and east pins run
-from south to north, and south and north pins from west to east. The
-transmit bus alternates between M5 and M7 from bit to bit, starting on M5.
+Every signal pin lies on the die edge, in bit order within its group. On the
+west and east edges the order runs from south to north, and on the south and
+north edges from west to east. The transmit bus alternates between M5 and M7
+from bit to bit, starting on M5.
 
 .. list-table:: Pin placement of run r10 (positions along the edge in um)
    :header-rows: 1
@@ -100,11 +101,12 @@ transmit bus alternates between M5 and M7 from bit to bit, starting on M5.
      - 204.43
 
 In all there are 534 pins on the west edge, 940 on the east edge and 576
-each on the south and north edges. The queue groups on the east edge stand
-level with their macros: ``q_dd`` ends at 10.19 um, ``q_dp`` at 72.27 um,
-``q_sd`` at 103.50 um, ``q_sp`` at 165.52 um and ``q_ctl`` at 196.75 um.
-The transmit bus spans the width of the payload macros, so the bus stays
-straight when the instances are stacked in a column. The DEF of the final
+each on the south and north edges. The queue groups follow the order of
+their macros from south to north. ``q_dd`` ends at 10.19 um, ``q_dp`` at
+72.27 um, ``q_sd`` at 103.50 um, ``q_sp`` at 165.52 um and ``q_ctl`` at
+196.75 um. The transmit bus spans the width of the payload macros, and each
+``tx_out`` bit has the x position and the layer of its ``tx_in`` bit, so
+instances stacked in a column at one x line up bit for bit. The DEF of the final
 database holds the same 2,628 pins as the LEF, supplies included.
 
 Routing over the block
@@ -156,7 +158,8 @@ counted apart from them.
      - Value
      - Run
    * - power on the workload, typical corner
-     - 146.6 mW (estimate, because the SRAM models give typical values only)
+     - 146.6 mW, an estimate, because the SRAMs' power is taken from their
+       Liberty views and the specification's figure for each macro
      - r10
    * - supply current at 0.70 V, derived from that power
      - about 209 mA
@@ -234,11 +237,10 @@ Resets
 ------
 
 ``rst_n`` resets the ``clk`` domain. It is asynchronous and active low, and
-enters a two-flop synchronizer only, so it needs no timing relation to
-``clk`` at the chip level.
-``ring_rst_n`` resets the ring domain. It is active low and must be
-synchronous to ``ring_clk``, as the ring master drives it. A reset of one
-domain alone leaves the other domain running. The interface document,
+enters a two-flop synchronizer only, so it needs no timing relation to ``clk``
+at the chip level. ``ring_rst_n`` resets the ring domain. It is active low and
+must be synchronous to ``ring_clk``, as the ring master drives it. A reset of
+one domain alone leaves the other domain running. The interface document,
 section Resets, gives the full behaviour. What a chip must respect is this:
 
 .. list-table::
@@ -307,16 +309,17 @@ block keeps the rest.
 The budgets count from the mean clock arrival at the block's registers, not
 from the clock pin. The block's SDC takes that reference from the register
 whose clock arrival lies nearest the mean over all corners
-(``-reference_pin``).
-In the SDC of the hand-off views these are ``decode_data[102]$_DFF_P_/CLK``
-for ``clk`` and ``ring_out_data[1]$_DFF_P_/CLK`` for ``ring_clk`` (run r10).
+(``-reference_pin``). In the SDC of the hand-off views these are
+``decode_data[102]$_DFF_P_/CLK`` for ``clk`` and
+``ring_out_data[1]$_DFF_P_/CLK`` for ``ring_clk`` (run r10).
 At the chip level, therefore, an input must reach its pin no later than its
 outside budget after the clock edge reaches the block's registers, which is
 the edge at the clock pin plus the mean arrival in the clock table above.
 For an output, the chip's path from the pin to its register may take the
-outside budget, counted back from the next such edge. ``rst_n`` is bounded inside the block to one ``clk`` period and needs
-no budget. The ports are timed with a ``BUFx4_ASAP7_75t_R`` driving every
-input and a load of 5 fF on every output.
+outside budget, counted back from the next such edge. ``rst_n`` is bounded
+inside the block to one ``clk`` period and needs no budget. The ports are
+timed with a ``BUFx4_ASAP7_75t_R`` driving every input and a load of 5 fF on
+every output.
 
 The specification holds every port register within 50 ps of the mean
 arrival at every corner. Run r10 misses this, so the budgets are not yet
@@ -347,9 +350,9 @@ instance that the bus passes through adds those two cycles. The stages have
 no reset and take data in every cycle, so ``tx_out`` is unknown for the
 first two cycles after ``clk`` starts. Each first-stage bit is an
 ``SDFHx4`` scan flip-flop, because its wire to the second stage crosses the
-payload macros, where no repeater can stand. In run r10
-neither those flip-flops' outputs nor the second stage's data inputs were
-over the slew or capacitance limits.
+payload macros, where no repeater can stand. In run r10 neither those
+flip-flops' outputs nor the second stage's data inputs were over the slew or
+capacitance limits.
 
 Register ring
 -------------
@@ -358,10 +361,10 @@ Each instance is one node of the chip's daisy-chained register ring. Connect
 ``ring_out_valid`` and ``ring_out_data`` of one node to ``ring_in_valid`` and
 ``ring_in_data`` of the next. A node passes a word on one ``ring_clk`` cycle
 after it arrives, and a request is addressed by its hop count, which counts
-the nodes that it passes before the target. Every instance answers with the same ``ID``
-(0x00514650), so software tells the four instances apart only by their
-position on the ring. The word format, the registers and the counters are in
-the interface document, section Register ring.
+the nodes that it passes before the target. Every instance answers with the
+same ``ID`` (0x00514650), so software tells the four instances apart only by
+their position on the ring. The word format, the registers and the counters
+are in the interface document, section Register ring.
 
 The Liberty views of run r10 give, at SS, a clock-to-output of 176.6 to
 201.5 ps on ``ring_out_data`` at 5.76 fF, and setup times of up to 353.6 ps
@@ -424,8 +427,7 @@ taken off.
      - Contents
    * - GDS
      - ``build/RUN/final/final.gds``
-     - the layout with the kit's cell layouts merged, the SRAMs as empty
-       cells
+     - the layout with the kit's cell layouts merged
    * - LEF
      - ``views/fetlar_qfp.lef``
      - abstract with pins and obstructions
@@ -441,7 +443,7 @@ taken off.
    * - SDC
      - ``views/fetlar_qfp.sdc``
      - the functional constraints as read, with the mean-arrival reference
-       pins
+       pins (there is no view of the shift constraints)
 
 The views' netlist holds the fill cells (202,101 in run r10), which have no
 simulation model, so simulate ``build/RUN/final/final.v``, which leaves them
