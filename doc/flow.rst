@@ -38,8 +38,10 @@ the generated ``tech.tcl`` for its file lists, cell lists and layer choices.
    * - unit RC per layer and via (``rc.tcl``)
      - the ``set_layer_rc`` and ``set_wire_rc`` lines of ``setRC.tcl``
 
-The corners are SS at 0.63 V and 100 C, TT at 0.70 V and 0 C, and FF at
-0.77 V and 25 C. The set-up only removes cells or tightens rules, so the
+The corners are the kit's SS at 0.63 V and 100 C, TT at 0.70 V and 25 C,
+and FF at 0.77 V and 0 C, as their Liberty files state. The set-up's own
+corner table (``tech(corner,*)``) gives TT and FF each other's temperature,
+and no stage reads it. The set-up only removes cells or tightens rules, so the
 kit's decks and extraction rules apply as shipped.
 
 .. list-table:: What the set-up removes or tightens

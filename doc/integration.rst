@@ -403,13 +403,15 @@ follow the placement, so read them again from each run. Four instances have
 280 chains in all. In run r10 the ``scan-shift`` check flushed every chain
 of the final netlist (25,981 bits, pass).
 
-Run r10 leaves three points open for a tester. The scan output buffer
+Run r10 leaves four points open for a tester. The scan output buffer
 ``scan_output_18`` has the worst input slew of the block (626 ps at SS
 against 320 ps). ``scan_out[0]``, driven by the ``ring_clk`` chain, misses
 output hold in shift mode by 368.7 ps at SS and 255.2 ps at FF. In shift
 mode the data paths from ``ring_clk`` to ``clk`` registers miss hold by up
 to 520.7 ps at SS. No chain crosses the two domains, but the constraints do
-not yet say so.
+not yet say so. In functional mode ``scan_in[0]`` is timed against ``clk``
+with the 380 ps budget but feeds the ``ring_clk`` chain, and that path
+misses its one-period bound by 49.3 ps.
 
 Hand-off views
 --------------
