@@ -30,7 +30,7 @@ endef
 
 SHELL := /bin/bash
 
-.PHONY: all tech synth floorplan scan pdn place-global place cts-tree stitch cts route-global route-detail final gds \
+.PHONY: all tech synth floorplan scan pdn place-global place cts-tree stitch cts route-global route-detail route-eco final gds \
         views picture signoff signoff-run signoff-checks ci ci-flow check-flow check-floorplan check-floorplan-bad early ci-function clean FORCE
 
 all: place
@@ -149,10 +149,21 @@ $(STAMPS)/route-detail: $(BUILD)/route/global.odb FORCE
 $(BUILD)/route/detail.odb: $(STAMPS)/route-detail
 	$(call openroad_stage,route,flow/route_detail.tcl,detail)
 
+# Repair on the routed design
+# Slew, capacitance, setup and hold are repaired on extracted wires, and only the nets of new or
+# resized cells are routed again.
+route-eco: $(BUILD)/route/eco.odb
+
+$(STAMPS)/route-eco: $(BUILD)/route/detail.odb FORCE
+	@flow/stamp.sh $@ $(COMMON) $< flow/route_eco.tcl constraints/func.sdc
+
+$(BUILD)/route/eco.odb: $(STAMPS)/route-eco
+	$(call openroad_stage,route,flow/route_eco.tcl,eco)
+
 # Fill, final database and GDS
 final: $(BUILD)/final/final.odb
 
-$(STAMPS)/final: $(BUILD)/route/detail.odb FORCE
+$(STAMPS)/final: $(BUILD)/route/eco.odb FORCE
 	@flow/stamp.sh $@ $(COMMON) $< flow/finish.tcl
 
 $(BUILD)/final/final.odb: $(STAMPS)/final

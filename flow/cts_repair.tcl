@@ -26,24 +26,14 @@ report_stage cts_stitched
 report_clock_skew -digits 1 >> $reports/cts.skew.rpt
 
 # Repair setup, then hold
-# Each pass here retimes the propagated tree, and on the frozen RTL's tree (run r08) the first
-# pass had not ended after 20 minutes at WNS -130 ps, where clock-gating checks lead: a gate
-# is clocked some 300 ps ahead of the registers that make its enable. So a design that misses by
-# more than 100 ps goes on without setup repair; its misses are for an ECO on the routed design.
-set passes 60
-set limit 100
+# Both run to the end: a stage that leaves misses says so in its log and report, and one whose
+# hold repair runs out of buffers fails, since the misses then belong to the tree.
 allow_vt $place(repair_vt)
-set worst [sta::time_sta_ui [sta::worst_slack_cmd max]]
-if {$worst > -$limit} {
-    repair_timing -setup -setup_margin $cts(setup_margin) -max_passes $passes \
-        -repair_tns $place(repair_tns) -skip_buffer_removal
-} else {
-    puts [format "cts: setup repair skipped at WNS %.1f ps" $worst]
-}
+repair_timing -setup -setup_margin $cts(setup_margin) -max_passes $cts(repair_passes) \
+    -repair_tns $place(repair_tns) -skip_buffer_removal -verbose
+puts [format "cts: setup repair left WNS %.1f ps on %d endpoints" \
+          [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::endpoint_violation_count max]]
 
-# Repair hold within the buffer budget
-# A tree whose branches spread too far leaves more hold misses than the budget covers, and the
-# repair then stops with an error. The stage goes on with what is left, which the report shows.
 # The shift mode's scan paths are timed in functional mode too, since the flip-flops' scan
 # input checks hold whatever the scan enable, so one repair covers both modes.
 # The margin here is 5 ps, below the stage's own 15 ps. On the frozen RTL's stitched tree (run
@@ -53,9 +43,13 @@ if {$worst > -$limit} {
 # slower, so the wider margin bought buffers that routing does not need. The 5 ps left covers
 # the routed clock wires, which the placement estimate does not see.
 set hold_margin 5
-if {[catch {repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $cts(hold_buffer_percent)} message]} {
-    puts "cts: hold repair stopped: $message"
+puts "cts: [sta::endpoint_violation_count min] endpoints short of hold before repair"
+if {[catch {repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $cts(hold_buffer_percent) -verbose} message]} {
+    write_db $run_dir/cts/cts-failed.odb
+    error "hold repair stopped with [sta::endpoint_violation_count min] endpoints short: $message"
 }
+puts [format "cts: hold repair left WNS %.1f ps on %d endpoints" \
+          [sta::time_sta_ui [sta::worst_slack_cmd min]] [sta::endpoint_violation_count min]]
 detailed_placement
 check_placement
 

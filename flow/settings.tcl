@@ -49,7 +49,7 @@ set cts(cluster_diameter) 50
 set cts(trunk_layers) {M6 M7}
 set cts(setup_margin) 40
 set cts(hold_margin) 15
-set cts(hold_buffer_percent) 10
+set cts(hold_buffer_percent) 20
 
 # Gated branches are delayed by RVT buffers of about this many ps each until their registers'
 # mean arrival lies within the tolerance of the ungated registers'.
@@ -58,9 +58,20 @@ set cts(delay_stage) 25
 set cts(balance_tolerance) 20
 set cts(balance_rounds) 4
 
+# Repair after the tree
+set cts(repair_passes) 100
+
 # Routing
 # M2 and M3 carry the cells' pin access, so global routing leaves more of them free.
 set route(adjustment) {M2 0.5 M3 0.4 M4 0.2 M5 0.2 M6 0.2 M7 0.2}
 set route(setup_margin) 20
+set route(repair_passes) 100
+set route(hold_buffer_percent) 4
 set route(congestion_iterations) 100
 set route(drc_iterations) 64
+
+# Repair on the routed design
+set eco(slew_margin) 10
+set eco(cap_margin) 10
+set eco(repair_passes) 50
+set eco(hold_buffer_percent) 2
