@@ -45,12 +45,24 @@ set_output_delay {*}$clk_outside -max 380 [get_ports in_ready]
 set_output_delay {*}$clk_outside -min 0 [get_ports in_ready]
 
 # Scan ports, west
-# They keep their budget in this mode too, with scan_en held by the case analysis above.
-set scan_inputs [get_ports {scan_en scan_in[*]}]
-set_input_delay {*}$clk_outside -max 380 $scan_inputs
-set_input_delay {*}$clk_outside -min 0 $scan_inputs
-set_output_delay {*}$clk_outside -max 380 [get_ports {scan_out[*]}]
-set_output_delay {*}$clk_outside -min 0 [get_ports {scan_out[*]}]
+# They keep their budget in this mode too, with scan_en held by the case analysis above. Chain 0
+# is the ring_clk chain, so its two ports are timed against ring_clk.
+set clk_scan_names {}
+for {set index 1} {$index < [llength [get_ports {scan_in[*]}]]} {incr index} {
+    lappend clk_scan_names "scan_in\[$index\]"
+}
+set clk_scan_inputs [get_ports [concat scan_en $clk_scan_names]]
+set clk_scan_outputs [get_ports [string map {scan_in scan_out} $clk_scan_names]]
+set ring_scan_inputs [get_ports {scan_in[0]}]
+set ring_scan_outputs [get_ports {scan_out[0]}]
+set_input_delay {*}$clk_outside -max 380 $clk_scan_inputs
+set_input_delay {*}$clk_outside -min 0 $clk_scan_inputs
+set_output_delay {*}$clk_outside -max 380 $clk_scan_outputs
+set_output_delay {*}$clk_outside -min 0 $clk_scan_outputs
+set_input_delay {*}$ring_outside -max 380 $ring_scan_inputs
+set_input_delay {*}$ring_outside -min 0 $ring_scan_inputs
+set_output_delay {*}$ring_outside -max 380 $ring_scan_outputs
+set_output_delay {*}$ring_outside -min 0 $ring_scan_outputs
 
 # Queue ports, east
 set queue_inputs [get_ports {q_*_ready}]

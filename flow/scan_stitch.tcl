@@ -236,8 +236,15 @@ set chain_list [lmap entry $chain_list {
 }]
 
 # Give the chains their ports
-# Ports run south to north on the west edge, and wedges are taken in the same order.
+# Ports run south to north on the west edge, and wedges are taken in the same order. The ring_clk
+# chain always takes port 0, the southernmost, beside the ring node, because the constraints time
+# that chain's ports against ring_clk.
 set chain_list [lsort -real -index 0 $chain_list]
+set chain_list [concat [lsearch -all -inline -exact -index 1 $chain_list ring_clk] \
+                       [lsearch -all -inline -not -exact -index 1 $chain_list ring_clk]]
+if {[lindex $chain_list 0 1] ne "ring_clk" || [llength [lsearch -all -exact -index 1 $chain_list ring_clk]] != 1} {
+    error "the ring_clk flops must form exactly one chain, on port 0"
+}
 set buffer_master [$db findMaster BUFx2_ASAP7_75t_L]
 
 proc driver_of {net} {

@@ -80,9 +80,3 @@ scheme = "qualified"
 from = ["snapshot_value"]
 to = ["ring_out_data"]
 reason = "snapshot held in the clk domain while snapshot_acknowledge is up; the ring domain reads it on its synchronized acknowledge"
-
-[[crossing]]
-scheme = "other"
-from = ["ring_out_data"]
-to = ["scan_out"]
-reason = "the ring_clk scan chain's last flip-flop drives its scan output, which carries data only in scan shift"
