@@ -85,6 +85,10 @@ module qfp_boundary_resolver #(
   // Positions per clock gate
   localparam int GATE_POSITIONS = 2;
 
+  // Skid select copies per position
+  localparam int SELECT_COPIES = 3;
+  localparam int SELECT_BITS   = 20;
+
   // Chain field bits: [4:0] next start, [5] leaves the beat, [6] skips the next beat
 
   // Chain stage
@@ -113,7 +117,7 @@ module qfp_boundary_resolver #(
   for (genvar g = 0; g < 32 / GATE_POSITIONS; g++) begin : gen_group
     logic skid_clock;
     logic work_clock;
-    (* keep *) logic skid_select;
+    (* keep *) logic [GATE_POSITIONS*SELECT_COPIES-1:0] skid_select;
 
     // Load the skid in every cycle in which it is not read. Only the cycle
     // that finds the hold needs the load, and use_skid is early where the
@@ -132,12 +136,17 @@ module qfp_boundary_resolver #(
       .gated_clk  (work_clock)
     );
 
-    // Keep a copy of use_skid in every group to split the select fanout
-    always_ff @(posedge clk) begin
-      if (rst_logic) begin
-        skid_select <= 1'b0;
-      end else begin
-        skid_select <= hold;
+    // Keep six copies of use_skid in every group, one for each third of a
+    // position's record. A single copy drives over 200 loads, which repair
+    // buffers as a chain. Each copy is written in a process of its own,
+    // because synthesis folds equal bits of one register into one flip-flop.
+    for (genvar c = 0; c < GATE_POSITIONS * SELECT_COPIES; c++) begin : gen_select
+      always_ff @(posedge clk) begin
+        if (rst_logic) begin
+          skid_select[c] <= 1'b0;
+        end else begin
+          skid_select[c] <= hold;
+        end
       end
     end
 
@@ -149,7 +158,17 @@ module qfp_boundary_resolver #(
         skid_bits <= decode_record[GATE_POSITIONS*g + j];
       end
 
-      assign chain_input[GATE_POSITIONS*g + j] = skid_select ? skid_bits : decode_record[GATE_POSITIONS*g + j];
+      // Select the skid or the decoder bit by bit
+      localparam int POSITION = GATE_POSITIONS*g + j;
+      logic [RECORD_BITS-1:0] chosen_bits;
+
+      always_comb begin
+        for (int b = 0; b < RECORD_BITS; b++) begin
+          chosen_bits[b] = skid_select[SELECT_COPIES*j + b / SELECT_BITS] ? skid_bits[b] : decode_record[POSITION][b];
+        end
+      end
+
+      assign chain_input[POSITION] = chosen_bits;
 
       always_ff @(posedge work_clock) begin
         work_bits <= fresh_entry[GATE_POSITIONS*g + j];

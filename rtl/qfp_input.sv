@@ -39,6 +39,13 @@ module qfp_input (
 
   localparam int WIDTH = 256 + 1 + 14 + 2 + 16 + 1 + 5;
 
+  // Load enable copies
+  localparam int DATA_BITS       = 256;
+  localparam int DATA_COPY_BITS  = 16;
+  localparam int FIELD_COPY_BITS = 20;
+  localparam int DATA_COPIES     = DATA_BITS / DATA_COPY_BITS;
+  localparam int LOAD_COPIES     = DATA_COPIES + 2;
+
   // Input register
 
   // in_ready follows the pipeline's own advance for the next cycle, so a
@@ -48,7 +55,8 @@ module qfp_input (
   logic [WIDTH-1:0] hold_word;
   logic [WIDTH-1:0] port_word;
   logic             take;
-  logic             load_word;
+
+  (* keep *) logic [LOAD_COPIES-1:0] load_word;
 
   assign port_word = {config_enable, config_role, in_tag, in_space, in_len, in_sop, in_data};
   assign take      = in_valid & in_ready;
@@ -65,18 +73,38 @@ module qfp_input (
     end
   end
 
-  // Load on a copy of in_ready, so that neither in_valid nor the in_ready pin
+  // Load on copies of in_ready, so that neither in_valid nor the in_ready pin
   // sees the wide select. in_ready implies advance, and hold_valid marks an
-  // empty load. The copy has no reset (rst_ports covers rst_logic), which also
-  // keeps synthesis from merging it with in_ready. A gated clock here would race
-  // the pins in simulation.
-  always_ff @(posedge clk) begin
-    load_word <= ~rst_ports & config_loaded & advance_next;
+  // empty load. The copies have no reset (rst_ports covers rst_logic), which
+  // also keeps synthesis from merging them with in_ready. A gated clock here
+  // would race the pins in simulation. Each copy is written in a process of
+  // its own, because synthesis folds equal bits of one register into a
+  // single flip-flop despite the keep attribute.
+  for (genvar c = 0; c < LOAD_COPIES; c++) begin : gen_load
+    always_ff @(posedge clk) begin
+      load_word[c] <= ~rst_ports & config_loaded & advance_next;
+    end
+  end
+
+  // Give each copy a slice of the word, because one enable for all 295 bits
+  // is buffered as a long chain. The pins are ordered by byte along the west
+  // edge, so a copy for every two bytes keeps its loads together.
+  logic [WIDTH-1:0] load_bits;
+
+  always_comb begin
+    for (int b = 0; b < DATA_BITS; b++) begin
+      load_bits[b] = load_word[b / DATA_COPY_BITS];
+    end
+    for (int b = DATA_BITS; b < WIDTH; b++) begin
+      load_bits[b] = load_word[DATA_COPIES + (b - DATA_BITS) / FIELD_COPY_BITS];
+    end
   end
 
   always_ff @(posedge clk) begin
-    if (load_word) begin
-      hold_word <= port_word;
+    for (int b = 0; b < WIDTH; b++) begin
+      if (load_bits[b]) begin
+        hold_word[b] <= port_word[b];
+      end
     end
   end
 
