@@ -107,7 +107,9 @@ module qfp_boundary_resolver #(
 
   // The skid takes the records that arrive while a beat is held, and the
   // working register is the only set that the loop reads. The late hold
-  // reaches only the clock gates of the two.
+  // reaches only the clock gates of the two. use_skid carries the keep
+  // attribute too, or synthesis folds one of the select copies into it.
+  (* keep *)
   logic                         use_skid;
   logic                         hold;
   logic [31:0][RECORD_BITS-1:0] chain_input;
