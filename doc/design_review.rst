@@ -4,7 +4,9 @@ Design review
 The plan was reviewed before design work by readers who had no part in it and
 who got only the requirements and the plan. They worked concrete cases through
 it and reported faults that they could show. A second reading of the plan gave
-six more cases (rows 11 to 16). Each row gives the failing case, its severity,
+six more cases (rows 11 to 16). A later change of the RTL or of the clock
+structure gets the same reading of the plan and the change alone before it
+lands (rows 17 on). Each row gives the failing case, its severity,
 what was changed, and the run that covers it. Runs are the testbench's
 ``+test=`` names, and layout runs are recorded in runs/.
 
@@ -136,3 +138,21 @@ what was changed, and the run that covers it. Runs are the testbench's
        sized frame goes alone to the datagram queues as a long frame, and
        parsing goes on after it.
      - ``exceptions``, ``workload``
+   * - 17
+     - The register copies of ``load_word`` and ``skid_select`` (commit
+       107a90a) index the select copy of record bit b as 3j + b / 20. A
+       record wider than 60 bits would address a seventh copy that does not
+       exist. The reading found no fault in the copies' next state, reset,
+       held beats, shift or gated cycles, and a side-by-side simulation of
+       the old and new modules over 13,000 random cycles matched.
+     - low
+     - None. The record is 58 bits wide, fixed by the decoder's fields.
+     - ``bench`` and ``mutants`` at commit 107a90a
+   * - 18
+     - The same change makes the late ``hold`` reach about 119 data inputs
+       instead of about 38: 96 select copies, 18 load copies and
+       ``use_skid``. In run r10 the select registers' inputs already had
+       -19.2 to +48.8 ps at SS, and the work gates' enables -111.7 ps.
+     - medium
+     - None before a run shows the slack at these endpoints.
+     - the first placed and routed run of commit 107a90a (run r11)
