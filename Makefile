@@ -42,7 +42,7 @@ include flow/checks.mk
 tech: $(BUILD)/tech/tech.tcl
 
 $(STAMPS)/tech: FORCE
-	@flow/stamp.sh $@ flow/tech.tcl $(KIT_FILES)
+	@flow/stamp.sh $@ flow/tech.tcl flow/rc_calibrate.tcl $(KIT_FILES) $(KIT)/rcx_patterns.rules
 
 $(BUILD)/tech/tech.tcl: $(STAMPS)/tech
 	@echo "== tech"

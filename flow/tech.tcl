@@ -135,20 +135,50 @@ set channel [open $out/tracks.tcl w]
 puts $channel [join $tracks \n]
 close $channel
 
-# Write unit RC per layer
-# M8 and M9 get the extraction rules' resistance because the kit gives them none, and the
-# power grid analysis stops without it (PSM-0021). Their capacitance is M7's, since they carry no signal.
-set channel [open [need $kit/setRC.tcl]]
-set rc [regexp -all -inline -line {^set_(?:layer|wire)_rc\s.*$} [read $channel]]
+# Derive unit RC per layer from the kit's extraction rules
+# The kit's setRC.tcl is a fit to other designs, so only its via resistances are kept. Every
+# layer's resistance and capacitance come from a calibration layout extracted with the rules.
+set env(CALIBRATION_KIT) $kit
+set env(CALIBRATION_DIR) $out
+need $kit/rcx_patterns.rules
+if {[catch {exec openroad -no_init -exit [file dirname [info script]]/rc_calibrate.tcl > $out/rc_calibrate.log 2>@1} message]} {
+    error "unit RC calibration failed, see $out/rc_calibrate.log: $message"
+}
+set channel [open $out/rc_calibrate.log]
+foreach line [split [read $channel] \n] {
+    if {[string match {rc-calibrate: *} $line]} { puts "tech: [string range $line 14 end]" }
+}
 close $channel
-set rc [lsearch -all -inline -not $rc {set_wire_rc -clock *}]
-lappend rc "set_layer_rc -layer M8 -resistance 8.4E-03 -capacitance 1.47030E-01"
-lappend rc "set_layer_rc -layer M9 -resistance 8.9E-03 -capacitance 1.47030E-01"
-# Clock nets are routed on M5 and above, so estimate them with M5 rather than the kit's 51 ohm/um average
+set channel [open $out/rc_layers.tcl]
+set rc [split [string trim [read $channel]] \n]
+close $channel
+
+# Average the signal layers for unrouted nets
+set layer_r {}
+set layer_c {}
+foreach line $rc {
+    if {[regexp {^set_layer_rc -layer (M[2-7]) -resistance (\S+) -capacitance (\S+)$} $line -> name r c]} {
+        lappend layer_r $r
+        lappend layer_c $c
+    }
+}
+if {[llength $layer_r] != 6} { error "calibration gave [llength $layer_r] of the six signal layers" }
+lappend rc [format "set_wire_rc -signal -resistance %.5E -capacitance %.5E" \
+                [expr {[tcl::mathop::+ {*}$layer_r] / 6}] [expr {[tcl::mathop::+ {*}$layer_c] / 6}]]
+
+# Keep the kit's via resistances
+set channel [open [need $kit/setRC.tcl]]
+set vias [regexp -all -inline -line {^set_layer_rc\s+-via\s.*$} [read $channel]]
+close $channel
+if {![llength $vias]} { error "no via resistance in $kit/setRC.tcl" }
+lappend rc {*}$vias
+
+# Clock nets are routed on M5 and above, so estimate them with M5 rather than an average
 lappend rc "set_wire_rc -clock -layer M5"
 set channel [open $out/rc.tcl w]
 puts $channel [join $rc \n]
 close $channel
+puts "tech: wrote $out/rc.tcl"
 
 # Write the variables that every stage reads
 set channel [open $out/tech.tcl w]
