@@ -70,12 +70,16 @@ extract_parasitics -ext_model_file $tech(kit)/rcx_patterns.rules
 write_spef $out/extracted.spef
 puts "rc-correlation: wrote $out/extracted.spef"
 
-# Read the total capacitance of each net from a SPEF file, in fF
-proc spef_caps {path} {
+# Read the total and coupling capacitance of each net from a SPEF file, in fF
+proc spef_caps {path {coupling_var ""}} {
+    if {$coupling_var ne ""} { upvar 1 $coupling_var coupling }
+    set coupling [dict create]
     set channel [open $path]
     set scale ""
     set names [dict create]
     set caps [dict create]
+    set net ""
+    set section ""
     while {[gets $channel line] >= 0} {
         if {[string match {\*C_UNIT *} $line]} {
             lassign $line keyword value unit
@@ -86,16 +90,24 @@ proc spef_caps {path} {
             if {[llength $line] != 3} { error "$path: unread line: $line" }
             lassign $line keyword name cap
             if {[dict exists $names $name]} { set name [dict get $names $name] }
-            dict set caps [string map {\\ {}} $name] $cap
+            set net [string map {\\ {}} $name]
+            dict set caps $net $cap
+            dict set coupling $net 0.0
+            set section ""
+        } elseif {[string match {\*CAP*} $line] || [string match {\*RES*} $line] || [string match {\*END*} $line]} {
+            set section [string range $line 1 3]
+        } elseif {$section eq "CAP" && [llength $line] == 4} {
+            dict set coupling $net [expr {[dict get $coupling $net] + [lindex $line 3]}]
         }
     }
     close $channel
     if {$scale eq ""} { error "$path has no *C_UNIT" }
     if {![dict size $caps]} { error "$path has no *D_NET" }
+    set coupling [dict map {name cap} $coupling { expr {$cap * $scale} }]
     return [dict map {name cap} $caps { expr {$cap * $scale} }]
 }
 set estimated [spef_caps $out/global_route.spef]
-set extracted [spef_caps $out/extracted.spef]
+set extracted [spef_caps $out/extracted.spef coupling]
 
 # Compare net by net
 set within 0
@@ -103,6 +115,9 @@ set compared 0
 set missing 0
 set sum_estimated 0.0
 set sum_extracted 0.0
+set sum_coupling 0.0
+set over 0
+set under 0
 set rows {}
 foreach name $nets {
     set key [string map {\\ {}} $name]
@@ -118,9 +133,16 @@ foreach name $nets {
     }
     set error [expr {($global - $real) / $real}]
     incr compared
-    if {abs($error) <= $net_limit} { incr within }
+    if {abs($error) <= $net_limit} {
+        incr within
+    } elseif {$error > 0} {
+        incr over
+    } else {
+        incr under
+    }
     set sum_estimated [expr {$sum_estimated + $global}]
     set sum_extracted [expr {$sum_extracted + $real}]
+    set sum_coupling [expr {$sum_coupling + [dict get $coupling $key]}]
     lappend rows [list $name $global $real $error]
 }
 if {$missing} { puts "rc-correlation: $missing nets are missing from a SPEF file or have no capacitance" }
@@ -135,6 +157,39 @@ foreach row [lsort -real -decreasing -index 3 [lsort -real -index 3 $rows]] {
 close $channel
 set worst [lindex [lsort -real -index 3 [lmap row $rows { lreplace $row 3 3 [expr {abs([lindex $row 3])}] }]] end]
 puts [format "rc-correlation: worst net %s, %.2f fF against %.2f fF extracted" {*}[lrange $worst 0 2]]
+puts "rc-correlation: $over nets more than 10% over extraction, $under more than 10% under"
+puts [format "rc-correlation: coupling is %.1f%% of the extracted capacitance" [expr {100 * $sum_coupling / $sum_extracted}]]
+
+# Compare the two routes layer by layer
+# Lengths are summed over the compared nets, and cut layers give via counts.
+set tech_layers [[ord::get_db_tech] getLayers]
+set global_lengths [lrepeat [llength $tech_layers] 0]
+set detailed_lengths [lrepeat [llength $tech_layers] 0]
+set channel [open $out/layers.tsv w]
+puts $channel "net\troute\t[join [lmap layer $tech_layers { $layer getName }] \t]"
+foreach row $rows {
+    set net [$block findNet [lindex $row 0]]
+    set global [grt::route_layer_lengths $net]
+    set detailed [drt::route_layer_lengths [$net getWire]]
+    puts $channel "[lindex $row 0]\tglobal\t[join $global \t]"
+    puts $channel "[lindex $row 0]\tdetailed\t[join $detailed \t]"
+    set global_lengths [lmap sum $global_lengths value $global { expr {$sum + $value} }]
+    set detailed_lengths [lmap sum $detailed_lengths value $detailed { expr {$sum + $value} }]
+}
+close $channel
+set index 0
+foreach layer $tech_layers {
+    set global [lindex $global_lengths $index]
+    set detailed [lindex $detailed_lengths $index]
+    incr index
+    if {$global == 0 && $detailed == 0} continue
+    if {[$layer getRoutingLevel] != 0} {
+        puts [format "rc-correlation: %-3s %9.0f um in global route, %9.0f um detailed" [$layer getName] \
+                  [ord::dbu_to_microns $global] [ord::dbu_to_microns $detailed]]
+    } else {
+        puts [format "rc-correlation: %-3s %9d vias in global route, %9d detailed" [$layer getName] $global $detailed]
+    }
+}
 
 # Judge both figures
 set share [expr {double($within) / ($compared + $missing)}]
