@@ -495,6 +495,85 @@ Static IR drop must stay within 3% on each rail (19 mV at 0.63 V) with 6 mW
 for each 256x128 or 64x256 macro, 4 mW for each 256x64 and 3 mW for the
 256x32.
 
+Parasitic estimates
+-------------------
+
+Placement, the clock tree and global route estimate every wire from a
+resistance and a capacitance per um of its layer. The technology set-up
+derives these values from the kit's OpenRCX rules each time it is built. It
+draws a calibration block of 40 by 40 um in which random wires of 1 to 9 um
+cover 44% of every track of M2 to M7, extracts it with the rules, and divides
+each layer's extracted capacitance, ground and coupling together, and its
+resistance by the length of its wires. Wires within 3 um of the block's edge
+are left out. M1, M8 and M9 carry no signal wires, so each takes the values
+of a single wire alone. Nets before global route use the mean of M2 to M7,
+clock nets use M5, and vias keep the kit's resistances. You find the values
+in ``tech/rc.tcl`` and the calibration's log in ``tech/rc_calibrate.log`` of
+the build folder. The set-up of commit ``e319962`` derives these, with the
+capacitance of the kit's own ``setRC.tcl`` for comparison:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Capacitance (fF/um)
+     - Resistance (ohm/um)
+     - Kit's capacitance (fF/um)
+   * - M2
+     - 0.1875
+     - 29.82
+     - 0.1845
+   * - M3
+     - 0.1654
+     - 31.40
+     - 0.1540
+   * - M4
+     - 0.1967
+     - 18.13
+     - 0.1894
+   * - M5
+     - 0.1858
+     - 19.09
+     - 0.1716
+   * - M6
+     - 0.2073
+     - 11.96
+     - 0.1761
+   * - M7
+     - 0.1999
+     - 12.59
+     - 0.1470
+
+The 44% track share is the only value set by hand. It was chosen on the
+routed database of run r10, as the share at which the total stays well
+within the specification's 5% while the most nets fall within 10%, so the
+figures of run r10 below come from a fit tuned on that run. The next routed
+run is the first that checks it independently.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit RC (run r10, routed database, ``make rc-correlation``)
+     - Nets over 20 um within 10%
+     - Total
+   * - kit's ``setRC.tcl``
+     - 33.6% of 24,282
+     - -7.53%
+   * - derived by the set-up
+     - 48.9% of 24,282
+     - +1.99%
+   * - specification
+     - at least 90%
+     - within 5%
+
+Coupling to neighbouring wires makes up 60% of the extracted capacitance,
+and it depends on where a wire runs more than on its layer. An M4 wire in the
+nearly empty corner east of the datagram descriptor macro has 0.08 fF/um,
+against 0.20 fF/um in the calibration block. One value per layer therefore
+cannot bring 90% of the nets within 10%: on run r10, even the detailed
+route's own lengths with each layer's capacitance fitted to the extraction
+bring only 52.9% of the nets within 10%.
+
 Clock tree
 ----------
 
