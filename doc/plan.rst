@@ -498,16 +498,17 @@ for each 256x128 or 64x256 macro, 4 mW for each 256x64 and 3 mW for the
 Parasitic estimates
 -------------------
 
-Placement, the clock tree and global route estimate every wire from a
-resistance and a capacitance per um of its layer. The technology set-up
-derives these values from the kit's OpenRCX rules each time it is built. It
+The stages before detailed routing estimate wire parasitics from a
+resistance and a capacitance per um. Global route uses the values of each
+wire's layer. Placement and the clock tree use the mean of M2 to M7 for
+signal nets and the values of M5 for clock nets. The technology set-up
+derives all of these from the kit's OpenRCX rules each time it is built. It
 draws a calibration block of 40 by 40 um in which random wires of 1 to 9 um
 cover 44% of every track of M2 to M7, extracts it with the rules, and divides
 each layer's extracted capacitance, ground and coupling together, and its
 resistance by the length of its wires. Wires within 3 um of the block's edge
 are left out. M1, M8 and M9 carry no signal wires, so each takes the values
-of a single wire alone. Nets before global route use the mean of M2 to M7,
-clock nets use M5, and vias keep the kit's resistances. You find the values
+of a single wire alone. Vias keep the kit's resistances. You find the values
 in ``tech/rc.tcl`` and the calibration's log in ``tech/rc_calibrate.log`` of
 the build folder. The set-up of commit ``e319962`` derives these, with the
 capacitance of the kit's own ``setRC.tcl`` for comparison:
