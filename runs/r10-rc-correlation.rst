@@ -204,6 +204,38 @@ The check's lines on run r10's routed database::
 
 The total now meets the specification. The share of nets does not.
 
+Stage margins
+-------------
+
+The stages' estimates use the same values, so ``make stage-margins`` was run
+on run r10's databases with both, at three threads (the script of this
+branch, the margins of ``flow/settings.tcl``). The "before" run repeats the
+figures of commit ``9a63c48``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage, margin
+     - Held before (kit's unit RC)
+     - Held after (derived)
+     - Most optimistic endpoint, before and after (ps)
+   * - placement, 40 ps
+     - 0.0%
+     - 0.0%
+     - +4,754.3 and +4,754.1 (a scan input not yet stitched)
+   * - clock tree, 40 ps
+     - 9.0%
+     - 10.9%
+     - +217.5 and +200.5
+   * - global route, 20 ps
+     - 30.4%
+     - 39.2%
+     - +81.9 and +46.8
+
+The derived values make global route's estimate less optimistic, but the
+margins still miss the specification's 95% by far. Their cause is in the
+stages' repairs (run r10's record), not in the unit RC.
+
 Proposals outside the set-up
 ----------------------------
 
@@ -229,9 +261,10 @@ Not checked
 -----------
 
 - The flow was not run again with the new unit RC. Placement, the clock
-  tree, the repairs and global route all use it, so their timing and the
-  stage margins will move, and the next routed run is the first
-  independent check of the 44% share.
+  tree, the repairs and global route all use it, so their results will
+  move, and the next routed run is the first independent check of the 44%
+  share. The stage margins above were measured on run r10's databases
+  only.
 - The resistances were not compared with extraction: the check judges
   capacitance only. The derived M2 resistance is 29.8 ohm/um against the
   kit's 46.2, and the average for unrouted nets 20.5 against 32.3.
