@@ -54,11 +54,27 @@ proc read_constraints {sdc} {
 # Only LVT is free by default. RVT is kept for cells placed by name, and SLVT is freed by the
 # stages that repair timing.
 proc set_wires_and_cells {} {
-    global tech
+    global tech place
     source $tech(rc)
     set_routing_layers -signal [join $tech(signal_layers) -] -clock [join $tech(clock_layers) -]
     set_dont_use [get_lib_cells {*/*_ASAP7_75t_R */*_ASAP7_75t_SL}]
     set_dont_use $tech(cells,dont_use)
+
+    # Pad pin-dense cells
+    # Run r10's router markers followed the signal pins per um2 rather than the utilization, so a
+    # cell with this many signal pins per um of width keeps one free site on each side.
+    set dense {}
+    foreach lib [[ord::get_db] getLibs] {
+        foreach master [$lib getMasters] {
+            if {[$master getType] ne "CORE"} continue
+            set pins 0
+            foreach mterm [$master getMTerms] {
+                if {[$mterm getSigType] ni {POWER GROUND}} { incr pins }
+            }
+            if {$pins / [ord::dbu_to_microns [$master getWidth]] >= $place(pin_density)} { lappend dense [$master getName] }
+        }
+    }
+    set_placement_padding -masters $dense -left 1 -right 1
 }
 
 proc allow_vt {flavours} {

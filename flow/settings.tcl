@@ -32,6 +32,7 @@ set scan(strong_pattern) {u_tx.stage_1*}
 # most 8% of the clk period.
 set place(setup_margin) 40
 set place(density) 0.62
+set place(pin_density) 12
 set place(corners) {SS FF}
 set place(repair_vt) {LVT SLVT}
 set place(repair_passes) 200
