@@ -52,6 +52,8 @@ set -o pipefail; $(4) $(OPENROAD) $(3) 2>&1 | tee $(2) | grep -E '$(REPORT_LINES
 endef
 
 # Run a check on a bad input, which must fail
+# The check must judge the input and fail on it: a check that stopped, for a missing database say,
+# fails too, but proves nothing.
 # $(1) target, $(2) variables, $(3) the failure line it must print
 define expect_failure
 	@mkdir -p $(CHECKS)/bad
@@ -60,6 +62,7 @@ define expect_failure
 	    status=$$?; grep -iE '^$(firstword $(subst -, ,$(1)))' $(CHECKS)/bad/$(1).log | tail -12; \
 	    if [ $$status -eq 0 ]; then echo "== $(1) passed a bad input"; exit 1; fi; \
 	    grep -q '^$(3)' $(CHECKS)/bad/$(1).log || { echo "== $(1) broke instead of failing"; exit 1; }; \
+	    ! grep -q '^$(1): FAIL the check stopped' $(CHECKS)/bad/$(1).log || { echo "== $(1) stopped instead of judging"; exit 1; }; \
 	    echo "== $(1) failed as it must"
 endef
 
