@@ -496,9 +496,50 @@ dropped for lack of room.
 Throughput and latency
 ----------------------
 
-A beat takes one cycle, except where it starts more frames than the three
-extraction slots can take, or where it brings one queue a second frame within
-two cycles. Such a beat is held for another cycle.
+The frame starts of a beat are the type bytes that lie in it, those of
+PADDING frames and of a frame that ends its packet in an error or an exception
+included. They are issued to the extraction slots in order. A beat whose
+starts can all be issued in one cycle takes one cycle. Otherwise the beat is
+held, and each cycle issues the longest run of the remaining starts that keeps
+these rules:
+
+- At most three starts are issued in a cycle.
+- The stream descriptor, datagram descriptor, ACK and control queues each take
+  at most one descriptor or entry in a cycle. An error entry counts for the
+  control queue, and a long frame or an exception for the datagram descriptor
+  queue.
+- A STREAM or CRYPTO frame whose data starts in the beat is not issued in the
+  cycle in which stream data carried in from an earlier beat ends.
+- A frame whose datagram payload starts in the beat is not issued in the cycle
+  in which datagram data carried in from an earlier beat ends, nor in the
+  cycle right after one in which any datagram data ended. The payload of a
+  long frame or an exception starts at its type byte.
+- If the data of a frame whose type byte lay in the previous beat starts in
+  this beat and goes to the datagram payload queue, and datagram data ended in
+  the cycle before, the whole beat waits one cycle.
+
+A queue can therefore take a descriptor or entry in every cycle. Frames that
+write only a descriptor or an entry (a STREAM, CRYPTO or DATAGRAM frame
+without data, an ACK or control frame of at most 12 bytes, or an error) may
+reach one queue in consecutive beats at one beat per cycle, and their words
+leave the port one per cycle while the queue is ready. Two of them for one
+queue in the same beat exceed the rule: the block holds the beat for exactly
+one more cycle and issues the second frame then. Nothing is dropped or
+reordered when a beat is held. The beats behind it wait, and ``in_ready``
+falls once the stages ahead of the parser are full.
+
+A beat is also held while a queue that one of the starts to be issued writes,
+or the payload queue of its carried data, has no room (see Sizes).
+
+The datagram rule reaches from one beat to the next only when the second
+beat follows the first directly. To place the beats in time, take each beat
+as ready in the cycle in which it was accepted or, unless it is its packet's
+last beat, in the cycle before the next beat of its packet was accepted,
+whichever is later. A beat is issued from the later of its ready cycle and
+the cycle after the previous beat's last issue. It follows that beat directly
+when its first issue comes in the cycle right after. The parser sees every
+beat a fixed number of cycles later than these times, which changes none of
+the counts.
 
 The latency of a frame is counted from the rising edge that accepts the beat
 holding its type byte to the first rising edge at which its descriptor or
@@ -676,17 +717,26 @@ cleared by ``rst_n``. Read a counter with SNAPSHOT, then FETCH.
    * - 0x0d
      - beats dropped for a missing ``in_sop``
    * - 0x0e
-     - cycles a beat was held while more of its starts remained than there
-       are slots
+     - cycles a beat was held while more than three of its starts remained
    * - 0x0f
-     - other cycles a beat was held for a second frame to one queue
+     - other cycles a beat was held by the issue rules of Throughput and
+       latency
    * - 0x10
-     - other cycles a beat was held for a full queue
+     - other cycles a beat was held because a queue had no room
 
-Counters 0x00 to 0x0d count events and are exact. The stall counters 0x0e to
-0x10 depend on the pipeline's timing. A held cycle counts once, under the
-first cause in the order of the table, and each counter stays 0 while its
-cause never arises.
+Counters 0x00 to 0x0d count events. A held cycle counts once in 0x0e to
+0x10. It counts in 0x0e while more than three starts of the beat remain,
+otherwise in 0x0f when the first start that is not issued breaks an issue
+rule, and otherwise in 0x10. A cycle in which the whole beat waits for its
+carried data counts in 0x0f under the datagram rule and in 0x10 for a payload
+queue without room, whatever remains of the beat.
+
+While every queue takes each word in the cycle in which it becomes valid, no
+queue runs out of room. Counter 0x10 then stays 0, and 0x0e and 0x0f follow
+exactly from the issue rules and the cycles at which the beats were accepted.
+Once a queue has held a word back, the cycles at which queues lose and regain
+room depend on their output buffers and macros, which this specification
+leaves open, and so do the three stall counts until the next reset.
 
 Resets
 ------
