@@ -228,14 +228,19 @@ module fetlar_qfp_tb;
   logic [255:0] previous_data [QUEUE_COUNT];
   longint delivered [QUEUE_COUNT];
   int unsigned model_counter [COUNTER_COUNT];
-  bit cause_slots = 0;
-  bit slots_possible = 0;
-  bit cause_conflict = 0;
-  bit conflict_possible = 0;
   bit cause_full = 0;
-  int last_entry_beat [QUEUE_COUNT];
-  int last_payload_beat [QUEUE_COUNT];
-  int global_beats = 0;
+
+  // Beats on their way to the resolver, and the resolver's last issue
+  tb_packet issue_packets[$];
+  int issue_beats[$];
+  longint issue_end = -100;
+  bit issue_datagram = 0;
+
+  // Stall counts are exact while no queue has refused a word since the last
+  // reset, and otherwise only bounded below
+  bit stall_exact = 1;
+  int unsigned floor_slots = 0;
+  int unsigned floor_held = 0;
 
   // Reset and stall tracking
   bit outputs_judged = 0;
@@ -384,8 +389,6 @@ module fetlar_qfp_tb;
   // Take a parsed packet into the expected queues, counters and stall causes
   function automatic void account_packet(tb_packet packet, packet_result result, bit expect_words);
     item_t item;
-    int base = packet.first_global_beat;
-    int beat;
     packet.result = result;
     if (expect_words) begin
       foreach (result.items[i]) begin
@@ -395,21 +398,11 @@ module fetlar_qfp_tb;
       end
     end
     for (int c = 0; c < COUNTER_COUNT; c++) model_counter[c] += result.counter_delta[c];
-    if (result.slots_cause) cause_slots = 1;
-    if (result.slots_possible) slots_possible = 1;
-    if (result.conflict_cause) cause_conflict = 1;
 
-    // Note writes to one queue in the same or the next beat
-    foreach (result.events[i]) begin
-      queue_event_t event_record = result.events[i];
-      beat = base + event_record.first_beat;
-      if (event_record.payload) begin
-        if (beat - last_payload_beat[event_record.queue] <= 1) conflict_possible = 1;
-        last_payload_beat[event_record.queue] = base + event_record.last_beat;
-      end else begin
-        if (beat - last_entry_beat[event_record.queue] <= 1) conflict_possible = 1;
-        last_entry_beat[event_record.queue] = beat;
-      end
+    // Queue the packet's beats for the resolver
+    for (int b = 0; b < packet.beats(); b++) begin
+      issue_packets.push_back(packet);
+      issue_beats.push_back(b);
     end
 
     total_frames += result.frames.size();
@@ -423,7 +416,6 @@ module fetlar_qfp_tb;
     packets.push_back(packet);
     packet.role_client = clk_role_client;
     packet.enable = clk_enable;
-    packet.first_global_beat = global_beats;
     packets_started++;
     if (packets_started % 100 == 0) $display("progress: %0d packets accepted by cycle %0d", packets_started, cycle);
     if (configuration_open) begin
@@ -503,17 +495,16 @@ module fetlar_qfp_tb;
   // Drop everything that the reset discards
   function automatic void flush_after_reset();
     expect_clear();
-    for (int q = 0; q < QUEUE_COUNT; q++) begin
-      head_valid_cycle[q] = -1;
-      last_entry_beat[q] = -100;
-      last_payload_beat[q] = -100;
-    end
+    for (int q = 0; q < QUEUE_COUNT; q++) head_valid_cycle[q] = -1;
     foreach (model_counter[c]) model_counter[c] = 0;
-    cause_slots = 0;
-    slots_possible = 0;
-    cause_conflict = 0;
-    conflict_possible = 0;
     cause_full = 0;
+    issue_packets.delete();
+    issue_beats.delete();
+    issue_end = -100;
+    issue_datagram = 0;
+    stall_exact = 1;
+    floor_slots = 0;
+    floor_held = 0;
     if (driver_current != null) driver_current.aborted = 1;
     driver_current = null;
     driver_offering = 0;
@@ -568,6 +559,10 @@ module fetlar_qfp_tb;
     for (int q = 0; q < QUEUE_COUNT; q++) begin
       mask = width_mask(q);
       if (queue_valid[q] && head_valid_cycle[q] < 0 && expect_size(q) > 0) head_valid_cycle[q] = cycle;
+      if (queue_valid[q] && !queue_ready[q] && stall_exact) begin
+        stall_exact = 0;
+        $display("stalls: queue %s refused a word at cycle %0d, stall counts bounded from here to the next reset", queue_name(q), cycle);
+      end
       if (armed && previous_valid[q] && !previous_ready[q]) begin
         if (!queue_valid[q]) fail($sformatf("queue %s: valid dropped without a transfer", queue_name(q)));
         else if ((queue_data[q] & mask) != (previous_data[q] & mask)) fail($sformatf("queue %s: data changed while valid and not ready", queue_name(q)));
@@ -605,7 +600,6 @@ module fetlar_qfp_tb;
     end else begin
       if (driver_beat == 0) start_packet(packet);
       packet.accept_cycle.push_back(cycle);
-      global_beats++;
       total_beats++;
     end
     driver_offering = 0;
@@ -616,6 +610,41 @@ module fetlar_qfp_tb;
       driver_gap = packet.gaps[driver_beat];
     end else begin
       driver_gap = 0;
+    end
+  endfunction
+
+  // Take each beat through the resolver once the beat after it, or its own
+  // packet end, has been accepted. A beat waits in the look-ahead for the next
+  // beat of its packet, so a gap before that beat delays it by the gap.
+  function automatic void follow_resolver();
+    tb_packet packet;
+    int beat;
+    longint ready;
+    longint start;
+    issue_cost_t cost;
+    issue_cost_t alone;
+    while (issue_packets.size() > 0) begin
+      packet = issue_packets[0];
+      beat = issue_beats[0];
+      if (packet.result == null) return;
+      if (beat + 1 < packet.beats()) begin
+        if (packet.accept_cycle.size() <= beat + 1) return;
+        ready = packet.accept_cycle[beat + 1] - 1;
+      end else begin
+        if (packet.accept_cycle.size() <= beat) return;
+        ready = packet.accept_cycle[beat];
+      end
+      start = (ready > issue_end) ? ready : issue_end + 1;
+      cost = packet.result.beats[beat].cost(start == issue_end + 1 && issue_datagram);
+      alone = packet.result.beats[beat].cost(0);
+      model_counter[COUNTER_STALL_SLOTS] += cost.slots;
+      model_counter[COUNTER_STALL_CONFLICT] += cost.conflict;
+      floor_slots += (cost.slots < alone.slots) ? cost.slots : alone.slots;
+      floor_held += (cost.cycles < alone.cycles) ? cost.cycles - 1 : alone.cycles - 1;
+      issue_end = start + cost.cycles - 1;
+      issue_datagram = cost.datagram_end;
+      issue_packets.delete(0);
+      issue_beats.delete(0);
     end
   endfunction
 
@@ -739,6 +768,7 @@ module fetlar_qfp_tb;
       track_reset();
       if (outputs_judged) monitor_queues();
       if (outputs_judged) monitor_input();
+      follow_resolver();
       check_transmit_bus();
       if (reset_edges == 3) flush_after_reset();
       drive_input();
@@ -1057,12 +1087,14 @@ module fetlar_qfp_tb;
     endcase
   endfunction
 
-  // Read every counter and compare it with the model
-  task automatic check_counters(string phase, bit full_never = 0);
+  // Read every counter and compare it with the model. The stall counters
+  // must match exactly while no queue has refused a word since the last
+  // reset; after that, only the cycles that the beats' own frames need are
+  // certain, and a held queue must show as full-queue stalls.
+  task automatic check_counters(string phase);
     int status;
     bit [31:0] value;
-    bit expect_nonzero;
-    bit expect_zero;
+    int unsigned stalls [3];
     string line = "";
     wait_cycles(64);
     for (int address = 0; address < COUNTER_COUNT; address++) begin
@@ -1071,17 +1103,21 @@ module fetlar_qfp_tb;
         fail($sformatf("counter %0d (%s): SNAPSHOT and FETCH gave operation %0d", address, counter_name(address), status));
         continue;
       end
-      if (address <= COUNTER_FRAMING) begin
+      if (address < COUNTER_STALL_SLOTS || stall_exact) begin
         if (value != model_counter[address]) fail($sformatf("counter %0d (%s) in %s: expected %0d, got %0d", address, counter_name(address), phase, model_counter[address], value));
       end else begin
-        expect_nonzero = (address == COUNTER_STALL_SLOTS) ? cause_slots : (address == COUNTER_STALL_CONFLICT) ? cause_conflict : cause_full;
-        expect_zero = (address == COUNTER_STALL_SLOTS) ? !slots_possible : (address == COUNTER_STALL_CONFLICT) ? !conflict_possible : full_never;
-        if (expect_nonzero && value == 0) fail($sformatf("counter %0d (%s) in %s: expected nonzero, got 0", address, counter_name(address), phase));
-        if (expect_zero && value != 0) fail($sformatf("counter %0d (%s) in %s: expected 0, got %0d", address, counter_name(address), phase, value));
+        stalls[address - COUNTER_STALL_SLOTS] = value;
       end
       line = {line, $sformatf(" %0d", value)};
     end
-    $display("counters (%s):%s", phase, line);
+    if (stall_exact) begin
+      $display("counters (%s):%s; stalls exact, model %0d %0d 0", phase, line, model_counter[COUNTER_STALL_SLOTS], model_counter[COUNTER_STALL_CONFLICT]);
+    end else begin
+      $display("counters (%s):%s; stalls bounded, at least %0d slot stalls and %0d held cycles", phase, line, floor_slots, floor_held);
+      if (stalls[0] < floor_slots) fail($sformatf("counter 14 (slot stalls) in %s: expected at least %0d, got %0d", phase, floor_slots, stalls[0]));
+      if (stalls[0] + stalls[1] + stalls[2] < floor_held) fail($sformatf("stall counters in %s: expected at least %0d held cycles, got %0d", phase, floor_held, stalls[0] + stalls[1] + stalls[2]));
+      if (cause_full && stalls[2] == 0) fail($sformatf("counter 16 (full queue stalls) in %s: expected nonzero, got 0", phase));
+    end
   endtask
 
   // Write a configuration register between packets and wait until it applies
@@ -1913,7 +1949,7 @@ module fetlar_qfp_tb;
     release_clk_reset();
     wait_in_ready();
     wait_ring_cycles(4);
-    check_counters("idle after rst_n", 1);
+    check_counters("idle after rst_n");
 
     // HANDSHAKE_DONE at a client right after a reset
     $display("reset: phase 3, client role kept through rst_n, HANDSHAKE_DONE as soon as in_ready rises");
@@ -2000,7 +2036,7 @@ module fetlar_qfp_tb;
       driver_hold_request = 0;
       wait_in_ready();
       wait_ring_cycles(4);
-      check_counters($sformatf("%0d cycles after the last beat and a single-edge rst_n pulse", delay), 1);
+      check_counters($sformatf("%0d cycles after the last beat and a single-edge rst_n pulse", delay));
     end
 
     // Carry the packet counter out of its low 16 bits, then reset
@@ -2023,7 +2059,7 @@ module fetlar_qfp_tb;
     release_clk_reset();
     wait_in_ready();
     wait_ring_cycles(4);
-    check_counters("idle after rst_n with the packet counter past 65535", 1);
+    check_counters("idle after rst_n with the packet counter past 65535");
     for (int i = 0; i < 5; i++) send(builder.workload_packet(16'h6710 + i, 1));
     drain("reset phase 7 after rst_n");
     check_counters("after rst_n with the packet counter past 65535");
@@ -2206,8 +2242,8 @@ module fetlar_qfp_tb;
       send(packet);
     end
     drain("ring light traffic");
-    if (slots_possible || conflict_possible) fail("ring: the light traffic has a beat with a stall cause");
-    check_counters("light traffic", 1);
+    if (model_counter[COUNTER_STALL_SLOTS] != 0 || model_counter[COUNTER_STALL_CONFLICT] != 0) fail("ring: the light traffic has a beat with a stall cause");
+    check_counters("light traffic");
 
     // BUSY on a second SNAPSHOT and on an early FETCH
     @(negedge ring_clk);
@@ -2369,8 +2405,6 @@ module fetlar_qfp_tb;
       head_valid_cycle[q] = -1;
       previous_data[q] = '0;
       delivered[q] = 0;
-      last_entry_beat[q] = -100;
-      last_payload_beat[q] = -100;
       ready_mode[q] = READY_ALWAYS;
       ready_percent[q] = 100;
     end

@@ -87,11 +87,16 @@ package qfp_reference_model;
     int last_beat;
   } queue_event_t;
 
+  // A frame's payload queue and data bytes, data_first to data_end - 1, where
+  // it writes payload beats; payload_queue is -1 where it writes none
   typedef struct packed {
     int offset;
     int type_byte;
     int outcome;
     int length;
+    int payload_queue;
+    int data_first;
+    int data_end;
   } frame_record_t;
 
   // Decoded fields of one frame
@@ -107,22 +112,103 @@ package qfp_reference_model;
     bit fin;
   } decode_t;
 
+  // One frame start of a beat as the resolver issues it
+  typedef struct packed {
+    int queue;
+    int payload_queue;
+    bit payload_ends;
+  } issue_start_t;
+
+  // Extra cycles that one beat takes at the resolver
+  typedef struct packed {
+    int cycles;
+    int slots;
+    int conflict;
+    bit datagram_end;
+  } issue_cost_t;
+
+  // Starts of one beat and the payload carried into it
+  class issue_beat;
+    issue_start_t starts[$];
+    int tail_queue;
+    bit tail_first;
+    bit tail_last;
+
+    function new();
+      tail_queue = -1;
+      tail_first = 0;
+      tail_last = 0;
+    endfunction
+
+    // Issue the starts in order, each cycle the longest run that the rules
+    // allow, and count the cycles held. Datagram data may not start in the
+    // cycle after one in which datagram data ended, which the beat sees
+    // through datagram_before when it follows such a cycle directly.
+    function issue_cost_t cost(bit datagram_before);
+      issue_cost_t result = '0;
+      int next = 0;
+      int remaining;
+      int taken;
+      bit tail_pending = (tail_queue >= 0);
+      bit datagram_last = datagram_before;
+      bit stream_end_now;
+      bit datagram_end_now;
+      bit [QUEUE_COUNT-1:0] used;
+      issue_start_t start;
+      forever begin
+        result.cycles++;
+
+        // Hold the whole beat while carried datagram data would start too early
+        if (tail_pending && tail_queue == QUEUE_DP && tail_first && datagram_last) begin
+          result.conflict++;
+          datagram_last = 0;
+          continue;
+        end
+
+        // Take the longest run of starts
+        stream_end_now = tail_pending && tail_queue == QUEUE_SP && tail_last;
+        datagram_end_now = tail_pending && tail_queue == QUEUE_DP && tail_last;
+        remaining = starts.size() - next;
+        used = '0;
+        taken = 0;
+        while (taken < SLOT_COUNT && taken < remaining) begin
+          start = starts[next + taken];
+          if (start.queue >= 0 && used[start.queue]) break;
+          if (start.payload_queue == QUEUE_SP && stream_end_now) break;
+          if (start.payload_queue == QUEUE_DP && (datagram_end_now || datagram_last)) break;
+          if (start.queue >= 0) used[start.queue] = 1;
+          taken++;
+        end
+
+        // Note whether datagram data ends in this cycle
+        datagram_last = datagram_end_now;
+        for (int i = 0; i < taken; i++) begin
+          if (starts[next + i].payload_queue == QUEUE_DP && starts[next + i].payload_ends) datagram_last = 1;
+        end
+        tail_pending = 0;
+        next += taken;
+        if (next >= starts.size()) break;
+        if (remaining > SLOT_COUNT) result.slots++;
+        else result.conflict++;
+      end
+      result.datagram_end = datagram_last;
+      return result;
+    endfunction
+  endclass
+
   class packet_result;
     item_t items[$];
     frame_record_t frames[$];
     int unsigned counter_delta[COUNTER_COUNT];
     int starts_per_beat[$];
-    bit slots_cause;
-    bit slots_possible;
     bit conflict_cause;
     queue_event_t events[$];
     bit ended_by_error;
     bit ended_by_exception;
+    issue_beat beats[$];
 
     function new();
       foreach (counter_delta[i]) counter_delta[i] = 0;
-      slots_cause = 0;
-      slots_possible = 0;
       conflict_cause = 0;
       ended_by_error = 0;
       ended_by_exception = 0;
@@ -457,9 +543,21 @@ package qfp_reference_model;
       frame.type_byte = type_byte;
       frame.outcome = int'(outcome);
       frame.length = frame_length;
+      frame.payload_queue = -1;
+      frame.data_first = 0;
+      frame.data_end = 0;
       result.frames.push_back(frame);
       while (result.starts_per_beat.size() <= beat) result.starts_per_beat.push_back(0);
       result.starts_per_beat[beat]++;
+    endfunction
+
+    // Give the last recorded frame its payload bytes
+    function void note_data(int queue, int first, int count);
+      int last = result.frames.size() - 1;
+      if (count <= 0) return;
+      result.frames[last].payload_queue = queue;
+      result.frames[last].data_first = first;
+      result.frames[last].data_end = first + count;
     endfunction
 
     // Parse the packet from offset 0
@@ -510,6 +608,7 @@ package qfp_reference_model;
         end
         if (!fields.sized) begin
           record(position, type_byte, OUTCOME_EXCEPTION, remaining);
+          note_data(QUEUE_DP, position, remaining);
           write_exception(position);
           break;
         end
@@ -520,6 +619,7 @@ package qfp_reference_model;
         end
         if ((is_stream_type(type_byte) || type_byte == 'h06) && (fields.stream_id >= (64'd1 << 46) || fields.stream_offset >= (64'd1 << 48))) begin
           record(position, type_byte, OUTCOME_EXCEPTION, remaining);
+          note_data(QUEUE_DP, position, remaining);
           write_exception(position);
           break;
         end
@@ -540,6 +640,7 @@ package qfp_reference_model;
           record(position, type_byte, type_byte == 'h06 ? OUTCOME_CRYPTO : OUTCOME_STREAM, frame_length);
           push_item(QUEUE_SD, {128'b0, stream_descriptor(tag, kind, fields.fin, int'(fields.data_length), fields.stream_offset, fields.stream_id)}, position);
           note_entry(QUEUE_SD, position);
+          note_data(QUEUE_SP, data_start, int'(fields.data_length));
           push_payload(QUEUE_SP, data_start, int'(fields.data_length));
           if (type_byte == 'h06) result.counter_delta[COUNTER_CRYPTO]++;
           else result.counter_delta[COUNTER_STREAM]++;
@@ -548,11 +649,13 @@ package qfp_reference_model;
           record(position, type_byte, OUTCOME_DATAGRAM, frame_length);
           push_item(QUEUE_DD, {224'b0, datagram_descriptor(tag, space == SPACE_ZERO_RTT ? 1 : 0, int'(fields.data_length))}, position);
           note_entry(QUEUE_DD, position);
+          note_data(QUEUE_DP, data_start, int'(fields.data_length));
           push_payload(QUEUE_DP, data_start, int'(fields.data_length));
           result.counter_delta[COUNTER_DATAGRAM]++;
           result.counter_delta[COUNTER_DATAGRAM_BYTES] += int'(fields.data_length);
         end else if (frame_length > ENTRY_BYTES) begin
           record(position, type_byte, OUTCOME_LONG, frame_length);
+          note_data(QUEUE_DP, position, frame_length);
           write_long(position, frame_length);
         end else if (type_byte == 'h02 || type_byte == 'h03) begin
           record(position, type_byte, OUTCOME_ACK, frame_length);
@@ -568,25 +671,39 @@ package qfp_reference_model;
       find_causes();
     endfunction
 
-    // Find the stall causes that are certain within the packet. A beat with
-    // more starts than slots always holds as a slot stall first, so a
-    // conflict is certain only in a beat that fits the slots.
-    function void find_causes();
-      int writes[QUEUE_COUNT];
-      int queue;
-      bit conflict;
-      for (int b = 0; b < result.starts_per_beat.size(); b++) begin
-        foreach (writes[q]) writes[q] = 0;
-        conflict = 0;
+    // Split the frames into the beats that the resolver issues
+    function void build_beats();
+      issue_beat beat;
+      issue_start_t start;
+      frame_record_t frame;
+      int beat_end;
+      for (int b = 0; b < (length + 31) / 32; b++) begin
+        beat = new();
+        beat_end = 32 * (b + 1);
         foreach (result.frames[f]) begin
-          if (result.frames[f].offset / 32 != b) continue;
-          queue = outcome_queue(result.frames[f].outcome);
-          if (queue >= 0) writes[queue]++;
+          frame = result.frames[f];
+          if (frame.offset / 32 == b) begin
+            start.queue = outcome_queue(frame.outcome);
+            start.payload_queue = (frame.payload_queue >= 0 && frame.data_first < beat_end) ? frame.payload_queue : -1;
+            start.payload_ends = frame.data_end <= beat_end;
+            beat.starts.push_back(start);
+          end else if (frame.offset / 32 < b && frame.payload_queue >= 0 && frame.data_end > 32 * b) begin
+            beat.tail_queue = frame.payload_queue;
+            beat.tail_first = frame.data_first >= 32 * b;
+            beat.tail_last = frame.data_end <= beat_end;
+          end
         end
-        foreach (writes[q]) if (writes[q] > 1) conflict = 1;
-        if (result.starts_per_beat[b] > SLOT_COUNT) result.slots_cause = 1;
-        else if (conflict) result.conflict_cause = 1;
-        if (result.starts_per_beat[b] > SLOT_COUNT) result.slots_possible = 1;
+        result.beats.push_back(beat);
+      end
+    endfunction
+
+    // Find the beats held for a second frame to one queue, taken alone
+    function void find_causes();
+      issue_cost_t cost;
+      build_beats();
+      foreach (result.beats[b]) begin
+        cost = result.beats[b].cost(0);
+        if (cost.conflict > 0) result.conflict_cause = 1;
       end
     endfunction
   endclass
