@@ -39,6 +39,12 @@ model = ["models/fakeram7_256x32.v"]
 name = "fakeram_256x128"
 model = ["models/fakeram_256x128.v"]
 
+# directed run beyond the twelve of design.json: descriptor-only frames to one queue in every beat
+[[extra_bench]]
+top = "fetlar_qfp_tb"
+files = ["tb/qfp_reference_model.sv", "tb/qfp_packet_builder.sv", "tb/fetlar_qfp_tb.sv"]
+plusargs = ["+test=descriptor_rate"]
+
 # scan
 [[inserted]]
 hold = { scan_en = 0 }

@@ -250,6 +250,11 @@ module fetlar_qfp_tb;
   int input_stall = 0;
   int longest_input_stall = 0;
 
+  // Transfer cycles of descriptors and entries, kept while a run asks for them
+  bit record_transfers = 0;
+  int transfer_queue[$];
+  longint transfer_cycle[$];
+
   // Run statistics
   int worst_latency = 0;
   string worst_latency_where = "none";
@@ -579,6 +584,10 @@ module fetlar_qfp_tb;
         end else if ((queue_data[q] & mask) == expect_head(q).data) begin
           item = expect_pop(q);
           if (item.offset >= 0) check_timing(q, item);
+          if (item.offset >= 0 && record_transfers) begin
+            transfer_queue.push_back(q);
+            transfer_cycle.push_back(cycle);
+          end
           delivered[q]++;
         end else begin
           realign_queue(q, queue_data[q] & mask);
@@ -2168,6 +2177,130 @@ module fetlar_qfp_tb;
     check_counters("backpressure");
   endtask
 
+  // Append one descriptor-only frame for a queue, 9 to 12 bytes long
+  function automatic void put_descriptor_frame(tb_packet packet, int queue, int number);
+    case (queue)
+      QUEUE_SD: begin
+        packet.bytes.push_back(8'h0e);
+        builder.put_varint(packet, 4 * number, 4);
+        builder.put_varint(packet, 100 * number, 4);
+        builder.put_varint(packet, 0, 1);
+      end
+      QUEUE_DD: begin
+        packet.bytes.push_back(8'h31);
+        builder.put_varint(packet, 0, 8);
+      end
+      QUEUE_ACK: begin
+        packet.bytes.push_back(8'h02);
+        builder.put_varint(packet, 1000 + number, 8);
+        builder.put_varint(packet, 3, 1);
+        builder.put_varint(packet, 0, 1);
+        builder.put_varint(packet, 0, 1);
+      end
+      default: begin
+        packet.bytes.push_back(8'h10);
+        builder.put_varint(packet, 5000 + number, 8);
+      end
+    endcase
+  endfunction
+
+  // Build a packet whose every beat holds descriptor-only frames for the
+  // given queues, one frame a queue, then PADDING to the beat end
+  function automatic tb_packet descriptor_beats(int first_queue, int second_queue, int beats, int tag);
+    tb_packet packet = new();
+    packet.space = SPACE_ONE_RTT;
+    packet.tag = tag;
+    for (int b = 0; b < beats; b++) begin
+      put_descriptor_frame(packet, first_queue, 2 * b);
+      if (second_queue >= 0) put_descriptor_frame(packet, second_queue, 2 * b + 1);
+      builder.put_padding(packet, 32 * (b + 1) - packet.bytes.size());
+    end
+    packet.finish();
+    packet.intent = 'hfe;
+    return packet;
+  endfunction
+
+  // Check that a queue's descriptors or entries left one a cycle
+  function automatic void check_cadence(string label, int queue, int count);
+    longint previous = 0;
+    int seen = 0;
+    int late = 0;
+    foreach (transfer_queue[i]) begin
+      if (transfer_queue[i] != queue) continue;
+      if (seen > 0 && transfer_cycle[i] != previous + 1) begin
+        late++;
+        if (late <= 3) fail($sformatf("descriptor rate, %s: word %0d of queue %s left at cycle %0d, %0d cycles after the one before", label, seen, queue_name(queue), transfer_cycle[i], transfer_cycle[i] - previous));
+      end
+      previous = transfer_cycle[i];
+      seen++;
+    end
+    if (seen != count) fail($sformatf("descriptor rate, %s: %0d words of queue %s, expected %0d", label, seen, queue_name(queue), count));
+    $display("descriptor rate, %s: queue %s gave %0d words, %0d of them later than one cycle after the one before", label, queue_name(queue), seen, late);
+  endfunction
+
+  // Check that the beats of a group were accepted one a cycle
+  function automatic void check_beat_cadence(string label, tb_packet group[$]);
+    longint previous = 0;
+    int seen = 0;
+    int late = 0;
+    foreach (group[i]) begin
+      foreach (group[i].accept_cycle[b]) begin
+        if (seen > 0 && group[i].accept_cycle[b] != previous + 1) begin
+          late++;
+          if (late <= 3) fail($sformatf("descriptor rate, %s: beat %0d accepted at cycle %0d, %0d cycles after the one before", label, seen, group[i].accept_cycle[b], group[i].accept_cycle[b] - previous));
+        end
+        previous = group[i].accept_cycle[b];
+        seen++;
+      end
+    end
+    $display("descriptor rate, %s: %0d beats accepted, %0d of them later than one cycle after the one before", label, seen, late);
+  endfunction
+
+  // Send packets of descriptor beats back to back and follow them cycle by cycle
+  task automatic descriptor_rate_phase(string label, int first_queue, int second_queue, int held_per_beat);
+    tb_packet group[$];
+    int packets = 4;
+    int beats = 12;
+    int unsigned conflicts_before = model_counter[COUNTER_STALL_CONFLICT];
+    int unsigned slots_before = model_counter[COUNTER_STALL_SLOTS];
+    int unsigned conflicts;
+    for (int i = 0; i < packets; i++) group.push_back(descriptor_beats(first_queue, second_queue, beats, 16'hb000 + 16 * first_queue + i));
+    transfer_queue.delete();
+    transfer_cycle.delete();
+    record_transfers = 1;
+    foreach (group[i]) send(group[i]);
+    drain(label);
+    record_transfers = 0;
+
+    // Hold the model to the case's intent
+    conflicts = model_counter[COUNTER_STALL_CONFLICT] - conflicts_before;
+    if (model_counter[COUNTER_STALL_SLOTS] != slots_before) fail($sformatf("descriptor rate, %s: the model holds beats for slots", label));
+    if (conflicts != packets * beats * held_per_beat) fail($sformatf("descriptor rate, %s: the model holds %0d cycles, the case %0d", label, conflicts, packets * beats * held_per_beat));
+
+    // Follow the input, and each queue at its port
+    if (held_per_beat == 0) check_beat_cadence(label, group);
+    else $display("descriptor rate, %s: %0d beats accepted in %0d cycles", label, packets * beats, group[packets - 1].accept_cycle[beats - 1] - group[0].accept_cycle[0] + 1);
+    if (second_queue == first_queue) begin
+      check_cadence(label, first_queue, 2 * packets * beats);
+    end else begin
+      check_cadence(label, first_queue, packets * beats);
+      if (second_queue >= 0) check_cadence(label, second_queue, packets * beats);
+    end
+  endtask
+
+  // Descriptor-only frames may reach one queue in every cycle. A beat that
+  // brings one queue two of them is held exactly one cycle, and a beat that
+  // brings two queues one each is not held.
+  task automatic test_descriptor_rate();
+    int queues [4] = '{QUEUE_SD, QUEUE_DD, QUEUE_ACK, QUEUE_CTL};
+    $display("descriptor rate: descriptor-only frames to one queue in every beat, two to one queue, one each to two queues");
+    set_all_ready(READY_ALWAYS);
+    foreach (queues[i]) descriptor_rate_phase($sformatf("one %s frame a beat", queue_name(queues[i])), queues[i], -1, 0);
+    foreach (queues[i]) descriptor_rate_phase($sformatf("two %s frames a beat", queue_name(queues[i])), queues[i], queues[i], 1);
+    foreach (queues[i]) descriptor_rate_phase($sformatf("%s and %s frames a beat", queue_name(queues[i]), queue_name(queues[(i + 1) % 4])), queues[i], queues[(i + 1) % 4], 0);
+    check_counters("descriptor rate");
+  endtask
+
   // Register ring
   task automatic test_ring();
     tb_packet packet;
@@ -2424,6 +2557,7 @@ module fetlar_qfp_tb;
       "reset": test_reset();
       "ring_reset": test_ring_reset();
       "backpressure": test_backpressure();
+      "descriptor_rate": test_descriptor_rate();
       "ring": test_ring();
       "random": test_random();
       default: fail($sformatf("unknown test %s", test_name));
