@@ -228,14 +228,19 @@ module fetlar_qfp_tb;
   logic [255:0] previous_data [QUEUE_COUNT];
   longint delivered [QUEUE_COUNT];
   int unsigned model_counter [COUNTER_COUNT];
-  bit cause_slots = 0;
-  bit slots_possible = 0;
-  bit cause_conflict = 0;
-  bit conflict_possible = 0;
   bit cause_full = 0;
-  int last_entry_beat [QUEUE_COUNT];
-  int last_payload_beat [QUEUE_COUNT];
-  int global_beats = 0;
+
+  // Beats on their way to the resolver, and the resolver's last issue
+  tb_packet issue_packets[$];
+  int issue_beats[$];
+  longint issue_end = -100;
+  bit issue_datagram = 0;
+
+  // Stall counts are exact while no queue has refused a word since the last
+  // reset, and otherwise only bounded below
+  bit stall_exact = 1;
+  int unsigned floor_slots = 0;
+  int unsigned floor_held = 0;
 
   // Reset and stall tracking
   bit outputs_judged = 0;
@@ -244,6 +249,11 @@ module fetlar_qfp_tb;
   bit in_ready_seen = 0;
   int input_stall = 0;
   int longest_input_stall = 0;
+
+  // Transfer cycles of descriptors and entries, kept while a run asks for them
+  bit record_transfers = 0;
+  int transfer_queue[$];
+  longint transfer_cycle[$];
 
   // Run statistics
   int worst_latency = 0;
@@ -384,8 +394,6 @@ module fetlar_qfp_tb;
   // Take a parsed packet into the expected queues, counters and stall causes
   function automatic void account_packet(tb_packet packet, packet_result result, bit expect_words);
     item_t item;
-    int base = packet.first_global_beat;
-    int beat;
     packet.result = result;
     if (expect_words) begin
       foreach (result.items[i]) begin
@@ -395,21 +403,11 @@ module fetlar_qfp_tb;
       end
     end
     for (int c = 0; c < COUNTER_COUNT; c++) model_counter[c] += result.counter_delta[c];
-    if (result.slots_cause) cause_slots = 1;
-    if (result.slots_possible) slots_possible = 1;
-    if (result.conflict_cause) cause_conflict = 1;
 
-    // Note writes to one queue in the same or the next beat
-    foreach (result.events[i]) begin
-      queue_event_t event_record = result.events[i];
-      beat = base + event_record.first_beat;
-      if (event_record.payload) begin
-        if (beat - last_payload_beat[event_record.queue] <= 1) conflict_possible = 1;
-        last_payload_beat[event_record.queue] = base + event_record.last_beat;
-      end else begin
-        if (beat - last_entry_beat[event_record.queue] <= 1) conflict_possible = 1;
-        last_entry_beat[event_record.queue] = beat;
-      end
+    // Queue the packet's beats for the resolver
+    for (int b = 0; b < packet.beats(); b++) begin
+      issue_packets.push_back(packet);
+      issue_beats.push_back(b);
     end
 
     total_frames += result.frames.size();
@@ -423,7 +421,6 @@ module fetlar_qfp_tb;
     packets.push_back(packet);
     packet.role_client = clk_role_client;
     packet.enable = clk_enable;
-    packet.first_global_beat = global_beats;
     packets_started++;
     if (packets_started % 100 == 0) $display("progress: %0d packets accepted by cycle %0d", packets_started, cycle);
     if (configuration_open) begin
@@ -503,17 +500,16 @@ module fetlar_qfp_tb;
   // Drop everything that the reset discards
   function automatic void flush_after_reset();
     expect_clear();
-    for (int q = 0; q < QUEUE_COUNT; q++) begin
-      head_valid_cycle[q] = -1;
-      last_entry_beat[q] = -100;
-      last_payload_beat[q] = -100;
-    end
+    for (int q = 0; q < QUEUE_COUNT; q++) head_valid_cycle[q] = -1;
     foreach (model_counter[c]) model_counter[c] = 0;
-    cause_slots = 0;
-    slots_possible = 0;
-    cause_conflict = 0;
-    conflict_possible = 0;
     cause_full = 0;
+    issue_packets.delete();
+    issue_beats.delete();
+    issue_end = -100;
+    issue_datagram = 0;
+    stall_exact = 1;
+    floor_slots = 0;
+    floor_held = 0;
     if (driver_current != null) driver_current.aborted = 1;
     driver_current = null;
     driver_offering = 0;
@@ -568,6 +564,10 @@ module fetlar_qfp_tb;
     for (int q = 0; q < QUEUE_COUNT; q++) begin
       mask = width_mask(q);
       if (queue_valid[q] && head_valid_cycle[q] < 0 && expect_size(q) > 0) head_valid_cycle[q] = cycle;
+      if (queue_valid[q] && !queue_ready[q] && stall_exact) begin
+        stall_exact = 0;
+        $display("stalls: queue %s refused a word at cycle %0d, stall counts bounded from here to the next reset", queue_name(q), cycle);
+      end
       if (armed && previous_valid[q] && !previous_ready[q]) begin
         if (!queue_valid[q]) fail($sformatf("queue %s: valid dropped without a transfer", queue_name(q)));
         else if ((queue_data[q] & mask) != (previous_data[q] & mask)) fail($sformatf("queue %s: data changed while valid and not ready", queue_name(q)));
@@ -584,6 +584,10 @@ module fetlar_qfp_tb;
         end else if ((queue_data[q] & mask) == expect_head(q).data) begin
           item = expect_pop(q);
           if (item.offset >= 0) check_timing(q, item);
+          if (item.offset >= 0 && record_transfers) begin
+            transfer_queue.push_back(q);
+            transfer_cycle.push_back(cycle);
+          end
           delivered[q]++;
         end else begin
           realign_queue(q, queue_data[q] & mask);
@@ -605,7 +609,6 @@ module fetlar_qfp_tb;
     end else begin
       if (driver_beat == 0) start_packet(packet);
       packet.accept_cycle.push_back(cycle);
-      global_beats++;
       total_beats++;
     end
     driver_offering = 0;
@@ -616,6 +619,41 @@ module fetlar_qfp_tb;
       driver_gap = packet.gaps[driver_beat];
     end else begin
       driver_gap = 0;
+    end
+  endfunction
+
+  // Take each beat through the resolver once the beat after it, or its own
+  // packet end, has been accepted. A beat waits in the look-ahead for the next
+  // beat of its packet, so a gap before that beat delays it by the gap.
+  function automatic void follow_resolver();
+    tb_packet packet;
+    int beat;
+    longint ready;
+    longint start;
+    issue_cost_t cost;
+    issue_cost_t alone;
+    while (issue_packets.size() > 0) begin
+      packet = issue_packets[0];
+      beat = issue_beats[0];
+      if (packet.result == null) return;
+      if (beat + 1 < packet.beats()) begin
+        if (packet.accept_cycle.size() <= beat + 1) return;
+        ready = packet.accept_cycle[beat + 1] - 1;
+      end else begin
+        if (packet.accept_cycle.size() <= beat) return;
+        ready = packet.accept_cycle[beat];
+      end
+      start = (ready > issue_end) ? ready : issue_end + 1;
+      cost = packet.result.beats[beat].cost(start == issue_end + 1 && issue_datagram);
+      alone = packet.result.beats[beat].cost(0);
+      model_counter[COUNTER_STALL_SLOTS] += cost.slots;
+      model_counter[COUNTER_STALL_CONFLICT] += cost.conflict;
+      floor_slots += (cost.slots < alone.slots) ? cost.slots : alone.slots;
+      floor_held += (cost.cycles < alone.cycles) ? cost.cycles - 1 : alone.cycles - 1;
+      issue_end = start + cost.cycles - 1;
+      issue_datagram = cost.datagram_end;
+      issue_packets.delete(0);
+      issue_beats.delete(0);
     end
   endfunction
 
@@ -739,6 +777,7 @@ module fetlar_qfp_tb;
       track_reset();
       if (outputs_judged) monitor_queues();
       if (outputs_judged) monitor_input();
+      follow_resolver();
       check_transmit_bus();
       if (reset_edges == 3) flush_after_reset();
       drive_input();
@@ -1057,12 +1096,14 @@ module fetlar_qfp_tb;
     endcase
   endfunction
 
-  // Read every counter and compare it with the model
-  task automatic check_counters(string phase, bit full_never = 0);
+  // Read every counter and compare it with the model. The stall counters
+  // must match exactly while no queue has refused a word since the last
+  // reset; after that, only the cycles that the beats' own frames need are
+  // certain, and a held queue must show as full-queue stalls.
+  task automatic check_counters(string phase);
     int status;
     bit [31:0] value;
-    bit expect_nonzero;
-    bit expect_zero;
+    int unsigned stalls [3];
     string line = "";
     wait_cycles(64);
     for (int address = 0; address < COUNTER_COUNT; address++) begin
@@ -1071,17 +1112,21 @@ module fetlar_qfp_tb;
         fail($sformatf("counter %0d (%s): SNAPSHOT and FETCH gave operation %0d", address, counter_name(address), status));
         continue;
       end
-      if (address <= COUNTER_FRAMING) begin
+      if (address < COUNTER_STALL_SLOTS || stall_exact) begin
         if (value != model_counter[address]) fail($sformatf("counter %0d (%s) in %s: expected %0d, got %0d", address, counter_name(address), phase, model_counter[address], value));
       end else begin
-        expect_nonzero = (address == COUNTER_STALL_SLOTS) ? cause_slots : (address == COUNTER_STALL_CONFLICT) ? cause_conflict : cause_full;
-        expect_zero = (address == COUNTER_STALL_SLOTS) ? !slots_possible : (address == COUNTER_STALL_CONFLICT) ? !conflict_possible : full_never;
-        if (expect_nonzero && value == 0) fail($sformatf("counter %0d (%s) in %s: expected nonzero, got 0", address, counter_name(address), phase));
-        if (expect_zero && value != 0) fail($sformatf("counter %0d (%s) in %s: expected 0, got %0d", address, counter_name(address), phase, value));
+        stalls[address - COUNTER_STALL_SLOTS] = value;
       end
       line = {line, $sformatf(" %0d", value)};
     end
-    $display("counters (%s):%s", phase, line);
+    if (stall_exact) begin
+      $display("counters (%s):%s; stalls exact, model %0d %0d 0", phase, line, model_counter[COUNTER_STALL_SLOTS], model_counter[COUNTER_STALL_CONFLICT]);
+    end else begin
+      $display("counters (%s):%s; stalls bounded, at least %0d slot stalls and %0d held cycles", phase, line, floor_slots, floor_held);
+      if (stalls[0] < floor_slots) fail($sformatf("counter 14 (slot stalls) in %s: expected at least %0d, got %0d", phase, floor_slots, stalls[0]));
+      if (stalls[0] + stalls[1] + stalls[2] < floor_held) fail($sformatf("stall counters in %s: expected at least %0d held cycles, got %0d", phase, floor_held, stalls[0] + stalls[1] + stalls[2]));
+      if (cause_full && stalls[2] == 0) fail($sformatf("counter 16 (full queue stalls) in %s: expected nonzero, got 0", phase));
+    end
   endtask
 
   // Write a configuration register between packets and wait until it applies
@@ -1913,7 +1958,7 @@ module fetlar_qfp_tb;
     release_clk_reset();
     wait_in_ready();
     wait_ring_cycles(4);
-    check_counters("idle after rst_n", 1);
+    check_counters("idle after rst_n");
 
     // HANDSHAKE_DONE at a client right after a reset
     $display("reset: phase 3, client role kept through rst_n, HANDSHAKE_DONE as soon as in_ready rises");
@@ -2000,7 +2045,7 @@ module fetlar_qfp_tb;
       driver_hold_request = 0;
       wait_in_ready();
       wait_ring_cycles(4);
-      check_counters($sformatf("%0d cycles after the last beat and a single-edge rst_n pulse", delay), 1);
+      check_counters($sformatf("%0d cycles after the last beat and a single-edge rst_n pulse", delay));
     end
 
     // Carry the packet counter out of its low 16 bits, then reset
@@ -2023,7 +2068,7 @@ module fetlar_qfp_tb;
     release_clk_reset();
     wait_in_ready();
     wait_ring_cycles(4);
-    check_counters("idle after rst_n with the packet counter past 65535", 1);
+    check_counters("idle after rst_n with the packet counter past 65535");
     for (int i = 0; i < 5; i++) send(builder.workload_packet(16'h6710 + i, 1));
     drain("reset phase 7 after rst_n");
     check_counters("after rst_n with the packet counter past 65535");
@@ -2132,6 +2177,130 @@ module fetlar_qfp_tb;
     check_counters("backpressure");
   endtask
 
+  // Append one descriptor-only frame for a queue, 9 to 12 bytes long
+  function automatic void put_descriptor_frame(tb_packet packet, int queue, int number);
+    case (queue)
+      QUEUE_SD: begin
+        packet.bytes.push_back(8'h0e);
+        builder.put_varint(packet, 4 * number, 4);
+        builder.put_varint(packet, 100 * number, 4);
+        builder.put_varint(packet, 0, 1);
+      end
+      QUEUE_DD: begin
+        packet.bytes.push_back(8'h31);
+        builder.put_varint(packet, 0, 8);
+      end
+      QUEUE_ACK: begin
+        packet.bytes.push_back(8'h02);
+        builder.put_varint(packet, 1000 + number, 8);
+        builder.put_varint(packet, 3, 1);
+        builder.put_varint(packet, 0, 1);
+        builder.put_varint(packet, 0, 1);
+      end
+      default: begin
+        packet.bytes.push_back(8'h10);
+        builder.put_varint(packet, 5000 + number, 8);
+      end
+    endcase
+  endfunction
+
+  // Build a packet whose every beat holds descriptor-only frames for the
+  // given queues, one frame a queue, then PADDING to the beat end
+  function automatic tb_packet descriptor_beats(int first_queue, int second_queue, int beats, int tag);
+    tb_packet packet = new();
+    packet.space = SPACE_ONE_RTT;
+    packet.tag = tag;
+    for (int b = 0; b < beats; b++) begin
+      put_descriptor_frame(packet, first_queue, 2 * b);
+      if (second_queue >= 0) put_descriptor_frame(packet, second_queue, 2 * b + 1);
+      builder.put_padding(packet, 32 * (b + 1) - packet.bytes.size());
+    end
+    packet.finish();
+    packet.intent = 'hfe;
+    return packet;
+  endfunction
+
+  // Check that a queue's descriptors or entries left one a cycle
+  function automatic void check_cadence(string label, int queue, int count);
+    longint previous = 0;
+    int seen = 0;
+    int late = 0;
+    foreach (transfer_queue[i]) begin
+      if (transfer_queue[i] != queue) continue;
+      if (seen > 0 && transfer_cycle[i] != previous + 1) begin
+        late++;
+        if (late <= 3) fail($sformatf("descriptor rate, %s: word %0d of queue %s left at cycle %0d, %0d cycles after the one before", label, seen, queue_name(queue), transfer_cycle[i], transfer_cycle[i] - previous));
+      end
+      previous = transfer_cycle[i];
+      seen++;
+    end
+    if (seen != count) fail($sformatf("descriptor rate, %s: %0d words of queue %s, expected %0d", label, seen, queue_name(queue), count));
+    $display("descriptor rate, %s: queue %s gave %0d words, %0d of them later than one cycle after the one before", label, queue_name(queue), seen, late);
+  endfunction
+
+  // Check that the beats of a group were accepted one a cycle
+  function automatic void check_beat_cadence(string label, tb_packet group[$]);
+    longint previous = 0;
+    int seen = 0;
+    int late = 0;
+    foreach (group[i]) begin
+      foreach (group[i].accept_cycle[b]) begin
+        if (seen > 0 && group[i].accept_cycle[b] != previous + 1) begin
+          late++;
+          if (late <= 3) fail($sformatf("descriptor rate, %s: beat %0d accepted at cycle %0d, %0d cycles after the one before", label, seen, group[i].accept_cycle[b], group[i].accept_cycle[b] - previous));
+        end
+        previous = group[i].accept_cycle[b];
+        seen++;
+      end
+    end
+    $display("descriptor rate, %s: %0d beats accepted, %0d of them later than one cycle after the one before", label, seen, late);
+  endfunction
+
+  // Send packets of descriptor beats back to back and follow them cycle by cycle
+  task automatic descriptor_rate_phase(string label, int first_queue, int second_queue, int held_per_beat);
+    tb_packet group[$];
+    int packets = 4;
+    int beats = 12;
+    int unsigned conflicts_before = model_counter[COUNTER_STALL_CONFLICT];
+    int unsigned slots_before = model_counter[COUNTER_STALL_SLOTS];
+    int unsigned conflicts;
+    for (int i = 0; i < packets; i++) group.push_back(descriptor_beats(first_queue, second_queue, beats, 16'hb000 + 16 * first_queue + i));
+    transfer_queue.delete();
+    transfer_cycle.delete();
+    record_transfers = 1;
+    foreach (group[i]) send(group[i]);
+    drain(label);
+    record_transfers = 0;
+
+    // Hold the model to the case's intent
+    conflicts = model_counter[COUNTER_STALL_CONFLICT] - conflicts_before;
+    if (model_counter[COUNTER_STALL_SLOTS] != slots_before) fail($sformatf("descriptor rate, %s: the model holds beats for slots", label));
+    if (conflicts != packets * beats * held_per_beat) fail($sformatf("descriptor rate, %s: the model holds %0d cycles, the case %0d", label, conflicts, packets * beats * held_per_beat));
+
+    // Follow the input, and each queue at its port
+    if (held_per_beat == 0) check_beat_cadence(label, group);
+    else $display("descriptor rate, %s: %0d beats accepted in %0d cycles", label, packets * beats, group[packets - 1].accept_cycle[beats - 1] - group[0].accept_cycle[0] + 1);
+    if (second_queue == first_queue) begin
+      check_cadence(label, first_queue, 2 * packets * beats);
+    end else begin
+      check_cadence(label, first_queue, packets * beats);
+      if (second_queue >= 0) check_cadence(label, second_queue, packets * beats);
+    end
+  endtask
+
+  // Descriptor-only frames may reach one queue in every cycle. A beat that
+  // brings one queue two of them is held exactly one cycle, and a beat that
+  // brings two queues one each is not held.
+  task automatic test_descriptor_rate();
+    int queues [4] = '{QUEUE_SD, QUEUE_DD, QUEUE_ACK, QUEUE_CTL};
+    $display("descriptor rate: descriptor-only frames to one queue in every beat, two to one queue, one each to two queues");
+    set_all_ready(READY_ALWAYS);
+    foreach (queues[i]) descriptor_rate_phase($sformatf("one %s frame a beat", queue_name(queues[i])), queues[i], -1, 0);
+    foreach (queues[i]) descriptor_rate_phase($sformatf("two %s frames a beat", queue_name(queues[i])), queues[i], queues[i], 1);
+    foreach (queues[i]) descriptor_rate_phase($sformatf("%s and %s frames a beat", queue_name(queues[i]), queue_name(queues[(i + 1) % 4])), queues[i], queues[(i + 1) % 4], 0);
+    check_counters("descriptor rate");
+  endtask
+
   // Register ring
   task automatic test_ring();
     tb_packet packet;
@@ -2206,8 +2375,8 @@ module fetlar_qfp_tb;
       send(packet);
     end
     drain("ring light traffic");
-    if (slots_possible || conflict_possible) fail("ring: the light traffic has a beat with a stall cause");
-    check_counters("light traffic", 1);
+    if (model_counter[COUNTER_STALL_SLOTS] != 0 || model_counter[COUNTER_STALL_CONFLICT] != 0) fail("ring: the light traffic has a beat with a stall cause");
+    check_counters("light traffic");
 
     // BUSY on a second SNAPSHOT and on an early FETCH
     @(negedge ring_clk);
@@ -2369,8 +2538,6 @@ module fetlar_qfp_tb;
       head_valid_cycle[q] = -1;
       previous_data[q] = '0;
       delivered[q] = 0;
-      last_entry_beat[q] = -100;
-      last_payload_beat[q] = -100;
       ready_mode[q] = READY_ALWAYS;
       ready_percent[q] = 100;
     end
@@ -2390,6 +2557,7 @@ module fetlar_qfp_tb;
       "reset": test_reset();
       "ring_reset": test_ring_reset();
       "backpressure": test_backpressure();
+      "descriptor_rate": test_descriptor_rate();
       "ring": test_ring();
       "random": test_random();
       default: fail($sformatf("unknown test %s", test_name));
