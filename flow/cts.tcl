@@ -5,30 +5,90 @@ read_db $run_dir/place/detail.odb
 read_constraints $design(func_sdc)
 set_wires_and_cells
 set block [ord::get_db_block]
+set db [ord::get_db]
 
-# Find the clock tree above a net
-# The walk goes up through buffers and returns every net it passes. It stops at an inverter and
-# at a clock gate, whose output is a clock of its own.
-proc nets_above {net} {
-    set path {}
-    for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
-        lappend path $net
-        set driver ""
-        foreach iterm [$net getITerms] {
-            if {[$iterm isOutputSignal]} { set driver $iterm }
-        }
-        if {$driver eq ""} break
-        set inst [$driver getInst]
-        set master [[$inst getMaster] getName]
-        if {![regexp {^(BUF|HB)} $master]} break
-        set net [[$inst findITerm A] getNet]
+# Find a net's driver
+proc driver_iterm {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} { return $iterm }
     }
-    return $path
+    return ""
 }
 
+# Split sinks into compact clusters
+# Each item is {iterm x y}. A set is cut along its wider side into as many clusters as its count
+# needs, until each holds at most the given count and spans at most the given distance each way.
+proc split_sinks {items size span} {
+    set xs [lmap item $items {lindex $item 1}]
+    set ys [lmap item $items {lindex $item 2}]
+    set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+    set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    set count [llength $items]
+    if {$count <= $size && $width <= $span && $height <= $span} {
+        return [list $items]
+    }
+    set parts [expr {max(2, int(ceil(double($count) / $size)))}]
+    set cut [expr {max(1, int(round(double($count) * ($parts / 2) / $parts)))}]
+    set sorted [lsort -integer -index [expr {$width >= $height ? 1 : 2}] $items]
+    return [concat [split_sinks [lrange $sorted 0 [expr {$cut - 1}]] $size $span] \
+                [split_sinks [lrange $sorted $cut end] $size $span]]
+}
+
+proc cluster_centre {items} {
+    set sx 0
+    set sy 0
+    foreach item $items {
+        incr sx [lindex $item 1]
+        incr sy [lindex $item 2]
+    }
+    return [list [expr {$sx / [llength $items]}] [expr {$sy / [llength $items]}]]
+}
+
+proc sink_items {iterms} {
+    lmap iterm $iterms {
+        lassign [$iterm getAvgXY] found x y
+        list $iterm $x $y
+    }
+}
+
+# Place a new cell
+proc place_cell {master name x y} {
+    set inst [odb::dbInst_create [ord::get_db_block] [[ord::get_db] findMaster $master] $name]
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+    return $inst
+}
+
+# Drive each cluster of a net's loads through a buffer of its own
+# The buffers and their output nets are named after the prefix and a count, and are returned.
+proc buffer_clusters {net iterms master prefix size span} {
+    global buffer_count
+    set buffers {}
+    foreach cluster [split_sinks [sink_items $iterms] $size $span] {
+        lassign [cluster_centre $cluster] x y
+        set name "${prefix}_[incr buffer_count($prefix)]"
+        set buffer [place_cell $master $name $x $y]
+        set output [odb::dbNet_create [ord::get_db_block] $name]
+        $output setSigType [$net getSigType]
+        [$buffer findITerm A] connect $net
+        [$buffer findITerm Y] connect $output
+        foreach item $cluster {
+            set iterm [lindex $item 0]
+            $iterm disconnect
+            $iterm connect $output
+        }
+        lappend buffers $buffer
+    }
+    return $buffers
+}
+
+set leaf_size $cts(leaf_size)
+set leaf_span [ord::microns_to_dbu $cts(leaf_span)]
+set leaf_drivers {}
+
 # Take the SRAM clock pins off the tree
-# The tree builder would give the macros an early tree of their own, so they join the register
-# tree once it is built.
+# The tree builder would give the macros an early tree of their own, so each gets a leaf buffer
+# of its own below.
 set macro_clocks {}
 foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} continue
@@ -40,199 +100,166 @@ foreach inst [$block getInsts] {
 }
 puts "cts: [expr {[llength $macro_clocks] / 2}] SRAM clock pins held back"
 
-# Build the trees
-# Clock wires are estimated on M5, the lowest layer of the trunk's reach.
-clock_tree_synthesis -root_buf $cts(root_buffer) -buf_list $tech(cells,clock) \
-    -sink_clustering_enable -sink_clustering_size $cts(cluster_size) \
-    -sink_clustering_max_diameter $cts(cluster_diameter) -apply_ndr none
-
-# Hang each SRAM on the nearest leaf of its own tree
-# A leaf is a net that clocks flip-flops, so the clock gates' early tree is left out.
-set leaves {}
-foreach net [$block getNets] {
-    if {[$net getSigType] ne "CLOCK" && ![string match clknet* [$net getName]]} continue
-    set driver ""
-    set registers 0
-    foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} {
-            set driver $iterm
-        } elseif {[[$iterm getMTerm] getName] eq "CLK" && [regexp {^(SDF|DFF)} [[[$iterm getInst] getMaster] getName]]} {
-            incr registers
-        }
-    }
-    if {$driver ne "" && $registers > 0 && [string match BUF* [[[$driver getInst] getMaster] getName]]} {
-        lappend leaves $net $driver
-    }
-}
-foreach {iterm root} $macro_clocks {
-    lassign [$iterm getAvgXY] found x y
-    set best ""
-    foreach {net driver} $leaves {
-        if {$root ni [nets_above $net]} continue
-        lassign [[$driver getInst] getLocation] bx by
-        set distance [expr {abs($bx - $x) + abs($by - $y)}]
-        if {$best eq "" || $distance < $best_distance} {
-            set best $net
-            set best_distance $distance
-        }
-    }
-    if {$best eq ""} { set best $root }
-    $iterm connect $best
-    puts [format "cts: %s/clk on %s, %.1f um from its driver" [[$iterm getInst] getName] [$best getName] \
-              [ord::dbu_to_microns [expr {$best eq $root ? 0 : $best_distance}]]]
-}
-
-# Balance the gated branches
-# The tree builder gives the clock gates a tree of their own, so a gate's registers come early or
-# late against the ungated ones by up to 100 ps and more. Chains of RVT buffers in front of the
-# early groups bring every group's mean arrival near the latest, in a few rounds.
-set_propagated_clock [all_clocks]
-estimate_parasitics -placement
-proc mean_arrival {pins} {
-    set total 0.0
-    set count 0
-    foreach pin $pins {
-        set path [sta::vertex_worst_arrival_path_rf [lindex [$pin vertices] 0] rise max]
-        if {$path eq "NULL"} continue
-        set total [expr {$total + [$path arrival]}]
-        incr count
-    }
-    if {$count == 0} { error "no clock arrival at [get_full_name [lindex $pins 0]]" }
-    return [expr {[sta::time_sta_ui [expr {$total / $count}]]}]
-}
-proc gate_sinks {gate} {
-    set pending [list [[$gate findITerm GCLK] getNet]]
-    set sinks {}
-    while {[llength $pending]} {
-        set pending [lassign $pending net]
-        if {$net eq "NULL"} continue
-        foreach iterm [$net getITerms] {
-            if {[$iterm isOutputSignal]} continue
-            set inst [$iterm getInst]
-            set master [[$inst getMaster] getName]
-            if {[regexp {^BUF} $master]} {
-                lappend pending [[$inst findITerm Y] getNet]
-            } elseif {[regexp {^(SDF|DFF)} $master]} {
-                lappend sinks [sta::find_pin "[$inst getName]/CLK"]
-            }
-        }
-    }
-    return $sinks
-}
+# Clone the clock gates
+# Each gate gets one copy for each compact cluster of its registers, placed at the cluster's
+# centre, so that a gate is clocked at the tree's leaf level and its registers one gate delay
+# later, as ungated registers are one leaf buffer later. Copies share the gate's enable and test
+# enable and keep its name with a suffix.
 set gates {}
-set gates_sinks [dict create]
-set gated [dict create]
 foreach inst [$block getInsts] {
-    if {[string match ICG* [[$inst getMaster] getName]]} {
-        set sinks [gate_sinks $inst]
-        if {[llength $sinks]} {
-            lappend gates $inst
-            dict set gates_sinks $inst $sinks
-            foreach pin $sinks { dict set gated [get_full_name $pin] 1 }
-        }
-    }
+    if {[string match ICG* [[$inst getMaster] getName]]} { lappend gates $inst }
 }
-set free {}
-foreach pin [all_registers -clock clk -clock_pins -edge_triggered] {
-    if {![dict exists $gated [get_full_name $pin]] && [regexp {^(SDF|DFF)} [get_property [get_cells -of_objects $pin] ref_name]]} {
-        lappend free $pin
-    }
-}
-
-# Find where the ungated tree leaves the clock gates' tree
-# The walk goes up from an ungated flop through buffers to the last buffer that drives no clock
-# gate, whose input takes the ungated tree's delay.
-proc drives_gate {net} {
-    set pending [list $net]
-    while {[llength $pending]} {
-        set pending [lassign $pending net]
-        if {$net eq "NULL"} continue
-        foreach iterm [$net getITerms] {
-            if {[$iterm isOutputSignal]} continue
-            set master [[[$iterm getInst] getMaster] getName]
-            if {[string match ICG* $master]} { return 1 }
-            if {[regexp {^BUF} $master]} { lappend pending [[[$iterm getInst] findITerm Y] getNet] }
-        }
-    }
-    return 0
-}
-set free_root ""
-set net [[sta::sta_to_db_pin [lindex $free 0]] getNet]
-while {$net ne "NULL"} {
-    set driver ""
-    foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
-    }
-    if {$driver eq "" || ![regexp {^BUF} [[$driver getMaster] getName]]} break
-    set input [$driver findITerm A]
-    if {[drives_gate [$input getNet]]} {
-        set free_root $input
-        break
-    }
-    set net [$input getNet]
-}
-if {$free_root eq ""} { error "no root of the ungated tree apart from the clock gates" }
-puts "cts: ungated tree taken at [[$free_root getInst] getName], [llength $free] flops"
-
-# Delay every early group to the latest
-# Each group is a gate with its registers, or the ungated tree, and its delay goes in front of
-# its clock input. Only delay can be added, so the latest group sets the target.
-set groups [list $free_root $free]
+set clones 0
 foreach gate $gates {
-    lappend groups [$gate findITerm CLK] [dict get $gates_sinks $gate]
-}
-set delay_master [[ord::get_db] findMaster $cts(delay_buffer)]
-set delay_count 0
-for {set round 1} {$round <= $cts(balance_rounds)} {incr round} {
-    sta::worst_slack_cmd max
-    set means {}
-    foreach {clock_pin sinks} $groups {
-        lappend means [mean_arrival $sinks]
+    set name [$gate getName]
+    set gated [[$gate findITerm GCLK] getNet]
+    set sinks {}
+    foreach iterm [$gated getITerms] {
+        if {[$iterm isInputSignal]} { lappend sinks $iterm }
     }
-    set target [tcl::mathfunc::max {*}$means]
-    set earliest [tcl::mathfunc::min {*}$means]
-    set added 0
-    foreach {clock_pin sinks} $groups mean $means {
-        set early [expr {$target - $mean}]
-        set stages [expr {int(floor(($early - $cts(balance_tolerance) / 2.0) / $cts(delay_stage)))}]
-        if {$early < $cts(balance_tolerance) || $stages < 1} continue
-        set inst [$clock_pin getInst]
-        lassign [$inst getLocation] x y
-        for {set stage 0} {$stage < $stages} {incr stage} {
-            set name "clock_delay_$delay_count"
-            incr delay_count
-            set buffer [odb::dbInst_create $block $delay_master $name]
-            set net [odb::dbNet_create $block $name]
+    set clusters [split_sinks [sink_items $sinks] $leaf_size $leaf_span]
+    set index 0
+    foreach cluster $clusters {
+        lassign [cluster_centre $cluster] x y
+        if {$index == 0} {
+            set copy $gate
+            $gate setLocation $x $y
+            $gate setPlacementStatus PLACED
+        } else {
+            set copy [place_cell $cts(gate_cell) "${name}_clone_$index" $x $y]
+            set net [odb::dbNet_create $block "[$gated getName]_clone_$index"]
             $net setSigType CLOCK
-            [$buffer findITerm A] connect [$clock_pin getNet]
-            [$buffer findITerm Y] connect $net
-            $clock_pin disconnect
-            $clock_pin connect $net
-            $buffer setLocation $x $y
-            $buffer setPlacementStatus PLACED
-            incr added
+            foreach pin {CLK ENA SE} {
+                [$copy findITerm $pin] connect [[$gate findITerm $pin] getNet]
+            }
+            [$copy findITerm GCLK] connect $net
+            foreach item $cluster {
+                set iterm [lindex $item 0]
+                $iterm disconnect
+                $iterm connect $net
+            }
+            incr clones
+        }
+        $copy swapMaster [$db findMaster $cts(gate_cell)]
+        lappend leaf_drivers $copy
+        incr index
+    }
+}
+puts "cts: [llength $gates] clock gates, $clones copies, [llength $leaf_drivers] gated leaves"
+
+# Buffer the shared enables
+# An enable now reaches every copy across its registers' area, so it is given a tree of buffers,
+# each beside the copies it drives, with one buffer at the top that the enable's driver sees
+# alone. Several gates can share one enable, so each net is buffered once.
+set enables [dict create]
+foreach gate $gates {
+    set net [[$gate findITerm ENA] getNet]
+    if {![dict exists $enables $net]} { dict set enables $net [$gate getName] }
+}
+set enable_buffers 0
+dict for {enable name} $enables {
+    set loads {}
+    foreach iterm [$enable getITerms] {
+        if {[$iterm isInputSignal] && [string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+            lappend loads $iterm
         }
     }
-    puts [format "cts: balance round %d, group means %.1f to %.1f ps, %d delay buffers added" \
-              $round $earliest $target $added]
-    if {$added == 0} break
-    global_connect
-    estimate_parasitics -placement
+    if {[llength $loads] <= 1} continue
+    while {1} {
+        set size [expr {min([llength $loads], $cts(enable_fanout))}]
+        set buffers [buffer_clusters $enable $loads $cts(enable_buffer) "${name}_enable" $size \
+                         [ord::microns_to_dbu 1000]]
+        incr enable_buffers [llength $buffers]
+        set loads [lmap buffer $buffers {$buffer findITerm A}]
+        if {[llength $loads] == 1} break
+    }
 }
+puts "cts: $enable_buffers buffers on the clock gates' enables"
+
+# Give the ungated registers leaf buffers
+set clock_net [[$block findBTerm clk] getNet]
+set sinks {}
+foreach iterm [$clock_net getITerms] {
+    if {[$iterm isInputSignal] && ![string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+        lappend sinks $iterm
+    }
+}
+set buffers [buffer_clusters $clock_net $sinks $cts(leaf_buffer) clock_leaf $leaf_size $leaf_span]
+set leaf_drivers [concat $leaf_drivers $buffers]
+puts "cts: [llength $sinks] ungated registers on [llength $buffers] leaf buffers"
+
+# Give each SRAM a leaf buffer at its clock pin
+foreach {iterm net} $macro_clocks {
+    $iterm connect $net
+    lappend leaf_drivers {*}[buffer_clusters $net [list $iterm] $cts(sram_buffer) clock_leaf_sram 1 0]
+}
+
+# Legalize the leaf drivers
+detailed_placement
+check_placement
+
+# Build the trunk
+# Buffers run in a straight line from the clock pin to the centre of the leaf drivers, and the
+# tree builder starts from the last one.
+set sx 0
+set sy 0
+foreach inst $leaf_drivers {
+    lassign [$inst getLocation] x y
+    incr sx $x
+    incr sy $y
+}
+set centre_x [expr {$sx / [llength $leaf_drivers]}]
+set centre_y [expr {$sy / [llength $leaf_drivers]}]
+set box [[lindex [[$block findBTerm clk] getBPins] 0] getBBox]
+set core [$block getCoreArea]
+set pin_x [expr {max([$core xMin], [$box xMin])}]
+set pin_y [$box yMin]
+set length [expr {abs($centre_x - $pin_x) + abs($centre_y - $pin_y)}]
+set stages [expr {max(1, int(ceil(double($length) / [ord::microns_to_dbu $cts(trunk_spacing)])))}]
+set net $clock_net
+set trunk_nets [list $clock_net]
+for {set stage 0} {$stage <= $stages} {incr stage} {
+    set fraction [expr {double($stage) / $stages}]
+    set x [expr {int($pin_x + $fraction * ($centre_x - $pin_x))}]
+    set y [expr {int($pin_y + $fraction * ($centre_y - $pin_y))}]
+    set buffer [place_cell $cts(root_buffer) "clock_trunk_$stage" $x $y]
+    set output [odb::dbNet_create $block "clock_trunk_$stage"]
+    $output setSigType CLOCK
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $output
+    set net $output
+    lappend trunk_nets $net
+}
+foreach inst $leaf_drivers {
+    set input [$inst findITerm [expr {[string match ICG* [[$inst getMaster] getName]] ? "CLK" : "A"}]]
+    if {[$input getNet] ne $clock_net} continue
+    $input disconnect
+    $input connect $net
+}
+detailed_placement
+puts [format "cts: trunk of %d buffers over %.1f um to %.1f %.1f um" [expr {$stages + 1}] \
+          [ord::dbu_to_microns $length] [ord::dbu_to_microns $centre_x] [ord::dbu_to_microns $centre_y]]
+
+# Build the trees
+# Only the trunk's last net and ring_clk are built, so the leaves stay as they were made. The
+# builder ends each branch in a star of up to 15 sinks. Its own sink clusters made each star
+# span some 50 um (the transmit bus's first stage came 45 ps late at the far end of one), so it
+# builds on the leaf drivers directly and halves the regions down to stars of some 15 um.
+clock_tree_synthesis -root_buf $cts(root_buffer) -buf_list $tech(cells,clock) \
+    -clk_nets [list [$net getName] ring_clk] -apply_ndr none
 
 # Widen the trunk
-# Nets that drive only the tree's own buffers get double width and spacing.
+# The trunk and every net of the tree above the leaf drivers get double width and spacing.
 create_ndr -name clock_trunk -width [join [lmap layer $cts(trunk_layers) {list $layer *2}]] \
     -spacing [join [lmap layer $cts(trunk_layers) {list $layer *2}]]
-set trunk 0
-set leaf_nets [dict create]
-foreach {net driver} $leaves { dict set leaf_nets [$net getName] 1 }
+set wide 0
 foreach net [$block getNets] {
-    if {![string match clknet* [$net getName]] || [dict exists $leaf_nets [$net getName]]} continue
-    assign_ndr -ndr clock_trunk -net [$net getName]
-    incr trunk
+    set name [$net getName]
+    if {[lsearch -exact $trunk_nets $net] < 0 && ![string match clknet*clock_trunk* $name]} continue
+    assign_ndr -ndr clock_trunk -net $name
+    incr wide
 }
-puts "cts: $trunk trunk nets at double width and spacing"
+puts "cts: $wide trunk and tree nets at double width and spacing"
 
 # Legalize the tree
 detailed_placement
@@ -246,8 +273,6 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
 # Bring the port registers to the mean arrival
-# This comes before the stitch, which follows the clock arrivals: moved after it, it left chain
-# links from registers that it had made 100 ps earlier into their neighbours (run r08).
 source flow/port_clocks.tcl
 report_stage cts_built
 report_clock_skew -digits 1 > $reports/cts.skew.rpt

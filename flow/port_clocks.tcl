@@ -1,34 +1,4 @@
-# Fetlar-QFP: bring the port registers' clocks near the mean arrival
-#
-# The specification holds every register on a port path within 5% of the period of the mean
-# clock arrival of its clock's registers, since the port budgets count from that mean. The tree
-# builder ends each H-tree branch in a star of up to 15 cluster buffers, and clusters at the far
-# end of a star, many of them port registers at the die's edges, came up to 110 ps after the
-# mean (run r08, slow corner). Repeaters on those wires did not help: the distance itself costs
-# the time. Moving such registers up their own branch loaded the nets above and made more of them
-# late (172 late registers became 393 in three rounds on the first full pass's tree).
-#
-# So a late port register's cluster gets a branch of its own from the top of its tree: a tap
-# buffer on the clock port's net, or on its clock gate's output, which every register below it
-# shares, so its load moves them all alike, then repeaters at most 40 um apart to a buffer at the
-# cluster. The branch arrives early, and delay buffers at its head bring it to the mean in a few
-# rounds. An early port register gets delay buffers in front of its own clock pin. Arrivals are
-# those of the slow corner, late edge, where the spread is widest, with placement parasitics.
-#
-# Needs: the design loaded with the functional constraints, propagated clocks and parasitics.
-
-set port_clocks(rounds) 5
-set port_clocks(spacing) [ord::microns_to_dbu 40.0]
-set port_clocks(branch_buffer) BUFx12f_ASAP7_75t_L
-
-# Delay cells of the tree's own Vt, so that a branch keeps to the mean at the fast corner too:
-# RVT delay cells tuned at the slow corner left a port register 72.6 ps from the mean at the
-# fast one (run r08). About this many ps a cell at the slow corner.
-set port_clocks(delay_buffer) BUFx2_ASAP7_75t_L
-set port_clocks(delay_stage) 15.0
-
-# The share of the 5% limit that the stage aims within
-set port_clocks(share) 0.6
+# Fetlar-QFP port register clocks
 
 # Registers on port paths
 # Every flop that a data input reaches through logic, or that reaches an output. Clock ports
@@ -73,205 +43,196 @@ proc port_registers {} {
     return [dict keys $flops]
 }
 
-# Late arrival of a pin's rising clock edge, in ps, or empty
-proc late_arrival {pin} {
-    set path [sta::vertex_worst_arrival_path_rf [lindex [$pin vertices] 0] rise max]
-    if {$path eq "NULL"} { return "" }
-    return [sta::time_sta_ui [$path arrival]]
+# Arrival of a pin's rising clock edge at each corner
+# The midpoint of early and late, in ps, as {corner ps ...}.
+proc corner_arrivals {pin} {
+    set found [dict create]
+    set vertex [lindex [$pin vertices] 0]
+    foreach side {min max} {
+        set paths [$vertex path_iterator rise $side]
+        while {[$paths has_next]} {
+            set path [$paths next]
+            if {![regexp {^\S+ (\S+) \S+ \S+ \^ \(clock} [$path tag] -> corner]} continue
+            dict lappend found $corner [sta::time_sta_ui [$path arrival]]
+        }
+        $paths finish
+    }
+    set result {}
+    dict for {corner times} $found {
+        lappend result $corner [expr {([tcl::mathfunc::min {*}$times] + [tcl::mathfunc::max {*}$times]) / 2.0}]
+    }
+    return $result
 }
 
-# Clock and late arrival of every flop, and each clock's mean
-proc flop_arrivals {} {
-    global flop_clock flop_time clock_means
-    set flop_clock [dict create]
-    set flop_time [dict create]
-    set clock_means [dict create]
+# Offsets of the port registers from their clock's mean, at each corner
+proc port_offsets {port_flops} {
+    sta::worst_slack_cmd max
+    sta::worst_slack_cmd min
+    set offsets [dict create]
     foreach clock {clk ring_clk} {
-        set times {}
+        set arrivals [dict create]
+        set sums [dict create]
+        set counts [dict create]
         foreach pin [all_registers -clock $clock -clock_pins -edge_triggered] {
             set inst [[sta::sta_to_db_pin $pin] getInst]
             if {![regexp {^(SDF|DFF)} [[$inst getMaster] getName]]} continue
-            set time [late_arrival $pin]
-            if {$time eq ""} continue
-            lappend times $time
-            dict set flop_clock $inst $clock
-            dict set flop_time $inst $time
+            set times [corner_arrivals $pin]
+            dict set arrivals $inst $times
+            dict for {corner time} $times {
+                dict set sums $corner [expr {([dict exists $sums $corner] ? [dict get $sums $corner] : 0.0) + $time}]
+                dict incr counts $corner
+            }
         }
-        dict set clock_means $clock [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+        foreach inst $port_flops {
+            if {![dict exists $arrivals $inst]} continue
+            dict for {corner time} [dict get $arrivals $inst] {
+                set mean [expr {[dict get $sums $corner] / [dict get $counts $corner]}]
+                dict set offsets $inst $corner [expr {$time - $mean}]
+            }
+        }
     }
+    return $offsets
 }
 
-# The top of a register's tree
-# The walk goes up through buffers from a clock net and returns the last net it reaches: the
-# clock port's net, or a clock gate's output.
-proc driver_iterm {net} {
-    foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} { return $iterm }
+# Clock nets, walking down from the clock ports
+proc clock_nets {} {
+    set block [ord::get_db_block]
+    set pending {}
+    foreach port {clk ring_clk} { lappend pending [[$block findBTerm $port] getNet] }
+    set nets [dict create]
+    while {[llength $pending]} {
+        set pending [lassign $pending net]
+        if {$net eq "NULL" || [dict exists $nets $net]} continue
+        dict set nets $net 1
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} continue
+            set inst [$iterm getInst]
+            set master [[$inst getMaster] getName]
+            if {[string match ICG* $master] && [[$iterm getMTerm] getName] eq "CLK"} {
+                lappend pending [[$inst findITerm GCLK] getNet]
+            } elseif {[regexp {^(BUF|INV|CKINV)} $master]} {
+                foreach output [$inst getITerms] {
+                    if {[$output isOutputSignal]} { lappend pending [$output getNet] }
+                }
+            }
+        }
+    }
+    return [dict keys $nets]
+}
+
+# Estimate the clock wires from a global route of the clock nets alone
+# The other signal nets are set special for the router and set back afterwards, so their
+# parasitics are left out. Only clock arrivals are read from this estimate.
+proc route_clock_nets {} {
+    set keep [dict create]
+    foreach net [clock_nets] { dict set keep $net 1 }
+    set hidden {}
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net isSpecial] || [dict exists $keep $net]} continue
+        $net setSpecial
+        lappend hidden $net
+    }
+    global_route -allow_congestion
+    estimate_parasitics -global_routing
+    foreach net $hidden { $net clearSpecial }
+    foreach net [dict keys $keep] { $net clearGuides }
+}
+
+# The driver of a register's clock, and the net above it
+proc clock_driver {inst} {
+    foreach iterm [[[$inst findITerm CLK] getNet] getITerms] {
+        if {[$iterm isOutputSignal]} { return [$iterm getInst] }
     }
     return ""
 }
 
-proc top_net {net} {
-    for {set depth 0} {$depth < 64} {incr depth} {
-        set driver [driver_iterm $net]
-        if {$driver eq ""} break
-        set inst [$driver getInst]
-        if {![regexp {^(BUF|HB)} [[$inst getMaster] getName]]} break
-        set above [[$inst findITerm A] getNet]
-        if {$above eq "NULL"} break
-        set net $above
-    }
-    return $net
+proc clock_input {inst} {
+    return [$inst findITerm [expr {[string match ICG* [[$inst getMaster] getName]] ? "CLK" : "A"}]]
 }
 
-proc net_source_location {net} {
-    set driver [driver_iterm $net]
-    if {$driver ne ""} {
-        lassign [[$driver getInst] getLocation] x y
-        return [list $x $y]
+proc report_port_offsets {offsets label} {
+    set worst [dict create]
+    set names [dict create]
+    dict for {inst corners} $offsets {
+        dict for {corner offset} $corners {
+            if {![dict exists $worst $corner] || abs($offset) > abs([dict get $worst $corner])} {
+                dict set worst $corner $offset
+                dict set names $corner [$inst getName]
+            }
+        }
     }
-    set bterm [lindex [$net getBTerms] 0]
-    set box [[lindex [$bterm getBPins] 0] getBBox]
-    set core [[ord::get_db_block] getCoreArea]
-    return [list [expr {max([$core xMin], min([$core xMax], [$box xMin]))}] \
-                 [expr {max([$core yMin], min([$core yMax], [$box yMin]))}]]
-}
-
-# Put delay buffers in front of a pin
-proc add_delay {iterm stages prefix} {
-    global port_clocks delay_master block
-    set inst [$iterm getInst]
-    lassign [$inst getLocation] x y
-    for {set stage 0} {$stage < $stages} {incr stage} {
-        set name "${prefix}_$port_clocks(buffers)"
-        incr port_clocks(buffers)
-        set buffer [odb::dbInst_create $block $delay_master $name]
-        set net [odb::dbNet_create $block $name]
-        $net setSigType CLOCK
-        [$buffer findITerm A] connect [$iterm getNet]
-        [$buffer findITerm Y] connect $net
-        $iterm disconnect
-        $iterm connect $net
-        $buffer setLocation $x $y
-        $buffer setPlacementStatus PLACED
+    dict for {corner offset} $worst {
+        puts [format "cts: %s, %s port registers at most %+.1f ps from the mean (%s)" $label $corner \
+                  $offset [dict get $names $corner]]
     }
-}
-
-# A new branch from the top of the tree to a cluster of registers
-# Returns the input pin of the branch's first buffer, where its delay goes.
-proc new_branch {top iterms} {
-    global port_clocks block branch_master taps
-    set count [llength $iterms]
-    set sx 0
-    set sy 0
-    foreach iterm $iterms {
-        lassign [[$iterm getInst] getLocation] x y
-        incr sx $x
-        incr sy $y
-    }
-    set cx [expr {$sx / $count}]
-    set cy [expr {$sy / $count}]
-    if {![dict exists $taps $top]} {
-        lassign [net_source_location $top] tx ty
-        set name "port_clock_tap_[dict size $taps]"
-        set tap [odb::dbInst_create $block $branch_master $name]
-        set net [odb::dbNet_create $block $name]
-        $net setSigType CLOCK
-        [$tap findITerm A] connect $top
-        [$tap findITerm Y] connect $net
-        $tap setLocation $tx $ty
-        $tap setPlacementStatus PLACED
-        dict set taps $top [list $net $tx $ty]
-    }
-    lassign [dict get $taps $top] source tx ty
-    set distance [expr {abs($cx - $tx) + abs($cy - $ty)}]
-    set stages [expr {max(1, int(ceil(double($distance) / $port_clocks(spacing))))}]
-    # Buffers from the tap towards the cluster, the last one at the cluster
-    set net $source
-    set head ""
-    for {set stage 1} {$stage <= $stages} {incr stage} {
-        set fraction [expr {double($stage) / $stages}]
-        set name "port_clock_branch_$port_clocks(buffers)"
-        incr port_clocks(buffers)
-        set buffer [odb::dbInst_create $block $branch_master $name]
-        set output [odb::dbNet_create $block $name]
-        $output setSigType CLOCK
-        [$buffer findITerm A] connect $net
-        [$buffer findITerm Y] connect $output
-        if {$head eq ""} { set head [$buffer findITerm A] }
-        $buffer setLocation [expr {int($tx + $fraction * ($cx - $tx))}] [expr {int($ty + $fraction * ($cy - $ty))}]
-        $buffer setPlacementStatus PLACED
-        set net $output
-    }
-    foreach iterm $iterms {
-        $iterm disconnect
-        $iterm connect $net
-    }
-    return $head
 }
 
 set port_flops [port_registers]
 puts "cts: [llength $port_flops] registers on port paths"
-set block [ord::get_db_block]
-set delay_master [[ord::get_db] findMaster $port_clocks(delay_buffer)]
-set branch_master [[ord::get_db] findMaster $port_clocks(branch_buffer)]
-set port_clocks(buffers) 0
-set taps [dict create]
-# head pin of each new branch -> its registers
-set branches [dict create]
-set branched [dict create]
-for {set round 1} {$round <= $port_clocks(rounds) + 1} {incr round} {
-    sta::worst_slack_cmd max
-    flop_arrivals
-    set offsets [dict create]
-    set worst 0.0
-    set late 0
-    set early 0
-    foreach inst $port_flops {
-        if {![dict exists $flop_time $inst]} continue
-        set clock [dict get $flop_clock $inst]
-        set off [expr {[dict get $flop_time $inst] - [dict get $clock_means $clock]}]
-        dict set offsets $inst $off
-        set worst [expr {max($worst, abs($off))}]
-        set tolerance [expr {$port_clocks(share) * 0.05 * [sta::time_sta_ui [[sta::find_clock $clock] period]]}]
-        if {$off > $tolerance} { incr late }
-        if {$off < -$tolerance} { incr early }
-    }
-    puts [format "cts: port clocks round %d, %d late and %d early registers, worst %.1f ps from the mean" \
-              $round $late $early $worst]
-    if {$round > $port_clocks(rounds) || ($late == 0 && $early == 0)} break
+report_port_offsets [port_offsets $port_flops] "placement parasitics"
 
-    # Branches made so far: delay at their heads, four fifths of the way at a time
-    dict for {head insts} $branches {
-        set sum 0.0
-        foreach inst $insts { set sum [expr {$sum + [dict get $offsets $inst]}] }
-        set off [expr {$sum / [llength $insts]}]
-        set stages [expr {int(floor(-0.8 * $off / $port_clocks(delay_stage)))}]
-        if {$stages > 0} { add_delay $head $stages port_clock_delay }
-    }
-
-    # Other registers: late ones get a branch for each cluster, early ones delay of their own
-    set clusters [dict create]
-    foreach inst $port_flops {
-        if {![dict exists $offsets $inst] || [dict exists $branched $inst]} continue
-        set clock [dict get $flop_clock $inst]
-        set tolerance [expr {$port_clocks(share) * 0.05 * [sta::time_sta_ui [[sta::find_clock $clock] period]]}]
-        set off [dict get $offsets $inst]
-        if {$off > $tolerance} {
-            dict lappend clusters [[$inst findITerm CLK] getNet] $inst
-        } elseif {$off < -$tolerance} {
-            set stages [expr {int(round(-$off / $port_clocks(delay_stage)))}]
-            if {$stages > 0} { add_delay [$inst findITerm CLK] $stages port_clock_delay }
+# Bring the port registers' leaves to the mean
+# A leaf whose port registers are early at both corners gets leaf buffers in front of its
+# driver, cells of the tree's own kind, so that the delay tracks the tree from SS to FF. Late
+# leaves are split off the builder's buffer that drives them onto a copy of it beside it, which
+# drives only them. Hanging them higher up the tree instead loaded the nets above and made every
+# leaf below later. The aim is well inside the 5% limit, because extraction moved port
+# registers by up to 40 ps against the placement estimate (run r10).
+set aim [expr {$cts(port_aim_share) * 0.05 * [sta::time_sta_ui [[sta::find_clock clk] period]]}]
+set added 0
+set split 0
+for {set round 1} {$round <= $cts(port_rounds) + 1} {incr round} {
+    route_clock_nets
+    set offsets [port_offsets $port_flops]
+    report_port_offsets $offsets "round $round, routed clock estimate"
+    if {$round > $cts(port_rounds)} break
+    set leaves [dict create]
+    dict for {inst corners} $offsets {
+        set driver [clock_driver $inst]
+        if {$driver eq ""} continue
+        dict for {corner offset} $corners {
+            if {![dict exists $leaves $driver $corner] || abs($offset) > abs([dict get $leaves $driver $corner])} {
+                dict set leaves $driver $corner $offset
+            }
         }
     }
-    dict for {leaf insts} $clusters {
-        set head [new_branch [top_net $leaf] [lmap inst $insts {$inst findITerm CLK}]]
-        dict set branches $head $insts
-        foreach inst $insts { dict set branched $inst 1 }
+    set late [dict create]
+    set changed 0
+    dict for {driver corners} $leaves {
+        set low [tcl::mathfunc::min {*}[dict values $corners]]
+        set high [tcl::mathfunc::max {*}[dict values $corners]]
+        set input [clock_input $driver]
+        if {$high < -$aim} {
+            set stages [expr {max(1, int(round(-$high / $cts(port_delay_step))))}]
+            for {set stage 0} {$stage < $stages} {incr stage} {
+                buffer_clusters [$input getNet] [list $input] $cts(leaf_buffer) port_clock_delay 1 0
+                incr added
+            }
+            incr changed
+        } elseif {$low > $aim} {
+            set above [driver_iterm [$input getNet]]
+            if {$above ne "" && [string match clkbuf* [[$above getInst] getName]]} {
+                dict lappend late [$above getInst] $input
+            }
+        }
     }
-    puts "cts: port clocks round $round, [dict size $clusters] new branches, [dict size $branches] in all"
-    global_connect
+    dict for {buffer inputs} $late {
+        lassign [$buffer getLocation] x y
+        set name "port_clock_branch_[incr split]"
+        set copy [place_cell [[$buffer getMaster] getName] $name $x $y]
+        set net [odb::dbNet_create $block $name]
+        $net setSigType CLOCK
+        [$copy findITerm A] connect [[$buffer findITerm A] getNet]
+        [$copy findITerm Y] connect $net
+        foreach input $inputs {
+            $input disconnect
+            $input connect $net
+        }
+        incr changed
+    }
+    puts "cts: port clocks round $round, $changed leaves and branches changed"
+    if {$changed == 0} break
     detailed_placement
-    estimate_parasitics -placement
 }
-puts "cts: $port_clocks(buffers) buffers on port registers' clocks, [dict size $branches] branches from [dict size $taps] taps"
+puts "cts: $added leaf buffers and $split branches for port registers"
+estimate_parasitics -placement

@@ -43,20 +43,28 @@ set scan(max_length) 400
 set scan(band) 4.0
 
 # Clock tree
+# Every register hangs on a leaf driver, a copy of its clock gate or a leaf buffer, that clocks
+# one compact cluster, and the builder balances the tree above the leaf drivers. An SRAM clock
+# pin takes 25 fF, so its leaf buffer is the stronger one.
+set cts(leaf_size) 16
+set cts(leaf_span) 20.0
+set cts(gate_cell) ICGx4_ASAP7_75t_L
+set cts(leaf_buffer) BUFx6f_ASAP7_75t_L
+set cts(sram_buffer) BUFx12f_ASAP7_75t_L
+set cts(enable_fanout) 12
+set cts(enable_buffer) BUFx6f_ASAP7_75t_L
 set cts(root_buffer) BUFx16f_ASAP7_75t_L
-set cts(cluster_size) 30
-set cts(cluster_diameter) 50
+set cts(trunk_spacing) 45.0
 set cts(trunk_layers) {M6 M7}
 set cts(setup_margin) 40
 set cts(hold_margin) 15
 set cts(hold_buffer_percent) 10
 
-# Gated branches are delayed by RVT buffers of about this many ps each until their registers'
-# mean arrival lies within the tolerance of the ungated registers'.
-set cts(delay_buffer) BUFx2_ASAP7_75t_R
-set cts(delay_stage) 25
-set cts(balance_tolerance) 20
-set cts(balance_rounds) 4
+# A port register's leaf is corrected when it lies beyond this share of the 5% limit on the same
+# side at SS and at FF, in rounds, with leaf buffers of about this many ps at the fast corner.
+set cts(port_aim_share) 0.5
+set cts(port_delay_step) 20
+set cts(port_rounds) 3
 
 # Routing
 # M2 and M3 carry the cells' pin access, so global routing leaves more of them free.
