@@ -498,15 +498,66 @@ for each 256x128 or 64x256 macro, 4 mW for each 256x64 and 3 mW for the
 Clock tree
 ----------
 
-The ``clk`` tree starts at the middle of the west edge, with its trunk on M6
-and M7 at double width and spacing. The SRAM clock pins hang on the register
-tree rather than on an early macro tree, so the macros are clocked with the
-registers that feed them. The registers at every port lie within 50 ps of the
-mean arrival (5% of the period) at every corner: a port register that the
-tree builder leaves late gets a branch of its own from the top of its tree,
-and an early one gets delay at its clock pin, in cells of the tree's own
-threshold voltage so that both corners move alike. The ``ring_clk`` tree is
-small and stays in the west.
+The ``clk`` tree is built up from its registers. Every register hangs on a
+leaf driver that clocks one compact cluster of at most 16 registers within
+20 um. For a gated register the leaf driver is a copy of its clock gate
+(ICGx4), placed at the cluster's centre, so a gate whose registers are spread
+over the die gets one copy for each cluster. The copies share the gate's
+enable and test enable and carry its name with the suffix ``_clone_N``, and
+each shared enable is driven through a tree of buffers with a fanout of 12.
+The ungated registers get BUFx6f leaf buffers in the same way. Each SRAM clock
+pin (25 fF) gets a BUFx12f leaf buffer of its own, so the macros are clocked
+with the registers that feed them rather than on an early macro tree.
+
+A trunk of BUFx16f buffers, 45 um apart, runs from the clock pin in the middle
+of the west edge to the centre of the leaf drivers. From its end the tree
+builder balances an H-tree down to the leaf drivers themselves, in stars of
+about 15 leaf drivers some 20 um across. The trunk and every net above the
+leaf drivers are routed on M6 and M7 at double width and spacing. A clock gate
+is therefore clocked only its own delay and its leaf wire ahead of its
+registers, and the builder balances gated and ungated registers alike.
+
+The registers at every port must lie within 50 ps (5% of the period) of their
+clock's mean arrival at every corner. The stage checks them on a global route
+of the clock nets at SS and FF, because extraction moved port registers by up
+to 40 ps against the placement estimate (run r10). A leaf whose port registers
+are more than 25 ps late at both corners is moved onto a copy of the tree
+buffer above it, which drives only such leaves, and one more than 25 ps early
+at both corners gets leaf buffers in front of its driver. Every correction is
+made of the tree's own cells, so it tracks the tree from SS to FF. The
+``ring_clk`` tree is small and stays in the west.
+
+The tree is held to the figures below, with placement parasitics unless a
+global route is named. Run r11 met each of them with the tree built on run
+r10's placement, before the scan stitch and repair, which it did not run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Design value
+     - Derivation
+   * - ``clk`` insertion at SS
+     - about 420 ps on average, at most 480 ps to any register
+     - trunk of five BUFx16f over 143 um, about 145 ps; seven tree levels
+       of 25 to 35 ps; leaf driver about 50 ps
+   * - skew between ``clk`` registers at SS
+     - at most 75 ps, also on the global route
+     - tree levels balanced within about 30 ps; leaf loads of 1 to 16
+       registers spread the leaf delay by about 25 ps; star and leaf wires
+       about 15 ps
+   * - clock gate ahead of its registers at SS
+     - at most 60 ps
+     - one ICGx4 delay and its leaf wire
+   * - clock pin slew at TT
+     - at most 60 ps
+     - the specification's limit; a leaf of 16 registers (8 to 10 fF of
+       pins and about 10 fF of wire) on an ICGx4 or BUFx6f gives about 45 ps
+   * - port registers from their clock's mean
+     - within 50 ps at SS, TT and FF; within 30 ps on the global route at
+       SS and FF when the tree is built
+     - the specification's 5% of the period, less 20 ps for the difference
+       between the estimate and extraction
 
 The scan chains are stitched once the tree is built. Each chain takes the
 flip-flops of one tree leaf together, so that most links share their whole

@@ -244,7 +244,7 @@ puts [format "cts: trunk of %d buffers over %.1f um to %.1f %.1f um" [expr {$sta
 # Only the trunk's last net and ring_clk are built, so the leaves stay as they were made. The
 # builder ends each branch in a star of up to 15 sinks. Its own sink clusters made each star
 # span some 50 um (the transmit bus's first stage came 45 ps late at the far end of one), so it
-# builds on the leaf drivers directly and halves the regions down to stars of some 15 um.
+# builds on the leaf drivers directly and halves the regions down to stars of some 20 um.
 clock_tree_synthesis -root_buf $cts(root_buffer) -buf_list $tech(cells,clock) \
     -clk_nets [list [$net getName] ring_clk] -apply_ndr none
 
