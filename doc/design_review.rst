@@ -155,4 +155,4 @@ what was changed, and the run that covers it. Runs are the testbench's
        -19.2 to +48.8 ps at SS, and the work gates' enables -111.7 ps.
      - medium
      - None before a run shows the slack at these endpoints.
-     - the first placed and routed run of commit 107a90a (run r11)
+     - the first placed and routed run of commit 107a90a (run r12)
