@@ -5,7 +5,8 @@ The clock tree stage (``flow/cts.tcl`` with ``flow/port_clocks.tcl``) was
 rebuilt and tried on run r10's placed database (``place/detail.odb`` of
 commit ``abe5eb9``), and on nothing else. Each trial ran the stage alone on a
 copy of that database, at two or three threads, and wrote ``cts/tree.odb``.
-The scan stitch, the repair after the tree, routing, extraction and the
+Only the committed scripts' tree (trial t9) was taken further, through the
+scan stitch and into the repair after the tree. Routing, extraction and the
 sign-off command were not run on any trial. Every figure below was read from
 the trial's ``tree.odb`` by a measurement script kept outside the repository,
 one OpenROAD session a corner, with placement parasitics unless a global route
@@ -131,6 +132,35 @@ builder's summary of the ``clk`` tree::
 The stage took 10 minutes at three threads on a loaded machine (run r10's
 took 8 at ten).
 
+The project's clock check on t9's ``tree.odb``, one session a corner with
+placement parasitics::
+
+    clock-check: SS clk       24760 flops,  772 buffers, insertion 389.0 to 451.5 ps, mean 418.5 ps, skew 62.6 ps
+    clock-check: SS clk        2410 port registers, worst 26.4 ps from the mean (q_ack_data\[24\]$_DFF_P_), limit 50.0 ps
+    clock-check: PASS SS: port registers from the mean arrival clk 26.4 ps, ring_clk 1.3 ps, within the specification's 5% of the period
+    clock-check: TT clk       24760 flops,  772 buffers, insertion 301.9 to 356.1 ps, mean 325.0 ps, skew 54.2 ps
+    clock-check: PASS TT: port registers from the mean arrival clk 21.8 ps, ring_clk 1.4 ps, within the specification's 5% of the period
+    clock-check: FF clk       24760 flops,  772 buffers, insertion 252.7 to 302.6 ps, mean 272.3 ps, skew 49.9 ps
+    clock-check: PASS FF: port registers from the mean arrival clk 23.2 ps, ring_clk 1.5 ps, within the specification's 5% of the period
+
+The scan stitch (``flow/scan_stitch.tcl``, four threads) read t9's tree and
+built the same chains as in run r10, and the repair stage's first report, after
+the scan enable's repair, is the stitched design's::
+
+    scan: 70 chains, 79 to 359 flops
+    cts_stitched: setup WNS -47.0 ps, TNS -3014.6 ps, hold WNS -75.2 ps
+
+Run r10 gave ``cts_stitched: setup WNS -101.6 ps, TNS -11861.9 ps, hold WNS
+-95.7 ps`` there, 1.6 ps past the 100 ps bound beyond which the stage skips
+setup repair. On this tree setup repair ran::
+
+    [INFO RSZ-0094] Found 844 endpoints with setup violations.
+    [INFO RSZ-0099] Repairing 168 out of 844 (20.00%) violating endpoints...
+
+The 844 endpoints are those under the stage's 40 ps margin. The repair showed
+no progress row after 19 minutes at four threads on a loaded machine and was
+stopped, so the repaired design and its hold figures are open.
+
 Before and after
 ----------------
 
@@ -193,26 +223,29 @@ scan stitching and repair.
 What failed or was not checked
 ------------------------------
 
-- Nothing after the tree was run. The scan stitch, the repair after the tree,
-  global and detailed routing, extraction and the sign-off command (with its
-  clock gate proof and port skew check) are still to be run on this tree.
-  The port figures rest on placement estimates and a global route of the
-  clock nets alone. Extraction moved run r10's port registers by up to
-  40 ps against such estimates, which the 25 ps aim is meant to absorb.
+- The repair after the tree was stopped in its first setup pass (above).
+  Routing, extraction and the sign-off command (with its clock gate proof
+  and port skew check) are still to be run on this tree. The port figures
+  rest on placement estimates and a global route of the clock nets alone.
+  The 30 ps aim leaves 20 ps of the 50 ps limit for extraction. Run r10's
+  port registers moved by up to 40 ps there, mostly on chains of small delay
+  cells that this tree no longer has, but whether 20 ps is enough is not
+  known until the tree is extracted.
 - More clock-gating checks miss at SS, because each of the 2,327 gate copies
-  is an endpoint of its own. The worst miss is smaller (-52.4 against -64.9 ps), but the
-  enable's buffer tree adds one or two buffers to every enable path. The
-  worst path runs from ``q_sp_ready`` (450 ps budget) through the
-  enable's logic and two enable buffers. These misses are left to timing
-  repair, or to enables registered a stage earlier in the RTL.
-- Hold misses before repair remain at FF (1,593 endpoints, -62.1 ps). The worst are
-  ``tx_in`` to ``u_tx.stage_1`` at SS, where the registers are clocked some
-  25 ps after the mean and 5% on-chip variation on about 420 ps of insertion
-  takes another 40 ps.
+  is an endpoint of its own. The worst miss is smaller (-52.4 against
+  -64.9 ps), but the enable's buffer tree adds one or two buffers to every
+  enable path. The worst path runs from ``q_sp_ready`` (450 ps budget)
+  through the enable's logic and two enable buffers. These misses are left
+  to timing repair, or to enables registered a stage earlier in the RTL.
+- Hold misses before repair remain at FF (1,593 endpoints, -62.1 ps). The
+  worst in the stage's report are ``tx_in`` to ``u_tx.stage_1``, where the
+  registers are clocked some 25 ps after the mean and 5% on-chip variation
+  on about 420 ps of insertion takes another 40 ps.
 - The builder added 222 dummy loads to even out its leaves. The design has
-  2,327 clock gate cells instead of 145 and 283 enable buffers.
+  2,327 clock gate cells instead of 145, about 670 um2 more cell area, and
+  283 enable buffers.
 - The stage's global route leaves its cell grid in the database. The global
   route stage was not run on it.
 - Arrivals at SS and FF for the port step are read in one session with both
-  corners. ``func.sdc`` has no generated clock, and the step's figures agreed
-  with the one-corner sessions within 1 ps.
+  corners. ``func.sdc`` has no generated clock, and the step's last figures
+  agreed with the one-corner sessions within 0.3 ps.
