@@ -1,5 +1,5 @@
 Run r11: the clock tree rebuilt on run r10's placement
-=====================================================
+======================================================
 
 The clock tree stage (``flow/cts.tcl`` with ``flow/port_clocks.tcl``) was
 rebuilt and tried on run r10's placed database (``place/detail.odb`` of
