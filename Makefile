@@ -212,9 +212,12 @@ signoff-checks: gds
 # ci-flow stops after global placement and holds the result to the flow's rules and targets.
 ci-flow: check-flow check-floorplan
 
-check-flow: $(BUILD)/place/global.odb
-	$(call openroad_stage,check,scripts/check_flow.tcl,flow_func,MODE=func)
-	$(call openroad_stage,check,scripts/check_flow.tcl,flow_shift,MODE=shift)
+.PHONY: check-flow-func check-flow-shift ci-fourstate-netlist
+
+check-flow: check-flow-func check-flow-shift
+
+check-flow-func check-flow-shift: check-flow-%: $(BUILD)/place/global.odb
+	$(call openroad_stage,check,scripts/check_flow.tcl,flow_$*,MODE=$*)
 
 CHECK_DB ?= $(BUILD)/place/global.odb
 
@@ -235,22 +238,42 @@ check-floorplan-bad: $(BUILD)/tech/tech.tcl
 	    echo "== the check failed as it must"
 
 # Early sign-off on a placed database
-EARLY_DB ?= $(BUILD)/place/global.odb
+EARLY_DB    ?= $(BUILD)/place/global.odb
+EARLY_CORES ?= $(NUM_THREADS)
 
 early: $(EARLY_DB)
 	@mkdir -p $(BUILD)/check
 	@echo "== early: $(EARLY_DB)"
-	@set -o pipefail; signoff run signoff/$(DESIGN).toml -j $(NUM_THREADS) --out $(BUILD)/early --early $(EARLY_DB) 2>&1 | tee $(BUILD)/check/early.log | tail -40
+	@set -o pipefail; signoff run signoff/$(DESIGN).toml -j $(EARLY_CORES) --out $(BUILD)/early --early $(EARLY_DB) 2>&1 | tee $(BUILD)/check/early.log | tail -40
 
 # Function checks of the RTL and testbench
+FUNCTION_CORES ?= $(NUM_THREADS)
+
 ci-function:
 	@mkdir -p $(BUILD)/check
 	@echo "== ci-function: lock, design, bench, coverage, mutants"
 	@set -o pipefail; signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants \
-	    --out $(BUILD)/ci-function 2>&1 | tee $(BUILD)/check/ci-function.log | tail -40
+	    -j $(FUNCTION_CORES) --out $(BUILD)/ci-function 2>&1 | tee $(BUILD)/check/ci-function.log | tail -40
 
 # Everything CI runs
-ci: ci-function ci-flow check-floorplan-bad check-flow-bad early fourstate fourstate-bad scan-shift-bad slvt-share-bad clock-check-bad
+# The parts run CI_JOBS at a time, the function checks beside the flow and the checks of the
+# placed database beside each other, and FUNCTION_CORES, EARLY_CORES and NUM_THREADS share out
+# the cores. The longest part after placement, early, comes first.
+CI_JOBS  ?= 1
+CI_PARTS := ci-function early ci-flow check-flow-bad ci-fourstate-netlist fourstate-rtl fourstate-bad \
+            check-floorplan-bad scan-shift-bad slvt-share-bad clock-check-bad
+
+ci:
+	@$(MAKE) --no-print-directory -j $(CI_JOBS) --output-sync=target $(CI_PARTS)
+
+# Simulate the synthesized netlist once it is written
+ci-fourstate-netlist: $(BUILD)/synth/netlist.v
+	@$(MAKE) --no-print-directory fourstate-netlist
+
+# Start the bad-input checks after the technology set-up
+# Each runs its check in a make of its own, which would otherwise write the set-up at the same
+# time as this one.
+scan-shift-bad slvt-share-bad clock-check-bad: | $(BUILD)/tech/tech.tcl
 
 clean:
 	rm -rf $(BUILD)
