@@ -172,13 +172,56 @@ $(BUILD)/final/final.gds: $(STAMPS)/gds
 	    CELL_GDS="$(CELL_GDS)" klayout -zz -r flow/stream.py 2>&1 | tee $(BUILD)/final/stream.log | grep -E '^stream: (wrote|ERROR)'
 
 # Hand-off views
-# Each corner's Liberty is written in a session of its own, since a session with both corners
-# loaded gives the fast view the slow clock-to-output.
-views: $(BUILD)/final/final.odb
-	$(call openroad_stage,views,flow/views.tcl,common,VIEW=common CORNERS=SS)
-	$(call openroad_stage,views,flow/views.tcl,liberty_SS,VIEW=liberty CORNERS=SS)
-	$(call openroad_stage,views,flow/views.tcl,liberty_TT,VIEW=liberty CORNERS=TT)
-	$(call openroad_stage,views,flow/views.tcl,liberty_FF,VIEW=liberty CORNERS=FF)
+# Each corner's Liberty is written in a session of its own, since a session with several corners
+# loaded gives the fast view the slow clock-to-output. The sessions after the extraction do not
+# depend on each other and run side by side under make -j.
+VIEWS        := $(BUILD)/views
+VIEW_CORNERS := SS TT FF
+VIEW_MODES   := func shift
+VIEW_LIBERTY := $(addprefix views-liberty-,$(VIEW_CORNERS))
+VIEW_SDC     := $(addprefix views-sdc-,$(VIEW_MODES))
+
+.PHONY: views-abstract views-parasitics $(VIEW_LIBERTY) $(VIEW_SDC)
+
+views: gds views-abstract $(VIEW_LIBERTY) $(VIEW_SDC)
+
+views-abstract: $(BUILD)/final/final.odb
+	$(call openroad_stage,views,flow/views.tcl,abstract,VIEW=abstract CORNERS=SS)
+
+views-parasitics: $(BUILD)/final/final.odb
+	$(call openroad_stage,views,flow/views.tcl,parasitics,VIEW=parasitics CORNERS=SS VIEW_CORNERS="$(VIEW_CORNERS)")
+
+$(VIEW_LIBERTY): views-liberty-%: views-parasitics
+	$(call openroad_stage,views,flow/views.tcl,liberty_$*,VIEW=liberty CORNERS=$*)
+
+$(VIEW_SDC): views-sdc-%: views-parasitics
+	$(call openroad_stage,views,flow/views.tcl,sdc_$*,VIEW=sdc MODE=$* CORNERS=SS)
+
+# Read the views back
+# The abstract and each corner's model go into a top of two blocks, and the netlist with each
+# mode's constraints and each corner's parasitics into sta, as the level above reads them.
+VIEW_READ   := $(BUILD)/views/read
+VIEW_TOP    := $(addprefix views-top-,$(VIEW_CORNERS))
+VIEW_TIMING := $(foreach mode,$(VIEW_MODES),$(addprefix views-timing-$(mode)-,$(VIEW_CORNERS)))
+
+.PHONY: views-read $(VIEW_TOP) $(VIEW_TIMING)
+
+views-read: $(VIEW_TOP) $(VIEW_TIMING)
+
+$(VIEW_TOP): views-top-%:
+	@mkdir -p $(VIEW_READ)/top_$*
+	@echo "== views-top: $*"
+	@set -o pipefail; VIEWS=$(VIEWS) VIEW_CORNER=$* VIEW_OUT=$(VIEW_READ)/top_$* $(OPENROAD) scripts/views_top.tcl 2>&1 | \
+	    tee $(VIEW_READ)/top_$*.log | grep -E '^views-top: ' || \
+	    { grep -q '^views-top: FAIL' $(VIEW_READ)/top_$*.log || echo "views-top: FAIL the session stopped, see $(VIEW_READ)/top_$*.log"; exit 1; }
+
+$(VIEW_TIMING): views-timing-%:
+	@mkdir -p $(VIEW_READ)/timing_$*
+	@echo "== views-timing: $*"
+	@set -o pipefail; VIEWS=$(VIEWS) VIEW_MODE=$(word 1,$(subst -, ,$*)) VIEW_CORNER=$(word 2,$(subst -, ,$*)) \
+	    VIEW_OUT=$(VIEW_READ)/timing_$* sta -no_init -exit scripts/views_timing.tcl 2>&1 | \
+	    tee $(VIEW_READ)/timing_$*.log | grep -E '^views-timing: ' || \
+	    { grep -q '^views-timing: FAIL' $(VIEW_READ)/timing_$*.log || echo "views-timing: FAIL the session stopped, see $(VIEW_READ)/timing_$*.log"; exit 1; }
 
 # Layout picture
 # The pictures under runs/ are copies of this file. The tool draws cells only at 1,200 pixels
