@@ -255,7 +255,7 @@ signoff-checks: gds
 # ci-flow stops after global placement and holds the result to the flow's rules and targets.
 ci-flow: check-flow check-floorplan
 
-.PHONY: check-flow-func check-flow-shift ci-fourstate-netlist
+.PHONY: check-flow-func check-flow-shift ci-function-lane ci-early ci-fourstate-netlist
 
 check-flow: check-flow-func check-flow-shift
 
@@ -299,24 +299,30 @@ ci-function:
 	    -j $(FUNCTION_CORES) --out $(BUILD)/ci-function 2>&1 | tee $(BUILD)/check/ci-function.log | tail -40
 
 # Everything CI runs
-# The parts run CI_JOBS at a time, the function checks beside the flow and the checks of the
-# placed database beside each other, and FUNCTION_CORES, EARLY_CORES and NUM_THREADS share out
-# the cores. The longest part after placement, early, comes first.
+# With CI_JOBS at 2 the parts run in two lanes: the function checks and then the checks on bad
+# inputs beside the flow, and after placement the early sign-off beside the other checks of the
+# placed database. The early sign-off waits for the function checks, so that FUNCTION_CORES and
+# EARLY_CORES are never in use at once. With CI_JOBS at 1 the parts run in turn.
 CI_JOBS  ?= 1
-CI_PARTS := ci-function early ci-flow check-flow-bad ci-fourstate-netlist fourstate-rtl fourstate-bad \
-            check-floorplan-bad scan-shift-bad slvt-share-bad clock-check-bad
+CI_PARTS := ci-function-lane ci-early ci-flow check-flow-bad ci-fourstate-netlist
 
 ci:
 	@$(MAKE) --no-print-directory -j $(CI_JOBS) --output-sync=target $(CI_PARTS)
 
-# Simulate the synthesized netlist once it is written
-ci-fourstate-netlist: $(BUILD)/synth/netlist.v
-	@$(MAKE) --no-print-directory fourstate-netlist
+# Run the function checks, then the checks on bad inputs
+# The technology set-up comes first, since these checks run in makes of their own, which would
+# otherwise write it at the same time as this one.
+ci-function-lane: | $(BUILD)/tech/tech.tcl
+	@$(MAKE) --no-print-directory ci-function
+	@$(MAKE) --no-print-directory fourstate-rtl fourstate-bad check-floorplan-bad scan-shift-bad slvt-share-bad clock-check-bad
 
-# Start the bad-input checks after the technology set-up
-# Each runs its check in a make of its own, which would otherwise write the set-up at the same
-# time as this one.
-scan-shift-bad slvt-share-bad clock-check-bad: | $(BUILD)/tech/tech.tcl
+# Run the early sign-off once the database is placed and the function checks are done
+ci-early: $(BUILD)/place/global.odb | ci-function-lane
+	@$(MAKE) --no-print-directory early
+
+# Simulate the synthesized netlist beside the checks of the placed database
+ci-fourstate-netlist: $(BUILD)/synth/netlist.v | $(BUILD)/place/global.odb
+	@$(MAKE) --no-print-directory fourstate-netlist
 
 clean:
 	rm -rf $(BUILD)
