@@ -255,7 +255,7 @@ signoff-checks: gds
 # ci-flow stops after global placement and holds the result to the flow's rules and targets.
 ci-flow: check-flow check-floorplan
 
-.PHONY: check-flow-func check-flow-shift ci-function-lane ci-early ci-fourstate-netlist
+.PHONY: check-flow-func check-flow-shift ci-function-lane ci-early ci-placed
 
 check-flow: check-flow-func check-flow-shift
 
@@ -299,12 +299,13 @@ ci-function:
 	    -j $(FUNCTION_CORES) --out $(BUILD)/ci-function 2>&1 | tee $(BUILD)/check/ci-function.log | tail -40
 
 # Everything CI runs
-# With CI_JOBS at 2 the parts run in two lanes: the function checks and then the checks on bad
-# inputs beside the flow, and after placement the early sign-off beside the other checks of the
-# placed database. The early sign-off waits for the function checks, so that FUNCTION_CORES and
-# EARLY_CORES are never in use at once. With CI_JOBS at 1 the parts run in turn.
+# With CI_JOBS at 2 the parts run in two lanes. The function checks and then the checks on bad
+# inputs run beside the flow. Once the database is placed, the early sign-off runs beside the
+# other checks of the placed database, which run in turn; it waits for the function checks too,
+# so that FUNCTION_CORES and EARLY_CORES are never in use at once. With CI_JOBS at 1 the parts
+# run in turn.
 CI_JOBS  ?= 1
-CI_PARTS := ci-function-lane ci-early ci-flow check-flow-bad ci-fourstate-netlist
+CI_PARTS := ci-function-lane ci-early ci-placed
 
 ci:
 	@$(MAKE) --no-print-directory -j $(CI_JOBS) --output-sync=target $(CI_PARTS)
@@ -314,15 +315,15 @@ ci:
 # otherwise write it at the same time as this one.
 ci-function-lane: | $(BUILD)/tech/tech.tcl
 	@$(MAKE) --no-print-directory ci-function
-	@$(MAKE) --no-print-directory fourstate-rtl fourstate-bad check-floorplan-bad scan-shift-bad slvt-share-bad clock-check-bad
+	@$(MAKE) --no-print-directory -j 1 fourstate-rtl fourstate-bad check-floorplan-bad scan-shift-bad slvt-share-bad clock-check-bad
 
 # Run the early sign-off once the database is placed and the function checks are done
 ci-early: $(BUILD)/place/global.odb | ci-function-lane
 	@$(MAKE) --no-print-directory early
 
-# Simulate the synthesized netlist beside the checks of the placed database
-ci-fourstate-netlist: $(BUILD)/synth/netlist.v | $(BUILD)/place/global.odb
-	@$(MAKE) --no-print-directory fourstate-netlist
+# Check the placed database and simulate the synthesized netlist
+ci-placed: $(BUILD)/place/global.odb
+	@$(MAKE) --no-print-directory -j 1 ci-flow check-flow-bad fourstate-netlist
 
 clean:
 	rm -rf $(BUILD)
