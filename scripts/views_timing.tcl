@@ -36,7 +36,7 @@ foreach lib $tech(macro_libs) {
 read_verilog $netlist
 set messages [captured {link_design $top}]
 set black_boxes [regexp -all {Creating black box} $messages]
-if {$black_boxes} { lappend failures "$black_boxes instances have no timing model" }
+if {$black_boxes} { lappend failures "$black_boxes cells have no timing model and became black boxes" }
 puts "views-timing: $corner $mode, [llength [get_cells *]] instances from $netlist"
 
 # Read the mode's constraints
