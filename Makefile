@@ -183,13 +183,56 @@ $(BUILD)/final/final.gds: $(STAMPS)/gds
 	    CELL_GDS="$(CELL_GDS)" klayout -zz -r flow/stream.py 2>&1 | tee $(BUILD)/final/stream.log | grep -E '^stream: (wrote|ERROR)'
 
 # Hand-off views
-# Each corner's Liberty is written in a session of its own, since a session with both corners
-# loaded gives the fast view the slow clock-to-output.
-views: $(BUILD)/final/final.odb
-	$(call openroad_stage,views,flow/views.tcl,common,VIEW=common CORNERS=SS)
-	$(call openroad_stage,views,flow/views.tcl,liberty_SS,VIEW=liberty CORNERS=SS)
-	$(call openroad_stage,views,flow/views.tcl,liberty_TT,VIEW=liberty CORNERS=TT)
-	$(call openroad_stage,views,flow/views.tcl,liberty_FF,VIEW=liberty CORNERS=FF)
+# Each corner's Liberty is written in a session of its own, since a session with several corners
+# loaded gives the fast view the slow clock-to-output. The sessions after the extraction do not
+# depend on each other and run side by side under make -j.
+VIEWS        := $(BUILD)/views
+VIEW_CORNERS := SS TT FF
+VIEW_MODES   := func shift
+VIEW_LIBERTY := $(addprefix views-liberty-,$(VIEW_CORNERS))
+VIEW_SDC     := $(addprefix views-sdc-,$(VIEW_MODES))
+
+.PHONY: views-abstract views-parasitics $(VIEW_LIBERTY) $(VIEW_SDC)
+
+views: gds views-abstract $(VIEW_LIBERTY) $(VIEW_SDC)
+
+views-abstract: $(BUILD)/final/final.odb
+	$(call openroad_stage,views,flow/views.tcl,abstract,VIEW=abstract CORNERS=SS)
+
+views-parasitics: $(BUILD)/final/final.odb
+	$(call openroad_stage,views,flow/views.tcl,parasitics,VIEW=parasitics CORNERS=SS VIEW_CORNERS="$(VIEW_CORNERS)")
+
+$(VIEW_LIBERTY): views-liberty-%: views-parasitics
+	$(call openroad_stage,views,flow/views.tcl,liberty_$*,VIEW=liberty CORNERS=$*)
+
+$(VIEW_SDC): views-sdc-%: views-parasitics
+	$(call openroad_stage,views,flow/views.tcl,sdc_$*,VIEW=sdc MODE=$* CORNERS=SS)
+
+# Read the views back
+# The abstract and each corner's model go into a top of two blocks, and the netlist with each
+# mode's constraints and each corner's parasitics into sta, as the level above reads them.
+VIEW_READ   := $(BUILD)/views/read
+VIEW_TOP    := $(addprefix views-top-,$(VIEW_CORNERS))
+VIEW_TIMING := $(foreach mode,$(VIEW_MODES),$(addprefix views-timing-$(mode)-,$(VIEW_CORNERS)))
+
+.PHONY: views-read $(VIEW_TOP) $(VIEW_TIMING)
+
+views-read: $(VIEW_TOP) $(VIEW_TIMING)
+
+$(VIEW_TOP): views-top-%:
+	@mkdir -p $(VIEW_READ)/top_$*
+	@echo "== views-top: $*"
+	@set -o pipefail; VIEWS=$(VIEWS) VIEW_CORNER=$* VIEW_OUT=$(VIEW_READ)/top_$* $(OPENROAD) scripts/views_top.tcl 2>&1 | \
+	    tee $(VIEW_READ)/top_$*.log | grep -E '^views-top: ' || \
+	    { grep -q '^views-top: FAIL' $(VIEW_READ)/top_$*.log || echo "views-top: FAIL the session stopped, see $(VIEW_READ)/top_$*.log"; exit 1; }
+
+$(VIEW_TIMING): views-timing-%:
+	@mkdir -p $(VIEW_READ)/timing_$*
+	@echo "== views-timing: $*"
+	@set -o pipefail; VIEWS=$(VIEWS) VIEW_MODE=$(word 1,$(subst -, ,$*)) VIEW_CORNER=$(word 2,$(subst -, ,$*)) \
+	    VIEW_OUT=$(VIEW_READ)/timing_$* sta -no_init -exit scripts/views_timing.tcl 2>&1 | \
+	    tee $(VIEW_READ)/timing_$*.log | grep -E '^views-timing: ' || \
+	    { grep -q '^views-timing: FAIL' $(VIEW_READ)/timing_$*.log || echo "views-timing: FAIL the session stopped, see $(VIEW_READ)/timing_$*.log"; exit 1; }
 
 # Layout picture
 # The pictures under runs/ are copies of this file. The tool draws cells only at 1,200 pixels
@@ -223,9 +266,12 @@ signoff-checks: gds
 # ci-flow stops after global placement and holds the result to the flow's rules and targets.
 ci-flow: check-flow check-floorplan
 
-check-flow: $(BUILD)/place/global.odb
-	$(call openroad_stage,check,scripts/check_flow.tcl,flow_func,MODE=func)
-	$(call openroad_stage,check,scripts/check_flow.tcl,flow_shift,MODE=shift)
+.PHONY: check-flow-func check-flow-shift ci-function-lane ci-early ci-placed
+
+check-flow: check-flow-func check-flow-shift
+
+check-flow-func check-flow-shift: check-flow-%: $(BUILD)/place/global.odb
+	$(call openroad_stage,check,scripts/check_flow.tcl,flow_$*,MODE=$*)
 
 CHECK_DB ?= $(BUILD)/place/global.odb
 
@@ -246,22 +292,49 @@ check-floorplan-bad: $(BUILD)/tech/tech.tcl
 	    echo "== the check failed as it must"
 
 # Early sign-off on a placed database
-EARLY_DB ?= $(BUILD)/place/global.odb
+EARLY_DB    ?= $(BUILD)/place/global.odb
+EARLY_CORES ?= $(NUM_THREADS)
 
 early: $(EARLY_DB)
 	@mkdir -p $(BUILD)/check
 	@echo "== early: $(EARLY_DB)"
-	@set -o pipefail; signoff run signoff/$(DESIGN).toml -j $(NUM_THREADS) --out $(BUILD)/early --early $(EARLY_DB) 2>&1 | tee $(BUILD)/check/early.log | tail -40
+	@set -o pipefail; signoff run signoff/$(DESIGN).toml -j $(EARLY_CORES) --out $(BUILD)/early --early $(EARLY_DB) 2>&1 | tee $(BUILD)/check/early.log | tail -40
 
 # Function checks of the RTL and testbench
+FUNCTION_CORES ?= $(NUM_THREADS)
+
 ci-function:
 	@mkdir -p $(BUILD)/check
 	@echo "== ci-function: lock, design, bench, coverage, mutants"
 	@set -o pipefail; signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants \
-	    --out $(BUILD)/ci-function 2>&1 | tee $(BUILD)/check/ci-function.log | tail -40
+	    -j $(FUNCTION_CORES) --out $(BUILD)/ci-function 2>&1 | tee $(BUILD)/check/ci-function.log | tail -40
 
 # Everything CI runs
-ci: ci-function ci-flow check-floorplan-bad check-flow-bad early fourstate fourstate-bad scan-shift-bad slvt-share-bad clock-check-bad
+# With CI_JOBS at 2 the parts run in two lanes. The function checks and then the checks on bad
+# inputs run beside the flow. Once the database is placed, the early sign-off runs beside the
+# other checks of the placed database, which run in turn; it waits for the function checks too,
+# so that FUNCTION_CORES and EARLY_CORES are never in use at once. With CI_JOBS at 1 the parts
+# run in turn.
+CI_JOBS  ?= 1
+CI_PARTS := ci-function-lane ci-early ci-placed
+
+ci:
+	@$(MAKE) --no-print-directory -j $(CI_JOBS) --output-sync=target $(CI_PARTS)
+
+# Run the function checks, then the checks on bad inputs
+# The technology set-up comes first, since these checks run in makes of their own, which would
+# otherwise write it at the same time as this one.
+ci-function-lane: | $(BUILD)/tech/tech.tcl
+	@$(MAKE) --no-print-directory ci-function
+	@$(MAKE) --no-print-directory -j 1 fourstate-rtl fourstate-bad check-floorplan-bad scan-shift-bad slvt-share-bad clock-check-bad
+
+# Run the early sign-off once the database is placed and the function checks are done
+ci-early: $(BUILD)/place/global.odb | ci-function-lane
+	@$(MAKE) --no-print-directory early
+
+# Check the placed database and simulate the synthesized netlist
+ci-placed: $(BUILD)/place/global.odb
+	@$(MAKE) --no-print-directory -j 1 ci-flow check-flow-bad fourstate-netlist
 
 clean:
 	rm -rf $(BUILD)
