@@ -156,3 +156,52 @@ what was changed, and the run that covers it. Runs are the testbench's
      - medium
      - None before a run shows the slack at these endpoints.
      - the first placed and routed run of commit 107a90a (run r12)
+   * - 19
+     - The rebuilt clock tree (commit 3b693d5) turns every clock gate into
+       ``ICGx4_ASAP7_75t_L``, which the scan-shift check had no model for,
+       so the final netlist would not compile there.
+     - high
+     - The check writes the project's clock gate model under the name of
+       every gate master in the netlist.
+     - ``scan-shift`` on the netlist of run r12's repaired tree
+   * - 20
+     - The tree stage aimed port registers at 25 ps on the global route of
+       the clock nets and corrected only leaves beyond it at both SS and FF.
+       Run r10's tree moved by up to 28 ps from that estimate to extraction,
+       so ``beat_data[187]`` at +27.2 ps at FF (run r12) could land near
+       55 ps against 50.
+     - medium
+     - Aim at 20 ps, correct a leaf that is beyond the aim at one corner and
+       on the same side at the other, and stop the stage above 30 ps.
+     - the tree stage of the next run, then ``clock-check`` and the sign-off
+       command's port skew on its extracted database
+   * - 21
+     - The trunk's double width and spacing is defined on M6 and M7 only,
+       while the clock nets may use M4 to M7: the global route put the
+       trunk's 175 um on M4 and M5 at default width (run r12).
+     - low
+     - None yet. The plan says that the trunk is not yet held to M6 and M7.
+     - open
+   * - 22
+     - The port step runs before the scan stitch, which makes 140 more
+       registers chain heads and tails, so those are never checked: the tail
+       on ``scan_out[46]`` is -27.6 ps at SS (run r12).
+     - low
+     - None yet. The plan says so.
+     - open
+   * - 23
+     - A clock gate whose output drives no register stopped the tree stage
+       with a bare Tcl error.
+     - low
+     - Such a gate is skipped with a log line.
+     - no such gate in the design; the tree stage of the next run
+   * - 24
+     - The plan said that each chain takes the flip-flops of one tree leaf
+       together, but a chain's wedge is narrower than a leaf: 7,847 links
+       run between leaves, 3,936 of them into a later leaf at FF (run r12).
+     - low
+     - The plan now says so. The hold repair after the tree mends these
+       links.
+     - run r12's repair after the tree: hold +0.2 ps with placement
+       parasitics
+

@@ -589,11 +589,14 @@ The ungated registers get BUFx6f leaf buffers in the same way. Each SRAM clock
 pin (25 fF) gets a BUFx12f leaf buffer of its own, so the macros are clocked
 with the registers that feed them rather than on an early macro tree.
 
-A trunk of BUFx16f buffers, 45 um apart, runs from the clock pin in the middle
+A trunk of BUFx16f buffers, about 35 um apart, runs from the clock pin in the middle
 of the west edge to the centre of the leaf drivers. From its end the tree
 builder balances an H-tree down to the leaf drivers themselves, in stars of
 about 15 leaf drivers some 20 um across. The trunk and every net above the
-leaf drivers are routed on M6 and M7 at double width and spacing. A clock gate
+leaf drivers carry a rule of double width and spacing on M6 and M7. The
+global router still takes most of these nets on M4 and M5, where the rule
+does not reach (run r12: the trunk's 175 um of guides on M4 and M5), so the
+trunk is not yet held to M6 and M7. A clock gate
 is therefore clocked only its own delay and its leaf wire ahead of its
 registers, and the builder balances gated and ungated registers alike.
 
@@ -601,9 +604,13 @@ The registers at every port must lie within 50 ps (5% of the period) of their
 clock's mean arrival at every corner. The stage checks them on a global route
 of the clock nets at SS and FF, because extraction moved port registers by up
 to 40 ps against the placement estimate (run r10). A leaf whose port registers
-are more than 25 ps late at both corners is moved onto a copy of the tree
-buffer above it, which drives only such leaves, and one more than 25 ps early
-at both corners gets leaf buffers in front of its driver. Every correction is
+are late at both corners, and more than 20 ps late at one of them, is moved
+onto a copy of the tree buffer above it, which drives only such leaves, and
+one early in the same way gets leaf buffers in front of its driver. The stage
+stops if a port register is still more than 30 ps from the mean on the
+global route, because extraction moved run r10's port registers by up to
+28 ps against that estimate. The registers that the scan stitch later makes
+chain heads and tails are not yet checked again after the stitch. Every correction is
 made of the tree's own cells, so it tracks the tree from SS to FF. The
 ``ring_clk`` tree is small and stays in the west.
 
@@ -620,7 +627,7 @@ r10's placement, before the scan stitch and repair, which it did not run.
    * - ``clk`` insertion at SS
      - about 420 ps on average, at most 480 ps to any register
      - trunk of five BUFx16f over 143 um, about 145 ps; seven tree levels
-       of 25 to 35 ps; leaf driver about 50 ps
+       of 25 to 50 ps; leaf driver about 50 ps
    * - skew between ``clk`` registers at SS
      - at most 75 ps, also on the global route
      - tree levels balanced within about 30 ps; leaf loads of 1 to 16
@@ -637,12 +644,16 @@ r10's placement, before the scan stitch and repair, which it did not run.
      - within 50 ps at SS, TT and FF; within 30 ps on the global route at
        SS and FF when the tree is built
      - the specification's 5% of the period, less 20 ps for the difference
-       between the estimate and extraction
+       between the estimate and extraction; run r10's tree moved by 21 ps at
+       SS and 28 ps at FF from that estimate to extraction, so the stage aims
+       at 20 ps
 
-The scan chains are stitched once the tree is built. Each chain takes the
-flip-flops of one tree leaf together, so that most links share their whole
-clock path and lose nothing to on-chip variation, and goes from leaf to leaf
-from later to earlier arrival.
+The scan chains are stitched once the tree is built, in wedges around the
+scan pins, and within a wedge from leaf to leaf from later to earlier
+arrival. A wedge is narrower than a leaf of 20 um, so a leaf is split over
+about three chains, and links between leaves lose to the clocks' spread and
+on-chip variation (run r12: 7,847 such links for 2,611 leaves, 3,936 of
+them into a later leaf at FF). The hold repair after the tree mends them.
 
 LVT is the main threshold voltage. SLVT is used only where timing repair needs
 it, and stays under 28% of the cells.

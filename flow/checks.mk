@@ -68,7 +68,8 @@ endef
 
 # Scan shift
 # The trace writes the chain table. Cell models for the simulation come from the slow Liberty of
-# every Vt, written out by Yosys, which leaves out the clock gate: that model is the project's own.
+# every Vt, written out by Yosys, which leaves out the clock gates: each gate master in the netlist
+# gets the project's own model under its name, since the tree stage and repair change masters.
 SCAN_DIR = $(CHECKS)/scan
 
 scan-shift: $(BUILD)/tech/tech.tcl
@@ -78,10 +79,13 @@ scan-shift: $(BUILD)/tech/tech.tcl
 	@echo "scan-shift: writing cell models"
 	@yosys -q -l $(SCAN_DIR)/cells.log -p "$(foreach lib,$(sort $(wildcard $(BUILD)/tech/lib/SS/*/*.lib*)),read_liberty -overwrite -ignore_miss_func $(lib);) write_verilog -noattr $(SCAN_DIR)/cells.v" || \
 	    { echo "scan-shift: FAIL no cell models, see $(SCAN_DIR)/cells.log"; exit 1; }
+	@echo "scan-shift: writing clock gate models"
+	@grep -ohE '\bICG[A-Za-z0-9]+_ASAP7_75t_[A-Z]+\b' $(SCAN_NETLIST) | sort -u | \
+	    while read master; do sed "s/ICGx1_ASAP7_75t_R/$$master/g" models/ICGx1_ASAP7_75t_R.v; done > $(SCAN_DIR)/gates.v
 	@echo "scan-shift: compiling"
 	@. $(SCAN_DIR)/chains.sh && iverilog -g2012 -o $(SCAN_DIR)/scan_shift.vvp \
 	    -P scan_shift_tb.CHAINS=$$SCAN_CHAIN_COUNT -P scan_shift_tb.LONGEST=$$SCAN_LONGEST \
-	    tests/scan/scan_shift_tb.sv $(SCAN_NETLIST) $(SCAN_DIR)/cells.v $(SCAN_DIR)/physical.v models/ICGx1_ASAP7_75t_R.v $(SRAM_MODELS) \
+	    tests/scan/scan_shift_tb.sv $(SCAN_NETLIST) $(SCAN_DIR)/cells.v $(SCAN_DIR)/physical.v $(SCAN_DIR)/gates.v $(SRAM_MODELS) \
 	    > $(SCAN_DIR)/compile.log 2>&1 || { tail -20 $(SCAN_DIR)/compile.log; echo "scan-shift: FAIL the netlist does not compile"; exit 1; }
 	@echo "scan-shift: simulating"
 	@timeout 3600 vvp -n $(SCAN_DIR)/scan_shift.vvp +chains=$(SCAN_DIR)/chains.hex 2>&1 | \

@@ -107,7 +107,19 @@ puts "cts: [expr {[llength $macro_clocks] / 2}] SRAM clock pins held back"
 # enable and keep its name with a suffix.
 set gates {}
 foreach inst [$block getInsts] {
-    if {[string match ICG* [[$inst getMaster] getName]]} { lappend gates $inst }
+    if {![string match ICG* [[$inst getMaster] getName]]} continue
+    set gated [[$inst findITerm GCLK] getNet]
+    set loads 0
+    if {$gated ne "NULL"} {
+        foreach iterm [$gated getITerms] {
+            if {[$iterm isInputSignal]} { incr loads }
+        }
+    }
+    if {$loads == 0} {
+        puts "cts: [$inst getName] clocks nothing and is left as it is"
+        continue
+    }
+    lappend gates $inst
 }
 set clones 0
 foreach gate $gates {

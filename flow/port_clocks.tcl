@@ -172,7 +172,8 @@ puts "cts: [llength $port_flops] registers on port paths"
 report_port_offsets [port_offsets $port_flops] "placement parasitics"
 
 # Bring the port registers' leaves to the mean
-# A leaf whose port registers are early at both corners gets leaf buffers in front of its
+# A leaf whose port registers are early at both corners, and beyond the aim at one of them, gets
+# leaf buffers in front of its
 # driver, cells of the tree's own kind, so that the delay tracks the tree from SS to FF. Late
 # leaves are split off the builder's buffer that drives them onto a copy of it beside it, which
 # drives only them. Hanging them higher up the tree instead loaded the nets above and made every
@@ -202,14 +203,14 @@ for {set round 1} {$round <= $cts(port_rounds) + 1} {incr round} {
         set low [tcl::mathfunc::min {*}[dict values $corners]]
         set high [tcl::mathfunc::max {*}[dict values $corners]]
         set input [clock_input $driver]
-        if {$high < -$aim} {
+        if {$high < 0 && $low < -$aim} {
             set stages [expr {max(1, int(round(-$high / $cts(port_delay_step))))}]
             for {set stage 0} {$stage < $stages} {incr stage} {
                 buffer_clusters [$input getNet] [list $input] $cts(leaf_buffer) port_clock_delay 1 0
                 incr added
             }
             incr changed
-        } elseif {$low > $aim} {
+        } elseif {$low > 0 && $high > $aim} {
             set above [driver_iterm [$input getNet]]
             if {$above ne "" && [string match clkbuf* [[$above getInst] getName]]} {
                 dict lappend late [$above getInst] $input
@@ -235,4 +236,16 @@ for {set round 1} {$round <= $cts(port_rounds) + 1} {incr round} {
     detailed_placement
 }
 puts "cts: $added leaf buffers and $split branches for port registers"
+
+# Stop on a port register beyond the plan's figure
+# Extraction moved run r10's port registers by up to 28 ps against the routed estimate, so a
+# register past the plan's figure would likely miss the 5% limit at sign-off.
+set worst 0.0
+dict for {inst corners} $offsets {
+    foreach offset [dict values $corners] { set worst [expr {max($worst, abs($offset))}] }
+}
+if {$worst > $cts(port_limit)} {
+    write_db $run_dir/cts/tree-failed.odb
+    error [format "a port register is %.1f ps from the mean on the routed clock estimate, over %.1f ps" $worst $cts(port_limit)]
+}
 estimate_parasitics -placement

@@ -61,9 +61,11 @@ set cts(setup_margin) 40
 set cts(hold_margin) 15
 set cts(hold_buffer_percent) 20
 
-# A port register's leaf is corrected when it lies beyond this share of the 5% limit on the same
-# side at SS and at FF, in rounds, with leaf buffers of about this many ps at the fast corner.
-set cts(port_aim_share) 0.5
+# A port register's leaf is corrected when it lies on the same side of the mean at SS and FF and
+# beyond this share of the 5% limit at one of them, in rounds, with leaf buffers of about this
+# many ps at the fast corner. The stage stops on a register beyond the plan's figure.
+set cts(port_aim_share) 0.4
+set cts(port_limit) 30.0
 set cts(port_delay_step) 20
 set cts(port_rounds) 3
 
