@@ -12,14 +12,12 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # Rails, straps and the top mesh
 # M7 straps are sparse to leave tracks for the transmit bus over the payload macros. M9 straps
 # are the supply pins.
-# The M5 pair is centred on M3 tracks (offset 0.297, centres 0.216 apart on the 0.036 pitch), so
-# that the M3 pads of the rail via stacks cover whole tracks. At offset 0.3 and spacing 0.072 each
-# pad cut into the next track or stood 3 to 15 nm from it, and the router left spacing errors and
-# shorts there.
+# M5 straps sit centred on M5 tracks, so their pitch is a multiple of the 0.048 track pitch. At
+# 5.4 every second pair left two M5 tracks beside each strap too close to use.
 define_pdn_grid -name core -voltage_domains CORE -pins M9
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.096 -pitch 5.4 -offset 0.297
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.376 -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 10.256 -pitch 21.6 -offset 2.0
 add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 9.2 -pitch 21.6 -offset 4.0
@@ -28,8 +26,9 @@ add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 9.2 -pitch 21.6 -offset 
 # Connect the layers
 # pdngen's default cut arrays break the deck's via spacing above M6, so M6 to M7 and M8 to M9
 # get a cut pitch of their own.
-# Rows are 0.27 um apart and M4 tracks 0.048, so the M4 pads of the rail stacks are put on the
-# nearest M4 track with -ongrid, or seven rows in eight leave them between two tracks.
+# Put the rail stacks' M3 and M4 pads on routing tracks with -ongrid. Rows are 0.27 um apart and
+# the M3 and M5 track pitches differ, so without it the pads cover parts of the next tracks and
+# the router leaves spacing errors and shorts against them.
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5} -ongrid {M3 M4}
 add_pdn_connect -grid core -layers {M5 M6}
