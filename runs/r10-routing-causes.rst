@@ -8,16 +8,15 @@ command's LVS trace found 966 shorts, one of them joining VDD to VSS. Global
 route had no overflow at 36.99% of the resources. This record reads those
 violations by layer, type and place, traces the supply short, and gives the
 grid change that followed and its measured effect. The figures come from
-run r10's reports and databases unless a row says otherwise. Nothing here
-changed run r10's build folder.
+run r10's reports and databases unless a row says otherwise.
 
 Violations by layer and type
 ----------------------------
 
 The router's own table after pass 1 of run r10 gives the counts. The shares
 are of the 19,822 markers in ``route_detail.drc.rpt``. A marker counts as
-"at a strap pair" when its centre lies within 0.45 um of an M5 VDD and VSS
-pair, a band that covers 10.2% of the die. "Dense bins" are the 49 of 636
+"at a strap pair" when its centre lies in a band 0.55 um wide around an M5
+VDD and VSS pair, which covers 10.2% of the die. "Dense bins" are the 49 of 636
 bins of 10 by 10 um that hold at least 18 signal pins per um2 of free area
 (7.7% of the bins).
 
@@ -171,8 +170,9 @@ The VDD to VSS short
 --------------------
 
 Every short marker of the sign-off command's routing list was put into one
-graph of nets. VDD reaches 888 signal nets and VSS through shorts, which is why the LVS trace reports one group that holds VDD, VSS,
-``_003358_``, ``_003526_`` and more (it prints only the first four names).
+graph of nets. VDD reaches 888 signal nets and VSS through shorts, which is
+why the LVS trace reports one group that holds VDD, VSS, ``_003358_``,
+``_003526_`` and more (it prints only the first four names).
 The shortest path runs through one net::
 
     Short/M4: VDD and net4562 at 72.852 17.007 um
@@ -182,10 +182,10 @@ The shortest path runs through one net::
 y = 17.004 um and, further west, along the track at y = 15.660 um. Both
 wires run through the M4 pads of M2 to M5 rail via stacks (``VIA45_1_2_58_58``,
 104 by 24 nm) under the M5 straps at x = 72.852 um (VDD) and 67.260 um (VSS).
-The VDD pad is centred on its rail at y = 17.010 um, 6 nm off the track. No
-grid via, strap or cell is at fault by itself: the grid's own shapes do not
-overlap, and every cell's orientation matches its row. The short is a router
-wire that the second pass had not yet moved. The VSS pad at y = 15.660 um
+The VDD pad is centred on its rail at y = 17.010 um, 6 nm off the track.
+No grid via, strap or cell is at fault by itself. The grid's own VDD and VSS
+shapes do not overlap, and every cell's orientation matches its row. The
+short is a router wire that the second pass had not yet moved. The VSS pad at y = 15.660 um
 happens to sit on the track, and the wire runs straight through it. Such
 paths exist because 388 short markers still join VDD to a signal and 173
 join VSS, 556 of them on the stack pads on M3 and M4.
@@ -200,41 +200,121 @@ beside the VSS pads (the first at x = 7.905 um).
 Grid change
 -----------
 
-``flow/pdn.tcl`` now centres both M5 straps of a pair on M3 tracks (offset
-0.297 um, spacing 0.096 um, so the centres are 0.216 um apart), and gives the
-M2 to M5 connection ``-ongrid {M3 M4}``, which puts each stack's V3 and V4
-cuts and its M4 pad on the nearest M4 track and joins them to the rail's V2
-cut with a short M3 wire. The pitch, widths and cut counts are unchanged, so
-the IR drop figures of run r10 still apply to the grid's resistance.
+``flow/pdn.tcl`` now gives the M2 to M5 connection ``-ongrid {M3 M4}``.
+pdngen then puts each stack's M3 pad and V2 and V3 cuts on the nearest M3
+track, its M4 pad and V3 and V4 cuts on the nearest M4 track, and joins
+them to the rail and the strap with short M3 and M4 wires. The M5 straps
+keep their width, offset (0.3 um) and spacing (0.072 um), which centre both
+straps of a pair on M5 tracks, and their pitch goes from 5.4 to 5.376 um,
+the nearest multiple of the 0.048 um M5 track pitch, so that every pair is
+centred and not only every second one. Each supply keeps 53 straps on M5,
+and the cut counts are unchanged. A first version (commit ``74d883f``, the
+grid trial below) instead moved the pair onto M3 tracks (offset 0.297 um,
+spacing 0.096 um) at pitch 5.4 um.
 
-A script counted, for every stack pad, the tracks whose wire would overlap
-the pad in part or stand closer than the minimum spacing (18 nm on M3,
-24 nm on M4). It ran on r10's global route database and on the same
-database with the new grid rebuilt in place (``pdngen -ripup``, then
-``flow/pdn.tcl``'s grid).
+A script counted, for every stack pad and M5 strap, the tracks whose wire
+would overlap it in part or stand closer than the minimum spacing (18 nm on
+M3, 24 nm on M4 and M5). It ran on the grids that pdngen built on r10's
+floorplan database (``scan.odb``) with each version.
 
 .. list-table::
    :header-rows: 1
 
-   * - Tracks in conflict per stack pad
+   * - Tracks in conflict
      - r10 grid
+     - Trial grid
      - New grid
-   * - M3, VDD
-     - 2.00
-     - 0.01
-   * - M3, VSS
-     - 2.00
-     - 0.00
-   * - M4, VDD
-     - 2.00
-     - 0.27
-   * - M4, VSS
-     - 1.56
-     - 0.25
+   * - per M3 pad, VDD and VSS
+     - 2.00, 2.00
+     - 0.01, 0.00
+     - 0.00, 0.00
+   * - per M4 pad, VDD and VSS
+     - 2.00, 1.56
+     - 0.13, 0.13
+     - 0.07, 0.07
+   * - per M5 strap, VDD and VSS
+     - 0.98, 0.98
+     - 2.00, 2.00
+     - 0.00, 0.00
 
-The M4 pads that are still between tracks (2,722 on VDD and 2,509 on VSS)
-all lie on the SRAMs' supply bars, where no signal is routed on M4.
-``check_power_grid`` passes on both nets.
+The M4 pads that are still between tracks (2,722 or fewer a supply) all lie
+on the SRAMs' supply bars, where no signal is routed on M4.
+``check_power_grid`` passes on both nets with every version.
+
+Effect on routing
+-----------------
+
+The grid trial rebuilt the grid of r10's global route database with the
+trial version (``pdngen -ripup``, then the grid of commit ``74d883f``) and
+ran ``flow/route_detail.tcl`` on it with
+``DRC_ITERATIONS=0`` at four threads (pass 0 only, 77 minutes, 25.6 GB at
+its peak). Run r10's pass 0 ran at fourteen threads. Pin access found the
+same access points in both (17,889 generated, 14,927 valid via access
+points, no pin without one), so the grid change leaves pin access as it was.
+
+.. list-table::
+   :header-rows: 1
+
+   * - After pass 0
+     - Run r10
+     - Grid trial
+   * - all violations
+     - 74,701
+     - 71,171
+   * - M3 spacing
+     - 3,209
+     - 762
+   * - M4 spacing
+     - 1,203
+     - 256
+   * - M3 shorts
+     - 1,295
+     - 953
+   * - M4 shorts
+     - 1,763
+     - 1,581
+   * - M4 end-of-line keep-out
+     - 4,292
+     - 3,824
+   * - M2 end-of-line keep-out
+     - 25,653
+     - 25,785
+   * - M2 shorts
+     - 5,114
+     - 5,079
+   * - V3 cut spacing
+     - 837
+     - 848
+   * - V4 cut spacing
+     - 571
+     - 722
+   * - M5 shorts, spacing, end-of-line and keep-out
+     - 1,168
+     - 1,597
+   * - recheck, all layers
+     - 17,565
+     - 17,736
+
+The router's running counts agree (17,101 against 16,071 at 30%, 32,571
+against 30,066 at 50%, 45,629 against 42,773 at 80%). Runs r09 and r10,
+with the same flow on two databases, differed by 2.5% after pass 0, so only
+the M3 and M4 rows are beyond noise. The M2 rows, the largest, did not move,
+as expected of a pin density cause.
+
+M5 and V4 went the other way (429 and 151 more). At pitch 5.4 um the old
+straps were centred on M5 tracks in every second pair, while the new ones
+are 3 or 21 nm off an M5 track in every pair, so each new strap leaves two
+M5 tracks in conflict. M3 tracks (0.036 um) and M5 tracks (0.048 um) cannot
+both be centred under one strap, but ``-ongrid`` already moves the M3 pad
+onto an M3 track by itself, so the new grid keeps the straps on M5 tracks
+and takes the pitch of 5.376 um (table above). It has not been routed.
+
+After pass 0 the trial still joins VDD to VSS through a signal net
+(``net2602``, M4 at 40.421 56.976 um and M6 at 35.841 56.704 um), and 991
+of its 1,581 M4 shorts involve a supply net. Run r10 wrote no markers after
+pass 0, so this cannot be compared. Pass 0 routes through fixed shapes and
+later passes move the wires away, and only a route to the end of its passes
+can show whether the supply short is gone.
 
 Proposal for placement
 ----------------------
@@ -264,7 +344,8 @@ What was not checked
   drop checks. The router's checker judges the stacks only against signal
   wires, so a spacing fault between the moved V3 and V4 cuts and the grid's
   own shapes would first show in the drc check of the next full run.
-- No detailed route has run with the new grid, so the shorts and the
+- The new grid has not been routed. The trial grid was routed for pass 0
+  only, and no route ran to the end of its passes, so the shorts and the
   supply short are not yet shown to be gone from a GDS.
 - The bins were made from run r10's markers after pass 1, since the router
   wrote no markers after pass 0.
