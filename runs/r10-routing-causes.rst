@@ -16,8 +16,8 @@ Violations by layer and type
 The router's own table after pass 1 of run r10 gives the counts. The shares
 are of the 19,822 markers in ``route_detail.drc.rpt``. A marker counts as
 "at a strap pair" when its centre lies in a band 0.55 um wide around an M5
-VDD and VSS pair, which covers 10.2% of the die. "Dense bins" are the 49 of 636
-bins of 10 by 10 um that hold at least 18 signal pins per um2 of free area
+VDD and VSS pair, which covers 10.2% of the die. "Dense bins" are the 49 of
+636 bins of 10 by 10 um that hold at least 18 signal pins per um2 of free area
 (7.7% of the bins).
 
 .. list-table::
@@ -246,8 +246,7 @@ Effect on routing
 
 The grid trial rebuilt the grid of r10's global route database with the
 trial version (``pdngen -ripup``, then the grid of commit ``74d883f``) and
-ran ``flow/route_detail.tcl`` on it with
-``DRC_ITERATIONS=0`` at four threads (pass 0 only, 77 minutes, 25.6 GB at
+ran ``flow/route_detail.tcl`` on it with ``DRC_ITERATIONS=0`` at four threads (pass 0 only, 77 minutes, 25.6 GB at
 its peak). Run r10's pass 0 ran at fourteen threads. Pin access found the
 same access points in both (17,889 generated, 14,927 valid via access
 points, no pin without one), so the grid change leaves pin access as it was.
@@ -297,7 +296,7 @@ points, no pin without one), so the grid change leaves pin access as it was.
 
 The router's running counts agree (17,101 against 16,071 at 30%, 32,571
 against 30,066 at 50%, 45,629 against 42,773 at 80%). Runs r09 and r10,
-with the same flow on two databases, differed by 2.5% after pass 0, so only
+two databases of the same RTL, differed by 2.5% after pass 0, so only
 the M3 and M4 rows are beyond noise. The M2 rows, the largest, did not move,
 as expected of a pin density cause.
 
