@@ -478,9 +478,12 @@ Signals route on M2 to M7. M8 and M9 carry power only.
    * - M1, M2
      - rails along the rows
      - 0.018
-   * - M5, M6
+   * - M5
+     - straps in pairs, on M5 tracks
+     - 0.12, pitch 5.376
+   * - M6
      - straps
-     - 0.12 and 0.288, pitch 5.4
+     - 0.288, pitch 5.4
    * - M7
      - sparse straps, leaving tracks for the transmit bus
      - 0.544, pitch 21.6
@@ -488,7 +491,10 @@ Signals route on M2 to M7. M8 and M9 carry power only.
      - mesh; the M9 straps are the block's supply pins
      - 1.6, pitch 21.6
 
-The macros join the grid through M4 to M5 connections. The via arrays
+The rails join the M5 straps through via stacks whose M3 and M4 pads are put
+on the nearest routing tracks, because pads between two tracks blocked both
+and left spacing errors and shorts in run r10's routing. The macros join the
+grid through M4 to M5 connections. The via arrays
 between M6 and M7 and between M8 and M9 use a wider cut pitch than the
 grid generator's default, because its default breaks the kit's via spacing.
 Static IR drop must stay within 3% on each rail (19 mV at 0.63 V) with 6 mW
