@@ -5,12 +5,19 @@ The flow takes the Fetlar-QFP RTL to a routed and filled layout, its GDS and
 its hand-off views on ASAP7. Synthesis runs in Yosys, the physical stages in
 OpenROAD and the GDS stream in KLayout. Each stage is one script that reads
 the previous stage's result and writes its own. Make drives the stages, and a
-later block on this kit can reuse them. Everything the flow
-writes goes into ``build/RUN``, and no kit file is copied into the repository.
+later block on this kit can reuse them. Everything the flow writes goes into
+``build/RUN``, and no kit file is copied into the repository.
 
-The figures below come from run r10 (commit ``abe5eb9``), the last run
-through every stage, and each names its run so that a later run can replace
-it.
+The figures below come from two runs, and each figure names its run. Run r10
+(commit ``abe5eb9``) is the last run through every stage, made with the flow
+as it stood before the clock tree, the repairs, the unit RC and the power
+grid were changed. Run r12 (commit ``3b693d5``) is the first run of the
+changed flow. It has ended placement, the clock tree and the repair after
+the tree, and its global route is still running, so every later stage is
+given with run r10's figures or as not yet measured. Note that run r12's
+commit still has the trial power grid (M5 pairs centred on M3 tracks at a
+pitch of 5.4 um) and aims the port registers at 25 ps without the stop at
+30 ps, which came later.
 
 Technology set-up
 -----------------
@@ -35,8 +42,11 @@ the generated ``tech.tcl`` for its file lists, cell lists and layer choices.
      - ``lef``
    * - routing tracks (``tracks.tcl``)
      - the ``make_tracks`` lines of ``openRoad/make_tracks.tcl``
-   * - unit RC per layer and via (``rc.tcl``)
-     - the ``set_layer_rc`` and ``set_wire_rc`` lines of ``setRC.tcl``
+   * - unit RC per layer (``rc.tcl``)
+     - derived from the OpenRCX rules ``rcx_patterns.rules`` on a
+       calibration layout
+   * - via resistances (``rc.tcl``)
+     - the ``set_layer_rc -via`` lines of ``setRC.tcl``
 
 The corners are the kit's SS at 0.63 V and 100 C, TT at 0.70 V and 25 C,
 and FF at 0.77 V and 0 C, as their Liberty files state. The set-up's own
@@ -74,10 +84,17 @@ kit's decks and extraction rules apply as shipped.
        cap), 7 fill and decap cells, 6 pairs of flip-flop and scan twin
      - the stages take their cells from these lists only
 
-Three lines of ``rc.tcl`` change estimates rather than rules. M8 and M9 get
-the extraction rules' resistance and M7's capacitance, because the kit gives
-them none and the grid analysis stops without it (PSM-0021). Clock wires are
-estimated with M5's unit RC instead of the kit's average.
+The unit RC of the kit's ``setRC.tcl`` is a fit to other designs, so the
+set-up keeps only its via resistances and derives the rest. It runs
+``flow/rc_calibrate.tcl``, which draws a calibration layout of 40 by 40 um,
+covers 44% of every track of M2 to M7 with random wires of 1 to 9 um,
+extracts it with the kit's rules, and divides each layer's capacitance and
+resistance by its wire length. M1, M8 and M9 take the values of a single
+wire. Unrouted signal nets are estimated with the mean of M2 to M7, and
+clock nets with M5. The values and their derivation are in the design plan,
+section Parasitic estimates. The calibration takes a few seconds, and its
+log is ``tech/rc_calibrate.log``. The 44% track share is the one value set
+by hand.
 
 Stages
 ------
@@ -96,8 +113,8 @@ fails prints the last lines of its log and stops the build.
      - Time in run r10
      - Threads in run r10
    * - ``tech``
-     - ``tech.tcl``
-     - ``tech/tech.tcl``
+     - ``tech.tcl``, ``rc_calibrate.tcl``
+     - ``tech/tech.tcl``, ``tech/rc.tcl``
      - not recorded
      - \-
    * - ``synth``
@@ -155,6 +172,11 @@ fails prints the last lines of its log and stops the build.
      - ``route/detail.odb``
      - 61 min, two passes, 29.2 GB at its peak
      - 14
+   * - ``route-eco``
+     - ``route_eco.tcl``
+     - ``route/eco.odb``
+     - not in run r10, not yet run
+     - \-
    * - ``final``
      - ``finish.tcl``
      - ``final/final.odb``, ``.def``, ``.v``
@@ -166,29 +188,142 @@ fails prints the last lines of its log and stops the build.
      - 1 min
      - 12
    * - ``views``
-     - ``views.tcl``, four sessions
+     - ``views.tcl``, seven sessions
      - ``views/``
-     - 13 min
-     - 4
+     - 9 min on run r10's database, three sessions at once
+     - 1 a session
+
+The tree stage and both repairs before routing have changed since run r10,
+so their times will move. The rebuilt tree stage took 10 minutes at three
+threads on run r10's placement (run r11). The views were rebuilt on run r10's
+final database with the present stage, and that time is given above.
 
 The sign-off command took 104 minutes on run r10's database at ``-j 10``.
-``make signoff`` from an empty build folder took 3 hours 55 minutes. You set
-the thread count with ``NUM_THREADS`` (4 by default), and a run repeats
-exactly at a fixed count. ``DRC_ITERATIONS`` bounds the detailed router's
-passes, counted from 0, and run r10 used 1.
+``make signoff`` from an empty build folder took 3 hours 55 minutes (run
+r10). You set the thread count with ``NUM_THREADS`` (4 by default), and a
+run repeats exactly at a fixed count. ``DRC_ITERATIONS`` bounds the passes
+of the ``route-detail`` stage only, counted from 0, and run r10 used 1. The
+router of ``route-eco`` takes up to its 64 passes whatever
+``DRC_ITERATIONS`` says.
+
+Run r12 ran every stage at eight threads. These are its figures so far, with
+placement parasitics throughout.
+
+.. list-table:: Run r12, stages that have ended
+   :header-rows: 1
+
+   * - Stage
+     - Figure
+     - Run r12
+   * - synthesis
+     - cells
+     - 118,224
+   * - detailed placement
+     - setup WNS (repaired against the 40 ps margin), TNS
+     - +29.2 ps, 0
+   * - detailed placement
+     - hold WNS, cells, SLVT
+     - -8.4 ps, 136,069, 2.8%
+   * - clock tree
+     - clock gates, their copies, gated leaves, enable buffers
+     - 145, 2,218, 2,363, 297
+   * - clock tree
+     - ungated registers, leaf buffers
+     - 2,296 on 240
+   * - clock tree
+     - trunk
+     - five ``BUFx16f`` over 141.1 um
+   * - clock tree
+     - port registers from the mean on the global route of the clock nets
+     - 27.5 ps at SS, 27.2 ps at FF
+   * - clock tree
+     - setup WNS, hold WNS, cells
+     - -81.8 ps, -72.9 ps, 139,393
+   * - repair after the tree
+     - stitched design before repair, setup and hold WNS
+     - -83.3 ps, -73.7 ps
+   * - repair after the tree
+     - setup WNS, TNS after repair
+     - +20.3 ps, 0
+   * - repair after the tree
+     - hold WNS after repair, hold buffers
+     - +0.2 ps, 8,258
+   * - repair after the tree
+     - cells, SLVT
+     - 148,198, 3.9%
+   * - global route and later
+     - \-
+     - not yet ended
+
+Both repairs in run r12 ended short of their 40 ps setup margin, but with
+no endpoint below zero.
+
+Content stamps
+~~~~~~~~~~~~~~
 
 Each database depends on a stamp file, which ``flow/stamp.sh`` rewrites only
 when the SHA-256 hash of the stage's inputs changes, file names included. A
 stage is therefore redone when the content of its inputs changes, and never
 for a new date alone. The inputs of every stage from the floorplan to the
 final database are ``flow/settings.tcl``, ``flow/load.tcl``, the technology
-stamp, the previous stage's output, its own scripts and the constraints it
-reads. The technology stamp hashes ``flow/tech.tcl`` and the kit's Liberty,
-LEF, track and RC files, so a change of kit redoes every stage. Note that all
-settings live in one file, so a change of any setting redoes every stage from
-synthesis. Settings from the environment (``NUM_THREADS``, ``DRC_ITERATIONS``)
-are not hashed. The views have no stamp and are written whenever you ask for
-them.
+stamp, the previous stage's database, its own scripts and the constraints it
+reads.
+
+The settings file counts only by the lines that set an array which the
+stage's own Tcl files read (``set cts(leaf_size) 16``, for example), so a
+comment or a setting of a later stage does not redo a stage. Every OpenROAD
+stage reads ``flow/load.tcl``, which reads ``place``, so a placement setting
+redoes every stage from the floorplan. Each stage reads the database of the
+one before it, so every stage after the first one redone follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Settings changed
+     - First stage redone
+   * - ``design``, ``synth``
+     - ``synth``
+   * - ``floorplan``, ``place``
+     - ``floorplan``
+   * - ``scan``
+     - ``scan``
+   * - ``cts``
+     - ``cts-tree``
+   * - ``route``
+     - ``route-global``
+   * - ``eco``
+     - ``route-eco``
+
+The technology stamp hashes ``flow/tech.tcl``, ``flow/rc_calibrate.tcl`` and
+the kit's Liberty, LEF, track, RC and extraction rule files, so a change of
+kit redoes every stage. Settings from the environment (``NUM_THREADS``,
+``DRC_ITERATIONS``) are not hashed. The views have no stamp and are written
+whenever you ask for them.
+
+Timing repair
+-------------
+
+Placement repairs setup against its margin with ideal clocks. After the
+tree and the scan stitch, ``cts_repair.tcl`` first repairs the scan enable
+for slew, capacitance and fanout, then repairs setup and then hold with the
+clocks propagated. Global route repairs setup and hold again on its own
+parasitics. Both stages run their repairs to the end, whatever the slack
+they start from. A hold repair that runs out of its buffer budget fails the
+stage and keeps its database as ``cts/cts-failed.odb`` or
+``route/global-failed.odb``, because its misses then belong to the tree.
+Functional mode covers the scan paths as well, since a flip-flop's scan
+input is timed whatever the scan enable.
+
+``route-eco`` repairs the routed design before fill. It extracts the routed
+wires with OpenRCX and the kit's rules, writes the SPEF and reads it back,
+and then repairs slew, capacitance, setup and hold. New buffers' nets have
+no extracted wires, so their parasitics are estimated. Every cell that the
+repair did not add or resize is locked, so only new and resized cells are
+legalized, and only their nets are ripped up and routed again. The stage
+then counts the router's DRC markers, extracts again, reports
+``route_eco`` timing and writes ``route/eco.odb``, which ``finish.tcl``
+reads. A hold repair that runs out of its budget fails this stage too, with
+``route/eco-failed.odb`` kept. The stage has not yet run on any design.
 
 Settings by stage
 -----------------
@@ -215,13 +350,20 @@ where it gives a value, and have not been measured against another value.
      - run r05, whose buffer chains placement removed again
    * - floorplan
      - core
-     - 282.258 x 225.990 um
-     - run r10's synthesis at 46% and 1.25 to 1, derived in the plan
+     - 282.258 x 225.990 um, as numbers
+     - run r10's synthesis at 46% and 1.25 to 1, derived in the plan, and
+       fixed from RTL freeze on
    * - floorplan
      - macro halo, narrowest channel, channel density
      - 2.0 um, 14.0 um, 50%
      - the plan, and run r03 for lifting the density limits before
        legalization
+   * - power grid
+     - M5 straps
+     - pitch 5.376 um on M5 tracks, the rail stacks' M3 and M4 pads on
+       routing tracks (``-ongrid``)
+     - run r10, whose stack pads between tracks left spacing errors and
+       shorts on M3 and M4
    * - scan flip-flops
      - ``u_tx.stage_1*``
      - ``SDFHx4_ASAP7_75t_L``
@@ -244,40 +386,63 @@ where it gives a value, and have not been measured against another value.
      - repair after legalization
      - 100 passes, then legalization within 20 um
      - run r07 (legalization cost the worst path 65 ps)
+   * - every stage that places cells
+     - pin-dense cells (12 or more signal pins per um of width)
+     - one free site on each side
+     - run r10, whose router markers followed the signal pins per um2
+       rather than the utilization (166 a bin at 18 to 20 pins per um2,
+       9 at 10 to 12)
    * - clock tree
-     - root buffer, cluster size and diameter, trunk
-     - ``BUFx16f``, 30 sinks and 50 um, M6 and M7 at double width and
-       spacing
-     - the plan for the trunk, not measured for the rest
+     - leaf drivers
+     - at most 16 registers within 20 um, on a copy of their gate
+       (``ICGx4``) or a ``BUFx6f`` leaf buffer, ``BUFx12f`` for an SRAM
+     - run r11, trials on run r10's placement
    * - clock tree
-     - gated branches balanced by RVT delay buffers
-     - 25 ps a stage, 20 ps tolerance, 4 rounds
-     - run r04, whose gates sat on an early tree of their own
+     - shared enables of the gate copies
+     - ``BUFx6f`` trees with a fanout of 12
+     - run r11 (one enable net to 134 copies took 877.7 ps unbuffered)
    * - clock tree
-     - port registers on branches of their own, delay cells of the tree's
-       Vt
-     - within the 50 ps limit
-     - run r08
+     - trunk
+     - ``BUFx16f`` at most 45 um apart, double width and spacing on M6 and
+       M7
+     - the plan for the layers, not measured for the spacing
+   * - clock tree
+     - port registers on the global route of the clock nets
+     - aim 20 ps, leaf buffers of about 20 ps, 3 rounds, stop above 30 ps
+     - run r10, whose port registers moved by up to 28 ps from that
+       estimate to extraction, and design review finding 20
    * - scan stitch
      - after the tree, leaf by leaf in bands of arrival
      - at most 400 flip-flops, 20 ps bands
      - run r08
+   * - scan stitch
+     - ``ring_clk`` chain
+     - port 0 in every run, and the stage stops unless the ``ring_clk``
+       flip-flops form one chain
+     - run r10, whose constraints timed that chain's ports against ``clk``
    * - repair after the tree
-     - setup repair skipped beyond
-     - 100 ps
-     - run r08 (first pass not ended after 20 minutes)
+     - setup margin, passes
+     - 40 ps, 100
+     - the placement margin, not measured for the passes
    * - repair after the tree
-     - setup margin, hold margin, hold buffer budget
-     - 40 ps, 5 ps, 10% of the cells
-     - run r08 for the hold margin, compared with 15 ps in run r09
+     - hold margin, hold buffer budget
+     - 5 ps, 20% of the cells
+     - run r08 for the margin, compared with 15 ps in run r09. The budget
+       was doubled after run r10 spent 10% (14,061 buffers) with 5,063
+       endpoints still short
    * - global route
      - layer adjustment
      - M2 0.5, M3 0.4, M4 to M7 0.2
      - pin access on M2 and M3
    * - global route
-     - setup margin, hold margin, hold budget
-     - 20 ps, 15 ps, 2% of the cells
-     - run r06 for the budget (40 minutes without a progress line)
+     - setup margin, passes
+     - 20 ps, 100
+     - not measured
+   * - global route
+     - hold margin, hold buffer budget
+     - 15 ps, 4% of the cells
+     - doubled after run r10 skipped the repair with 7,333 endpoints short
+       against a 2% budget
    * - global route
      - no ``repair_design``
      - \-
@@ -285,6 +450,14 @@ where it gives a value, and have not been measured against another value.
    * - detailed route
      - router passes
      - 64, or ``DRC_ITERATIONS``
+     - not measured
+   * - routed repair
+     - slew and capacitance margins
+     - 10% each
+     - not measured
+   * - routed repair
+     - setup margin, passes, hold margin, hold buffer budget
+     - 0 ps, 50, 0 ps, 2% of the cells
      - not measured
 
 Stage margins and RC correlation
@@ -307,57 +480,66 @@ clocks and placement parasitics, and global route with its own parasitics.
 ``rc-correlation`` compares each signal net's total capacitance from the
 global route, with the unit RC of the set-up, against OpenRCX extraction of
 the routed database, on every net whose routed length exceeds 20 um. The
-specification asks for 10% on 90% of those nets and 5% in total.
+specification asks for 10% on 90% of those nets and 5% in total. The check
+also reports the nets over and under, the coupling share, and both routes'
+lengths per layer.
 
-Run r10 misses both targets.
+Both checks ran on run r10's databases with the kit's unit RC, which run
+r10 used, and again with the derived unit RC, without running the flow
+again.
 
 .. list-table::
    :header-rows: 1
 
    * - Check
      - Target
-     - Result
-     - Run
+     - Kit's unit RC (run r10)
+     - Derived unit RC (run r10's databases)
    * - stage margin, placement (40 ps)
      - 95% of endpoints held
      - 0.0%
-     - r10
+     - 0.0%
    * - stage margin, clock tree (40 ps)
      - 95% of endpoints held
      - 9.0%
-     - r10
+     - 10.9%
    * - stage margin, global route (20 ps)
      - 95% of endpoints held
      - 30.4%
-     - r10
+     - 39.2%
    * - nets within 10% of extraction
      - 90%
      - 33.6% of 24,282
-     - r10
+     - 48.9% of 24,282
    * - total capacitance against extraction
      - within 5%
-     - -7.53% (215,108.7 against 232,627.4 fF)
-     - r10
+     - -7.53%
+     - +1.99%
 
-On their most optimistic endpoints the stages' slack less margin still lay
-217.5 ps above the extracted slack after the tree and 81.9 ps at global
-route. At placement the scan inputs are not yet stitched, so its most
-optimistic endpoint compares unlike paths. The stages did not miss by the
-estimate alone. Setup repair was skipped after the tree and at global route,
-since the design missed by more than 100 ps, and placement met timing
-(+33.4 ps) that the later stages lost. The extraction also rests on a
-detailed route that was stopped with 20,742 violations. The planned fix is
-to fit the global route's layer resistance and capacitance to run r10's
-extraction, and then to set each stage's margin from the measured
-difference.
+The derived unit RC meets the total, but the 44% track share was tuned on
+the same routed database, so the next routed run is the first independent
+check. The share of nets within 10% cannot reach 90% with one value per
+layer. Coupling is 60.2% of the extracted capacitance and follows the
+wiring around each net, and even the detailed route's own lengths with
+each layer's capacitance fitted to the extraction bring only 52.9% of the
+nets within 10% (run r10).
+
+The margins did not miss by the estimate alone. In run r10 setup repair was
+skipped after the tree and at global route, because the design missed by
+more than 100 ps, and placement met timing (+33.4 ps) that the later stages
+lost. The stages now repair to the end, so each stage's margin can be set
+from the measured difference once a run with these repairs has been
+extracted. Run r12 is the first such run.
 
 Own checks
 ----------
 
 The sign-off command measures most targets. The project's own checks cover
-the rest, and each has a bad input on which it must fail. ``make ci`` runs
-the bad inputs of every check but ``rc-correlation`` and ``stage-margins``,
-whose bad inputs run only under ``make checks-bad``.
+the rest, and each has a bad input on which it must fail. A bad-input case
+passes only when the check judges the input and fails on it. A check that
+stopped before its verdict, for a missing database say, fails the case.
+``make ci`` runs the bad inputs of every check but ``rc-correlation`` and
+``stage-margins``, whose bad inputs run only under ``make checks-bad``.
 
 .. list-table::
    :header-rows: 1
@@ -367,7 +549,9 @@ whose bad inputs run only under ``make checks-bad``.
      - Bad input that must fail
      - Result in run r10
    * - ``scan-shift``
-     - an Icarus shift through every chain of the final netlist
+     - an Icarus shift through every chain of the final netlist, with the
+       project's clock gate model written under the name of every gate
+       master in the netlist
      - a broken link, a flip-flop held out of shift
      - pass, 70 chains, 25,981 bits
    * - ``slvt-share``
@@ -405,15 +589,62 @@ whose bad inputs run only under ``make checks-bad``.
 The bad inputs stand in ``tests/cases``. In run r10, ``clock-check``,
 ``stage-margins`` and ``check-floorplan`` first misjudged the routed
 database and were mended (commits ``9a63c48`` and ``a7e3913``), and the
-results above are from their second run on the same databases. CI also runs
-``signoff run --early`` on the placed database.
+results above are from their second run on the same databases. The
+rebuilt tree stage turns every clock gate into ``ICGx4_ASAP7_75t_L``, which
+is why ``scan-shift`` now writes a model for each gate master. It has not
+yet run on a netlist with the rebuilt tree.
+
+``make views-read`` reads the views back as the level above would. The
+abstract and each corner's timing model are placed, linked and timed in a
+top of two blocks, and the logic netlist is timed in sta with each mode's
+SDC and each corner's SPEF. On run r10's database, rebuilt with the present
+views stage, all nine reads passed, and the functional slack equalled the
+sign-off command's to 0.1 ps at every corner.
+
+Continuous integration
+----------------------
+
+``make ci`` runs the sign-off command's function checks (lock, design,
+bench, coverage and mutants), the flow through global placement with its
+checks, ``signoff run --early`` on the placed database, the four-state check
+on the RTL and the synthesized netlist, and each own check on its bad
+input. ``.ci/run`` calls it with ``CI_JOBS=2`` and shares four cores out
+between two lanes. ``make ci`` alone keeps ``CI_JOBS`` at 1 and runs the
+parts in turn.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - Cores
+     - Runs
+   * - function checks, then the checks on bad inputs and the four-state
+       check on the RTL
+     - 3 (``FUNCTION_CORES``)
+     - from the start
+   * - synthesis to global placement
+     - 1 (``NUM_THREADS``)
+     - from the start, beside the function checks
+   * - early sign-off
+     - 3 (``EARLY_CORES``)
+     - once the database is placed and the first part has ended
+   * - flow and floorplan checks, flow check on bad constraints, four-state
+       check on the netlist, in turn
+     - 1
+     - once the database is placed
+
+One trial of each version ran on a shared machine. Run in turn, commit
+``d9951c0`` took 1,814 s. In two lanes, commit ``3d24b41`` took 1,082 s
+(18.0 minutes), under the 20 minutes aimed at, with the same check lines and
+verdicts. The flow's chain of single-threaded stages (726 s) and the early
+sign-off (337 s) now set the time.
 
 Reusing the flow
 ----------------
 
 A new block on this kit keeps the Makefile's stage rules, ``tech.tcl``,
-``load.tcl``, ``stamp.sh``, the stages from placement to the views and the
-own checks. It must change these:
+``rc_calibrate.tcl``, ``load.tcl``, ``stamp.sh``, the stages from placement
+to the views and the own checks. It must change these:
 
 .. list-table::
    :header-rows: 1
@@ -432,7 +663,8 @@ own checks. It must change these:
    * - ``flow/tech.tcl``
      - the list of SRAM macros
    * - ``flow/pdn.tcl``
-     - the strap pitches, where the new floorplan needs others
+     - the strap pitches, where the new floorplan needs others. An M5
+       pitch must stay a multiple of the 0.048 um M5 track pitch
    * - ``constraints/``
      - one file per mode, by clock and interface, with the budgets counted
        from the mean arrival and the SRAM derates naming the new macros
@@ -442,8 +674,10 @@ own checks. It must change these:
      - the configuration and the specification's limits
 
 The tree stage takes the SRAM clock pin to be named ``clk`` and the clock
-gates to be ``ICG`` cells, and the stitch takes scan ports named
-``scan_in`` and ``scan_out``.
+gates to be ``ICG`` cells with ``CLK``, ``ENA``, ``SE`` and ``GCLK`` pins.
+The stitch takes scan ports named ``scan_in`` and ``scan_out``, and gives
+port 0 to the one chain of ``ring_clk`` flip-flops. A block with other
+clocks must change that rule and the constraints that time chain 0.
 
 What has not worked yet
 -----------------------
@@ -451,16 +685,18 @@ What has not worked yet
 - Detailed routing has not been run to convergence. Every run so far was
   bounded to two passes to end in the time at hand, and run r10 left 20,742
   violations.
-- Setup repair after the tree and at global route has not run on the frozen
-  RTL, because the design missed by more than its 100 ps bound in runs r08
-  to r10. A trial of that repair without the bound, on run r10's stitched
-  database, was stopped in its first iteration after about half an hour.
-- Hold repair stops at its buffer budget, and run r10 left 7,178 endpoints
-  short at FF.
-- No stage repairs slew and capacitance on routed parasitics. Run r10 left
-  2,603 pins over the slew limit at SS.
-- The port registers' branches are tuned at one corner on estimated wires,
-  and after extraction they lie up to 69.2 ps from the mean (run r10).
-- The stage margins and the RC correlation miss their targets (run r10).
-- ``make ci`` takes 36 to 45 minutes at full size, over the 20 minutes
-  aimed at.
+- The present power grid (M5 pitch 5.376 um) has not been routed. Run r12
+  uses the trial grid, whose first routing pass on run r10's global route
+  cut M3 spacing markers from 3,209 to 762 and M4 from 1,203 to 256, but
+  added 429 on M5.
+- The routed repair stage has not run on any design, so no GDS so far has
+  had slew, capacitance, setup or hold repaired on extracted wires. Run r10
+  left 2,603 pins over the slew limit at SS.
+- The rebuilt tree has not been extracted. Its port registers lay within
+  27.5 ps of the mean on the routed clock estimate (run r12), against the
+  69.2 ps that run r10's tree showed after extraction.
+- The registers that the stitch makes chain heads and tails are not checked
+  again after the stitch, and the trunk is not yet held to M6 and M7 (the
+  design plan, section Clock tree).
+- The stage margins and the RC correlation miss their targets (run r10, with
+  both sets of unit RC).
