@@ -207,7 +207,7 @@ router of ``route-eco`` takes up to its 64 passes whatever
 ``DRC_ITERATIONS`` says.
 
 Run r12 ran every stage at eight threads. These are its figures so far, with
-placement parasitics throughout.
+placement parasitics unless a global route is named.
 
 .. list-table:: Run r12, stages that have ended
    :header-rows: 1
@@ -307,8 +307,8 @@ Placement repairs setup against its margin with ideal clocks. After the
 tree and the scan stitch, ``cts_repair.tcl`` first repairs the scan enable
 for slew, capacitance and fanout, then repairs setup and then hold with the
 clocks propagated. Global route repairs setup and hold again on its own
-parasitics. Both stages run their repairs to the end, whatever the slack
-they start from. A hold repair that runs out of its buffer budget fails the
+parasitics. These two stages run their repairs to the end, whatever the
+slack they start from. A hold repair that runs out of its buffer budget fails the
 stage and keeps its database as ``cts/cts-failed.odb`` or
 ``route/global-failed.odb``, because its misses then belong to the tree.
 Functional mode covers the scan paths as well, since a flip-flop's scan

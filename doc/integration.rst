@@ -10,9 +10,12 @@ resets enter on the west edge. This guide tells you how to place, connect,
 time and test the instances. What you see at the ports and registers is
 specified in the Fetlar-QFP interface document.
 
-The block is not signed off. The figures below come from run r10 (commit
-``abe5eb9``), the last run through every stage to the GDS, and each one names
-its run so that it can be replaced by a later one.
+The block is not signed off. Run r10 (commit ``abe5eb9``) is the last run
+through every stage to the GDS, and most figures below are its own. The flow
+has since changed its clock tree, its repairs, its power grid, its scan
+constraints and its views. Run r12 (commit ``3b693d5``) is the first run of
+the changed flow, and it has so far ended the clock tree and the repair after
+it. Each figure names its run, so that a later run can replace it.
 
 Outline
 -------
@@ -35,8 +38,8 @@ of the die.
      - 837 rows of 5,227 sites of ``asap7sc7p5t``
    * - cells at start, with their scan twins, and macros
      - 18,523 and 10,789 um2, 46.0% of the core (run r10)
-   * - cells after the tree and its repair
-     - 154,657, taps included (run r10)
+   * - cells after the tree and its repair, taps included
+     - 148,198 (run r12), 154,657 (run r10)
    * - SRAM macros
      - nine, all inside the block
 
@@ -106,40 +109,40 @@ their macros from south to north. ``q_dd`` ends at 10.19 um, ``q_dp`` at
 72.27 um, ``q_sd`` at 103.50 um, ``q_sp`` at 165.52 um and ``q_ctl`` at
 196.75 um. The transmit bus spans the width of the payload macros, and each
 ``tx_out`` bit has the x position and the layer of its ``tx_in`` bit, so
-instances stacked in a column at one x line up bit for bit. The DEF of the final
-database holds the same 2,628 pins as the LEF, supplies included.
+instances stacked in a column at one x line up bit for bit. The abstract
+holds these 2,626 signal pins and the ``VDD`` and ``VSS`` pins.
 
 Routing over the block
 ----------------------
 
 Inside the block, signals route on M2 to M7, and M8 and M9 carry power only.
 The transmit bus crosses the payload macros on M5 and M7 between its two
-register stages. The abstract LEF is written with every occupied layer
-obstructed, and it marks M1 to M9 as blocked over the whole outline. Route
-nothing over the block, and connect to it only at its pins. The 2.16 um
-between the die edge and the core holds no cells.
+register stages. The abstract obstructs M1 to M7 and the implant layers over
+the whole outline, so route no signal over the block and connect to it only
+at its pins. M8 and M9 are not obstructed. They hold only the block's supply
+straps, which are pins, and the chip grid can run its own straps on M8 and M9
+between them. The 2.16 um between the die edge and the core holds no cells.
 
 Supplies and IR drop
 --------------------
 
-The supply pins are the grid's M9 straps, which run north to south over the
-core from y = 2.151 um to 228.159 um. The chip grid must reach every strap.
+The supply pins are the grid's M9 and M8 straps. The M9 straps run north to
+south over the core from y = 2.151 um to 228.159 um, and the M8 straps run
+west to east, 1.6 um wide at the same pitch of 21.6 um for each net. The
+chip grid must reach every strap.
 
-.. list-table::
+.. list-table:: M9 straps (run r10)
    :header-rows: 1
 
    * - Net
-     - Layer
      - Straps
      - Position of the first strap (x, um)
      - Pitch (um)
    * - ``VDD``
-     - M9
      - 13, each 1.6 um wide
      - 16.16 to 17.76
      - 21.6
    * - ``VSS``
-     - M9
      - 13, each 1.6 um wide
      - 5.36 to 6.96
      - 21.6
@@ -148,8 +151,8 @@ The specification holds the block's static IR drop within 3% on each rail.
 That limit is the block's own share. The drops of the levels in a hierarchy
 add, so the chip's grid from its supply to these straps must stay within the
 chip's total limit less the block's 3%. The block's figures are measured with
-ideal supplies at its straps, so they hold only where the chip's own drop is
-counted apart from them.
+ideal supplies at its M9 straps, so they hold only where the chip's own drop
+is counted apart from them.
 
 .. list-table::
    :header-rows: 1
@@ -174,7 +177,11 @@ counted apart from them.
 Four instances draw about 586 mW on the workload, four times run r10's
 estimate. Reserve the full 3% for each instance rather than the measured
 drop, because the figures above rest on estimated macro power and will move
-with the closure runs.
+with the closure runs. The grid inside the block has also changed since run
+r10. Its M5 straps now lie on M5 tracks at a pitch of 5.376 um, and the M3
+and M4 pads of the rail via stacks on routing tracks. Each supply keeps 53
+M5 straps and the same via cuts, but no IR drop has yet been measured on
+this grid.
 
 Clocks
 ------
@@ -196,8 +203,14 @@ Clocks
      - asynchronous to ``clk``, the register ring's clock
 
 The block is timed with these uncertainties, so a chip clock whose jitter
-needs more must be timed again. In scan shift both clocks run at 10 ns, in
-phase from one source.
+needs more must be timed again. In scan shift both clocks run at 10 ns from
+one source.
+
+Run r10's ``clk`` tree has since been replaced by one built up from the
+registers (the design plan, section Clock tree), which has not yet been
+extracted. The table gives run r10's extracted figures, and the rebuilt
+tree's figures with placement parasitics from run r11, which built it on run
+r10's placement.
 
 .. list-table:: Clock pins and insertion delay
    :header-rows: 1
@@ -217,11 +230,21 @@ phase from one source.
      - 442.7 ps
      - 368.3 ps
      - r10
-   * - ``clk`` insertion, earliest to latest register
+   * - ``clk`` insertion, earliest to latest register, extracted
      - 514.3 to 641.7 ps
      - not measured
      - 299.1 to 420.8 ps
      - r10
+   * - ``clk`` mean arrival, rebuilt tree, placement parasitics
+     - 418.5 ps
+     - 325.0 ps
+     - 272.3 ps
+     - r11
+   * - ``clk`` insertion, rebuilt tree, placement parasitics
+     - 389.0 to 451.5 ps
+     - 301.9 to 356.1 ps
+     - 252.7 to 302.6 ps
+     - r11
    * - ``ring_clk`` pin capacitance (Liberty view)
      - 4.0 fF
      - 4.2 fF
@@ -285,7 +308,7 @@ block keeps the rest.
      - Clock
      - Outside
      - Inside
-   * - ``in_*``, ``scan_*``
+   * - ``in_*``, ``scan_en``, ``scan_in[69:1]``, ``scan_out[69:1]``
      - ``clk``
      - 380 ps
      - 620 ps
@@ -297,21 +320,25 @@ block keeps the rest.
      - ``clk``
      - 550 ps
      - 450 ps
+   * - ``scan_in[0]``, ``scan_out[0]``
+     - ``ring_clk``
+     - 380 ps
+     - 4.62 ns
    * - ``ring_*``
      - ``ring_clk``
      - 2.0 ns
      - 3.0 ns
    * - every port in scan shift
-     - both
+     - ``clk``, or ``ring_clk`` for the ring ports and chain 0
      - 4.0 ns
      - 6.0 ns
 
 The budgets count from the mean clock arrival at the block's registers, not
 from the clock pin. The block's SDC takes that reference from the register
 whose clock arrival lies nearest the mean over all corners
-(``-reference_pin``). In the SDC of the hand-off views these are
-``decode_data[102]$_DFF_P_/CLK`` for ``clk`` and
-``ring_out_data[1]$_DFF_P_/CLK`` for ``ring_clk`` (run r10).
+(``-reference_pin``). The SDC views are written with the extracted
+parasitics read, so their reference registers follow each run's
+extraction. Read them from the views of the run that you integrate.
 At the chip level, therefore, an input must reach its pin no later than its
 outside budget after the clock edge reaches the block's registers, which is
 the edge at the clock pin plus the mean arrival in the clock table above.
@@ -323,7 +350,10 @@ every output.
 
 The specification holds every port register within 50 ps of the mean
 arrival at every corner. Run r10 misses this, so the budgets are not yet
-exact at the edges of the block:
+exact at the edges of the block. The rebuilt tree aims its port registers
+at 20 ps from the mean on a global route of the clock nets, and its stage
+stops above 30 ps, which leaves the rest of the 50 ps for extraction. Run
+r12 still aimed at 25 ps.
 
 .. list-table::
    :header-rows: 1
@@ -331,10 +361,14 @@ exact at the edges of the block:
    * - Figure
      - Value
      - Run
-   * - port registers farthest from the mean (limit 50 ps)
+   * - port registers farthest from the mean, extracted (limit 50 ps)
      - 66.1 ps at SS (6 of 2,521 registers over), 63.3 ps at TT (126),
        69.2 ps at FF (430)
      - r10
+   * - port registers farthest from the mean on the global route of the
+       clock nets, when the tree is built
+     - 27.5 ps at SS, 27.2 ps at FF
+     - r12
    * - worst output setup slack at SS
      - +58.9 ps (``tx_out[524]``)
      - r10
@@ -354,6 +388,25 @@ payload macros, where no repeater can stand. In run r10 neither those
 flip-flops' outputs nor the second stage's data inputs were over the slew or
 capacitance limits.
 
+Two instances were stacked in a column in a test top, with ``tx_out`` of
+the south one driving ``tx_in`` of the north one directly, and timed with
+run r10's abstract and timing models. The top's wires carry no parasitics,
+so the slack below is that of the models alone. Your wire and the skew
+between the two clock pins take their share out of it.
+
+.. list-table:: Slack between two stacked instances (run r10's views)
+   :header-rows: 1
+
+   * - Path
+     - Setup at SS
+     - Hold at FF
+   * - transmit bus
+     - 504.6 ps
+     - 32.0 ps
+   * - register ring
+     - 4,312.7 ps
+     - 62.1 ps
+
 Register ring
 -------------
 
@@ -366,21 +419,21 @@ same ``ID`` (0x00514650), so software tells the four instances apart only by
 their position on the ring. The word format, the registers and the counters
 are in the interface document, section Register ring.
 
-The Liberty views of run r10 give, at SS, a clock-to-output of 176.6 to
-201.5 ps on ``ring_out_data`` at 5.76 fF, and setup times of up to 353.6 ps
-on ``ring_in_data``, both counted from the ``ring_clk`` pin. Two instances
-connected directly therefore leave most of the 5.0 ns period to the wire and
-to the skew between their ``ring_clk`` pins.
+Two instances connected directly leave most of the 5.0 ns period to the
+wire and to the skew between their ``ring_clk`` pins, as the table above
+shows.
 
 Scan
 ----
 
 Each instance has 70 scan chains, which never mix the two clocks and end
-near their ``scan_out`` pins on the west edge. Hold ``scan_en`` at 0 in
-functional mode. For shift, set ``scan_en``, ``rst_n`` and ``ring_rst_n`` to
-1 and run both clocks at 100 MHz. A chain's output is its input delayed by
-the chain's length, and inverted where that length is odd, because ASAP7's
-scan flip-flop stores the inverse of its scan input.
+near their ``scan_out`` pins on the west edge. Chain 0 is the ``ring_clk``
+chain in every run, because the stitch gives it port 0 and stops if the
+``ring_clk`` flip-flops do not form exactly one chain. Hold ``scan_en`` at 0
+in functional mode. For shift, set ``scan_en``, ``rst_n`` and ``ring_rst_n``
+to 1 and run both clocks at 100 MHz. A chain's output is its input delayed
+by the chain's length, and inverted where that length is odd, because
+ASAP7's scan flip-flop stores the inverse of its scan input.
 
 .. list-table::
    :header-rows: 1
@@ -403,23 +456,47 @@ follow the placement, so read them again from each run. Four instances have
 280 chains in all. In run r10 the ``scan-shift`` check flushed every chain
 of the final netlist (25,981 bits, pass).
 
-Run r10 leaves four points open for a tester. The scan output buffer
-``scan_output_18`` has the worst input slew of the block (626 ps at SS
-against 320 ps). ``scan_out[0]``, driven by the ``ring_clk`` chain, misses
-output hold in shift mode by 368.7 ps at SS and 255.2 ps at FF. In shift
-mode the data paths from ``ring_clk`` to ``clk`` registers miss hold by up
-to 520.7 ps at SS. No chain crosses the two domains, but the constraints do
-not yet say so. In functional mode ``scan_in[0]`` is timed against ``clk``
-with the 380 ps budget but feeds the ``ring_clk`` chain, and that path
-misses its one-period bound by 49.3 ps.
+Both modes time ``scan_in[0]`` and ``scan_out[0]`` against ``ring_clk``
+with the scan ports' budget. In shift mode the data paths between ``clk``
+and ``ring_clk`` are bounded by one shift period and have no hold check.
+No chain crosses between the two domains, and every flip-flop takes its
+scan input while ``scan_en`` is 1, so those paths carry nothing during
+shift. Every path within each clock stays timed, the scan links among them.
+Run r10's sign-off used the earlier constraints, and the present ones were
+timed on its final database.
+
+.. list-table:: Scan timing on run r10's database (ps)
+   :header-rows: 1
+
+   * - Figure
+     - Run r10
+     - Present constraints
+   * - ``scan_in[0]`` setup at SS, functional mode
+     - -49.3
+     - +4,412.9
+   * - ``scan_in[0]`` hold at SS, functional mode
+     - \-
+     - -9.9
+   * - ``scan_out[0]`` output hold at SS, shift mode
+     - -368.7
+     - +109.1
+   * - worst hold at SS, shift mode
+     - -520.7
+     - -81.4, the functional mode's own miss
+
+The new hold miss on ``scan_in[0]`` is an input hold path of the kind that
+the hold repair after the tree mends, which no routed run has yet shown.
+The scan output buffer ``scan_output_18`` had the worst input slew of the
+block in run r10 (626 ps at SS against 320 ps), and no routed run has yet
+repaired slew on extracted wires.
 
 Hand-off views
 --------------
 
-``make views`` writes the views from the final database into
-``build/RUN/views``, and ``make gds`` writes the GDS. Each Liberty view is
-written in a session with one corner only, and with the ports' driving cell
-taken off.
+``make views`` writes the GDS and then the views from the final database
+into ``build/RUN/views``. The abstract and netlists come from one session,
+the parasitics from a second, and each corner's Liberty and each mode's SDC
+from a session of its own.
 
 .. list-table::
    :header-rows: 1
@@ -432,30 +509,64 @@ taken off.
      - the layout with the kit's cell layouts merged
    * - LEF
      - ``views/fetlar_qfp.lef``
-     - abstract with pins and obstructions
+     - abstract with the signal pins, ``VDD`` and ``VSS`` on the M8 and M9
+       straps, and obstructions on M1 to M7
    * - Liberty
      - ``views/fetlar_qfp_SS.lib``, ``_TT.lib``, ``_FF.lib``
-     - timing model per corner, from the extracted SPEF
-   * - netlist
+     - timing model per corner in functional mode, from the extracted
+       parasitics and the functional SDC without its driving cell
+   * - logic netlist
      - ``views/fetlar_qfp.v``
-     - the final netlist with fill and tap cells
+     - the final netlist without fill, decap and tap cells, for simulation,
+       timing and equivalence
+   * - physical netlist
+     - ``views/fetlar_qfp_physical.v``
+     - every cell with the ``VDD`` and ``VSS`` connections, for LVS
    * - SPEF
-     - ``views/fetlar_qfp.spef``
-     - OpenRCX extraction with the kit's rules, one set for every corner
+     - ``views/fetlar_qfp_SS.spef``, ``_TT.spef``, ``_FF.spef``
+     - one OpenRCX extraction with the kit's rules, written under each
+       corner's name, because the rules hold one model for every corner
    * - SDC
-     - ``views/fetlar_qfp.sdc``
-     - the functional constraints as read, with the mean-arrival reference
-       pins (there is no view of the shift constraints)
+     - ``views/fetlar_qfp_func.sdc``, ``views/fetlar_qfp_shift.sdc``
+     - each mode's constraints as read, with the mean-arrival reference
+       pins
 
-The views' netlist holds the fill cells (202,101 in run r10), which have no
-simulation model, so simulate ``build/RUN/final/final.v``, which leaves them
-out. The SRAMs are the kit's abstracts and have no layout of their own, so
-the GDS holds them as empty cells. Run r10 wrote every view, and no record
-shows any of them loaded into a chip level.
+The Liberty views leave out the ports' driving cell, which your chip
+constraints supply. Run r10's own models counted it into every arc, the
+clock's too, and the present ones differ from them on average by -22.7 ps
+in clock to output, +57.1 ps in setup and -59.8 ps in hold at SS. The SRAMs
+are the kit's abstracts and have no layout of their own, so the GDS holds
+them as empty cells.
+
+``make views-read`` reads the views back as a level above would. The views
+were rebuilt from run r10's final database with the present views stage and
+read back once.
+
+.. list-table:: Views of run r10, read back
+   :header-rows: 1
+
+   * - Read
+     - Result
+   * - abstract and timing model in a top of two blocks, placed, linked
+       and timed
+     - pass at SS, TT and FF
+   * - logic netlist (146,857 instances) in sta with each mode's SDC and
+       each corner's SPEF
+     - pass, 6 of 6, with the sign-off command's functional slack to
+       0.1 ps at every corner
+   * - physical netlist (356,767 instances) read in the same way, as a bad
+       input
+     - fails, as it must, on 22 masters without a timing model
+
+The GDS was not read back, the test top routes nothing, so pin access
+through the abstract was not tried, and no LVS tool has read the physical
+netlist. Each timing model covers functional mode only.
 
 Run r10's GDS is not clean. Its detailed route was bounded to two passes and
 left 20,742 violations, and the GDS holds 966 shorts, ``VDD`` to ``VSS``
 among them. Its timing misses setup by 270.5 ps at SS and hold by 81.6 ps at
-FF. A chip level that uses the block through the sign-off command's level
-check needs this block's own run to say SIGNOFF PASS on the same GDS, and run
-r10 said SIGNOFF FAIL.
+FF. The flow now repairs slew, capacitance, setup and hold on the extracted
+routed wires before fill, but that stage has not yet run on any design. A
+chip level that uses the block through the sign-off command's level check
+needs this block's own run to say SIGNOFF PASS on the same GDS, and run r10
+said SIGNOFF FAIL.
