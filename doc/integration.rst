@@ -129,7 +129,7 @@ Supplies and IR drop
 The supply pins are the grid's M9 and M8 straps. The M9 straps run north to
 south over the core from y = 2.151 um to 228.159 um, and the M8 straps run
 west to east, 1.6 um wide at the same pitch of 21.6 um for each net. The
-chip grid must reach every strap.
+chip grid must reach every M9 strap.
 
 .. list-table:: M9 straps (run r10)
    :header-rows: 1
