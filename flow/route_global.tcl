@@ -23,28 +23,38 @@ report_stage route_global_routed
 # There is no repair_design here: in incremental mode each repeater it made reran the global
 # router's overflow passes on the dirty nets, and on run r08 it had not ended after 35 minutes.
 # Slew and capacitance were repaired after the tree; what routing adds is left to the ECO.
+# Each round ends by rerouting the nets that repair and legalization touched, which changes
+# their wires, so a second round repairs on the rerouted design: on run r12 the reroute after
+# the first round took setup from -12.0 to -228.2 ps, and a second round brought it to +20.4 ps.
 allow_vt $place(repair_vt)
-global_route -start_incremental
-repair_timing -setup -setup_margin $route(setup_margin) -max_passes $route(repair_passes) \
-    -repair_tns $place(repair_tns) -skip_buffer_removal -verbose
-puts [format "route: setup repair left WNS %.1f ps on %d endpoints" \
-          [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::endpoint_violation_count max]]
+for {set round 1} {$round <= 2} {incr round} {
+    global_route -start_incremental
+    repair_timing -setup -setup_margin $route(setup_margin) -max_passes $route(repair_passes) \
+        -repair_tns $place(repair_tns) -skip_buffer_removal -verbose
+    puts [format "route: round %d, setup repair left WNS %.1f ps on %d endpoints" $round \
+              [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::endpoint_violation_count max]]
 
-# Repair hold within a budget
-# Each buffer here also reroutes its net. A repair that runs out of buffers fails the stage, since
-# its misses belong to the tree and the repair after it. The margin is small: on run r12 a 15 ps
-# margin took in 7,449 endpoints where 137 were short, and the repair mended about 60 a minute.
-puts "route: [sta::endpoint_violation_count min] endpoints short of hold before repair"
-if {[catch {repair_timing -hold -hold_margin $route(hold_margin) -max_buffer_percent $route(hold_buffer_percent) \
-                -verbose} message]} {
-    write_db $run_dir/route/global-failed.odb
-    error "hold repair stopped with [sta::endpoint_violation_count min] endpoints short: $message"
+    # Repair hold within a budget
+    # Each buffer here also reroutes its net. A repair that runs out of buffers fails the stage,
+    # since its misses belong to the tree and the repair after it. The margin is small: on run
+    # r12 a 15 ps margin took in 7,449 endpoints where 137 were short, and the repair mended
+    # about 60 a minute.
+    puts "route: round $round, [sta::endpoint_violation_count min] endpoints short of hold before repair"
+    if {[catch {repair_timing -hold -hold_margin $route(hold_margin) -max_buffer_percent $route(hold_buffer_percent) \
+                    -verbose} message]} {
+        write_db $run_dir/route/global-failed.odb
+        error "hold repair stopped with [sta::endpoint_violation_count min] endpoints short: $message"
+    }
+    puts [format "route: round %d, hold repair left WNS %.1f ps on %d endpoints" $round \
+              [sta::time_sta_ui [sta::worst_slack_cmd min]] [sta::endpoint_violation_count min]]
+    detailed_placement
+    check_placement
+    global_route -end_incremental -congestion_report_file $reports/route_global.incremental_$round.rpt
+    estimate_parasitics -global_routing
+    puts [format "route: round %d, rerouted WNS %.1f ps, TNS %.1f ps, hold WNS %.1f ps" $round \
+              [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::total_negative_slack_cmd max]] \
+              [sta::time_sta_ui [sta::worst_slack_cmd min]]]
 }
-puts [format "route: hold repair left WNS %.1f ps on %d endpoints" \
-          [sta::time_sta_ui [sta::worst_slack_cmd min]] [sta::endpoint_violation_count min]]
-detailed_placement
-check_placement
-global_route -end_incremental -congestion_report_file $reports/route_global.incremental.rpt
 
 # Check antennas on the guides
 check_antennas -report_file $reports/route_global.antenna.rpt

@@ -9,25 +9,30 @@ It also carries the host transmit bus through two register stages and sits on
 the chip's register ring. It is built flat on ASAP7 at 1.0 GHz with our own
 Yosys and OpenROAD flow.
 
-**Status: not signed off.** Run r10 (commit abe5eb9) built the frozen RTL
-from an empty build folder through every stage to the GDS and the hand-off
-views, and ran the whole sign-off and the project's own checks on the
-routed database (`make signoff`). The logic checks (size, structure,
-equivalence, RTL match, gate-level simulation, crossings), the bench,
+**Status: not signed off.** The last whole sign-off is run r10 (commit
+abe5eb9), which built the frozen RTL from an empty build folder to the GDS
+and the hand-off views and ran `signoff` and the project's own checks on the
+routed database: SIGNOFF FAIL, with setup -270.5 ps at SS, hold -81.6 ps at
+FF, 20,742 routing violations after a detailed route bounded to two passes,
+966 shorts, 2,603 slew misses, port registers up to 69.2 ps from the mean,
+and RC correlation and stage margins missed. The logic checks, the bench,
 coverage and mutants, placement, macros, grid, power, IR drop, corners,
-parasitics, the scan flush and the SLVT share pass. Open: setup misses by
-270.5 ps at SS and hold by 81.6 ps at FF; detailed routing, bounded to two
-passes, left 20,742 violations, so the GDS has DRC errors and 966 shorts;
-2,603 pins miss the slew limit; port registers sit up to 69.2 ps from the
-mean clock arrival; and RC correlation and stage margins miss their
-targets. Each miss stands in `signoff/pending`, and the run record
-`runs/r10-whole-signoff.rst` gives its diagnosis and planned fix. The
-command's verdict on run r10 was SIGNOFF FAIL: besides the six open checks
-(routing, drc, lvs, slack, clocks, electrical), thirteen checks failed only
-because their pending rows, written for run r08, had nothing left under
-them, and those rows are now removed. Only SIGNOFF PASS from `signoff`
-signs the block off. The table below says what is closed, and from which
-run and commit.
+parasitics, the scan flush and the SLVT share passed.
+
+Since then the clock tree has been rebuilt from the register mass, the two
+high-fanout enables have register copies, repairs run to the end, the scan
+ports and shift-mode crossings are constrained by clock, unit RC is derived
+from the kit, the grid's via stacks sit on the routing tracks and pin-dense
+cells are padded. Run r12 took this flow (commit 688984e on the tree of
+commit 3b693d5) from an empty build folder to global route: the tree held
+its design figures, and after the tree and its repair setup was +20.3 ps
+and hold +0.2 ps with placement parasitics (8,258 hold buffers against
+r10's 14,061). Global route ended without overflow but at -228.2 ps, because
+the incremental reroute after hold repair lengthened a few nets that the
+repair had already fixed; `runs/r12-global-route.rst` gives the paths and
+the fix. Detailed routing, the routed repair and sign-off have not yet run
+on the new flow. Each miss stands in `signoff/pending` with its latest
+figure. Only SIGNOFF PASS from `signoff` signs the block off.
 
 ![Cells, macros and signal wires of run r10's final database](runs/r10-final.png)
 
@@ -35,23 +40,24 @@ run and commit.
 
 | Target (from the specification) | Limit | Result | Run |
 |---|---|---|---|
-| Sustained workload | at least 200 Gb/s | 214.5 Gb/s | bench `workload`, CI run at commit 9d47046 |
-| Latency without contention | at most 16 cycles | 16 cycles | bench `latency`, CI run at commit 9d47046 |
-| Bench, coverage, mutants | all runs pass; 90% lines and branches; 85% and 70% of mutants | 12 of 12 runs pass; 99.9% lines, 99.6% branches; 28 of 30 mutants and 19 of 20 in control logic caught | `make ci` at commit 9d47046 |
-| Size | about 50,000 placed cells (planned ceiling 100,000; sign-off allows 150,000 after synthesis) | 117,812 cells after synthesis (`size` passes), 135,710 placed, 154,657 after the clock tree and its repair (14,061 hold buffers, 7,809 taps) | r10 |
-| Main clock, setup | 1.0 GHz at SS, 0.63 V, 100 C with 5% OCV and 30 ps uncertainty | open: -270.5 ps at SS, 1,564 endpoints, TNS -95.8 ns (sign-off); -47.1 ps at TT. Placed: +33.4 ps; after the tree -101.6 ps; global route -259.7 ps | r10 |
-| Main clock, hold | at FF, 8 ps uncertainty | open: -81.6 ps at FF, 7,178 endpoints and 286 output ports (sign-off), after 14,061 hold buffers stopped at the repair's budget; shift mode -520.7 ps at SS on paths from `ring_clk` to `clk` registers | r10 |
-| Slew and capacitance | as locked: 320 ps and 23.04 fF | open: 2,603 pins over the slew limit at SS (worst `scan_output_18/A`, 626 ps), 61 at FF; 7 to 9 pins over capacitance (sign-off `electrical`) | r10 |
-| Clock at port registers | within 50 ps of the mean arrival at every corner | open: 66.1 ps at SS, 69.2 ps at FF from the mean, extracted (`clock-check` of commit 9a63c48); 28.6 ps at SS when the tree was built, with placement parasitics | r10 |
-| Outline | about 1.25:1, 46% at start | die 286.58 x 230.31 um, core 282.26 x 225.99 um (1.249), 46.0% at start (floorplan check of commit a7e3913 passes) | r10 |
-| Port budgets, exceptions, constrained endpoints | as locked | early sign-off passes on the placed database | CI run at commit 9d47046 |
-| Signals on M2 to M7, M8 and M9 for power | | global route without overflow (36.99% of the resources); detailed route bounded to two passes: 20,742 violations left; wires on M2 to M7 only (floorplan check of commit a7e3913). Open: DRC (16 rules beyond those that stock blocks break, on 140 of 696 windows) and 966 shorts in the GDS | r10 |
-| SLVT share | at most 28% of cells | 1.82% of the final database's cells (`slvt-share` passes) | r10 |
-| Scan chains | at most 400 flip-flops, 100 MHz shift | 70 chains of 79 to 359 flip-flops; `scan-shift` flushes every chain of the final netlist (25,981 bits, pass) | r10 |
-| Static IR drop | within 3% per rail | VDD 1.83%, VSS 2.87% (sign-off `ir` passes) | r10 |
-| RC correlation | 10% on 90% of nets over 20 um, 5% in total | open: 33.6% of 24,282 nets within 10%, total -7.53% (`rc-correlation`) | r10 |
-| Logic checks of signoff | size, structure, equivalence, gate-level simulation, crossings, RTL match | all pass on the final netlist; the RTL match rests on random cycles for 227 of 78,641 compare points | r10 |
-| Stage margins | at most 80 ps, no more optimistic than extracted slack on 95% of the 1,000 worst endpoints | open: margins of 40, 40 and 20 ps held on 0%, 9.0% and 30.4% of the endpoints (placement, clock tree, global route; `stage-margins` of commit 9a63c48) | r10 |
+| Sustained workload | at least 200 Gb/s | 214.5 Gb/s | bench `workload`, `signoff run --only ...,bench,...` at commit a0f52ad |
+| Latency without contention | at most 16 cycles | 16 cycles | bench `latency`, same run |
+| Bench, coverage, mutants | all runs pass; 90% lines and branches; 85% and 70% of mutants | 12 of 12 runs pass; 99.9% lines, 99.6% branches; 28 of 30 mutants and 19 of 20 in control logic caught | same run |
+| Size | about 50,000 placed cells (planned ceiling 100,000; sign-off allows 150,000 after synthesis) | 118,224 cells after synthesis, 136,069 placed, 148,198 after the clock tree and its repair (8,258 hold buffers), 149,029 at global route | r12 |
+| Main clock, setup | 1.0 GHz at SS, 0.63 V, 100 C with 5% OCV and 30 ps uncertainty | open. Sign-off: -270.5 ps at SS, 1,564 endpoints (r10). Run r12: placed +29.2 ps (40 ps margin); after the tree and its repair +20.3 ps; global route -228.2 ps, TNS -3.2 ns | r10, r12 |
+| Main clock, hold | at FF, 8 ps uncertainty | open. Sign-off: -81.6 ps at FF, 7,178 endpoints and 286 output ports (r10). Run r12: +0.2 ps after the tree and its repair, -1.0 ps at global route. Shift mode: -81.4 ps on r10's database with the new constraints, the functional miss (was -520.7 ps) | r10, r12, `r10-shift-constraints.rst` |
+| Slew and capacitance | as locked: 320 ps and 23.04 fF | open: 2,603 pins over the slew limit at SS, 61 at FF; 7 to 9 pins over capacitance (sign-off `electrical`); the routed repair stage that follows from it has not yet run | r10 |
+| Clock at port registers | within 50 ps of the mean arrival at every corner | open. Extracted: 66.1 ps at SS, 69.2 ps at FF (r10). Rebuilt tree: 27.5 and 27.2 ps at SS and FF on a global route of the clock nets (r12); 19.6 and 18.2 ps with the stage's 20 ps aim on r12's placement | r10, r12 |
+| Clock pin slew | at most 60 ps at TT | open: 159.7 ps (r10, extracted). Rebuilt tree: 46.3 ps with placement parasitics, none over 60 (r12) | r10, r12 |
+| Outline | about 1.25:1, 46% at start; die area at most 66,002 um2 | die 286.578 x 230.310 um (66,002 um2), core 282.258 x 225.990 um (1.249), 46.0% at start | r12 |
+| Port budgets, exceptions, constrained endpoints | as locked | sign-off `sdc`, `constrained` and `exceptions` on r10's database with the new constraints: see `runs/r10-shift-constraints.rst` | r10 |
+| Signals on M2 to M7, M8 and M9 for power | | open. Run r10: detailed route bounded to two passes left 20,742 violations, 966 shorts in the GDS (a router wire through the rail via stacks joins VDD to VSS). Run r12: global route without overflow (35.81% of the resources); detailed route under way at the end of this record | r10, r12 |
+| SLVT share | at most 28% of cells | 1.82% of the final database's cells (r10); 4.0% at global route (r12) | r10, r12 |
+| Scan chains | at most 400 flip-flops, 100 MHz shift | 70 chains of 79 to 361 flip-flops (r12); `scan-shift` flushes every chain of r12's repaired tree (26,163 bits, pass) | r12 |
+| Static IR drop | within 3% per rail | VDD 1.83%, VSS 2.87% (sign-off `ir`, r10); not yet measured on the new grid | r10 |
+| RC correlation | 10% on 90% of nets over 20 um, 5% in total | open: 48.9% of 24,282 nets within 10%, total +1.99%, with unit RC derived from the kit on r10's routed database, whose figures set the calibration's track fill (33.6% and -7.53% with the kit's values) | r10, `r10-rc-correlation.rst` |
+| Logic checks of signoff | size, structure, equivalence, gate-level simulation, crossings, RTL match | all pass on r10's final netlist; the RTL match rests on random cycles for 227 of 78,641 compare points | r10 |
+| Stage margins | at most 80 ps, no more optimistic than extracted slack on 95% of the 1,000 worst endpoints | open: 40, 40 and 20 ps held on 0%, 10.9% and 39.2% of r10's endpoints with the derived unit RC (0%, 9.0% and 30.4% with the kit's) | r10 |
 
 The design is flat, so flat timing across a hierarchy does not apply.
 
@@ -59,12 +65,21 @@ The design is flat, so flat timing across a hierarchy does not apply.
 
 The RTL of commit 9d47046 is frozen. It is the RTL of run r07 (commit
 bcb819d) with 70 scan ports in place of 60, because the stitch on that run's
-placed database built chains of up to 420 flip-flops. At 46% starting
-utilization and 1.25:1 it gives a die of 286.470 x 230.040 um and a core of
-282.150 x 225.720 um (run r07). Synthesis since commit c5b0e6c keeps the
-RTL's register names, and gives the same RTL 117,812 cells and a core of
-282.26 x 225.99 um at the same utilization (run r10). A later RTL change
-needs a reason from a report, a review or a failing test.
+placed database built chains of up to 420 flip-flops. Synthesis since commit
+c5b0e6c keeps the RTL's register names.
+
+One change followed, with run r10's setup record as its reason: commit
+107a90a gives two high-fanout enables register copies kept through
+synthesis, because placement repair had driven them through chains of
+buffers. The input stage's `load_word` is now 18 copies, one for every two
+bytes of `in_data` and two for the packet fields, and each resolver group's
+`skid_select` is six copies, one for each third of a position's record. No
+copy drives more than 40 loads, against 590 and about 230 before, and the
+function is unchanged (rows 17 and 18 of the design review). Synthesis gives
+118,224 cells with 24,937 flip-flops (run r12), against 117,812 (run r10).
+The outline is fixed as numbers since then (core 282.258 x 225.990 um, die
+286.578 x 230.310 um), derived in the plan. A later RTL change needs a reason
+from a report, a review or a failing test.
 
 ## Mutants that survive
 
@@ -88,37 +103,44 @@ argued here. The mutant check passes with them.
 
 ## Known weaknesses
 
-- The reference model is checked only by the directed cases, with their
-  stated intents, and by agreement with the separately written RTL.
-- Stall counters are checked only as zero or nonzero.
+- The reference model is checked only by the directed cases, with their stated
+  intents, and by agreement with the separately written RTL.
+- The stall counters are compared exactly only while no queue has held a word
+  back since the last reset. That covers 17 of the 23 counter reads in the
+  twelve bench runs, and the read in `descriptor_rate`. The interface
+  specification leaves open when a queue that holds words back loses and
+  regains room. At the other six reads (`backpressure`, the last two of
+  `ring`, and the three `random` runs), the bench therefore checks only lower
+  bounds and a nonzero full-queue count.
+- The issue rules for the two payload queues were written into the interface
+  specification after RTL freeze, from what the frozen block does. For those
+  rules, the bench holds the RTL to its own behaviour.
+- The `descriptor_rate` run is an extra bench in the sign-off configuration,
+  because design.json holds the twelve runs that signoff allows. signoff runs
+  it for coverage and mutants only, not in its bench check or at a release.
 - The entry and payload queues repeat their output-buffer logic.
-- The interface specification does not say whether frames that only write
-  descriptors may reach one queue every cycle. The RTL takes one a cycle, and
-  the backpressure run relies on that.
-- Clock gates are clocked ahead of the registers that make their enables
-  (by about 190 ps after run r10's tree), so 34 enables miss setup, by up
-  to 137.5 ps. A fix is either in the tree (gates cloned or placed nearer
-  their registers) or, with a report as its reason, in the RTL (enables
-  registered a stage earlier).
-- Synthesis and the repair before the tree drive high-fanout nets through
-  chains of buffers: `u_input.load_word` reaches some 600 loads through 16
-  buffers in a row (run r10), which leads the setup misses with the
-  resolver's `skid_select`.
-- The tree builder ends each branch in a star of up to 15 clusters, and
-  clusters at a star's far end come about 100 ps after the mean. The flow
-  gives late port registers branches of their own, but other registers keep
-  the spread, and 5% OCV on some 400 ps of insertion at FF leaves thousands
-  of hold misses between leaves.
-- In functional mode `scan_in[0]`, timed against `clk` with the scan ports'
-  380 ps budget, feeds the `ring_clk` chain, and the one-period bound on
-  `clk` to `ring_clk` paths leaves that path -49.3 ps (run r10).
-- In shift mode `clk` and `ring_clk` are timed as one clock, so data paths
-  between the two domains miss hold by up to 520.7 ps (run r10). No chain
-  crosses the domains, and the constraints do not yet say so.
+- More clock-gating checks face setup than before: each of the 2,363 gate
+  copies of the rebuilt tree is an endpoint of its own, and every enable
+  passes one or two enable buffers. The enables that come from a queue's
+  `q_*_ready` input with its 450 ps budget missed by up to 81.8 ps after the
+  tree; the repair after the tree closed them on placement parasitics (run
+  r12), and whether they hold when extracted is not yet known.
+- The tree's trunk carries double width and spacing on M6 and M7 only, and
+  the global router takes it on M4 and M5 (run r12), so the trunk is not yet
+  held to M6 and M7.
+- Port registers are brought near the mean before the scan stitch, which
+  then makes 140 more registers chain heads and tails; those are not checked
+  again (the worst, -27.6 ps at SS on run r12's tree).
 - The `rtl` check's proof leaves 227 of 78,641 compare points, all in the
-  decoder (`u_decoder.second_end`), to 20,000 random cycles.
-- Detailed routing has not yet been run to convergence: each run so far was
-  bounded to two passes to end within the time at hand.
+  decoder (`u_decoder.second_end`), to 20,000 random cycles (run r10).
+- Detailed routing has not yet been run to convergence on any run.
+- The repair stage on the routed design (`route-eco`) has not yet run on any
+  design.
+- RC correlation: with unit RC per layer derived from the kit, run r10's
+  routed database gives 48.9% of nets within 10% against the specification's
+  90%. Most of the remaining error is in coupling to neighbours, which a
+  capacitance per unit length cannot follow, and the track fill of the
+  calibration layout was set on run r10.
 - The placed figures of run r07 come from the placement stage of commit
   bcb819d and its repair after legalization run in a second session, which
   the stage of commit dcd945d now does in one.
@@ -138,9 +160,10 @@ It runs signoff's lock, design, bench, coverage and mutant checks, the flow
 through global placement with its checks of constraints, macros, supplies and
 the floorplan, `signoff run --early` on the placed database, the four-state
 reset check on RTL and netlist, and each own check on its bad input, which
-must fail. At full size it takes 36 to 45 minutes on this machine, over the
-20 minutes aimed at; synthesis, global placement and the mutants take most
-of it.
+must fail. `.ci/run` runs it in two lanes on four cores (`make ci CI_JOBS=2
+NUM_THREADS=1 FUNCTION_CORES=3 EARLY_CORES=3`): 1,082 s on this machine,
+against 1,814 s in turn (`runs/ci-time.rst`). Plain `make ci` runs the
+parts in turn.
 
 `make signoff` builds every stage from synthesis to the GDS and the hand-off
 views, runs `signoff run signoff/fetlar_qfp.toml` on the build folder, and
@@ -157,8 +180,8 @@ writes `runs/signoff.csv`.
 
 Other targets, one a stage, each redone only when the content of its inputs
 changes: `make synth`, `floorplan`, `scan`, `pdn`, `place-global`, `place`,
-`cts-tree`, `stitch`, `cts`, `route-global`, `route-detail`, `final`, `gds`
-and `views`. `cts-tree` builds the clock tree and brings the port
+`cts-tree`, `stitch`, `cts`, `route-global`, `route-detail`, `route-eco`,
+`final`, `gds` and `views`. `cts-tree` builds the clock tree and brings the port
 registers' clocks to the mean arrival, the scan chains are then stitched
 leaf by leaf of the tree, and `cts` repairs timing.
 `make picture PICTURE_DB=...` draws a database's cells, macros and signal
@@ -167,11 +190,15 @@ picks the build folder and `NUM_THREADS` the thread count (4 by default; runs
 repeat exactly at a fixed count). `DRC_ITERATIONS=N` in the environment
 bounds the detailed router's passes (counted from 0) for a first look.
 
-Timing repair after the clock tree and at global route is skipped while the
-design misses by more than 100 ps, and hold repair stops at its buffer
-budget and the stage goes on, so that a design far from closure still runs
-through and its reports show what is left. At global route, hold repair is
-skipped when more endpoints are short than its budget could mend.
+Timing repair after the clock tree and at global route runs to the end, and
+a hold repair that runs out of its buffer budget fails its stage with the
+database kept (`cts-failed.odb`, `global-failed.odb`). `make route-eco`
+repairs slew, capacitance, setup and hold on the extracted routed design and
+routes only the changed nets again, ahead of fill. `make views` writes the
+hand-off views (GDS, LEF, Liberty at SS, TT and FF, netlists, SPEF per
+corner, SDC per mode) and `make views-read` reads them back in a two-block
+top and in `sta`. A stage's stamp counts the settings of the arrays that its
+own scripts read, so a clock tree setting does not redo synthesis.
 
 ## Layout of the repository
 
@@ -191,5 +218,7 @@ skipped when more endpoints are short than its budget could mend.
 
 - `doc/plan.rst`: the specification's plan: units, budgets, floorplan and clocking.
 - `doc/interface.rst`: everything seen at the ports and registers.
-- `doc/design_review.rst`: the review of the plan and the tests that cover it.
+- `doc/design_review.rst`: the review of the plan and of later changes, and the tests that cover it.
+- `doc/integration.rst`: what chip integration needs to place, connect, time and test the block.
+- `doc/flow.rst`: the flow as a later block on this kit would reuse it.
 - `runs/runs.rst`: the run table.
