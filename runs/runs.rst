@@ -119,3 +119,23 @@ command's main figures; ``signoff run --record`` wrote it, in run r10.
      - 20,742 after two passes; 966 shorts
      - 33,927 at global route
      - r10-whole-signoff.rst
+   * - r11
+     - ``3b693d5`` (tree), on r10's placement
+     - clock tree trials t1 to t9, before the stitch
+     - -47.0 after the tree (t9)
+     - -2.9
+     - -75.2 after the tree, 1,593 endpoints short at FF
+     - \-
+     - \-
+     - \-
+     - r11-clock-tree.rst
+   * - r12
+     - ``688984e`` (RTL ``107a90a``)
+     - global route; detailed route started for its pass counts
+     - +29.2 placed, +20.3 after the tree and repair, -228.2 at global route
+     - -3.2 at global route
+     - +0.2 after the tree, -1.0 at global route
+     - 0
+     - see the record
+     - 33,455 at global route
+     - r12-global-route.rst
