@@ -307,7 +307,10 @@ Placement repairs setup against its margin with ideal clocks. After the
 tree and the scan stitch, ``cts_repair.tcl`` first repairs the scan enable
 for slew, capacitance and fanout, then repairs setup and then hold with the
 clocks propagated. Global route repairs setup and hold again on its own
-parasitics. These two stages run their repairs to the end, whatever the
+parasitics, in two rounds, because the reroute that ends a round changes the
+wires of every net that repair and legalization touched (run r12: -12.0 ps
+before the reroute, -228.2 ps after it, and +20.4 ps after a second round on
+the same database). These two stages run their repairs to the end, whatever the
 slack they start from. A hold repair that runs out of its buffer budget fails the
 stage and keeps its database as ``cts/cts-failed.odb`` or
 ``route/global-failed.odb``, because its misses then belong to the tree.
@@ -440,9 +443,10 @@ where it gives a value, and have not been measured against another value.
      - not measured
    * - global route
      - hold margin, hold buffer budget
-     - 15 ps, 4% of the cells
-     - doubled after run r10 skipped the repair with 7,333 endpoints short
-       against a 2% budget
+     - 5 ps, 4% of the cells
+     - run r12: at 15 ps the repair took in 7,449 endpoints where 137 were
+       short and mended about 60 a minute; the budget was doubled after run
+       r10 skipped the repair with 7,333 endpoints short against a 2% budget
    * - global route
      - no ``repair_design``
      - \-
