@@ -85,8 +85,12 @@ what was changed, and the run that covers it. Runs are the testbench's
        clock gates. The loop is then one select by the carried position,
        and the skid sits ahead of the chain stage.
      - placed timing at the slow corner, run r07 (met: block +27.4 ps,
-       resolver +35.7 ps; -590 ps in run r03); after the clock tree not yet
-       run on this RTL
+       resolver +35.7 ps; -590 ps in run r03); after the rebuilt tree and
+       its repair the block meets with placement parasitics (run r12,
+       +20.3 ps); at global route the worst path runs from a resolver
+       group's ``skid_select`` copy into its ``work_bits`` (-228.2 ps after
+       the reroute, +20.4 ps after a second repair round on r12's database);
+       not yet extracted
    * - 10
      - Stage-1 transmit flip-flops drive 27 to 31 fF over the macros with no
        room for a repeater, giving 390 to 450 ps of slew against 320 ps.
