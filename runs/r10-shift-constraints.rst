@@ -60,9 +60,25 @@ its crossing entry removed afterwards).
      - -81.4 ps, the functional mode's own miss
    * - crossings
      - pass
-     - the ``scan_out`` entry matched nothing and was removed
+     - pass, once the ``scan_out`` entry, which matched nothing, was removed
 
 The new ``scan_in[0]`` hold miss is an input hold path of the kind that the
 hold repair after the tree mends. The other hold and setup misses of run
-r10 are unchanged, since the database is r10's. The ``sdc``,
-``constrained`` and ``exceptions`` verdicts of this run are given below.
+r10 are unchanged, since the database is r10's. The command's own lines::
+
+    PASS  constrained  19 of 19 items passed, 7331 s
+    PASS  exceptions   3 of 3 items passed, 7332 s
+    PASS  sdc          21 of 21 items passed, 7334 s
+    FAIL  crossings    7 of 8 items passed, 193 s
+            fail other/ring_out_data: ring_out_data, scan_out: matches no crossing
+            that an earlier entry has not taken
+
+The crossing entry for ``scan_out`` was then removed, as above, and the
+check run again on the same database::
+
+    PASS  crossings    7 of 7 items passed, 95 s
+ On the
+routed database the three constraint checks took two hours, most of it in
+one single-threaded audit for each mode. ``signoff run --early`` on the
+placed database of the CI run at commit ``d7cfeb2`` passes the same three
+checks with the new constraints (14 exceptions, 306 excepted endpoints).
