@@ -120,6 +120,11 @@ then reroutes every net that the hold buffers and legalization touched, so
 the repair never sees the final routes of those nets. The fix is a second
 round of setup repair on the rerouted design within the same stage.
 
+.. figure:: r12-global-route.png
+
+   Cells and macros of run r12's global route database, drawn with
+   ``make picture``.
+
 What was not run
 ----------------
 
