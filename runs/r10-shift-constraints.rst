@@ -77,8 +77,8 @@ The crossing entry for ``scan_out`` was then removed, as above, and the
 check run again on the same database::
 
     PASS  crossings    7 of 7 items passed, 95 s
- On the
-routed database the three constraint checks took two hours, most of it in
+
+On the routed database the three constraint checks took two hours, most of it in
 one single-threaded audit for each mode. ``signoff run --early`` on the
 placed database of the CI run at commit ``d7cfeb2`` passes the same three
 checks with the new constraints (14 exceptions, 306 excepted endpoints).
