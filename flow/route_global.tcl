@@ -49,7 +49,10 @@ for {set round 1} {$round <= 2} {incr round} {
               [sta::time_sta_ui [sta::worst_slack_cmd min]] [sta::endpoint_violation_count min]]
     detailed_placement
     check_placement
-    global_route -end_incremental -congestion_report_file $reports/route_global.incremental_$round.rpt
+    if {[catch {global_route -end_incremental -congestion_report_file $reports/route_global.incremental_$round.rpt} message]} {
+        write_db $run_dir/route/global-failed.odb
+        error "round $round: the reroute after repair ended with congestion: $message"
+    }
     estimate_parasitics -global_routing
     puts [format "route: round %d, rerouted WNS %.1f ps, TNS %.1f ps, hold WNS %.1f ps" $round \
               [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::total_negative_slack_cmd max]] \

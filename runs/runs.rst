@@ -131,11 +131,21 @@ command's main figures; ``signoff run --record`` wrote it, in run r10.
      - r11-clock-tree.rst
    * - r12
      - ``688984e`` (RTL ``107a90a``)
-     - global route; detailed route started for its pass counts
+     - detailed route, clean after nine passes; not extracted
      - +29.2 placed, +20.3 after the tree and repair, -228.2 at global route
      - -3.2 at global route
      - +0.2 after the tree, -1.0 at global route
      - 0
-     - see the record
+     - 68,562 after the first pass, 18,216 after the second, 0 after the ninth
      - 33,455 at global route
-     - r12-global-route.rst
+     - r12-routed.rst
+   * - r13
+     - ``d7cfeb2``
+     - global route, failed in its first repair round's reroute (GRT-0116)
+     - +34.6 placed, +22.2 after the tree and repair, -221.2 routed, -50.0 after the first round's setup repair
+     - -1.8 routed
+     - +3.1 after the tree, -12.4 routed
+     - 0 at the first route; congestion at the reroute
+     - \-
+     - \-
+     - r13-global-route.rst

@@ -1,5 +1,5 @@
-Run r12: the reworked flow from an empty build folder to global route
-=====================================================================
+Run r12: the reworked flow from an empty build folder to detailed route
+=======================================================================
 
 Run r12 is the first run of the reworked flow on the RTL with register
 copies (commit 107a90a): the outline fixed as numbers, unit RC derived from
@@ -125,15 +125,73 @@ round of setup repair on the rerouted design within the same stage.
    Cells and macros of run r12's global route database, drawn with
    ``make picture``.
 
+Detailed routing
+----------------
+
+Detailed routing of this global route ran at six threads to measure the
+router's passes with the padded cells and the first grid version, although
+timing at global route was not nearly met. Its counts against run r10's,
+which had neither and ran at fourteen threads:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pass
+     - r10
+     - r12
+     - r12 time, peak memory
+   * - 0
+     - 74,701
+     - 68,562
+     - 28 min, 25.4 GB
+   * - 1
+     - 20,742
+     - 18,216
+     - 31 min, 26.6 GB
+   * - 2
+     - \-
+     - 15,740
+     - 22 min, 26.6 GB
+   * - 3
+     - \-
+     - 1,276
+     - 10 min, 26.6 GB
+   * - 4 to 8
+     - \-
+     - 259, 74, 42, 42, 0
+     - 17 min in all, 26.6 GB
+
+After pass 1, by layer (r10 in parentheses): M2 10,596 (10,919), with
+6,813 end-of-line keep-outs (7,107); M3 2,602 (4,271); M4 3,252 (3,765);
+cut spacing on V3 and V4 876 (874). The grid's via stacks on the tracks
+took M3's spacing and short errors down, as the grid record foresaw, but
+one free site beside pin-dense cells left M2's pin-access errors where
+they were, so the padding does not reach the cause there. After pass 3 the
+1,276 left are mostly on M2 (429 end-of-line keep-outs, 150 shorts), M3
+and M4, and 57 cut spacing errors on V3 and V4.
+
+The router ended clean after its ninth pass, 1 hour 50 minutes at six
+threads from the start of the stage, with 26.6 GB at its peak::
+
+    [INFO DRT-0199]   Number of violations = 0.
+    route: 0 antenna violations
+    route: 0 DRC markers after detailed routing
+
+This is the first detailed route of the block run to its end. Its timing was
+not measured: the global route it started from missed setup by 228.2 ps, so
+the database serves as a measure of routability, not of closure.
+
+.. figure:: r12-routed.png
+
+   Cells, macros and signal wires of run r12's detailed route, drawn with
+   ``make picture``.
+
 What was not run
 ----------------
 
-- Detailed routing of this run's global route was started at six threads to
-  measure the router's passes with the padding and the first grid version,
-  although timing at global route was not nearly met; its counts are below
-  if it has ended passes.
 - The routed repair stage, fill, GDS, views, the sign-off command and the
-  own checks on the routed design were not run.
+  own checks on the routed design were not run, and the routed database was
+  not extracted or timed.
 - The final grid version (M5 straps at pitch 5.376 on M5 tracks, commit
   ``5ab5625``) and the tree's review fixes are not in this run.
 - The stage log of the grid, ``pdn/pdn.log``, was overwritten by a start of

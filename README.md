@@ -29,9 +29,18 @@ its design figures, and after the tree and its repair setup was +20.3 ps
 and hold +0.2 ps with placement parasitics (8,258 hold buffers against
 r10's 14,061). Global route ended without overflow but at -228.2 ps, because
 the incremental reroute after hold repair lengthened a few nets that the
-repair had already fixed; `runs/r12-global-route.rst` gives the paths and
-the fix. Detailed routing, the routed repair and sign-off have not yet run
-on the new flow. Each miss stands in `signoff/pending` with its latest
+repair had already fixed; a second repair round on that database brought it
+to +20.4 ps, and the flow now repairs in two rounds (`runs/r12-routed.rst`).
+Detailed routing of r12's global route, run to its end to measure
+routability, ended clean after nine passes in 1 hour 50 minutes at six
+threads (68,562 and 18,216 violations after the first two passes, against
+r10's 74,701 and 20,742); its timing was not measured. Run r13 (commit d7cfeb2), with the final grid and the tree's review fixes,
+brought port registers within 19.5 and 18.1 ps on the routed clock
+estimate and met setup (+22.2 ps) and hold (+3.1 ps) after the tree, but its
+global route stopped with congestion in the reroute after the first repair
+round, so the second round was not tried there (`runs/r13-global-route.rst`).
+No run of the new flow has yet been repaired on its routed wires,
+extracted or signed off. Each miss stands in `signoff/pending` with its latest
 figure. Only SIGNOFF PASS from `signoff` signs the block off.
 
 ![Cells, macros and signal wires of run r10's final database](runs/r10-final.png)
@@ -51,7 +60,7 @@ figure. Only SIGNOFF PASS from `signoff` signs the block off.
 | Clock pin slew | at most 60 ps at TT | open: 159.7 ps (r10, extracted). Rebuilt tree: 46.3 ps with placement parasitics, none over 60 (r12) | r10, r12 |
 | Outline | about 1.25:1, 46% at start; die area at most 66,002 um2 | die 286.578 x 230.310 um (66,002 um2), core 282.258 x 225.990 um (1.249), 46.0% at start | r12 |
 | Port budgets, exceptions, constrained endpoints | as locked | sign-off `sdc`, `constrained` and `exceptions` on r10's database with the new constraints: see `runs/r10-shift-constraints.rst` | r10 |
-| Signals on M2 to M7, M8 and M9 for power | | open. Run r10: detailed route bounded to two passes left 20,742 violations, 966 shorts in the GDS (a router wire through the rail via stacks joins VDD to VSS). Run r12: global route without overflow (35.81% of the resources); detailed route under way at the end of this record | r10, r12 |
+| Signals on M2 to M7, M8 and M9 for power | | open. Run r10: detailed route bounded to two passes left 20,742 violations, 966 shorts in the GDS (a router wire through the rail via stacks joins VDD to VSS). Run r12: global route without overflow (35.81% of the resources); detailed route clean after nine passes, 0 antenna violations; no GDS, DRC or LVS yet | r10, r12 |
 | SLVT share | at most 28% of cells | 1.82% of the final database's cells (r10); 4.0% at global route (r12) | r10, r12 |
 | Scan chains | at most 400 flip-flops, 100 MHz shift | 70 chains of 79 to 361 flip-flops (r12); `scan-shift` flushes every chain of r12's repaired tree (26,163 bits, pass) | r12 |
 | Static IR drop | within 3% per rail | VDD 1.83%, VSS 2.87% (sign-off `ir`, r10); not yet measured on the new grid | r10 |
@@ -133,7 +142,9 @@ argued here. The mutant check passes with them.
   again (the worst, -27.6 ps at SS on run r12's tree).
 - The `rtl` check's proof leaves 227 of 78,641 compare points, all in the
   decoder (`u_decoder.second_end`), to 20,000 random cycles (run r10).
-- Detailed routing has not yet been run to convergence on any run.
+- Detailed routing has been run to its end only on run r12, whose global
+  route missed setup by 228.2 ps, so no routed database of the new flow has
+  yet been timed.
 - The repair stage on the routed design (`route-eco`) has not yet run on any
   design.
 - RC correlation: with unit RC per layer derived from the kit, run r10's
