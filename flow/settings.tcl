@@ -75,6 +75,7 @@ set cts(repair_passes) 100
 set route(adjustment) {M2 0.5 M3 0.4 M4 0.2 M5 0.2 M6 0.2 M7 0.2}
 set route(setup_margin) 20
 set route(repair_passes) 100
+set route(hold_margin) 5
 set route(hold_buffer_percent) 4
 set route(congestion_iterations) 100
 set route(drc_iterations) 64
