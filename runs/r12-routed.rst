@@ -177,9 +177,23 @@ threads from the start of the stage, with 26.6 GB at its peak::
     route: 0 antenna violations
     route: 0 DRC markers after detailed routing
 
-This is the first detailed route of the block run to its end. Its timing was
-not measured: the global route it started from missed setup by 228.2 ps, so
-the database serves as a measure of routability, not of closure.
+This is the first detailed route of the block run to its end. Its data
+paths were not timed: the global route it started from missed setup by
+228.2 ps, so the database serves as a measure of routability, not of
+closure. The project's clock check did extract it at SS and FF
+(``make clock-check`` of commit ``688984e``)::
+
+    clock-check: SS clk       24858 flops,  793 buffers, insertion 352.1 to 428.9 ps, mean 388.6 ps, skew 76.8 ps
+    clock-check: SS clk        2538 port registers, worst 27.5 ps from the mean (u_queue_sd.behind\[2\]$_SDFF_PP0_), limit 50.0 ps
+    clock-check: FF clk       24858 flops,  793 buffers, insertion 224.4 to 288.3 ps, mean 250.1 ps, skew 63.9 ps
+    clock-check: FF clk        2538 port registers, worst 24.8 ps from the mean (beat_data\[179\]$_DFFE_PP_), limit 50.0 ps
+    clock-check: PASS SS: port registers from the mean arrival clk 27.5 ps, ring_clk 1.2 ps, within the specification's 5% of the period
+    clock-check: PASS FF: port registers from the mean arrival clk 24.8 ps, ring_clk 1.3 ps, within the specification's 5% of the period
+
+Against run r10's extracted tree (insertion 514.3 to 641.7 ps, skew
+127.4 ps, port registers 66.1 and 69.2 ps at SS and FF), the port registers
+now meet the 50 ps limit at both corners. The skew at SS, 76.8 ps, is
+1.8 ps over the plan's 75 ps.
 
 .. figure:: r12-routed.png
 

@@ -34,7 +34,9 @@ to +20.4 ps, and the flow now repairs in two rounds (`runs/r12-routed.rst`).
 Detailed routing of r12's global route, run to its end to measure
 routability, ended clean after nine passes in 1 hour 50 minutes at six
 threads (68,562 and 18,216 violations after the first two passes, against
-r10's 74,701 and 20,742); its timing was not measured. Run r13 (commit d7cfeb2), with the final grid and the tree's review fixes,
+r10's 74,701 and 20,742). Extracted, its tree has port registers within
+27.5 ps of the mean at SS and 24.8 ps at FF (r10: 66.1 and 69.2) and a skew
+of 76.8 ps at SS (r10: 127.4); its data paths were not timed. Run r13 (commit d7cfeb2), with the final grid and the tree's review fixes,
 brought port registers within 19.5 and 18.1 ps on the routed clock
 estimate and met setup (+22.2 ps) and hold (+3.1 ps) after the tree, but its
 global route stopped with congestion in the reroute after the first repair
@@ -56,7 +58,7 @@ figure. Only SIGNOFF PASS from `signoff` signs the block off.
 | Main clock, setup | 1.0 GHz at SS, 0.63 V, 100 C with 5% OCV and 30 ps uncertainty | open. Sign-off: -270.5 ps at SS, 1,564 endpoints (r10). Run r12: placed +29.2 ps (40 ps margin); after the tree and its repair +20.3 ps; global route -228.2 ps, TNS -3.2 ns | r10, r12 |
 | Main clock, hold | at FF, 8 ps uncertainty | open. Sign-off: -81.6 ps at FF, 7,178 endpoints and 286 output ports (r10). Run r12: +0.2 ps after the tree and its repair, -1.0 ps at global route. Shift mode: -81.4 ps on r10's database with the new constraints, the functional miss (was -520.7 ps) | r10, r12, `r10-shift-constraints.rst` |
 | Slew and capacitance | as locked: 320 ps and 23.04 fF | open: 2,603 pins over the slew limit at SS, 61 at FF; 7 to 9 pins over capacitance (sign-off `electrical`); the routed repair stage that follows from it has not yet run | r10 |
-| Clock at port registers | within 50 ps of the mean arrival at every corner | open. Extracted: 66.1 ps at SS, 69.2 ps at FF (r10). Rebuilt tree: 27.5 and 27.2 ps at SS and FF on a global route of the clock nets (r12); 19.6 and 18.2 ps with the stage's 20 ps aim on r12's placement | r10, r12 |
+| Clock at port registers | within 50 ps of the mean arrival at every corner | open at sign-off (66.1 ps at SS, 69.2 ps at FF, r10). Rebuilt tree, extracted on r12's detailed route: 27.5 ps at SS and 24.8 ps at FF (`clock-check` passes at both; TT not run); 19.5 and 18.1 ps on the routed clock estimate with the stage's 20 ps aim (r13) | r10, r12, r13 |
 | Clock pin slew | at most 60 ps at TT | open: 159.7 ps (r10, extracted). Rebuilt tree: 46.3 ps with placement parasitics, none over 60 (r12) | r10, r12 |
 | Outline | about 1.25:1, 46% at start; die area at most 66,002 um2 | die 286.578 x 230.310 um (66,002 um2), core 282.258 x 225.990 um (1.249), 46.0% at start | r12 |
 | Port budgets, exceptions, constrained endpoints | as locked | sign-off `sdc`, `constrained` and `exceptions` on r10's database with the new constraints: see `runs/r10-shift-constraints.rst` | r10 |
