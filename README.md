@@ -25,7 +25,7 @@ ports and shift-mode crossings are constrained by clock, unit RC is derived
 from the kit, the grid's via stacks sit on the routing tracks and pin-dense
 cells are padded. Run r12 took this flow (commit 688984e on the tree of
 commit 3b693d5) from an empty build folder to global route: the tree held
-its design figures, and after the tree and its repair setup was +20.3 ps
+its design figures on the estimates, and after the tree and its repair setup was +20.3 ps
 and hold +0.2 ps with placement parasitics (8,258 hold buffers against
 r10's 14,061). Global route ended without overflow but at -228.2 ps, because
 the incremental reroute after hold repair lengthened a few nets that the
@@ -36,13 +36,14 @@ routability, ended clean after nine passes in 1 hour 50 minutes at six
 threads (68,562 and 18,216 violations after the first two passes, against
 r10's 74,701 and 20,742). Extracted, its tree has port registers within
 27.5 ps of the mean at SS and 24.8 ps at FF (r10: 66.1 and 69.2) and a skew
-of 76.8 ps at SS (r10: 127.4); its data paths were not timed. Run r13 (commit d7cfeb2), with the final grid and the tree's review fixes,
+of 76.8 ps at SS (r10: 127.4); its data paths were not timed.
+Run r13 (commit d7cfeb2), with the final grid and the tree's review fixes,
 brought port registers within 19.5 and 18.1 ps on the routed clock
 estimate and met setup (+22.2 ps) and hold (+3.1 ps) after the tree, but its
 global route stopped with congestion in the reroute after the first repair
 round, so the second round was not tried there (`runs/r13-global-route.rst`).
-No run of the new flow has yet been repaired on its routed wires,
-extracted or signed off. Each miss stands in `signoff/pending` with its latest
+No run of the new flow has yet been repaired on its routed wires, had its
+data paths timed on extracted wires, or been signed off. Each miss stands in `signoff/pending` with its latest
 figure. Only SIGNOFF PASS from `signoff` signs the block off.
 
 ![Cells, macros and signal wires of run r10's final database](runs/r10-final.png)
