@@ -11,13 +11,15 @@ later block on this kit can reuse them. Everything the flow writes goes into
 The figures below come from two runs, and each figure names its run. Run r10
 (commit ``abe5eb9``) is the last run through every stage, made with the flow
 as it stood before the clock tree, the repairs, the unit RC and the power
-grid were changed. Run r12 (commit ``3b693d5``) is the first run of the
-changed flow. It has ended placement, the clock tree and the repair after
-the tree, and its global route is still running, so every later stage is
-given with run r10's figures or as not yet measured. Note that run r12's
-commit still has the trial power grid (M5 pairs centred on M3 tracks at a
-pitch of 5.4 um) and aims the port registers at 25 ps without the stop at
-30 ps, which came later.
+grid were changed. Run r12 (commit ``688984e``, the tree of ``3b693d5``) is the first run of
+the changed flow. It ran to detailed route, which ended clean after nine
+passes, but its data paths were not timed on extracted wires, so every
+later stage is given with run r10's figures or as not yet measured. Note
+that run r12's commit still has the trial power grid (M5 pairs centred on M3
+tracks at a pitch of 5.4 um), aims the port registers at 25 ps without the
+stop at 30 ps, and repairs at global route in one round, all of which came
+later. Run r13 (commit ``d7cfeb2``) has them, and its global route stopped
+with congestion in the reroute after its first repair round.
 
 Technology set-up
 -----------------
@@ -251,9 +253,16 @@ placement parasitics unless a global route is named.
    * - repair after the tree
      - cells, SLVT
      - 148,198, 3.9%
-   * - global route and later
+   * - global route
+     - setup WNS, TNS; hold WNS; overflow
+     - -228.2 ps, -3.2 ns; -1.0 ps; none (one repair round)
+   * - detailed route
+     - violations after each pass, time, peak memory
+     - 68,562, 18,216, 15,740, 1,276, 259, 74, 42, 42, 0; 1 h 50 min at
+       six threads; 26.6 GB
+   * - fill and later
      - \-
-     - not yet ended
+     - not run
 
 Both repairs in run r12 ended short of their 40 ps setup margin, but with
 no endpoint below zero.
