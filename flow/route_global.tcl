@@ -13,9 +13,29 @@ foreach {layer adjustment} $route(adjustment) {
     set_global_routing_layer_adjustment $layer $adjustment
 }
 
+# Route every net and read its overflow
+# The router's own report is read for the total, since an incremental reroute ignores its report
+# file argument. A report without that line fails the stage.
+proc route_all {name} {
+    global route reports run_dir
+    tee -variable ::route_text -quiet [list global_route -congestion_iterations $route(congestion_iterations) \
+        -congestion_report_file $reports/route_global.$name.rpt -allow_congestion -verbose]
+    puts $::route_text
+    set overflow [route_overflow $::route_text]
+    if {$overflow} {
+        write_db $run_dir/route/global-failed.odb
+        error "$name: global route left an overflow of $overflow"
+    }
+}
+
+proc route_overflow {text} {
+    set pattern {^Total\s+\d+\s+\d+\s+[\d.]+%\s+\d+\s*/\s*\d+\s*/\s*(\d+)\s*$}
+    if {![regexp -line $pattern $text -> overflow]} { error "no congestion total in the router's report" }
+    return $overflow
+}
+
 # Route
-global_route -congestion_iterations $route(congestion_iterations) \
-    -congestion_report_file $reports/route_global.congestion.rpt -verbose
+route_all congestion
 estimate_parasitics -global_routing
 report_stage route_global_routed
 
@@ -49,9 +69,17 @@ for {set round 1} {$round <= 2} {incr round} {
               [sta::time_sta_ui [sta::worst_slack_cmd min]] [sta::endpoint_violation_count min]]
     detailed_placement
     check_placement
-    if {[catch {global_route -end_incremental -congestion_report_file $reports/route_global.incremental_$round.rpt} message]} {
-        write_db $run_dir/route/global-failed.odb
-        error "round $round: the reroute after repair ended with congestion: $message"
+
+    # Reroute the touched nets, and every net where that overflows
+    # The incremental router keeps every untouched net's route, so an overflow that it leaves
+    # around new buffers cannot clear there. On run r13, 1,300 hold buffers left six gcells
+    # at overflow 1 in the tx_in pin field.
+    tee -variable reroute_text -quiet {global_route -end_incremental -allow_congestion -verbose}
+    puts $reroute_text
+    set overflow [route_overflow $reroute_text]
+    if {$overflow} {
+        puts "route: round $round, the reroute left an overflow of $overflow, so every net is routed again"
+        route_all round_$round
     }
     estimate_parasitics -global_routing
     puts [format "route: round %d, rerouted WNS %.1f ps, TNS %.1f ps, hold WNS %.1f ps" $round \
