@@ -150,8 +150,8 @@ $(BUILD)/route/detail.odb: $(STAMPS)/route-detail
 	$(call openroad_stage,route,flow/route_detail.tcl,detail)
 
 # Repair on the routed design
-# Slew, capacitance, setup and hold are repaired on extracted wires, and only the nets of new or
-# resized cells are routed again.
+# Setup and hold are repaired on extracted wires by threshold-voltage swaps only, which keep every
+# wire.
 route-eco: $(BUILD)/route/eco.odb
 
 $(STAMPS)/route-eco: $(BUILD)/route/detail.odb FORCE

@@ -205,8 +205,7 @@ The sign-off command took 104 minutes on run r10's database at ``-j 10``.
 r10). You set the thread count with ``NUM_THREADS`` (4 by default), and a
 run repeats exactly at a fixed count. ``DRC_ITERATIONS`` bounds the passes
 of the ``route-detail`` stage only, counted from 0, and run r10 used 1. The
-router of ``route-eco`` takes up to its 64 passes whatever
-``DRC_ITERATIONS`` says.
+``route-eco`` stage does not route.
 
 Run r12 ran every stage at eight threads. These are its figures so far, with
 placement parasitics unless a global route is named.
@@ -319,23 +318,33 @@ clocks propagated. Global route repairs setup and hold again on its own
 parasitics, in two rounds, because the reroute that ends a round changes the
 wires of every net that repair and legalization touched (run r12: -12.0 ps
 before the reroute, -228.2 ps after it, and +20.4 ps after a second round on
-the same database). These two stages run their repairs to the end, whatever the
+the same database). The incremental reroute keeps the routes of untouched
+nets, so an overflow that it leaves around new buffers cannot clear, and
+the stage then routes every net again (run r13 stopped on six gcells at
+overflow 1 in the ``tx_in`` pin field). These two stages run their repairs to the end, whatever the
 slack they start from. A hold repair that runs out of its buffer budget fails the
 stage and keeps its database as ``cts/cts-failed.odb`` or
 ``route/global-failed.odb``, because its misses then belong to the tree.
 Functional mode covers the scan paths as well, since a flip-flop's scan
 input is timed whatever the scan enable.
 
-``route-eco`` repairs the routed design before fill. It extracts the routed
-wires with OpenRCX and the kit's rules, writes the SPEF and reads it back,
-and then repairs slew, capacitance, setup and hold. New buffers' nets have
-no extracted wires, so their parasitics are estimated. Every cell that the
-repair did not add or resize is locked, so only new and resized cells are
-legalized, and only their nets are ripped up and routed again. The stage
-then counts the router's DRC markers, extracts again, reports
-``route_eco`` timing and writes ``route/eco.odb``, which ``finish.tcl``
-reads. A hold repair that runs out of its budget fails this stage too, with
-``route/eco-failed.odb`` kept. The stage has not yet run on any design.
+``route-eco`` repairs the routed design before fill without touching a
+wire. It extracts the routed wires with OpenRCX and the kit's rules, writes
+the SPEF and reads it back. Setup is then repaired by moving cells to their
+SLVT twins only, and hold by moving cells on short paths to their next slower
+twin (SLVT to LVT, LVT to RVT), one cell a path per round, chosen where setup
+slack is largest and kept above 25 ps. The kit's three threshold voltages
+share each cell's outline and pins, so every routed connection stays valid,
+and the stage fails if any cell was added, removed or given another outline.
+It reports ``route_eco`` timing and writes ``route/eco.odb``, which
+``finish.tcl`` reads. Slew and capacitance misses that need a buffer are
+left to sign-off.
+
+The stage first inserted buffers and routed their nets again. On run r12's
+routed database the router then took up every net of the block, not only the
+1,591 that the repair had touched, and the machine stopped it at 38 GB with
+six threads, before its first pass ended. A repair that needs new cells on a
+routed block therefore costs a full detailed route here.
 
 Settings by stage
 -----------------

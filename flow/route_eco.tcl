@@ -17,70 +17,96 @@ write_spef $run_dir/route/detail.spef
 read_spef $run_dir/route/detail.spef
 report_stage route_extracted
 
-# Note every cell, its master and place
+# Note every cell and its master
 set before [dict create]
 foreach inst [$block getInsts] {
-    dict set before [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+    dict set before [$inst getName] [[$inst getMaster] getName]
 }
 
-# Repair slew, capacitance, setup and hold
-# New buffers' nets have no extracted wires, so the resizer estimates them (EST-0027).
+# Repair setup by threshold voltage only
+# The repair changes no wire. The kit's LVT, RVT and SLVT twins share their outline and pins, so
+# a swap keeps every routed connection, whereas a new buffer or a larger cell would need a
+# detailed route, and the router retakes every net of the block when asked to route a few
+# (run r12: 38 GB at six threads, stopped by the machine).
+# The global router follows each swap's nets through its database callbacks, which need an
+# incremental session open, or the first swap crashes the tool.
 global_route -start_incremental
 allow_vt $place(repair_vt)
-repair_design -slew_margin $eco(slew_margin) -cap_margin $eco(cap_margin)
-repair_timing -setup -setup_margin 0 -max_passes $eco(repair_passes) -repair_tns 100 -skip_buffer_removal -verbose
-if {[catch {repair_timing -hold -hold_margin 0 -max_buffer_percent $eco(hold_buffer_percent) -verbose} message]} {
-    write_db $run_dir/route/eco-failed.odb
-    error "hold repair stopped with [sta::endpoint_violation_count min] endpoints short: $message"
+repair_timing -setup -setup_margin 0 -sequence vt_swap -max_passes $eco(repair_passes) -repair_tns 100 \
+    -skip_pin_swap -skip_gate_cloning -skip_size_down -skip_buffering -skip_buffer_removal -skip_last_gasp -verbose
+puts [format "route: setup repair left WNS %.1f ps on %d endpoints" \
+          [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::endpoint_violation_count max]]
+
+# Slow cells on short paths
+# Each round takes the worst short path to every endpoint below the hold margin and moves one
+# cell on it to its next slower twin (SLVT to LVT, LVT to RVT), choosing the cell with the most
+# setup slack, as long as that slack stays above the setup margin. Registers and clock gates keep
+# their masters, because another threshold voltage changes their clock pin's load and so the
+# tree's arrivals (on run r12's routed database, swapped registers took hold from -7.1 to -18.6 ps).
+proc slower_twin {master} {
+    if {[regexp {^(.*)_ASAP7_75t_SL$} $master -> base]} { return ${base}_ASAP7_75t_L }
+    if {[regexp {^(.*)_ASAP7_75t_L$} $master -> base]} { return ${base}_ASAP7_75t_R }
+    return ""
 }
 
-# Legalize only new and resized cells
-# Every other cell is locked, so that its wires stay valid.
-set changed {}
+set swapped 0
+for {set round 1} {$round <= $eco(hold_rounds)} {incr round} {
+    set paths [find_timing_paths -path_delay min -group_path_count $eco(hold_paths) -endpoint_path_count 1 \
+                   -slack_max $eco(hold_margin)]
+    if {![llength $paths]} break
+
+    # Take every path's pins before any other timing query, which frees the paths
+    set path_pins [lmap path_end $paths { [$path_end path] pins }]
+    set chosen [dict create]
+    foreach pins $path_pins {
+        set best ""
+        set best_slack 0
+        foreach pin $pins {
+            if {[get_property $pin direction] ne "output"} continue
+            set inst [get_cells -of_objects $pin]
+            set name [get_full_name $inst]
+            if {[dict exists $chosen $name]} continue
+            set master [get_property $inst ref_name]
+            if {[slower_twin $master] eq ""} continue
+            if {[regexp {^(SDF|DFF|DHL|DLL|ICG)} $master]} continue
+            set slack [get_property $pin slack_max]
+            if {![string is double -strict $slack]} continue
+            if {$slack > $eco(hold_setup_margin) && $slack > $best_slack} {
+                set best $name
+                set best_slack $slack
+            }
+        }
+        if {$best ne ""} { dict set chosen $best 1 }
+    }
+    if {![dict size $chosen]} break
+    foreach name [dict keys $chosen] {
+        set master [get_property [get_cells $name] ref_name]
+        replace_cell $name [lindex [get_lib_cells */[slower_twin $master]] 0]
+        incr swapped
+    }
+    puts [format "route: hold round %d, %d paths, %d cells slowed, hold WNS %.1f ps on %d endpoints" $round \
+              [llength $path_pins] [dict size $chosen] [sta::time_sta_ui [sta::worst_slack_cmd min]] \
+              [sta::endpoint_violation_count min]]
+}
+puts "route: $swapped cells slowed for hold"
+
+# Check that only twins were swapped
+# A new cell, or a master of another outline, would leave the routed wires short of its pins.
+set changed 0
 foreach inst [$block getInsts] {
     set name [$inst getName]
-    if {[dict exists $before $name] && [lindex [dict get $before $name] 0] eq [[$inst getMaster] getName]} {
-        if {[$inst getPlacementStatus] ne "FIRM"} { $inst setPlacementStatus LOCKED }
-    } else {
-        lappend changed $inst
-    }
+    if {![dict exists $before $name]} { error "the repair added $name, which has no wires" }
+    set old [dict get $before $name]
+    set new [[$inst getMaster] getName]
+    if {$old eq $new} continue
+    regsub {_ASAP7_75t_(L|R|SL)$} $old {} old_base
+    regsub {_ASAP7_75t_(L|R|SL)$} $new {} new_base
+    if {$old_base ne $new_base} { error "the repair changed $name from $old to $new" }
+    incr changed
 }
-detailed_placement
-foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] eq "LOCKED" && ![[$inst getMaster] isBlock]} { $inst setPlacementStatus PLACED }
-}
-check_placement
-puts "route: [llength $changed] cells new or resized by the repair"
+if {[dict size $before] != [llength [$block getInsts]]} { error "the repair removed cells" }
+puts "route: $changed cells moved to a twin of another threshold voltage"
 
-# Reroute the nets of changed cells
-set dirty [dict create]
-foreach inst $changed {
-    foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] ni {POWER GROUND}} { dict set dirty $net 1 }
-    }
-}
-foreach net [dict keys $dirty] {
-    if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
-}
-puts "route: [dict size $dirty] nets to reroute"
-global_route -end_incremental -congestion_report_file $reports/route_eco.congestion.rpt
-detailed_route -droute_end_iter $route(drc_iterations) -output_drc $reports/route_eco.drc.rpt -verbose 1
-
-# Count what the router left
-set markers 0
-if {[file exists $reports/route_eco.drc.rpt]} {
-    set channel [open $reports/route_eco.drc.rpt]
-    set markers [regexp -all -line {^\s*violation type:} [read $channel]]
-    close $channel
-}
-puts "route: $markers DRC markers after the repair's detailed routing"
-
-# Time the result with its new wires
-extract_parasitics -ext_model_file $tech(kit)/rcx_patterns.rules
-write_spef $run_dir/route/eco.spef
-read_spef $run_dir/route/eco.spef
 report_stage route_eco
-
 write_db $run_dir/route/eco.odb
 puts "route: wrote $run_dir/route/eco.odb"

@@ -83,7 +83,10 @@ set route(congestion_iterations) 100
 set route(drc_iterations) 64
 
 # Repair on the routed design
-set eco(slew_margin) 10
-set eco(cap_margin) 10
+# Short paths are slowed in rounds of at most this many paths, to a small margin, by cells that
+# keep this much setup slack.
 set eco(repair_passes) 50
-set eco(hold_buffer_percent) 2
+set eco(hold_rounds) 30
+set eco(hold_paths) 2000
+set eco(hold_margin) 2
+set eco(hold_setup_margin) 25
