@@ -11,7 +11,15 @@ set block [odb::dbBlock_create $chip calibration]
 set microns [$block getDbUnitsPerMicron]
 set size [expr {40 * $microns}]
 set margin [expr {3 * $microns}]
-$block setDieArea [odb::new_Rect 0 0 [expr {$size + 10 * $microns}] [expr {$size + 10 * $microns}]]
+
+# Size the fill blocks
+# They stand in a square above the reference block, 24 um each with 4 um between them.
+set fills {0.03 0.15 0.3 0.45 0.6 0.75 0.9}
+set fill_size [expr {24 * $microns}]
+set fill_pitch [expr {$fill_size + 4 * $microns}]
+set fill_base [expr {$size + 10 * $microns}]
+set width [expr {max($size + 10 * $microns, [llength $fills] * $fill_pitch)}]
+$block setDieArea [odb::new_Rect 0 0 $width [expr {$fill_base + [llength $fills] * $fill_pitch}]]
 
 # Fill the signal layers with random wires
 # Wires of 1 to 9 um cover 44% of every track of M2 to M7, so that each one has neighbours
@@ -70,6 +78,58 @@ foreach name {M1 M8 M9} {
 }
 puts "rc-calibrate: [llength [$block getNets]] wires, [expr {[llength $wires] / 3}] measured"
 
+# Draw blocks at other track fills
+# Each block fills M2, M4 and M6 to one share and M3, M5 and M7 to another, so that every layer
+# is measured at every pair of its own fill and its neighbours' fill. Gaps start at a random
+# offset on each track. The fill reached inside the measured area is recorded, because at low
+# shares a block holds too few wires to reach the nominal value.
+set fill_wires {}
+set column 0
+foreach even $fills {
+    set row 0
+    foreach odd $fills {
+        set x0 [expr {$column * $fill_pitch}]
+        set y0 [expr {$fill_base + $row * $fill_pitch}]
+        foreach name $signal_layers {
+            set share [expr {[string index $name 1] % 2 ? $odd : $even}]
+            set layer [$tech findLayer $name]
+            set horizontal [expr {[$layer getDirection] eq "HORIZONTAL"}]
+            set pitch [expr {$horizontal ? [$layer getPitchY] : [$layer getPitchX]}]
+            set gap [expr {$mean_length * (1 - $share) / $share}]
+            set covered 0
+            set tracks 0
+            for {set track [expr {$pitch / 2}]} {$track < $fill_size} {incr track $pitch} {
+                set inner [expr {$track >= $margin && $track <= $fill_size - $margin}]
+                incr tracks $inner
+                set position [expr {-int(rand() * 2 * $gap)}]
+                while {$position < $fill_size} {
+                    set start [expr {$position + int(rand() * 2 * $gap)}]
+                    set end [expr {$start + $microns + int(rand() * 8 * $microns)}]
+                    set position $end
+                    set start [expr {max($start, 0)}]
+                    set end [expr {min($end, $fill_size)}]
+                    if {$end - $start < $microns} continue
+                    if {$inner} {
+                        incr covered [expr {max(0, min($end, $fill_size - $margin) - max($start, $margin))}]
+                    }
+                    if {$horizontal} {
+                        set net [add_wire w[incr count] $layer 1 [expr {$y0 + $track}] [expr {$x0 + $start}] [expr {$x0 + $end}]]
+                    } else {
+                        set net [add_wire w[incr count] $layer 0 [expr {$x0 + $track}] [expr {$y0 + $start}] [expr {$y0 + $end}]]
+                    }
+                    if {$inner && $start >= $margin && $end <= $fill_size - $margin} {
+                        lappend fill_wires $net "$column $row $name" [expr {double($end - $start) / $microns}]
+                    }
+                }
+            }
+            set reached($column,$row,$name) [expr {double($covered) / ($tracks * ($fill_size - 2 * $margin))}]
+        }
+        incr row
+    }
+    incr column
+}
+puts "rc-calibrate: [llength [$block getNets]] wires in all, [expr {[llength $fill_wires] / 3}] measured in the fill blocks"
+
 # Extract with the kit's rules
 suppress_message RCX 114
 define_process_corner -ext_model_index 0 X
@@ -102,3 +162,67 @@ set channel [open $out/rc_layers.tcl w]
 puts $channel [join $commands \n]
 close $channel
 puts "rc-calibrate: wrote $out/rc_layers.tcl"
+
+# Average each fill block's layers
+foreach {net key length} $fill_wires {
+    if {![info exists fill_length($key)]} {
+        set fill_length($key) 0.0
+        set fill_capacitance($key) 0.0
+    }
+    set fill_length($key) [expr {$fill_length($key) + $length}]
+    set fill_capacitance($key) [expr {$fill_capacitance($key) + [$net getTotalCapacitance] + [$net getTotalCouplingCap]}]
+}
+
+# Tabulate capacitance against fill
+# A layer's own fill indexes the rows and the mean fill of the layers above and below it the
+# columns. M1 and M8 carry no wires here, so they count as empty for M2 and M7. Each axis value
+# is the fill reached, averaged over the blocks that share the nominal share, and each entry is
+# relative to the layer's unit capacitance.
+set steps [llength $fills]
+set lines [list "set rc_fill(layers) [list $signal_layers]"]
+foreach name $signal_layers {
+    set level [string index $name 1]
+    set odd [expr {$level % 2}]
+    set own_axis {}
+    set adjacent_axis {}
+    set table {}
+    for {set own 0} {$own < $steps} {incr own} {
+        set row {}
+        set own_sum 0.0
+        for {set adjacent 0} {$adjacent < $steps} {incr adjacent} {
+            lassign [expr {$odd ? "$adjacent $own" : "$own $adjacent"}] column block_row
+            set key "$column $block_row $name"
+            if {![info exists fill_length($key)] || $fill_length($key) <= 0} {
+                error "rc-calibrate: no wire measured on $name at fills [lindex $fills $own] and [lindex $fills $adjacent]"
+            }
+            set own_sum [expr {$own_sum + $reached($column,$block_row,$name)}]
+            lappend row [format %.4f [expr {$fill_capacitance($key) / $fill_length($key) / ($capacitance($name) / $total($name))}]]
+        }
+        lappend own_axis [format %.4f [expr {$own_sum / $steps}]]
+        lappend table $row
+    }
+    for {set adjacent 0} {$adjacent < $steps} {incr adjacent} {
+        set adjacent_sum 0.0
+        for {set own 0} {$own < $steps} {incr own} {
+            lassign [expr {$odd ? "$adjacent $own" : "$own $adjacent"}] column block_row
+            set sides 0.0
+            foreach other [list M[expr {$level - 1}] M[expr {$level + 1}]] {
+                if {[info exists reached($column,$block_row,$other)]} {
+                    set sides [expr {$sides + $reached($column,$block_row,$other)}]
+                }
+            }
+            set adjacent_sum [expr {$adjacent_sum + $sides / 2}]
+        }
+        lappend adjacent_axis [format %.4f [expr {$adjacent_sum / $steps}]]
+    }
+    lappend lines [format "set rc_fill(%s,unit) %.5f" $name [expr {$capacitance($name) / $total($name)}]]
+    lappend lines "set rc_fill($name,own) [list $own_axis]"
+    lappend lines "set rc_fill($name,adjacent) [list $adjacent_axis]"
+    lappend lines "set rc_fill($name,factor) [list $table]"
+    puts [format "rc-calibrate: %-3s %.2f to %.2f of the unit value from %.0f%% to %.0f%% of the tracks filled" $name \
+              [lindex $table 0 0] [lindex $table end end] [expr {100 * [lindex $own_axis 0]}] [expr {100 * [lindex $own_axis end]}]]
+}
+set channel [open $out/rc_fill.tcl w]
+puts $channel [join $lines \n]
+close $channel
+puts "rc-calibrate: wrote $out/rc_fill.tcl"

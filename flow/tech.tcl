@@ -152,6 +152,7 @@ close $channel
 set channel [open $out/rc_layers.tcl]
 set rc [split [string trim [read $channel]] \n]
 close $channel
+if {![file exists $out/rc_fill.tcl]} { error "unit RC calibration wrote no fill table, see $out/rc_calibrate.log" }
 
 # Average the signal layers for unrouted nets
 set layer_r {}
@@ -209,5 +210,6 @@ puts $channel [list set tech(clock_layers) {M4 M7}]
 puts $channel [list set tech(tap_distance) 25]
 puts $channel [list set tech(tracks) $out/tracks.tcl]
 puts $channel [list set tech(rc) $out/rc.tcl]
+puts $channel [list set tech(rc_fill) $out/rc_fill.tcl]
 close $channel
 puts "tech: wrote $out/tech.tcl"
