@@ -136,7 +136,7 @@ $(BUILD)/cts/cts.odb: $(STAMPS)/cts
 route-global: $(BUILD)/route/global.odb
 
 $(STAMPS)/route-global: $(BUILD)/cts/cts.odb FORCE
-	@flow/stamp.sh $@ $(COMMON) $< flow/route_global.tcl constraints/func.sdc
+	@flow/stamp.sh $@ $(COMMON) $< flow/route_global.tcl flow/rc_neighbours.tcl constraints/func.sdc
 
 $(BUILD)/route/global.odb: $(STAMPS)/route-global
 	$(call openroad_stage,route,flow/route_global.tcl,global)

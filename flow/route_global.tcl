@@ -62,7 +62,11 @@ for {set round 1} {$round <= 2} {incr round} {
 # Check antennas on the guides
 check_antennas -report_file $reports/route_global.antenna.rpt
 
-estimate_parasitics -global_routing
+# Time the final routes with the track fill along them
+# The repair rounds above see the unit RC estimate. The stage's figures and its SPEF scale each
+# net's capacitance by the fill of the gcells that its route crosses.
+source flow/rc_neighbours.tcl
+estimate_neighbour_parasitics $tech(rc_fill) $run_dir/route/global.spef
 report_stage route_global
 report_wire_length -summary -global_route -file $reports/route_global.wires.rpt
 
