@@ -19,6 +19,7 @@ CLOCK_SDC    ?= constraints/func.sdc
 CLOCK_CORNERS ?= SS FF
 RC_DB        ?= $(ROUTE_DB)
 RC_LAYERS    ?= $(BUILD)/tech/rc.tcl
+RC_FILL      ?= $(BUILD)/tech/rc_fill.tcl
 MARGIN_SDC   ?= constraints/func.sdc
 MARGIN_SETTINGS ?= flow/settings.tcl
 MARGIN_FINAL_DB ?= $(FINAL_DB)
@@ -122,10 +123,12 @@ clock-check-bad:
 rc-correlation: $(BUILD)/tech/tech.tcl
 	@echo "== rc-correlation: $(RC_DB)"
 	@mkdir -p $(CHECKS)/rc
-	@$(call openroad_run,rc-correlation,$(CHECKS)/rc/rc_correlation.log,scripts/rc_correlation.tcl,RC_DB=$(RC_DB) RC_LAYERS=$(RC_LAYERS) RC_OUT=$(CHECKS)/rc)
+	@$(call openroad_run,rc-correlation,$(CHECKS)/rc/rc_correlation.log,scripts/rc_correlation.tcl,RC_DB=$(RC_DB) RC_LAYERS=$(RC_LAYERS) RC_FILL=$(RC_FILL) RC_OUT=$(CHECKS)/rc)
 
+# Show that doubled unit capacitance and doubled fill factors both fail
 rc-correlation-bad:
-	$(call expect_failure,rc-correlation,RC_LAYERS=tests/cases/rc_doubled.tcl CHECKS=$(CHECKS)/bad,rc-correlation: FAIL)
+	$(call expect_failure,rc-correlation,RC_LAYERS=tests/cases/rc_doubled.tcl CHECKS=$(CHECKS)/bad/layers,rc-correlation: FAIL)
+	$(call expect_failure,rc-correlation,RC_FILL=tests/cases/rc_fill_doubled.tcl CHECKS=$(CHECKS)/bad/fill,rc-correlation: FAIL)
 
 # Stage margins against extracted slack
 # The extracted design's worst endpoints come first, then each stage is held to them.

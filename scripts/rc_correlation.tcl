@@ -59,9 +59,10 @@ if {$unrouted} { puts "rc-correlation: $unrouted signal nets have no detailed ro
 if {![llength $nets]} { error "no routed signal net is longer than $min_length um" }
 puts "rc-correlation: [llength $nets] signal nets longer than $min_length um"
 
-# Estimate from the global route
+# Estimate from the global route as the flow does
 source $::env(RC_LAYERS)
-estimate_parasitics -global_routing -spef_file $out/global_route.spef
+source flow/rc_neighbours.tcl
+estimate_neighbour_parasitics $::env(RC_FILL) $out/global_route.spef
 puts "rc-correlation: wrote $out/global_route.spef"
 
 # Extract with OpenRCX

@@ -50,7 +50,8 @@ switch -glob $stage {
     }
     *route {
         if {![grt::have_routes]} { error "$database holds no global-route guides" }
-        estimate_parasitics -global_routing
+        source flow/rc_neighbours.tcl
+        estimate_neighbour_parasitics $tech(rc_fill) $out/$stage.spef
     }
     default {
         error "unknown stage $stage"
