@@ -93,10 +93,14 @@ covers 44% of every track of M2 to M7 with random wires of 1 to 9 um,
 extracts it with the kit's rules, and divides each layer's capacitance and
 resistance by its wire length. M1, M8 and M9 take the values of a single
 wire. Unrouted signal nets are estimated with the mean of M2 to M7, and
-clock nets with M5. The values and their derivation are in the design plan,
-section Parasitic estimates. The calibration takes a few seconds, and its
-log is ``tech/rc_calibrate.log``. The 44% track share is the one value set
-by hand.
+clock nets with M5. The same layout holds 49 smaller blocks at other track
+fills, from which the set-up writes each layer's capacitance against its
+own fill and its neighbours' fill to ``tech/rc_fill.tcl``. Global route
+scales each net's estimate with these tables. The values and their
+derivation are in the design plan, section Parasitic estimates. The
+calibration takes about 20 seconds, and its log is
+``tech/rc_calibrate.log``. The 44% track share of the unit values is the
+one value set by hand.
 
 Stages
 ------
@@ -116,7 +120,7 @@ fails prints the last lines of its log and stops the build.
      - Threads in run r10
    * - ``tech``
      - ``tech.tcl``, ``rc_calibrate.tcl``
-     - ``tech/tech.tcl``, ``tech/rc.tcl``
+     - ``tech/tech.tcl``, ``tech/rc.tcl``, ``tech/rc_fill.tcl``
      - not recorded
      - \-
    * - ``synth``
@@ -489,10 +493,11 @@ any design was extracted and are not yet derived this way.
 rules at SS, reads the parasitics back, and writes its 1,000 worst
 endpoints. It then times each stage's database as the stage did: placement
 with ideal clocks and placement parasitics, the tree stage with propagated
-clocks and placement parasitics, and global route with its own parasitics.
-``rc-correlation`` compares each signal net's total capacitance from the
-global route, with the unit RC of the set-up, against OpenRCX extraction of
-the routed database, on every net whose routed length exceeds 20 um. The
+clocks and placement parasitics, and global route with its own parasitics,
+scaled by the track fill as the stage scales them. ``rc-correlation``
+compares each signal net's total capacitance from the global route, as the
+global-route stage estimates it, against OpenRCX extraction of the routed
+database, on every net whose routed length exceeds 20 um. The
 specification asks for 10% on 90% of those nets and 5% in total. The check
 also reports the nets over and under, the coupling share, and both routes'
 lengths per layer.
@@ -578,7 +583,7 @@ stopped before its verdict, for a missing database say, fails the case.
      - fail, 66.1 ps at SS and 69.2 ps at FF
    * - ``rc-correlation``
      - as above
-     - doubled layer capacitance
+     - doubled layer capacitance, doubled fill factors
      - fail, as above
    * - ``stage-margins``
      - as above

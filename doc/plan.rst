@@ -505,12 +505,14 @@ Parasitic estimates
 -------------------
 
 The stages before detailed routing estimate wire parasitics from a
-resistance and a capacitance per um. Global route uses the values of each
-wire's layer. Placement and the clock tree use the mean of M2 to M7 for
-signal nets and the values of M5 for clock nets. The technology set-up
-derives all of these from the kit's OpenRCX rules each time it is built. It
-draws a calibration block of 40 by 40 um in which random wires of 1 to 9 um
-cover 44% of every track of M2 to M7, extracts it with the rules, and divides
+resistance and a capacitance per um. Global route starts from the values
+of each wire's layer and scales every net by the track fill along its
+route, as described at the end of this section. Placement and the clock
+tree use the mean of M2 to M7 for signal nets and the values of M5 for
+clock nets. The technology set-up derives all of these from the kit's
+OpenRCX rules each time it is built. It draws a calibration block of 40 by
+40 um in which random wires of 1 to 9 um cover 44% of every track of M2 to
+M7, extracts it with the rules, and divides
 each layer's extracted capacitance, ground and coupling together, and its
 resistance by the length of its wires. Wires within 3 um of the block's edge
 are left out. M1, M8 and M9 carry no signal wires, so each takes the values
@@ -580,6 +582,52 @@ against 0.20 fF/um in the calibration block. One value per layer therefore
 cannot bring 90% of the nets within 10%: on run r10, even the detailed
 route's own lengths with each layer's capacitance fitted to the extraction
 bring only 52.9% of the nets within 10%.
+
+The global-route estimate therefore follows the fill around each route.
+The set-up draws 49 more blocks of 24 by 24 um in the calibration layout.
+In each of them M2, M4 and M6 are filled to one share and M3, M5 and M7 to
+another, both taken from 3% to 90% in seven steps, so that every layer is
+extracted at each pair of its own fill and the mean fill of the layers
+above and below. The capacitance per um at each pair, relative to the
+layer's unit value, forms the layer's fill table in ``tech/rc_fill.tcl``.
+After routing, the global-route stage counts the wire in every gcell and
+layer from all nets' guides. A guide across several gcells holds a wire
+from the centre of its first gcell to the centre of its last, and the
+supply rails and straps count by their width in tracks. Each piece of a
+net's route takes the table's value at the fill of the other wires in its
+gcell, against the gcell's other tracks, and at the mean fill of the
+layers above and below. The net's capacitors in the unit estimate are
+scaled by the mean of these values along the route, weighted by length,
+and the scaled SPEF is read back, so that the stage's timing and
+``make rc-correlation`` see the same capacitance. Nothing in the tables is
+fitted to a routed run, and the unit values divide out of each net's
+result, so the 44% share no longer sets the global-route estimate. The scaling adds
+about two minutes to the stage.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Global-route estimate (routed databases, ``make rc-correlation``)
+     - Nets over 20 um within 10%
+     - Total
+   * - unit RC per layer, run r12
+     - 47.8% of 23,439
+     - +2.55%
+   * - scaled by the track fill, run r12
+     - 71.1% of 23,439
+     - -0.95%
+   * - scaled by the track fill, run r10
+     - 73.2% of 24,282
+     - -1.04%
+   * - specification
+     - at least 90%
+     - within 5%
+
+The fill of a gcell cannot tell a bundle, in which every wire has both
+neighbours, from the same number of wires spread across it. Where the
+global and detailed routes agree within 10% in length and layers, 72% of
+run r12's nets fall within 10%, and the same factors on the detailed
+route's own lengths reach 77%. The 90% share is not met on these runs.
 
 Clock tree
 ----------
