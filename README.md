@@ -67,7 +67,7 @@ figure. Only SIGNOFF PASS from `signoff` signs the block off.
 | SLVT share | at most 28% of cells | 1.82% of the final database's cells (r10); 4.0% at global route (r12) | r10, r12 |
 | Scan chains | at most 400 flip-flops, 100 MHz shift | 70 chains of 79 to 361 flip-flops (r12); `scan-shift` flushes every chain of r12's repaired tree (26,163 bits, pass) | r12 |
 | Static IR drop | within 3% per rail | VDD 1.83%, VSS 2.87% (sign-off `ir`, r10); not yet measured on the new grid | r10 |
-| RC correlation | 10% on 90% of nets over 20 um, 5% in total | open: 48.9% of 24,282 nets within 10%, total +1.99%, with unit RC derived from the kit on r10's routed database, whose figures set the calibration's track fill (33.6% and -7.53% with the kit's values) | r10, `r10-rc-correlation.rst` |
+| RC correlation | 10% on 90% of nets over 20 um, 5% in total | open: 71.1% of 23,439 nets within 10%, total -0.95%, on r12's routed database with the global-route estimate scaled by the track fill along each route (47.8% and +2.55% with unit RC per layer); 73.2% of 24,282 and -1.04% on r10's | r12, r10, `r12-rc-estimate.rst` |
 | Logic checks of signoff | size, structure, equivalence, gate-level simulation, crossings, RTL match | all pass on r10's final netlist; the RTL match rests on random cycles for 227 of 78,641 compare points | r10 |
 | Stage margins | at most 80 ps, no more optimistic than extracted slack on 95% of the 1,000 worst endpoints | open: 40, 40 and 20 ps held on 0%, 10.9% and 39.2% of r10's endpoints with the derived unit RC (0%, 9.0% and 30.4% with the kit's) | r10 |
 
