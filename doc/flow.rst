@@ -337,11 +337,18 @@ wire. It extracts the routed wires with OpenRCX and the kit's rules, writes
 the SPEF and reads it back. Setup is then repaired by moving cells to their
 SLVT twins only, and hold by moving cells on short paths to their next slower
 twin (SLVT to LVT, LVT to RVT), one cell a path per round, chosen where setup
-slack is largest and kept above 25 ps. The kit's three threshold voltages
+slack is largest and kept above 25 ps. Registers, clock gates and the clock
+network keep their masters. The kit's three threshold voltages
 share each cell's outline and pins, so every routed connection stays valid,
-and the stage fails if any cell was added, removed or given another outline.
-It reports ``route_eco`` timing and writes ``route/eco.odb``, which
-``finish.tcl`` reads. Slew and capacitance misses that need a buffer are
+and the stage fails if any cell was added, removed or given another outline,
+or if a clock tree cell changed.
+The swaps are chosen in one session and made in a second one, which reads
+the routed database again and runs no routing command, because the
+incremental global route that the first session needs takes the detailed
+wires off every net of a swapped cell (run r14's first GDS had 519 open
+nets). The second session fails if a net of two pins or more has no wires,
+extracts the result, reports ``route_eco`` timing and writes
+``route/eco.odb``, which ``finish.tcl`` reads. Slew and capacitance misses that need a buffer are
 left to sign-off.
 
 The stage first inserted buffers and routed their nets again. On run r12's
