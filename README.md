@@ -9,44 +9,32 @@ It also carries the host transmit bus through two register stages and sits on
 the chip's register ring. It is built flat on ASAP7 at 1.0 GHz with our own
 Yosys and OpenROAD flow.
 
-**Status: not signed off.** The last whole sign-off is run r10 (commit
-abe5eb9), which built the frozen RTL from an empty build folder to the GDS
-and the hand-off views and ran `signoff` and the project's own checks on the
-routed database: SIGNOFF FAIL, with setup -270.5 ps at SS, hold -81.6 ps at
-FF, 20,742 routing violations after a detailed route bounded to two passes,
-966 shorts, 2,603 slew misses, port registers up to 69.2 ps from the mean,
-and RC correlation and stage margins missed. The logic checks, the bench,
-coverage and mutants, placement, macros, grid, power, IR drop, corners,
-parasitics, the scan flush and the SLVT share passed.
+**Status: not signed off.** The latest sign-off is run r14 (branch commit
+bd7c3b9, whose flow main holds), the first run of the reworked flow to
+reach a GDS: SIGNOFF FAIL. Setup misses by 154.7 ps at SS on 24 of 53,786
+endpoints (run r10: 270.5 ps on 1,564), hold by 5.2 ps at FF on 37
+endpoints (r10: 81.6 ps on 7,178), and 2,265 pins are over the slew limit
+at SS. The detailed route ended clean after ten passes, the GDS has no open
+and no short, and the rebuilt clock tree passes the project's clock check
+(port registers within 27.5 ps of the mean at SS and 22.4 ps at FF, skew
+69.3 ps). The logic checks, bench, coverage, mutants, placement, grid,
+power, corners and parasitics pass. DRC finds six rules beyond those that
+stock blocks break, most of them at M2 and V1 (40,648 V1 enclosure
+markers), and 21 M2 shapes of the database are missing from the GDS. RC
+correlation and stage margins are missed (`runs/r14-routed.rst`).
 
-Since then the clock tree has been rebuilt from the register mass, the two
-high-fanout enables have register copies, repairs run to the end, the scan
-ports and shift-mode crossings are constrained by clock, unit RC is derived
-from the kit, the grid's via stacks sit on the routing tracks and pin-dense
-cells are padded. Run r12 took this flow (commit 688984e on the tree of
-commit 3b693d5) from an empty build folder to global route: the tree held
-its design figures on the estimates, and after the tree and its repair setup was +20.3 ps
-and hold +0.2 ps with placement parasitics (8,258 hold buffers against
-r10's 14,061). Global route ended without overflow but at -228.2 ps, because
-the incremental reroute after hold repair lengthened a few nets that the
-repair had already fixed; a second repair round on that database brought it
-to +20.4 ps, and the flow now repairs in two rounds (`runs/r12-routed.rst`).
-Detailed routing of r12's global route, run to its end to measure
-routability, ended clean after nine passes in 1 hour 50 minutes at six
-threads (68,562 and 18,216 violations after the first two passes, against
-r10's 74,701 and 20,742). Extracted, its tree has port registers within
-27.5 ps of the mean at SS and 24.8 ps at FF (r10: 66.1 and 69.2) and a skew
-of 76.8 ps at SS (r10: 127.4); its data paths were not timed.
-Run r13 (commit d7cfeb2), with the final grid and the tree's review fixes,
-brought port registers within 19.5 and 18.1 ps on the routed clock
-estimate and met setup (+22.2 ps) and hold (+3.1 ps) after the tree, but its
-global route stopped with congestion in the reroute after the first repair
-round, so the second round was not tried there (`runs/r13-global-route.rst`).
-No run of the new flow has yet been repaired on its routed wires, had its
-data paths timed on extracted wires, or been signed off. Each miss stands in `signoff/pending` with its latest
-figure. Only SIGNOFF PASS from `signoff` signs the block off.
+Run r14's setup miss comes from the global route: the incremental reroute
+at the end of its second repair round sent a few repaired resolver nets on
+detours and took setup from +12.5 to -190.2 ps. On that database a full
+route ranked by the rerouted timing gave -1.2 ps, and the stage now routes
+so at the end of every round; run r16 measures it from the tree's database
+(`runs/r15-global-route.rst`). The routed repair swaps cells between their
+threshold-voltage twins only, because a repair that adds buffers makes the
+router take up every net of the block. Each miss stands in
+`signoff/pending` with its latest figure. Only SIGNOFF PASS from `signoff`
+signs the block off.
 
-![Cells, macros and signal wires of run r10's final database](runs/r10-final.png)
+![Cells, macros and signal wires of run r14's final database](runs/r14-final.png)
 
 ## Targets and results
 
@@ -54,22 +42,22 @@ figure. Only SIGNOFF PASS from `signoff` signs the block off.
 |---|---|---|---|
 | Sustained workload | at least 200 Gb/s | 214.5 Gb/s | bench `workload`, `signoff run --only ...,bench,...` at commit a0f52ad |
 | Latency without contention | at most 16 cycles | 16 cycles | bench `latency`, same run |
-| Bench, coverage, mutants | all runs pass; 90% lines and branches; 85% and 70% of mutants | 12 of 12 runs pass; 99.9% lines, 99.6% branches; 28 of 30 mutants and 19 of 20 in control logic caught | same run |
-| Size | about 50,000 placed cells (planned ceiling 100,000; sign-off allows 150,000 after synthesis) | 118,224 cells after synthesis, 136,069 placed, 148,198 after the clock tree and its repair (8,258 hold buffers), 149,029 at global route | r12 |
-| Main clock, setup | 1.0 GHz at SS, 0.63 V, 100 C with 5% OCV and 30 ps uncertainty | open. Sign-off: -270.5 ps at SS, 1,564 endpoints (r10). Run r12: placed +29.2 ps (40 ps margin); after the tree and its repair +20.3 ps; global route -228.2 ps, TNS -3.2 ns | r10, r12 |
-| Main clock, hold | at FF, 8 ps uncertainty | open. Sign-off: -81.6 ps at FF, 7,178 endpoints and 286 output ports (r10). Run r12: +0.2 ps after the tree and its repair, -1.0 ps at global route. Shift mode: -81.4 ps on r10's database with the new constraints, the functional miss (was -520.7 ps) | r10, r12, `r10-shift-constraints.rst` |
-| Slew and capacitance | as locked: 320 ps and 23.04 fF | open: 2,603 pins over the slew limit at SS, 61 at FF; 7 to 9 pins over capacitance (sign-off `electrical`); the routed repair stage that follows from it has not yet run | r10 |
+| Bench, coverage, mutants | all runs pass; 90% lines and branches; 85% and 70% of mutants | 12 of 12 runs pass; 99.9% lines, 99.6% branches; 93.3% of mutants and 95.0% in control logic caught, three survivors argued below | r14 sign-off |
+| Size | about 50,000 placed cells (planned ceiling 100,000; sign-off allows 150,000 after synthesis) | 118,224 cells after synthesis, 136,046 placed, 147,802 after the clock tree and its repair, 149,332 at global route (1,524 hold buffers there) | r14 |
+| Main clock, setup | 1.0 GHz at SS, 0.63 V, 100 C with 5% OCV and 30 ps uncertainty | open. Sign-off: -154.7 ps at SS, 24 of 53,786 endpoints, TNS -0.94 ns (r14; r10: -270.5 ps, 1,564 endpoints). Global route of r14's database ranked by its rerouted timing: -1.2 ps | r14, `r15-global-route.rst` |
+| Main clock, hold | at FF, 8 ps uncertainty | open. Sign-off: -5.2 ps at FF, 37 endpoints, in both modes (r14; r10: -81.6 ps, 7,178 endpoints, and -81.4 ps in shift mode) | r14 |
+| Slew and capacitance | as locked: 320 ps and 23.04 fF | open: 2,265 pins over the slew limit at SS (worst 668.6 ps), 341 at TT, 267 at FF; 9 to 11 pins over capacitance (worst 35.6 fF) (sign-off `electrical`) | r14 |
 | Clock at port registers | within 50 ps of the mean arrival at every corner | open at sign-off (66.1 ps at SS, 69.2 ps at FF, r10). Rebuilt tree, extracted on r12's detailed route: 27.5 ps at SS and 24.8 ps at FF (`clock-check` passes at both; TT not run); 19.5 and 18.1 ps on the routed clock estimate with the stage's 20 ps aim (r13) | r10, r12, r13 |
 | Clock pin slew | at most 60 ps at TT | open: 159.7 ps (r10, extracted). Rebuilt tree: 46.3 ps with placement parasitics, none over 60 (r12) | r10, r12 |
 | Outline | about 1.25:1, 46% at start; die area at most 66,002 um2 | die 286.578 x 230.310 um (66,002 um2), core 282.258 x 225.990 um (1.249), 46.0% at start | r12 |
 | Port budgets, exceptions, constrained endpoints | as locked | sign-off `sdc`, `constrained` and `exceptions` on r10's database with the new constraints: see `runs/r10-shift-constraints.rst` | r10 |
 | Signals on M2 to M7, M8 and M9 for power | | open. Run r10: detailed route bounded to two passes left 20,742 violations, 966 shorts in the GDS (a router wire through the rail via stacks joins VDD to VSS). Run r12: global route without overflow (35.81% of the resources); detailed route clean after nine passes, 0 antenna violations; no GDS, DRC or LVS yet | r10, r12 |
-| SLVT share | at most 28% of cells | 1.82% of the final database's cells (r10); 4.0% at global route (r12) | r10, r12 |
-| Scan chains | at most 400 flip-flops, 100 MHz shift | 70 chains of 79 to 361 flip-flops (r12); `scan-shift` flushes every chain of r12's repaired tree (26,163 bits, pass) | r12 |
+| SLVT share | at most 28% of cells | 4.80% of the final database's placed cells (`slvt-share`) | r14 |
+| Scan chains | at most 400 flip-flops, 100 MHz shift | 70 chains of 79 to 361 flip-flops; `scan-shift` flushes every chain of the final netlist (26,163 bits, pass) | r14 |
 | Static IR drop | within 3% per rail | VDD 1.83%, VSS 2.87% (sign-off `ir`, r10); not yet measured on the new grid | r10 |
-| RC correlation | 10% on 90% of nets over 20 um, 5% in total | open: 71.1% of 23,439 nets within 10%, total -0.95%, on r12's routed database with the global-route estimate scaled by the track fill along each route (47.8% and +2.55% with unit RC per layer); 73.2% of 24,282 and -1.04% on r10's | r12, r10, `r12-rc-estimate.rst` |
-| Logic checks of signoff | size, structure, equivalence, gate-level simulation, crossings, RTL match | all pass on r10's final netlist; the RTL match rests on random cycles for 227 of 78,641 compare points | r10 |
-| Stage margins | at most 80 ps, no more optimistic than extracted slack on 95% of the 1,000 worst endpoints | open: 40, 40 and 20 ps held on 0%, 10.9% and 39.2% of r10's endpoints with the derived unit RC (0%, 9.0% and 30.4% with the kit's) | r10 |
+| RC correlation | 10% on 90% of nets over 20 um, 5% in total | open: 70.4% of 23,443 nets within 10%, total -0.82%, on r14's routed database with the global-route estimate scaled by the track fill along each route (47.7% and +2.96% with unit RC per layer); 71.1% on r12's and 73.2% on r10's | r14, `r12-rc-estimate.rst` |
+| Logic checks of signoff | size, structure, equivalence, gate-level simulation, crossings, RTL match | all pass on r14's final netlist | r14 |
+| Stage margins | at most 80 ps, no more optimistic than extracted slack on 95% of the 1,000 worst endpoints | open: 40, 40 and 20 ps held on 29.9%, 45.7% and 63.9% of r14's endpoints against its sign-off slack | r14 |
 
 The design is flat, so flat timing across a hierarchy does not apply.
 
@@ -145,16 +133,18 @@ argued here. The mutant check passes with them.
   again (the worst, -27.6 ps at SS on run r12's tree).
 - The `rtl` check's proof leaves 227 of 78,641 compare points, all in the
   decoder (`u_decoder.second_end`), to 20,000 random cycles (run r10).
-- Detailed routing has been run to its end only on run r12, whose global
-  route missed setup by 228.2 ps, so no routed database of the new flow has
-  yet been timed.
-- The repair stage on the routed design (`route-eco`) has not yet run on any
-  design.
-- RC correlation: with unit RC per layer derived from the kit, run r10's
-  routed database gives 48.9% of nets within 10% against the specification's
-  90%. Most of the remaining error is in coupling to neighbours, which a
-  capacitance per unit length cannot follow, and the track fill of the
-  calibration layout was set on run r10.
+- The repair on the routed design (`route-eco`) swaps cells between their
+  threshold-voltage twins only. Misses that need a buffer, such as run
+  r14's slew misses and its hold misses on scan links between tree leaves,
+  stay to sign-off.
+- The global route's ranking by rerouted timing (run r16) has been judged
+  at global route only; no detailed route has been made from it.
+- RC correlation: the track-fill estimate gives 70% to 73% of nets within
+  10% on runs r10, r12 and r14, against the specification's 90%. A gcell's
+  fill cannot tell bundled wires from spread ones, and the form of the
+  estimate was chosen by comparing variants on runs r10 and r12.
+- The global-route stage's repair rounds still see the unit RC estimate; the
+  track-fill estimate times only the stage's final routes.
 - The placed figures of run r07 come from the placement stage of commit
   bcb819d and its repair after legalization run in a second session, which
   the stage of commit dcd945d now does in one.
@@ -207,8 +197,8 @@ bounds the detailed router's passes (counted from 0) for a first look.
 Timing repair after the clock tree and at global route runs to the end, and
 a hold repair that runs out of its buffer budget fails its stage with the
 database kept (`cts-failed.odb`, `global-failed.odb`). `make route-eco`
-repairs slew, capacitance, setup and hold on the extracted routed design and
-routes only the changed nets again, ahead of fill. `make views` writes the
+repairs setup and hold on the extracted routed design by threshold-voltage
+swaps, which keep every wire, ahead of fill. `make views` writes the
 hand-off views (GDS, LEF, Liberty at SS, TT and FF, netlists, SPEF per
 corner, SDC per mode) and `make views-read` reads them back in a two-block
 top and in `sta`. A stage's stamp counts the settings of the arrays that its
