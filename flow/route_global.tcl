@@ -14,12 +14,16 @@ foreach {layer adjustment} $route(adjustment) {
 }
 
 # Route every net and read its overflow
-# The router's own report is read for the total, since an incremental reroute ignores its report
-# file argument. A report without that line fails the stage.
+# The nets with the least setup slack are routed first and kept off detours. Without that, on run
+# r14's database, a full reroute left -172.5 ps behind resolver nets of up to 61.5 fF, one of them
+# routed 40 um beyond its pins; with the worst 10% first it left -1.2 ps. The router's own report is
+# read for the total, since an incremental reroute ignores its report file argument, and a
+# report without that line fails the stage.
 proc route_all {name} {
     global route reports run_dir
     tee -variable ::route_text -quiet [list global_route -congestion_iterations $route(congestion_iterations) \
-        -congestion_report_file $reports/route_global.$name.rpt -allow_congestion -verbose]
+        -critical_nets_percentage $route(critical_nets) -congestion_report_file $reports/route_global.$name.rpt \
+        -allow_congestion -verbose]
     puts $::route_text
     set overflow [route_overflow $::route_text]
     if {$overflow} {
@@ -35,6 +39,8 @@ proc route_overflow {text} {
 }
 
 # Route
+# The placement estimate ranks the nets by slack for the router.
+estimate_parasitics -placement
 route_all congestion
 estimate_parasitics -global_routing
 report_stage route_global_routed
@@ -70,17 +76,13 @@ for {set round 1} {$round <= 2} {incr round} {
     detailed_placement
     check_placement
 
-    # Reroute the touched nets, and every net where that overflows
-    # The incremental router keeps every untouched net's route, so an overflow that it leaves
-    # around new buffers cannot clear there. On run r13, 1,300 hold buffers left six gcells
-    # at overflow 1 in the tx_in pin field.
-    tee -variable reroute_text -quiet {global_route -end_incremental -allow_congestion -verbose}
-    puts $reroute_text
-    set overflow [route_overflow $reroute_text]
-    if {$overflow} {
-        puts "route: round $round, the reroute left an overflow of $overflow, so every net is routed again"
-        route_all round_$round
-    }
+    # Route every net again
+    # The incremental reroute keeps every untouched net's route and reroutes the touched ones
+    # around them. On run r14 it took the second round's +12.5 ps to -190.2 ps through detours on
+    # a few repaired resolver nets, and on run r13 it left six gcells at overflow 1 in the tx_in
+    # pin field. It runs only to close the incremental session, and its result is replaced.
+    global_route -end_incremental -allow_congestion
+    route_all round_$round
     estimate_parasitics -global_routing
     puts [format "route: round %d, rerouted WNS %.1f ps, TNS %.1f ps, hold WNS %.1f ps" $round \
               [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::total_negative_slack_cmd max]] \
