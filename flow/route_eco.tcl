@@ -40,9 +40,9 @@ puts [format "route: setup repair left WNS %.1f ps on %d endpoints" \
 # Slow cells on short paths
 # Each round takes the worst short path to every endpoint below the hold margin and moves one
 # cell on it to its next slower twin (SLVT to LVT, LVT to RVT), choosing the cell with the most
-# setup slack, as long as that slack stays above the setup margin. Registers and clock gates keep
-# their masters, because another threshold voltage changes their clock pin's load and so the
-# tree's arrivals (on run r12's routed database, swapped registers took hold from -7.1 to -18.6 ps).
+# setup slack, as long as that slack stays above the setup margin. A path's pins begin at the clock
+# source, so clock network pins are passed over. Registers and clock gates keep their masters,
+# since another threshold voltage changes their clock pin's load and so the tree's arrivals.
 proc slower_twin {master} {
     if {[regexp {^(.*)_ASAP7_75t_SL$} $master -> base]} { return ${base}_ASAP7_75t_L }
     if {[regexp {^(.*)_ASAP7_75t_L$} $master -> base]} { return ${base}_ASAP7_75t_R }
@@ -62,7 +62,7 @@ for {set round 1} {$round <= $eco(hold_rounds)} {incr round} {
         set best ""
         set best_slack 0
         foreach pin $pins {
-            if {[get_property $pin direction] ne "output"} continue
+            if {[get_property $pin direction] ne "output" || [sta::is_clock $pin]} continue
             set inst [get_cells -of_objects $pin]
             set name [get_full_name $inst]
             if {[dict exists $chosen $name]} continue
@@ -102,6 +102,9 @@ foreach inst [$block getInsts] {
     regsub {_ASAP7_75t_(L|R|SL)$} $old {} old_base
     regsub {_ASAP7_75t_(L|R|SL)$} $new {} new_base
     if {$old_base ne $new_base} { error "the repair changed $name from $old to $new" }
+    foreach pin [get_pins -of_objects [get_cells $name] -filter "direction == output"] {
+        if {[sta::is_clock $pin]} { error "the repair changed $name in the clock tree from $old to $new" }
+    }
     incr changed
 }
 if {[dict size $before] != [llength [$block getInsts]]} { error "the repair removed cells" }
