@@ -155,10 +155,11 @@ $(BUILD)/route/detail.odb: $(STAMPS)/route-detail
 route-eco: $(BUILD)/route/eco.odb
 
 $(STAMPS)/route-eco: $(BUILD)/route/detail.odb FORCE
-	@flow/stamp.sh $@ $(COMMON) $< flow/route_eco.tcl constraints/func.sdc
+	@flow/stamp.sh $@ $(COMMON) $< flow/route_eco.tcl flow/route_eco_apply.tcl constraints/func.sdc
 
 $(BUILD)/route/eco.odb: $(STAMPS)/route-eco
 	$(call openroad_stage,route,flow/route_eco.tcl,eco)
+	$(call openroad_stage,route,flow/route_eco_apply.tcl,eco_apply)
 
 # Fill, final database and GDS
 final: $(BUILD)/final/final.odb

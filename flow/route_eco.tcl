@@ -14,7 +14,9 @@ set block [ord::get_db_block]
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $tech(kit)/rcx_patterns.rules
 write_spef $run_dir/route/detail.spef
-read_spef $run_dir/route/detail.spef
+foreach corner $place(corners) {
+    read_spef -corner $corner $run_dir/route/detail.spef
+}
 report_stage route_extracted
 
 # Note every cell and its master
@@ -28,8 +30,11 @@ foreach inst [$block getInsts] {
 # a swap keeps every routed connection, whereas a new buffer or a larger cell would need a
 # detailed route, and the router retakes every net of the block when asked to route a few
 # (run r12: 38 GB at six threads, stopped by the machine).
-# The global router follows each swap's nets through its database callbacks, which need an
-# incremental session open, or the first swap crashes the tool.
+# Open an incremental global route
+# The global router follows each swap's nets through its database callbacks, which crash the tool
+# without an open session, and it then takes the detailed wires off those nets (run r14: 519 nets
+# open in the GDS). The swaps are therefore only chosen here, and flow/route_eco_apply.tcl makes
+# them on the routed database in a session of its own.
 global_route -start_incremental
 allow_vt $place(repair_vt)
 repair_timing -setup -setup_margin 0 -sequence vt_swap -max_passes $eco(repair_passes) -repair_tns 100 \
@@ -90,9 +95,9 @@ for {set round 1} {$round <= $eco(hold_rounds)} {incr round} {
 }
 puts "route: $swapped cells slowed for hold"
 
-# Check that only twins were swapped
+# Check that only twins were swapped, and write them down
 # A new cell, or a master of another outline, would leave the routed wires short of its pins.
-set changed 0
+set swaps {}
 foreach inst [$block getInsts] {
     set name [$inst getName]
     if {![dict exists $before $name]} { error "the repair added $name, which has no wires" }
@@ -105,11 +110,10 @@ foreach inst [$block getInsts] {
     foreach pin [get_pins -of_objects [get_cells $name] -filter "direction == output"] {
         if {[sta::is_clock $pin]} { error "the repair changed $name in the clock tree from $old to $new" }
     }
-    incr changed
+    lappend swaps [list $name $new]
 }
 if {[dict size $before] != [llength [$block getInsts]]} { error "the repair removed cells" }
-puts "route: $changed cells moved to a twin of another threshold voltage"
-
-report_stage route_eco
-write_db $run_dir/route/eco.odb
-puts "route: wrote $run_dir/route/eco.odb"
+set channel [open $run_dir/route/eco_swaps.txt w]
+foreach swap $swaps { puts $channel $swap }
+close $channel
+puts "route: [llength $swaps] cells to move to a twin of another threshold voltage"
