@@ -323,9 +323,14 @@ parasitics, in two rounds, because the reroute that ends a round changes the
 wires of every net that repair and legalization touched (run r12: -12.0 ps
 before the reroute, -228.2 ps after it, and +20.4 ps after a second round on
 the same database). The incremental reroute keeps the routes of untouched
-nets, so an overflow that it leaves around new buffers cannot clear, and
-the stage then routes every net again (run r13 stopped on six gcells at
-overflow 1 in the ``tx_in`` pin field). These two stages run their repairs to the end, whatever the
+nets, so it can leave an overflow around new buffers (run r13 stopped on
+six gcells at overflow 1 in the ``tx_in`` pin field) and send repaired nets
+on detours (run r14: +12.5 to -190.2 ps). Each round therefore times the
+incremental reroute and then routes every net again with the worst 10% by
+that timing first (``route(critical_nets)``), which kept those nets short
+on run r14's database (-1.2 ps). The ranking must follow a routed timing: a
+ranking by the repaired timing, in which the detoured nets still met,
+changed nothing (run r15). These two stages run their repairs to the end, whatever the
 slack they start from. A hold repair that runs out of its buffer budget fails the
 stage and keeps its database as ``cts/cts-failed.odb`` or
 ``route/global-failed.odb``, because its misses then belong to the tree.
@@ -480,18 +485,23 @@ where it gives a value, and have not been measured against another value.
      - no ``repair_design``
      - \-
      - run r08 (not ended after 35 minutes)
+   * - global route
+     - nets routed first at the end of each round
+     - the worst 10% by the incremental reroute's timing
+     - run r14's database (-190.2 ps rerouted, -1.2 ps ranked) and run r15
    * - detailed route
      - router passes
      - 64, or ``DRC_ITERATIONS``
      - not measured
    * - routed repair
-     - slew and capacitance margins
-     - 10% each
-     - not measured
+     - setup margin, passes
+     - 0 ps, 50, SLVT swaps only
+     - run r12's routed database, where buffers made the router take up
+       every net
    * - routed repair
-     - setup margin, passes, hold margin, hold buffer budget
-     - 0 ps, 50, 0 ps, 2% of the cells
-     - not measured
+     - hold margin, rounds, paths a round, setup slack kept
+     - 2 ps, 30, 2,000, 25 ps
+     - not measured; run r14 ended after three rounds
 
 Stage margins and RC correlation
 --------------------------------
