@@ -42,7 +42,7 @@ Stages
 Global route
 ------------
 
-The first round behaved as the stage now intends: the incremental reroute
+The first round behaved as that commit intended: the incremental reroute
 after 1,300 hold buffers left one gcell at overflow 1, the stage routed
 every net again, and that route ended without overflow and at -17.1 ps,
 better than the -50.0 ps that the repair had left. The second round's repair
@@ -126,7 +126,72 @@ above, and the hold misses left on scan links between leaves (for example
 Sign-off
 --------
 
-SIGNOFF_RESULTS
+The sign-off command ran on the final database at ``-j 8`` and the own
+checks beside it (``make signoff-run`` and ``make -k signoff-checks``).
+Its result lines::
+
+    PASS  size, structure, design, bench, equiv, coverage, gatesim, mutants, rtl, placement, crossings, parasitics, corners, grid, power
+    OPEN  lvs          6 of 7 items passed, 1532 s
+            fail gds/wires: 21 wires, vias or pins of the database are missing from the GDS: on M2 at 132.816 13.923 um, ...
+    OPEN  drc          2 of 9 items passed, 1572 s
+            fail rule/V1.M2.EN.2: 40648 of 'enclosure of V1 by M2 on one side : 5nm' ...
+            fail rule/M3.S.6: 5403, rule/M2.S.6: 1209, rule/V1.S.3: 44, rule/M4.S.2: 8, rule/M2.S.2: 2
+    OPEN  electrical   1 of 13 items passed, 2525 s
+            fail slew/func/SS: 2265 pins over; worst _183729_/C1 0.6686 ns (at most 0.32)
+            fail capacitance/func/SS: 9 pins over; worst _133386_/Y 35.57 fF (at most 23.04)
+            fail slew/func/TT: 341 pins over; worst u_resolver.gen_group[13].u_work_gate.u_icg/SE 0.5412 ns
+    OPEN  slack        33 of 36 items passed, 2536 s
+            fail setup/func/SS: -0.15467 ns, skid_select[5] to work_bits[77] of resolver group 3; 24 of 53786 endpoints miss, by 0.9391 ns in all
+            fail hold/func/FF: -0.00518 ns, decode_outcome[109] to skid_bits[2] of group 13; 37 of 53783 endpoints miss, by 0.06579 ns in all
+            fail hold/shift/FF: the same
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Run r10 (sign-off)
+     - Run r14 (sign-off)
+   * - setup at SS
+     - -270.5 ps, 1,564 endpoints
+     - -154.7 ps, 24 endpoints, TNS -0.94 ns
+   * - hold at FF
+     - -81.6 ps, 7,178 endpoints
+     - -5.2 ps, 37 endpoints
+   * - hold in shift mode
+     - -81.4 ps (with the new constraints)
+     - -5.2 ps, 37 endpoints
+   * - slew over 320 ps at SS, TT, FF
+     - 2,603, 132, 61 pins
+     - 2,265, 341, 267 pins
+   * - router violations left
+     - 20,742 after two passes
+     - 0 after ten passes
+   * - shorts and opens in the GDS
+     - 966 shorts
+     - none; 21 M2 shapes missing
+   * - port registers from the mean, SS and FF (``clock-check``)
+     - 66.1 and 69.2 ps
+     - 27.5 and 22.4 ps
+   * - clk skew and insertion at SS (``clock-check``)
+     - 127.4 ps, 514.3 to 641.7 ps
+     - 69.3 ps, 401.0 to 470.3 ps
+
+The own checks on the same database: ``scan-shift`` passes (70 chains,
+26,163 bits), ``slvt-share`` passes (4.80%), ``clock-check`` passes at SS
+and FF, ``fourstate`` passes on RTL and netlist, the floorplan check
+passes, ``rc-correlation`` fails (47.7% of 23,443 nets within 10%, total
++2.96%, with the unit RC that this run's flow used; main's track-fill
+estimate gives 70.4% and -0.82% on the same routed database), and
+``stage-margins`` fails (40, 40 and 20 ps held on 29.9%, 45.7% and 63.9% of
+the 1,000 worst endpoints).
+
+The worst slew misses at TT and FF are resolver clock gates' SE pins, and
+the slew and capacitance misses were not sorted further. The first DRC
+markers that the command lists lie at x = 60 to 76 um and y = 50 to 82 um;
+how the router's vias and pin access break V1 and M2 rules that its own
+check passes was not traced.
+
+SIGNOFF_REST
 
 What was not run
 ----------------

@@ -149,3 +149,23 @@ command's main figures; ``signoff run --record`` wrote it, in run r10.
      - \-
      - \-
      - r13-global-route.rst
+   * - r14
+     - ``72f9fe0`` to global and detailed route, ``bd7c3b9`` for the routed repair, fill and GDS
+     - GDS and the sign-off command
+     - -190.2 at global route, -164.0 extracted, -154.7 (sign-off)
+     - -1.8 at global route, -0.94 (sign-off)
+     - -5.2 (sign-off)
+     - 0
+     - 66,050 after the first pass, 0 after the tenth; DRC deck: 6 rules beyond stock blocks
+     - 33,489 at global route
+     - r14-routed.rst
+   * - r15
+     - ``fecbdcc``
+     - global route, full routes ranked by the repaired timing
+     - -172.5
+     - -1.24
+     - +0.5
+     - 0
+     - \-
+     - 33,489
+     - r15-global-route.rst
