@@ -325,12 +325,10 @@ before the reroute, -228.2 ps after it, and +20.4 ps after a second round on
 the same database). The incremental reroute keeps the routes of untouched
 nets, so it can leave an overflow around new buffers (run r13 stopped on
 six gcells at overflow 1 in the ``tx_in`` pin field) and send repaired nets
-on detours (run r14: +12.5 to -190.2 ps). Each round therefore times the
-incremental reroute and then routes every net again with the worst 10% by
-that timing first (``route(critical_nets)``), which kept those nets short
-on run r14's database (-1.2 ps). The ranking must follow a routed timing: a
-ranking by the repaired timing, in which the detoured nets still met,
-changed nothing (run r15). These two stages run their repairs to the end, whatever the
+on detours (run r14: +12.5 to -190.2 ps). Each round therefore ends with a
+full route, which clears the overflow but still left -172.5 ps on run r14's
+design. Ranking the nets by slack for the router changed no figure (runs
+r15 and r16), and how to keep the repaired resolver nets short is open. These two stages run their repairs to the end, whatever the
 slack they start from. A hold repair that runs out of its buffer budget fails the
 stage and keeps its database as ``cts/cts-failed.odb`` or
 ``route/global-failed.odb``, because its misses then belong to the tree.
@@ -486,9 +484,10 @@ where it gives a value, and have not been measured against another value.
      - \-
      - run r08 (not ended after 35 minutes)
    * - global route
-     - nets routed first at the end of each round
-     - the worst 10% by the incremental reroute's timing
-     - run r14's database (-190.2 ps rerouted, -1.2 ps ranked) and run r15
+     - end of each repair round
+     - a full route after the incremental reroute
+     - runs r13 (overflow left by the incremental reroute) and r14
+       (-190.2 ps incremental, -172.5 ps full)
    * - detailed route
      - router passes
      - 64, or ``DRC_ITERATIONS``

@@ -14,14 +14,12 @@ foreach {layer adjustment} $route(adjustment) {
 }
 
 # Route every net and read its overflow
-# The nets with the least setup slack in the present timing are routed first and kept off
-# detours. The router's own report is read for the total, since an incremental reroute ignores
-# its report file argument, and a report without that line fails the stage.
+# The router's own report is read for the total, since an incremental reroute ignores its report
+# file argument, and a report without that line fails the stage.
 proc route_all {name} {
     global route reports run_dir
     tee -variable ::route_text -quiet [list global_route -congestion_iterations $route(congestion_iterations) \
-        -critical_nets_percentage $route(critical_nets) -congestion_report_file $reports/route_global.$name.rpt \
-        -allow_congestion -verbose]
+        -congestion_report_file $reports/route_global.$name.rpt -allow_congestion -verbose]
     puts $::route_text
     set overflow [route_overflow $::route_text]
     if {$overflow} {
@@ -37,8 +35,6 @@ proc route_overflow {text} {
 }
 
 # Route
-# The placement estimate ranks the nets by slack for the router.
-estimate_parasitics -placement
 route_all congestion
 estimate_parasitics -global_routing
 report_stage route_global_routed
@@ -74,16 +70,13 @@ for {set round 1} {$round <= 2} {incr round} {
     detailed_placement
     check_placement
 
-    # Route every net again, ranked by the rerouted timing
+    # Route every net again
     # The incremental reroute keeps every untouched net's route and reroutes the touched ones
-    # around them. On run r14 it took the second round's +12.5 ps to -190.2 ps through detours on
-    # a few repaired resolver nets of up to 61.5 fF, and on run r13 it left six gcells at overflow
-    # 1 in the tx_in pin field. Its timing shows which nets the detours hurt, and a full route
-    # ranked by that timing keeps them short: on run r14's database, -1.2 ps, where a full route
-    # ranked by the repaired timing, in which those nets still met, left -172.5 ps (run r15).
+    # around them, so it can leave an overflow (run r13: six gcells at overflow 1 in the tx_in pin
+    # field) and detours (run r14: +12.5 ps repaired, -190.2 ps rerouted). It runs only to close
+    # the incremental session. A full route gave -172.5 ps there, and ranking the nets by slack
+    # for the router changed no figure (runs r15 and r16).
     global_route -end_incremental -allow_congestion
-    estimate_parasitics -global_routing
-    puts [format "route: round %d, incremental reroute WNS %.1f ps" $round [sta::time_sta_ui [sta::worst_slack_cmd max]]]
     route_all round_$round
     estimate_parasitics -global_routing
     puts [format "route: round %d, rerouted WNS %.1f ps, TNS %.1f ps, hold WNS %.1f ps" $round \

@@ -80,7 +80,6 @@ set route(repair_passes) 100
 set route(hold_margin) 5
 set route(hold_buffer_percent) 4
 set route(congestion_iterations) 100
-set route(critical_nets) 10
 set route(drc_iterations) 64
 
 # Repair on the routed design

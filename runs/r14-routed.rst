@@ -79,10 +79,10 @@ Two reroutes of the stage's database, at three threads in one session, gave:
      - -0.001
      - -1.1
 
-The ranking works from the timing that is loaded when the router starts,
-here the timing of the detoured route. Run r15 showed that a ranking by
-the repaired timing, in which those nets still meet, changes nothing, and
-run r16 ranks by the rerouted timing (``runs/r15-global-route.rst``).
+Inside the stage, ranking the nets changed no figure, whether by the
+repaired timing (run r15) or by the rerouted timing (run r16), and both
+runs ended at -172.5 ps (``runs/r15-global-route.rst``). What made the
+test's second route differ was not found.
 
 Detailed route
 --------------

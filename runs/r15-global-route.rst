@@ -66,9 +66,9 @@ nothing:
 
 The router ranks the nets by the timing that is loaded when it starts. At
 the end of a round that is the repaired timing, in which the resolver nets
-still meet, so they are not among the worst 10%. In the test above the
-ranking followed a route in which those nets had already taken their
-detours. The detailed route that run r15 had started from this database was
+still meet, so they are not among the worst 10%, whereas in the test above
+the ranking followed a route in which those nets had already taken their
+detours. Run r16 tested that reading. The detailed route that run r15 had started from this database was
 stopped, since it could only repeat run r14.
 
 Run r16
@@ -77,4 +77,36 @@ Run r16
 Commit ``c770004`` keeps the incremental reroute that closes each round,
 times it, and then routes every net again ranked by that timing.
 
-R16_RESULTS
+Every figure matched runs r14 and r15 to 0.1 ps:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage point
+     - Run r16
+   * - round 1, incremental reroute
+     - -241.0 ps
+   * - round 1, full route ranked by that timing
+     - -17.1 ps, TNS -33.7 ps, hold -4.4 ps
+   * - round 2, setup repair
+     - +12.5 ps
+   * - round 2, incremental reroute
+     - -190.2 ps
+   * - round 2, full route ranked by that timing
+     - -172.5 ps, TNS -1.24 ns, hold +0.5 ps
+
+So the ranking, whether by the repaired or by the rerouted timing, changes
+no figure of the stage, and the -1.2 ps of the test above did not come from
+the ranking. That test's ranked route was the second full route of an
+unchanged design in one session, which the stage never does, and what made
+it differ was not found. Main keeps the full route at the end of each round,
+which clears the incremental reroute's overflow and gave -172.5 against
+-190.2 ps, and drops the ranking. The stage took about 90 minutes at six threads.
+
+What was not run
+----------------
+
+- No detailed route was made from runs r15 and r16, since their global
+  routes repeat run r14's setup miss.
+- A second full route of the unchanged design inside the stage, the one
+  difference left between the stage and the test, has not been tried.

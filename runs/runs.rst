@@ -169,3 +169,13 @@ command's main figures; ``signoff run --record`` wrote it, in run r10.
      - \-
      - 33,489
      - r15-global-route.rst
+   * - r16
+     - ``c770004``
+     - global route, full routes ranked by the rerouted timing
+     - -172.5
+     - -1.24
+     - +0.5
+     - 0
+     - \-
+     - 33,489
+     - r15-global-route.rst

@@ -25,10 +25,11 @@ correlation and stage margins are missed (`runs/r14-routed.rst`).
 
 Run r14's setup miss comes from the global route: the incremental reroute
 at the end of its second repair round sent a few repaired resolver nets on
-detours and took setup from +12.5 to -190.2 ps. On that database a full
-route ranked by the rerouted timing gave -1.2 ps, and the stage now routes
-so at the end of every round; run r16 measures it from the tree's database
-(`runs/r15-global-route.rst`). The routed repair swaps cells between their
+detours and took setup from +12.5 to -190.2 ps. The stage now ends each
+round with a full route, which gave -172.5 ps, and ranking the nets by slack
+for the router changed nothing (runs r15 and r16,
+`runs/r15-global-route.rst`). A second full route of r14's database in one
+session gave -1.2 ps, for a reason not yet found. The routed repair swaps cells between their
 threshold-voltage twins only, because a repair that adds buffers makes the
 router take up every net of the block. Each miss stands in
 `signoff/pending` with its latest figure. Only SIGNOFF PASS from `signoff`
@@ -44,17 +45,17 @@ signs the block off.
 | Latency without contention | at most 16 cycles | 16 cycles | bench `latency`, same run |
 | Bench, coverage, mutants | all runs pass; 90% lines and branches; 85% and 70% of mutants | 12 of 12 runs pass; 99.9% lines, 99.6% branches; 93.3% of mutants and 95.0% in control logic caught, three survivors argued below | r14 sign-off |
 | Size | about 50,000 placed cells (planned ceiling 100,000; sign-off allows 150,000 after synthesis) | 118,224 cells after synthesis, 136,046 placed, 147,802 after the clock tree and its repair, 149,332 at global route (1,524 hold buffers there) | r14 |
-| Main clock, setup | 1.0 GHz at SS, 0.63 V, 100 C with 5% OCV and 30 ps uncertainty | open. Sign-off: -154.7 ps at SS, 24 of 53,786 endpoints, TNS -0.94 ns (r14; r10: -270.5 ps, 1,564 endpoints). Global route of r14's database ranked by its rerouted timing: -1.2 ps | r14, `r15-global-route.rst` |
+| Main clock, setup | 1.0 GHz at SS, 0.63 V, 100 C with 5% OCV and 30 ps uncertainty | open. Sign-off: -154.7 ps at SS, 24 of 53,786 endpoints, TNS -0.94 ns (r14; r10: -270.5 ps, 1,564 endpoints). Global route: -172.5 ps with full routes ending each round (r15, r16) | r14, r16 |
 | Main clock, hold | at FF, 8 ps uncertainty | open. Sign-off: -5.2 ps at FF, 37 endpoints, in both modes (r14; r10: -81.6 ps, 7,178 endpoints, and -81.4 ps in shift mode) | r14 |
 | Slew and capacitance | as locked: 320 ps and 23.04 fF | open: 2,265 pins over the slew limit at SS (worst 668.6 ps), 341 at TT, 267 at FF; 9 to 11 pins over capacitance (worst 35.6 fF) (sign-off `electrical`) | r14 |
-| Clock at port registers | within 50 ps of the mean arrival at every corner | open at sign-off (66.1 ps at SS, 69.2 ps at FF, r10). Rebuilt tree, extracted on r12's detailed route: 27.5 ps at SS and 24.8 ps at FF (`clock-check` passes at both; TT not run); 19.5 and 18.1 ps on the routed clock estimate with the stage's 20 ps aim (r13) | r10, r12, r13 |
-| Clock pin slew | at most 60 ps at TT | open: 159.7 ps (r10, extracted). Rebuilt tree: 46.3 ps with placement parasitics, none over 60 (r12) | r10, r12 |
+| Clock at port registers | within 50 ps of the mean arrival at every corner | sign-off `clocks` passes; `clock-check`: 27.5 ps at SS and 22.4 ps at FF (r10: 66.1 and 69.2 ps) | r14 |
+| Clock pin slew | at most 60 ps at TT | sign-off `clocks` passes (r10: 159.7 ps) | r14 |
 | Outline | about 1.25:1, 46% at start; die area at most 66,002 um2 | die 286.578 x 230.310 um (66,002 um2), core 282.258 x 225.990 um (1.249), 46.0% at start | r12 |
-| Port budgets, exceptions, constrained endpoints | as locked | sign-off `sdc`, `constrained` and `exceptions` on r10's database with the new constraints: see `runs/r10-shift-constraints.rst` | r10 |
+| Port budgets, exceptions, constrained endpoints | as locked | sign-off `sdc`, `constrained` and `exceptions` pass | r14 |
 | Signals on M2 to M7, M8 and M9 for power | | open. Run r10: detailed route bounded to two passes left 20,742 violations, 966 shorts in the GDS (a router wire through the rail via stacks joins VDD to VSS). Run r12: global route without overflow (35.81% of the resources); detailed route clean after nine passes, 0 antenna violations; no GDS, DRC or LVS yet | r10, r12 |
 | SLVT share | at most 28% of cells | 4.80% of the final database's placed cells (`slvt-share`) | r14 |
 | Scan chains | at most 400 flip-flops, 100 MHz shift | 70 chains of 79 to 361 flip-flops; `scan-shift` flushes every chain of the final netlist (26,163 bits, pass) | r14 |
-| Static IR drop | within 3% per rail | VDD 1.83%, VSS 2.87% (sign-off `ir`, r10); not yet measured on the new grid | r10 |
+| Static IR drop | within 3% per rail | VDD 1.84%, VSS 2.74% (sign-off `ir`, on the grid with the stacks on the tracks) | r14 |
 | RC correlation | 10% on 90% of nets over 20 um, 5% in total | open: 70.4% of 23,443 nets within 10%, total -0.82%, on r14's routed database with the global-route estimate scaled by the track fill along each route (47.7% and +2.96% with unit RC per layer); 71.1% on r12's and 73.2% on r10's | r14, `r12-rc-estimate.rst` |
 | Logic checks of signoff | size, structure, equivalence, gate-level simulation, crossings, RTL match | all pass on r14's final netlist | r14 |
 | Stage margins | at most 80 ps, no more optimistic than extracted slack on 95% of the 1,000 worst endpoints | open: 40, 40 and 20 ps held on 29.9%, 45.7% and 63.9% of r14's endpoints against its sign-off slack | r14 |
@@ -137,8 +138,9 @@ argued here. The mutant check passes with them.
   threshold-voltage twins only. Misses that need a buffer, such as run
   r14's slew misses and its hold misses on scan links between tree leaves,
   stay to sign-off.
-- The global route's ranking by rerouted timing (run r16) has been judged
-  at global route only; no detailed route has been made from it.
+- The global route still sends a few repaired resolver nets on detours
+  (-172.5 ps on runs r15 and r16), and a second full route that kept them
+  short in a test (-1.2 ps) is not understood.
 - RC correlation: the track-fill estimate gives 70% to 73% of nets within
   10% on runs r10, r12 and r14, against the specification's 90%. A gcell's
   fill cannot tell bundled wires from spread ones, and the form of the
