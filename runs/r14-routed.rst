@@ -191,10 +191,29 @@ markers that the command lists lie at x = 60 to 76 um and y = 50 to 82 um;
 how the router's vias and pin access break V1 and M2 rules that its own
 check passes was not traced.
 
-SIGNOFF_REST
+The command's later lines::
+
+    PASS  exceptions   3 of 3 items passed, 6969 s
+    PASS  constrained  19 of 19 items passed, 6969 s
+    FAIL  clocks       16 of 17 items passed, 6970 s
+            fail pending/*: nothing fails under the pending row fetlar_qfp:clocks: remove the row
+    PASS  sdc          21 of 21 items passed, 6972 s
+    PASS  ir           2 of 2 items passed, 7283 s
+    PASS  macros       19 of 19 items passed, 7360 s
+
+So the rebuilt tree passes the command's clock checks at every corner
+(port skew, clock pin slew and the rest), and the row is gone from
+``signoff/pending``. Static IR drop on the grid with the stacks on the
+tracks is 1.84% on VDD and 2.74% on VSS (run r10: 1.83% and 2.87%). The
+constraint checks took almost two hours, most of it in one single-threaded
+audit for each mode.
+
+ROUTING_LINE
 
 What was not run
 ----------------
 
 - The hand-off views were not written for this run.
 - The routed repair's hold step covers functional mode only.
+- The clock gates' lead over their registers, one of the plan's tree
+  figures, was not measured on this run.

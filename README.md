@@ -15,10 +15,11 @@ reach a GDS: SIGNOFF FAIL. Setup misses by 154.7 ps at SS on 24 of 53,786
 endpoints (run r10: 270.5 ps on 1,564), hold by 5.2 ps at FF on 37
 endpoints (r10: 81.6 ps on 7,178), and 2,265 pins are over the slew limit
 at SS. The detailed route ended clean after ten passes, the GDS has no open
-and no short, and the rebuilt clock tree passes the project's clock check
-(port registers within 27.5 ps of the mean at SS and 22.4 ps at FF, skew
-69.3 ps). The logic checks, bench, coverage, mutants, placement, grid,
-power, corners and parasitics pass. DRC finds six rules beyond those that
+and no short, and the rebuilt clock tree passes the command's clock checks
+and the project's clock check (port registers within 27.5 ps of the mean at
+SS and 22.4 ps at FF, skew 69.3 ps). IR drop is 1.84% on VDD and 2.74% on
+VSS. The logic checks, bench, coverage, mutants, placement, grid, power,
+IR, corners, parasitics, macros and the constraint checks pass. DRC finds six rules beyond those that
 stock blocks break, most of them at M2 and V1 (40,648 V1 enclosure
 markers), and 21 M2 shapes of the database are missing from the GDS. RC
 correlation and stage margins are missed (`runs/r14-routed.rst`).
