@@ -208,7 +208,17 @@ tracks is 1.84% on VDD and 2.74% on VSS (run r10: 1.83% and 2.87%). The
 constraint checks took almost two hours, most of it in one single-threaded
 audit for each mode.
 
-ROUTING_LINE
+The routing check, the last to end (8,391 s), found what the router's own
+check passes::
+
+    OPEN  routing      5 of 23 items passed, 8391 s
+            fail rules/Corner_Spacing/M2: 2929, M3: 17548, M4: 7988, M5: 1342, M6: 44, M7: 10
+            fail rules/Lef58EolKeepOut/M3: 9, M4: 21; Lef58SpacingEndOfLine/M2: 1, M3: 3, M4: 7; Metal_Spacing/M3: 3
+    SIGNOFF FAIL fetlar_qfp (not signed off): 21 passed; failed: clocks, record; open: routing, drc, lvs, slack, electrical
+
+Most M3 and M4 corner-spacing markers lie between VDD and a signal net. The
+``record`` check fails because ``runs/signoff.csv`` still holds run r10's
+figures; this run was not made with ``--record``.
 
 What was not run
 ----------------

@@ -53,7 +53,7 @@ signs the block off.
 | Clock pin slew | at most 60 ps at TT | sign-off `clocks` passes (r10: 159.7 ps) | r14 |
 | Outline | about 1.25:1, 46% at start; die area at most 66,002 um2 | die 286.578 x 230.310 um (66,002 um2), core 282.258 x 225.990 um (1.249), 46.0% at start | r12 |
 | Port budgets, exceptions, constrained endpoints | as locked | sign-off `sdc`, `constrained` and `exceptions` pass | r14 |
-| Signals on M2 to M7, M8 and M9 for power | | open. Run r10: detailed route bounded to two passes left 20,742 violations, 966 shorts in the GDS (a router wire through the rail via stacks joins VDD to VSS). Run r12: global route without overflow (35.81% of the resources); detailed route clean after nine passes, 0 antenna violations; no GDS, DRC or LVS yet | r10, r12 |
+| Signals on M2 to M7, M8 and M9 for power | | open. Run r14: global route without overflow; detailed route clean by the router's own check after ten passes (54 min at twelve threads, 27.8 GB); the command's routing check finds corner spacing markers on M2 to M7 (17,548 on M3, most against VDD); no open and no short in the GDS, 21 M2 shapes of the database missing from it | r14 |
 | SLVT share | at most 28% of cells | 4.80% of the final database's placed cells (`slvt-share`) | r14 |
 | Scan chains | at most 400 flip-flops, 100 MHz shift | 70 chains of 79 to 361 flip-flops; `scan-shift` flushes every chain of the final netlist (26,163 bits, pass) | r14 |
 | Static IR drop | within 3% per rail | VDD 1.84%, VSS 2.74% (sign-off `ir`, on the grid with the stacks on the tracks) | r14 |
