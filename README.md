@@ -21,8 +21,10 @@ SS and 22.4 ps at FF, skew 69.3 ps). IR drop is 1.84% on VDD and 2.74% on
 VSS. The logic checks, bench, coverage, mutants, placement, grid, power,
 IR, corners, parasitics, macros and the constraint checks pass. DRC finds six rules beyond those that
 stock blocks break, most of them at M2 and V1 (40,648 V1 enclosure
-markers), and 21 M2 shapes of the database are missing from the GDS. RC
-correlation and stage margins are missed (`runs/r14-routed.rst`).
+markers), the command's routing check finds corner-spacing markers on M2
+to M7 that the router's own check passes, and 21 M2 shapes of the database
+are missing from the GDS. RC correlation and stage margins are missed. The
+command took 2 hours 20 minutes at `-j 8` (`runs/r14-routed.rst`).
 
 Run r14's setup miss comes from the global route: the incremental reroute
 at the end of its second repair round sent a few repaired resolver nets on
