@@ -10,11 +10,13 @@ the chip's register ring. It is built flat on ASAP7 at 1.0 GHz with our own
 Yosys and OpenROAD flow.
 
 **Status: not signed off.** The latest sign-off is run r14 (branch commit
-bd7c3b9, whose flow main holds), the first run of the reworked flow to
-reach a GDS: SIGNOFF FAIL. Setup misses by 154.7 ps at SS on 24 of 53,786
+bd7c3b9; main has since changed the end of the global route's repair rounds
+and its final estimate), the first run of the reworked flow to reach a GDS:
+SIGNOFF FAIL. Setup misses by 154.7 ps at SS on 24 of 53,786
 endpoints (run r10: 270.5 ps on 1,564), hold by 5.2 ps at FF on 37
 endpoints (r10: 81.6 ps on 7,178), and 2,265 pins are over the slew limit
-at SS. The detailed route ended clean after ten passes, the GDS has no open
+at SS. The detailed route ended clean by the router's own check after ten
+passes, the GDS has no open
 and no short, and the rebuilt clock tree passes the command's clock checks
 and the project's clock check (port registers within 27.5 ps of the mean at
 SS and 22.4 ps at FF, skew 69.3 ps). IR drop is 1.84% on VDD and 2.74% on
