@@ -29,6 +29,13 @@ foreach net [$block getNets] {
 }
 if {$unrouted} { error "$unrouted nets have no wires after the swaps" }
 
+# Write the database before extraction
+# Extraction rewrites every wire's encoding in the database it reads. Saved after it, run r14's
+# database broke corner spacing, end-of-line and enclosure rules and lost M2 shapes in the GDS,
+# where the router's own database before extraction was clean; the swaps alone change no wire.
+write_db $run_dir/route/eco.odb
+puts "route: wrote $run_dir/route/eco.odb"
+
 # Time the result on extracted wires
 set ::clock_tree_built 1
 read_constraints $design(func_sdc)
@@ -40,6 +47,3 @@ foreach corner $place(corners) {
     read_spef -corner $corner $run_dir/route/eco.spef
 }
 report_stage route_eco
-
-write_db $run_dir/route/eco.odb
-puts "route: wrote $run_dir/route/eco.odb"
