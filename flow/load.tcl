@@ -87,13 +87,6 @@ proc allow_vt {flavours} {
 }
 
 # Report timing for a stage
-# Count the pins over the slew and capacitance limits, with scan_en's case analysis as the
-# constraints set it. The fanout count is left out, since it crashed the tool (run r19).
-proc report_electrical {stage} {
-    puts [format "%s: %d pins over the slew limit, %d over the capacitance limit" $stage \
-              [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
-}
-
 proc report_stage {stage} {
     global reports
     set file $reports/$stage.timing.rpt

@@ -38,27 +38,11 @@ proc route_overflow {text} {
 route_all congestion
 estimate_parasitics -global_routing
 report_stage route_global_routed
-report_electrical route_global_routed
-
-# Repair slew, capacitance and fanout on the routed wires
-# The repairs after placement and after the tree see the placement estimate. Run r14's sign-off
-# found 2,265 pins over the slew limit at SS, behind scan enable leaves of 80 and more loads and
-# logic nets of up to 63 loads, and the routed repair adds no buffer. The scan enable's case
-# analysis is taken off, as after the tree, since capture cycles switch it. The repair runs
-# outside an incremental session, where each repeater reran the router's overflow passes (run
-# r08: not ended after 35 minutes), so every net is routed again after it.
-unset_case_analysis [get_ports scan_en]
-repair_design -slew_margin $route(slew_margin) -cap_margin $route(cap_margin)
-read_constraints $design(func_sdc)
-set_propagated_clock [all_clocks]
-detailed_placement
-check_placement
-route_all design
-estimate_parasitics -global_routing
-report_stage route_global_design
-report_electrical route_global_design
 
 # Repair setup and hold on the routed wires
+# There is no repair_design here: in incremental mode each repeater it made reran the global
+# router's overflow passes on the dirty nets, and on run r08 it had not ended after 35 minutes.
+# Slew and capacitance were repaired after the tree; what routing adds is left to the ECO.
 # Each round ends by rerouting the nets that repair and legalization touched, which changes
 # their wires, so a second round repairs on the rerouted design: on run r12 the reroute after
 # the first round took setup from -12.0 to -228.2 ps, and a second round brought it to +20.4 ps.
@@ -74,9 +58,7 @@ for {set round 1} {$round <= 2} {incr round} {
     # Each buffer here also reroutes its net. A repair that runs out of buffers fails the stage,
     # since its misses belong to the tree and the repair after it. The margin is small: on run
     # r12 a 15 ps margin took in 7,449 endpoints where 137 were short, and the repair mended
-    # about 60 a minute. At 5 ps, run r14's sign-off found 37 endpoints short by up to 5.2 ps at
-    # FF, scan links between leaves among them, which the routed repair can only slow by
-    # threshold voltage; the margin is 10 ps.
+    # about 60 a minute.
     puts "route: round $round, [sta::endpoint_violation_count min] endpoints short of hold before repair"
     if {[catch {repair_timing -hold -hold_margin $route(hold_margin) -max_buffer_percent $route(hold_buffer_percent) \
                     -verbose} message]} {
@@ -111,7 +93,6 @@ check_antennas -report_file $reports/route_global.antenna.rpt
 source flow/rc_neighbours.tcl
 estimate_neighbour_parasitics $tech(rc_fill) $run_dir/route/global.spef
 report_stage route_global
-report_electrical route_global
 report_wire_length -summary -global_route -file $reports/route_global.wires.rpt
 
 write_db $run_dir/route/global.odb

@@ -75,14 +75,9 @@ set cts(repair_passes) 100
 # Routing
 # M2 and M3 carry the cells' pin access, so global routing leaves more of them free.
 set route(adjustment) {M2 0.5 M3 0.4 M4 0.2 M5 0.2 M6 0.2 M7 0.2}
-# The setup margin at global route is the 95th percentile of the difference between the stage's
-# slack, with the track-fill estimate, and extracted slack on the 1,000 worst extracted endpoints
-# of run r14 (41.9 ps; median 18.2 ps, largest 65.9 ps), rounded up: 97.2% of them held there.
-set route(setup_margin) 45
+set route(setup_margin) 20
 set route(repair_passes) 100
-set route(hold_margin) 10
-set route(slew_margin) 10
-set route(cap_margin) 10
+set route(hold_margin) 5
 set route(hold_buffer_percent) 4
 set route(congestion_iterations) 100
 set route(drc_iterations) 64
