@@ -350,8 +350,14 @@ the routed database again and runs no routing command, because the
 incremental global route that the first session needs takes the detailed
 wires off every net of a swapped cell (run r14's first GDS had 519 open
 nets). The second session fails if a net of two pins or more has no wires,
-extracts the result, reports ``route_eco`` timing and writes
-``route/eco.odb``, which ``finish.tcl`` reads. Slew and capacitance misses that need a buffer are
+writes ``route/eco.odb``, which ``finish.tcl`` reads, and only then extracts
+the result and reports ``route_eco`` timing. Extraction rewrites every
+wire's encoding in the database it reads: run r14's repair saved its
+database after extracting, and the sign-off command's routing, DRC and LVS
+checks then failed on shapes that the router had left clean (corner spacing
+on M2 to M7, V1 enclosure on M2, 21 M2 shapes missing from the GDS). Saved
+before extraction, the same swaps pass all three (run r18,
+``runs/r18-routed-repair-extraction.rst``). Slew and capacitance misses that need a buffer are
 left to sign-off.
 
 The stage first inserted buffers and routed their nets again. On run r12's
