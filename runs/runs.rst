@@ -179,3 +179,13 @@ command's main figures; ``signoff run --record`` wrote it, in run r10.
      - \-
      - 33,489
      - r15-global-route.rst
+   * - r18
+     - ``87d40b2``, on run r14's detailed route and swaps
+     - routed repair, fill and GDS again; the command's routing, drc and lvs
+     - \- (run r14's swaps)
+     - \-
+     - \-
+     - \-
+     - routing check 0; DRC deck: no rule beyond stock blocks; LVS: no open, no short
+     - 33,489 at global route (run r14's)
+     - r18-routed-repair-extraction.rst
