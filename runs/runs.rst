@@ -189,3 +189,23 @@ command's main figures; ``signoff run --record`` wrote it, in run r10.
      - routing check 0; DRC deck: no rule beyond stock blocks; LVS: no open, no short
      - 33,489 at global route (run r14's)
      - r18-routed-repair-extraction.rst
+   * - r17
+     - ``aa09e84``, brought to ``5077cd9`` before its global route
+     - a clean-checkout ``make signoff``, cut off during the global route's first hold repair
+     - -174.8 at the first global route
+     - -1.89 at the first global route
+     - -12.6 at the first global route
+     - \-
+     - \-
+     - \-
+     - r17-clean-checkout.rst
+   * - r19
+     - ``76d72cd``
+     - global route with ``repair_design`` on the first route's wires, stopped after 14 minutes
+     - -158.5 at the first global route (four threads)
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - r19-global-route-repair-design.rst
