@@ -116,100 +116,98 @@ fails prints the last lines of its log and stops the build.
    * - Target
      - Script
      - Writes
-     - Time in run r10
-     - Threads in run r10
+     - Time in run r22
+     - Threads in run r22
    * - ``tech``
      - ``tech.tcl``, ``rc_calibrate.tcl``
      - ``tech/tech.tcl``, ``tech/rc.tcl``, ``tech/rc_fill.tcl``
-     - not recorded
-     - \-
+     - 21 s
+     - 1
    * - ``synth``
      - ``synth.tcl`` (Yosys)
      - ``synth/netlist.v``
-     - 4 min
-     - 10
+     - 2 min
+     - 12
    * - ``floorplan``
      - ``floorplan.tcl``
      - ``floorplan/floorplan.odb``
-     - 1 min
-     - 10
+     - 19 s
+     - 12
    * - ``scan``
      - ``scan.tcl``
      - ``scan/scan.odb``
-     - 1 min
-     - 10
+     - 12 s
+     - 12
    * - ``pdn``
      - ``pdn.tcl``
      - ``pdn/pdn.odb``
-     - 3 min
-     - 10
+     - 2 min
+     - 12
    * - ``place-global``
      - ``place_global.tcl``
      - ``place/global.odb``
      - 3 min
-     - 10
+     - 12
    * - ``place``
      - ``place_detail.tcl``
      - ``place/detail.odb``
-     - 15 min
-     - 10
+     - 9 min
+     - 12
    * - ``cts-tree``
      - ``cts.tcl``, ``port_clocks.tcl``
      - ``cts/tree.odb``
-     - 8 min
-     - 10
+     - 4 min
+     - 12
    * - ``stitch``
      - ``scan_stitch.tcl``
      - ``scan/stitched.odb``
-     - 5 min
-     - 10
+     - 3 min
+     - 12
    * - ``cts``
      - ``cts_repair.tcl``
      - ``cts/cts.odb``
-     - 14 min
-     - 10
+     - 16 min
+     - 12
    * - ``route-global``
      - ``route_global.tcl``
      - ``route/global.odb``
-     - 16 min
-     - 10
+     - 111 min, two repair rounds, most of it on one core
+     - 12
    * - ``route-detail``
      - ``route_detail.tcl``
      - ``route/detail.odb``
-     - 61 min, two passes, 29.2 GB at its peak
-     - 14
+     - 54 min, seven passes to a clean route, 27.5 GB at its peak
+     - 12
    * - ``route-eco``
-     - ``route_eco.tcl``
+     - ``route_eco.tcl``, ``route_eco_apply.tcl``
      - ``route/eco.odb``
-     - not in run r10, not yet run
-     - \-
+     - 11 min
+     - 12
    * - ``final``
      - ``finish.tcl``
      - ``final/final.odb``, ``.def``, ``.v``
-     - 1 min
+     - under 1 min
      - 12
    * - ``gds``
      - ``stream.py`` (KLayout)
      - ``final/final.gds``
-     - 1 min
-     - 12
+     - under 1 min
+     - \-
    * - ``views``
      - ``views.tcl``, seven sessions
      - ``views/``
-     - 9 min on run r10's database, three sessions at once
+     - 25 min beside the sign-off command
      - 1 a session
 
-The tree stage and both repairs before routing have changed since run r10,
-so their times will move. The rebuilt tree stage took 10 minutes at three
-threads on run r10's placement (run r11). The views were rebuilt on run r10's
-final database with the present stage, and that time is given above.
-
-The sign-off command took 104 minutes on run r10's database at ``-j 10``.
-``make signoff`` from an empty build folder took 3 hours 55 minutes (run
-r10). You set the thread count with ``NUM_THREADS`` (4 by default), and a
-run repeats exactly at a fixed count. ``DRC_ITERATIONS`` bounds the passes
-of the ``route-detail`` stage only, counted from 0, and run r10 used 1. The
-``route-eco`` stage does not route.
+The sign-off command took 72 minutes on run r22's database at ``-j 12``
+(104 minutes on run r10's at ``-j 10``), beside the views and the own checks,
+and ``make -k -j3 signoff NUM_THREADS=12`` from an empty build folder took 4
+hours 49 minutes (run r22). You set the thread count with ``NUM_THREADS`` (4
+by default), and a run repeats exactly at a fixed count: the global route's
+first full route gave -174.8 ps at ten and twelve threads and -158.5 ps at
+four on the same tree. ``DRC_ITERATIONS`` bounds the passes of the
+``route-detail`` stage only, counted from 0. The ``route-eco`` stage does not
+route.
 
 Run r12 ran every stage at eight threads. These are its figures so far, with
 placement parasitics unless a global route is named.
@@ -596,30 +594,30 @@ stopped before its verdict, for a missing database say, fails the case.
    * - Target
      - Holds
      - Bad input that must fail
-     - Result in run r10
+     - Result in run r22
    * - ``scan-shift``
      - an Icarus shift through every chain of the final netlist, with the
        project's clock gate model written under the name of every gate
        master in the netlist
      - a broken link, a flip-flop held out of shift
-     - pass, 70 chains, 25,981 bits
+     - pass, 70 chains, 26,163 bits
    * - ``slvt-share``
      - SLVT at most 28% of the cells
      - ``slvt_heavy.def``
-     - pass, 1.82%
+     - pass, 4.19%
    * - ``clock-check``
      - port registers within 50 ps of the mean at SS and FF, with
        insertion and skew
      - a late port register
-     - fail, 66.1 ps at SS and 69.2 ps at FF
+     - pass, 26.2 ps at SS and 25.5 ps at FF (run r10: fail, 66.1 and 69.2 ps)
    * - ``rc-correlation``
      - as above
      - doubled layer capacitance, doubled fill factors
-     - fail, as above
+     - fail, 71.1% of 23,469 nets within 10%, total -1.06%
    * - ``stage-margins``
      - as above
      - margins that credit each stage 300 ps
-     - fail, as above
+     - fail, 17.5%, 41.9% and 71.3% held
    * - ``fourstate``
      - no control output unknown after reset, RTL and netlist
      - resets never applied
@@ -633,22 +631,23 @@ stopped before its verdict, for a missing database say, fails the case.
      - after global placement in both modes: names that match nothing,
        unconstrained endpoints, macro legality, supply connections
      - a constraint on a missing port, ``tx_out`` without output delays
-     - not run in r10, run by CI
+     - not part of ``make signoff``, run by CI
 
 The bad inputs stand in ``tests/cases``. In run r10, ``clock-check``,
 ``stage-margins`` and ``check-floorplan`` first misjudged the routed
 database and were mended (commits ``9a63c48`` and ``a7e3913``), and the
 results above are from their second run on the same databases. The
 rebuilt tree stage turns every clock gate into ``ICGx4_ASAP7_75t_L``, which
-is why ``scan-shift`` now writes a model for each gate master. It has not
-yet run on a netlist with the rebuilt tree.
+is why ``scan-shift`` writes a model for each gate master; it passes on run
+r22's netlist with the rebuilt tree.
 
 ``make views-read`` reads the views back as the level above would. The
 abstract and each corner's timing model are placed, linked and timed in a
 top of two blocks, and the logic netlist is timed in sta with each mode's
 SDC and each corner's SPEF. On run r10's database, rebuilt with the present
 views stage, all nine reads passed, and the functional slack equalled the
-sign-off command's to 0.1 ps at every corner.
+sign-off command's to 0.1 ps at every corner. On run r22's views all nine
+reads pass as well.
 
 Continuous integration
 ----------------------
@@ -731,21 +730,28 @@ clocks must change that rule and the constraints that time chain 0.
 What has not worked yet
 -----------------------
 
-- Detailed routing has not been run to convergence. Every run so far was
-  bounded to two passes to end in the time at hand, and run r10 left 20,742
-  violations.
-- The present power grid (M5 pitch 5.376 um) has not been routed. Run r12
-  uses the trial grid, whose first routing pass on run r10's global route
-  cut M3 spacing markers from 3,209 to 762 and M4 from 1,203 to 256, but
-  added 429 on M5.
-- The routed repair stage has not run on any design, so no GDS so far has
-  had slew, capacitance, setup or hold repaired on extracted wires. Run r10
-  left 2,603 pins over the slew limit at SS.
-- The rebuilt tree has not been extracted. Its port registers lay within
-  27.5 ps of the mean on the routed clock estimate (run r12), against the
-  69.2 ps that run r10's tree showed after extraction.
+- Setup at SS is missed after the global route. The repair after the tree
+  ends above its 40 ps margin, and the first full global route then reads
+  about -175 ps (runs r17 and r22) on a few resolver nets that the router
+  sends on detours; the repair rounds win it back, but the full route that
+  ends each round loses most of it again (run r14: -172.5 ps at global
+  route, -154.7 ps at sign-off).
+- Slew at SS is missed on about 2,000 pins at sign-off (run r22: 2,122).
+  The repair after the tree sees 85 pins over the limit on the placement
+  estimate, while the global route's wires put 2,907 over it. A repair on
+  the global route's wires reruns the global router for every repeater
+  (run r19), and the routed repair swaps threshold voltages only, since a
+  repair that adds buffers made the router take up every net of run r12's
+  block. Runs r20 and r23 repair after the tree on scaled signal wires
+  (``runs/r20-scaled-repair.rst``), and run r24 tries buffers on the routed
+  database again without extraction in the same session
+  (``runs/r24-buffered-eco.rst``).
+- Hold at FF is missed by a few ps on a few tens of endpoints at sign-off,
+  most of them scan links between tree leaves that only a buffer mends.
 - The registers that the stitch makes chain heads and tails are not checked
   again after the stitch, and the trunk is not yet held to M6 and M7 (the
   design plan, section Clock tree).
-- The stage margins and the RC correlation miss their targets (run r10, with
-  both sets of unit RC).
+- The stage margins and the RC correlation miss their targets (runs r10
+  and r14); the margins are not yet derived from measured differences,
+  since the global route's last full route still moves setup by up to
+  200 ps.

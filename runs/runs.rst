@@ -4,7 +4,7 @@ Runs
 One row for each run that decided something. Slack is at the slow corner
 (SS, 0.63 V, 100 C) in functional mode, hold at the fast corner. A dash is a
 figure that the run did not reach. ``signoff.csv`` holds the sign-off
-command's main figures; ``signoff run --record`` wrote it, in run r10.
+command's main figures; ``signoff run --record`` wrote it, in run r22.
 
 .. list-table::
    :header-rows: 1
@@ -209,3 +209,53 @@ command's main figures; ``signoff run --record`` wrote it, in run r10.
      - \-
      - \-
      - r19-global-route-repair-design.rst
+   * - r20
+     - branch, lost with the machine
+     - repair after the tree on scaled wires, cut off in the global route's first round
+     - -209.0 at the first global route (four threads)
+     - -1.19 at the first global route
+     - -16.4 at the first global route
+     - \-
+     - \-
+     - \-
+     - r20-scaled-repair.rst
+   * - r21
+     - ``39e72df``
+     - a clean-checkout ``make signoff``, cut off by a machine replacement in the global route
+     - -174.8 at the first global route
+     - -1.89 at the first global route
+     - -12.6 at the first global route
+     - \-
+     - \-
+     - \-
+     - r22-release.rst
+   * - r22
+     - ``7584ec4``, release 1.0
+     - a clean-checkout ``make signoff`` at twelve threads: SIGNOFF FAIL, failed drc, open slack and electrical
+     - -87.5 (global route -142.1)
+     - -1.08
+     - -6.1
+     - 0
+     - router clean after seven passes; deck: two M6.W.3 markers on the clock trunk
+     - 22,469
+     - r22-release.rst
+   * - r23
+     - branch ``scaled`` on ``7584ec4``
+     - repair after the tree on signal wires scaled by 1.5, to the end of the global route (three threads)
+     - -50.2 at global route
+     - -0.12 at global route
+     - -3.7 at global route
+     - 0
+     - \-
+     - \-
+     - r20-scaled-repair.rst
+   * - r24
+     - branch ``eco`` on ``7584ec4``, on run r22's routed database
+     - buffered repair on the routed design; its detailed route stopped for memory in the first pass
+     - +0.6 on the estimate before routing
+     - \-
+     - +5.0 on the estimate before routing
+     - \-
+     - \-
+     - \-
+     - r24-buffered-eco.rst

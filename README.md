@@ -9,63 +9,75 @@ It also carries the host transmit bus through two register stages and sits on
 the chip's register ring. It is built flat on ASAP7 at 1.0 GHz with our own
 Yosys and OpenROAD flow.
 
-**Status: not signed off.** The latest sign-off is run r14 (branch commit
-bd7c3b9; main has since changed the end of the global route's repair rounds
-and its final estimate), the first run of the reworked flow to reach a GDS:
-SIGNOFF FAIL. Setup misses by 154.7 ps at SS on 24 of 53,786
-endpoints (run r10: 270.5 ps on 1,564), hold by 5.2 ps at FF on 37
-endpoints (r10: 81.6 ps on 7,178), and 2,265 pins are over the slew limit
-at SS. The detailed route ended clean by the router's own check after ten
-passes, the GDS has no open
-and no short, and the rebuilt clock tree passes the command's clock checks
-and the project's clock check (port registers within 27.5 ps of the mean at
-SS and 22.4 ps at FF, skew 69.3 ps). IR drop is 1.84% on VDD and 2.74% on
-VSS. The logic checks, bench, coverage, mutants, placement, grid, power,
-IR, corners, parasitics, macros and the constraint checks pass. DRC finds six rules beyond those that
-stock blocks break, most of them at M2 and V1 (40,648 V1 enclosure
-markers), the command's routing check finds corner-spacing markers on M2
-to M7 that the router's own check passes, and 21 M2 shapes of the database
-are missing from the GDS. RC correlation and stage margins are missed. The
-command took 2 hours 20 minutes at `-j 8` (`runs/r14-routed.rst`).
+**Status: not signed off.** Release 1.0 is commit 7584ec4 and its run
+r22, a `make signoff` from a clean checkout at twelve threads
+(`runs/r22-release.rst`): SIGNOFF FAIL. Setup misses by 87.5 ps at SS on
+39 of 53,786 endpoints (TNS -1.08 ns; run r14: 154.7 ps on 24, r10: 270.5
+ps on 1,564), hold by 6.1 ps at FF on 32 endpoints in both modes, 2,122
+pins are over the slew limit at SS and 5 to 7 over the capacitance limit.
+DRC finds one rule beyond those that stock blocks break: two M6.W.3 markers
+at the ends of a short piece of the clock trunk, whose non-default rule
+makes M6 twice its minimum width. The detailed route ended clean in seven
+passes (49 minutes), and LVS, the clock checks, IR drop, the logic checks,
+bench, coverage and mutants pass. Of the project's own checks,
+`clock-check` (port registers within 26.2 ps of the mean at SS, 25.5 ps at
+FF), `scan-shift`, `slvt-share`, `fourstate` and the floorplan check pass;
+`rc-correlation` (71.1% of nets within 10%, total -1.06%) and
+`stage-margins` (17.5%, 41.9% and 71.3% held) fail.
+The command's verdict: 24 checks passed; failed: drc; open: slack,
+electrical. It took 72 minutes at `-j 12`, and the whole run 4 hours 49
+minutes from an empty build folder.
 
-Run r14's setup miss comes from the global route: the incremental reroute
-at the end of its second repair round sent a few repaired resolver nets on
-detours and took setup from +12.5 to -190.2 ps. The stage now ends each
-round with a full route, which gave -172.5 ps, and ranking the nets by slack
-for the router changed nothing (runs r15 and r16,
-`runs/r15-global-route.rst`). A second full route of r14's database in one
-session gave -1.2 ps, for a reason not yet found. The routed repair swaps cells between their
-threshold-voltage twins only, because a repair that adds buffers makes the
-router take up every net of the block. Each miss stands in
-`signoff/pending` with its latest figure. Only SIGNOFF PASS from `signoff`
-signs the block off.
+Three attempts on the slew and hold misses are recorded. A repair on the
+global route's wires reran the global router for every repeater (run r19).
+A repair after the tree on signal wires scaled by 1.5 took the first global
+route from 2,907 pins over the slew limit (run r14) to 693, and from -174.8
+ps, TNS -1.89 ns, to -142.3 ps, TNS -0.33 ns (run r23 against run r22,
+`runs/r20-scaled-repair.rst`); it is not yet on main, since taking it there
+redoes every stage from the repair after the tree. A buffered repair on the
+routed design brought the estimate to +0.6 ps and 313 slew pins, but its
+detailed route took the whole block up again and was stopped for memory
+beside the release run (run r24, `runs/r24-buffered-eco.rst`). Each miss
+stands in `signoff/pending` with its latest figure. Only SIGNOFF PASS from
+`signoff` signs the block off.
 
-![Cells, macros and signal wires of run r14's final database](runs/r14-final.png)
+![Cells, macros and signal wires of run r22's final database](runs/r22-final.png)
 
 ## Targets and results
 
 | Target (from the specification) | Limit | Result | Run |
 |---|---|---|---|
-| Sustained workload | at least 200 Gb/s | 214.5 Gb/s | bench `workload`, `signoff run --only ...,bench,...` at commit a0f52ad |
-| Latency without contention | at most 16 cycles | 16 cycles | bench `latency`, same run |
-| Bench, coverage, mutants | all runs pass; 90% lines and branches; 85% and 70% of mutants | 12 of 12 runs pass; 99.9% lines, 99.6% branches; 93.3% of mutants and 95.0% in control logic caught, three survivors argued below | r14 sign-off |
-| Size | about 50,000 placed cells (planned ceiling 100,000; sign-off allows 150,000 after synthesis) | 118,224 cells after synthesis, 136,046 placed, 147,802 after the clock tree and its repair, 149,332 at global route (1,524 hold buffers there) | r14 |
-| Main clock, setup | 1.0 GHz at SS, 0.63 V, 100 C with 5% OCV and 30 ps uncertainty | open. Sign-off: -154.7 ps at SS, 24 of 53,786 endpoints, TNS -0.94 ns (r14; r10: -270.5 ps, 1,564 endpoints). Global route: -172.5 ps with full routes ending each round (r15, r16) | r14, r16 |
-| Main clock, hold | at FF, 8 ps uncertainty | open. Sign-off: -5.2 ps at FF, 37 endpoints, in both modes (r14; r10: -81.6 ps, 7,178 endpoints, and -81.4 ps in shift mode) | r14 |
-| Slew and capacitance | as locked: 320 ps and 23.04 fF | open: 2,265 pins over the slew limit at SS (worst 668.6 ps), 341 at TT, 267 at FF; 9 to 11 pins over capacitance (worst 35.6 fF) (sign-off `electrical`) | r14 |
-| Clock at port registers | within 50 ps of the mean arrival at every corner | sign-off `clocks` passes; `clock-check`: 27.5 ps at SS and 22.4 ps at FF (r10: 66.1 and 69.2 ps) | r14 |
-| Clock pin slew | at most 60 ps at TT | sign-off `clocks` passes (r10: 159.7 ps) | r14 |
+| Sustained workload | at least 200 Gb/s | 214.5 Gb/s | bench `workload`, r22 sign-off (`runs/signoff.csv`) |
+| Latency without contention | at most 16 cycles | 16 cycles | bench `latency`, r22 sign-off |
+| Bench, coverage, mutants | all runs pass; 90% lines and branches; 85% and 70% of mutants | 16 of 16 bench items pass; 99.9% lines, 99.6% branches; 93.3% of mutants and 95.0% in control logic caught, three survivors argued below | r22 sign-off |
+| Size | about 50,000 placed cells (planned ceiling 100,000; sign-off allows 150,000 after synthesis) | 118,215 cells after synthesis (sign-off `size`), 136,046 placed, 147,800 after the clock tree and its repair, 149,272 at global route | r22 |
+| Main clock, setup | 1.0 GHz at SS, 0.63 V, 100 C with 5% OCV and 30 ps uncertainty | open. Sign-off: -87.5 ps at SS, 39 of 53,786 endpoints, TNS -1.08 ns (r22; r14: -154.7 ps on 24, r10: -270.5 ps on 1,564). Global route: -142.1 ps (r22); -24.9 ps after the repair on scaled wires (trial r23) | r22, r23 |
+| Main clock, hold | at FF, 8 ps uncertainty | open. Sign-off: -6.1 ps at FF, 32 endpoints, in both modes (r22; r14: -5.2 ps on 37, r10: -81.6 ps on 7,178) | r22 |
+| Slew and capacitance | as locked: 320 ps and 23.04 fF | open: 2,122 pins over the slew limit at SS (worst 596.5 ps), 374 at TT, 346 at FF (worst the resolver clock gates' SE pins, 517.0 ps); 5 to 7 pins over capacitance (worst 30.2 fF) (sign-off `electrical`) | r22 |
+| Clock at port registers | within 50 ps of the mean arrival at every corner | sign-off `clocks` passes; `clock-check`: 26.2 ps at SS and 25.5 ps at FF, skew 71.2 ps at SS (r10: 66.1 and 69.2 ps) | r22 |
+| Clock pin slew | at most 60 ps at TT | sign-off `clocks` passes (r10: 159.7 ps) | r22 |
 | Outline | about 1.25:1, 46% at start; die area at most 66,002 um2 | die 286.578 x 230.310 um (66,002 um2), core 282.258 x 225.990 um (1.249), 46.0% at start | r12 |
-| Port budgets, exceptions, constrained endpoints | as locked | sign-off `sdc`, `constrained` and `exceptions` pass | r14 |
-| Signals on M2 to M7, M8 and M9 for power | | open. Run r14: global route without overflow; detailed route clean by the router's own check after ten passes (54 min at twelve threads, 27.8 GB); the command's routing check finds corner spacing markers on M2 to M7 (17,548 on M3, most against VDD); no open and no short in the GDS, 21 M2 shapes of the database missing from it | r14 |
-| SLVT share | at most 28% of cells | 4.80% of the final database's placed cells (`slvt-share`) | r14 |
-| Scan chains | at most 400 flip-flops, 100 MHz shift | 70 chains of 79 to 361 flip-flops; `scan-shift` flushes every chain of the final netlist (26,163 bits, pass) | r14 |
-| Static IR drop | within 3% per rail | VDD 1.84%, VSS 2.74% (sign-off `ir`, on the grid with the stacks on the tracks) | r14 |
-| RC correlation | 10% on 90% of nets over 20 um, 5% in total | open: 70.4% of 23,443 nets within 10%, total -0.82%, on r14's routed database with the global-route estimate scaled by the track fill along each route (47.7% and +2.96% with unit RC per layer); 71.1% on r12's and 73.2% on r10's | r14, `r12-rc-estimate.rst` |
-| Logic checks of signoff | size, structure, equivalence, gate-level simulation, crossings, RTL match | all pass on r14's final netlist | r14 |
-| Stage margins | at most 80 ps, no more optimistic than extracted slack on 95% of the 1,000 worst endpoints | open: 40, 40 and 20 ps held on 29.9%, 45.7% and 63.9% of r14's endpoints against its sign-off slack | r14 |
+| Port budgets, exceptions, constrained endpoints | as locked | sign-off `sdc`, `constrained` and `exceptions` pass | r22 |
+| Signals on M2 to M7, M8 and M9 for power | | routing passes; DRC open. Run r22: global route without overflow; detailed route clean after seven passes (49 min at twelve threads, 27.5 GB); the command's `routing` and `lvs` pass; `drc` finds two M6.W.3 markers on a clock trunk piece at twice M6's minimum width, beyond the 14 rules that stock blocks break | r22 |
+| SLVT share | at most 28% of cells | 4.19% of the final database's placed cells (`slvt-share`) | r22 |
+| Scan chains | at most 400 flip-flops, 100 MHz shift | 70 chains, none over 400 flip-flops (floorplan check); `scan-shift` flushes every chain of the final netlist (26,163 bits, pass) | r22 |
+| Static IR drop | within 3% per rail | VDD 1.84%, VSS 2.74% (sign-off `ir`) | r22 |
+| RC correlation | 10% on 90% of nets over 20 um, 5% in total | open: 71.1% of 23,469 nets within 10%, total -1.06%, with the global-route estimate scaled by the track fill along each route; 70.4% on r14's, 71.1% on r12's and 73.2% on r10's | r22, `r12-rc-estimate.rst` |
+| Logic checks of signoff | size, structure, equivalence, gate-level simulation, crossings, RTL match | all pass on r22's final netlist | r22 |
+| Stage margins | at most 80 ps, no more optimistic than extracted slack on 95% of the 1,000 worst endpoints | open: 40, 40 and 20 ps held on 17.5%, 41.9% and 71.3% of r22's endpoints against its extracted slack | r22 |
 
 The design is flat, so flat timing across a hierarchy does not apply.
+
+## Release 1.0
+
+Release 1.0 is commit 7584ec4, built by run r22 (`make -k -j3 signoff
+NUM_THREADS=12 SIGNOFF_ARGS=--record` in a fresh clone with an empty build
+folder). Later commits change documents and run records only. The level is
+not signed off, so `signoff run --release` was not run; the release is the
+run's final database, GDS and views, with every miss in `signoff/pending`.
+The views build, and `make views-read` read all nine back on run r22's
+views: the abstract and each corner's timing model in a top of two blocks,
+and the netlist with each mode's constraints and each corner's SPEF in sta.
 
 ## RTL freeze
 
@@ -141,11 +153,19 @@ argued here. The mutant check passes with them.
   decoder (`u_decoder.second_end`), to 20,000 random cycles (run r10).
 - The repair on the routed design (`route-eco`) swaps cells between their
   threshold-voltage twins only. Misses that need a buffer, such as run
-  r14's slew misses and its hold misses on scan links between tree leaves,
-  stay to sign-off.
+  r22's slew misses and its hold misses on scan links between tree leaves,
+  stay to sign-off. A buffered trial's detailed route took the whole block
+  up again (run r24).
+- The repair after the tree sees the placement estimate, on which 85 pins
+  are over the slew limit where the global route puts about 2,000 to 2,900
+  over it. Repairing on wires scaled by 1.5 helped (run r23), but the factor
+  is a trial value, not fitted, and the flow on main does not use it.
 - The global route still sends a few repaired resolver nets on detours
-  (-172.5 ps on runs r15 and r16), and a second full route that kept them
-  short in a test (-1.2 ps) is not understood.
+  (-142.1 ps on run r22, -172.5 ps on runs r15 and r16), and a second full
+  route that kept them short in a test (-1.2 ps) is not understood.
+- The clock trunk's non-default rule sets M6 at twice its minimum width,
+  which the kit's deck forbids on short vertical-width pieces (M6.W.3, two
+  markers in run r22).
 - RC correlation: the track-fill estimate gives 70% to 73% of nets within
   10% on runs r10, r12 and r14, against the specification's 90%. A gcell's
   fill cannot tell bundled wires from spread ones, and the form of the
@@ -182,11 +202,10 @@ the project's own checks: `scan-shift`, `slvt-share`, `clock-check`,
 `rc-correlation`, `stage-margins`, `fourstate` and the floorplan check on the
 final database. `make -k -j3 signoff` runs the views, the command and the
 own checks side by side once the GDS is written, and each part runs even
-when another fails. From an empty build folder it took 3 hours 55 minutes
-on this machine (run r10: ten threads to global route, fourteen for
-detailed routing bounded with `DRC_ITERATIONS=1`, then `NUM_THREADS=4 make
--k -j3 signoff SIGNOFF_ARGS="--record -j 10"`), so start it early and in a
-build folder of its own (`RUN=name`). `SIGNOFF_ARGS=--record` also
+when another fails. From an empty build folder it took 4 hours 49 minutes
+on this machine at twelve threads (run r22: `make -k -j3 signoff
+NUM_THREADS=12`, with the detailed route run to convergence), so start it
+early and in a build folder of its own (`RUN=name`). `SIGNOFF_ARGS=--record` also
 writes `runs/signoff.csv`.
 
 Other targets, one a stage, each redone only when the content of its inputs
