@@ -742,10 +742,13 @@ What has not worked yet
   the global route's wires reruns the global router for every repeater
   (run r19), and the routed repair swaps threshold voltages only, since a
   repair that adds buffers made the router take up every net of run r12's
-  block. Runs r20 and r23 repair after the tree on scaled signal wires
-  (``runs/r20-scaled-repair.rst``), and run r24 tries buffers on the routed
-  database again without extraction in the same session
-  (``runs/r24-buffered-eco.rst``).
+  block. A repair after the tree on signal wires scaled by 1.5 left 110
+  pins over the limit and -50.2 ps at the end of the global route, against
+  -142.1 ps on main's flow (run r23, ``runs/r20-scaled-repair.rst``; not yet
+  on main). Buffers on the routed database without extraction in the same
+  session still sent the whole block through the router's pin access and
+  track assignment, and the first pass passed 18.9 GB before it was stopped
+  for memory (run r24, ``runs/r24-buffered-eco.rst``).
 - Hold at FF is missed by a few ps on a few tens of endpoints at sign-off,
   most of them scan links between tree leaves that only a buffer mends.
 - The registers that the stitch makes chain heads and tails are not checked

@@ -251,7 +251,7 @@ command's main figures; ``signoff run --record`` wrote it, in run r22.
      - r20-scaled-repair.rst
    * - r24
      - branch ``eco`` on ``7584ec4``, on run r22's routed database
-     - buffered repair on the routed design; its detailed route stopped for memory in the first pass
+     - buffered repair on the routed design; its detailed route stopped for memory in the first pass, result not known
      - +0.6 on the estimate before routing
      - \-
      - +5.0 on the estimate before routing

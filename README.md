@@ -32,12 +32,16 @@ Three attempts on the slew and hold misses are recorded. A repair on the
 global route's wires reran the global router for every repeater (run r19).
 A repair after the tree on signal wires scaled by 1.5 took the first global
 route from 2,907 pins over the slew limit (run r14) to 693, and from -174.8
-ps, TNS -1.89 ns, to -142.3 ps, TNS -0.33 ns (run r23 against run r22,
-`runs/r20-scaled-repair.rst`); it is not yet on main, since taking it there
+ps, TNS -1.89 ns, to -142.3 ps, TNS -0.33 ns, and the end of the global
+route from -142.1 to -50.2 ps with 110 pins over the slew limit (run r23
+against run r22, `runs/r20-scaled-repair.rst`; r23 ran at three threads and
+was not routed in detail). It is not yet on main, since taking it there
 redoes every stage from the repair after the tree. A buffered repair on the
 routed design brought the estimate to +0.6 ps and 313 slew pins, but its
-detailed route took the whole block up again and was stopped for memory
-beside the release run (run r24, `runs/r24-buffered-eco.rst`). Each miss
+detailed router took the whole block through pin access and track
+assignment and passed 18.9 GB in its first pass; both tries were stopped for
+memory beside the release run, so whether it converges is not known (run
+r24, `runs/r24-buffered-eco.rst`). Each miss
 stands in `signoff/pending` with its latest figure. Only SIGNOFF PASS from
 `signoff` signs the block off.
 
