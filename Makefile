@@ -30,7 +30,7 @@ endef
 
 SHELL := /bin/bash
 
-.PHONY: all tech synth floorplan scan pdn place-global place cts-tree stitch cts route-global route-detail route-eco final gds \
+.PHONY: all tech synth floorplan scan pdn place-global place cts-tree stitch cts route-global route-detail route-eco route-buffer final gds \
         views picture signoff signoff-run signoff-checks ci ci-flow check-flow check-floorplan check-floorplan-bad early ci-function clean FORCE
 
 all: place
@@ -161,10 +161,21 @@ $(BUILD)/route/eco.odb: $(STAMPS)/route-eco
 	$(call openroad_stage,route,flow/route_eco.tcl,eco)
 	$(call openroad_stage,route,flow/route_eco_apply.tcl,eco_apply)
 
+# Buffered repair on the routed design
+# Slew, capacitance, setup and hold are repaired with buffers and sizing, and only the nets that
+# the repair changed lose their wires before the detailed route.
+route-buffer: $(BUILD)/route/buffered.odb
+
+$(STAMPS)/route-buffer: $(BUILD)/route/eco.odb FORCE
+	@flow/stamp.sh $@ $(COMMON) $< flow/route_buffer.tcl constraints/func.sdc
+
+$(BUILD)/route/buffered.odb: $(STAMPS)/route-buffer
+	$(call openroad_stage,route,flow/route_buffer.tcl,buffer)
+
 # Fill, final database and GDS
 final: $(BUILD)/final/final.odb
 
-$(STAMPS)/final: $(BUILD)/route/eco.odb FORCE
+$(STAMPS)/final: $(BUILD)/route/buffered.odb FORCE
 	@flow/stamp.sh $@ $(COMMON) $< flow/finish.tcl
 
 $(BUILD)/final/final.odb: $(STAMPS)/final

@@ -5,6 +5,38 @@ read_db $run_dir/route/global.odb
 set signal_layers $tech(signal_layers)
 # The router takes its layers from the routing layer setting, as the global router does.
 set_routing_layers -signal [join $signal_layers -] -clock [join $tech(clock_layers) -]
+set block [ord::get_db_block]
+
+# Give each net that shares an instance's name a name of its own
+# A SPEF node of such a net, written net:index, reads back as a pin of the instance and is dropped
+# (STA-1652): run r22's routed stages warned so on the scan enable's leaf nets and the clock gates'
+# enable nets until the warning limit of 1,000, and its final stage renamed 1,018 such nets, so
+# the routed repairs saw their wires incomplete. The final stage renames any that are left, since
+# a Verilog module has one scope for nets and instances.
+set renamed 0
+foreach net [$block getNets] {
+    if {[$block findInst [$net getName]] ne "NULL"} {
+        $net rename "[$net getName]_net"
+        incr renamed
+    }
+}
+puts "route: $renamed nets renamed apart from instances"
+
+# Draw the clock trunk at an odd multiple of the minimum width
+# The tree stage's trunk rule doubles the width on M6 and M7, which the global route plans with.
+# The kit's deck forbids a width on either layer that is an even multiple of the minimum (M6.W.3,
+# M7.W.3): run r22's sign-off flagged both ends of a short M6 piece of the trunk drawn at 64 nm.
+# The router draws the trunk at three times the minimum, 96 nm, which at the rule's doubled
+# spacing keeps the same one track free on each side on the 64 nm pitch of both layers.
+set trunk_rule [$block findNonDefaultRule clock_trunk]
+if {$trunk_rule eq "NULL"} { error "the database has no clock_trunk rule" }
+foreach name {M6 M7} {
+    set layer [[[ord::get_db] getTech] findLayer $name]
+    set layer_rule [$trunk_rule getLayerRule $layer]
+    if {$layer_rule eq "NULL"} { error "clock_trunk has no rule on $name" }
+    $layer_rule setWidth [expr {3 * [$layer getWidth]}]
+    puts "route: clock_trunk drawn [$layer_rule getWidth] dbu wide on $name"
+}
 
 # Route
 # DRC_ITERATIONS in the environment bounds the router's passes, for a first look at a large

@@ -90,3 +90,17 @@ set eco(hold_rounds) 30
 set eco(hold_paths) 2000
 set eco(hold_margin) 2
 set eco(hold_setup_margin) 25
+
+# Buffered repair on the routed design
+# Slew and capacitance to 10% inside their limits, setup to zero, hold to a small margin with at
+# most 1% of the cells in buffers (run r24: 56 endpoints short of hold before it).
+set rebuffer(slew_margin) 10
+set rebuffer(cap_margin) 10
+set rebuffer(setup_margin) 0
+set rebuffer(repair_passes) 50
+set rebuffer(hold_margin) 5
+set rebuffer(hold_buffer_percent) 1
+# New and changed nets are estimated on signal wires scaled to run r22's extraction (see
+# flow/route_buffer.tcl).
+set rebuffer(wire_resistance_scale) 1.6
+set rebuffer(wire_capacitance_scale) 1.05
