@@ -162,8 +162,8 @@ $(BUILD)/route/eco.odb: $(STAMPS)/route-eco
 	$(call openroad_stage,route,flow/route_eco_apply.tcl,eco_apply)
 
 # Buffered repair on the routed design
-# Slew, capacitance, setup and hold are repaired with buffers and sizing, and only the nets that
-# the repair changed lose their wires before the detailed route.
+# Slew, capacitance, setup and hold are repaired with buffers and sizing, and the block is routed
+# again along its guides.
 route-buffer: $(BUILD)/route/buffered.odb
 
 $(STAMPS)/route-buffer: $(BUILD)/route/eco.odb FORCE

@@ -1,8 +1,8 @@
 # Fetlar-QFP buffered repair on the routed design
 #
 # Repairs slew, capacitance, setup and hold with buffers and sizing on the routed database after
-# the threshold-voltage swaps, routes what the repair changed, and times the result on extracted
-# wires. It reads the database that the swap session saved before extraction, and the extracted
+# the threshold-voltage swaps, routes the block again along its guides, and times the result on
+# extracted wires. It reads the database that the swap session saved before extraction, and the extracted
 # wires from the SPEF that the session wrote: no extraction runs here before the detailed route,
 # since extraction rewrites every wire's encoding in the database that it reads (run r18).
 
@@ -147,10 +147,27 @@ foreach net [$block getNets] {
         incr cleared
     }
 }
-puts "route: wires taken off $cleared nets, $new_nets nets new"
+puts "route: $cleared nets changed, $new_nets nets new"
 
-# Route what changed
+# Close the incremental global route, which gives the new and changed nets their guides
 global_route -end_incremental -allow_congestion
+
+# Take the wires off every other net too, keeping its guides
+# A detailed route of the changed nets alone stopped in its third pass on pins without an access
+# point (DRT-1231) on registers whose nets the repair had not touched (run r25): the router rips
+# up wires next to the new cells, and a pin whose net kept its wires got no access point in the
+# set-up. With every wire taken off, the router plans access for every pin and routes the whole
+# block along the guides, at the time and memory of the route-detail stage.
+foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
+    if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+        incr cleared
+    }
+}
+puts "route: wires taken off $cleared nets"
+
+# Route
 detailed_route -droute_end_iter $route(drc_iterations) -output_drc $reports/route_buffer.drc.rpt -verbose 1
 
 # Count what the router left
