@@ -183,6 +183,11 @@ fails prints the last lines of its log and stops the build.
      - ``route/eco.odb``
      - 11 min
      - 12
+   * - ``route-buffer``
+     - ``route_buffer.tcl``
+     - ``route/buffered.odb``
+     - first run in run r26
+     - \-
    * - ``final``
      - ``finish.tcl``
      - ``final/final.odb``, ``.def``, ``.v``
@@ -356,13 +361,50 @@ checks then failed on shapes that the router had left clean (corner spacing
 on M2 to M7, V1 enclosure on M2, 21 M2 shapes missing from the GDS). Saved
 before extraction, the same swaps pass all three (run r18,
 ``runs/r18-routed-repair-extraction.rst``). Slew and capacitance misses that need a buffer are
-left to sign-off.
+left to the next stage.
 
-The stage first inserted buffers and routed their nets again. On run r12's
-routed database the router then took up every net of the block, not only the
-1,591 that the repair had touched, and the machine stopped it at 38 GB with
-six threads, before its first pass ended. A repair that needs new cells on a
-routed block therefore costs a full detailed route here.
+``route-buffer`` (``route_buffer.tcl``) repairs with buffers and sizing. It
+reads ``route/eco.odb`` and the SPEF that the swap session wrote after
+saving it, so that no extraction runs in its session before the route.
+Nets that the repair makes or changes are timed on the placement estimate,
+with the signal wires' unit resistance and capacitance scaled by 1.6 and
+1.05, the ratios of extraction to that estimate on run r22's routed
+database (``scripts/wire_scale_fit.tcl`` and ``scripts/wire_scale_fit.py``,
+over the 18,036 signal nets of 4 fF and more: 1.59 and 1.06). Inside an
+incremental global route it repairs slew and capacitance to 10% inside
+their limits with the scan enable's case analysis off, setup to zero and
+hold to 5 ps with at most 1% of the cells in buffers. Registers, latches and
+clock gates keep their masters, since no other master is left free for them
+(``set_dont_touch`` on the cells would also bar a buffer in front of their
+pins, RSZ-3006). Every cell that kept its master and place is locked while
+the new and resized ones are legalized. The incremental route is closed
+and the whole block is routed globally again, with the global-route stage's
+layer adjustments and no overflow allowed, since the incremental route fits
+new nets around the kept routes and sent some on long detours (run r26:
+-307.4 ps extracted where the repair's estimate gave +0.8 ps; on the same
+repair the full route's estimate gave -85.1 ps against the incremental
+route's -142.0 ps, trial t28, ``runs/r26-buffered-repair.rst``). Every net
+then loses its wires and the whole block is routed in detail along the
+guides: a route of the changed
+nets alone stopped in its third pass on pins without an access point on
+registers that the repair had not touched (run r25,
+``runs/r25-buffered-eco-route.rst``), and on run r12 the router had taken up
+every net of the block anyway. The stage fails on any router marker or
+unrouted net, writes ``route/buffered.odb``, which ``finish.tcl`` reads, and
+then extracts and reports ``route_buffer`` timing and its slew and
+capacitance counts.
+
+Two changes in ``route-detail`` serve the stages after it. The clock trunk's
+non-default rule, made by the tree stage at twice the minimum width, is
+drawn at three times the minimum on M6 and M7, since the kit's deck forbids
+an even multiple there (M6.W.3, M7.W.3; run r22's sign-off flagged both ends
+of a short M6 piece at 64 nm); at the rule's doubled spacing both widths
+keep one track free on each side on the 64 nm pitch. Nets named like an
+instance are renamed before routing, since a SPEF node of such a net, written
+``net:index``, reads back as a pin of the instance and is dropped
+(STA-1652): run r22's routed stages warned so on the scan enable's leaf nets
+and the clock gates' enable nets, and its final stage renamed 1,018 such
+nets.
 
 Settings by stage
 -----------------

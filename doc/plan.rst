@@ -718,3 +718,53 @@ Stage margins
 Each stage before routing repairs setup against a fixed margin, so that its
 estimate is no more optimistic than the extracted slack at the end. The
 margin is at most 8% of the period (80 ps). Placement uses 40 ps.
+
+The margins are derived from the difference between each stage's setup
+slack and the final extracted slack on the 1,000 worst extracted endpoints,
+as ``stage-margins`` measures it. On run r22 (the tables in its
+``checks/margins`` folder) the differences were:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Endpoints
+     - Median
+     - 90th percentile
+     - 95th percentile
+     - Largest
+     - Margin in the flow
+   * - placement (ideal clocks)
+     - 690
+     - 62.1 ps
+     - 142.8 ps
+     - 161.6 ps
+     - 290.5 ps
+     - 40 ps
+   * - after the tree
+     - 1,000
+     - 50.6 ps
+     - 109.7 ps
+     - 173.6 ps
+     - 200.2 ps
+     - 40 ps
+   * - global route
+     - 1,000
+     - 9.8 ps
+     - 32.0 ps
+     - 37.4 ps
+     - 67.0 ps
+     - 20 ps
+
+A margin held on 95% of the endpoints is the 95th percentile. At global
+route that is 37.4 ps, so a margin of 40 ps there is derived from run r22;
+it is not yet in the flow, since it changes the global route, and it is
+judged only on a later run. At placement and after the tree the 95th
+percentile lies over twice the 80 ps ceiling, so no margin within it can
+hold: the estimate itself is too optimistic there. Extraction gave run
+r22's signal nets of 4 fF and more 1.59 times the placement estimate's wire
+resistance and 1.06 times its capacitance (``scripts/wire_scale_fit.py``),
+which is one cause; the detours that the global route's full reroutes give
+repaired nets are another (``runs/r22-release.rst``). The repair after the
+tree on wires scaled by that fit is run r27's trial
+(``runs/r27-fitted-scale.rst``).

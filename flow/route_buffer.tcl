@@ -149,15 +149,32 @@ foreach net [$block getNets] {
 }
 puts "route: $cleared nets changed, $new_nets nets new"
 
-# Close the incremental global route, which gives the new and changed nets their guides
+# Close the incremental global route, then route every net again
+# The incremental route keeps every other net's route and fits the new and changed nets around
+# them. On run r26 that sent new nets on detours through the resolver: the net from one resolver
+# output to a repeater, 46 um apart, extracted at 58.6 fF, and 119 nets at over 2.5 times their
+# estimate, mostly new ones, took setup from +0.8 ps on the estimate to -307.4 ps extracted. On
+# the same repair, a full route with the global-route stage's layer adjustments gave -85.1 ps
+# and TNS -0.51 ns on the global route's estimate, where the incremental one gave -142.0 ps and
+# -1.74 ns (trial t28, runs/r26-buffered-repair.rst), in 7 minutes at three threads.
 global_route -end_incremental -allow_congestion
+foreach {layer adjustment} $route(adjustment) {
+    set_global_routing_layer_adjustment $layer $adjustment
+}
+tee -variable route_text -quiet [list global_route -congestion_iterations $route(congestion_iterations) \
+    -congestion_report_file $reports/route_buffer.congestion.rpt -allow_congestion -verbose]
+puts $route_text
+set pattern {^Total\s+\d+\s+\d+\s+[\d.]+%\s+\d+\s*/\s*\d+\s*/\s*(\d+)\s*$}
+if {![regexp -line $pattern $route_text -> overflow]} { error "no congestion total in the router's report" }
+if {$overflow} { error "the buffered repair's global route left an overflow of $overflow" }
+puts "route: global route of the repaired block without overflow"
 
-# Take the wires off every other net too, keeping its guides
+# Take the wires off every net, keeping its guides
 # A detailed route of the changed nets alone stopped in its third pass on pins without an access
-# point (DRT-1231) on registers whose nets the repair had not touched (run r25): the router rips
-# up wires next to the new cells, and a pin whose net kept its wires got no access point in the
-# set-up. With every wire taken off, the router plans access for every pin and routes the whole
-# block along the guides, at the time and memory of the route-detail stage.
+# point (DRT-1231) on registers whose nets the repair had not touched (run r25), likely because a
+# pin whose net kept its wires gets no access point in the router's set-up. With every wire taken
+# off, the router plans access for every pin and routes the whole block along the guides, at the
+# time and memory of the route-detail stage.
 foreach net [$block getNets] {
     if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
     if {[$net getWire] ne "NULL"} {
