@@ -186,8 +186,10 @@ fails prints the last lines of its log and stops the build.
    * - ``route-buffer``
      - ``route_buffer.tcl``
      - ``route/buffered.odb``
-     - first run in run r26
-     - \-
+     - 72 min in run r26, 55 of them in its detailed route (34.1 GB); run
+       r26's stage had no full global route, which took 6.5 min at three
+       threads in trial t28
+     - 12 (run r26)
    * - ``final``
      - ``finish.tcl``
      - ``final/final.odb``, ``.def``, ``.v``
@@ -207,7 +209,13 @@ fails prints the last lines of its log and stops the build.
 The sign-off command took 72 minutes on run r22's database at ``-j 12``
 (104 minutes on run r10's at ``-j 10``), beside the views and the own checks,
 and ``make -k -j3 signoff NUM_THREADS=12`` from an empty build folder took 4
-hours 49 minutes (run r22). You set the thread count with ``NUM_THREADS`` (4
+hours 49 minutes (run r22), without the ``route-buffer`` stage. With it, a
+run from an empty build folder takes about 80 minutes more (the stage's 72
+minutes in run r26 and the full global route of trial t28), some 6 hours 10
+minutes at twelve threads, which no longer fits well inside one working
+session; run r26 restarted from run r22's saved databases up to the global
+route and took 3 hours 29 minutes from the detailed route to the sign-off
+verdict. You set the thread count with ``NUM_THREADS`` (4
 by default), and a run repeats exactly at a fixed count: the global route's
 first full route gave -174.8 ps at ten and twelve threads and -158.5 ps at
 four on the same tree. ``DRC_ITERATIONS`` bounds the passes of the
@@ -777,26 +785,24 @@ What has not worked yet
   about -175 ps (runs r17 and r22) on a few resolver nets that the router
   sends on detours; the repair rounds win it back, but the full route that
   ends each round loses most of it again (run r14: -172.5 ps at global
-  route, -154.7 ps at sign-off).
-- Slew at SS is missed on about 2,000 pins at sign-off (run r22: 2,122).
-  The repair after the tree sees 85 pins over the limit on the placement
-  estimate, while the global route's wires put 2,907 over it. A repair on
-  the global route's wires reruns the global router for every repeater
-  (run r19), and the routed repair swaps threshold voltages only, since a
-  repair that adds buffers made the router take up every net of run r12's
-  block. A repair after the tree on signal wires scaled by 1.5 left 110
-  pins over the limit and -50.2 ps at the end of the global route, against
-  -142.1 ps on main's flow (run r23, ``runs/r20-scaled-repair.rst``; not yet
-  on main). Buffers on the routed database without extraction in the same
-  session still sent the whole block through the router's pin access and
-  track assignment, and the first pass passed 18.9 GB before it was stopped
-  for memory (run r24, ``runs/r24-buffered-eco.rst``).
-- Hold at FF is missed by a few ps on a few tens of endpoints at sign-off,
-  most of them scan links between tree leaves that only a buffer mends.
+  route, -154.7 ps at sign-off; run r22: -142.1 and -87.5 ps).
+- The buffered routed repair of run r26 took the slew misses at sign-off
+  from 2,122 (run r22) to 298 and hold from -6.1 to -0.25 ps, but its
+  incremental global route sent new nets in the resolver on detours and
+  setup fell to -307.4 ps (``runs/r26-buffered-repair.rst``). The full global
+  route after the repair, now in the stage, gave -85.1 ps on the estimate
+  where the incremental one gave -142.0 ps (trial t28); it has not yet run
+  to sign-off.
+- A repair after the tree on scaled signal wires helps setup at the first
+  global route: -142.3 ps with 1.5 on both resistance and capacitance (run
+  r23), -97.3 ps with the extraction fit of 1.6 and 1.05 (run r27), against
+  -174.8 ps unscaled. The fit left 2,386 slew pins there against 693 for
+  1.5. Neither has been routed, and main's flow uses neither.
 - The registers that the stitch makes chain heads and tails are not checked
   again after the stitch, and the trunk is not yet held to M6 and M7 (the
   design plan, section Clock tree).
-- The stage margins and the RC correlation miss their targets (runs r10
-  and r14); the margins are not yet derived from measured differences,
-  since the global route's last full route still moves setup by up to
-  200 ps.
+- The stage margins and the RC correlation miss their targets (runs r10 to
+  r26). From run r22's measured differences the global route needs a 40 ps
+  margin, and placement and the tree over 160 ps, beyond the 80 ps ceiling
+  (the design plan, section Stage margins), so the margins wait for an
+  estimate closer to extraction before the tree.

@@ -4,7 +4,7 @@ Runs
 One row for each run that decided something. Slack is at the slow corner
 (SS, 0.63 V, 100 C) in functional mode, hold at the fast corner. A dash is a
 figure that the run did not reach. ``signoff.csv`` holds the sign-off
-command's main figures; ``signoff run --record`` wrote it, in run r22.
+command's main figures; ``signoff run --record`` wrote it, in run r26 (run r22's figures are in ``r22-release.rst``).
 
 .. list-table::
    :header-rows: 1
@@ -259,3 +259,33 @@ command's main figures; ``signoff run --record`` wrote it, in run r22.
      - \-
      - \-
      - r24-buffered-eco.rst
+   * - r25
+     - branch ``eco`` on ``7584ec4``, on run r24's saved database
+     - detailed route of the buffered repair, trunk at 96 nm; stopped in its third pass by DRT-1231 on pins of untouched registers
+     - \-
+     - \-
+     - \-
+     - \-
+     - 1,241 router violations after the second pass
+     - \-
+     - r25-buffered-eco-route.rst
+   * - r26
+     - ``022328c``, restarted from run r22's databases up to the global route
+     - ``make signoff`` at twelve threads with the buffered routed repair stage: SIGNOFF FAIL, drc clean but for its stale pending row, open slack and electrical
+     - -307.4 (swaps -88.3)
+     - -6.54
+     - -0.3
+     - 0
+     - router clean after eight passes in both routes; deck: no marker beyond the stock rules
+     - 22,696
+     - r26-buffered-repair.rst
+   * - r27
+     - branch ``fitted`` on ``022328c``
+     - repair after the tree on wires scaled by the extraction fit (R 1.6, C 1.05), to the first repair round of the global route (three threads), where its process ended without an error
+     - -97.3 at the first global route
+     - -0.62 at the first global route
+     - -12.1 at the first global route
+     - \-
+     - \-
+     - \-
+     - r27-fitted-scale.rst

@@ -11,64 +11,72 @@ Yosys and OpenROAD flow.
 
 **Status: not signed off.** Release 1.0 is commit 7584ec4 and its run
 r22, a `make signoff` from a clean checkout at twelve threads
-(`runs/r22-release.rst`): SIGNOFF FAIL. Setup misses by 87.5 ps at SS on
-39 of 53,786 endpoints (TNS -1.08 ns; run r14: 154.7 ps on 24, r10: 270.5
-ps on 1,564), hold by 6.1 ps at FF on 32 endpoints in both modes, 2,122
-pins are over the slew limit at SS and 5 to 7 over the capacitance limit.
-DRC finds one rule beyond those that stock blocks break: two M6.W.3 markers
-at the ends of a short piece of the clock trunk, whose non-default rule
-makes M6 twice its minimum width. The detailed route ended clean in seven
-passes (49 minutes), and LVS, the clock checks, IR drop, the logic checks,
-bench, coverage and mutants pass. Of the project's own checks,
-`clock-check` (port registers within 26.2 ps of the mean at SS, 25.5 ps at
-FF), `scan-shift`, `slvt-share`, `fourstate` and the floorplan check pass;
-`rc-correlation` (71.1% of nets within 10%, total -1.06%) and
-`stage-margins` (17.5%, 41.9% and 71.3% held) fail.
-The command's verdict: 24 checks passed; failed: drc; open: slack,
-electrical. It took 72 minutes at `-j 12`, and the whole run 4 hours 49
-minutes from an empty build folder.
+(`runs/r22-release.rst`): SIGNOFF FAIL, with drc failed on two M6.W.3
+markers at the ends of a clock trunk piece drawn at twice M6's minimum
+width, setup missing by 87.5 ps at SS on 39 of 53,786 endpoints (TNS -1.08
+ns), hold by 6.1 ps at FF on 32, and 2,122 pins over the slew limit at SS.
 
-Three attempts on the slew and hold misses are recorded. A repair on the
-global route's wires reran the global router for every repeater (run r19).
-A repair after the tree on signal wires scaled by 1.5 took the first global
-route from 2,907 pins over the slew limit (run r14) to 693, and from -174.8
-ps, TNS -1.89 ns, to -142.3 ps, TNS -0.33 ns, and the end of the global
-route from -142.1 to -50.2 ps with 110 pins over the slew limit (run r23
-against run r22, `runs/r20-scaled-repair.rst`; r23 ran at three threads and
-was not routed in detail). It is not yet on main, since taking it there
-redoes every stage from the repair after the tree. A buffered repair on the
-routed design brought the estimate to +0.6 ps and 313 slew pins, but its
-detailed router took the whole block through pin access and track
-assignment and passed 18.9 GB in its first pass; both tries were stopped for
-memory beside the release run, so whether it converges is not known (run
-r24, `runs/r24-buffered-eco.rst`). Each miss
-stands in `signoff/pending` with its latest figure. Only SIGNOFF PASS from
-`signoff` signs the block off.
+The latest run, r26 (commit 022328c, `runs/r26-buffered-repair.rst`), is
+`make signoff` at twelve threads restarted from run r22's saved databases
+up to the global route, whose content stamps matched; it is not a
+clean-checkout run. It draws the trunk at three times the minimum width,
+renames nets that share an instance's name before routing (their SPEF
+nodes had been dropped in the routed stages), and adds the `route-buffer`
+stage: a repair with buffers on the routed design's extracted wires, then a
+detailed route of the whole block along its guides. SIGNOFF FAIL, 24 checks
+pass: drc now finds no marker beyond the rules that stock blocks break, and
+failed only because its pending row no longer matched a fault (the row is
+removed); hold misses by 0.25 ps on one endpoint; slew misses fall to 298
+pins at SS, with 2 over capacitance; but setup worsens to -307.4 ps at SS on
+84 endpoints (TNS -6.54 ns), because the incremental global route of the
+repair sent new nets in the resolver on detours (58.6 fF on a net of 46 um).
+On the same repair, a full global route gave -85.1 ps on the global route's
+estimate where the incremental one gave -142.0 ps (trial t28); that full
+route is on main since commit 225978b and has not yet run to sign-off.
+Routing, LVS, clocks, IR drop (2.74%), the logic checks, bench, coverage and
+mutants pass. Of the project's own checks, `clock-check` (port registers
+within 26.1 ps of the mean at SS, 22.2 ps at FF), `scan-shift`,
+`slvt-share`, `fourstate` and the floorplan check pass; `rc-correlation`
+(71.0%, -1.05%) and `stage-margins` (15.4%, 38.1% and 65.0% held) fail. The
+command took 70 minutes at `-j 12`.
 
-![Cells, macros and signal wires of run r22's final database](runs/r22-final.png)
+Earlier attempts on the slew, hold and setup misses are recorded: a repair
+on the global route's wires reran the global router for every repeater (run
+r19); a repair after the tree on signal wires scaled by 1.5 took the end of
+the global route from -142.1 to -50.2 ps and 110 slew pins (run r23, not
+routed, `runs/r20-scaled-repair.rst`); scaled instead by the fit of
+placement estimate to extraction (resistance 1.6, capacitance 1.05), it gave
+the first global route -97.3 ps but 2,386 slew pins, and its process ended
+in the first repair round (run r27, `runs/r27-fitted-scale.rst`); a
+detailed route of only the nets that the routed repair changed stopped on
+pins without an access point (run r25, `runs/r25-buffered-eco-route.rst`).
+Each miss stands in `signoff/pending` with its latest figure. Only SIGNOFF
+PASS from `signoff` signs the block off.
+
+![Cells, macros and signal wires of run r26's final database](runs/r26-final.png)
 
 ## Targets and results
 
 | Target (from the specification) | Limit | Result | Run |
 |---|---|---|---|
-| Sustained workload | at least 200 Gb/s | 214.5 Gb/s | bench `workload`, r22 sign-off (`runs/signoff.csv`) |
-| Latency without contention | at most 16 cycles | 16 cycles | bench `latency`, r22 sign-off |
-| Bench, coverage, mutants | all runs pass; 90% lines and branches; 85% and 70% of mutants | 16 of 16 bench items pass; 99.9% lines, 99.6% branches; 93.3% of mutants and 95.0% in control logic caught, three survivors argued below | r22 sign-off |
-| Size | about 50,000 placed cells (planned ceiling 100,000; sign-off allows 150,000 after synthesis) | 118,215 cells after synthesis (sign-off `size`), 136,046 placed, 147,800 after the clock tree and its repair, 149,272 at global route | r22 |
-| Main clock, setup | 1.0 GHz at SS, 0.63 V, 100 C with 5% OCV and 30 ps uncertainty | open. Sign-off: -87.5 ps at SS, 39 of 53,786 endpoints, TNS -1.08 ns (r22; r14: -154.7 ps on 24, r10: -270.5 ps on 1,564). Global route: -142.1 ps (r22); -24.9 ps after the repair on scaled wires (trial r23) | r22, r23 |
-| Main clock, hold | at FF, 8 ps uncertainty | open. Sign-off: -6.1 ps at FF, 32 endpoints, in both modes (r22; r14: -5.2 ps on 37, r10: -81.6 ps on 7,178) | r22 |
-| Slew and capacitance | as locked: 320 ps and 23.04 fF | open: 2,122 pins over the slew limit at SS (worst 596.5 ps), 374 at TT, 346 at FF (worst the resolver clock gates' SE pins, 517.0 ps); 5 to 7 pins over capacitance (worst 30.2 fF) (sign-off `electrical`) | r22 |
-| Clock at port registers | within 50 ps of the mean arrival at every corner | sign-off `clocks` passes; `clock-check`: 26.2 ps at SS and 25.5 ps at FF, skew 71.2 ps at SS (r10: 66.1 and 69.2 ps) | r22 |
-| Clock pin slew | at most 60 ps at TT | sign-off `clocks` passes (r10: 159.7 ps) | r22 |
+| Sustained workload | at least 200 Gb/s | 214.5 Gb/s | bench `workload`, r22 and r26 sign-off (`runs/signoff.csv` is r26's) |
+| Latency without contention | at most 16 cycles | 16 cycles | bench `latency`, r22 and r26 sign-off |
+| Bench, coverage, mutants | all runs pass; 90% lines and branches; 85% and 70% of mutants | 16 of 16 bench items pass; 99.9% lines, 99.6% branches; 93.3% of mutants and 95.0% in control logic caught, three survivors argued below | r22 and r26 sign-off |
+| Size | about 50,000 placed cells (planned ceiling 100,000; sign-off allows 150,000 after synthesis) | 118,215 cells after synthesis (sign-off `size`), 136,046 placed, 147,800 after the clock tree and its repair, 149,272 at global route (r22), 151,199 after the buffered routed repair (r26) | r22, r26 |
+| Main clock, setup | 1.0 GHz at SS, 0.63 V, 100 C with 5% OCV and 30 ps uncertainty | open. Sign-off: -87.5 ps at SS, 39 of 53,786 endpoints, TNS -1.08 ns (r22, the best so far; r14: -154.7 ps on 24, r10: -270.5 ps on 1,564); -307.4 ps on 84, TNS -6.54 ns, after the buffered routed repair whose incremental global route sent new nets on detours (r26). End of global route: -142.1 ps (r22); -50.2 ps after the repair on scaled wires (trial r23) | r22, r26, r23 |
+| Main clock, hold | at FF, 8 ps uncertainty | open. Sign-off: -0.25 ps at FF on one endpoint in both modes (r26; r22: -6.1 ps on 32, r10: -81.6 ps on 7,178) | r26 |
+| Slew and capacitance | as locked: 320 ps and 23.04 fF | open: 298 pins over the slew limit at SS, 258 at TT, 272 at FF (worst 1.42 ns, on a detoured new net), 2 over capacitance (58.6 fF) (r26, sign-off `electrical`); r22: 2,122 at SS, 374 at TT, 346 at FF, 5 to 7 over capacitance | r26 |
+| Clock at port registers | within 50 ps of the mean arrival at every corner | sign-off `clocks` passes; `clock-check`: 26.1 ps at SS and 22.2 ps at FF (r26; r22: 26.2 and 25.5 ps, r10: 66.1 and 69.2 ps) | r26 |
+| Clock pin slew | at most 60 ps at TT | sign-off `clocks` passes (r10: 159.7 ps) | r22, r26 |
 | Outline | about 1.25:1, 46% at start; die area at most 66,002 um2 | die 286.578 x 230.310 um (66,002 um2), core 282.258 x 225.990 um (1.249), 46.0% at start | r12 |
-| Port budgets, exceptions, constrained endpoints | as locked | sign-off `sdc`, `constrained` and `exceptions` pass | r22 |
-| Signals on M2 to M7, M8 and M9 for power | | routing passes; DRC open. Run r22: global route without overflow; detailed route clean after seven passes (49 min at twelve threads, 27.5 GB); the command's `routing` and `lvs` pass; `drc` finds two M6.W.3 markers on a clock trunk piece at twice M6's minimum width, beyond the 14 rules that stock blocks break | r22 |
-| SLVT share | at most 28% of cells | 4.19% of the final database's placed cells (`slvt-share`) | r22 |
-| Scan chains | at most 400 flip-flops, 100 MHz shift | 70 chains, none over 400 flip-flops (floorplan check); `scan-shift` flushes every chain of the final netlist (26,163 bits, pass) | r22 |
-| Static IR drop | within 3% per rail | VDD 1.84%, VSS 2.74% (sign-off `ir`) | r22 |
-| RC correlation | 10% on 90% of nets over 20 um, 5% in total | open: 71.1% of 23,469 nets within 10%, total -1.06%, with the global-route estimate scaled by the track fill along each route; 70.4% on r14's, 71.1% on r12's and 73.2% on r10's | r22, `r12-rc-estimate.rst` |
-| Logic checks of signoff | size, structure, equivalence, gate-level simulation, crossings, RTL match | all pass on r22's final netlist | r22 |
-| Stage margins | at most 80 ps, no more optimistic than extracted slack on 95% of the 1,000 worst endpoints | open: 40, 40 and 20 ps held on 17.5%, 41.9% and 71.3% of r22's endpoints against its extracted slack | r22 |
+| Port budgets, exceptions, constrained endpoints | as locked | sign-off `sdc`, `constrained` and `exceptions` pass | r22, r26 |
+| Signals on M2 to M7, M8 and M9 for power | | routing and lvs pass; drc finds no marker beyond the 14 rules that stock blocks break, with the trunk at three times M6's and M7's minimum width (r26: both detailed routes clean after eight passes, 54 and 55 min at twelve threads, 27.9 and 34.1 GB; its drc item failed only on the stale pending row, now removed). Run r22 had two M6.W.3 markers on a trunk piece at twice the minimum width | r26 |
+| SLVT share | at most 28% of cells | 4.12% of the final database's placed cells (`slvt-share`; r22: 4.19%) | r26 |
+| Scan chains | at most 400 flip-flops, 100 MHz shift | 70 chains, none over 400 flip-flops (floorplan check); `scan-shift` flushes every chain of the final netlist (26,163 bits, pass) | r22, r26 |
+| Static IR drop | within 3% per rail | worst rail 2.74% (r26, sign-off `ir`); VDD 1.84%, VSS 2.74% (r22) | r22, r26 |
+| RC correlation | 10% on 90% of nets over 20 um, 5% in total | open: 71.0% of 23,463 nets within 10%, total -1.05%, with the global-route estimate scaled by the track fill along each route (r26); 71.1% on r22's, 70.4% on r14's, 71.1% on r12's and 73.2% on r10's | r26, `r12-rc-estimate.rst` |
+| Logic checks of signoff | size, structure, equivalence, gate-level simulation, crossings, RTL match | all pass on r22's and r26's final netlists | r22, r26 |
+| Stage margins | at most 80 ps, no more optimistic than extracted slack on 95% of the 1,000 worst endpoints | open: 40, 40 and 20 ps held on 15.4%, 38.1% and 65.0% of r26's endpoints (r22: 17.5%, 41.9%, 71.3%); derived from r22's differences, global route needs 40 ps and placement and the tree over 160 ps (the plan, "Stage margins") | r26, r22 |
 
 The design is flat, so flat timing across a hierarchy does not apply.
 
@@ -76,7 +84,8 @@ The design is flat, so flat timing across a hierarchy does not apply.
 
 Release 1.0 is commit 7584ec4, built by run r22 (`make -k -j3 signoff
 NUM_THREADS=12 SIGNOFF_ARGS=--record` in a fresh clone with an empty build
-folder). Later commits change documents and run records only. The level is
+folder). Commits after it change the routed stages (run r26 and the full
+global route after the routed repair), documents and run records. The level is
 not signed off, so `signoff run --release` was not run; the release is the
 run's final database, GDS and views, with every miss in `signoff/pending`.
 The views build, and `make views-read` read all nine back on run r22's
@@ -147,31 +156,35 @@ argued here. The mutant check passes with them.
   `q_*_ready` input with its 450 ps budget missed by up to 81.8 ps after the
   tree; the repair after the tree closed them on placement parasitics (run
   r12), and whether they hold when extracted is not yet known.
-- The tree's trunk carries double width and spacing on M6 and M7 only, and
-  the global router takes it on M4 and M5 (run r12), so the trunk is not yet
-  held to M6 and M7.
+- The tree's trunk carries a wide rule and double spacing on M6 and M7 only
+  (twice the width for the global route, three times in the detailed route,
+  since the deck forbids even multiples), and the global router takes it on
+  M4 and M5 (run r12), so the trunk is not yet held to M6 and M7.
 - Port registers are brought near the mean before the scan stitch, which
   then makes 140 more registers chain heads and tails; those are not checked
   again (the worst, -27.6 ps at SS on run r12's tree).
 - The `rtl` check's proof leaves 227 of 78,641 compare points, all in the
   decoder (`u_decoder.second_end`), to 20,000 random cycles (run r10).
-- The repair on the routed design (`route-eco`) swaps cells between their
-  threshold-voltage twins only. Misses that need a buffer, such as run
-  r22's slew misses and its hold misses on scan links between tree leaves,
-  stay to sign-off. A buffered trial's detailed route took the whole block
-  up again (run r24).
+- The buffered routed repair (`route-buffer`) costs a second full detailed
+  route (55 minutes, 34.1 GB at twelve threads, run r26), since a route of
+  the changed nets alone stopped on pins without an access point (run r25).
+  Its incremental global route sent new nets on detours (run r26: -307.4 ps);
+  the full global route after it that is on main was judged at global route
+  only (trial t28), and the flow with it has not run to sign-off.
+- The flow's routed stages dropped the SPEF nodes of nets named like an
+  instance (STA-1652) up to run r22, so their repairs saw those nets' wires
+  incomplete; run r26 is the first with them renamed before routing.
 - The repair after the tree sees the placement estimate, on which 85 pins
   are over the slew limit where the global route puts about 2,000 to 2,900
-  over it. Repairing on wires scaled by 1.5 helped (run r23), but the factor
-  is a trial value, not fitted, and the flow on main does not use it.
+  over it. Extraction gives about 1.6 times the estimate's wire resistance
+  and 1.05 times its capacitance (run r22). Repairing on wires scaled by 1.5
+  (run r23) and by that fit (run r27) both helped setup at the first global
+  route; neither has been routed, and the flow on main uses neither.
 - The global route still sends a few repaired resolver nets on detours
   (-142.1 ps on run r22, -172.5 ps on runs r15 and r16), and a second full
   route that kept them short in a test (-1.2 ps) is not understood.
-- The clock trunk's non-default rule sets M6 at twice its minimum width,
-  which the kit's deck forbids on short vertical-width pieces (M6.W.3, two
-  markers in run r22).
 - RC correlation: the track-fill estimate gives 70% to 73% of nets within
-  10% on runs r10, r12 and r14, against the specification's 90%. A gcell's
+  10% on runs r10, r12, r14, r22 and r26, against the specification's 90%. A gcell's
   fill cannot tell bundled wires from spread ones, and the form of the
   estimate was chosen by comparing variants on runs r10 and r12.
 - The global-route stage's repair rounds still see the unit RC estimate; the
