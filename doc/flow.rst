@@ -791,8 +791,9 @@ What has not worked yet
   incremental global route sent new nets in the resolver on detours and
   setup fell to -307.4 ps (``runs/r26-buffered-repair.rst``). The full global
   route after the repair, now in the stage, gave -85.1 ps on the estimate
-  where the incremental one gave -142.0 ps (trial t28); it has not yet run
-  to sign-off.
+  where the incremental one gave -142.0 ps, and -235.4 ps extracted (trial
+  t28), still well behind the -88.3 ps of the swaps alone: the worst paths
+  run through the repair's new repeaters in the resolver.
 - A repair after the tree on scaled signal wires helps setup at the first
   global route: -142.3 ps with 1.5 on both resistance and capacitance (run
   r23), -97.3 ps with the extraction fit of 1.6 and 1.05 (run r27), against

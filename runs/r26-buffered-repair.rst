@@ -145,5 +145,45 @@ timed that:
      - -0.51 ns
      - 137
 
-The full route is on main since commit 225978b. Its detailed route and
-extraction (trial t28's second part) is recorded below when it has ended.
+The full route is on main since commit 225978b. Trial t28 then took every
+wire off, routed the block in detail at twelve threads (57 minutes, clean
+after eight passes, peak 29.4 GB, beside a CI trial) and extracted it:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Extracted, after the buffered repair
+     - Setup WNS
+     - TNS
+     - Hold WNS
+     - Slew pins
+     - Capacitance pins
+   * - incremental global route (run r26)
+     - -307.4 ps
+     - -6.54 ns
+     - -0.3 ps
+     - 325
+     - 2
+   * - full global route (trial t28)
+     - -235.4 ps
+     - -3.98 ns
+     - -4.1 ps
+     - 311
+     - 1
+   * - before the repair, after the swaps (run r26)
+     - -88.3 ps
+     - -1.08 ns
+     - -6.3 ps
+     - 2,257
+     - 7
+
+The full route recovers 72 ps and 2.6 ns of TNS, but the stage still loses
+setup against the swaps alone: t28's worst path, again in the resolver
+(``gen_group[3]``), runs through the repair's new repeaters ``wire19430``
+(driving 60.0 fF) and ``wire19429`` (330.7 ps). The global route's estimate
+(-85.1 ps) did not foresee that (-235.4 ps extracted). Whether the cause is
+where the legalizer put the new repeaters among the locked cells or how
+both routers take their nets through the resolver has not been traced. So
+the ``route-buffer`` stage on main trades setup for slew, hold and
+capacitance: on this design it is not yet a net gain, and its setup loss is
+the next thing to close.

@@ -289,3 +289,13 @@ command's main figures; ``signoff run --record`` wrote it, in run r26 (run r22's
      - \-
      - \-
      - r27-fitted-scale.rst
+   * - t28
+     - ``225978b``'s stage, on run r26's swapped database
+     - the buffered repair with a full global route after it, routed in detail and extracted in trial sessions (three threads to the global route, twelve in detail); not run through the sign-off command
+     - -235.4 (global route estimate -85.1)
+     - -3.98
+     - -4.1
+     - 0
+     - router clean after eight passes
+     - \-
+     - r26-buffered-repair.rst

@@ -30,9 +30,12 @@ removed); hold misses by 0.25 ps on one endpoint; slew misses fall to 298
 pins at SS, with 2 over capacitance; but setup worsens to -307.4 ps at SS on
 84 endpoints (TNS -6.54 ns), because the incremental global route of the
 repair sent new nets in the resolver on detours (58.6 fF on a net of 46 um).
-On the same repair, a full global route gave -85.1 ps on the global route's
-estimate where the incremental one gave -142.0 ps (trial t28); that full
-route is on main since commit 225978b and has not yet run to sign-off.
+On the same repair, a full global route, on main since commit 225978b,
+gave -235.4 ps extracted (TNS -3.98 ns, 311 slew pins, hold -4.1 ps; trial
+t28, not run through the sign-off command): better than the incremental
+route but still far behind the -88.3 ps after the swaps alone, with the
+worst paths through the repair's new repeaters in the resolver. So the
+new stage trades setup for slew and hold, and is not yet a net gain.
 Routing, LVS, clocks, IR drop (2.74%), the logic checks, bench, coverage and
 mutants pass. Of the project's own checks, `clock-check` (port registers
 within 26.1 ps of the mean at SS, 22.2 ps at FF), `scan-shift`,
@@ -169,8 +172,10 @@ argued here. The mutant check passes with them.
   route (55 minutes, 34.1 GB at twelve threads, run r26), since a route of
   the changed nets alone stopped on pins without an access point (run r25).
   Its incremental global route sent new nets on detours (run r26: -307.4 ps);
-  the full global route after it that is on main was judged at global route
-  only (trial t28), and the flow with it has not run to sign-off.
+  with the full global route after it that is on main, setup still fell
+  from -88.3 to -235.4 ps extracted (trial t28), through the repair's new
+  repeaters in the resolver; the cause is not traced, and the flow with it
+  has not run through the sign-off command.
 - The flow's routed stages dropped the SPEF nodes of nets named like an
   instance (STA-1652) up to run r22, so their repairs saw those nets' wires
   incomplete; run r26 is the first with them renamed before routing.
