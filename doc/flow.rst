@@ -212,8 +212,7 @@ and ``make -k -j3 signoff NUM_THREADS=12`` from an empty build folder took 4
 hours 49 minutes (run r22), without the ``route-buffer`` stage. With it, a
 run from an empty build folder takes about 80 minutes more (the stage's 72
 minutes in run r26 and the full global route of trial t28), some 6 hours 10
-minutes at twelve threads, which no longer fits well inside one working
-session; run r26 restarted from run r22's saved databases up to the global
+minutes at twelve threads; run r26 restarted from run r22's saved databases up to the global
 route and took 3 hours 29 minutes from the detailed route to the sign-off
 verdict. You set the thread count with ``NUM_THREADS`` (4
 by default), and a run repeats exactly at a fixed count: the global route's
