@@ -161,9 +161,10 @@ $(BUILD)/route/eco.odb: $(STAMPS)/route-eco
 	$(call openroad_stage,route,flow/route_eco.tcl,eco)
 	$(call openroad_stage,route,flow/route_eco_apply.tcl,eco_apply)
 
-# Buffered repair on the routed design
+# Buffered repair on the routed design (a trial stage, not on the way to the final database)
 # Slew, capacitance, setup and hold are repaired with buffers and sizing, and the block is routed
-# again along its guides.
+# again along its guides. On runs r26 and t28 it cost setup (-88.3 ps after the swaps, -235.4 ps
+# after the stage), so the final database is made from the swap stage's database.
 route-buffer: $(BUILD)/route/buffered.odb
 
 $(STAMPS)/route-buffer: $(BUILD)/route/eco.odb FORCE
@@ -175,7 +176,7 @@ $(BUILD)/route/buffered.odb: $(STAMPS)/route-buffer
 # Fill, final database and GDS
 final: $(BUILD)/final/final.odb
 
-$(STAMPS)/final: $(BUILD)/route/buffered.odb FORCE
+$(STAMPS)/final: $(BUILD)/route/eco.odb FORCE
 	@flow/stamp.sh $@ $(COMMON) $< flow/finish.tcl
 
 $(BUILD)/final/final.odb: $(STAMPS)/final

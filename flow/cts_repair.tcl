@@ -13,9 +13,22 @@ set ::clock_tree_built 1
 read_constraints $design(func_sdc)
 unset_case_analysis [get_ports scan_en]
 set_propagated_clock [all_clocks]
+
+# Slew and capacitance are repaired on scaled signal wires
+# Repaired on the placement estimate alone, run r22 reached sign-off with 2,122 pins over the slew
+# limit at SS. Its extraction gave the nets of 4 fF and more 1.6 times the estimate's resistance
+# (scripts/wire_scale_fit.py), and the nets over the limit are those whose routes run longer than
+# the estimate: scaled by the fitted 1.05 in capacitance, the repair left 2,386 pins over the
+# limit on the first global route (run r27), scaled by 1.5 it left 693 (run r23). So the repair
+# sees the fitted resistance and run r23's capacitance factor, a trial value that is not fitted.
+# Setup and hold below are repaired on the unscaled estimate, as in run r22, since the repair
+# of setup on scaled wires took 84 minutes at three threads (runs r23 and r27).
+scale_signal_wires $cts(design_resistance_scale) $cts(design_capacitance_scale)
 estimate_parasitics -placement
 repair_design
-puts "cts: scan enable and other nets repaired for slew, capacitance and fanout"
+puts [format "cts: scan enable and other nets repaired for slew, capacitance and fanout on scaled wires, %d pins over the slew limit and %d over the capacitance limit left" \
+          [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
+scale_signal_wires 1 1
 
 # Time the stitched design
 # The port budgets count from the registers' mean arrival, so the constraints are read again.

@@ -77,6 +77,21 @@ proc set_wires_and_cells {} {
     set_placement_padding -masters $dense -left 1 -right 1
 }
 
+# Scale the estimate of signal wires
+# Multiplies the set-up's unit resistance and capacitance of signal wires for the placement
+# estimate; factors of 1 restore the set-up's values.
+proc scale_signal_wires {r_factor c_factor} {
+    global tech
+    set channel [open $tech(rc)]
+    set text [read $channel]
+    close $channel
+    if {![regexp -line {^set_wire_rc -signal -resistance (\S+) -capacitance (\S+)$} $text -> r c]} {
+        error "no signal wire RC in $tech(rc)"
+    }
+    set_wire_rc -signal -resistance [expr {$r * $r_factor}] -capacitance [expr {$c * $c_factor}]
+    puts "signal wires estimated at $r_factor times the unit resistance and $c_factor times the capacitance"
+}
+
 proc allow_vt {flavours} {
     global tech
     foreach flavour $flavours {

@@ -26,18 +26,8 @@ proc electrical_counts {stage} {
 # resistance of the placement estimate and 1.06 times its capacitance (ratios of sums over 18,036
 # nets, scripts/wire_scale_fit.tcl and scripts/wire_scale_fit.py; 1.72 and 1.05 over the 39,795
 # nets of 1 fF and more). The unit resistance and capacitance of signal wires are scaled by the
-# factors in the settings, rounded from that fit, so that a new net's slew is not underestimated.
-proc scale_signal_wires {r_factor c_factor} {
-    global tech
-    set channel [open $tech(rc)]
-    set text [read $channel]
-    close $channel
-    if {![regexp -line {^set_wire_rc -signal -resistance (\S+) -capacitance (\S+)$} $text -> r c]} {
-        error "no signal wire RC in $tech(rc)"
-    }
-    set_wire_rc -signal -resistance [expr {$r * $r_factor}] -capacitance [expr {$c * $c_factor}]
-    puts "route: signal wires estimated at $r_factor times the unit resistance and $c_factor times the capacitance"
-}
+# factors in the settings, rounded from that fit, so that a new net's slew is not underestimated
+# (scale_signal_wires is in flow/load.tcl).
 scale_signal_wires $rebuffer(wire_resistance_scale) $rebuffer(wire_capacitance_scale)
 
 # Time the routed wires

@@ -70,7 +70,11 @@ set cts(port_delay_step) 20
 set cts(port_rounds) 3
 
 # Repair after the tree
+# Slew and capacitance are repaired on signal wires scaled by these factors (resistance fitted to
+# run r22's extraction, capacitance from run r23's trial; see flow/cts_repair.tcl).
 set cts(repair_passes) 100
+set cts(design_resistance_scale) 1.6
+set cts(design_capacitance_scale) 1.5
 
 # Routing
 # M2 and M3 carry the cells' pin access, so global routing leaves more of them free.
