@@ -186,9 +186,9 @@ fails prints the last lines of its log and stops the build.
    * - ``route-buffer``
      - ``route_buffer.tcl``
      - ``route/buffered.odb``
-     - 72 min in run r26, 55 of them in its detailed route (34.1 GB); run
-       r26's stage had no full global route, which took 6.5 min at three
-       threads in trial t28
+     - trial stage, not on the way to ``final``: 72 min in run r26, 55 of
+       them in its detailed route (34.1 GB); run r26's stage had no full
+       global route, which took 6.5 min at three threads in trial t28
      - 12 (run r26)
    * - ``final``
      - ``finish.tcl``
@@ -209,12 +209,13 @@ fails prints the last lines of its log and stops the build.
 The sign-off command took 72 minutes on run r22's database at ``-j 12``
 (104 minutes on run r10's at ``-j 10``), beside the views and the own checks,
 and ``make -k -j3 signoff NUM_THREADS=12`` from an empty build folder took 4
-hours 49 minutes (run r22), without the ``route-buffer`` stage. With it, a
-run from an empty build folder takes about 80 minutes more (the stage's 72
-minutes in run r26 and the full global route of trial t28), some 6 hours 10
-minutes at twelve threads; run r26 restarted from run r22's saved databases up to the global
-route and took 3 hours 29 minutes from the detailed route to the sign-off
-verdict. You set the thread count with ``NUM_THREADS`` (4
+hours 49 minutes (run r22), without the ``route-buffer`` stage, which is
+again off the way to the final database since commit ``0738724``. With it,
+a run from an empty build folder would take about 80 minutes more (the
+stage's 72 minutes in run r26 and the full global route of trial t28), some
+6 hours 10 minutes at twelve threads; run r26 restarted from run r22's saved
+databases up to the global route and took 3 hours 29 minutes from the
+detailed route to the sign-off verdict. You set the thread count with ``NUM_THREADS`` (4
 by default), and a run repeats exactly at a fixed count: the global route's
 first full route gave -174.8 ps at ten and twelve threads and -158.5 ps at
 four on the same tree. ``DRC_ITERATIONS`` bounds the passes of the
@@ -327,8 +328,17 @@ Timing repair
 
 Placement repairs setup against its margin with ideal clocks. After the
 tree and the scan stitch, ``cts_repair.tcl`` first repairs the scan enable
-for slew, capacitance and fanout, then repairs setup and then hold with the
-clocks propagated. Global route repairs setup and hold again on its own
+and every other net for slew, capacitance and fanout, on signal wires whose
+unit resistance is scaled by 1.6 and capacitance by 1.5, then repairs setup
+and then hold on the unscaled estimate with the clocks propagated. The
+resistance factor is the ratio of extraction to the placement estimate on
+run r22's routed database (nets of 4 fF and more, 1.59). The capacitance
+factor is run r23's trial value, not a fit: the fitted 1.05 left 2,386 pins
+over the slew limit on the first global route (run r27) against 693 for 1.5
+(run r23), since the nets that miss are those whose routes run longer than
+the estimate. Setup is repaired unscaled because its repair on scaled wires
+took 84 minutes at three threads (runs r23 and r27). Run r28 is the first
+with this repair (commit ``0738724``). Global route repairs setup and hold again on its own
 parasitics, in two rounds, because the reroute that ends a round changes the
 wires of every net that repair and legalization touched (run r12: -12.0 ps
 before the reroute, -228.2 ps after it, and +20.4 ps after a second round on
@@ -397,9 +407,11 @@ nets alone stopped in its third pass on pins without an access point on
 registers that the repair had not touched (run r25,
 ``runs/r25-buffered-eco-route.rst``), and on run r12 the router had taken up
 every net of the block anyway. The stage fails on any router marker or
-unrouted net, writes ``route/buffered.odb``, which ``finish.tcl`` reads, and
-then extracts and reports ``route_buffer`` timing and its slew and
-capacitance counts.
+unrouted net, writes ``route/buffered.odb`` and then extracts and reports
+``route_buffer`` timing and its slew and capacitance counts. Since commit
+``0738724`` the stage is a trial stage that ``make route-buffer`` runs on
+its own: ``finish.tcl`` reads ``route/eco.odb``, because the stage cost
+setup on runs r26 and t28 and its cause is not traced.
 
 Two changes in ``route-detail`` serve the stages after it. The clock trunk's
 non-default rule, made by the tree stage at twice the minimum width, is
