@@ -532,8 +532,12 @@ where it gives a value, and have not been measured against another value.
        endpoints still short
    * - global route
      - layer adjustment
-     - M2 0.5, M3 0.4, M4 to M7 0.2
-     - pin access on M2 and M3
+     - M2 0.5, M3 0.4, M4 0.1, M5 0.2, M6 0.1, M7 0.2
+     - pin access on M2 and M3; M4 and M6, the other horizontal layers, at
+       0.1 after run r28: on its tree the first global route
+       read -215.8 ps at 0.2 and -30.2 ps at 0.1, with detours through
+       horizontal congestion at 0.2 (probe D, ``runs/r28-scaled-design-repair.rst``);
+       not yet routed in detail
    * - global route
      - setup margin, passes
      - 20 ps, 100
@@ -809,7 +813,23 @@ What has not worked yet
   global route: -142.3 ps with 1.5 on both resistance and capacitance (run
   r23), -97.3 ps with the extraction fit of 1.6 and 1.05 (run r27), against
   -174.8 ps unscaled. The fit left 2,386 slew pins there against 693 for
-  1.5. Neither has been routed, and main's flow uses neither.
+  1.5. Neither has been routed. Main's flow scales only the slew and
+  capacitance repair (1.6 and 1.5, since commit ``0738724``): on run r28's
+  first global route that left 597 slew pins against 2,936 unscaled, for
+  41 ps of setup there (-215.8 against -174.8 ps), and the global route's
+  hold repair then took about 80 minutes in its first round. The setup
+  repair on wires scaled by 1.6 and 1.5 did not end in over three hours at
+  three threads (trial r29, ``runs/r28-scaled-design-repair.rst``).
+- The global router sends some resolver nets over routes three to five
+  times their pin box (run r28's tree: ``_041328_``, two pins 66.7 um
+  apart, over 239.4 um; run r22's tree: the same net over 181.3 um), through
+  an area of horizontal congestion at x 40 to 160 um, y 0 to 120 um, which
+  its report lists on both trees. The repair rounds cannot shorten such a
+  route. With M4 and M6, the horizontal layers beside M2, held back by 10%
+  of their tracks instead of 20%, the same tree's first global route read
+  -30.2 ps instead of -215.8 ps, without overflow (probe D); main's
+  settings now hold them back by 10%, which has not yet been routed in
+  detail.
 - The registers that the stitch makes chain heads and tails are not checked
   again after the stitch, and the trunk is not yet held to M6 and M7 (the
   design plan, section Clock tree).

@@ -299,3 +299,33 @@ command's main figures; ``signoff run --record`` wrote it, in run r26 (run r22's
      - router clean after eight passes
      - \-
      - r26-buffered-repair.rst
+   * - r28
+     - ``0738724``, clean checkout
+     - ``make signoff`` with the slew repair after the tree on scaled wires; stopped at 08:53 in the hold repair of the global route's second round
+     - -215.8 at the first global route, -35.2 after round 1
+     - -1.81, then -0.10
+     - -18.9, then -6.0
+     - 0
+     - \-
+     - \-
+     - r28-scaled-design-repair.rst
+   * - r29
+     - branch ``scaled-setup`` (``c39cc17``), on run r28's stitched database
+     - setup repair after the tree on the scaled wires too (three threads); stopped after 3 h 11 min without ending, at -129.6 ps on the scaled estimate
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - r28-scaled-design-repair.rst
+   * - r30
+     - ``6ce8713``'s repair after the tree, on run r28's stitched database
+     - run r22's tree database made again (four threads), for probe C of the first global route
+     - -174.8 at the first global route
+     - -1.89 at the first global route
+     - -12.6 at the first global route
+     - 0
+     - \-
+     - \-
+     - r28-scaled-design-repair.rst

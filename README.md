@@ -16,34 +16,49 @@ markers at the ends of a clock trunk piece drawn at twice M6's minimum
 width, setup missing by 87.5 ps at SS on 39 of 53,786 endpoints (TNS -1.08
 ns), hold by 6.1 ps at FF on 32, and 2,122 pins over the slew limit at SS.
 
-The latest run, r26 (commit 022328c, `runs/r26-buffered-repair.rst`), is
-`make signoff` at twelve threads restarted from run r22's saved databases
-up to the global route, whose content stamps matched; it is not a
-clean-checkout run. It draws the trunk at three times the minimum width,
-renames nets that share an instance's name before routing (their SPEF
-nodes had been dropped in the routed stages), and adds the `route-buffer`
-stage: a repair with buffers on the routed design's extracted wires, then a
-detailed route of the whole block along its guides. SIGNOFF FAIL, 24 checks
-pass: drc now finds no marker beyond the rules that stock blocks break, and
-failed only because its pending row no longer matched a fault (the row is
-removed); hold misses by 0.25 ps on one endpoint; slew misses fall to 298
-pins at SS, with 2 over capacitance; but setup worsens to -307.4 ps at SS on
-84 endpoints (TNS -6.54 ns), because the incremental global route of the
-repair sent new nets in the resolver on detours (58.6 fF on a net of 46 um).
-On the same repair, a full global route, on main since commit 225978b,
-gave -235.4 ps extracted (TNS -3.98 ns, 311 slew pins, hold -4.1 ps; trial
-t28, not run through the sign-off command): better than the incremental
-route but still far behind the -88.3 ps after the swaps alone, with the
-worst paths through the repair's new repeaters in the resolver. So the
-new stage trades setup for slew and hold, and is not yet a net gain.
-Routing, LVS, clocks, IR drop (2.74%), the logic checks, bench, coverage and
-mutants pass. Of the project's own checks, `clock-check` (port registers
-within 26.1 ps of the mean at SS, 22.2 ps at FF), `scan-shift`,
-`slvt-share`, `fourstate` and the floorplan check pass; `rc-correlation`
-(71.0%, -1.05%) and `stage-margins` (15.4%, 38.1% and 65.0% held) fail. The
-command took 70 minutes at `-j 12`.
+The latest sign-off, run r26 (commit 022328c,
+`runs/r26-buffered-repair.rst`), is `make signoff` at twelve threads
+restarted from run r22's saved databases up to the global route, with the
+trunk at three times the minimum width, nets renamed apart from instances
+before routing, and the `route-buffer` stage (a repair with buffers on the
+routed design's extracted wires, then a detailed route of the whole block).
+SIGNOFF FAIL, 24 checks pass: drc finds no marker beyond the rules that
+stock blocks break; hold misses by 0.25 ps on one endpoint; slew misses
+fall to 298 pins at SS, with 2 over capacitance; but setup worsens to
+-307.4 ps at SS on 84 endpoints (TNS -6.54 ns), through new resolver nets
+on detours. With a full global route after the repair (trial t28) setup
+was -235.4 ps extracted, still behind the -88.3 ps after the swaps alone,
+so `route-buffer` is now a trial stage off the way to the final database
+(commit 0738724). Routing, LVS, clocks, IR drop (2.74%), the logic checks,
+bench, coverage and mutants pass. Of the project's own checks,
+`clock-check` (port registers within 26.1 ps of the mean at SS, 22.2 ps at
+FF), `scan-shift`, `slvt-share`, `fourstate` and the floorplan check pass;
+`rc-correlation` (71.0%, -1.05%) and `stage-margins` (15.4%, 38.1% and
+65.0% held) fail. The command took 70 minutes at `-j 12`.
 
-Earlier attempts on the slew, hold and setup misses are recorded: a repair
+Run r28 (commit 0738724, `runs/r28-scaled-design-repair.rst`) is `make
+signoff` from a clean checkout at twelve threads of main's flow: the repair
+after the tree mends slew and capacitance on signal wires scaled by 1.6 in
+resistance (fitted to run r22's extraction) and 1.5 in capacitance (a trial
+value), and setup and hold on the unscaled estimate. On the first global
+route it left 597 pins over the slew limit and none over capacitance,
+against 2,936 and 9 on run r22's tree, for 41 ps of setup there (-215.8
+against -174.8 ps); after the first repair round the route read -35.2 ps
+(run r22: -87.1 ps). Its second round's setup repair ended at +6.4 ps,
+but its hold repair, which mends endpoints inside the 5 ps margin with each
+buffer rerouting its nets, was still running when the run was stopped at
+08:53, over three and a half hours into the global route (run r22: 111
+minutes for the stage). Run r28 therefore has no routed, extracted or
+sign-off figures. Probes of its first global route found the setup misses
+there to be detours through one area of horizontal congestion, on run
+r22's tree as well; with M4 and M6 held back by 10% of their tracks in the
+global route instead of 20%, the same tree's first route read -30.2 ps
+(TNS -0.08 ns) instead of -215.8 ps, without overflow. Main's settings now
+do so; no detailed route has yet been run with them.
+
+Earlier attempts on the slew, hold and setup misses are recorded: a setup
+repair after the tree on the scaled wires as well ran over three hours at
+three threads without ending (trial r29, in run r28's record); a repair
 on the global route's wires reran the global router for every repeater (run
 r19); a repair after the tree on signal wires scaled by 1.5 took the end of
 the global route from -142.1 to -50.2 ps and 110 slew pins (run r23, not
@@ -66,9 +81,9 @@ PASS from `signoff` signs the block off.
 | Latency without contention | at most 16 cycles | 16 cycles | bench `latency`, r22 and r26 sign-off |
 | Bench, coverage, mutants | all runs pass; 90% lines and branches; 85% and 70% of mutants | 16 of 16 bench items pass; 99.9% lines, 99.6% branches; 93.3% of mutants and 95.0% in control logic caught, three survivors argued below | r22 and r26 sign-off |
 | Size | about 50,000 placed cells (planned ceiling 100,000; sign-off allows 150,000 after synthesis) | 118,215 cells after synthesis (sign-off `size`), 136,046 placed, 147,800 after the clock tree and its repair, 149,272 at global route (r22), 151,199 after the buffered routed repair (r26) | r22, r26 |
-| Main clock, setup | 1.0 GHz at SS, 0.63 V, 100 C with 5% OCV and 30 ps uncertainty | open. Sign-off: -87.5 ps at SS, 39 of 53,786 endpoints, TNS -1.08 ns (r22, the best so far; r14: -154.7 ps on 24, r10: -270.5 ps on 1,564); -307.4 ps on 84, TNS -6.54 ns, after the buffered routed repair whose incremental global route sent new nets on detours (r26). End of global route: -142.1 ps (r22); -50.2 ps after the repair on scaled wires (trial r23) | r22, r26, r23 |
+| Main clock, setup | 1.0 GHz at SS, 0.63 V, 100 C with 5% OCV and 30 ps uncertainty | open. Sign-off: -87.5 ps at SS, 39 of 53,786 endpoints, TNS -1.08 ns (r22, the best so far; r14: -154.7 ps on 24, r10: -270.5 ps on 1,564); -307.4 ps on 84, TNS -6.54 ns, after the buffered routed repair whose incremental global route sent new nets on detours (r26). End of global route: -142.1 ps (r22); -50.2 ps after the repair on scaled wires (trial r23); -35.2 ps after the first repair round with the slew repair on scaled wires (r28; run r22: -87.1 ps there; r28 was stopped in the second round, not routed) | r22, r26, r23, r28 |
 | Main clock, hold | at FF, 8 ps uncertainty | open. Sign-off: -0.25 ps at FF on one endpoint in both modes (r26; r22: -6.1 ps on 32, r10: -81.6 ps on 7,178) | r26 |
-| Slew and capacitance | as locked: 320 ps and 23.04 fF | open: 298 pins over the slew limit at SS, 258 at TT, 272 at FF (worst 1.42 ns, on a detoured new net), 2 over capacitance (58.6 fF) (r26, sign-off `electrical`); r22: 2,122 at SS, 374 at TT, 346 at FF, 5 to 7 over capacitance | r26 |
+| Slew and capacitance | as locked: 320 ps and 23.04 fF | open: 298 pins over the slew limit at SS, 258 at TT, 272 at FF (worst 1.42 ns, on a detoured new net), 2 over capacitance (58.6 fF) (r26, sign-off `electrical`); r22: 2,122 at SS, 374 at TT, 346 at FF, 5 to 7 over capacitance. On the first global route of main's flow, with slew repaired on scaled wires after the tree: 597 pins over the slew limit and none over capacitance, against 2,936 and 9 on run r22's tree (r28, probe C; not yet routed) | r26, r28 |
 | Clock at port registers | within 50 ps of the mean arrival at every corner | sign-off `clocks` passes; `clock-check`: 26.1 ps at SS and 22.2 ps at FF (r26; r22: 26.2 and 25.5 ps, r10: 66.1 and 69.2 ps) | r26 |
 | Clock pin slew | at most 60 ps at TT | sign-off `clocks` passes (r10: 159.7 ps) | r22, r26 |
 | Outline | about 1.25:1, 46% at start; die area at most 66,002 um2 | die 286.578 x 230.310 um (66,002 um2), core 282.258 x 225.990 um (1.249), 46.0% at start | r12 |
@@ -175,7 +190,8 @@ argued here. The mutant check passes with them.
   with the full global route after it that is on main, setup still fell
   from -88.3 to -235.4 ps extracted (trial t28), through the repair's new
   repeaters in the resolver; the cause is not traced, and the flow with it
-  has not run through the sign-off command.
+  has not run through the sign-off command. Since commit 0738724 it is a
+  trial stage that the final database does not go through.
 - The flow's routed stages dropped the SPEF nodes of nets named like an
   instance (STA-1652) up to run r22, so their repairs saw those nets' wires
   incomplete; run r26 is the first with them renamed before routing.
