@@ -56,9 +56,9 @@ for {set round 1} {$round <= 2} {incr round} {
 
     # Repair hold within a budget
     # Each buffer here also reroutes its net. A repair that runs out of buffers fails the stage,
-    # since its misses belong to the tree and the repair after it. The margin is small: on run
-    # r12 a 15 ps margin took in 7,449 endpoints where 137 were short, and the repair mended
-    # about 60 a minute.
+    # since its misses belong to the tree and the repair after it. It mends only the endpoints
+    # that miss (see the settings): on run r12 a 15 ps margin took in 7,449 endpoints where 137
+    # were short, and on run r28 a 5 ps margin made the stage run for hours.
     puts "route: round $round, [sta::endpoint_violation_count min] endpoints short of hold before repair"
     if {[catch {repair_timing -hold -hold_margin $route(hold_margin) -max_buffer_percent $route(hold_buffer_percent) \
                     -verbose} message]} {

@@ -84,7 +84,12 @@ set cts(design_capacitance_scale) 1.5
 set route(adjustment) {M2 0.5 M3 0.4 M4 0.1 M5 0.2 M6 0.1 M7 0.2}
 set route(setup_margin) 20
 set route(repair_passes) 100
-set route(hold_margin) 5
+# Hold is repaired at global route only where it misses. The repair there takes one endpoint per
+# iteration, and each iteration reroutes its nets: with a 5 ps margin run r28's first round took 832
+# endpoints (293 short) in about 80 minutes, and its second round mended about one endpoint a minute
+# and had not ended after nearly three hours. Without a margin, trial t31 on the same tree took 166
+# endpoints in under ten minutes. The routed repair takes the rest to its own margin.
+set route(hold_margin) 0
 set route(hold_buffer_percent) 4
 set route(congestion_iterations) 100
 set route(drc_iterations) 64
