@@ -537,17 +537,21 @@ where it gives a value, and have not been measured against another value.
        0.1 after run r28: on its tree the first global route
        read -215.8 ps at 0.2 and -30.2 ps at 0.1, with detours through
        horizontal congestion at 0.2 (probe D, ``runs/r28-scaled-design-repair.rst``);
-       not yet routed in detail
+       run r31 routed it in detail, clean after fourteen passes
    * - global route
      - setup margin, passes
      - 20 ps, 100
      - not measured
    * - global route
      - hold margin, hold buffer budget
-     - 5 ps, 4% of the cells
+     - 0 ps, 4% of the cells
      - run r12: at 15 ps the repair took in 7,449 endpoints where 137 were
-       short and mended about 60 a minute; the budget was doubled after run
-       r10 skipped the repair with 7,333 endpoints short against a 2% budget
+       short and mended about 60 a minute; run r28: at 5 ps it took in 832
+       endpoints (293 short) in about 80 minutes in round 1 and ran for
+       nearly three hours in round 2, one endpoint an iteration, each
+       rerouting its nets; at 0 ps trial t31 and run r31 mended 166 and 52
+       endpoints in minutes. The budget was doubled after run r10 skipped
+       the repair with 7,333 endpoints short against a 2% budget
    * - global route
      - no ``repair_design``
      - \-
@@ -820,16 +824,21 @@ What has not worked yet
   hold repair then took about 80 minutes in its first round. The setup
   repair on wires scaled by 1.6 and 1.5 did not end in over three hours at
   three threads (trial r29, ``runs/r28-scaled-design-repair.rst``).
-- The global router sends some resolver nets over routes three to five
+- The global router sent some resolver nets over routes three to five
   times their pin box (run r28's tree: ``_041328_``, two pins 66.7 um
-  apart, over 239.4 um; run r22's tree: the same net over 181.3 um), through
-  an area of horizontal congestion at x 40 to 160 um, y 0 to 120 um, which
-  its report lists on both trees. The repair rounds cannot shorten such a
-  route. With M4 and M6, the horizontal layers beside M2, held back by 10%
-  of their tracks instead of 20%, the same tree's first global route read
-  -30.2 ps instead of -215.8 ps, without overflow (probe D); main's
-  settings now hold them back by 10%, which has not yet been routed in
-  detail.
+  apart, over 239.4 um) through an area of horizontal congestion at x 40 to
+  160 um, y 0 to 120 um, with M4 and M6 held back by 20% of their tracks.
+  At 10% (commit ``d5124f9``) the same tree's first global route read -30.2
+  ps instead of -215.8 ps, and run r31 ended its global route at -2.4 ps;
+  the detailed route still ended clean, but after fourteen passes in 1 h 54
+  min against run r22's seven in 49 min.
+- Hold at FF after the routed repair: run r31 left 103 endpoints short
+  (worst -8.9 ps), 53 of them scan inputs fed straight from a register on
+  another clock leaf (for instance ``gen_slot[0]`` to ``gen_slot[2]``, 59
+  ps of clock skew at FF), 14 SRAM data inputs and 36 other data inputs.
+  The routed repair only swaps threshold voltages, and a scan link has no
+  cell to slow, so these need delay buffers and a detailed route of their
+  nets.
 - The registers that the stitch makes chain heads and tails are not checked
   again after the stitch, and the trunk is not yet held to M6 and M7 (the
   design plan, section Clock tree).

@@ -80,7 +80,8 @@ set cts(design_capacitance_scale) 1.5
 # M2 and M3 carry the cells' pin access, so global routing leaves more of them free. The other
 # horizontal layers, M4 and M6, keep 10% free: at 20%, run r28's first global route sent resolver
 # nets over routes three to five times their pin box through horizontal congestion (-215.8 ps);
-# at 10% the same tree read -30.2 ps (probe D in run r28's record). Not yet routed in detail.
+# at 10% the same tree read -30.2 ps (probe D in run r28's record), and run r31 routed it in detail, clean
+# after fourteen passes.
 set route(adjustment) {M2 0.5 M3 0.4 M4 0.1 M5 0.2 M6 0.1 M7 0.2}
 set route(setup_margin) 20
 set route(repair_passes) 100

@@ -329,3 +329,33 @@ command's main figures; ``signoff run --record`` wrote it, in run r26 (run r22's
      - \-
      - \-
      - r28-scaled-design-repair.rst
+   * - t31
+     - ``6c9a66a``'s global-route stage, on run r28's tree database
+     - global route at two threads, hold repaired without a margin in both rounds; its detailed route (ten threads) stopped after two passes
+     - -2.4 at the end of the global route
+     - -0.002
+     - -16.0
+     - 0
+     - 67,243 / 19,014 after two passes, stopped
+     - \-
+     - r31-global-route-settings.rst
+   * - t32
+     - as t31, hold repaired in round 2 only
+     - global route at two threads
+     - +15.5 at the end of the global route
+     - 0
+     - -11.5
+     - 0
+     - \-
+     - \-
+     - r31-global-route-settings.rst
+   * - r31
+     - ``c4902d0``, clean checkout, taken to ``6c9a66a`` before the global route
+     - ``make signoff`` at twelve threads: slack and electrical open; the command's routing check still running at 16:47, no verdict or record
+     - -14.3 (global route -2.4, extracted before the swaps -44.9)
+     - -0.016
+     - -8.9
+     - 0
+     - router clean after fourteen passes; deck: no marker beyond stock rules
+     - \-
+     - r31-global-route-settings.rst

@@ -16,45 +16,48 @@ markers at the ends of a clock trunk piece drawn at twice M6's minimum
 width, setup missing by 87.5 ps at SS on 39 of 53,786 endpoints (TNS -1.08
 ns), hold by 6.1 ps at FF on 32, and 2,122 pins over the slew limit at SS.
 
-The latest sign-off, run r26 (commit 022328c,
-`runs/r26-buffered-repair.rst`), is `make signoff` at twelve threads
-restarted from run r22's saved databases up to the global route, with the
-trunk at three times the minimum width, nets renamed apart from instances
-before routing, and the `route-buffer` stage (a repair with buffers on the
-routed design's extracted wires, then a detailed route of the whole block).
-SIGNOFF FAIL, 24 checks pass: drc finds no marker beyond the rules that
-stock blocks break; hold misses by 0.25 ps on one endpoint; slew misses
-fall to 298 pins at SS, with 2 over capacitance; but setup worsens to
--307.4 ps at SS on 84 endpoints (TNS -6.54 ns), through new resolver nets
-on detours. With a full global route after the repair (trial t28) setup
-was -235.4 ps extracted, still behind the -88.3 ps after the swaps alone,
-so `route-buffer` is now a trial stage off the way to the final database
-(commit 0738724). Routing, LVS, clocks, IR drop (2.74%), the logic checks,
-bench, coverage and mutants pass. Of the project's own checks,
-`clock-check` (port registers within 26.1 ps of the mean at SS, 22.2 ps at
-FF), `scan-shift`, `slvt-share`, `fourstate` and the floorplan check pass;
-`rc-correlation` (71.0%, -1.05%) and `stage-margins` (15.4%, 38.1% and
-65.0% held) fail. The command took 70 minutes at `-j 12`.
+The latest sign-off is run r31 (commit 6c9a66a,
+`runs/r31-global-route-settings.rst`), a `make signoff` from a clean
+checkout of c4902d0 at twelve threads, taken to commit 6c9a66a during
+detailed placement; the commit changes only a global-route setting, so every stage
+ran on its inputs. The sign-off command's items that had reported by 16:47 (its routing
+check was still running, 1 h 51 min into the command) leave only slack and
+electrical open:
+setup misses by 14.3 ps at SS on 2 of 53,786 endpoints (TNS -16.2 ps),
+hold by 8.9 ps at FF on 102 endpoints and by 0.15 ps at TT on one, and 73
+pins at SS are over the slew limit (worst 349.1 ps), none over
+capacitance. The detailed router ended clean; drc (no marker beyond the
+rules that stock blocks break), LVS, clocks, IR drop, power, the logic checks, bench, coverage and
+mutants pass. Of the project's own checks, `clock-check` (port registers
+within 28.3 ps of the mean at SS, 24.5 ps at FF), `scan-shift`,
+`slvt-share`, `fourstate` and the floorplan check pass; `rc-correlation`
+(71.2%, -0.85%) and `stage-margins` (28.5%, 45.2% and 51.2% held) fail.
+The stages up to the GDS took 4 h 22 min.
 
-Run r28 (commit 0738724, `runs/r28-scaled-design-repair.rst`) is `make
-signoff` from a clean checkout at twelve threads of main's flow: the repair
-after the tree mends slew and capacitance on signal wires scaled by 1.6 in
-resistance (fitted to run r22's extraction) and 1.5 in capacitance (a trial
-value), and setup and hold on the unscaled estimate. On the first global
-route it left 597 pins over the slew limit and none over capacitance,
-against 2,936 and 9 on run r22's tree, for 41 ps of setup there (-215.8
-against -174.8 ps); after the first repair round the route read -35.2 ps
-(run r22: -87.1 ps). Its second round's setup repair ended at +6.4 ps,
-but its hold repair, which mends endpoints inside the 5 ps margin with each
-buffer rerouting its nets, was still running when the run was stopped at
-08:53, over three and a half hours into the global route (run r22: 111
-minutes for the stage). Run r28 therefore has no routed, extracted or
-sign-off figures. Probes of its first global route found the setup misses
-there to be detours through one area of horizontal congestion, on run
-r22's tree as well; with M4 and M6 held back by 10% of their tracks in the
-global route instead of 20%, the same tree's first route read -30.2 ps
-(TNS -0.08 ns) instead of -215.8 ps, without overflow. Main's settings now
-do so; no detailed route has yet been run with them.
+Three changes made run r31: the repair after the tree mends slew and
+capacitance on signal wires scaled by 1.6 in resistance and 1.5 in
+capacitance (commit 0738724, first run as r28); the global route holds
+back 10% of M4 and M6 instead of 20%, which took the first global route
+of the same tree from -215.8 to -30.2 ps by ending the detours of
+resolver nets through horizontal congestion (commit d5124f9); and the
+global route repairs hold only where it misses, without the 5 ps margin
+whose repair had run for hours in run r28 (commit 6c9a66a). The global
+route ended at -2.4 ps in 43 minutes (run r22: -142.1 ps in 111), the
+detailed route was clean after fourteen passes in 1 h 54 min (run r22:
+seven passes, 49 min), and the routed repair's threshold-voltage swaps took
+the extracted -44.9 ps to -14.3 ps (run r22: -140.4 to -90.3 ps). Of the
+hold misses, about half are scan inputs fed straight from a register on
+another clock leaf, which the routed repair cannot slow without new
+buffers.
+
+Run r26 (commit 022328c, `runs/r26-buffered-repair.rst`) tried a repair
+with buffers on the routed design's extracted wires, followed by a
+detailed route of the whole block: slew misses fell to 298 pins, but setup
+fell to -307.4 ps through new resolver nets on detours, so that
+`route-buffer` stage is off the way to the final database. Run r28 (commit
+0738724, `runs/r28-scaled-design-repair.rst`) was stopped in its global
+route's hold repair, which mended endpoints inside a 5 ps margin at about
+one a minute.
 
 Earlier attempts on the slew, hold and setup misses are recorded: a setup
 repair after the tree on the scaled wires as well ran over three hours at
@@ -71,30 +74,30 @@ pins without an access point (run r25, `runs/r25-buffered-eco-route.rst`).
 Each miss stands in `signoff/pending` with its latest figure. Only SIGNOFF
 PASS from `signoff` signs the block off.
 
-![Cells, macros and signal wires of run r26's final database](runs/r26-final.png)
+![Cells, macros and signal wires of run r31's final database](runs/r31-final.png)
 
 ## Targets and results
 
 | Target (from the specification) | Limit | Result | Run |
 |---|---|---|---|
-| Sustained workload | at least 200 Gb/s | 214.5 Gb/s | bench `workload`, r22 and r26 sign-off (`runs/signoff.csv` is r26's) |
-| Latency without contention | at most 16 cycles | 16 cycles | bench `latency`, r22 and r26 sign-off |
-| Bench, coverage, mutants | all runs pass; 90% lines and branches; 85% and 70% of mutants | 16 of 16 bench items pass; 99.9% lines, 99.6% branches; 93.3% of mutants and 95.0% in control logic caught, three survivors argued below | r22 and r26 sign-off |
-| Size | about 50,000 placed cells (planned ceiling 100,000; sign-off allows 150,000 after synthesis) | 118,215 cells after synthesis (sign-off `size`), 136,046 placed, 147,800 after the clock tree and its repair, 149,272 at global route (r22), 151,199 after the buffered routed repair (r26) | r22, r26 |
-| Main clock, setup | 1.0 GHz at SS, 0.63 V, 100 C with 5% OCV and 30 ps uncertainty | open. Sign-off: -87.5 ps at SS, 39 of 53,786 endpoints, TNS -1.08 ns (r22, the best so far; r14: -154.7 ps on 24, r10: -270.5 ps on 1,564); -307.4 ps on 84, TNS -6.54 ns, after the buffered routed repair whose incremental global route sent new nets on detours (r26). End of global route: -142.1 ps (r22); -50.2 ps after the repair on scaled wires (trial r23); -35.2 ps after the first repair round with the slew repair on scaled wires (r28; run r22: -87.1 ps there; r28 was stopped in the second round, not routed) | r22, r26, r23, r28 |
-| Main clock, hold | at FF, 8 ps uncertainty | open. Sign-off: -0.25 ps at FF on one endpoint in both modes (r26; r22: -6.1 ps on 32, r10: -81.6 ps on 7,178) | r26 |
-| Slew and capacitance | as locked: 320 ps and 23.04 fF | open: 298 pins over the slew limit at SS, 258 at TT, 272 at FF (worst 1.42 ns, on a detoured new net), 2 over capacitance (58.6 fF) (r26, sign-off `electrical`); r22: 2,122 at SS, 374 at TT, 346 at FF, 5 to 7 over capacitance. On the first global route of main's flow, with slew repaired on scaled wires after the tree: 597 pins over the slew limit and none over capacitance, against 2,936 and 9 on run r22's tree (r28, probe C; not yet routed) | r26, r28 |
-| Clock at port registers | within 50 ps of the mean arrival at every corner | sign-off `clocks` passes; `clock-check`: 26.1 ps at SS and 22.2 ps at FF (r26; r22: 26.2 and 25.5 ps, r10: 66.1 and 69.2 ps) | r26 |
-| Clock pin slew | at most 60 ps at TT | sign-off `clocks` passes (r10: 159.7 ps) | r22, r26 |
+| Sustained workload | at least 200 Gb/s | 214.5 Gb/s | bench `workload`, r31 sign-off (`runs/signoff.csv` is still r26's, since r31's command had not written its record) |
+| Latency without contention | at most 16 cycles | 16 cycles | bench `latency`, r31 sign-off |
+| Bench, coverage, mutants | all runs pass; 90% lines and branches; 85% and 70% of mutants | 16 of 16 bench items pass; 99.9% lines, 99.6% branches; 93.3% of mutants and 95.0% in control logic caught, three survivors argued below | r31 sign-off |
+| Size | about 50,000 placed cells (planned ceiling 100,000; sign-off allows 150,000 after synthesis) | 118,224 cells after synthesis (sign-off `size` passes), 136,046 placed, 149,455 after the clock tree and its repair, 149,730 at global route | r31 |
+| Main clock, setup | 1.0 GHz at SS, 0.63 V, 100 C with 5% OCV and 30 ps uncertainty | open. Sign-off: -14.3 ps at SS on 2 of 53,786 endpoints, TNS -16.2 ps (r31; r22: -87.5 ps on 39, r26: -307.4 ps on 84, r10: -270.5 ps on 1,564). End of global route -2.4 ps (r31; r22: -142.1 ps); extracted before the routed swaps -44.9 ps (r31; r22: -140.4 ps) | r31, r22 |
+| Main clock, hold | at FF, 8 ps uncertainty | open. Sign-off: -8.9 ps at FF on 102 endpoints and -0.15 ps at TT on one, in both modes (r31; r26: -0.25 ps on one, r22: -6.1 ps on 32, r10: -81.6 ps on 7,178); about half are scan inputs fed straight from a register on another clock leaf | r31 |
+| Slew and capacitance | as locked: 320 ps and 23.04 fF | open: 73 pins over the slew limit at SS in both modes (worst 349.1 ps, scan enable pins of resolver registers), none at TT or FF, none over capacitance (r31, sign-off `electrical`); r26: 298 at SS and 2 over capacitance; r22: 2,122 at SS and 5 to 7 over capacitance | r31 |
+| Clock at port registers | within 50 ps of the mean arrival at every corner | sign-off `clocks` passes; `clock-check`: 28.3 ps at SS and 24.5 ps at FF (r31; r22: 26.2 and 25.5 ps, r10: 66.1 and 69.2 ps) | r31 |
+| Clock pin slew | at most 60 ps at TT | sign-off `clocks` passes (r10: 159.7 ps) | r31 |
 | Outline | about 1.25:1, 46% at start; die area at most 66,002 um2 | die 286.578 x 230.310 um (66,002 um2), core 282.258 x 225.990 um (1.249), 46.0% at start | r12 |
-| Port budgets, exceptions, constrained endpoints | as locked | sign-off `sdc`, `constrained` and `exceptions` pass | r22, r26 |
-| Signals on M2 to M7, M8 and M9 for power | | routing and lvs pass; drc finds no marker beyond the 14 rules that stock blocks break, with the trunk at three times M6's and M7's minimum width (r26: both detailed routes clean after eight passes, 54 and 55 min at twelve threads, 27.9 and 34.1 GB; its drc item failed only on the stale pending row, now removed). Run r22 had two M6.W.3 markers on a trunk piece at twice the minimum width | r26 |
-| SLVT share | at most 28% of cells | 4.12% of the final database's placed cells (`slvt-share`; r22: 4.19%) | r26 |
-| Scan chains | at most 400 flip-flops, 100 MHz shift | 70 chains, none over 400 flip-flops (floorplan check); `scan-shift` flushes every chain of the final netlist (26,163 bits, pass) | r22, r26 |
-| Static IR drop | within 3% per rail | worst rail 2.74% (r26, sign-off `ir`); VDD 1.84%, VSS 2.74% (r22) | r22, r26 |
-| RC correlation | 10% on 90% of nets over 20 um, 5% in total | open: 71.0% of 23,463 nets within 10%, total -1.05%, with the global-route estimate scaled by the track fill along each route (r26); 71.1% on r22's, 70.4% on r14's, 71.1% on r12's and 73.2% on r10's | r26, `r12-rc-estimate.rst` |
-| Logic checks of signoff | size, structure, equivalence, gate-level simulation, crossings, RTL match | all pass on r22's and r26's final netlists | r22, r26 |
-| Stage margins | at most 80 ps, no more optimistic than extracted slack on 95% of the 1,000 worst endpoints | open: 40, 40 and 20 ps held on 15.4%, 38.1% and 65.0% of r26's endpoints (r22: 17.5%, 41.9%, 71.3%); derived from r22's differences, global route needs 40 ps and placement and the tree over 160 ps (the plan, "Stage margins") | r26, r22 |
+| Port budgets, exceptions, constrained endpoints | as locked | sign-off `sdc`, `constrained` and `exceptions` pass | r31 |
+| Signals on M2 to M7, M8 and M9 for power | | drc and lvs pass on r31, drc with no marker beyond the 14 rules that stock blocks break; r31's detailed route clean after fourteen passes (1 h 54 min, 27.4 GB); the command's routing check had not ended on r31 (it passed on r26) | r31, r26 |
+| SLVT share | at most 28% of cells | 4.26% of the final database's placed cells (`slvt-share`; r22: 4.19%) | r31 |
+| Scan chains | at most 400 flip-flops, 100 MHz shift | 70 chains, none over 400 flip-flops (floorplan check, longest 361); `scan-shift` flushes every chain of the final netlist (26,163 bits, pass) | r31 |
+| Static IR drop | within 3% per rail | sign-off `ir` passes (r31); worst rail 2.74% (r26); VDD 1.84%, VSS 2.74% (r22) | r31, r26, r22 |
+| RC correlation | 10% on 90% of nets over 20 um, 5% in total | open: 71.2% of 24,315 nets within 10%, total -0.85%, with the global-route estimate scaled by the track fill along each route (r31); 71.0% on r26's, 71.1% on r22's, 70.4% on r14's, 73.2% on r10's | r31, `r12-rc-estimate.rst` |
+| Logic checks of signoff | size, structure, equivalence, gate-level simulation, crossings, RTL match | all pass on r31's final netlist | r31 |
+| Stage margins | at most 80 ps, no more optimistic than extracted slack on 95% of the 1,000 worst endpoints | open: 40, 40 and 20 ps held on 28.5%, 45.2% and 51.2% of r31's endpoints (r26: 15.4%, 38.1%, 65.0%); derived from r22's differences, global route needs 40 ps and placement and the tree over 160 ps (the plan, "Stage margins") | r31, r22 |
 
 The design is flat, so flat timing across a hierarchy does not apply.
 
