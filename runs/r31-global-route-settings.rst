@@ -126,18 +126,17 @@ From the log and the files' time stamps, at twelve threads:
      - \-
    * - views, own checks and the sign-off command
      - see below
-     - slack and electrical open, every other item that had reported by
-       16:47 passed; own checks as below
+     - SIGNOFF OPEN: slack and electrical open, 25 checks pass; own checks
+       as below
      - SIGNOFF FAIL (72 minutes at ``-j 12``)
 
 Sign-off
 --------
 
-``signoff run`` at ``-j 12`` with ``--record``, started at 14:56. At 16:47,
-after 1 h 51 min (run r22's whole command took 72 minutes), its ``routing``
-item was still working through its tiles, so the command had not yet given
-its verdict or written its record when this record was written; the items
-below are its own lines. Open, with their pending rows:
+``signoff run`` at ``-j 12`` with ``--record`` (``runs/signoff.csv`` is this
+run's), from 14:56 to about 17:06, 2 h 10 min against run r22's 72
+minutes; its ``routing`` item alone took 7,799 s. SIGNOFF OPEN, 25 checks
+pass. Open, with their pending rows:
 
 - slack: setup -14.3 ps at SS on 2 of 53,786 endpoints (TNS -16.2 ps), from
   ``u_decoder.gen_near[3].near[1]`` to ``decode_length[373]``, through a
@@ -151,7 +150,7 @@ Passing: size, design, placement, structure, bench, grid, coverage (99.9%
 lines, 99.6% branches), equiv, crossings, mutants (93.3%, 95.0% in control
 logic), lvs, gatesim, macros, power, parasitics, corners, drc (no marker
 beyond the rules that stock blocks break, on 140 of 696 windows), ir, rtl,
-exceptions, clocks, constrained and sdc.
+exceptions, clocks, constrained, sdc, routing and goals.
 
 Own checks on the final database: ``clock-check`` passes (port registers
 within 28.3 ps of the mean at SS and 24.5 ps at FF; clk insertion 398.8 to

@@ -4,7 +4,7 @@ Runs
 One row for each run that decided something. Slack is at the slow corner
 (SS, 0.63 V, 100 C) in functional mode, hold at the fast corner. A dash is a
 figure that the run did not reach. ``signoff.csv`` holds the sign-off
-command's main figures; ``signoff run --record`` wrote it, in run r26 (run r22's figures are in ``r22-release.rst``).
+command's main figures; ``signoff run --record`` wrote it, in run r31 (run r22's figures are in ``r22-release.rst``).
 
 .. list-table::
    :header-rows: 1
@@ -351,7 +351,7 @@ command's main figures; ``signoff run --record`` wrote it, in run r26 (run r22's
      - r31-global-route-settings.rst
    * - r31
      - ``c4902d0``, clean checkout, taken to ``6c9a66a`` before the global route
-     - ``make signoff`` at twelve threads: slack and electrical open; the command's routing check still running at 16:47, no verdict or record
+     - ``make signoff`` at twelve threads: SIGNOFF OPEN, slack and electrical open, 25 checks pass
      - -14.3 (global route -2.4, extracted before the swaps -44.9)
      - -0.016
      - -8.9

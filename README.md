@@ -20,19 +20,19 @@ The latest sign-off is run r31 (commit 6c9a66a,
 `runs/r31-global-route-settings.rst`), a `make signoff` from a clean
 checkout of c4902d0 at twelve threads, taken to commit 6c9a66a during
 detailed placement; the commit changes only a global-route setting, so every stage
-ran on its inputs. The sign-off command's items that had reported by 16:47 (its routing
-check was still running, 1 h 51 min into the command) leave only slack and
+ran on its inputs. SIGNOFF OPEN, 25 checks pass, with only slack and
 electrical open:
 setup misses by 14.3 ps at SS on 2 of 53,786 endpoints (TNS -16.2 ps),
 hold by 8.9 ps at FF on 102 endpoints and by 0.15 ps at TT on one, and 73
 pins at SS are over the slew limit (worst 349.1 ps), none over
-capacitance. The detailed router ended clean; drc (no marker beyond the
-rules that stock blocks break), LVS, clocks, IR drop, power, the logic checks, bench, coverage and
+capacitance. Routing, drc (no marker beyond the rules that stock blocks
+break), LVS, clocks, IR drop, power, the logic checks, bench, coverage and
 mutants pass. Of the project's own checks, `clock-check` (port registers
 within 28.3 ps of the mean at SS, 24.5 ps at FF), `scan-shift`,
 `slvt-share`, `fourstate` and the floorplan check pass; `rc-correlation`
 (71.2%, -0.85%) and `stage-margins` (28.5%, 45.2% and 51.2% held) fail.
-The stages up to the GDS took 4 h 22 min.
+The stages up to the GDS took 4 h 22 min and the sign-off command 2 h 10
+min at `-j 12`, beside the views and the own checks.
 
 Three changes made run r31: the repair after the tree mends slew and
 capacitance on signal wires scaled by 1.6 in resistance and 1.5 in
@@ -80,7 +80,7 @@ PASS from `signoff` signs the block off.
 
 | Target (from the specification) | Limit | Result | Run |
 |---|---|---|---|
-| Sustained workload | at least 200 Gb/s | 214.5 Gb/s | bench `workload`, r31 sign-off (`runs/signoff.csv` is still r26's, since r31's command had not written its record) |
+| Sustained workload | at least 200 Gb/s | 214.5 Gb/s | bench `workload`, r31 sign-off (`runs/signoff.csv` is r31's) |
 | Latency without contention | at most 16 cycles | 16 cycles | bench `latency`, r31 sign-off |
 | Bench, coverage, mutants | all runs pass; 90% lines and branches; 85% and 70% of mutants | 16 of 16 bench items pass; 99.9% lines, 99.6% branches; 93.3% of mutants and 95.0% in control logic caught, three survivors argued below | r31 sign-off |
 | Size | about 50,000 placed cells (planned ceiling 100,000; sign-off allows 150,000 after synthesis) | 118,224 cells after synthesis (sign-off `size` passes), 136,046 placed, 149,455 after the clock tree and its repair, 149,730 at global route | r31 |
@@ -91,7 +91,7 @@ PASS from `signoff` signs the block off.
 | Clock pin slew | at most 60 ps at TT | sign-off `clocks` passes (r10: 159.7 ps) | r31 |
 | Outline | about 1.25:1, 46% at start; die area at most 66,002 um2 | die 286.578 x 230.310 um (66,002 um2), core 282.258 x 225.990 um (1.249), 46.0% at start | r12 |
 | Port budgets, exceptions, constrained endpoints | as locked | sign-off `sdc`, `constrained` and `exceptions` pass | r31 |
-| Signals on M2 to M7, M8 and M9 for power | | drc and lvs pass on r31, drc with no marker beyond the 14 rules that stock blocks break; r31's detailed route clean after fourteen passes (1 h 54 min, 27.4 GB); the command's routing check had not ended on r31 (it passed on r26) | r31, r26 |
+| Signals on M2 to M7, M8 and M9 for power | | drc and lvs pass on r31, drc with no marker beyond the 14 rules that stock blocks break; r31's detailed route clean after fourteen passes (1 h 54 min, 27.4 GB); routing passes | r31 |
 | SLVT share | at most 28% of cells | 4.26% of the final database's placed cells (`slvt-share`; r22: 4.19%) | r31 |
 | Scan chains | at most 400 flip-flops, 100 MHz shift | 70 chains, none over 400 flip-flops (floorplan check, longest 361); `scan-shift` flushes every chain of the final netlist (26,163 bits, pass) | r31 |
 | Static IR drop | within 3% per rail | sign-off `ir` passes (r31); worst rail 2.74% (r26); VDD 1.84%, VSS 2.74% (r22) | r31, r26, r22 |
