@@ -30,7 +30,7 @@ endef
 
 SHELL := /bin/bash
 
-.PHONY: all tech synth floorplan scan pdn place-global place cts-tree stitch cts route-global route-detail route-eco route-buffer final gds \
+.PHONY: all tech synth floorplan scan pdn place-global place cts-tree stitch cts route-global route-detail route-eco route-patch route-buffer final gds \
         views picture signoff signoff-run signoff-checks ci ci-flow check-flow check-floorplan check-floorplan-bad early ci-function clean FORCE
 
 all: place
@@ -161,6 +161,18 @@ $(BUILD)/route/eco.odb: $(STAMPS)/route-eco
 	$(call openroad_stage,route,flow/route_eco.tcl,eco)
 	$(call openroad_stage,route,flow/route_eco_apply.tcl,eco_apply)
 
+# Patch on the routed design
+# Slew, setup and hold that the swaps leave are repaired with buffers and sizing; only the nets
+# that the repair changed lose their wires, and they are routed again beside the kept wires.
+route-patch: $(BUILD)/route/patched.odb
+
+$(STAMPS)/route-patch: $(BUILD)/route/eco.odb FORCE
+	@flow/stamp.sh $@ $(COMMON) $< flow/route_patch.tcl flow/route_patch_route.tcl constraints/func.sdc
+
+$(BUILD)/route/patched.odb: $(STAMPS)/route-patch
+	$(call openroad_stage,route,flow/route_patch.tcl,patch)
+	$(call openroad_stage,route,flow/route_patch_route.tcl,patch_route)
+
 # Buffered repair on the routed design (a trial stage, not on the way to the final database)
 # Slew, capacitance, setup and hold are repaired with buffers and sizing, and the block is routed
 # again along its guides. On runs r26 and t28 it cost setup (-88.3 ps after the swaps, -235.4 ps
@@ -176,7 +188,7 @@ $(BUILD)/route/buffered.odb: $(STAMPS)/route-buffer
 # Fill, final database and GDS
 final: $(BUILD)/final/final.odb
 
-$(STAMPS)/final: $(BUILD)/route/eco.odb FORCE
+$(STAMPS)/final: $(BUILD)/route/patched.odb FORCE
 	@flow/stamp.sh $@ $(COMMON) $< flow/finish.tcl
 
 $(BUILD)/final/final.odb: $(STAMPS)/final

@@ -46,8 +46,14 @@ puts [format "route: setup repair left WNS %.1f ps on %d endpoints" \
 # Each round takes the worst short path to every endpoint below the hold margin and moves one
 # cell on it to its next slower twin (SLVT to LVT, LVT to RVT), choosing the cell with the most
 # setup slack, as long as that slack stays above the setup margin. A path's pins begin at the clock
-# source, so clock network pins are passed over. Registers and clock gates keep their masters,
-# since another threshold voltage changes their clock pin's load and so the tree's arrivals.
+# source, so clock network pins are passed over. Clock gates and latches keep their masters, since
+# a gate drives a leaf of the tree. A register may move to its slower twin: a scan link from a
+# register on one leaf to one on another has no other cell to slow, and the twins' clock pins
+# differ by 0.02 fF (SDFHx1 at FF: 0.540 fF LVT, 0.520 fF RVT), which moves a leaf's arrival by far
+# less than a picosecond, while the RVT register's clock-to-output at FF is about 6 ps slower at
+# the lightest load in the table (28.8 against 34.6 ps). On run r31's routed database this took
+# hold from -8.9 ps on 103 endpoints to -2.1 ps on 2 (trial t34), where the combinational cells
+# alone had left the 103.
 proc slower_twin {master} {
     if {[regexp {^(.*)_ASAP7_75t_SL$} $master -> base]} { return ${base}_ASAP7_75t_L }
     if {[regexp {^(.*)_ASAP7_75t_L$} $master -> base]} { return ${base}_ASAP7_75t_R }
@@ -73,9 +79,18 @@ for {set round 1} {$round <= $eco(hold_rounds)} {incr round} {
             if {[dict exists $chosen $name]} continue
             set master [get_property $inst ref_name]
             if {[slower_twin $master] eq ""} continue
-            if {[regexp {^(SDF|DFF|DHL|DLL|ICG)} $master]} continue
+            if {[regexp {^(DHL|DLL|ICG)} $master]} continue
             set slack [get_property $pin slack_max]
             if {![string is double -strict $slack]} continue
+            # A slower register also needs its data earlier, so its data inputs keep the margin too
+            # (trial t34 without this took decode_length[305] from met to -1.8 ps).
+            if {[regexp {^(SDF|DFF)} $master]} {
+                foreach input [get_pins -of_objects $inst -filter "direction == input"] {
+                    if {[sta::is_clock $input]} continue
+                    set input_slack [get_property $input slack_max]
+                    if {[string is double -strict $input_slack] && $input_slack < $slack} { set slack $input_slack }
+                }
+            }
             if {$slack > $eco(hold_setup_margin) && $slack > $best_slack} {
                 set best $name
                 set best_slack $slack

@@ -104,6 +104,20 @@ set eco(hold_paths) 2000
 set eco(hold_margin) 2
 set eco(hold_setup_margin) 25
 
+# Patch on the routed design
+# After the swaps, slew and capacitance are repaired to 10% inside their limits, setup to a 5 ps
+# margin and hold to the swap stage's 2 ps, with at most 1% of the cells in buffers; new and
+# changed nets are estimated on signal wires scaled as in the buffered repair below. On run r31's
+# database a 4 ps hold margin took 1,225 buffers, where 2 ps was reached after 11 (trial t35).
+set patch(slew_margin) 10
+set patch(cap_margin) 10
+set patch(setup_margin) 5
+set patch(repair_passes) 50
+set patch(hold_margin) 2
+set patch(hold_buffer_percent) 1
+set patch(wire_resistance_scale) 1.6
+set patch(wire_capacitance_scale) 1.05
+
 # Buffered repair on the routed design
 # Slew and capacitance to 10% inside their limits, setup to zero, hold to a small margin with at
 # most 1% of the cells in buffers (run r24: 56 endpoints short of hold before it).

@@ -1,0 +1,72 @@
+# Fetlar-QFP buffered repair on the routed design, second session: route the changed nets
+#
+# Reads the database that flow/route_patch.tcl left, in which only the nets that the repair made
+# or changed have no wires, gives them guides and routes them in detail beside the kept wires.
+
+source flow/load.tcl
+read_db $run_dir/route/patch_placed.odb
+set block [ord::get_db_block]
+set_routing_layers -signal [join $tech(signal_layers) -] -clock [join $tech(clock_layers) -]
+foreach {layer adjustment} $route(adjustment) {
+    set_global_routing_layer_adjustment $layer $adjustment
+}
+
+proc unrouted_nets {} {
+    set count 0
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
+        if {[$net getITermCount] + [$net getBTermCount] < 2} continue
+        if {[$net getWire] eq "NULL"} { incr count }
+    }
+    return $count
+}
+set open [unrouted_nets]
+puts "route: $open nets without wires before the patch's routes"
+
+# Guides for the nets without wires
+# The global router takes only the nets without detailed wires; the others keep the guides that
+# they were routed along. Its report must name the same number of nets.
+tee -variable route_text -quiet [list global_route -congestion_iterations $route(congestion_iterations) \
+    -congestion_report_file $reports/route_patch.congestion.rpt -allow_congestion -verbose]
+puts $route_text
+set pattern {^Total\s+\d+\s+\d+\s+[\d.]+%\s+\d+\s*/\s*\d+\s*/\s*(\d+)\s*$}
+if {![regexp -line $pattern $route_text -> overflow]} { error "no congestion total in the router's report" }
+if {$overflow} { error "the patch's global route left an overflow of $overflow" }
+if {![regexp -line {Routed nets: (\d+)} $route_text -> routed]} { error "no count of routed nets in the router's report" }
+if {$routed != $open} { error "the global router took $routed nets, where $open have no wires" }
+puts "route: patch global route of $routed nets without overflow"
+
+# Route in detail
+detailed_route -droute_end_iter $route(drc_iterations) -output_drc $reports/route_patch.drc.rpt -verbose 1
+
+# Count what the router left
+# The router writes no report when it ends clean.
+set markers 0
+if {[file exists $reports/route_patch.drc.rpt]} {
+    set channel [open $reports/route_patch.drc.rpt]
+    set markers [regexp -all -line {^\s*violation type:} [read $channel]]
+    close $channel
+}
+set open [unrouted_nets]
+puts "route: patch left $markers DRC markers and $open nets without wires"
+if {$markers || $open} { error "the patch's detailed route left $markers DRC markers and $open nets without wires" }
+
+# Write the database before extraction
+write_db $run_dir/route/patched.odb
+puts "route: wrote $run_dir/route/patched.odb"
+
+# Time the result on extracted wires
+set ::clock_tree_built 1
+read_constraints $design(func_sdc)
+set_propagated_clock [all_clocks]
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $tech(kit)/rcx_patterns.rules
+write_spef $run_dir/route/patched.spef
+foreach corner $place(corners) {
+    read_spef -corner $corner $run_dir/route/patched.spef
+}
+report_stage route_patch
+unset_case_analysis [get_ports scan_en]
+report_check_types -max_slew -max_capacitance -violators > $reports/route_patch.electrical.rpt
+puts [format "route_patch: %d pins over the slew limit, %d over the capacitance limit" \
+          [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
