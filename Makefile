@@ -163,7 +163,8 @@ $(BUILD)/route/eco.odb: $(STAMPS)/route-eco
 
 # Patch on the routed design
 # Slew, setup and hold that the swaps leave are repaired with buffers and sizing; only the nets
-# that the repair changed lose their wires, and they are routed again beside the kept wires.
+# that the repair changed are routed again globally, and the block is routed in detail along its
+# guides.
 route-patch: $(BUILD)/route/patched.odb
 
 $(STAMPS)/route-patch: $(BUILD)/route/eco.odb FORCE

@@ -2,8 +2,8 @@
 #
 # Repairs slew and capacitance, then setup and hold, with buffers and sizing on the routed database
 # after the threshold-voltage swaps, legalizes the new and resized cells around every other cell,
-# and takes the wires off the nets that the repair changed. Every other net keeps its detailed
-# wires; flow/route_patch_route.tcl routes the changed nets. No extraction runs in this session,
+# and takes the wires off the nets that the repair changed, so that flow/route_patch_route.tcl
+# gives only those nets new guides. No extraction runs in this session,
 # since extraction rewrites every wire's encoding in the database that it reads (run r18): the
 # extracted wires come from the SPEF that the swap session wrote.
 

@@ -1,7 +1,7 @@
 # Fetlar-QFP buffered repair on the routed design, second session: route the changed nets
 #
 # Reads the database that flow/route_patch.tcl left, in which only the nets that the repair made
-# or changed have no wires, gives them guides and routes them in detail beside the kept wires.
+# or changed have no wires, gives them guides, and routes the block in detail along its guides.
 
 source flow/load.tcl
 read_db $run_dir/route/patch_placed.odb
@@ -35,6 +35,23 @@ if {$overflow} { error "the patch's global route left an overflow of $overflow" 
 if {![regexp -line {Routed nets: (\d+)} $route_text -> routed]} { error "no count of routed nets in the router's report" }
 if {$routed != $open} { error "the global router took $routed nets, where $open have no wires" }
 puts "route: patch global route of $routed nets without overflow"
+
+# Take the wires off every net, keeping its guides
+# A detailed route that starts from the kept wires stops in its third pass on a pin without an
+# access point (DRT-1231) when it rips up a net that kept its wires: run r25, and trial t35 on run
+# r31's database, where the pin was a resolver register's scan enable on a 76-pin net that the
+# repair had not touched, after passes of 4,926 and 700 violations. With every wire taken off, the
+# router plans access for every pin and routes the whole block along the guides, which are the
+# global route stage's for every net but the changed ones.
+set cleared 0
+foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
+    if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+        incr cleared
+    }
+}
+puts "route: wires taken off $cleared more nets"
 
 # Route in detail
 detailed_route -droute_end_iter $route(drc_iterations) -output_drc $reports/route_patch.drc.rpt -verbose 1
