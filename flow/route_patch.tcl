@@ -96,14 +96,14 @@ set twins 0
 foreach inst [$block getInsts] {
     set name [$inst getName]
     set master [[$inst getMaster] getName]
-    set place [list {*}[$inst getLocation] [$inst getOrient]]
+    set where [list {*}[$inst getLocation] [$inst getOrient]]
     if {![dict exists $cells_before $name]} {
         dict set changed_cells $name 1
         incr new_cells
         continue
     }
     set old [dict get $cells_before $name]
-    if {[outline [lindex $old 0]] ne [outline $master] || [lrange $old 1 end] ne $place} {
+    if {[outline [lindex $old 0]] ne [outline $master] || [lrange $old 1 end] ne $where} {
         dict set changed_cells $name 1
         continue
     }
