@@ -183,6 +183,12 @@ fails prints the last lines of its log and stops the build.
      - ``route/eco.odb``
      - 11 min
      - 12
+   * - ``route-patch``
+     - ``route_patch.tcl``, ``route_patch_route.tcl``
+     - ``route/patched.odb``
+     - see run r32's record (``runs/r32-routed-patch.rst``); its detailed
+       route is a full route of the block along its guides
+     - 12
    * - ``route-buffer``
      - ``route_buffer.tcl``
      - ``route/buffered.odb``
@@ -360,8 +366,13 @@ wire. It extracts the routed wires with OpenRCX and the kit's rules, writes
 the SPEF and reads it back. Setup is then repaired by moving cells to their
 SLVT twins only, and hold by moving cells on short paths to their next slower
 twin (SLVT to LVT, LVT to RVT), one cell a path per round, chosen where setup
-slack is largest and kept above 25 ps. Registers, clock gates and the clock
-network keep their masters. The kit's three threshold voltages
+slack is largest and kept above 25 ps. Clock gates, latches and the clock
+network keep their masters. A register may move to its slower twin when its
+output and its data inputs keep the 25 ps: a scan link from a register on
+one clock leaf to one on another has no other cell to slow, the twins' clock
+pins differ by 0.02 fF, and the RVT register's clock-to-output at FF is
+about 6 ps slower (trial t36 on run r31's database: hold from -8.9 ps on 103
+endpoints to -2.1 ps on 2, ``runs/r32-routed-patch.rst``). The kit's three threshold voltages
 share each cell's outline and pins, so every routed connection stays valid,
 and the stage fails if any cell was added, removed or given another outline,
 or if a clock tree cell changed.
@@ -370,8 +381,8 @@ the routed database again and runs no routing command, because the
 incremental global route that the first session needs takes the detailed
 wires off every net of a swapped cell (run r14's first GDS had 519 open
 nets). The second session fails if a net of two pins or more has no wires,
-writes ``route/eco.odb``, which ``finish.tcl`` reads, and only then extracts
-the result and reports ``route_eco`` timing. Extraction rewrites every
+writes ``route/eco.odb``, and only then extracts
+the result and reports ``route_eco`` timing; ``route-patch`` reads both. Extraction rewrites every
 wire's encoding in the database it reads: run r14's repair saved its
 database after extracting, and the sign-off command's routing, DRC and LVS
 checks then failed on shapes that the router had left clean (corner spacing
@@ -379,6 +390,29 @@ on M2 to M7, V1 enclosure on M2, 21 M2 shapes missing from the GDS). Saved
 before extraction, the same swaps pass all three (run r18,
 ``runs/r18-routed-repair-extraction.rst``). Slew and capacitance misses that need a buffer are
 left to the next stage.
+
+``route-patch`` (``route_patch.tcl`` and ``route_patch_route.tcl``) repairs
+what the swaps leave with buffers and sizing, and ``finish.tcl`` reads its
+database. Its first session reads ``route/eco.odb`` and the swap session's
+SPEF, times the nets that the repair makes or changes on the placement
+estimate scaled by 1.6 and 1.05 (as below), repairs slew and capacitance to
+10% inside their limits with the scan enable's case analysis off, setup to 5
+ps and hold to 2 ps with at most 1% of the cells in buffers, and fails if the
+hold repair reaches that bound. Registers, latches and clock gates keep
+their masters. No global-route session is open during the repair, since the
+resizer then builds its trees from the global route's guides and stopped on
+a net whose guides reached one of its 17 pins (``RSZ-0074``, trial t35). The
+new and resized cells are legalized around every other cell, locked, and
+the wires come off the nets that the repair changed. The second session
+routes those nets globally with the global-route stage's layer adjustments;
+the router takes only nets without wires, every other net keeps its guides,
+and the stage fails if it takes another number of nets or leaves overflow.
+Every net then loses its wires and the block is routed in detail along its
+guides, since a detailed route from the kept wires stopped in its third
+pass on a pin without an access point whose net had kept its wires
+(``DRT-1231``, trial t35 and run r25). The stage fails on any router marker
+or unrouted net, writes ``route/patched.odb``, then extracts and reports
+``route_patch`` timing and its slew and capacitance counts.
 
 ``route-buffer`` (``route_buffer.tcl``) repairs with buffers and sizing. It
 reads ``route/eco.odb`` and the SPEF that the swap session wrote after
@@ -410,8 +444,9 @@ every net of the block anyway. The stage fails on any router marker or
 unrouted net, writes ``route/buffered.odb`` and then extracts and reports
 ``route_buffer`` timing and its slew and capacitance counts. Since commit
 ``0738724`` the stage is a trial stage that ``make route-buffer`` runs on
-its own: ``finish.tcl`` reads ``route/eco.odb``, because the stage cost
-setup on runs r26 and t28 and its cause is not traced.
+its own, because it cost setup on runs r26 and t28 after a new global
+route of the whole block; ``route-patch`` keeps the global route's guides
+instead.
 
 Two changes in ``route-detail`` serve the stages after it. The clock trunk's
 non-default rule, made by the tree stage at twice the minimum width, is
