@@ -30,7 +30,7 @@ endef
 
 SHELL := /bin/bash
 
-.PHONY: all tech synth floorplan scan pdn place-global place cts-tree stitch cts route-global route-detail route-eco route-patch route-buffer final gds \
+.PHONY: all tech synth floorplan scan pdn place-global place cts-tree stitch cts route-global route-detail route-eco route-patch route-trim route-buffer final gds \
         views picture signoff signoff-run signoff-checks ci ci-flow check-flow check-floorplan check-floorplan-bad early ci-function clean FORCE
 
 all: place
@@ -174,6 +174,18 @@ $(BUILD)/route/patched.odb: $(STAMPS)/route-patch
 	$(call openroad_stage,route,flow/route_patch.tcl,patch)
 	$(call openroad_stage,route,flow/route_patch_route.tcl,patch_route)
 
+# Swaps on the patched design
+# The swap stage runs again on the patched route, whose detailed route of the whole block moves
+# every wire (run r32: -2.2 ps setup and -0.6 ps hold extracted after the patch).
+route-trim: $(BUILD)/route/trimmed.odb
+
+$(STAMPS)/route-trim: $(BUILD)/route/patched.odb FORCE
+	@flow/stamp.sh $@ $(COMMON) $< flow/route_eco.tcl flow/route_eco_apply.tcl constraints/func.sdc
+
+$(BUILD)/route/trimmed.odb: $(STAMPS)/route-trim
+	$(call openroad_stage,route,flow/route_eco.tcl,trim,ECO_INPUT=patched ECO_OUTPUT=trimmed)
+	$(call openroad_stage,route,flow/route_eco_apply.tcl,trim_apply,ECO_INPUT=patched ECO_OUTPUT=trimmed)
+
 # Buffered repair on the routed design (a trial stage, not on the way to the final database)
 # Slew, capacitance, setup and hold are repaired with buffers and sizing, and the block is routed
 # again along its guides. On runs r26 and t28 it cost setup (-88.3 ps after the swaps, -235.4 ps
@@ -189,7 +201,7 @@ $(BUILD)/route/buffered.odb: $(STAMPS)/route-buffer
 # Fill, final database and GDS
 final: $(BUILD)/final/final.odb
 
-$(STAMPS)/final: $(BUILD)/route/patched.odb FORCE
+$(STAMPS)/final: $(BUILD)/route/trimmed.odb FORCE
 	@flow/stamp.sh $@ $(COMMON) $< flow/finish.tcl
 
 $(BUILD)/final/final.odb: $(STAMPS)/final

@@ -1,7 +1,7 @@
 # Fetlar-QFP fill and final database
 
 source flow/load.tcl
-read_db $run_dir/route/patched.odb
+read_db $run_dir/route/trimmed.odb
 
 # Fill every row
 # The filler placer fills next to each cell with fillers of its implant, so it needs the fill

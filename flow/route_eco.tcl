@@ -1,7 +1,12 @@
 # Fetlar-QFP repair on the routed design
 
 source flow/load.tcl
-read_db $run_dir/route/detail.odb
+
+# The stage runs twice: on the detailed route (route-eco, detail.odb to eco.odb) and on the
+# patched route (route-trim, patched.odb to trimmed.odb), named by ECO_INPUT and ECO_OUTPUT.
+set eco_input [expr {[info exists ::env(ECO_INPUT)] ? $::env(ECO_INPUT) : "detail"}]
+set eco_output [expr {[info exists ::env(ECO_OUTPUT)] ? $::env(ECO_OUTPUT) : "eco"}]
+read_db $run_dir/route/$eco_input.odb
 set ::clock_tree_built 1
 read_constraints $design(func_sdc)
 set_propagated_clock [all_clocks]
@@ -13,11 +18,11 @@ set block [ord::get_db_block]
 # one set of extraction rules, which serves every corner.
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $tech(kit)/rcx_patterns.rules
-write_spef $run_dir/route/detail.spef
+write_spef $run_dir/route/$eco_input.spef
 foreach corner $place(corners) {
-    read_spef -corner $corner $run_dir/route/detail.spef
+    read_spef -corner $corner $run_dir/route/$eco_input.spef
 }
-report_stage route_extracted
+report_stage [expr {$eco_input eq "detail" ? "route_extracted" : "route_${eco_input}_extracted"}]
 
 # Note every cell and its master
 set before [dict create]
@@ -128,7 +133,7 @@ foreach inst [$block getInsts] {
     lappend swaps [list $name $new]
 }
 if {[dict size $before] != [llength [$block getInsts]]} { error "the repair removed cells" }
-set channel [open $run_dir/route/eco_swaps.txt w]
+set channel [open $run_dir/route/${eco_output}_swaps.txt w]
 foreach swap $swaps { puts $channel $swap }
 close $channel
 puts "route: [llength $swaps] cells to move to a twin of another threshold voltage"

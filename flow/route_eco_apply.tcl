@@ -1,12 +1,14 @@
 # Fetlar-QFP threshold-voltage swaps on the routed design
 
 source flow/load.tcl
-read_db $run_dir/route/detail.odb
+set eco_input [expr {[info exists ::env(ECO_INPUT)] ? $::env(ECO_INPUT) : "detail"}]
+set eco_output [expr {[info exists ::env(ECO_OUTPUT)] ? $::env(ECO_OUTPUT) : "eco"}]
+read_db $run_dir/route/$eco_input.odb
 set block [ord::get_db_block]
 
 # Swap the chosen cells
 # No global or detailed routing command runs in this session, so the swaps leave every wire alone.
-set channel [open $run_dir/route/eco_swaps.txt]
+set channel [open $run_dir/route/${eco_output}_swaps.txt]
 set swapped 0
 while {[gets $channel line] >= 0} {
     lassign $line name master_name
@@ -33,8 +35,8 @@ if {$unrouted} { error "$unrouted nets have no wires after the swaps" }
 # Extraction rewrites every wire's encoding in the database it reads. Saved after it, run r14's
 # database broke corner spacing, end-of-line and enclosure rules and lost M2 shapes in the GDS,
 # where the router's own database before extraction was clean; the swaps alone change no wire.
-write_db $run_dir/route/eco.odb
-puts "route: wrote $run_dir/route/eco.odb"
+write_db $run_dir/route/$eco_output.odb
+puts "route: wrote $run_dir/route/$eco_output.odb"
 
 # Time the result on extracted wires
 set ::clock_tree_built 1
@@ -42,8 +44,8 @@ read_constraints $design(func_sdc)
 set_propagated_clock [all_clocks]
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $tech(kit)/rcx_patterns.rules
-write_spef $run_dir/route/eco.spef
+write_spef $run_dir/route/$eco_output.spef
 foreach corner $place(corners) {
-    read_spef -corner $corner $run_dir/route/eco.spef
+    read_spef -corner $corner $run_dir/route/$eco_output.spef
 }
-report_stage route_eco
+report_stage route_$eco_output

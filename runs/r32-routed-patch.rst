@@ -79,3 +79,51 @@ Stage changes
   overflow), and, because of ``DRT-1231``, the wires taken off every net
   and the whole block routed in detail along its guides, which are the
   global route stage's for every net that the repair did not change.
+
+Run r32
+-------
+
+Run r32 copied run r31's build folder and ran ``make -k -j3 signoff
+NUM_THREADS=12 SIGNOFF_ARGS=--record`` in a clone of commit ``9b05894``,
+taken to ``4e633fb`` before ``route-patch`` and to ``4d1d8e9`` after the
+patch's first session stopped on a variable named like a settings array.
+The stamps up to ``route-detail`` matched, so ``route-eco`` was the first
+stage redone; it is not a run from a clean checkout.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Run r32
+     - Run r31
+   * - ``route-eco``, extracted before the swaps
+     - setup -44.9 ps, TNS -0.51 ns, hold -14.1 ps
+     - same database
+   * - ``route-eco``, after the swaps
+     - setup -14.3 ps (TNS -16.2 ps), hold -2.1 ps; 1,913 swaps, 1,866 of
+       them for hold in nine rounds
+     - setup -14.3 ps, hold -8.9 ps; 1,458 cells slowed
+   * - ``route-patch``, repair on the swap stage's SPEF
+     - 73 slew pins to none: 83 buffers in 53 nets, one cell resized;
+       setup +5.1 ps on the estimate with 13 buffers and 9 cells resized;
+       7 hold buffers to +2.0 ps; 103 cells new, 3 of another outline, 192
+       nets without wires
+     - \-
+   * - ``route-patch``, global route of the changed nets
+     - 192 nets, no overflow, every other net's guides kept
+     - \-
+   * - ``route-patch``, detailed route of the whole block along its guides
+     - clean after fourteen passes (67,890 / 19,829 / 17,455 / 1,881 / 609
+       / 311 / 195 / 109 / 62 / 39 / 19 / 12 / 12 / 0), 2 h 8 min at
+       twelve threads, 30.0 GB at its peak
+     - clean after fourteen passes (67,243 / ... / 0), 1 h 40 min in the
+       router, 27.4 GB
+   * - ``route-patch``, extracted
+     - setup -2.2 ps on one endpoint (``u_resolver.state_position[15]`` to
+       ``stream_segment_low[0]``), hold -0.6 ps at FF on three resolver
+       scan inputs (``skid_bits[16]`` of groups 3, 12 and 14), no pin over
+       the slew or capacitance limit (scan enable's case analysis off)
+     - \-
+   * - own checks on the final database
+     - ``slvt-share`` 4.27%
+     - 4.26%
