@@ -189,6 +189,11 @@ fails prints the last lines of its log and stops the build.
      - see run r32's record (``runs/r32-routed-patch.rst``); its detailed
        route is a full route of the block along its guides
      - 12
+   * - ``route-trim``
+     - ``route_eco.tcl``, ``route_eco_apply.tcl`` on ``route/patched.odb``
+     - ``route/trimmed.odb``
+     - about 25 min (two extractions and the swaps), not yet run in the flow
+     - 12
    * - ``route-buffer``
      - ``route_buffer.tcl``
      - ``route/buffered.odb``
@@ -221,7 +226,13 @@ a run from an empty build folder would take about 80 minutes more (the
 stage's 72 minutes in run r26 and the full global route of trial t28), some
 6 hours 10 minutes at twelve threads; run r26 restarted from run r22's saved
 databases up to the global route and took 3 hours 29 minutes from the
-detailed route to the sign-off verdict. You set the thread count with ``NUM_THREADS`` (4
+detailed route to the sign-off verdict. Run r31 took 4 hours 22 minutes
+to the GDS and the sign-off command 2 hours 10 minutes; run r32's
+``route-eco`` and ``route-patch`` took 2 hours 55 minutes more (2 hours 8
+minutes of it the patch's detailed route), so a run from an empty build
+folder now takes about 7 hours 45 minutes to the GDS and some 10 hours to
+the verdict at twelve threads, longer than a working session; the routed
+stages are run from saved databases whose stamps match. You set the thread count with ``NUM_THREADS`` (4
 by default), and a run repeats exactly at a fixed count: the global route's
 first full route gave -174.8 ps at ten and twelve threads and -158.5 ps at
 four on the same tree. ``DRC_ITERATIONS`` bounds the passes of the
@@ -392,8 +403,7 @@ before extraction, the same swaps pass all three (run r18,
 left to the next stage.
 
 ``route-patch`` (``route_patch.tcl`` and ``route_patch_route.tcl``) repairs
-what the swaps leave with buffers and sizing, and ``finish.tcl`` reads its
-database. Its first session reads ``route/eco.odb`` and the swap session's
+what the swaps leave with buffers and sizing. Its first session reads ``route/eco.odb`` and the swap session's
 SPEF, times the nets that the repair makes or changes on the placement
 estimate scaled by 1.6 and 1.05 (as below), repairs slew and capacitance to
 10% inside their limits with the scan enable's case analysis off, setup to 5
@@ -412,7 +422,12 @@ guides, since a detailed route from the kept wires stopped in its third
 pass on a pin without an access point whose net had kept its wires
 (``DRT-1231``, trial t35 and run r25). The stage fails on any router marker
 or unrouted net, writes ``route/patched.odb``, then extracts and reports
-``route_patch`` timing and its slew and capacitance counts.
+``route_patch`` timing and its slew and capacitance counts. Since that
+detailed route moves every wire, ``route-trim`` runs the swap stage's two
+sessions again on the patched database (``ECO_INPUT=patched
+ECO_OUTPUT=trimmed``), and ``finish.tcl`` reads ``route/trimmed.odb``: run
+r32's patch ended at -2.2 ps setup on one endpoint and -0.6 ps hold on
+three, extracted.
 
 ``route-buffer`` (``route_buffer.tcl``) repairs with buffers and sizing. It
 reads ``route/eco.odb`` and the SPEF that the swap session wrote after
@@ -871,9 +886,12 @@ What has not worked yet
   (worst -8.9 ps), 53 of them scan inputs fed straight from a register on
   another clock leaf (for instance ``gen_slot[0]`` to ``gen_slot[2]``, 59
   ps of clock skew at FF), 14 SRAM data inputs and 36 other data inputs.
-  The routed repair only swaps threshold voltages, and a scan link has no
-  cell to slow, so these need delay buffers and a detailed route of their
-  nets.
+  Register swaps took them to -2.1 ps on two (trial t36, run r32), and run
+  r32's patch to -0.6 ps on three after its detailed route.
+- A detailed route of only the changed nets beside kept wires stops on
+  ``DRT-1231`` once the router rips up a net that kept its wires (run r25,
+  trial t35), so the patch routes the whole block again along its guides:
+  2 h 8 min at twelve threads in run r32 for 192 changed nets.
 - The registers that the stitch makes chain heads and tails are not checked
   again after the stitch, and the trunk is not yet held to M6 and M7 (the
   design plan, section Clock tree).

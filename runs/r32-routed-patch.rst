@@ -85,7 +85,7 @@ Run r32
 
 Run r32 copied run r31's build folder and ran ``make -k -j3 signoff
 NUM_THREADS=12 SIGNOFF_ARGS=--record`` in a clone of commit ``9b05894``,
-taken to ``4e633fb`` before ``route-patch`` and to ``4d1d8e9`` after the
+taken to ``4e633fb`` before ``route-patch`` and to ``3de82e9`` after the
 patch's first session stopped on a variable named like a settings array.
 The stamps up to ``route-detail`` matched, so ``route-eco`` was the first
 stage redone; it is not a run from a clean checkout.

@@ -359,3 +359,53 @@ command's main figures; ``signoff run --record`` wrote it, in run r31 (run r22's
      - router clean after fourteen passes; deck: no marker beyond stock rules
      - \-
      - r31-global-route-settings.rst
+   * - t33
+     - ``9b05894``'s patch repair inside an incremental global route, on run r31's swapped database
+     - stopped in the setup repair by RSZ-0074 (no tree from a net's guides)
+     - -14.3 at the start
+     - -0.016
+     - -8.9
+     - \-
+     - \-
+     - \-
+     - r32-routed-patch.rst
+   * - t34
+     - route-eco's hold swaps with registers free, on run r31's swapped database
+     - timing only, three threads
+     - -14.3 (a new -1.8 ps endpoint)
+     - -0.018
+     - -2.1
+     - \-
+     - \-
+     - \-
+     - r32-routed-patch.rst
+   * - t35
+     - on t34's swaps: buffered repair without a global-route session, detailed route from the kept wires
+     - stopped in the third router pass by DRT-1231 on a pin whose net kept its wires
+     - +5.1 on the estimate
+     - 0
+     - +4.0 on the estimate (1,225 hold buffers at a 4 ps margin)
+     - 0
+     - 4,926 / 700, stopped
+     - \-
+     - r32-routed-patch.rst
+   * - t36
+     - as t34, a register's data inputs held to the setup margin too
+     - timing only, three threads
+     - -14.3
+     - -0.016
+     - -2.1
+     - \-
+     - \-
+     - \-
+     - r32-routed-patch.rst
+   * - r32
+     - ``9b05894``, taken to ``3de82e9``, on a copy of run r31's build folder
+     - ``route-eco`` with register swaps, ``route-patch`` (103 buffers, full detailed route along the guides), final, GDS; sign-off command running when recorded
+     - -2.2 extracted after the patch (-14.3 after the swaps)
+     - -0.002
+     - -0.6 extracted after the patch (-2.1 after the swaps)
+     - 0 (192 nets)
+     - router clean after fourteen passes
+     - \-
+     - r32-routed-patch.rst

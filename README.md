@@ -34,6 +34,21 @@ within 28.3 ps of the mean at SS, 24.5 ps at FF), `scan-shift`,
 The stages up to the GDS took 4 h 22 min and the sign-off command 2 h 10
 min at `-j 12`, beside the views and the own checks.
 
+Run r32 (commit 3de82e9, `runs/r32-routed-patch.rst`) takes run r31's
+routed database through the routed stages of this flow: the swap stage may
+now move a register to its slower twin, which took hold from -8.9 ps on 103
+endpoints to -2.1 ps on 2, and the new `route-patch` stage repairs what the
+swaps leave with 103 buffers (slew, setup and hold), routes the 192 changed
+nets globally beside every other net's guides and the block again in
+detail (clean after fourteen passes, 2 h 8 min). Extracted after the patch,
+the flow's own timing reads setup -2.2 ps on one endpoint, hold -0.6 ps on
+three resolver scan inputs, and no pin over the slew or capacitance limit.
+Its sign-off command was still running when this README was written; the
+verdict above is run r31's. Run r32 restarted from run r31's saved
+databases, not from a clean checkout. Since the patch's detailed route
+moves every wire, commit 09ae765 adds `route-trim`, the swap stage again on
+the patched database, ahead of fill; it has not yet run in a build.
+
 Three changes made run r31: the repair after the tree mends slew and
 capacitance on signal wires scaled by 1.6 in resistance and 1.5 in
 capacitance (commit 0738724, first run as r28); the global route holds
@@ -70,7 +85,8 @@ placement estimate to extraction (resistance 1.6, capacitance 1.05), it gave
 the first global route -97.3 ps but 2,386 slew pins, and its process ended
 in the first repair round (run r27, `runs/r27-fitted-scale.rst`); a
 detailed route of only the nets that the routed repair changed stopped on
-pins without an access point (run r25, `runs/r25-buffered-eco-route.rst`).
+pins without an access point (run r25, `runs/r25-buffered-eco-route.rst`;
+again in trial t35, so `route-patch` routes the whole block in detail).
 Each miss stands in `signoff/pending` with its latest figure. Only SIGNOFF
 PASS from `signoff` signs the block off.
 
@@ -84,9 +100,9 @@ PASS from `signoff` signs the block off.
 | Latency without contention | at most 16 cycles | 16 cycles | bench `latency`, r31 sign-off |
 | Bench, coverage, mutants | all runs pass; 90% lines and branches; 85% and 70% of mutants | 16 of 16 bench items pass; 99.9% lines, 99.6% branches; 93.3% of mutants and 95.0% in control logic caught, three survivors argued below | r31 sign-off |
 | Size | about 50,000 placed cells (planned ceiling 100,000; sign-off allows 150,000 after synthesis) | 118,224 cells after synthesis (sign-off `size` passes), 136,046 placed, 149,455 after the clock tree and its repair, 149,730 at global route | r31 |
-| Main clock, setup | 1.0 GHz at SS, 0.63 V, 100 C with 5% OCV and 30 ps uncertainty | open. Sign-off: -14.3 ps at SS on 2 of 53,786 endpoints, TNS -16.2 ps (r31; r22: -87.5 ps on 39, r26: -307.4 ps on 84, r10: -270.5 ps on 1,564). End of global route -2.4 ps (r31; r22: -142.1 ps); extracted before the routed swaps -44.9 ps (r31; r22: -140.4 ps) | r31, r22 |
-| Main clock, hold | at FF, 8 ps uncertainty | open. Sign-off: -8.9 ps at FF on 102 endpoints and -0.15 ps at TT on one, in both modes (r31; r26: -0.25 ps on one, r22: -6.1 ps on 32, r10: -81.6 ps on 7,178); about half are scan inputs fed straight from a register on another clock leaf | r31 |
-| Slew and capacitance | as locked: 320 ps and 23.04 fF | open: 73 pins over the slew limit at SS in both modes (worst 349.1 ps, scan enable pins of resolver registers), none at TT or FF, none over capacitance (r31, sign-off `electrical`); r26: 298 at SS and 2 over capacitance; r22: 2,122 at SS and 5 to 7 over capacitance | r31 |
+| Main clock, setup | 1.0 GHz at SS, 0.63 V, 100 C with 5% OCV and 30 ps uncertainty | open. Sign-off: -14.3 ps at SS on 2 of 53,786 endpoints, TNS -16.2 ps (r31; r22: -87.5 ps on 39, r26: -307.4 ps on 84, r10: -270.5 ps on 1,564). End of global route -2.4 ps (r31; r22: -142.1 ps); extracted before the routed swaps -44.9 ps (r31; r22: -140.4 ps). Flow's own timing after the patch: -2.2 ps on one endpoint (r32, extracted, not yet signed) | r31, r22, r32 |
+| Main clock, hold | at FF, 8 ps uncertainty | open. Sign-off: -8.9 ps at FF on 102 endpoints and -0.15 ps at TT on one, in both modes (r31; r26: -0.25 ps on one, r22: -6.1 ps on 32, r10: -81.6 ps on 7,178); about half are scan inputs fed straight from a register on another clock leaf. Flow's own timing: -2.1 ps on 2 after the register swaps, -0.6 ps on 3 after the patch (r32, extracted, not yet signed) | r31, r32 |
+| Slew and capacitance | as locked: 320 ps and 23.04 fF | open: 73 pins over the slew limit at SS in both modes (worst 349.1 ps, scan enable pins of resolver registers), none at TT or FF, none over capacitance (r31, sign-off `electrical`); r26: 298 at SS and 2 over capacitance; r22: 2,122 at SS and 5 to 7 over capacitance. Flow's own count after the patch: none (r32, SS and FF, scan enable's case analysis off, not yet signed) | r31, r32 |
 | Clock at port registers | within 50 ps of the mean arrival at every corner | sign-off `clocks` passes; `clock-check`: 28.3 ps at SS and 24.5 ps at FF (r31; r22: 26.2 and 25.5 ps, r10: 66.1 and 69.2 ps) | r31 |
 | Clock pin slew | at most 60 ps at TT | sign-off `clocks` passes (r10: 159.7 ps) | r31 |
 | Outline | about 1.25:1, 46% at start; die area at most 66,002 um2 | die 286.578 x 230.310 um (66,002 um2), core 282.258 x 225.990 um (1.249), 46.0% at start | r12 |
@@ -186,6 +202,11 @@ argued here. The mutant check passes with them.
   again (the worst, -27.6 ps at SS on run r12's tree).
 - The `rtl` check's proof leaves 227 of 78,641 compare points, all in the
   decoder (`u_decoder.second_end`), to 20,000 random cycles (run r10).
+- The routed patch (`route-patch`) costs a second full detailed route of
+  the block for a few hundred changed nets (2 h 8 min at twelve threads in
+  run r32), since the router stops on `DRT-1231` when it rips up a net that
+  kept its wires (run r25, trial t35), and a run from an empty build folder
+  to the sign-off verdict now takes about ten hours at twelve threads.
 - The buffered routed repair (`route-buffer`) costs a second full detailed
   route (55 minutes, 34.1 GB at twelve threads, run r26), since a route of
   the changed nets alone stopped on pins without an access point (run r25).
@@ -245,14 +266,15 @@ final database. `make -k -j3 signoff` runs the views, the command and the
 own checks side by side once the GDS is written, and each part runs even
 when another fails. From an empty build folder it took 4 hours 49 minutes
 on this machine at twelve threads (run r22: `make -k -j3 signoff
-NUM_THREADS=12`, with the detailed route run to convergence), so start it
+NUM_THREADS=12`, with the detailed route run to convergence); with the
+routed patch it takes about ten hours (runs r31 and r32), so start it
 early and in a build folder of its own (`RUN=name`). `SIGNOFF_ARGS=--record` also
 writes `runs/signoff.csv`.
 
 Other targets, one a stage, each redone only when the content of its inputs
 changes: `make synth`, `floorplan`, `scan`, `pdn`, `place-global`, `place`,
 `cts-tree`, `stitch`, `cts`, `route-global`, `route-detail`, `route-eco`,
-`final`, `gds` and `views`. `cts-tree` builds the clock tree and brings the port
+`route-patch`, `route-trim`, `final`, `gds` and `views`. `cts-tree` builds the clock tree and brings the port
 registers' clocks to the mean arrival, the scan chains are then stitched
 leaf by leaf of the tree, and `cts` repairs timing.
 `make picture PICTURE_DB=...` draws a database's cells, macros and signal
@@ -265,7 +287,9 @@ Timing repair after the clock tree and at global route runs to the end, and
 a hold repair that runs out of its buffer budget fails its stage with the
 database kept (`cts-failed.odb`, `global-failed.odb`). `make route-eco`
 repairs setup and hold on the extracted routed design by threshold-voltage
-swaps, which keep every wire, ahead of fill. `make views` writes the
+swaps, which keep every wire; `make route-patch` repairs what they leave
+with buffers and sizing and routes the block again along its guides, and
+`make route-trim` swaps once more on the patched route, ahead of fill. `make views` writes the
 hand-off views (GDS, LEF, Liberty at SS, TT and FF, netlists, SPEF per
 corner, SDC per mode) and `make views-read` reads them back in a two-block
 top and in `sta`. A stage's stamp counts the settings of the arrays that its
