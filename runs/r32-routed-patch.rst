@@ -127,3 +127,14 @@ stage redone; it is not a run from a clean checkout.
    * - own checks on the final database
      - ``slvt-share`` 4.27%
      - 4.26%
+
+The swaps again
+---------------
+
+Trial t37 ran the swap stage's choice (``flow/route_eco.tcl`` of commit
+``47f60a9``, two threads, timing only) on run r32's patched database and
+the SPEF that the patch wrote: extracted setup -2.2 ps and hold -0.6 ps at
+the start; the setup swaps took setup to +1.9 ps, and four hold rounds
+slowed 190 cells for hold +2.0 ps, with 191 swaps in all (SS and FF loaded,
+TT not). Commit ``09ae765`` makes that the ``route-trim`` stage ahead of
+fill.

@@ -409,3 +409,13 @@ command's main figures; ``signoff run --record`` wrote it, in run r31 (run r22's
      - router clean after fourteen passes
      - \-
      - r32-routed-patch.rst
+   * - t37
+     - ``47f60a9``'s swap choice on run r32's patched database and SPEF
+     - timing only, two threads
+     - +1.9
+     - 0
+     - +2.0
+     - \-
+     - \-
+     - \-
+     - r32-routed-patch.rst
