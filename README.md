@@ -43,11 +43,17 @@ nets globally beside every other net's guides and the block again in
 detail (clean after fourteen passes, 2 h 8 min). Extracted after the patch,
 the flow's own timing reads setup -2.2 ps on one endpoint, hold -0.6 ps on
 three resolver scan inputs, and no pin over the slew or capacitance limit.
-Its sign-off command was still running when this README was written; the
-verdict above is run r31's. Run r32 restarted from run r31's saved
+Its sign-off command gave SIGNOFF FAIL with 25 checks passing: slack is
+open at -2.2 ps setup on one endpoint and -0.6 ps hold at FF on three, and
+electrical passes with no pin over the slew or capacitance limit at any
+corner, but failed only because its pending row was still listed (the row
+is removed since). The `route-trim` swaps on the same patched database take
+the flow's own extracted timing to +1.9 ps setup and +2.0 ps hold (trial
+t37, and the stage run by hand on run r32's database); that database has
+not been through the sign-off command. Run r32 restarted from run r31's saved
 databases, not from a clean checkout. Since the patch's detailed route
 moves every wire, commit 09ae765 adds `route-trim`, the swap stage again on
-the patched database, ahead of fill; it has not yet run in a build.
+the patched database, ahead of fill.
 
 Three changes made run r31: the repair after the tree mends slew and
 capacitance on signal wires scaled by 1.6 in resistance and 1.5 in
