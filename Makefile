@@ -163,16 +163,17 @@ $(BUILD)/route/eco.odb: $(STAMPS)/route-eco
 
 # Patch on the routed design
 # Slew, setup and hold that the swaps leave are repaired with buffers and sizing; only the nets
-# that the repair changed are routed again globally, and the block is routed in detail along its
-# guides.
+# that the repair changed are routed again, globally and then in detail from every other net's
+# wires, in attempts (flow/route_patch_route.sh).
 route-patch: $(BUILD)/route/patched.odb
 
 $(STAMPS)/route-patch: $(BUILD)/route/eco.odb FORCE
-	@flow/stamp.sh $@ $(COMMON) $< flow/route_patch.tcl flow/route_patch_route.tcl constraints/func.sdc
+	@flow/stamp.sh $@ $(COMMON) $< flow/route_patch.tcl flow/route_patch_route.tcl flow/route_patch_route.sh \
+	    constraints/func.sdc
 
 $(BUILD)/route/patched.odb: $(STAMPS)/route-patch
 	$(call openroad_stage,route,flow/route_patch.tcl,patch)
-	$(call openroad_stage,route,flow/route_patch_route.tcl,patch_route)
+	@flow/route_patch_route.sh $(BUILD)/route $(OPENROAD)
 
 # Swaps on the patched design
 # The swap stage runs again on the patched route, whose detailed route of the whole block moves

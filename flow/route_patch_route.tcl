@@ -1,7 +1,15 @@
 # Fetlar-QFP buffered repair on the routed design, second session: route the changed nets
 #
 # Reads the database that flow/route_patch.tcl left, in which only the nets that the repair made
-# or changed have no wires, gives them guides, and routes the block in detail along its guides.
+# or changed have no wires, gives them guides, and routes them in detail from every other net's
+# kept wires. flow/route_patch_route.sh runs this session in attempts: a detailed route from kept
+# wires can stop on a pin without an access point (DRT-1231) of a net that kept its wires (run
+# r25; trial t35 on run r31's database), so each attempt also takes the wires off the nets of the
+# pins that stopped the attempts before it. The last attempt takes the wires off every net and
+# routes the whole block along its guides, as run r32 did in 2 h 8 min.
+#
+# Environment: PATCH_ATTEMPT, the attempt's number from 1; PATCH_STOPS, a file of the router's
+# DRT-1231 lines from the attempts before it.
 
 source flow/load.tcl
 read_db $run_dir/route/patch_placed.odb
@@ -20,6 +28,38 @@ proc unrouted_nets {} {
     }
     return $count
 }
+# Take the wires off the nets whose pins stopped an earlier attempt
+# Each line names a pin as instance/terminal, or PIN/port for a port; a line that names none
+# fails the stage, since its net would stop the route again.
+set attempt $::env(PATCH_ATTEMPT)
+set full_route [expr {$attempt >= $patch(route_attempts)}]
+set stop_nets {}
+set channel [open $::env(PATCH_STOPS)]
+foreach line [split [read $channel] "\n"] {
+    if {[string trim $line] eq ""} continue
+    set net ""
+    foreach token [regexp -all -inline {\S+} $line] {
+        set token [string trimright [string trimleft $token "("] ".,)"]
+        if {[regexp {^PIN/(.+)$} $token -> port]} {
+            set bterm [$block findBTerm $port]
+            if {$bterm ne "NULL"} { set net [$bterm getNet]; break }
+        } elseif {[regexp {^(.+)/([^/]+)$} $token -> inst_name term]} {
+            # The router may print an instance's name with or without the database's escapes
+            set inst [$block findInst $inst_name]
+            if {$inst eq "NULL"} { set inst [$block findInst [string map {[ \\[ ] \\]} $inst_name]] }
+            if {$inst ne "NULL"} {
+                set iterm [$inst findITerm $term]
+                if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} { set net [$iterm getNet]; break }
+            }
+        }
+    }
+    if {$net eq ""} { error "no pin of the design in the router's line: $line" }
+    lappend stop_nets $net
+    if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+}
+close $channel
+puts "route: patch attempt $attempt, [llength $stop_nets] nets cleared for pins that stopped earlier attempts[expr {$full_route ? {, whole block} : {}}]"
+
 set open [unrouted_nets]
 puts "route: $open nets without wires before the patch's routes"
 
@@ -36,25 +76,31 @@ if {![regexp -line {Routed nets: (\d+)} $route_text -> routed]} { error "no coun
 if {$routed != $open} { error "the global router took $routed nets, where $open have no wires" }
 puts "route: patch global route of $routed nets without overflow"
 
-# Take the wires off every net, keeping its guides
-# A detailed route that starts from the kept wires stops in its third pass on a pin without an
-# access point (DRT-1231) when it rips up a net that kept its wires: run r25, and trial t35 on run
-# r31's database, where the pin was a resolver register's scan enable on a 76-pin net that the
-# repair had not touched, after passes of 4,926 and 700 violations. With every wire taken off, the
-# router plans access for every pin and routes the whole block along the guides, which are the
-# global route stage's for every net but the changed ones.
-set cleared 0
-foreach net [$block getNets] {
-    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
-    if {[$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-        incr cleared
-    }
-}
-puts "route: wires taken off $cleared more nets"
-
 # Route in detail
-detailed_route -droute_end_iter $route(drc_iterations) -output_drc $reports/route_patch.drc.rpt -verbose 1
+# From the kept wires, a stop on a pin without an access point ends the session with status 3, so
+# that flow/route_patch_route.sh clears that pin's net and tries again. The last attempt takes the
+# wires off every net, keeping its guides, which are the global route stage's for every net but
+# the changed ones: the router then plans access for every pin and routes the whole block.
+if {$full_route} {
+    set cleared 0
+    foreach net [$block getNets] {
+        if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+            incr cleared
+        }
+    }
+    puts "route: wires taken off $cleared more nets"
+}
+file delete -force $reports/route_patch.drc.rpt
+if {[catch {detailed_route -droute_end_iter $route(drc_iterations) -output_drc $reports/route_patch.drc.rpt \
+                -verbose 1} message]} {
+    if {!$full_route && [string match *DRT-1231* $message]} {
+        puts "route: patch attempt $attempt stopped on a pin without an access point"
+        exit 3
+    }
+    error $message
+}
 
 # Count what the router left
 # The router writes no report when it ends clean.

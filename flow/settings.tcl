@@ -117,6 +117,10 @@ set patch(hold_margin) 2
 set patch(hold_buffer_percent) 1
 set patch(wire_resistance_scale) 1.6
 set patch(wire_capacitance_scale) 1.05
+# The patch is routed in detail from the kept wires; an attempt that stops on a pin without an
+# access point is followed by another with that pin's net cleared as well, and attempt number
+# route_attempts routes the whole block along its guides (run r32: 2 h 8 min).
+set patch(route_attempts) 4
 
 # Buffered repair on the routed design
 # Slew and capacitance to 10% inside their limits, setup to zero, hold to a small margin with at
