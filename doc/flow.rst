@@ -184,15 +184,17 @@ fails prints the last lines of its log and stops the build.
      - 11 min
      - 12
    * - ``route-patch``
-     - ``route_patch.tcl``, ``route_patch_route.tcl``
+     - ``route_patch.tcl``, ``route_patch_route.tcl`` in attempts
+       (``route_patch_route.sh``)
      - ``route/patched.odb``
-     - see run r32's record (``runs/r32-routed-patch.rst``); its detailed
-       route is a full route of the block along its guides
+     - 63 min in run r33: 8 min of repair, then two routing attempts from
+       the kept wires of 25 and 30 min (``runs/r33-incremental-patch.rst``);
+       run r32's full route of the block took 2 h 8 min
      - 12
    * - ``route-trim``
      - ``route_eco.tcl``, ``route_eco_apply.tcl`` on ``route/patched.odb``
      - ``route/trimmed.odb``
-     - about 25 min (two extractions and the swaps), not yet run in the flow
+     - 10 min in run r33 (two extractions and the swaps)
      - 12
    * - ``route-buffer``
      - ``route_buffer.tcl``
@@ -229,10 +231,12 @@ databases up to the global route and took 3 hours 29 minutes from the
 detailed route to the sign-off verdict. Run r31 took 4 hours 22 minutes
 to the GDS and the sign-off command 2 hours 10 minutes; run r32's
 ``route-eco`` and ``route-patch`` took 2 hours 55 minutes more (2 hours 8
-minutes of it the patch's detailed route), so a run from an empty build
-folder now takes about 7 hours 45 minutes to the GDS and some 10 hours to
-the verdict at twelve threads, longer than a working session; the routed
-stages are run from saved databases whose stamps match. You set the thread count with ``NUM_THREADS`` (4
+minutes of it the patch's detailed route of the whole block). Run r33, from
+an empty build folder at twelve threads on the present machine, reached the
+GDS in 3 hours 36 minutes with the patch routed from the kept wires (its
+detailed route of the whole block took 1 hour 2 minutes, against run r31's
+1 hour 54 minutes on the same passes); the routed stages can also run from
+saved databases whose stamps match. You set the thread count with ``NUM_THREADS`` (4
 by default), and a run repeats exactly at a fixed count: the global route's
 first full route gave -174.8 ps at ten and twelve threads and -158.5 ps at
 four on the same tree. ``DRC_ITERATIONS`` bounds the passes of the
@@ -417,17 +421,25 @@ the wires come off the nets that the repair changed. The second session
 routes those nets globally with the global-route stage's layer adjustments;
 the router takes only nets without wires, every other net keeps its guides,
 and the stage fails if it takes another number of nets or leaves overflow.
-Every net then loses its wires and the block is routed in detail along its
-guides, since a detailed route from the kept wires stopped in its third
-pass on a pin without an access point whose net had kept its wires
-(``DRT-1231``, trial t35 and run r25). The stage fails on any router marker
+The block is then routed in detail from every other net's kept wires, in
+attempts that ``route_patch_route.sh`` runs: the router plans pin access
+only for the nets that it has to route, and in its third pass it may rip
+up a net that kept its wires and stop on one of that net's pins without an
+access point (``DRT-1231``; trial t35, runs r25 and r33). Such an attempt
+ends its session with status 3, the script keeps the router's line, and
+the next attempt takes the wires off that pin's net too. The attempt
+numbered ``patch(route_attempts)`` (4) takes the wires off every net and
+routes the whole block along its guides, as run r32 did in 2 h 8 min. In
+run r33 the second attempt ended clean after seven passes; the two took
+55 minutes. The stage fails on any router marker
 or unrouted net, writes ``route/patched.odb``, then extracts and reports
 ``route_patch`` timing and its slew and capacitance counts. Since that
-detailed route moves every wire, ``route-trim`` runs the swap stage's two
+detailed route moves wires, ``route-trim`` runs the swap stage's two
 sessions again on the patched database (``ECO_INPUT=patched
 ECO_OUTPUT=trimmed``), and ``finish.tcl`` reads ``route/trimmed.odb``: run
 r32's patch ended at -2.2 ps setup on one endpoint and -0.6 ps hold on
-three, extracted.
+three, extracted, and run r33's at -2.8 ps and +0.7 ps, which its trim took
+to +1.5 ps and +2.0 ps.
 
 ``route-buffer`` (``route_buffer.tcl``) repairs with buffers and sizing. It
 reads ``route/eco.odb`` and the SPEF that the swap session wrote after
@@ -890,8 +902,12 @@ What has not worked yet
   r32's patch to -0.6 ps on three after its detailed route.
 - A detailed route of only the changed nets beside kept wires stops on
   ``DRT-1231`` once the router rips up a net that kept its wires (run r25,
-  trial t35), so the patch routes the whole block again along its guides:
-  2 h 8 min at twelve threads in run r32 for 192 changed nets.
+  trial t35, run r33's first attempt), since it plans pin access only for
+  the nets that it has to route. The patch therefore routes in attempts,
+  each clearing the nets of the pins that stopped the ones before; a stop
+  costs an attempt (25 minutes in run r33). Planning access for every pin
+  first (``pin_access``, then ``detailed_route -no_pin_access``) has not
+  been tried.
 - The registers that the stitch makes chain heads and tails are not checked
   again after the stitch, and the trunk is not yet held to M6 and M7 (the
   design plan, section Clock tree).

@@ -419,3 +419,13 @@ command's main figures; ``signoff run --record`` wrote it, in run r31 (run r22's
      - \-
      - \-
      - r32-routed-patch.rst
+   * - r33
+     - ``3e91c7d`` from a clean checkout, taken to ``a50d386`` after ``route-eco``
+     - every stage to the GDS; the patch routed from the kept wires in two attempts (the first stopped by DRT-1231); sign-off command running when recorded
+     - +1.5 extracted after ``route-trim`` (-2.8 after the patch, -14.3 after the swaps)
+     - 0
+     - +2.0 extracted after ``route-trim`` (+0.7 after the patch)
+     - 0 (193 nets)
+     - router clean after fourteen passes, the patch after seven
+     - \-
+     - r33-incremental-patch.rst

@@ -10,93 +10,37 @@ the chip's register ring. It is built flat on ASAP7 at 1.0 GHz with our own
 Yosys and OpenROAD flow.
 
 **Status: not signed off.** Release 1.0 is commit 7584ec4 and its run
-r22, a `make signoff` from a clean checkout at twelve threads
-(`runs/r22-release.rst`): SIGNOFF FAIL, with drc failed on two M6.W.3
-markers at the ends of a clock trunk piece drawn at twice M6's minimum
-width, setup missing by 87.5 ps at SS on 39 of 53,786 endpoints (TNS -1.08
-ns), hold by 6.1 ps at FF on 32, and 2,122 pins over the slew limit at SS.
+r22 (`runs/r22-release.rst`), a `make signoff` from a clean checkout:
+SIGNOFF FAIL with drc, slack and electrical open.
 
-The latest sign-off is run r31 (commit 6c9a66a,
-`runs/r31-global-route-settings.rst`), a `make signoff` from a clean
-checkout of c4902d0 at twelve threads, taken to commit 6c9a66a during
-detailed placement; the commit changes only a global-route setting, so every stage
-ran on its inputs. SIGNOFF OPEN, 25 checks pass, with only slack and
-electrical open:
-setup misses by 14.3 ps at SS on 2 of 53,786 endpoints (TNS -16.2 ps),
-hold by 8.9 ps at FF on 102 endpoints and by 0.15 ps at TT on one, and 73
-pins at SS are over the slew limit (worst 349.1 ps), none over
-capacitance. Routing, drc (no marker beyond the rules that stock blocks
-break), LVS, clocks, IR drop, power, the logic checks, bench, coverage and
-mutants pass. Of the project's own checks, `clock-check` (port registers
-within 28.3 ps of the mean at SS, 24.5 ps at FF), `scan-shift`,
-`slvt-share`, `fourstate` and the floorplan check pass; `rc-correlation`
-(71.2%, -0.85%) and `stage-margins` (28.5%, 45.2% and 51.2% held) fail.
-The stages up to the GDS took 4 h 22 min and the sign-off command 2 h 10
-min at `-j 12`, beside the views and the own checks.
+The latest run is r33 (`runs/r33-incremental-patch.rst`), a `make
+signoff` at twelve threads from a clean checkout of 3e91c7d, brought to
+commit a50d386 after the `route-eco` stage; that commit changes only the
+`route-patch` stage, which routes the repair's nets from every other net's
+kept wires instead of routing the whole block again. Every figure up to
+`route-eco` equals runs r31 and r32. The patch's detailed route ended clean
+in its second attempt (55 minutes for both, against run r32's 2 h 8 min),
+and after `route-trim` the flow's own extracted timing reads setup +1.5 ps,
+TNS 0 and hold +2.0 ps with no pin over the slew or capacitance limit. The
+stages took 3 h 36 min to the GDS on this machine. Its sign-off command
+was still running when this was written; of the own checks, `clock-check`,
+`scan-shift`, `slvt-share`, `fourstate` and the floorplan check pass, and
+`rc-correlation` (71.2%, -0.85%) and `stage-margins` (32.3%, 50.9% and
+62.9% held) fail.
 
-Run r32 (commit 3de82e9, `runs/r32-routed-patch.rst`) takes run r31's
-routed database through the routed stages of this flow: the swap stage may
-now move a register to its slower twin, which took hold from -8.9 ps on 103
-endpoints to -2.1 ps on 2, and the new `route-patch` stage repairs what the
-swaps leave with 103 buffers (slew, setup and hold), routes the 192 changed
-nets globally beside every other net's guides and the block again in
-detail (clean after fourteen passes, 2 h 8 min). Extracted after the patch,
-the flow's own timing reads setup -2.2 ps on one endpoint, hold -0.6 ps on
-three resolver scan inputs, and no pin over the slew or capacitance limit.
-Its sign-off command gave SIGNOFF FAIL with 25 checks passing: slack is
-open at -2.2 ps setup on one endpoint and -0.6 ps hold at FF on three, and
-electrical passes with no pin over the slew or capacitance limit at any
-corner, but failed only because its pending row was still listed (the row
-is removed since). The `route-trim` swaps on the same patched database take
-the flow's own extracted timing to +1.9 ps setup and +2.0 ps hold (trial
-t37, and the stage run by hand on run r32's database); that database has
-not been through the sign-off command. Run r32 restarted from run r31's saved
-databases, not from a clean checkout. Since the patch's detailed route
-moves every wire, commit 09ae765 adds `route-trim`, the swap stage again on
-the patched database, ahead of fill.
+The sign-off before it is run r32 (commit 3de82e9,
+`runs/r32-routed-patch.rst`), on run r31's saved databases with the patch's
+full detailed route and without `route-trim`: SIGNOFF FAIL with 25 checks
+passing, slack open at -2.2 ps setup on one endpoint and -0.6 ps hold at FF
+on three, electrical clean and failed only on its stale pending row.
+Run r31 (commit 6c9a66a, `runs/r31-global-route-settings.rst`), the sign-off
+before that, left setup -14.3 ps on two endpoints, hold -8.9 ps on 102 and
+73 pins over the slew limit, which the register swaps and the patch closed.
+The way there, failed runs included, is in the run table (`runs/runs.rst`)
+and its records. Each miss stands in `signoff/pending` with its latest
+figure. Only SIGNOFF PASS from `signoff` signs the block off.
 
-Three changes made run r31: the repair after the tree mends slew and
-capacitance on signal wires scaled by 1.6 in resistance and 1.5 in
-capacitance (commit 0738724, first run as r28); the global route holds
-back 10% of M4 and M6 instead of 20%, which took the first global route
-of the same tree from -215.8 to -30.2 ps by ending the detours of
-resolver nets through horizontal congestion (commit d5124f9); and the
-global route repairs hold only where it misses, without the 5 ps margin
-whose repair had run for hours in run r28 (commit 6c9a66a). The global
-route ended at -2.4 ps in 43 minutes (run r22: -142.1 ps in 111), the
-detailed route was clean after fourteen passes in 1 h 54 min (run r22:
-seven passes, 49 min), and the routed repair's threshold-voltage swaps took
-the extracted -44.9 ps to -14.3 ps (run r22: -140.4 to -90.3 ps). Of the
-hold misses, about half are scan inputs fed straight from a register on
-another clock leaf, which the routed repair cannot slow without new
-buffers.
-
-Run r26 (commit 022328c, `runs/r26-buffered-repair.rst`) tried a repair
-with buffers on the routed design's extracted wires, followed by a
-detailed route of the whole block: slew misses fell to 298 pins, but setup
-fell to -307.4 ps through new resolver nets on detours, so that
-`route-buffer` stage is off the way to the final database. Run r28 (commit
-0738724, `runs/r28-scaled-design-repair.rst`) was stopped in its global
-route's hold repair, which mended endpoints inside a 5 ps margin at about
-one a minute.
-
-Earlier attempts on the slew, hold and setup misses are recorded: a setup
-repair after the tree on the scaled wires as well ran over three hours at
-three threads without ending (trial r29, in run r28's record); a repair
-on the global route's wires reran the global router for every repeater (run
-r19); a repair after the tree on signal wires scaled by 1.5 took the end of
-the global route from -142.1 to -50.2 ps and 110 slew pins (run r23, not
-routed, `runs/r20-scaled-repair.rst`); scaled instead by the fit of
-placement estimate to extraction (resistance 1.6, capacitance 1.05), it gave
-the first global route -97.3 ps but 2,386 slew pins, and its process ended
-in the first repair round (run r27, `runs/r27-fitted-scale.rst`); a
-detailed route of only the nets that the routed repair changed stopped on
-pins without an access point (run r25, `runs/r25-buffered-eco-route.rst`;
-again in trial t35, so `route-patch` routes the whole block in detail).
-Each miss stands in `signoff/pending` with its latest figure. Only SIGNOFF
-PASS from `signoff` signs the block off.
-
-![Cells, macros and signal wires of run r31's final database](runs/r31-final.png)
+![Cells, macros and signal wires of run r33's final database](runs/r33-final.png)
 
 ## Targets and results
 
@@ -106,8 +50,8 @@ PASS from `signoff` signs the block off.
 | Latency without contention | at most 16 cycles | 16 cycles | bench `latency`, r31 sign-off |
 | Bench, coverage, mutants | all runs pass; 90% lines and branches; 85% and 70% of mutants | 16 of 16 bench items pass; 99.9% lines, 99.6% branches; 93.3% of mutants and 95.0% in control logic caught, three survivors argued below | r31 sign-off |
 | Size | about 50,000 placed cells (planned ceiling 100,000; sign-off allows 150,000 after synthesis) | 118,224 cells after synthesis (sign-off `size` passes), 136,046 placed, 149,455 after the clock tree and its repair, 149,730 at global route | r31 |
-| Main clock, setup | 1.0 GHz at SS, 0.63 V, 100 C with 5% OCV and 30 ps uncertainty | open. Sign-off: -14.3 ps at SS on 2 of 53,786 endpoints, TNS -16.2 ps (r31; r22: -87.5 ps on 39, r26: -307.4 ps on 84, r10: -270.5 ps on 1,564). End of global route -2.4 ps (r31; r22: -142.1 ps); extracted before the routed swaps -44.9 ps (r31; r22: -140.4 ps). Flow's own timing after the patch: -2.2 ps on one endpoint (r32, extracted, not yet signed) | r31, r22, r32 |
-| Main clock, hold | at FF, 8 ps uncertainty | open. Sign-off: -8.9 ps at FF on 102 endpoints and -0.15 ps at TT on one, in both modes (r31; r26: -0.25 ps on one, r22: -6.1 ps on 32, r10: -81.6 ps on 7,178); about half are scan inputs fed straight from a register on another clock leaf. Flow's own timing: -2.1 ps on 2 after the register swaps, -0.6 ps on 3 after the patch (r32, extracted, not yet signed) | r31, r32 |
+| Main clock, setup | 1.0 GHz at SS, 0.63 V, 100 C with 5% OCV and 30 ps uncertainty | open. Sign-off: -14.3 ps at SS on 2 of 53,786 endpoints, TNS -16.2 ps (r31; r22: -87.5 ps on 39, r26: -307.4 ps on 84, r10: -270.5 ps on 1,564). End of global route -2.4 ps (r31; r22: -142.1 ps); extracted before the routed swaps -44.9 ps (r31; r22: -140.4 ps). Flow's own timing: -2.2 ps on one endpoint after the patch (r32); after `route-trim` +1.5 ps, TNS 0 (r33, extracted, sign-off command running when written) | r31, r22, r32, r33 |
+| Main clock, hold | at FF, 8 ps uncertainty | open. Sign-off: -8.9 ps at FF on 102 endpoints and -0.15 ps at TT on one, in both modes (r31; r26: -0.25 ps on one, r22: -6.1 ps on 32, r10: -81.6 ps on 7,178); about half are scan inputs fed straight from a register on another clock leaf. Flow's own timing: -2.1 ps on 2 after the register swaps, -0.6 ps on 3 after the patch (r32); +0.7 ps after the patch and +2.0 ps after `route-trim` (r33, extracted, sign-off command running when written) | r31, r32, r33 |
 | Slew and capacitance | as locked: 320 ps and 23.04 fF | open: 73 pins over the slew limit at SS in both modes (worst 349.1 ps, scan enable pins of resolver registers), none at TT or FF, none over capacitance (r31, sign-off `electrical`); r26: 298 at SS and 2 over capacitance; r22: 2,122 at SS and 5 to 7 over capacitance. Flow's own count after the patch: none (r32, SS and FF, scan enable's case analysis off, not yet signed) | r31, r32 |
 | Clock at port registers | within 50 ps of the mean arrival at every corner | sign-off `clocks` passes; `clock-check`: 28.3 ps at SS and 24.5 ps at FF (r31; r22: 26.2 and 25.5 ps, r10: 66.1 and 69.2 ps) | r31 |
 | Clock pin slew | at most 60 ps at TT | sign-off `clocks` passes (r10: 159.7 ps) | r31 |
@@ -208,11 +152,12 @@ argued here. The mutant check passes with them.
   again (the worst, -27.6 ps at SS on run r12's tree).
 - The `rtl` check's proof leaves 227 of 78,641 compare points, all in the
   decoder (`u_decoder.second_end`), to 20,000 random cycles (run r10).
-- The routed patch (`route-patch`) costs a second full detailed route of
-  the block for a few hundred changed nets (2 h 8 min at twelve threads in
-  run r32), since the router stops on `DRT-1231` when it rips up a net that
-  kept its wires (run r25, trial t35), and a run from an empty build folder
-  to the sign-off verdict now takes about ten hours at twelve threads.
+- The routed patch (`route-patch`) routes from the kept wires, but the
+  router plans pin access only for the nets that it routes and stops on
+  `DRT-1231` when it rips up a net that kept its wires (run r25, trial t35,
+  run r33's first attempt). Each stop costs an attempt (25 minutes in run
+  r33); after three, the fourth attempt routes the whole block again (2 h 8
+  min in run r32). Planning access for every pin first has not been tried.
 - The buffered routed repair (`route-buffer`) costs a second full detailed
   route (55 minutes, 34.1 GB at twelve threads, run r26), since a route of
   the changed nets alone stopped on pins without an access point (run r25).
@@ -270,11 +215,11 @@ the project's own checks: `scan-shift`, `slvt-share`, `clock-check`,
 `rc-correlation`, `stage-margins`, `fourstate` and the floorplan check on the
 final database. `make -k -j3 signoff` runs the views, the command and the
 own checks side by side once the GDS is written, and each part runs even
-when another fails. From an empty build folder it took 4 hours 49 minutes
-on this machine at twelve threads (run r22: `make -k -j3 signoff
-NUM_THREADS=12`, with the detailed route run to convergence); with the
-routed patch it takes about ten hours (runs r31 and r32), so start it
-early and in a build folder of its own (`RUN=name`). `SIGNOFF_ARGS=--record` also
+when another fails. From an empty build folder at twelve threads it reached
+the GDS in 3 hours 36 minutes on this machine (run r33: `make -k -j3 signoff
+NUM_THREADS=12`, with the detailed routes run to convergence), and the
+sign-off command runs after that (2 h 10 min in run r31), so start it early and in
+a build folder of its own (`RUN=name`). `SIGNOFF_ARGS=--record` also
 writes `runs/signoff.csv`.
 
 Other targets, one a stage, each redone only when the content of its inputs
@@ -294,7 +239,8 @@ a hold repair that runs out of its buffer budget fails its stage with the
 database kept (`cts-failed.odb`, `global-failed.odb`). `make route-eco`
 repairs setup and hold on the extracted routed design by threshold-voltage
 swaps, which keep every wire; `make route-patch` repairs what they leave
-with buffers and sizing and routes the block again along its guides, and
+with buffers and sizing and routes the changed nets from every other net's
+wires, and
 `make route-trim` swaps once more on the patched route, ahead of fill. `make views` writes the
 hand-off views (GDS, LEF, Liberty at SS, TT and FF, netlists, SPEF per
 corner, SDC per mode) and `make views-read` reads them back in a two-block
