@@ -24,9 +24,11 @@ an empty ``HOME``: pass, 993 s).
 Stages
 ------
 
-From the logs and the files' time stamps, at twelve threads. Every figure
-up to ``route-eco`` equals run r31's and run r32's to the decimal, so the
-flow repeats exactly at a fixed thread count across machines as well.
+From the logs and the files' time stamps, at twelve threads. Each figure
+compared up to ``route-eco`` (the stitched tree, the repair after the tree,
+the global route, every pass of the detailed route and the swaps) equals
+run r31's or run r32's to the decimal, so the flow repeated exactly at a
+fixed thread count on this machine as well.
 
 .. list-table::
    :header-rows: 1

@@ -17,8 +17,8 @@ The latest run is r33 (`runs/r33-incremental-patch.rst`), a `make
 signoff` at twelve threads from a clean checkout of 3e91c7d, brought to
 commit a50d386 after the `route-eco` stage; that commit changes only the
 `route-patch` stage, which routes the repair's nets from every other net's
-kept wires instead of routing the whole block again. Every figure up to
-`route-eco` equals runs r31 and r32. The patch's detailed route ended clean
+kept wires instead of routing the whole block again. Each figure compared up
+to `route-eco` equals runs r31 and r32. The patch's detailed route ended clean
 in its second attempt (55 minutes for both, against run r32's 2 h 8 min),
 and after `route-trim` the flow's own extracted timing reads setup +1.5 ps,
 TNS 0 and hold +2.0 ps with no pin over the slew or capacitance limit. The
