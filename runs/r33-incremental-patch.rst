@@ -134,5 +134,5 @@ Own checks on the final database (``make signoff-checks``):
   (placement, a resolver clock gate's enable), +104.1 ps (tree) and +50.4
   ps (global route) above the extracted slack. The 95th percentile of the
   difference between stage and extracted slack is 112.5 ps at placement
-  (where 150 of the endpoints are not constrained yet and count as not
-  held), 84.1 ps after the tree and 44.0 ps at global route.
+  (where 150 of the endpoints, the enables of clock-gate copies that the
+  tree stage makes, do not exist yet and count as not held), 84.1 ps after the tree and 44.0 ps at global route.
