@@ -76,6 +76,26 @@ if {![regexp -line {Routed nets: (\d+)} $route_text -> routed]} { error "no coun
 if {$routed != $open} { error "the global router took $routed nets, where $open have no wires" }
 puts "route: patch global route of $routed nets without overflow"
 
+# Hold the clock trunk's neighbours to the spacing that the LEF gives its drawn width
+# The trunk's rule keeps twice the minimum spacing (64 nm on M6 and M7), but its wires are drawn
+# three times as wide (flow/route_detail.tcl), and the LEF's spacing table asks 72 nm of any wire
+# beside a shape wider than 33 nm. Routed from the kept wires, run r33's patch put eight new or
+# rerouted wires 64 nm from the trunk on M6, which the sign-off routing check counts as metal
+# spacing violations; the router then keeps the table's spacing from the trunk.
+set trunk_rule [$block findNonDefaultRule clock_trunk]
+if {$trunk_rule eq "NULL"} { error "the database has no clock_trunk rule" }
+foreach layer [[[ord::get_db] getTech] getLayers] {
+    set layer_rule [$trunk_rule getLayerRule $layer]
+    if {$layer_rule eq "NULL"} continue
+    # A spacing of 0 leaves the layer's own rules in force
+    if {[$layer getType] ne "ROUTING" || [$layer_rule getSpacing] == 0} continue
+    set needed [$layer getSpacing [$layer_rule getWidth] 0]
+    if {[$layer_rule getSpacing] < $needed} {
+        puts "route: clock_trunk spacing on [$layer getName] from [$layer_rule getSpacing] to $needed dbu for its width of [$layer_rule getWidth]"
+        $layer_rule setSpacing $needed
+    }
+}
+
 # Route in detail
 # From the kept wires, a stop on a pin without an access point ends the session with status 3, so
 # that flow/route_patch_route.sh clears that pin's net and tries again. The last attempt takes the
