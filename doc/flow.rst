@@ -431,7 +431,11 @@ the next attempt takes the wires off that pin's net too. The attempt
 numbered ``patch(route_attempts)`` (4) takes the wires off every net and
 routes the whole block along its guides, as run r32 did in 2 h 8 min. In
 run r33 the second attempt ended clean after seven passes; the two took
-55 minutes. The stage fails on any router marker
+55 minutes. Each attempt first raises the clock trunk rule's spacing on M6
+and M7 from 64 nm to the 72 nm that the LEF's spacing table asks beside a
+wire of the trunk's drawn width (96 nm), since run r33's patch laid eight
+wires 64 nm from the kept trunk and failed the sign-off routing check
+(commit ``62af25b``, not yet through the sign-off command). The stage fails on any router marker
 or unrouted net, writes ``route/patched.odb``, then extracts and reports
 ``route_patch`` timing and its slew and capacitance counts. Since that
 detailed route moves wires, ``route-trim`` runs the swap stage's two

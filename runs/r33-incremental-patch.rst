@@ -115,9 +115,35 @@ and route with ``-no_pin_access``, which would save the failed attempt.
 Sign-off
 --------
 
-The sign-off command (``signoff run`` at ``-j 12`` with ``--record``) started
-at 06:31 beside the views and the own checks, and was still running when
-this record was written.
+The sign-off command (``signoff run`` at ``-j 12`` with ``--record``;
+``runs/signoff.csv`` is this run's) ran from 06:31 to 07:39, 68 minutes
+beside the views and the own checks (run r31: 2 h 10 min), its ``routing``
+item 4,092 s. SIGNOFF FAIL, 25 checks pass; failed: ``routing`` and
+``slack``.
+
+- ``slack``: 36 of 37 items pass; the one that fails is the pending list's
+  row for slack, under which nothing fails (setup +1.486 ps at SS, hold
+  +2.013 ps, the record's figures). The command reads the pending list at
+  its start, and the row was still listed there; it is removed since.
+- ``routing``: 5 of 6 items pass; 8 metal spacing markers on M6 between
+  the clock trunk net ``clknet_5_1_0_clock_trunk_4`` and wires of six
+  nets, at y 27.0 to 27.2 um and x 80.4 to 90.7 um: three new nets of the
+  patch (``net19841``, ``net19842``, ``net19848``), one net whose pins the
+  patch changed (``_042123_``) and two that the patch's router rerouted
+  (``_065618_``, ``net10507``). The trunk's wires are those of the first
+  detailed route (224 wire segments before and after the patch). The
+  trunk is drawn at 96 nm on M6, three times the minimum width, and its
+  rule keeps 64 nm of spacing, twice the minimum; the LEF's spacing table
+  asks 72 nm beside any shape wider than 33 nm. Routed from the kept
+  wires, the router held the new wires to the rule's 64 nm; the whole-block
+  routes of runs r31 and r32 passed this item. Commit ``62af25b`` sets the
+  rule's spacing on M6 and M7 to the table's value for the drawn width in
+  the patch's routing session; it has not yet run through the sign-off
+  command.
+- Every other check passes: drc (no marker beyond the 14 rules that stock
+  blocks break), LVS, electrical (13 of 13, no pin over the slew or
+  capacitance limit at any corner), clocks, IR drop, power (142.2 mW),
+  the logic checks, bench, coverage and mutants.
 
 Own checks on the final database (``make signoff-checks``):
 

@@ -4,7 +4,7 @@ Runs
 One row for each run that decided something. Slack is at the slow corner
 (SS, 0.63 V, 100 C) in functional mode, hold at the fast corner. A dash is a
 figure that the run did not reach. ``signoff.csv`` holds the sign-off
-command's main figures; ``signoff run --record`` wrote it, in run r31 (run r22's figures are in ``r22-release.rst``).
+command's main figures; ``signoff run --record`` wrote it, in run r33 (run r22's figures are in ``r22-release.rst``).
 
 .. list-table::
    :header-rows: 1
@@ -421,7 +421,7 @@ command's main figures; ``signoff run --record`` wrote it, in run r31 (run r22's
      - r32-routed-patch.rst
    * - r33
      - ``3e91c7d`` from a clean checkout, taken to ``a50d386`` after ``route-eco``
-     - every stage to the GDS; the patch routed from the kept wires in two attempts (the first stopped by DRT-1231); sign-off command running when recorded
+     - every stage to the GDS; the patch routed from the kept wires in two attempts (the first stopped by DRT-1231); SIGNOFF FAIL: routing (8 M6 spacing markers at the clock trunk from the patch) and slack only by its stale pending row (+1.486 ps setup, +2.013 ps hold)
      - +1.5 extracted after ``route-trim`` (-2.8 after the patch, -14.3 after the swaps)
      - 0
      - +2.0 extracted after ``route-trim`` (+0.7 after the patch)

@@ -13,29 +13,34 @@ Yosys and OpenROAD flow.
 r22 (`runs/r22-release.rst`), a `make signoff` from a clean checkout:
 SIGNOFF FAIL with drc, slack and electrical open.
 
-The latest run is r33 (`runs/r33-incremental-patch.rst`), a `make
+The latest sign-off is run r33 (`runs/r33-incremental-patch.rst`), a `make
 signoff` at twelve threads from a clean checkout of 3e91c7d, brought to
 commit a50d386 after the `route-eco` stage; that commit changes only the
-`route-patch` stage, which routes the repair's nets from every other net's
-kept wires instead of routing the whole block again. Each figure compared up
-to `route-eco` equals runs r31 and r32. The patch's detailed route ended clean
-in its second attempt (55 minutes for both, against run r32's 2 h 8 min),
-and after `route-trim` the flow's own extracted timing reads setup +1.5 ps,
-TNS 0 and hold +2.0 ps with no pin over the slew or capacitance limit. The
-stages took 3 h 36 min to the GDS on this machine. Its sign-off command
-was still running when this was written; of the own checks, `clock-check`,
-`scan-shift`, `slvt-share`, `fourstate` and the floorplan check pass, and
-`rc-correlation` (71.2%, -0.85%) and `stage-margins` (32.3%, 50.9% and
-62.9% held) fail.
+`route-patch` stage, which now routes the repair's nets from every other
+net's kept wires instead of routing the whole block again. Each figure
+compared up to `route-eco` equals runs r31 and r32. The patch's detailed
+route ended clean in its second attempt (55 minutes for both, against run
+r32's 2 h 8 min), and the stages took 3 h 36 min to the GDS and the
+sign-off command 68 minutes on this machine. SIGNOFF FAIL, 25 checks pass:
 
-The sign-off before it is run r32 (commit 3de82e9,
-`runs/r32-routed-patch.rst`), on run r31's saved databases with the patch's
-full detailed route and without `route-trim`: SIGNOFF FAIL with 25 checks
-passing, slack open at -2.2 ps setup on one endpoint and -0.6 ps hold at FF
-on three, electrical clean and failed only on its stale pending row.
-Run r31 (commit 6c9a66a, `runs/r31-global-route-settings.rst`), the sign-off
-before that, left setup -14.3 ps on two endpoints, hold -8.9 ps on 102 and
-73 pins over the slew limit, which the register swaps and the patch closed.
+- slack passes on its figures, setup +1.486 ps at SS and hold +2.013 ps
+  (after `route-trim`), and failed only because its pending row was still
+  listed when the command started; the row is removed since.
+- routing fails on 8 metal spacing markers on M6, where the patch's route
+  from the kept wires laid new wires 64 nm from the clock trunk (the
+  trunk's rule spacing) and the LEF asks 72 nm beside a wire that wide.
+  Commit 62af25b raises the rule's spacing in the patch's routing session;
+  it has not yet been through the sign-off command.
+- drc, LVS, electrical (no pin over the slew or capacitance limit at any
+  corner), clocks, IR drop, power, the logic checks, bench, coverage and
+  mutants pass. Of the own checks, `clock-check`, `scan-shift`,
+  `slvt-share`, `fourstate` and the floorplan check pass; `rc-correlation`
+  (71.2%, -0.85%) and `stage-margins` (32.3%, 50.9% and 62.9% held) fail.
+
+Before it, run r32 (commit 3de82e9, `runs/r32-routed-patch.rst`) patched
+run r31's saved databases with a route of the whole block and no
+`route-trim`, and left -2.2 ps setup and -0.6 ps hold; run r31 (commit
+6c9a66a) left -14.3 ps, -8.9 ps and 73 pins over the slew limit.
 The way there, failed runs included, is in the run table (`runs/runs.rst`)
 and its records. Each miss stands in `signoff/pending` with its latest
 figure. Only SIGNOFF PASS from `signoff` signs the block off.
@@ -46,24 +51,24 @@ figure. Only SIGNOFF PASS from `signoff` signs the block off.
 
 | Target (from the specification) | Limit | Result | Run |
 |---|---|---|---|
-| Sustained workload | at least 200 Gb/s | 214.5 Gb/s | bench `workload`, r31 sign-off (`runs/signoff.csv` is r31's) |
-| Latency without contention | at most 16 cycles | 16 cycles | bench `latency`, r31 sign-off |
-| Bench, coverage, mutants | all runs pass; 90% lines and branches; 85% and 70% of mutants | 16 of 16 bench items pass; 99.9% lines, 99.6% branches; 93.3% of mutants and 95.0% in control logic caught, three survivors argued below | r31 sign-off |
-| Size | about 50,000 placed cells (planned ceiling 100,000; sign-off allows 150,000 after synthesis) | 118,224 cells after synthesis (sign-off `size` passes), 136,046 placed, 149,455 after the clock tree and its repair, 149,730 at global route | r31 |
-| Main clock, setup | 1.0 GHz at SS, 0.63 V, 100 C with 5% OCV and 30 ps uncertainty | open. Sign-off: -14.3 ps at SS on 2 of 53,786 endpoints, TNS -16.2 ps (r31; r22: -87.5 ps on 39, r26: -307.4 ps on 84, r10: -270.5 ps on 1,564). End of global route -2.4 ps (r31; r22: -142.1 ps); extracted before the routed swaps -44.9 ps (r31; r22: -140.4 ps). Flow's own timing: -2.2 ps on one endpoint after the patch (r32); after `route-trim` +1.5 ps, TNS 0 (r33, extracted, sign-off command running when written) | r31, r22, r32, r33 |
-| Main clock, hold | at FF, 8 ps uncertainty | open. Sign-off: -8.9 ps at FF on 102 endpoints and -0.15 ps at TT on one, in both modes (r31; r26: -0.25 ps on one, r22: -6.1 ps on 32, r10: -81.6 ps on 7,178); about half are scan inputs fed straight from a register on another clock leaf. Flow's own timing: -2.1 ps on 2 after the register swaps, -0.6 ps on 3 after the patch (r32); +0.7 ps after the patch and +2.0 ps after `route-trim` (r33, extracted, sign-off command running when written) | r31, r32, r33 |
-| Slew and capacitance | as locked: 320 ps and 23.04 fF | open: 73 pins over the slew limit at SS in both modes (worst 349.1 ps, scan enable pins of resolver registers), none at TT or FF, none over capacitance (r31, sign-off `electrical`); r26: 298 at SS and 2 over capacitance; r22: 2,122 at SS and 5 to 7 over capacitance. Flow's own count after the patch: none (r32, SS and FF, scan enable's case analysis off, not yet signed) | r31, r32 |
-| Clock at port registers | within 50 ps of the mean arrival at every corner | sign-off `clocks` passes; `clock-check`: 28.3 ps at SS and 24.5 ps at FF (r31; r22: 26.2 and 25.5 ps, r10: 66.1 and 69.2 ps) | r31 |
-| Clock pin slew | at most 60 ps at TT | sign-off `clocks` passes (r10: 159.7 ps) | r31 |
+| Sustained workload | at least 200 Gb/s | 214.5 Gb/s | bench `workload`, r33 sign-off (`runs/signoff.csv` is r33's) |
+| Latency without contention | at most 16 cycles | 16 cycles | bench `latency`, r33 sign-off |
+| Bench, coverage, mutants | all runs pass; 90% lines and branches; 85% and 70% of mutants | 16 of 16 bench items pass; 99.9% lines, 99.6% branches; 93.3% of mutants and 95.0% in control logic caught, three survivors argued below | r33 sign-off |
+| Size | about 50,000 placed cells (planned ceiling 100,000; sign-off allows 150,000 after synthesis) | 118,224 cells after synthesis (sign-off `size` passes), 136,046 placed, 149,455 after the clock tree and its repair, 149,730 at global route, 149,833 in the final database with 142,024 placed cells beside taps and fill | r31, r33 |
+| Main clock, setup | 1.0 GHz at SS, 0.63 V, 100 C with 5% OCV and 30 ps uncertainty | met on its figure: sign-off +1.486 ps at SS (r33; the check failed only on a stale pending row, since removed); r32: -2.2 ps on 1 endpoint, r31: -14.3 ps on 2, r22: -87.5 ps on 39, r10: -270.5 ps on 1,564. End of global route -2.4 ps, extracted before the routed swaps -44.9 ps, after the swaps -14.3 ps, after the patch -2.8 ps (r33) | r33 |
+| Main clock, hold | at FF, 8 ps uncertainty | met on its figure: sign-off +2.013 ps (r33, same check as setup); r32: -0.6 ps on 3, r31: -8.9 ps on 102, r22: -6.1 ps on 32, r10: -81.6 ps on 7,178 | r33 |
+| Slew and capacitance | as locked: 320 ps and 23.04 fF | sign-off `electrical` passes, no pin over either limit at any corner (r33 and r32; r31: 73 pins over the slew limit at SS, r22: 2,122) | r33 |
+| Clock at port registers | within 50 ps of the mean arrival at every corner | sign-off `clocks` passes; `clock-check`: 28.3 ps at SS and 24.5 ps at FF (r33 as r31; r22: 26.2 and 25.5 ps, r10: 66.1 and 69.2 ps) | r33 |
+| Clock pin slew | at most 60 ps at TT | sign-off `clocks` passes (r10: 159.7 ps) | r33 |
 | Outline | about 1.25:1, 46% at start; die area at most 66,002 um2 | die 286.578 x 230.310 um (66,002 um2), core 282.258 x 225.990 um (1.249), 46.0% at start | r12 |
-| Port budgets, exceptions, constrained endpoints | as locked | sign-off `sdc`, `constrained` and `exceptions` pass | r31 |
-| Signals on M2 to M7, M8 and M9 for power | | drc and lvs pass on r31, drc with no marker beyond the 14 rules that stock blocks break; r31's detailed route clean after fourteen passes (1 h 54 min, 27.4 GB); routing passes | r31 |
-| SLVT share | at most 28% of cells | 4.26% of the final database's placed cells (`slvt-share`; r22: 4.19%) | r31 |
-| Scan chains | at most 400 flip-flops, 100 MHz shift | 70 chains, none over 400 flip-flops (floorplan check, longest 361); `scan-shift` flushes every chain of the final netlist (26,163 bits, pass) | r31 |
-| Static IR drop | within 3% per rail | sign-off `ir` passes (r31); worst rail 2.74% (r26); VDD 1.84%, VSS 2.74% (r22) | r31, r26, r22 |
-| RC correlation | 10% on 90% of nets over 20 um, 5% in total | open: 71.2% of 24,315 nets within 10%, total -0.85%, with the global-route estimate scaled by the track fill along each route (r31); 71.0% on r26's, 71.1% on r22's, 70.4% on r14's, 73.2% on r10's | r31, `r12-rc-estimate.rst` |
-| Logic checks of signoff | size, structure, equivalence, gate-level simulation, crossings, RTL match | all pass on r31's final netlist | r31 |
-| Stage margins | at most 80 ps, no more optimistic than extracted slack on 95% of the 1,000 worst endpoints | open: 40, 40 and 20 ps held on 28.5%, 45.2% and 51.2% of r31's endpoints (r26: 15.4%, 38.1%, 65.0%); derived from r22's differences, global route needs 40 ps and placement and the tree over 160 ps (the plan, "Stage margins") | r31, r22 |
+| Port budgets, exceptions, constrained endpoints | as locked | sign-off `sdc`, `constrained` and `exceptions` pass | r33 |
+| Signals on M2 to M7, M8 and M9 for power | | open: sign-off `routing` fails on 8 M6 spacing markers beside the clock trunk from the patch's route (r33; r31 and r32 passed); drc and lvs pass, drc with no marker beyond the 14 rules that stock blocks break; detailed route clean after fourteen passes (1 h 2 min, 27.8 GB), the patch after seven | r33 |
+| SLVT share | at most 28% of cells | 4.27% of the final database's placed cells (`slvt-share`; r31: 4.26%, r22: 4.19%) | r33 |
+| Scan chains | at most 400 flip-flops, 100 MHz shift | 70 chains, none over 400 flip-flops (floorplan check, longest 361); `scan-shift` flushes every chain of the final netlist (26,163 bits, pass) | r33 |
+| Static IR drop | within 3% per rail | sign-off `ir` passes (r33); worst rail 2.74% (r26); VDD 1.84%, VSS 2.74% (r22) | r33, r26, r22 |
+| RC correlation | 10% on 90% of nets over 20 um, 5% in total | open: 71.2% of 24,315 nets within 10%, total -0.85%, with the global-route estimate scaled by the track fill along each route (r33, whose routed database equals r31's); 71.0% on r26's, 71.1% on r22's, 70.4% on r14's, 73.2% on r10's | r33, `r12-rc-estimate.rst` |
+| Logic checks of signoff | size, structure, equivalence, gate-level simulation, crossings, RTL match | all pass on r33's final netlist | r33 |
+| Stage margins | at most 80 ps, no more optimistic than extracted slack on 95% of the 1,000 worst endpoints | open: 40, 40 and 20 ps held on 32.3%, 50.9% and 62.9% of r33's endpoints (r31: 28.5%, 45.2%, 51.2%); the 95th percentile of stage less extracted slack is 112.5 ps at placement, 84.1 ps after the tree and 44.0 ps at global route (r33), and 150 of the 1,000 endpoints are clock-gate copies that do not exist at placement | r33 |
 
 The design is flat, so flat timing across a hierarchy does not apply.
 
@@ -218,7 +223,8 @@ own checks side by side once the GDS is written, and each part runs even
 when another fails. From an empty build folder at twelve threads it reached
 the GDS in 3 hours 36 minutes on this machine (run r33: `make -k -j3 signoff
 NUM_THREADS=12`, with the detailed routes run to convergence), and the
-sign-off command runs after that (2 h 10 min in run r31), so start it early and in
+sign-off command runs after that (68 minutes in run r33, beside the views
+and the own checks), so start it early and in
 a build folder of its own (`RUN=name`). `SIGNOFF_ARGS=--record` also
 writes `runs/signoff.csv`.
 
