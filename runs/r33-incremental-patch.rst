@@ -123,8 +123,8 @@ item 4,092 s. SIGNOFF FAIL, 25 checks pass; failed: ``routing`` and
 
 - ``slack``: 36 of 37 items pass; the one that fails is the pending list's
   row for slack, under which nothing fails (setup +1.486 ps at SS, hold
-  +2.013 ps, the record's figures). The command reads the pending list at
-  its start, and the row was still listed there; it is removed since.
+  +2.013 ps, the record's figures). The run's checkout still listed that
+  row; it is removed since.
 - ``routing``: 5 of 6 items pass; 8 metal spacing markers on M6 between
   the clock trunk net ``clknet_5_1_0_clock_trunk_4`` and wires of six
   nets, at y 27.0 to 27.2 um and x 80.4 to 90.7 um: three new nets of the
@@ -161,4 +161,5 @@ Own checks on the final database (``make signoff-checks``):
   ps (global route) above the extracted slack. The 95th percentile of the
   difference between stage and extracted slack is 112.5 ps at placement
   (where 150 of the endpoints, the enables of clock-gate copies that the
-  tree stage makes, do not exist yet and count as not held), 84.1 ps after the tree and 44.0 ps at global route.
+  tree stage makes, do not exist yet and count as not held), 84.1 ps after the tree and 44.0 ps at
+  global route.

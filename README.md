@@ -24,8 +24,8 @@ r32's 2 h 8 min), and the stages took 3 h 36 min to the GDS and the
 sign-off command 68 minutes on this machine. SIGNOFF FAIL, 25 checks pass:
 
 - slack passes on its figures, setup +1.486 ps at SS and hold +2.013 ps
-  (after `route-trim`), and failed only because its pending row was still
-  listed when the command started; the row is removed since.
+  (after `route-trim`), and failed only because the run's checkout still listed
+  its pending row; the row is removed since.
 - routing fails on 8 metal spacing markers on M6, where the patch's route
   from the kept wires laid new wires 64 nm from the clock trunk (the
   trunk's rule spacing) and the LEF asks 72 nm beside a wire that wide.
