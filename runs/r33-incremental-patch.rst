@@ -163,3 +163,15 @@ Own checks on the final database (``make signoff-checks``):
   (where 150 of the endpoints, the enables of clock-gate copies that the
   tree stage makes, do not exist yet and count as not held), 84.1 ps after the tree and 44.0 ps at
   global route.
+
+Trial t38: the patch with the trunk's spacing raised
+----------------------------------------------------
+
+Trial t38 ran ``route_patch_route.sh`` of commit ``62af25b`` at twelve
+threads on run r33's ``route/patch_placed.odb``, in a folder of its own.
+The session raised the trunk rule's spacing on M6 and M7 from 64 to 72 nm;
+attempt 1 then ran as run r33's did (2,484 and 318 violations in its first
+two passes) and stopped on the same ``DRT-1231`` pin. Attempt 2 was still
+routing when this record was written, so the change has neither a clean
+route nor a sign-off check behind it yet.
+

@@ -429,3 +429,13 @@ command's main figures; ``signoff run --record`` wrote it, in run r33 (run r22's
      - router clean after fourteen passes, the patch after seven
      - \-
      - r33-incremental-patch.rst
+   * - t38
+     - ``62af25b``'s patch route on run r33's ``patch_placed.odb``
+     - attempt 1 stopped by DRT-1231 on the same pin after the same two passes; attempt 2 routing when recorded
+     - \-
+     - \-
+     - \-
+     - 0 (192 nets)
+     - 2,484 / 318, stopped; attempt 2 running
+     - \-
+     - r33-incremental-patch.rst
