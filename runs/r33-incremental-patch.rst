@@ -171,7 +171,11 @@ Trial t38 ran ``route_patch_route.sh`` of commit ``62af25b`` at twelve
 threads on run r33's ``route/patch_placed.odb``, in a folder of its own.
 The session raised the trunk rule's spacing on M6 and M7 from 64 to 72 nm;
 attempt 1 then ran as run r33's did (2,484 and 318 violations in its first
-two passes) and stopped on the same ``DRT-1231`` pin. Attempt 2 was still
-routing when this record was written, so the change has neither a clean
-route nor a sign-off check behind it yet.
+two passes) and stopped on the same ``DRT-1231`` pin. Attempt 2 ended clean
+after the same seven passes as run r33's (2,558 / 322 / 201 / 26 / 4 / 4 /
+0) with the same extracted timing (-2.8 ps, TNS -5.2 ps, hold +0.7 ps).
+Identical counts suggest that the raised spacing did not change the
+router's work, so the eight M6 markers may well remain; no check of the
+trial's wires against the trunk was run, and it has not been through the
+sign-off command.
 

@@ -431,11 +431,11 @@ command's main figures; ``signoff run --record`` wrote it, in run r33 (run r22's
      - r33-incremental-patch.rst
    * - t38
      - ``62af25b``'s patch route on run r33's ``patch_placed.odb``
-     - attempt 1 stopped by DRT-1231 on the same pin after the same two passes; attempt 2 routing when recorded
+     - attempt 1 stopped by DRT-1231 on the same pin; attempt 2 clean after the same seven passes as r33's, so the spacing change likely did nothing; wires not checked
      - \-
      - \-
      - \-
      - 0 (192 nets)
-     - 2,484 / 318, stopped; attempt 2 running
+     - 2,484 / 318, stopped; then 2,558 / ... / 0
      - \-
      - r33-incremental-patch.rst

@@ -30,7 +30,9 @@ sign-off command 68 minutes on this machine. SIGNOFF FAIL, 25 checks pass:
   from the kept wires laid new wires 64 nm from the clock trunk (the
   trunk's rule spacing) and the LEF asks 72 nm beside a wire that wide.
   Commit 62af25b raises the rule's spacing in the patch's routing session;
-  it has not yet been through the sign-off command.
+  trial t38 routed with it clean but with run r33's pass counts exactly,
+  so it likely changed nothing, and it has not been through the sign-off
+  command.
 - drc, LVS, electrical (no pin over the slew or capacitance limit at any
   corner), clocks, IR drop, power, the logic checks, bench, coverage and
   mutants pass. Of the own checks, `clock-check`, `scan-shift`,
