@@ -26,8 +26,12 @@ puts "route: $renamed nets renamed apart from instances"
 # The tree stage's trunk rule doubles the width on M6 and M7, which the global route plans with.
 # The kit's deck forbids a width on either layer that is an even multiple of the minimum (M6.W.3,
 # M7.W.3): run r22's sign-off flagged both ends of a short M6 piece of the trunk drawn at 64 nm.
-# The router draws the trunk at three times the minimum, 96 nm, which at the rule's doubled
-# spacing keeps the same one track free on each side on the 64 nm pitch of both layers.
+# The router draws the trunk at three times the minimum, 96 nm. The LEF's spacing table asks
+# 72 nm of any wire beside a shape wider than 33 nm, more than the rule's doubled 64 nm, so the
+# rule's spacing is raised to the table's value for the drawn width: the router then keeps two
+# tracks free on each side of the trunk on the 64 nm pitch of both layers. Run r33's patch, routed
+# under the 64 nm rule, left eight wires 64 nm from the trunk on M6, which the sign-off routing
+# check counts as metal spacing violations.
 set trunk_rule [$block findNonDefaultRule clock_trunk]
 if {$trunk_rule eq "NULL"} { error "the database has no clock_trunk rule" }
 foreach name {M6 M7} {
@@ -35,7 +39,9 @@ foreach name {M6 M7} {
     set layer_rule [$trunk_rule getLayerRule $layer]
     if {$layer_rule eq "NULL"} { error "clock_trunk has no rule on $name" }
     $layer_rule setWidth [expr {3 * [$layer getWidth]}]
-    puts "route: clock_trunk drawn [$layer_rule getWidth] dbu wide on $name"
+    set needed [$layer getSpacing [$layer_rule getWidth] 0]
+    if {[$layer_rule getSpacing] < $needed} { $layer_rule setSpacing $needed }
+    puts "route: clock_trunk drawn [$layer_rule getWidth] dbu wide on $name, [$layer_rule getSpacing] dbu from other wires"
 }
 
 # Route

@@ -77,11 +77,11 @@ if {$routed != $open} { error "the global router took $routed nets, where $open 
 puts "route: patch global route of $routed nets without overflow"
 
 # Hold the clock trunk's neighbours to the spacing that the LEF gives its drawn width
-# The trunk's rule keeps twice the minimum spacing (64 nm on M6 and M7), but its wires are drawn
-# three times as wide (flow/route_detail.tcl), and the LEF's spacing table asks 72 nm of any wire
-# beside a shape wider than 33 nm. Routed from the kept wires, run r33's patch put eight new or
-# rerouted wires 64 nm from the trunk on M6, which the sign-off routing check counts as metal
-# spacing violations; the router then keeps the table's spacing from the trunk.
+# The detailed route draws the trunk three times as wide as the minimum and raises the rule's
+# spacing to the LEF's table value for that width, 72 nm on M6 and M7 (flow/route_detail.tcl).
+# The rule is raised here too wherever a database holds less, since run r33's patch, routed from
+# the kept wires of a database whose rule kept 64 nm, put eight wires 64 nm from the trunk on M6,
+# which the sign-off routing check counts as metal spacing violations.
 set trunk_rule [$block findNonDefaultRule clock_trunk]
 if {$trunk_rule eq "NULL"} { error "the database has no clock_trunk rule" }
 foreach layer [[[ord::get_db] getTech] getLayers] {
