@@ -149,7 +149,7 @@ The parse pipeline runs on ``clk`` from west to east:
      - ``qfp_input``
      - 1
      - input register, packet framing, per-packet configuration,
-       ``in_ready`` from the resolver's hold
+       ``in_ready`` from the room in the stages ahead of the resolver
    * - Look-ahead
      - ``qfp_lookahead``
      - 1

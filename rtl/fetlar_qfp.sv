@@ -86,9 +86,15 @@ module fetlar_qfp #(
   logic                 snapshot_blocked;
   logic [31:0]          snapshot_value;
 
+  // Stage enables and room, from the resolver back to the input
+  logic                 skid_free;
+  logic                 skid_free_next;
+  logic                 view_advance;
+  logic                 view_room_next;
+  logic                 beat_advance;
+  logic                 beat_room_next;
+
   // Input to look-ahead
-  logic                 advance;
-  logic                 advance_next;
   logic                 beat_valid;
   logic [255:0]         beat_data;
   logic                 beat_last;
@@ -218,8 +224,9 @@ module fetlar_qfp #(
     .config_role   (config_role),
     .config_enable (config_enable),
     .config_loaded (config_loaded),
-    .advance       (advance),
-    .advance_next  (advance_next),
+    .beat_advance  (beat_advance),
+    .beat_room_next(beat_room_next),
+    .skid_free_next(skid_free_next),
     .beat_valid    (beat_valid),
     .beat_data     (beat_data),
     .beat_last     (beat_last),
@@ -238,7 +245,10 @@ module fetlar_qfp #(
     .clk           (clk),
     .rst_logic     (rst_logic),
     .scan_en       (scan_en),
-    .advance       (advance),
+    .view_advance  (view_advance),
+    .view_room_next(view_room_next),
+    .beat_advance  (beat_advance),
+    .beat_room_next(beat_room_next),
     .beat_valid    (beat_valid),
     .beat_data     (beat_data),
     .beat_last     (beat_last),
@@ -264,7 +274,9 @@ module fetlar_qfp #(
     .clk                   (clk),
     .rst_logic             (rst_logic),
     .scan_en               (scan_en),
-    .advance               (advance),
+    .skid_free             (skid_free),
+    .view_advance          (view_advance),
+    .view_room_next        (view_room_next),
     .view_valid            (view_valid),
     .view_data             (view_data),
     .view_last             (view_last),
@@ -317,8 +329,8 @@ module fetlar_qfp #(
     .decode_queue_successor (decode_queue_successor),
     .decode_successor       (decode_successor),
     .decode_second          (decode_second),
-    .advance                (advance),
-    .advance_next           (advance_next),
+    .skid_free              (skid_free),
+    .skid_free_next         (skid_free_next),
     .room                   (room),
     .issue_valid            (issue_valid),
     .issue_data             (issue_data),

@@ -24,8 +24,8 @@ module qfp_boundary_resolver #(
   input  logic [32*6-1:0]       decode_queue_successor,
   input  logic [32*7-1:0]       decode_successor,
   input  logic [32*7-1:0]       decode_second,
-  output logic                  advance,
-  output logic                  advance_next,
+  output logic                  skid_free,
+  output logic                  skid_free_next,
 
   // Queue room, ordered sd, sp, dd, dp, ack, ctl
   input  logic [5:0]            room,
@@ -105,12 +105,16 @@ module qfp_boundary_resolver #(
     end
   end
 
-  // The skid takes the records that arrive while a beat is held, and the
-  // working register is the only set that the loop reads. The late hold
-  // reaches only the clock gates of the two. use_skid carries the keep
-  // attribute too, or synthesis folds one of the select copies into it.
+  // The skid takes the records of a beat that arrives while a beat is held,
+  // and the working register is the only set that the loop reads. The late
+  // hold reaches only the clock gates of the two and the skid's next state.
+  // use_skid marks a beat in the skid and carries the keep attribute too, or
+  // synthesis folds one of the select copies into it. held marks a working
+  // register that kept its beat.
   (* keep *)
   logic                         use_skid;
+  logic                         skid_next;
+  logic                         held;
   logic                         hold;
   logic [31:0][RECORD_BITS-1:0] chain_input;
   logic [31:0][ENTRY_BITS-1:0]  fresh_entry;
@@ -121,7 +125,7 @@ module qfp_boundary_resolver #(
     logic work_clock;
     (* keep *) logic [GATE_POSITIONS*SELECT_COPIES-1:0] skid_select;
 
-    // Load the skid in every cycle in which it is not read. Only the cycle
+    // Load the skid in every cycle in which it holds no beat. Only a cycle
     // that finds the hold needs the load, and use_skid is early where the
     // hold is not.
     qfp_clock_gate u_skid_gate (
@@ -147,7 +151,7 @@ module qfp_boundary_resolver #(
         if (rst_logic) begin
           skid_select[c] <= 1'b0;
         end else begin
-          skid_select[c] <= hold;
+          skid_select[c] <= skid_next;
         end
       end
     end
@@ -299,7 +303,7 @@ module qfp_boundary_resolver #(
     end
   end
 
-  // Delay the beat by the chain stage
+  // Delay the beat by the chain stage, or keep it beside the skid
   logic         ready_valid;
   logic         ready_last;
   logic [13:0]  ready_offset;
@@ -336,7 +340,7 @@ module qfp_boundary_resolver #(
   // Keep the last mark of the held beat, which the chain stage replaces
   logic skid_last;
   always_ff @(posedge clk) begin
-    if (!use_skid && ready_valid) begin
+    if (!held && ready_valid) begin
       skid_last <= ready_last;
     end
   end
@@ -344,8 +348,8 @@ module qfp_boundary_resolver #(
   logic current_valid;
   logic current_last;
 
-  assign current_valid = use_skid | ready_valid;
-  assign current_last  = use_skid ? skid_last : ready_last;
+  assign current_valid = held | ready_valid;
+  assign current_last  = held ? skid_last : ready_last;
 
   // Unpack the working register
   logic        start           [32];
@@ -628,12 +632,14 @@ module qfp_boundary_resolver #(
       state_leaves   <= 1'b0;
       state_payload  <= '0;
       use_skid       <= 1'b0;
+      held           <= 1'b0;
     end else begin
       state_position <= next_position;
       state_index    <= next_index;
       state_leaves   <= next_leaves;
       state_payload  <= next_payload;
-      use_skid       <= hold;
+      use_skid       <= skid_next;
+      held           <= hold;
     end
   end
 
@@ -643,8 +649,12 @@ module qfp_boundary_resolver #(
     state_data_start <= next_data_start;
   end
 
-  assign advance      = ~use_skid;
-  assign advance_next = ~hold;
+  // Fill the skid from the decoder while the working register holds. An
+  // empty beat leaves the skid free, so idle cycles close up behind a held
+  // beat. The decoder moves on whenever the skid is free.
+  assign skid_next      = hold & (use_skid | decode_valid);
+  assign skid_free      = ~use_skid;
+  assign skid_free_next = ~skid_next;
 
   // Issue bundle
 
@@ -794,12 +804,12 @@ module qfp_boundary_resolver #(
     end
   end
 
-  // Keep the beat itself in the bundle register while the skid is in use,
-  // since the skid holds no copy of it
+  // Keep the beat itself in the bundle register while it is held, since the
+  // chain stage's registers may take the next beat
   logic bundle_clock;
   qfp_clock_gate u_bundle_gate (
     .clk        (clk),
-    .enable     (~use_skid & ready_valid),
+    .enable     (~held & ready_valid),
     .test_enable(scan_en),
     .gated_clk  (bundle_clock)
   );

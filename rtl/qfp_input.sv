@@ -20,8 +20,9 @@ module qfp_input (
   input  logic         config_loaded,
 
   // Beat to the look-ahead
-  input  logic         advance,
-  input  logic         advance_next,
+  input  logic         beat_advance,
+  input  logic         beat_room_next,
+  input  logic         skid_free_next,
   output logic         beat_valid,
   output logic [255:0] beat_data,
   output logic         beat_last,
@@ -48,18 +49,24 @@ module qfp_input (
 
   // Input register
 
-  // in_ready follows the pipeline's own advance for the next cycle, so a
-  // beat is taken only when the input register moves on at the same edge
-  // and no skid buffer is needed
+  // in_ready is set for every cycle in which the input register will move
+  // on, so no skid buffer is needed. The register moves while it or a stage
+  // after it is empty, and a beat dropped for a missing in_sop leaves it
+  // empty.
   logic             hold_valid;
   logic [WIDTH-1:0] hold_word;
   logic [WIDTH-1:0] port_word;
   logic             take;
+  logic             advance;
+  logic             expect_next;
+  logic             empty_next;
+  logic             open_next;
 
   (* keep *) logic [LOAD_COPIES-1:0] load_word;
 
   assign port_word = {config_enable, config_role, in_tag, in_space, in_len, in_sop, in_data};
   assign take      = in_valid & in_ready;
+  assign advance   = beat_advance | ~beat_valid;
 
   always_ff @(posedge clk) begin
     if (rst_logic) begin
@@ -69,7 +76,7 @@ module qfp_input (
       if (advance) begin
         hold_valid <= take;
       end
-      in_ready <= ~rst_ports & config_loaded & advance_next;
+      in_ready <= open_next;
     end
   end
 
@@ -82,7 +89,7 @@ module qfp_input (
   // single flip-flop despite the keep attribute.
   for (genvar c = 0; c < LOAD_COPIES; c++) begin : gen_load
     always_ff @(posedge clk) begin
-      load_word[c] <= ~rst_ports & config_loaded & advance_next;
+      load_word[c] <= open_next;
     end
   end
 
@@ -163,6 +170,14 @@ module qfp_input (
       packet_enable    <= beat_enable;
     end
   end
+
+  // Open the port for the next cycle if the input register will then hold
+  // no beat, counting a beat taken now that lacks in_sop where one is due
+  // as none, or if a later stage will be empty. The skid's term comes from
+  // the late hold, so it joins last.
+  assign expect_next = beat_valid ? beat_last : expect_first;
+  assign empty_next  = advance & (~take | (expect_next & ~in_sop));
+  assign open_next   = ~rst_ports & config_loaded & (skid_free_next | beat_room_next | empty_next);
 
   // Report accepted packets and dropped beats
   always_ff @(posedge clk) begin

@@ -4,7 +4,12 @@ module qfp_lookahead (
   input  logic         clk,
   input  logic         rst_logic,
   input  logic         scan_en,
-  input  logic         advance,
+
+  // Stage enables and room
+  input  logic         view_advance,
+  input  logic         view_room_next,
+  output logic         beat_advance,
+  output logic         beat_room_next,
 
   // Beat from the input port
   input  logic         beat_valid,
@@ -32,6 +37,9 @@ module qfp_lookahead (
   logic         held_valid;
   logic [255:0] held_data;
   logic [15:0]  held_reach;
+  logic         held_advance;
+  logic         held_moves;
+  logic         held_valid_next;
   logic         load;
   logic         held_clock;
 
@@ -48,14 +56,20 @@ module qfp_lookahead (
   end
 
   // Take every beat from the input, and give up the held one once its
-  // successor is here or it ends its packet
-  assign view_valid = held_valid & (view_last | beat_valid);
-  assign load       = advance & beat_valid;
+  // successor is here or it ends its packet. The stage moves while it or a
+  // stage after it is empty.
+  assign view_valid      = held_valid & (view_last | beat_valid);
+  assign held_advance    = view_advance | ~held_valid;
+  assign held_moves      = held_advance & (beat_valid | view_valid);
+  assign load            = held_advance & beat_valid;
+  assign held_valid_next = held_moves ? beat_valid : held_valid;
+  assign beat_advance    = held_advance;
+  assign beat_room_next  = view_room_next | ~held_valid_next;
 
   always_ff @(posedge clk) begin
     if (rst_logic) begin
       held_valid <= 1'b0;
-    end else if (advance && (beat_valid || view_valid)) begin
+    end else if (held_moves) begin
       held_valid <= beat_valid;
     end
   end

@@ -4,7 +4,11 @@ module qfp_position_decoder (
   input  logic             clk,
   input  logic             rst_logic,
   input  logic             scan_en,
-  input  logic             advance,
+
+  // Stage enables and room
+  input  logic             skid_free,
+  output logic             view_advance,
+  output logic             view_room_next,
 
   // View from the look-ahead
   input  logic             view_valid,
@@ -471,8 +475,31 @@ module qfp_position_decoder (
     end
   end
 
+  // Stage enables
+
+  // A stage takes the beat behind it while it or a stage after it is empty,
+  // so idle cycles close up behind a held beat
+  logic first_valid;
+  logic second_valid;
+  logic decode_advance;
+  logic second_advance;
+  logic first_advance;
+  logic decode_valid_next;
+  logic second_valid_next;
+  logic first_valid_next;
+
+  assign decode_advance = skid_free | ~decode_valid;
+  assign second_advance = decode_advance | ~second_valid;
+  assign first_advance  = second_advance | ~first_valid;
+  assign view_advance   = first_advance;
+
+  // Tell the look-ahead whether a decoder stage will be empty next cycle
+  assign decode_valid_next = decode_advance ? second_valid : decode_valid;
+  assign second_valid_next = second_advance ? first_valid : second_valid;
+  assign first_valid_next  = first_advance ? view_valid : first_valid;
+  assign view_room_next    = ~decode_valid_next | ~second_valid_next | ~first_valid_next;
+
   // Hold the stage 1 results
-  logic         first_valid;
   logic         first_last;
   logic [13:0]  first_offset;
   logic [13:0]  first_remaining;
@@ -502,7 +529,7 @@ module qfp_position_decoder (
   always_ff @(posedge clk) begin
     if (rst_logic) begin
       first_valid <= 1'b0;
-    end else if (advance) begin
+    end else if (first_advance) begin
       first_valid <= view_valid;
     end
   end
@@ -510,7 +537,7 @@ module qfp_position_decoder (
   logic first_clock;
   qfp_clock_gate u_first_gate (
     .clk        (clk),
-    .enable     (advance & view_valid),
+    .enable     (first_advance & view_valid),
     .test_enable(scan_en),
     .gated_clk  (first_clock)
   );
@@ -701,7 +728,6 @@ module qfp_position_decoder (
   end
 
   // Hold the stage 2 results
-  logic         second_valid;
   logic         second_last;
   logic [13:0]  second_offset;
   logic [13:0]  second_remaining;
@@ -725,7 +751,7 @@ module qfp_position_decoder (
   always_ff @(posedge clk) begin
     if (rst_logic) begin
       second_valid <= 1'b0;
-    end else if (advance) begin
+    end else if (second_advance) begin
       second_valid <= first_valid;
     end
   end
@@ -733,7 +759,7 @@ module qfp_position_decoder (
   logic second_clock;
   qfp_clock_gate u_second_gate (
     .clk        (clk),
-    .enable     (advance & first_valid),
+    .enable     (second_advance & first_valid),
     .test_enable(scan_en),
     .gated_clk  (second_clock)
   );
@@ -882,7 +908,7 @@ module qfp_position_decoder (
   always_ff @(posedge clk) begin
     if (rst_logic) begin
       decode_valid <= 1'b0;
-    end else if (advance) begin
+    end else if (decode_advance) begin
       decode_valid <= second_valid;
     end
   end
@@ -890,7 +916,7 @@ module qfp_position_decoder (
   logic decode_clock;
   qfp_clock_gate u_decode_gate (
     .clk        (clk),
-    .enable     (advance & second_valid),
+    .enable     (decode_advance & second_valid),
     .test_enable(scan_en),
     .gated_clk  (decode_clock)
   );
