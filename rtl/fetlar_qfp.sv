@@ -83,8 +83,12 @@ module fetlar_qfp #(
   logic                 snapshot_request;
   logic [4:0]           snapshot_address;
   logic                 snapshot_acknowledge;
-  logic                 snapshot_blocked;
   logic [31:0]          snapshot_value;
+
+  // Reset status
+  logic                 reset_status;
+  logic                 reset_acknowledge;
+  logic                 reset_reporting;
 
   // Input to look-ahead
   logic                 advance;
@@ -530,6 +534,9 @@ module fetlar_qfp #(
     .config_hold_role  (config_hold_role),
     .config_hold_enable(config_hold_enable),
     .config_acknowledge(config_acknowledge),
+    .reset_status      (reset_status),
+    .reset_acknowledge (reset_acknowledge),
+    .reset_reporting   (reset_reporting),
     .config_role       (config_role),
     .config_enable     (config_enable),
     .config_loaded     (config_loaded)
@@ -560,8 +567,8 @@ module fetlar_qfp #(
     .snapshot_request    (snapshot_request),
     .snapshot_address    (snapshot_address),
     .snapshot_acknowledge(snapshot_acknowledge),
-    .snapshot_blocked    (snapshot_blocked),
-    .snapshot_value      (snapshot_value)
+    .snapshot_value      (snapshot_value),
+    .reset_reporting     (reset_reporting)
   );
 
   // Register ring node
@@ -576,12 +583,12 @@ module fetlar_qfp #(
     .config_hold_role    (config_hold_role),
     .config_hold_enable  (config_hold_enable),
     .config_acknowledge  (config_acknowledge),
-    .config_loaded       (config_loaded),
     .snapshot_request    (snapshot_request),
     .snapshot_address    (snapshot_address),
     .snapshot_acknowledge(snapshot_acknowledge),
-    .snapshot_blocked    (snapshot_blocked),
-    .snapshot_value      (snapshot_value)
+    .snapshot_value      (snapshot_value),
+    .reset_status        (reset_status),
+    .reset_acknowledge   (reset_acknowledge)
   );
 
   // Transmit bus

@@ -32,8 +32,10 @@ module qfp_counters (
   input  logic        snapshot_request,
   input  logic [4:0]  snapshot_address,
   output logic        snapshot_acknowledge,
-  output logic        snapshot_blocked,
-  output logic [31:0] snapshot_value
+  output logic [31:0] snapshot_value,
+
+  // Reset still being reported to the ring domain
+  input  logic        reset_reporting
 );
 
   localparam int COUNTERS = 17;
@@ -65,6 +67,7 @@ module qfp_counters (
   logic [15:0] selected_high;
 
   logic        request_seen;
+  logic        snapshot_blocked;
   logic        capture;
   logic        capture_high;
   logic        snapshot_low_clk;
@@ -217,9 +220,10 @@ module qfp_counters (
   end
 
   // Synchronize the snapshot request
-  // It reads high from a clk reset until seen low, and snapshot_blocked stays up
-  // until then, so a request that met the reset is failed on the ring side and is
-  // never answered with a counter cleared by the reset.
+  // Snapshots stay blocked from a clk reset until the ring node has seen the
+  // reset and the request has been seen low after that. A request that met the
+  // reset is then failed on the ring side and is never answered with a counter
+  // cleared by the reset.
   qfp_sync #(
     .RESET_VALUE(1'b1)
   ) u_request_sync (
@@ -245,7 +249,9 @@ module qfp_counters (
         snapshot_acknowledge <= 1'b0;
       end
 
-      if (!request_seen) begin
+      if (reset_reporting) begin
+        snapshot_blocked <= 1'b1;
+      end else if (!request_seen) begin
         snapshot_blocked <= 1'b0;
       end
     end

@@ -15,14 +15,16 @@ module qfp_ring_node (
   output logic        config_hold_role,
   output logic [4:0]  config_hold_enable,
   input  logic        config_acknowledge,
-  input  logic        config_loaded,
 
   // Snapshot crossing
   output logic        snapshot_request,
   output logic [4:0]  snapshot_address,
   input  logic        snapshot_acknowledge,
-  input  logic        snapshot_blocked,
-  input  logic [31:0] snapshot_value
+  input  logic [31:0] snapshot_value,
+
+  // Reset status of the clk domain
+  input  logic        reset_status,
+  output logic        reset_acknowledge
 );
 
   localparam logic [2:0] OPERATION_READ     = 3'd0;
@@ -53,12 +55,11 @@ module qfp_ring_node (
   logic        config_dirty;
   logic        config_start;
   logic        config_acknowledge_seen;
-  logic        config_loaded_seen;
 
   logic        snapshot_busy;
   logic        snapshot_done;
   logic        snapshot_acknowledge_seen;
-  logic        snapshot_blocked_seen;
+  logic        reset_status_seen;
 
   logic [2:0]  response_operation;
   logic [31:0] response_data;
@@ -89,22 +90,23 @@ module qfp_ring_node (
     .sync_out(snapshot_acknowledge_seen)
   );
 
-  // Track the clk side's status through ring resets
-  // These two follow the clk side without a reset, so the first word after a ring
-  // reset already sees whether the clk domain is loaded and out of reset.
-  qfp_sync u_config_loaded_sync (
+  // Track the clk side's reset status through ring resets
+  // It follows the clk side without a reset, so the first word after a ring
+  // reset already sees whether the clk domain is reporting a reset.
+  qfp_sync u_reset_status_sync (
     .clk     (ring_clk),
     .rst     (1'b0),
-    .async_in(config_loaded),
-    .sync_out(config_loaded_seen)
+    .async_in(reset_status),
+    .sync_out(reset_status_seen)
   );
 
-  qfp_sync u_snapshot_blocked_sync (
-    .clk     (ring_clk),
-    .rst     (1'b0),
-    .async_in(snapshot_blocked),
-    .sync_out(snapshot_blocked_seen)
-  );
+  // Acknowledge the reset status
+  // The acknowledge rises at the edge that drops both requests, so a request
+  // that the clk side sees low after the acknowledge is never one from before
+  // its reset.
+  always_ff @(posedge ring_clk) begin
+    reset_acknowledge <= reset_status_seen;
+  end
 
   // Split the word
   assign hop       = ring_in_data[47:42];
@@ -153,7 +155,7 @@ module qfp_ring_node (
         if (address < COUNTERS) begin
           if (snapshot_busy) begin
             response_operation = OPERATION_BUSY;
-          end else if (!snapshot_blocked_seen) begin
+          end else if (!reset_status_seen) begin
             response_operation = OPERATION_OK;
             snapshot_start     = 1'b1;
           end
@@ -195,8 +197,9 @@ module qfp_ring_node (
 
   // Configuration registers
   // A ring reset marks the configuration as changed, so the reset values reach the
-  // clk domain like a write.
-  assign config_start = (config_dirty | ~config_loaded_seen) & ~config_request & ~config_acknowledge_seen;
+  // clk domain like a write. A clk reset drops the transfer and marks it again,
+  // so the first load after the reset starts once the clk domain is out of it.
+  assign config_start = config_dirty & ~config_request & ~config_acknowledge_seen & ~reset_status_seen;
 
   always_ff @(posedge ring_clk) begin
     if (ring_reset) begin
@@ -222,6 +225,11 @@ module qfp_ring_node (
       if (take && enable_write) begin
         enable       <= value;
         config_dirty <= 1'b1;
+      end
+
+      if (reset_status_seen) begin
+        config_request <= 1'b0;
+        config_dirty   <= 1'b1;
       end
     end
   end
@@ -253,7 +261,7 @@ module qfp_ring_node (
         snapshot_busy    <= 1'b0;
         snapshot_done    <= 1'b1;
         snapshot_request <= 1'b0;
-      end else if (snapshot_blocked_seen) begin
+      end else if (reset_status_seen) begin
         snapshot_busy    <= 1'b0;
         snapshot_request <= 1'b0;
       end else if (!snapshot_request && !snapshot_acknowledge_seen) begin

@@ -60,8 +60,8 @@ reason = "synthesis removes them: the first_after_four bits of positions that al
 # clock domain crossings (interface specification, Configuration registers, Counters and Resets)
 [[crossing]]
 scheme = "synchroniser"
-from = ["config_request", "config_acknowledge", "config_loaded", "snapshot_request", "snapshot_acknowledge", "snapshot_blocked"]
-reason = "request, acknowledge and status flags of the four-phase handshakes between the ring and clk domains, each into a two-flop synchronizer"
+from = ["config_request", "config_acknowledge", "snapshot_request", "snapshot_acknowledge", "reset_status", "reset_acknowledge"]
+reason = "requests and acknowledges of the three four-phase handshakes between the ring and clk domains (configuration, snapshot and clk reset status), each into a two-flop synchronizer"
 
 [[crossing]]
 scheme = "reset"
