@@ -51,10 +51,21 @@ module fetlar_qfp_tb;
     forever #(period_ns / 2.0) clk = ~clk;
   end
 
+  // Ring clock control: a run can stop the clock low, or lengthen one of its
+  // half periods once to move its edges against those of clk
+  bit ring_clock_stopped = 0;
+  real ring_stretch_ns = 0.0;
+
   // Start the ring clock off the main clock's edges
   initial begin
+    real half;
     #1.37;
-    forever #(RING_PERIOD_NS / 2.0) ring_clk = ~ring_clk;
+    forever begin
+      half = RING_PERIOD_NS / 2.0 + ring_stretch_ns;
+      ring_stretch_ns = 0.0;
+      #(half);
+      if (!ring_clock_stopped || ring_clk) ring_clk = ~ring_clk;
+    end
   end
 
   // Payload input
@@ -650,6 +661,7 @@ module fetlar_qfp_tb;
       model_counter[COUNTER_STALL_CONFLICT] += cost.conflict;
       floor_slots += (cost.slots < alone.slots) ? cost.slots : alone.slots;
       floor_held += (cost.cycles < alone.cycles) ? cost.cycles - 1 : alone.cycles - 1;
+      packet.issue_start.push_back(start);
       issue_end = start + cost.cycles - 1;
       issue_datagram = cost.datagram_end;
       issue_packets.delete(0);
@@ -1664,6 +1676,162 @@ module fetlar_qfp_tb;
     $display("FIGURE latency_cycles %0d", worst_latency);
     if (worst_latency > LATENCY_LIMIT) fail($sformatf("latency of %0d cycles is above %0d", worst_latency, LATENCY_LIMIT));
     check_counters("latency");
+    behind_held_beat();
+    check_counters("behind a held beat");
+  endtask
+
+  // Build a 1-RTT packet of PING frames, one control entry each
+  function automatic tb_packet ping_packet(int count, int tag);
+    tb_packet packet = new();
+    packet.space = SPACE_ONE_RTT;
+    packet.tag = tag;
+    repeat (count) builder.put_ping(packet);
+    packet.finish();
+    packet.intent = 'hfe;
+    return packet;
+  endfunction
+
+  // Cycles from the acceptance of a one-beat packet to its last control entry
+  function automatic int last_control_latency(tb_packet packet);
+    longint last = -1;
+    foreach (transfer_queue[i]) if (transfer_queue[i] == QUEUE_CTL) last = transfer_cycle[i];
+    if (last < 0 || packet.accept_cycle.size() == 0) return -1;
+    return int'(last - packet.accept_cycle[0]);
+  endfunction
+
+  // Send a packet of count PINGs, then a packet of one PING after gap cycles,
+  // the first of them a beat without in_sop when stray is set. Check the
+  // second PING's latency against the issue timeline of Throughput and
+  // latency: its beat is issued from the later of its acceptance and the
+  // cycle after the first beat's last issue, and the parser sees it a fixed
+  // number of cycles after that, so the latency is that of a PING alone plus
+  // the cycles by which the timeline delays its beat. A dropped beat takes no
+  // place in the timeline.
+  task automatic behind_held_case(int count, int gap, bit stray, int base_latency, int tag, output int measured, output int expected);
+    tb_packet first = ping_packet(count, tag);
+    tb_packet second = ping_packet(1, tag + 1);
+    transfer_queue.delete();
+    transfer_cycle.delete();
+    send(first);
+    if (stray) begin
+      send(stray_beat());
+      second.gaps.push_back(gap - 1);
+    end else begin
+      second.gaps.push_back(gap);
+    end
+    send(second);
+    wait_idle();
+    wait_cycles(40);
+    measured = last_control_latency(second);
+    expected = -1;
+    if (second.issue_start.size() > 0) expected = base_latency + int'(second.issue_start[0] - second.accept_cycle[0]);
+  endtask
+
+  // Read counters 0x0e and 0x0f and compare what they gained with the model
+  task automatic check_stall_gain(string label, int unsigned slots_before, int unsigned conflict_before, int unsigned model_slots, int unsigned model_conflict);
+    int status;
+    bit [31:0] slots;
+    bit [31:0] conflict;
+    read_counter(COUNTER_STALL_SLOTS, status, slots);
+    if (status != RING_OK) fail($sformatf("%s: counter 0x0e read gave operation %0d", label, status));
+    read_counter(COUNTER_STALL_CONFLICT, status, conflict);
+    if (status != RING_OK) fail($sformatf("%s: counter 0x0f read gave operation %0d", label, status));
+    $display("%s: counters 0x0e and 0x0f gained %0d and %0d, the issue rules give %0d and %0d", label, slots - slots_before, conflict - conflict_before, model_slots, model_conflict);
+    if (slots - slots_before != model_slots || conflict - conflict_before != model_conflict) begin
+      fail($sformatf("%s: counters 0x0e and 0x0f gained %0d and %0d, the issue rules give %0d and %0d", label, slots - slots_before, conflict - conflict_before, model_slots, model_conflict));
+    end
+  endtask
+
+  // Idle input cycles and dropped beats behind a held beat (Throughput and
+  // latency, Counters). With every queue ready and empty, the beats behind a
+  // held beat are placed by the issue timeline alone, in_ready stays 1 while
+  // one beat waits behind the held beat, since the stages ahead of the parser
+  // are then not full, and counters 0x0e and 0x0f follow from the timeline.
+  task automatic behind_held_beat();
+    tb_packet alone;
+    tb_packet first;
+    tb_packet second;
+    int base_latency;
+    int measured;
+    int expected;
+    int counts [3] = '{2, 4, 6};
+    string misses;
+    string late;
+    int status;
+    bit [31:0] slots;
+    bit [31:0] conflict;
+    int unsigned model_slots;
+    int unsigned model_conflict;
+    $display("behind a held beat: a beat of PINGs held by the issue rules, then idle cycles or a dropped beat, then a one-PING packet");
+    set_all_ready(READY_ALWAYS);
+    wait_cycles(40);
+
+    // Measure the latency of a PING that nothing holds
+    transfer_queue.delete();
+    transfer_cycle.delete();
+    record_transfers = 1;
+    alone = ping_packet(1, 16'h1300);
+    send(alone);
+    wait_idle();
+    wait_cycles(40);
+    base_latency = last_control_latency(alone);
+    $display("behind a held beat: a PING alone has a latency of %0d cycles", base_latency);
+    if (base_latency < 0 || base_latency > LATENCY_LIMIT) fail($sformatf("behind a held beat: a PING alone has a latency of %0d cycles, limit %0d", base_latency, LATENCY_LIMIT));
+
+    // Idle cycles behind the held beat, with in_ready watched
+    foreach (counts[c]) begin
+      misses = "";
+      late = "";
+      for (int gap = 0; gap < 10; gap++) begin
+        longest_input_stall = 0;
+        behind_held_case(counts[c], gap, 0, base_latency, 16'h1310 + 32 * c + 2 * gap, measured, expected);
+        if (measured != expected) misses = {misses, $sformatf(" gap %0d: %0d, expected %0d;", gap, measured, expected)};
+        if (longest_input_stall > 0) late = {late, $sformatf(" gap %0d: %0d cycles;", gap, longest_input_stall)};
+      end
+      $display("behind a held beat: %0d PINGs, gaps 0 to 9 done, latency misses:%s in_ready low:%s", counts[c], misses, late);
+      if (misses != "") fail($sformatf("behind a held beat of %0d PINGs, idle gap: latency of the next PING differs from the issue timeline:%s", counts[c], misses));
+      if (late != "") fail($sformatf("behind a held beat of %0d PINGs, idle gap: in_ready was 0 with one beat waiting behind the held beat:%s", counts[c], late));
+    end
+
+    // A beat without in_sop in the gap, dropped, in place of an idle cycle
+    misses = "";
+    for (int gap = 1; gap < 10; gap++) begin
+      behind_held_case(6, gap, 1, base_latency, 16'h1380 + 2 * gap, measured, expected);
+      if (measured != expected) misses = {misses, $sformatf(" gap %0d: %0d, expected %0d;", gap, measured, expected)};
+    end
+    $display("behind a held beat: 6 PINGs, a dropped beat and gaps 1 to 9 done, latency misses:%s", misses);
+    if (misses != "") fail($sformatf("behind a held beat of 6 PINGs, dropped beat in the gap: latency of the next PING differs from the issue timeline:%s", misses));
+    record_transfers = 0;
+
+    // Two DATAGRAM frames with length in one beat, idle cycles, then a
+    // DATAGRAM frame whose data starts in the next beat issued
+    for (int gap = 0; gap < 4; gap++) begin
+      read_counter(COUNTER_STALL_SLOTS, status, slots);
+      read_counter(COUNTER_STALL_CONFLICT, status, conflict);
+      model_slots = model_counter[COUNTER_STALL_SLOTS];
+      model_conflict = model_counter[COUNTER_STALL_CONFLICT];
+      first = new();
+      first.space = SPACE_ONE_RTT;
+      first.tag = 16'h13a0 + 2 * gap;
+      builder.put_datagram(first, 1, 3);
+      builder.put_datagram(first, 1, 3);
+      first.finish();
+      first.intent = 'hfe;
+      second = new();
+      second.space = SPACE_ONE_RTT;
+      second.tag = 16'h13a1 + 2 * gap;
+      builder.put_datagram(second, 0, 3);
+      second.finish();
+      second.intent = 'hfe;
+      second.gaps.push_back(gap);
+      send(first);
+      send(second);
+      wait_idle();
+      wait_cycles(40);
+      check_stall_gain($sformatf("behind a held beat, two DATAGRAM frames, %0d idle cycles, one DATAGRAM frame", gap), slots, conflict,
+                       model_counter[COUNTER_STALL_SLOTS] - model_slots, model_counter[COUNTER_STALL_CONFLICT] - model_conflict);
+    end
+    drain("behind a held beat");
   endtask
 
   // Padded packets and path MTU probes
@@ -2072,6 +2240,115 @@ module fetlar_qfp_tb;
     for (int i = 0; i < 5; i++) send(builder.workload_packet(16'h6710 + i, 1));
     drain("reset phase 7 after rst_n");
     check_counters("after rst_n with the packet counter past 65535");
+
+    // A WRITE of ENABLE during rst_n applies from the first packet after it
+    $display("reset: phase 8, ENABLE written during rst_n, packets of two PINGs from the cycle in which in_ready rises");
+    write_during_reset(5'h1f, 5'h0f);
+    write_during_reset(5'h07, 5'h1f);
+
+    // A second short pulse with ring_clk stopped right after it, started at
+    // five phases of clk against ring_clk
+    $display("reset: phase 9, a second rst_n pulse with ring_clk stopped, and a pulse right after a WRITE");
+    for (int shift = 0; shift < 5; shift++) begin
+      @(posedge ring_clk);
+      #(shift * period_ns);
+      assert_clk_reset();
+      wait_cycles(8);
+      release_clk_reset();
+      wait_cycles(6);
+      pulse_clk_reset();
+      closed_without_ring_clock($sformatf("a second pulse 6 cycles after an 8-cycle reset begun %0d ns after a ring_clk edge", shift));
+    end
+    ring_request(RING_WRITE, ADDRESS_ENABLE, 32'h1f, response);
+    wait_cycles(1);
+    pulse_clk_reset();
+    closed_without_ring_clock("a pulse right after a WRITE");
+  endtask
+
+  // Each packet is parsed with the configuration in force when its first beat
+  // is accepted (Register ring, Configuration registers), and a write made
+  // during rst_n applies once the clk domain has loaded it after the reset
+  // (Resets). Write ENABLE well inside the reset, offer a packet of two PINGs
+  // in every cycle from the one in which in_ready rises, and count the PINGs
+  // that reach the control queue and counter 0x0c.
+  task automatic write_during_reset(bit [4:0] enable_before, bit [4:0] enable_written);
+    bit [47:0] response;
+    tb_packet sent[$];
+    int status;
+    bit [31:0] dropped;
+    int packets = 40;
+    int pings = 0;
+    int pings_expected = enable_written[4] ? 2 * packets : 0;
+    int drops_expected = enable_written[4] ? 0 : 2 * packets;
+    config_write(ADDRESS_ENABLE, {27'b0, enable_before});
+    set_all_ready(READY_ALWAYS);
+    assert_clk_reset();
+    wait_cycles(20);
+    ring_request(RING_WRITE, ADDRESS_ENABLE, {27'b0, enable_written}, response);
+    ring_request(RING_READ, ADDRESS_ENABLE, 0, response);
+    wait_cycles(100);
+
+    // Collect the words, then take the packets into the model with the
+    // configuration that the registers held at the release
+    for (int i = 0; i < packets; i++) begin
+      sent.push_back(ping_packet(2, 16'h6800 + i));
+      send(sent[i]);
+    end
+    configuration_open = 1;
+    offer_after_ready = 1;
+    release_clk_reset();
+    wait_idle();
+    wait_cycles(60);
+    configuration_open = 0;
+    foreach (collected[i]) if (collected[i].queue == QUEUE_CTL) pings++;
+    collected.delete();
+    open_packet = null;
+    foreach (sent[i]) account_packet(sent[i], parse_packet(sent[i].bytes, sent[i].length, sent[i].space, sent[i].tag, sent[i].role_client, sent[i].enable), 0);
+    read_counter(COUNTER_DROPPED, status, dropped);
+    $display("reset: ENABLE %h written during rst_n, %0d PINGs reached the control queue, counter 0x0c reads %0d; expected %0d and %0d",
+             enable_written, pings, dropped, pings_expected, drops_expected);
+    if (pings != pings_expected || status != RING_OK || dropped != drops_expected) begin
+      fail($sformatf("reset: ENABLE %h before rst_n and %h written during it: %0d PINGs reached the control queue and counter 0x0c reads %0d, expected %0d and %0d",
+                     enable_before, enable_written, pings, dropped, pings_expected, drops_expected));
+    end
+    check_counters($sformatf("after ENABLE %h written during rst_n", enable_written));
+    config_write(ADDRESS_ENABLE, 32'h1f);
+  endtask
+
+  // After rst_n rises, in_ready stays 0 until a configuration has been loaded
+  // from the ring domain, which needs ring_clk running (Resets). Stop ring_clk
+  // right after a reset and watch in_ready, then start it again.
+  task automatic closed_without_ring_clock(string label);
+    int opened = -1;
+    ring_clock_stopped = 1;
+    wait_cycles(4);
+    flush_after_reset();
+    for (int i = 0; i < 200; i++) begin
+      @(negedge clk);
+      if (in_ready === 1'b1 && opened < 0) opened = i;
+    end
+    $display("reset: ring_clk stopped after %s, in_ready %s", label, (opened < 0) ? "stayed 0 for 200 cycles" : $sformatf("rose after %0d cycles", opened));
+    if (opened >= 0) fail($sformatf("reset: in_ready rose %0d cycles after %s with ring_clk stopped", opened, label));
+    ring_clock_stopped = 0;
+    wait_in_ready();
+    wait_ring_cycles(4);
+  endtask
+
+  // The payload port never opens while the ring domain is held in reset or
+  // ring_clk is stopped (Resets). Power up with ring_clk still and ring_rst_n
+  // low, release rst_n, and watch in_ready.
+  task automatic reset_without_ring_clock();
+    int opened = -1;
+    $display("reset: power-up with ring_clk not toggling and ring_rst_n low, rst_n released");
+    wait_cycles(20);
+    release_clk_reset();
+    for (int i = 0; i < 200; i++) begin
+      @(negedge clk);
+      if (in_ready === 1'b1 && opened < 0) opened = i;
+    end
+    $display("reset: without ring_clk, in_ready %s", (opened < 0) ? "stayed 0 for 200 cycles" : $sformatf("rose after %0d cycles", opened));
+    if (opened >= 0) fail($sformatf("reset: in_ready rose %0d cycles after rst_n rose with ring_clk never toggled and ring_rst_n low", opened));
+    ring_clock_stopped = 0;
   endtask
 
   // Reset of the ring domain in mid-traffic, then the reload of its configuration
@@ -2460,6 +2737,74 @@ module fetlar_qfp_tb;
     config_write(ADDRESS_ENABLE, 32'h1f);
     check_counters("ring");
     ring_busy = 0;
+    snapshot_across_short_reset();
+  endtask
+
+  // Move the ring_clk edges to offset_ns after a rising edge of clk by
+  // lengthening one low phase of ring_clk
+  task automatic set_ring_phase(real offset_ns);
+    real phase;
+    @(posedge ring_clk);
+    phase = $realtime - period_ns / 2.0;
+    phase = phase - period_ns * $floor(phase / period_ns);
+    #1.0;
+    ring_stretch_ns = offset_ns - phase;
+    if (ring_stretch_ns < 0.0) ring_stretch_ns = ring_stretch_ns + period_ns;
+    wait_ring_cycles(3);
+  endtask
+
+  // A FETCH after a snapshot that a clk reset interrupted answers ERROR, data
+  // 0 (Register ring), and a SNAPSHOT that meets the start of a clk reset
+  // either completes or fails (Resets), however short the reset. With ring_clk
+  // at 5.0 ns and clk at 1.0 ns, a SNAPSHOT of counter 0 is taken at ring edge
+  // n and asked for again in each later slot, so the second one starts at
+  // edge n+4. rst_n is low for 200 ps around one clk edge, at each of the five
+  // clk edges from 0.1 to 4.1 ns before edge n+4. Every FETCH after it must
+  // answer BUSY, ERROR, or OK with the count from before the reset.
+  task automatic snapshot_across_short_reset();
+    bit [47:0] response;
+    int snapshot_id [5];
+    int fetch_id [12];
+    real edge_before;
+    int unsigned count_before;
+    string wrong;
+    $display("ring: SNAPSHOT in progress across rst_n low for 200 ps around one clk edge, five phases against ring_clk");
+    set_all_ready(READY_ALWAYS);
+    set_ring_phase(0.1);
+    for (int phase = 0; phase < 5; phase++) begin
+      edge_before = 0.1 + phase;
+      send(ping_packet(1, 16'h9500 + 2 * phase));
+      send(ping_packet(1, 16'h9501 + 2 * phase));
+      drain($sformatf("ring snapshot phase %0d", phase));
+      count_before = model_counter[COUNTER_PACKETS];
+
+      // Queue the requests, then place the reset against edge n+4, which
+      // comes 27.5 ns after this falling edge of ring_clk
+      @(negedge ring_clk);
+      foreach (snapshot_id[i]) snapshot_id[i] = ring_push(RING_SNAPSHOT, COUNTER_PACKETS, 0);
+      foreach (fetch_id[i]) fetch_id[i] = ring_push(RING_FETCH, COUNTER_PACKETS, 0);
+      #(27.5 - edge_before - 0.1);
+      rst_n = 1'b0;
+      #0.2;
+      rst_n = 1'b1;
+      wait_cycles(4);
+      flush_after_reset();
+
+      // Judge the responses
+      ring_wait(snapshot_id[0], response);
+      if (response[41:39] != RING_OK) fail($sformatf("ring: first SNAPSHOT of counter 0 before the reset answered %h", response));
+      ring_wait(snapshot_id[4], response);
+      wrong = "";
+      $display("ring: clk edge %0.1f ns before ring edge n+4, SNAPSHOT at n+4 answered operation %0d", edge_before, response[41:39]);
+      foreach (fetch_id[i]) begin
+        ring_wait(fetch_id[i], response);
+        if (response[41:39] == RING_OK && response[31:0] != count_before) wrong = {wrong, $sformatf(" FETCH %0d: OK with %0d;", i, response[31:0])};
+        if (i == 11 && response[41:39] == RING_BUSY) wrong = {wrong, " last FETCH: BUSY;"};
+      end
+      if (wrong != "") fail($sformatf("ring: rst_n low around the clk edge %0.1f ns before ring edge n+4, expected ERROR or OK with %0d:%s", edge_before, count_before, wrong));
+      wait_in_ready();
+    end
+    set_ring_phase(0.37);
   endtask
 
   // Random mix
@@ -2547,6 +2892,10 @@ module fetlar_qfp_tb;
     driver_current = null;
     for (int i = 0; i < 9; i++) tx_in[64 * i +: 64] = bus_source.next();
     $display("run: test %s, seed %0d, clk period %0.3f ns, ring_clk period %0.1f ns", test_name, seed, period_ns, RING_PERIOD_NS);
+    if (test_name == "reset") begin
+      ring_clock_stopped = 1;
+      reset_without_ring_clock();
+    end
     power_on_reset();
     case (test_name)
       "workload": test_workload();

@@ -55,6 +55,7 @@ package qfp_packet_builder;
     bit sop_on_continuation;
     int gaps[$];
     longint accept_cycle[$];
+    longint issue_start[$];
     bit role_client;
     bit [4:0] enable;
     bit aborted;
