@@ -261,7 +261,8 @@ Resets
 
 ``rst_n`` resets the ``clk`` domain. It is asynchronous and active low, and
 enters a two-flop synchronizer only, so it needs no timing relation to ``clk``
-at the chip level. ``ring_rst_n`` resets the ring domain. It is active low and
+at the chip level. A pulse takes effect only where a rising edge of ``clk``
+samples ``rst_n`` low, so hold it low for at least one ``clk`` period. ``ring_rst_n`` resets the ring domain. It is active low and
 must be synchronous to ``ring_clk``, as the ring master drives it. A reset of
 one domain alone leaves the other domain running. The interface document,
 section Resets, gives the full behaviour. What a chip must respect is this:
@@ -273,7 +274,7 @@ section Resets, gives the full behaviour. What a chip must respect is this:
      - What the block does
    * - ``rst_n`` falls
      - The reset takes effect at the fourth rising edge of ``clk`` after the
-       first edge at which ``rst_n`` is sampled low, however short the pulse.
+       first edge at which ``rst_n`` is sampled low.
        Transfers may still complete at the three edges before it. From that
        edge ``in_ready`` and every ``q_*_valid`` are 0.
    * - ``rst_n`` rises

@@ -185,8 +185,8 @@ Reach and sizing
 ~~~~~~~~~~~~~~~~
 
 The reach of a frame is its type byte and the 16 bytes after it. A frame is
-sized when every variable-length integer that comes before its data, or that
-makes up the frame, ends inside the reach. The frame's length then follows
+sized when every field that sets its length (table below) ends inside the
+reach. The frame's length then follows
 from those fields alone. Sizing reads the reach even where it extends past the
 packet end.
 
@@ -290,6 +290,10 @@ matches decides the frame's outcome.
      - Dropped and counted, parsing goes on.
    * - Otherwise.
      - Dispatched to its queue.
+
+No other field is checked. A frame that breaks another rule of RFC 9000, such
+as a connection ID length of 0, is dispatched as it stands, and software
+applies those rules.
 
 Allowed frame types by packet type (RFC 9000, section 12.4, Table 3, and
 RFC 9221 for DATAGRAM):
@@ -514,15 +518,21 @@ these rules:
   in which datagram data carried in from an earlier beat ends, nor in the
   cycle right after one in which any datagram data ended. The payload of a
   long frame or an exception starts at its type byte.
+- A frame dropped by ``ENABLE`` counts for no queue and no payload in these
+  rules.
 - If the data of a frame whose type byte lay in the previous beat starts in
   this beat and goes to the datagram payload queue, and datagram data ended in
   the cycle before, the whole beat waits one cycle.
 
-A queue can therefore take a descriptor or entry in every cycle. Frames that
-write only a descriptor or an entry (a STREAM, CRYPTO or DATAGRAM frame
+A queue can therefore be offered a descriptor or entry in every cycle. Frames
+that write only a descriptor or an entry (a STREAM, CRYPTO or DATAGRAM frame
 without data, an ACK or control frame of at most 12 bytes, or an error) may
-reach one queue in consecutive beats at one beat per cycle, and their words
-leave the port one per cycle while the queue is ready. Two of them for one
+reach one queue in consecutive beats at one beat per cycle, and while the
+queue holds no word in its macros their words leave the port one per cycle
+while it is ready. A queue that holds words in its macros, which happens only
+after its reader has held words back, gives a word at least every second
+cycle while it is ready. A descriptor or entry queue then takes and gives one
+word a cycle between them, because its macro has one port. Two of them for one
 queue in the same beat exceed the rule: the block holds the beat for exactly
 one more cycle and issues the second frame then. Nothing is dropped or
 reordered when a beat is held. The beats behind it wait, and ``in_ready``
@@ -535,8 +545,9 @@ The datagram rule reaches from one beat to the next only when the second
 beat follows the first directly. To place the beats in time, take each beat
 as ready in the cycle in which it was accepted or, unless it is its packet's
 last beat, in the cycle before the next beat of its packet was accepted,
-whichever is later. A beat is issued from the later of its ready cycle and
-the cycle after the previous beat's last issue. It follows that beat directly
+whichever is later. A beat dropped for a missing ``in_sop`` takes no place in
+the timeline. A beat is issued from the later of its ready cycle and the cycle
+after the previous beat's last issue. It follows that beat directly
 when its first issue comes in the cycle right after. The parser sees every
 beat a fixed number of cycles later than these times, which changes none of
 the counts.
@@ -544,7 +555,9 @@ the counts.
 The latency of a frame is counted from the rising edge that accepts the beat
 holding its type byte to the first rising edge at which its descriptor or
 entry is valid at its output port. With the packet's beats back to back, empty
-queues and every ``q_*_ready`` at 1, the latency is at most 16 cycles.
+queues and every ``q_*_ready`` at 1, the latency is at most 16 cycles where
+the issue rules hold the frame's beat for at most three cycles before the
+frame is issued, and one cycle more for each further held cycle.
 
 Register ring
 -------------
@@ -552,7 +565,8 @@ Register ring
 The ring is a daisy chain of nodes on ``ring_clk``. Each node passes a word on
 one cycle after it arrives: ``ring_out_valid`` and ``ring_out_data`` are
 ``ring_in_valid`` and ``ring_in_data`` delayed by one register, except where
-the node answers a request.
+the node answers a request. ``ring_out_data`` is free while ``ring_out_valid``
+is 0.
 
 Ring word
 ~~~~~~~~~
@@ -711,7 +725,7 @@ cleared by ``rst_n``. Read a counter with SNAPSHOT, then FETCH.
    * - 0x0a
      - exceptions
    * - 0x0b
-     - long frames
+     - long frames written
    * - 0x0c
      - frames dropped by ``ENABLE``
    * - 0x0d
@@ -724,7 +738,8 @@ cleared by ``rst_n``. Read a counter with SNAPSHOT, then FETCH.
    * - 0x10
      - other cycles a beat was held because a queue had no room
 
-Counters 0x00 to 0x0d count events. A held cycle counts once in 0x0e to
+Counters 0x00 to 0x0d count events. A beat, frame or held cycle is counted
+before any word of a later packet reaches a port. A held cycle counts once in 0x0e to
 0x10. It counts in 0x0e while more than three starts of the beat remain,
 otherwise in 0x0f when the first start that is not issued breaks an issue
 rule, and otherwise in 0x10. A cycle in which the whole beat waits for its
@@ -752,8 +767,9 @@ is sampled at ``ring_clk`` edges.
      - What you see
    * - ``rst_n`` falls
      - The reset takes effect at the fourth rising edge of ``clk`` counted
-       from the first edge at which ``rst_n`` is sampled low, however short
-       the pulse. Transfers may complete at the three edges before it. From
+       from the first edge at which ``rst_n`` is sampled low. A pulse takes
+       effect only where a rising edge of ``clk`` samples ``rst_n`` low, so
+       hold it low for at least one ``clk`` period. Transfers may complete at the three edges before it. From
        that edge until the reset ends, ``in_ready`` and every ``q_*_valid``
        are 0. Everything inside the ``clk`` domain is lost, beats accepted
        before that edge included, as are queued entries and counters.

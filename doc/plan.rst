@@ -37,8 +37,9 @@ queues.
      - 3
    * - boundary resolver, chain stage and first issue of the beat
      - 2
-   * - further issues of a beat with many starts (at most 3 for the worst
-       case of the review, an ACK and four control frames in one beat)
+   * - further issues of a beat with many starts: three fit the budget,
+       enough for the worst case of the review (an ACK and four control
+       frames in one beat), and each further issue adds a cycle
      - 0 to 3
    * - extraction slot
      - 3
@@ -47,7 +48,7 @@ queues.
    * - queue, empty, to its output register
      - 1
    * - total
-     - 13 to 16
+     - 13 to 16, and one more for each further issue beyond three
 
 Cycle budget
 ~~~~~~~~~~~~
