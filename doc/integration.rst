@@ -280,7 +280,10 @@ section Resets, gives the full behaviour. What a chip must respect is this:
    * - ``rst_n`` rises
      - ``in_ready`` stays 0 until the ``clk`` domain has loaded a
        configuration from the ring domain. This needs ``ring_clk`` running
-       and ``ring_rst_n`` high. The first beat offered after ``in_ready``
+       and ``ring_rst_n`` high, and then takes at most 12 ``ring_clk`` cycles
+       plus 18 ``clk`` cycles from the release. The load carries what the
+       ring domain holds after the release, writes made during the reset
+       included. The first beat offered after ``in_ready``
        rises is taken at once.
    * - ``ring_rst_n`` is 0 at a ``ring_clk`` edge
      - The node drops that cycle's word, and ``ring_out_valid`` is 0 in the

@@ -631,18 +631,22 @@ is passed on unchanged. No response ever needs a slot of its own.
      - OK with the register's value
    * - WRITE of a writable configuration register
      - OK with the register's new value
-   * - SNAPSHOT of a counter, none in progress, ``clk`` domain out of reset
+   * - SNAPSHOT of a counter, none in progress, the last ``clk`` reset seen
+       to end
      - OK, data 0; the snapshot starts
    * - SNAPSHOT while one is in progress
      - BUSY, data 0; nothing changes
-   * - SNAPSHOT while the ``clk`` domain is in reset
+   * - SNAPSHOT from at most 3 ``ring_clk`` cycles after a ``clk`` reset
+       takes effect until at most 11 ``ring_clk`` plus 14 ``clk`` cycles
+       after ``rst_n`` rises
      - ERROR, data 0
    * - FETCH after the last snapshot completed
      - OK with the counter's value
    * - FETCH while the snapshot is in progress
      - BUSY, data 0
    * - FETCH with no completed snapshot since the ring reset, or after a
-       snapshot that a ``clk`` reset interrupted
+       snapshot whose counter was not copied before a ``clk`` reset took
+       effect
      - ERROR, data 0
    * - any other request, such as an unknown address or a write to ``ID``
      - ERROR, data 0
@@ -651,7 +655,7 @@ An unknown address is refused with ERROR before any BUSY.
 
 FETCH ignores its address. A completed snapshot can be fetched again until the
 next SNAPSHOT starts. A snapshot completes within 8 ``ring_clk`` cycles of its
-request while ``clk`` runs. Its value is the counter at some ``clk`` edge
+request while ``clk`` runs and no ``clk`` reset takes effect. Its value is the counter at some ``clk`` edge
 between the request and the completion.
 
 Configuration registers
@@ -688,7 +692,8 @@ of their type. Exceptions and error entries are always written.
 Each packet is parsed with the configuration in force when its first beat is
 accepted. A write reaches the ``clk`` domain within 10 ``ring_clk`` cycles of
 its response plus 8 ``clk`` cycles, and then applies from the next packet whose
-first beat is accepted. A packet in flight is never parsed with a mix of two
+first beat is accepted. A write answered before a ``clk`` reset takes effect,
+or during it, applies from the first packet after that reset. A packet in flight is never parsed with a mix of two
 configurations.
 
 Counters
@@ -769,15 +774,18 @@ is sampled at ``ring_clk`` edges.
      - The reset takes effect at the fourth rising edge of ``clk`` counted
        from the first edge at which ``rst_n`` is sampled low. A pulse takes
        effect only where a rising edge of ``clk`` samples ``rst_n`` low, so
-       hold it low for at least one ``clk`` period. Transfers may complete at the three edges before it. From
-       that edge until the reset ends, ``in_ready`` and every ``q_*_valid``
+       hold it low for at least one ``clk`` period. Transfers may complete
+       at the three edges before it. From that edge until the reset ends, ``in_ready`` and every ``q_*_valid``
        are 0. Everything inside the ``clk`` domain is lost, beats accepted
        before that edge included, as are queued entries and counters.
    * - ``rst_n`` rises
      - ``in_ready`` stays 0 until a configuration has been loaded from the
        ring domain, which needs ``ring_clk`` running and ``ring_rst_n`` high.
-       The loaded configuration is the one the ring domain held when the
-       reload began. A write made after that applies as any write does.
+       The first load begins after the release and carries the
+       configuration that the ring domain holds then, so a write made during
+       the reset applies from the first packet. With ``ring_clk`` running and
+       ``ring_rst_n`` high, ``in_ready`` rises within 12 ``ring_clk`` cycles
+       plus 18 ``clk`` cycles of ``rst_n`` rising.
        The first beat offered after ``in_ready`` rises is taken at once.
        Counters read 0.
    * - ``ring_rst_n`` is 0 at a ``ring_clk`` edge
@@ -790,10 +798,12 @@ is sampled at ``ring_clk`` edges.
        applies from the next packet.
 
 A reset of one domain alone leaves the other running. During ``rst_n``, ring
-requests are answered: READ and WRITE as usual (a write applies once the
-``clk`` domain has loaded it after its reset), SNAPSHOT with ERROR, and FETCH
-of an interrupted snapshot with ERROR. A SNAPSHOT that meets the start of a
-``clk`` reset either completes or fails, and a FETCH tells which. During
+requests are answered: READ and WRITE as usual (a write applies from the first
+packet after the reset), SNAPSHOT with ERROR until the ring node has seen the
+reset end, and FETCH of a snapshot that the reset interrupted with ERROR. A
+snapshot in progress when a ``clk`` reset takes effect fails, unless its
+counter was copied before the reset, and then it may complete with that
+value. A FETCH tells which. During
 ``ring_rst_n`` the ``clk`` domain goes on with the configuration it holds and
 keeps its counters.
 

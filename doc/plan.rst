@@ -384,18 +384,27 @@ paths. ``ring_rst_n`` comes from the ring master, synchronous to ``ring_clk``,
 and resets the ring node directly. All resets inside the block are
 synchronous, because ASAP7's scan flip-flop has no asynchronous reset.
 
-Two handshakes cross between the domains, each a four-phase request and
-acknowledge on level signals through two-flop synchronizers, with its data
-held in a register while the request is up:
+Three handshakes cross between the domains, each a four-phase exchange on
+level signals through two-flop synchronizers:
 
-- configuration, from the ring node to ``qfp_config_sync``, sent after every
-  write, after a ring reset, and whenever the ``clk`` side asks for a reload
-  after its own reset;
+- reset status, from ``qfp_config_sync`` to the ring node: every ``clk`` reset
+  raises it, and it stays up until the ring node has acknowledged it and the
+  reset has ended, so the ring domain sees even a reset of one ``clk`` edge;
+- configuration, from the ring node to ``qfp_config_sync``, with its data
+  held in a register while the request is up, sent after every write, after
+  a ring reset, and once the ring node sees the reset status fall;
 - counter snapshot, from the ring node to ``qfp_counters``, which copies one
   counter into a snapshot register without reset.
 
-A status bit, synchronized into the ring domain, tells the ring node that the
-``clk`` domain is in reset, so a snapshot then fails at once.
+When the ring node sees the reset status, it drops both requests, fails a
+snapshot whose counter was not yet copied, and answers SNAPSHOT with ERROR
+until the status falls. The ``clk`` side takes no request while the status is
+up, and after it only a request that it has first seen low, so a request
+raised before the release, or held by ring flip-flops that were never
+clocked, is never taken. The exchange relies on a ``ring_clk`` period of more
+than three ``clk`` periods: with three ``clk`` resets within about two
+``ring_clk`` cycles, the ring node could rewrite the held configuration while
+the ``clk`` side captures it.
 
 .. list-table::
    :header-rows: 1
