@@ -92,7 +92,8 @@ the mean clock arrival at the port registers. What is left for the block is:
      - 3.0 ns
 
 Every port has a register next to its pin, so these budgets hold only wire and
-buffer delay.
+buffer delay, beside a few gates from ``in_valid`` and ``in_sop`` to the
+``in_ready`` register.
 
 Memories
 ~~~~~~~~
@@ -180,6 +181,13 @@ The parse pipeline runs on ``clk`` from west to east:
      - ``qfp_queue_entry``, ``qfp_queue_payload``
      - 1 to 3
      - write staging, output buffer, macro, output register
+
+While the working register holds a beat, each stage ahead of it takes the
+beat behind it as long as it or a later stage is empty, so idle cycles and
+beats dropped for a missing ``in_sop`` close up behind a held beat. The
+stage enables come from registered valid bits, and ``in_ready`` falls only
+once the input register, the look-ahead, the three decoder stages and the
+skid are all full.
 
 The outcome of every frame is decided in the decoder, from the type byte, the
 reach, the packet type, the packet end and the configuration. The resolver
