@@ -103,9 +103,15 @@ module qfp_ring_node (
   // Acknowledge the reset status
   // The acknowledge rises at the edge that drops both requests, so a request
   // that the clk side sees low after the acknowledge is never one from before
-  // its reset.
+  // its reset. A ring reset clears it, which gives the clk side a defined low
+  // to note after power-up; the clk side then waits for the acknowledge to
+  // rise again.
   always_ff @(posedge ring_clk) begin
-    reset_acknowledge <= reset_status_seen;
+    if (ring_reset) begin
+      reset_acknowledge <= 1'b0;
+    end else begin
+      reset_acknowledge <= reset_status_seen;
+    end
   end
 
   // Split the word
