@@ -262,7 +262,8 @@ Resets
 ``rst_n`` resets the ``clk`` domain. It is asynchronous and active low, and
 enters a two-flop synchronizer only, so it needs no timing relation to ``clk``
 at the chip level. A pulse takes effect only where a rising edge of ``clk``
-samples ``rst_n`` low, so hold it low for at least one ``clk`` period. ``ring_rst_n`` resets the ring domain. It is active low and
+samples ``rst_n`` low, so hold it low for at least one ``clk`` period.
+``ring_rst_n`` resets the ring domain. It is active low and
 must be synchronous to ``ring_clk``, as the ring master drives it. A reset of
 one domain alone leaves the other domain running. The interface document,
 section Resets, gives the full behaviour. What a chip must respect is this:

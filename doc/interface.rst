@@ -655,7 +655,8 @@ An unknown address is refused with ERROR before any BUSY.
 
 FETCH ignores its address. A completed snapshot can be fetched again until the
 next SNAPSHOT starts. A snapshot completes within 8 ``ring_clk`` cycles of its
-request while ``clk`` runs and no ``clk`` reset takes effect. Its value is the counter at some ``clk`` edge
+request while ``clk`` runs and no ``clk`` reset takes effect. Its value is the
+counter at some ``clk`` edge
 between the request and the completion.
 
 Configuration registers
@@ -693,7 +694,8 @@ Each packet is parsed with the configuration in force when its first beat is
 accepted. A write reaches the ``clk`` domain within 10 ``ring_clk`` cycles of
 its response plus 8 ``clk`` cycles, and then applies from the next packet whose
 first beat is accepted. A write answered before a ``clk`` reset takes effect,
-or during it, applies from the first packet after that reset. A packet in flight is never parsed with a mix of two
+or during it, applies from the first packet after that reset. A packet in
+flight is never parsed with a mix of two
 configurations.
 
 Counters
@@ -744,7 +746,8 @@ cleared by ``rst_n``. Read a counter with SNAPSHOT, then FETCH.
      - other cycles a beat was held because a queue had no room
 
 Counters 0x00 to 0x0d count events. A beat, frame or held cycle is counted
-before any word of a later packet reaches a port. A held cycle counts once in 0x0e to
+before any word of a later packet reaches a port. A held cycle counts once in
+0x0e to
 0x10. It counts in 0x0e while more than three starts of the beat remain,
 otherwise in 0x0f when the first start that is not issued breaks an issue
 rule, and otherwise in 0x10. A cycle in which the whole beat waits for its
@@ -775,7 +778,8 @@ is sampled at ``ring_clk`` edges.
        from the first edge at which ``rst_n`` is sampled low. A pulse takes
        effect only where a rising edge of ``clk`` samples ``rst_n`` low, so
        hold it low for at least one ``clk`` period. Transfers may complete
-       at the three edges before it. From that edge until the reset ends, ``in_ready`` and every ``q_*_valid``
+       at the three edges before it. From that edge until the reset ends,
+       ``in_ready`` and every ``q_*_valid``
        are 0. Everything inside the ``clk`` domain is lost, beats accepted
        before that edge included, as are queued entries and counters.
    * - ``rst_n`` rises
