@@ -431,11 +431,11 @@ the next attempt takes the wires off that pin's net too. The attempt
 numbered ``patch(route_attempts)`` (4) takes the wires off every net and
 routes the whole block along its guides, as run r32 did in 2 h 8 min. In
 run r33 the second attempt ended clean after seven passes; the two took
-55 minutes. Each attempt first raises the clock trunk rule's spacing on M6
-and M7 from 64 nm to the 72 nm that the LEF's spacing table asks beside a
-wire of the trunk's drawn width (96 nm), since run r33's patch laid eight
-wires 64 nm from the kept trunk and failed the sign-off routing check
-(commit ``62af25b``, not yet through the sign-off command). The stage fails on any router marker
+55 minutes; in run r34 the first attempt stopped on a control queue
+register's scan input and the second ended clean after seven passes (49
+minutes for both). Each attempt raises the clock trunk rule's spacing on
+M6 and M7 to the LEF's 72 nm wherever the database holds less, which
+``route-detail`` already sets (below). The stage fails on any router marker
 or unrouted net, writes ``route/patched.odb``, then extracts and reports
 ``route_patch`` timing and its slew and capacitance counts. Since that
 detailed route moves wires, ``route-trim`` runs the swap stage's two
@@ -483,8 +483,12 @@ Two changes in ``route-detail`` serve the stages after it. The clock trunk's
 non-default rule, made by the tree stage at twice the minimum width, is
 drawn at three times the minimum on M6 and M7, since the kit's deck forbids
 an even multiple there (M6.W.3, M7.W.3; run r22's sign-off flagged both ends
-of a short M6 piece at 64 nm); at the rule's doubled spacing both widths
-keep one track free on each side on the 64 nm pitch. Nets named like an
+of a short M6 piece at 64 nm). The rule's spacing is raised from the
+doubled 64 nm to the 72 nm that the LEF's spacing table asks beside a wire
+that wide, so the router keeps two tracks free on each side on the 64 nm
+pitch; run r33's patch, routed under 64 nm, left eight wires 64 nm from the
+trunk, which failed the sign-off routing check. Run r34 routed with 72 nm
+clean in thirteen passes; its routing check had not ended when recorded. Nets named like an
 instance are renamed before routing, since a SPEF node of such a net, written
 ``net:index``, reads back as a pin of the instance and is dropped
 (STA-1652): run r22's routed stages warned so on the scan enable's leaf nets

@@ -439,3 +439,13 @@ command's main figures; ``signoff run --record`` wrote it, in run r33 (run r22's
      - 2,484 / 318, stopped; then 2,558 / ... / 0
      - \-
      - r33-incremental-patch.rst
+   * - r34
+     - ``6f0771d`` from a clean checkout (pipeline and reset mends), brought to ``c112537`` (pending list, plan) before the global route
+     - every stage to the GDS; the patch routed in two attempts (the first stopped by DRT-1231); sign-off command running when recorded
+     - -44.1 extracted after ``route-trim`` (-44.0 after the patch, -7.9 after the swaps, +8.7 at global route)
+     - -0.159
+     - +2.0 extracted after ``route-trim``
+     - 0 (206 nets)
+     - router clean after thirteen passes with the trunk's neighbours at 72 nm, the patch after seven
+     - \-
+     - r34-pipeline-and-reset-mends.rst

@@ -13,31 +13,42 @@ Yosys and OpenROAD flow.
 r22 (`runs/r22-release.rst`), a `make signoff` from a clean checkout:
 SIGNOFF FAIL with drc, slack and electrical open.
 
-The latest sign-off is run r33 (`runs/r33-incremental-patch.rst`), a `make
-signoff` at twelve threads from a clean checkout of 3e91c7d, brought to
-commit a50d386 after the `route-eco` stage; that commit changes only the
-`route-patch` stage, which now routes the repair's nets from every other
-net's kept wires instead of routing the whole block again. Each figure
-compared up to `route-eco` equals runs r31 and r32. The patch's detailed
-route ended clean in its second attempt (55 minutes for both, against run
-r32's 2 h 8 min), and the stages took 3 h 36 min to the GDS and the
-sign-off command 68 minutes on this machine. SIGNOFF FAIL, 25 checks pass:
+The RTL on main mends three faults that the block had at its ports: idle
+input cycles held behind a stalled beat (every stage ahead of the resolver
+now closes up empty slots), a first configuration load after `rst_n` that
+could begin before the release, and a `clk` reset shorter than a `ring_clk`
+period that a snapshot could miss (a held reset status with its own
+handshake now reports every `clk` reset to the ring node). The testbench's
+`latency`, `reset` and `ring` runs check each of them; those checks fail on
+the RTL before the mends (commit 91f5cd8) and pass now. The CI trial of
+commit 2a5e5f7 passed (1,189 s).
 
-- slack passes on its figures, setup +1.486 ps at SS and hold +2.013 ps
-  (after `route-trim`), and failed only because the run's checkout still listed
-  its pending row; the row is removed since.
-- routing fails on 8 metal spacing markers on M6, where the patch's route
-  from the kept wires laid new wires 64 nm from the clock trunk (the
-  trunk's rule spacing) and the LEF asks 72 nm beside a wire that wide.
-  Commit 62af25b raises the rule's spacing in the patch's routing session;
-  trial t38 routed with it clean but with run r33's pass counts exactly,
-  so it likely changed nothing, and it has not been through the sign-off
-  command.
-- drc, LVS, electrical (no pin over the slew or capacitance limit at any
-  corner), clocks, IR drop, power, the logic checks, bench, coverage and
-  mutants pass. Of the own checks, `clock-check`, `scan-shift`,
-  `slvt-share`, `fourstate` and the floorplan check pass; `rc-correlation`
-  (71.2%, -0.85%) and `stage-margins` (32.3%, 50.9% and 62.9% held) fail.
+The RTL with the mends has not yet been through the sign-off command. Run
+r34 (`runs/r34-pipeline-and-reset-mends.rst`) laid out commit 6f0771d,
+which has the mends but not the ring node's reset of its acknowledge that
+commit 2a5e5f7 adds for the four-state netlist check, from a clean checkout
+with `make -k -j3 signoff NUM_THREADS=12`: every stage to
+the GDS ran in 3 h 52 min. The detailed route ended clean after thirteen
+passes with the trunk's neighbours held to 72 nm, and the patch's route
+clean in its second attempt, but the patch left -44.0 ps setup extracted
+on the resolver's carried-state loop, which the swaps of `route-trim` could
+not recover (-44.1 ps, TNS -158.8 ps on 10 endpoints, hold +2.0 ps; run
+r33 ended at +1.5 ps). Its sign-off command was still running when this
+was recorded, so its verdict, and whether the trunk's neighbours now pass
+the routing check, are not known.
+
+The latest sign-off verdict is run r33's (`runs/r33-incremental-patch.rst`),
+of the RTL before the mends (commit 3e91c7d, brought to a50d386 after
+`route-eco`): SIGNOFF FAIL, 25 checks pass. Slack passed on its figures
+(+1.486 ps setup at SS, +2.013 ps hold) and failed only on a stale pending
+row. Routing failed on 8 metal spacing markers on M6, where the patch's
+route laid wires 64 nm from the clock trunk (drawn 96 nm wide) and the
+LEF's spacing table asks 72 nm; since commit 084edc4 the detailed route
+holds the trunk's neighbours to 72 nm. drc, LVS, electrical, clocks, IR
+drop, power, the logic checks, bench, coverage and mutants passed. Of the
+own checks, `rc-correlation` (71.2%, -0.85%) and `stage-margins` (32.3%,
+50.9% and 62.9% held) failed. The figures in the table below are run r33's
+unless a row names another run.
 
 Before it, run r32 (commit 3de82e9, `runs/r32-routed-patch.rst`) patched
 run r31's saved databases with a route of the whole block and no
@@ -45,17 +56,18 @@ run r31's saved databases with a route of the whole block and no
 6c9a66a) left -14.3 ps, -8.9 ps and 73 pins over the slew limit.
 The way there, failed runs included, is in the run table (`runs/runs.rst`)
 and its records. Each miss stands in `signoff/pending` with its latest
-figure. Only SIGNOFF PASS from `signoff` signs the block off.
+figure, except routing: its row is removed, because commit 084edc4 is meant
+to close it and a row with nothing failing under it fails its check. Only SIGNOFF PASS from `signoff` signs the block off.
 
-![Cells, macros and signal wires of run r33's final database](runs/r33-final.png)
+![Cells, macros and signal wires of run r34's final database](runs/r34-final.png)
 
 ## Targets and results
 
 | Target (from the specification) | Limit | Result | Run |
 |---|---|---|---|
-| Sustained workload | at least 200 Gb/s | 214.5 Gb/s | bench `workload`, r33 sign-off (`runs/signoff.csv` is r33's) |
-| Latency without contention | at most 16 cycles | 16 cycles | bench `latency`, r33 sign-off |
-| Bench, coverage, mutants | all runs pass; 90% lines and branches; 85% and 70% of mutants | 16 of 16 bench items pass; 99.9% lines, 99.6% branches; 93.3% of mutants and 95.0% in control logic caught, three survivors argued below | r33 sign-off |
+| Sustained workload | at least 200 Gb/s | 214.5 Gb/s | bench `workload`, CI trial of 2a5e5f7 and r33 sign-off (`runs/signoff.csv` is r33's) |
+| Latency without contention | at most 16 cycles | 16 cycles | bench `latency`, CI trial of 2a5e5f7 and r33 sign-off |
+| Bench, coverage, mutants | all runs pass; 90% lines and branches; 85% and 70% of mutants | 16 of 16 bench items pass; 100.0% lines, 99.8% branches; 93.3% of mutants and 90.0% in control logic caught, four survivors argued below | CI trial of 2a5e5f7 (r33 sign-off: 99.9%, 99.6%, 93.3%, 95.0%) |
 | Size | about 50,000 placed cells (planned ceiling 100,000; sign-off allows 150,000 after synthesis) | 118,224 cells after synthesis (sign-off `size` passes), 136,046 placed, 149,455 after the clock tree and its repair, 149,730 at global route, 149,833 in the final database with 142,024 placed cells beside taps and fill | r31, r33 |
 | Main clock, setup | 1.0 GHz at SS, 0.63 V, 100 C with 5% OCV and 30 ps uncertainty | met on its figure: sign-off +1.486 ps at SS (r33; the check failed only on a stale pending row, since removed); r32: -2.2 ps on 1 endpoint, r31: -14.3 ps on 2, r22: -87.5 ps on 39, r10: -270.5 ps on 1,564. End of global route -2.4 ps, extracted before the routed swaps -44.9 ps, after the swaps -14.3 ps, after the patch -2.8 ps (r33) | r33 |
 | Main clock, hold | at FF, 8 ps uncertainty | met on its figure: sign-off +2.013 ps (r33, same check as setup); r32: -0.6 ps on 3, r31: -8.9 ps on 102, r22: -6.1 ps on 32, r10: -81.6 ps on 7,178 | r33 |
@@ -108,8 +120,9 @@ from a report, a review or a failing test.
 
 ## Mutants that survive
 
-Three mutants of signoff's default draw survive the bench, and each is
-argued here. The mutant check passes with them.
+Four mutants of signoff's default draw survive the bench, and each is
+argued here. The mutant check passes with them (CI trial of commit
+2a5e5f7).
 
 - A look-ahead bit held at 1 (`u_lookahead.held_reach[5]`). It only matters
   for a byte past the packet end, where it decides between two outcomes that
@@ -125,6 +138,15 @@ argued here. The mutant check passes with them.
   the cycle that also clears the carried frame's queue, and every path that
   sets that queue again also writes the data start, so the value is never
   read.
+- The ring node's configuration hold register loaded in every `ring_clk`
+  cycle (`config_start` stuck at 1 as its load condition in `u_ring`). The
+  hold register then follows `ROLE` and `ENABLE` instead of keeping them
+  from the start of a transfer. The `clk` side captures it within three
+  `clk` cycles of seeing the request, and a write changes the registers no
+  sooner than one `ring_clk` cycle after the request rose, so at the
+  specified clocks the captured value is the same. A later value could only
+  reach the `clk` domain sooner, which the interface specification, with
+  its upper bound for a write, allows.
 
 ## Known weaknesses
 
@@ -150,10 +172,22 @@ argued here. The mutant check passes with them.
   `q_*_ready` input with its 450 ps budget missed by up to 81.8 ps after the
   tree; the repair after the tree closed them on placement parasitics (run
   r12), and whether they hold when extracted is not yet known.
-- The tree's trunk carries a wide rule and double spacing on M6 and M7 only
-  (twice the width for the global route, three times in the detailed route,
-  since the deck forbids even multiples), and the global router takes it on
-  M4 and M5 (run r12), so the trunk is not yet held to M6 and M7.
+- The tree's trunk carries a wide rule on M6 and M7 only (twice the width
+  and spacing for the global route; three times the width and the LEF's
+  72 nm spacing in the detailed route, since the deck forbids even
+  multiples and asks that spacing beside wide metal), and the global router
+  takes it on M4 and M5 (run r12), so the trunk is not yet held to M6 and
+  M7.
+- The reset status handshake between the domains relies on a `ring_clk`
+  period of more than three `clk` periods (plan, Clocks, resets and
+  modes). The bounds for `in_ready` after `rst_n` and for SNAPSHOT refusals
+  come from counting synchronizer stages; the bench measured them only at
+  the specified 5:1 ratio, at a few phases.
+- The `reset` run's check that `in_ready` stays 0 after power-up with
+  `ring_clk` never toggling passes on the RTL before the reset mends too,
+  because Verilator starts every flip-flop at zero; from an all-ones start,
+  run by hand, it fails there. The sign-off's gate-level runs start from
+  random states and all ones.
 - Port registers are brought near the mean before the scan stitch, which
   then makes 140 more registers chain heads and tails; those are not checked
   again (the worst, -27.6 ps at SS on run r12's tree).
