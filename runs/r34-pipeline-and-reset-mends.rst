@@ -150,3 +150,20 @@ A 24-times buffer that takes 78 ps into 7.7 fF and an OA222 that takes
 global route sent those nets on detours, as the incremental global route
 of run r26 did, has not been checked; every cell on the path is already at
 the fastest threshold voltage, so swaps cannot recover it.
+
+Sign-off and own checks
+-----------------------
+
+The sign-off command (``signoff run`` with ``--record``) started at 21:49
+beside the views and the own checks; its checkout lists no pending row for
+routing or slack. Own checks on the final database (``make
+signoff-checks``), as far as they had run when recorded:
+
+- ``slvt-share``: pass, 4.37% of 141,481 placed cells.
+- ``clock-check``: pass at SS; port registers within 35.0 ps of the mean
+  (clk, skew 66.2 ps, insertion 406.1 to 472.3 ps) and 1.9 ps (ring_clk).
+- ``scan-shift``: pass, 70 chains, 26,156 bits compared.
+- ``fourstate``: pass on the RTL, fail on the synthesized netlist
+  (``in_ready`` unknown after the release), which commit ``2a5e5f7`` mends
+  in the ring node after this run's checkout; ``fourstate-netlist`` of
+  ``2a5e5f7`` passes (CI trial).
