@@ -145,11 +145,26 @@ SS, not part of the flow):
                             1372.4   data required time
                              -44.1   slack (VIOLATED)
 
-A 24-times buffer that takes 78 ps into 7.7 fF and an OA222 that takes
-140 ps into 11.1 fF point to long wires on the loop. Whether the patch's
-global route sent those nets on detours, as the incremental global route
-of run r26 did, has not been checked; every cell on the path is already at
-the fastest threshold voltage, so swaps cannot recover it.
+The same path read on ``eco.odb`` with its SPEF, and the extracted
+capacitance of each of its nets in the two SPEF files, show where the time
+went. The cells and the clock arrivals are the same in both databases, and
+every net of the path keeps its capacitance within 0.1 fF except
+``net8792``, the resolver's select net that ``wire8792`` drives to 33
+pins, whose capacitance changed (23.7 fF before, 22.5 fF after), so the
+patch routed it again; its branch to ``_175782_/C1`` now arrives with a slew
+of 170.8 ps after 56.4 ps of wire:
+
+.. code-block:: text
+
+    v wire8792/Y (BUFx24_ASAP7_75t_SL)     33   41.7   19.3   30.2  655.7
+    v _175782_/C1 (OA222x2_ASAP7_75t_SL)           170.8   56.4  712.1
+    v _175782_/Y (OA222x2_ASAP7_75t_SL)      1   11.1   61.7   84.1  796.2
+
+The OA222 then takes 84.1 ps on that slow edge. The patch's repair timed
+the net on its estimate before routing, so it did not see the new
+branch. Why the patch's route gave that branch so much resistance (a long
+detour or a thin layer) has not been looked at; every cell on the path is
+already at the fastest threshold voltage, so swaps cannot recover it.
 
 Sign-off and own checks
 -----------------------
