@@ -31,7 +31,8 @@ with `make -k -j3 signoff NUM_THREADS=12`: every stage to
 the GDS ran in 3 h 52 min. The detailed route ended clean after thirteen
 passes with the trunk's neighbours held to 72 nm, and the patch's route
 clean in its second attempt, but the patch left -44.0 ps setup extracted
-on the resolver's carried-state loop, which the swaps of `route-trim` could
+on the resolver's carried-state loop, where its new route of a 33-pin
+select net gives one branch 170.8 ps of slew, which the swaps of `route-trim` could
 not recover (-44.1 ps, TNS -158.8 ps on 10 endpoints, hold +2.0 ps; run
 r33 ended at +1.5 ps). Its sign-off command was still running when this
 was recorded, so its verdict, and whether the trunk's neighbours now pass
