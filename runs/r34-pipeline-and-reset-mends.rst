@@ -182,3 +182,11 @@ signoff-checks``), as far as they had run when recorded:
   (``in_ready`` unknown after the release), which commit ``2a5e5f7`` mends
   in the ring node after this run's checkout; ``fourstate-netlist`` of
   ``2a5e5f7`` passes (CI trial).
+- ``rc-correlation``: fail, 71.1% of nets within 10%, total -0.70%.
+- ``stage-margins``: fail against the extracted -44.1 ps; margins of 40,
+  40 and 20 ps hold on 22.7%, 50.4% and 54.0% of the 1,000 worst
+  endpoints (238 endpoints missing at placement count as not held); the
+  stage slack less its margin stands at most +269.5 ps (placement),
+  +111.4 ps (tree) and +65.8 ps (global route, the loop endpoint
+  ``u_resolver.state_length[11]``) above the extracted slack.
+- The floorplan check on the final database: pass.
