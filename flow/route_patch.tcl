@@ -68,11 +68,16 @@ electrical_counts route_patch_design
 set_case_analysis 0 [get_ports scan_en]
 
 # Repair setup, then hold
-# Both run to the end; a hold repair that runs out of its buffer bound fails the stage.
+# Both run to the end; a hold repair that runs out of its buffer bound fails the stage. Pin swaps
+# are left out: a swap moves two routed nets to other pins of their cell, so both lose their wires
+# and are routed again, and the estimate that judged the swap cannot see what that route costs
+# (run r34: a swap of two inputs of one OA222 in the resolver's carried-state loop sent its
+# 34-pin select net to the patch's route, which gave the swapped pin 170.8 ps of slew and the
+# loop -44.0 ps from -7.9 ps).
 allow_vt $place(repair_vt)
 set_dont_use $sequential_cells
 repair_timing -setup -setup_margin $patch(setup_margin) -max_passes $patch(repair_passes) -repair_tns 100 \
-    -skip_buffer_removal -skip_gate_cloning -verbose
+    -skip_pin_swap -skip_buffer_removal -skip_gate_cloning -verbose
 puts [format "route: patch setup repair left WNS %.1f ps on %d endpoints" \
           [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::endpoint_violation_count max]]
 puts "route: [sta::endpoint_violation_count min] endpoints short of hold before the patch repair"
