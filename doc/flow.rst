@@ -413,7 +413,12 @@ estimate scaled by 1.6 and 1.05 (as below), repairs slew and capacitance to
 10% inside their limits with the scan enable's case analysis off, setup to 5
 ps and hold to 2 ps with at most 1% of the cells in buffers, and fails if the
 hold repair reaches that bound. Registers, latches and clock gates keep
-their masters. No global-route session is open during the repair, since the
+their masters. The setup repair swaps no pins: a swap moves two routed nets
+to other pins of one cell, so both are routed again, and in run r34 a swap
+at an OA222 of the resolver's carried-state loop sent its 34-pin select net
+to the patch's route, which gave the swapped pin 170.8 ps of slew and the
+loop -44.0 ps (run r35, without swaps: -5.3 ps after the patch, from
+-32.5 ps after the swaps). No global-route session is open during the repair, since the
 resizer then builds its trees from the global route's guides and stopped on
 a net whose guides reached one of its 17 pins (``RSZ-0074``, trial t35). The
 new and resized cells are legalized around every other cell, locked, and
@@ -433,7 +438,8 @@ routes the whole block along its guides, as run r32 did in 2 h 8 min. In
 run r33 the second attempt ended clean after seven passes; the two took
 55 minutes; in run r34 the first attempt stopped on a control queue
 register's scan input and the second ended clean after seven passes (49
-minutes for both). Each attempt raises the clock trunk rule's spacing on
+minutes for both), and in run r35 the first stopped on a resolver
+register's scan enable and the second ended clean after eight passes. Each attempt raises the clock trunk rule's spacing on
 M6 and M7 to the LEF's 72 nm wherever the database holds less, which
 ``route-detail`` already sets (below). The stage fails on any router marker
 or unrouted net, writes ``route/patched.odb``, then extracts and reports

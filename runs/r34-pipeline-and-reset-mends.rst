@@ -171,7 +171,8 @@ Sign-off and own checks
 
 The sign-off command (``signoff run`` with ``--record``) started at 21:49
 beside the views and the own checks; its checkout lists no pending row for
-routing or slack. Own checks on the final database (``make
+routing or slack. It was stopped before it gave a verdict, so run r34
+has none. Own checks on the final database (``make
 signoff-checks``), as far as they had run when recorded:
 
 - ``slvt-share``: pass, 4.37% of 141,481 placed cells.

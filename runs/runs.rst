@@ -441,7 +441,7 @@ command's main figures; ``signoff run --record`` wrote it, in run r33 (run r22's
      - r33-incremental-patch.rst
    * - r34
      - ``6f0771d`` from a clean checkout (pipeline and reset mends), brought to ``c112537`` (pending list, plan) before the global route
-     - every stage to the GDS; the patch routed in two attempts (the first stopped by DRT-1231); sign-off command running when recorded
+     - every stage to the GDS; the patch routed in two attempts (the first stopped by DRT-1231); the sign-off command was stopped before its verdict
      - -44.1 extracted after ``route-trim`` (-44.0 after the patch, -7.9 after the swaps, +8.7 at global route)
      - -0.159
      - +2.0 extracted after ``route-trim``
@@ -449,3 +449,23 @@ command's main figures; ``signoff run --record`` wrote it, in run r33 (run r22's
      - router clean after thirteen passes with the trunk's neighbours at 72 nm, the patch after seven
      - \-
      - r34-pipeline-and-reset-mends.rst
+   * - t36
+     - ``f965620``'s patch (no pin swaps) on run r34's ``eco.odb``, three threads
+     - repair left -6.1 ps on one endpoint on the estimate (+3.3 ps with swaps); route stopped in its first attempt's second pass to free memory for run r35
+     - \-
+     - \-
+     - \-
+     - \-
+     - 2,268 in the first pass, stopped
+     - \-
+     - r35-patch-without-pin-swaps.rst
+   * - r35
+     - ``a8c5015`` from a clean checkout, brought to ``f965620`` (patch without pin swaps) during placement and to ``1a24719`` (pending list) before the sign-off command
+     - every stage to the GDS; the patch routed in two attempts (the first stopped by DRT-1231); SIGNOFF FAIL, 24 pass: routing (3 M6 spacing markers at clock trunk nets from the patch's route); slack (-5.317 ps on 3 endpoints) and electrical (6 slew pins on one net) open
+     - -5.3 extracted after ``route-trim`` (-5.3 after the patch, -32.5 after the swaps, -0.8 at global route)
+     - -0.009
+     - +2.0 extracted after ``route-trim``
+     - 0 (187 nets)
+     - router clean after fifteen passes, the patch after eight
+     - \-
+     - r35-patch-without-pin-swaps.rst

@@ -20,70 +20,72 @@ could begin before the release, and a `clk` reset shorter than a `ring_clk`
 period that a snapshot could miss (a held reset status with its own
 handshake now reports every `clk` reset to the ring node). The testbench's
 `latency`, `reset` and `ring` runs check each of them; those checks fail on
-the RTL before the mends (commit 91f5cd8) and pass now. The CI trial of
-commit 2a5e5f7 passed (1,189 s).
+the RTL before the mends (commit 91f5cd8) and pass now.
 
-The RTL with the mends has not yet been through the sign-off command. Run
-r34 (`runs/r34-pipeline-and-reset-mends.rst`) laid out commit 6f0771d,
-which has the mends but not the ring node's reset of its acknowledge that
-commit 2a5e5f7 adds for the four-state netlist check, from a clean checkout
-with `make -k -j3 signoff NUM_THREADS=12`: every stage to
-the GDS ran in 3 h 52 min. The detailed route ended clean after thirteen
-passes with the trunk's neighbours held to 72 nm, and the patch's route
-clean in its second attempt, but the patch left -44.0 ps setup extracted
-on the resolver's carried-state loop, where its new route of a 33-pin
-select net gives one branch 170.8 ps of slew, which the swaps of `route-trim` could
-not recover (-44.1 ps, TNS -158.8 ps on 10 endpoints, hold +2.0 ps; run
-r33 ended at +1.5 ps). Its sign-off command was still running when this
-was recorded, so its verdict, and whether the trunk's neighbours now pass
-the routing check, are not known.
+Run r35 (`runs/r35-patch-without-pin-swaps.rst`) laid out that RTL from a
+clean checkout of commit f965620 with `make -k -j3 signoff NUM_THREADS=12
+SIGNOFF_ARGS=--record`: every stage to the GDS in 3 h 52 min, and the
+sign-off command on its final database, with the pending list of commit
+1a24719. Its verdict is SIGNOFF FAIL: 24 checks pass, routing fails, and slack and
+electrical are open.
 
-The latest sign-off verdict is run r33's (`runs/r33-incremental-patch.rst`),
-of the RTL before the mends (commit 3e91c7d, brought to a50d386 after
-`route-eco`): SIGNOFF FAIL, 25 checks pass. Slack passed on its figures
-(+1.486 ps setup at SS, +2.013 ps hold) and failed only on a stale pending
-row. Routing failed on 8 metal spacing markers on M6, where the patch's
-route laid wires 64 nm from the clock trunk (drawn 96 nm wide) and the
-LEF's spacing table asks 72 nm; since commit 084edc4 the detailed route
-holds the trunk's neighbours to 72 nm. drc, LVS, electrical, clocks, IR
-drop, power, the logic checks, bench, coverage and mutants passed. Of the
-own checks, `rc-correlation` (71.2%, -0.85%) and `stage-margins` (32.3%,
-50.9% and 62.9% held) failed. The figures in the table below are run r33's
-unless a row names another run.
+- Routing fails on three metal spacing markers on M6 between the clock
+  tree's trunk nets and signal wires, two of them nets that the patch made
+  (`net19303`, `net19322`); the patch routes those beside the kept trunk
+  wires, and although its session holds the trunk rule at the LEF's 72 nm
+  the router left them closer. Not yet traced; it is the open item that
+  needs the next change of the flow.
+- Slack is open: setup at SS is -5.317 ps on three endpoints (worst
+  `u_resolver.state_position[1]` to `stream_segment_low[3]`, through a
+  repeater 114.5 ps down a 43.8 fF net), hold +2.0 ps. The patch no longer
+  swaps pins, which in run r34 sent a 34-pin select net of the resolver's
+  loop to a new route and lost 36 ps; here it took the extracted setup
+  from -32.5 ps after the swaps to -5.3 ps.
+- Electrical is open: six pins of one net over the 320 ps slew limit at SS
+  (worst 385.6 ps), a net that the patch's slew repair split and judged on
+  its placement estimate, routed slower than that.
+- RC correlation (71.2% of nets within 10%, total -0.86%) and stage
+  margins (40, 40 and 20 ps held on 22.1%, 73.3% and 64.9% of the 1,000
+  worst endpoints) fail as own checks; the cell count stays over the
+  specification's estimate. Each open item stands in `signoff/pending`.
 
-Before it, run r32 (commit 3de82e9, `runs/r32-routed-patch.rst`) patched
-run r31's saved databases with a route of the whole block and no
-`route-trim`, and left -2.2 ps setup and -0.6 ps hold; run r31 (commit
-6c9a66a) left -14.3 ps, -8.9 ps and 73 pins over the slew limit.
+drc, LVS, clocks, IR drop, power, the port budgets and exceptions, the
+logic checks (size, structure, equivalence, gate-level simulation,
+crossings, RTL match), bench, coverage and mutants pass on run r35, and
+the own checks `slvt-share` (4.25%), `clock-check` (26.1 ps at SS),
+`scan-shift` (26,156 bits), both four-state checks and the floorplan check
+pass. The CI trial of commit 1a24719 passed (fresh clone, empty HOME).
+
 The way there, failed runs included, is in the run table (`runs/runs.rst`)
-and its records. Each miss stands in `signoff/pending` with its latest
-figure, except routing: its row is removed, because commit 084edc4 is meant
-to close it and a row with nothing failing under it fails its check. Only SIGNOFF PASS from `signoff` signs the block off.
+and its records; run r33 (`runs/r33-incremental-patch.rst`) was the last
+sign-off of the RTL before the mends (slack +1.486 ps, routing failed on
+eight trunk spacing markers that the detailed route now prevents). Only
+SIGNOFF PASS from `signoff` signs the block off.
 
-![Cells, macros and signal wires of run r34's final database](runs/r34-final.png)
+![Cells, macros and signal wires of run r35's final database](runs/r35-final.png)
 
 ## Targets and results
 
 | Target (from the specification) | Limit | Result | Run |
 |---|---|---|---|
-| Sustained workload | at least 200 Gb/s | 214.5 Gb/s | bench `workload`, CI trial of 2a5e5f7 and r33 sign-off (`runs/signoff.csv` is r33's) |
-| Latency without contention | at most 16 cycles | 16 cycles | bench `latency`, CI trial of 2a5e5f7 and r33 sign-off |
-| Bench, coverage, mutants | all runs pass; 90% lines and branches; 85% and 70% of mutants | 16 of 16 bench items pass; 100.0% lines, 99.8% branches; 93.3% of mutants and 90.0% in control logic caught, four survivors argued below | CI trial of 2a5e5f7 (r33 sign-off: 99.9%, 99.6%, 93.3%, 95.0%) |
-| Size | about 50,000 placed cells (planned ceiling 100,000; sign-off allows 150,000 after synthesis) | 118,224 cells after synthesis (sign-off `size` passes), 136,046 placed, 149,455 after the clock tree and its repair, 149,730 at global route, 149,833 in the final database with 142,024 placed cells beside taps and fill | r31, r33 |
-| Main clock, setup | 1.0 GHz at SS, 0.63 V, 100 C with 5% OCV and 30 ps uncertainty | met on its figure: sign-off +1.486 ps at SS (r33; the check failed only on a stale pending row, since removed); r32: -2.2 ps on 1 endpoint, r31: -14.3 ps on 2, r22: -87.5 ps on 39, r10: -270.5 ps on 1,564. End of global route -2.4 ps, extracted before the routed swaps -44.9 ps, after the swaps -14.3 ps, after the patch -2.8 ps (r33) | r33 |
-| Main clock, hold | at FF, 8 ps uncertainty | met on its figure: sign-off +2.013 ps (r33, same check as setup); r32: -0.6 ps on 3, r31: -8.9 ps on 102, r22: -6.1 ps on 32, r10: -81.6 ps on 7,178 | r33 |
-| Slew and capacitance | as locked: 320 ps and 23.04 fF | sign-off `electrical` passes, no pin over either limit at any corner (r33 and r32; r31: 73 pins over the slew limit at SS, r22: 2,122) | r33 |
-| Clock at port registers | within 50 ps of the mean arrival at every corner | sign-off `clocks` passes; `clock-check`: 28.3 ps at SS and 24.5 ps at FF (r33 as r31; r22: 26.2 and 25.5 ps, r10: 66.1 and 69.2 ps) | r33 |
-| Clock pin slew | at most 60 ps at TT | sign-off `clocks` passes (r10: 159.7 ps) | r33 |
+| Sustained workload | at least 200 Gb/s | 214.5 Gb/s | bench `workload`, r35 sign-off (`runs/signoff.csv` is r35's) |
+| Latency without contention | at most 16 cycles | 16 cycles | bench `latency`, r35 sign-off |
+| Bench, coverage, mutants | all runs pass; 90% lines and branches; 85% and 70% of mutants | 16 of 16 bench items pass; 100.0% lines, 99.8% branches; 93.3% of mutants and 90.0% in control logic caught, four survivors argued below | r35 sign-off (the CI trials of 2a5e5f7 and 1a24719 agree) |
+| Size | about 50,000 placed cells (planned ceiling 100,000; sign-off allows 150,000 after synthesis) | 117,641 cells after synthesis by sign-off's count (117,650 by the synthesis report; `size` passes), 135,402 placed, 148,388 after the clock tree and its repair, 148,485 at global route, 148,575 in the final database with 140,766 placed cells beside taps and fill | r35 |
+| Main clock, setup | 1.0 GHz at SS, 0.63 V, 100 C with 5% OCV and 30 ps uncertainty | open: sign-off -5.317 ps at SS on 3 endpoints, 9.1 ps in all (r35); r33, before the RTL mends: +1.486 ps. r35's flow: global route -0.8 ps, extracted after the detailed route -32.5 ps, after the swaps -32.5 ps, after the patch -5.3 ps | r35 |
+| Main clock, hold | at FF, 8 ps uncertainty | met: sign-off +2.006 ps (r35; r33: +2.013 ps) | r35 |
+| Slew and capacitance | as locked: 320 ps and 23.04 fF | open: sign-off `electrical` finds 6 pins of one net over the slew limit at SS in both modes (worst 385.6 ps), none over the capacitance limit (r35; r33 and r32: none) | r35 |
+| Clock at port registers | within 50 ps of the mean arrival at every corner | sign-off `clocks` passes; `clock-check`: 26.1 ps at SS (r35; r33: 28.3 ps) | r35 |
+| Clock pin slew | at most 60 ps at TT | sign-off `clocks` passes (r10: 159.7 ps) | r35 |
 | Outline | about 1.25:1, 46% at start; die area at most 66,002 um2 | die 286.578 x 230.310 um (66,002 um2), core 282.258 x 225.990 um (1.249), 46.0% at start | r12 |
-| Port budgets, exceptions, constrained endpoints | as locked | sign-off `sdc`, `constrained` and `exceptions` pass | r33 |
-| Signals on M2 to M7, M8 and M9 for power | | open: sign-off `routing` fails on 8 M6 spacing markers beside the clock trunk from the patch's route (r33; r31 and r32 passed); drc and lvs pass, drc with no marker beyond the 14 rules that stock blocks break; detailed route clean after fourteen passes (1 h 2 min, 27.8 GB), the patch after seven | r33 |
-| SLVT share | at most 28% of cells | 4.27% of the final database's placed cells (`slvt-share`; r31: 4.26%, r22: 4.19%) | r33 |
-| Scan chains | at most 400 flip-flops, 100 MHz shift | 70 chains, none over 400 flip-flops (floorplan check, longest 361); `scan-shift` flushes every chain of the final netlist (26,163 bits, pass) | r33 |
-| Static IR drop | within 3% per rail | sign-off `ir` passes (r33); worst rail 2.74% (r26); VDD 1.84%, VSS 2.74% (r22) | r33, r26, r22 |
-| RC correlation | 10% on 90% of nets over 20 um, 5% in total | open: 71.2% of 24,315 nets within 10%, total -0.85%, with the global-route estimate scaled by the track fill along each route (r33, whose routed database equals r31's); 71.0% on r26's, 71.1% on r22's, 70.4% on r14's, 73.2% on r10's | r33, `r12-rc-estimate.rst` |
-| Logic checks of signoff | size, structure, equivalence, gate-level simulation, crossings, RTL match | all pass on r33's final netlist | r33 |
-| Stage margins | at most 80 ps, no more optimistic than extracted slack on 95% of the 1,000 worst endpoints | open: 40, 40 and 20 ps held on 32.3%, 50.9% and 62.9% of r33's endpoints (r31: 28.5%, 45.2%, 51.2%); the 95th percentile of stage less extracted slack is 112.5 ps at placement, 84.1 ps after the tree and 44.0 ps at global route (r33), and 150 of the 1,000 endpoints are clock-gate copies that do not exist at placement | r33 |
+| Port budgets, exceptions, constrained endpoints | as locked | sign-off `sdc`, `constrained` and `exceptions` pass | r35 |
+| Signals on M2 to M7, M8 and M9 for power | | open: sign-off `routing` fails on 3 M6 spacing markers between clock trunk nets and wires of the patch's route (r35; r33: 8); drc and lvs pass, drc with no marker beyond the 14 rules that stock blocks break; detailed route clean after fifteen passes (1 h 8 min, 27.7 GB), the patch after eight | r35 |
+| SLVT share | at most 28% of cells | 4.25% of the final database's placed cells (`slvt-share`; r33: 4.27%) | r35 |
+| Scan chains | at most 400 flip-flops, 100 MHz shift | 70 chains, none over 400 flip-flops (longest 361); `scan-shift` flushes every chain of the final netlist (26,156 bits, pass) | r35 |
+| Static IR drop | within 3% per rail | sign-off `ir` passes (r35); worst rail 2.74% (r26); VDD 1.84%, VSS 2.74% (r22) | r35, r26, r22 |
+| RC correlation | 10% on 90% of nets over 20 um, 5% in total | open: 71.2% of nets within 10%, total -0.86%, with the global-route estimate scaled by the track fill along each route (r35); 71.2% on r33's, 71.0% on r26's, 71.1% on r22's, 73.2% on r10's | r35, `r12-rc-estimate.rst` |
+| Logic checks of signoff | size, structure, equivalence, gate-level simulation, crossings, RTL match | all pass on r35's final netlist | r35 |
+| Stage margins | at most 80 ps, no more optimistic than extracted slack on 95% of the 1,000 worst endpoints | open: 40, 40 and 20 ps held on 22.1%, 73.3% and 64.9% of r35's endpoints (r33: 32.3%, 50.9%, 62.9%) | r35 |
 
 The design is flat, so flat timing across a hierarchy does not apply.
 
@@ -123,7 +125,7 @@ from a report, a review or a failing test.
 
 Four mutants of signoff's default draw survive the bench, and each is
 argued here. The mutant check passes with them (CI trial of commit
-2a5e5f7).
+2a5e5f7 and run r35's sign-off).
 
 - A look-ahead bit held at 1 (`u_lookahead.held_reach[5]`). It only matters
   for a byte past the packet end, where it decides between two outcomes that
@@ -200,6 +202,12 @@ argued here. The mutant check passes with them (CI trial of commit
   run r33's first attempt). Each stop costs an attempt (25 minutes in run
   r33); after three, the fourth attempt routes the whole block again (2 h 8
   min in run r32). Planning access for every pin first has not been tried.
+- The patch's repairs judge the nets that they change on the placement
+  estimate, and those nets are then routed beside kept wires: in run r35
+  one net that its slew repair split routed to 385.6 ps of slew at SS,
+  and three of the patch's wires ended within the LEF's spacing of clock
+  trunk nets on M6 though its session holds the trunk rule at 72 nm.
+  Neither is repaired after the patch's route.
 - The buffered routed repair (`route-buffer`) costs a second full detailed
   route (55 minutes, 34.1 GB at twelve threads, run r26), since a route of
   the changed nets alone stopped on pins without an access point (run r25).
