@@ -23,7 +23,8 @@ handshake now reports every `clk` reset to the ring node). The testbench's
 the RTL before the mends (commit 91f5cd8) and pass now.
 
 Run r35 (`runs/r35-patch-without-pin-swaps.rst`) laid out that RTL from a
-clean checkout of commit f965620 with `make -k -j3 signoff NUM_THREADS=12
+clean checkout of commit f965620 (a clone of a8c5015 brought to it before
+any stage read the one flow file that it changes) with `make -k -j3 signoff NUM_THREADS=12
 SIGNOFF_ARGS=--record`: every stage to the GDS in 3 h 52 min, and the
 sign-off command on its final database, with the pending list of commit
 1a24719. Its verdict is SIGNOFF FAIL: 24 checks pass, routing fails, and slack and
@@ -266,10 +267,10 @@ the project's own checks: `scan-shift`, `slvt-share`, `clock-check`,
 final database. `make -k -j3 signoff` runs the views, the command and the
 own checks side by side once the GDS is written, and each part runs even
 when another fails. From an empty build folder at twelve threads it reached
-the GDS in 3 hours 36 minutes on this machine (run r33: `make -k -j3 signoff
-NUM_THREADS=12`, with the detailed routes run to convergence), and the
-sign-off command runs after that (68 minutes in run r33, beside the views
-and the own checks), so start it early and in
+the GDS in 3 hours 52 minutes on this machine (run r35: `make -k -j3 signoff
+NUM_THREADS=12`, with the detailed routes run to convergence; run r33: 3
+hours 36 minutes), and the sign-off command runs after that (88 minutes in
+run r35, beside the views and the own checks), so start it early and in
 a build folder of its own (`RUN=name`). `SIGNOFF_ARGS=--record` also
 writes `runs/signoff.csv`.
 
