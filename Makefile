@@ -30,7 +30,7 @@ endef
 
 SHELL := /bin/bash
 
-.PHONY: all tech synth floorplan scan pdn place-global place cts-tree stitch cts route-global route-detail route-eco route-patch route-trim route-buffer final gds \
+.PHONY: all tech synth floorplan scan pdn place-global place cts-tree stitch cts route-global route-detail route-eco route-patch route-repatch route-trim route-buffer final gds \
         views picture signoff signoff-run signoff-checks ci ci-flow check-flow check-floorplan check-floorplan-bad early ci-function clean FORCE
 
 all: place
@@ -175,17 +175,31 @@ $(BUILD)/route/patched.odb: $(STAMPS)/route-patch
 	$(call openroad_stage,route,flow/route_patch.tcl,patch)
 	@flow/route_patch_route.sh $(BUILD)/route $(OPENROAD)
 
+# Second patch on the patched design
+# The same repair again, now on the first patch's extracted wires, which its placement estimate
+# misjudged (run r35: 6 pins over the slew limit on one net that the patch split, and -5.3 ps).
+# A repair that changes no net writes the patched database again without a route.
+route-repatch: $(BUILD)/route/repatched.odb
+
+$(STAMPS)/route-repatch: $(BUILD)/route/patched.odb FORCE
+	@flow/stamp.sh $@ $(COMMON) $< flow/route_patch.tcl flow/route_patch_route.tcl flow/route_patch_route.sh \
+	    constraints/func.sdc
+
+$(BUILD)/route/repatched.odb: $(STAMPS)/route-repatch
+	$(call openroad_stage,route,flow/route_patch.tcl,repatch,PATCH_INPUT=patched PATCH_STAGE=repatch)
+	@PATCH_STAGE=repatch flow/route_patch_route.sh $(BUILD)/route $(OPENROAD)
+
 # Swaps on the patched design
-# The swap stage runs again on the patched route, whose detailed route of the whole block moves
-# every wire (run r32: -2.2 ps setup and -0.6 ps hold extracted after the patch).
+# The swap stage runs again on the patched route, whose detailed route moves wires (run r32:
+# -2.2 ps setup and -0.6 ps hold extracted after the patch).
 route-trim: $(BUILD)/route/trimmed.odb
 
-$(STAMPS)/route-trim: $(BUILD)/route/patched.odb FORCE
+$(STAMPS)/route-trim: $(BUILD)/route/repatched.odb FORCE
 	@flow/stamp.sh $@ $(COMMON) $< flow/route_eco.tcl flow/route_eco_apply.tcl constraints/func.sdc
 
 $(BUILD)/route/trimmed.odb: $(STAMPS)/route-trim
-	$(call openroad_stage,route,flow/route_eco.tcl,trim,ECO_INPUT=patched ECO_OUTPUT=trimmed)
-	$(call openroad_stage,route,flow/route_eco_apply.tcl,trim_apply,ECO_INPUT=patched ECO_OUTPUT=trimmed)
+	$(call openroad_stage,route,flow/route_eco.tcl,trim,ECO_INPUT=repatched ECO_OUTPUT=trimmed)
+	$(call openroad_stage,route,flow/route_eco_apply.tcl,trim_apply,ECO_INPUT=repatched ECO_OUTPUT=trimmed)
 
 # Buffered repair on the routed design (a trial stage, not on the way to the final database)
 # Slew, capacitance, setup and hold are repaired with buffers and sizing, and the block is routed

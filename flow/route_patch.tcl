@@ -1,5 +1,10 @@
 # Fetlar-QFP buffered repair on the routed design, first session: repair and legalize
 #
+# The stage runs twice, named by PATCH_INPUT and PATCH_STAGE: on the swap stage's database
+# (route-patch: eco.odb to patch_placed.odb) and on the first patch's routed and extracted
+# database (route-repatch: patched.odb to repatch_placed.odb), where the nets that the first
+# patch routed are timed on their own extracted wires.
+#
 # Repairs slew and capacitance, then setup and hold, with buffers and sizing on the routed database
 # after the threshold-voltage swaps, legalizes the new and resized cells around every other cell,
 # and takes the wires off the nets that the repair changed, so that flow/route_patch_route.tcl
@@ -8,7 +13,9 @@
 # extracted wires come from the SPEF that the swap session wrote.
 
 source flow/load.tcl
-read_db $run_dir/route/eco.odb
+set patch_input [expr {[info exists ::env(PATCH_INPUT)] ? $::env(PATCH_INPUT) : "eco"}]
+set patch_stage [expr {[info exists ::env(PATCH_STAGE)] ? $::env(PATCH_STAGE) : "patch"}]
+read_db $run_dir/route/$patch_input.odb
 set ::clock_tree_built 1
 read_constraints $design(func_sdc)
 set_propagated_clock [all_clocks]
@@ -22,9 +29,9 @@ set block [ord::get_db_block]
 scale_signal_wires $patch(wire_resistance_scale) $patch(wire_capacitance_scale)
 estimate_parasitics -placement
 foreach corner $place(corners) {
-    read_spef -corner $corner $run_dir/route/eco.spef
+    read_spef -corner $corner $run_dir/route/$patch_input.spef
 }
-report_stage route_patch_start
+report_stage route_${patch_stage}_start
 
 proc electrical_counts {stage} {
     global reports
@@ -62,9 +69,9 @@ set_dont_use $sequential_cells
 # Capture cycles switch the scan enable, so its nets are repaired with the case analysis off
 # (run r31: 73 pins over the slew limit at SS, mostly scan-enable pins in the resolver).
 unset_case_analysis [get_ports scan_en]
-electrical_counts route_patch_start
+electrical_counts route_${patch_stage}_start
 repair_design -slew_margin $patch(slew_margin) -cap_margin $patch(cap_margin) -verbose
-electrical_counts route_patch_design
+electrical_counts route_${patch_stage}_design
 set_case_analysis 0 [get_ports scan_en]
 
 # Repair setup, then hold
@@ -74,18 +81,24 @@ set_case_analysis 0 [get_ports scan_en]
 # (run r34: a swap of two inputs of one OA222 in the resolver's carried-state loop sent its
 # 34-pin select net to the patch's route, which gave the swapped pin 170.8 ps of slew and the
 # loop -44.0 ps from -7.9 ps).
+# On the first patch's database, whose session ran the global router, the router's database
+# callbacks stop the tool without an open session (trial t38 on run r35's patched database: signal
+# 11 in the router's pin grid query when rebuffering, and in its dirty net list when sizing), so
+# the second patch opens one, as the swap stage does; it is never closed, and the wires that the
+# repair changes are taken off below as in the first patch.
+if {$patch_stage ne "patch"} { global_route -start_incremental }
 allow_vt $place(repair_vt)
 set_dont_use $sequential_cells
 repair_timing -setup -setup_margin $patch(setup_margin) -max_passes $patch(repair_passes) -repair_tns 100 \
     -skip_pin_swap -skip_buffer_removal -skip_gate_cloning -verbose
-puts [format "route: patch setup repair left WNS %.1f ps on %d endpoints" \
+puts [format "route: $patch_stage setup repair left WNS %.1f ps on %d endpoints" \
           [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::endpoint_violation_count max]]
 puts "route: [sta::endpoint_violation_count min] endpoints short of hold before the patch repair"
 if {[catch {repair_timing -hold -hold_margin $patch(hold_margin) -max_buffer_percent $patch(hold_buffer_percent) \
                 -verbose} message]} {
     error "the patch's hold repair stopped with [sta::endpoint_violation_count min] endpoints short: $message"
 }
-puts [format "route: patch hold repair left WNS %.1f ps on %d endpoints, setup WNS %.1f ps" \
+puts [format "route: $patch_stage hold repair left WNS %.1f ps on %d endpoints, setup WNS %.1f ps" \
           [sta::time_sta_ui [sta::worst_slack_cmd min]] [sta::endpoint_violation_count min] \
           [sta::time_sta_ui [sta::worst_slack_cmd max]]]
 
@@ -118,7 +131,7 @@ foreach inst [$block getInsts] {
         lappend locked $inst
     }
 }
-puts "route: patch made $new_cells cells, changed [expr {[dict size $changed_cells] - $new_cells}] in outline, $twins to a twin; [llength $locked] locked"
+puts "route: $patch_stage made $new_cells cells, changed [expr {[dict size $changed_cells] - $new_cells}] in outline, $twins to a twin; [llength $locked] locked"
 detailed_placement
 foreach inst $locked { $inst setPlacementStatus PLACED }
 check_placement
@@ -145,7 +158,7 @@ foreach net [$block getNets] {
         incr cleared
     }
 }
-puts "route: patch took the wires off $cleared nets; $new_nets nets new"
+puts "route: $patch_stage took the wires off $cleared nets; $new_nets nets new"
 
-write_db $run_dir/route/patch_placed.odb
-puts "route: wrote $run_dir/route/patch_placed.odb"
+write_db $run_dir/route/${patch_stage}_placed.odb
+puts "route: wrote $run_dir/route/${patch_stage}_placed.odb"

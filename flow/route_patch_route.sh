@@ -7,21 +7,22 @@
 # (patch(route_attempts) in flow/settings.tcl) routes the whole block and never ends with 3.
 # Any other end, or a stop that names no new line, fails the stage.
 #
-# Usage: flow/route_patch_route.sh ROUTE_FOLDER OPENROAD_COMMAND...
+# Usage: [PATCH_STAGE=patch|repatch] flow/route_patch_route.sh ROUTE_FOLDER OPENROAD_COMMAND...
 set -uo pipefail
 folder=$1
 shift
-stops=$folder/patch_route_stops.txt
+stage=${PATCH_STAGE:-patch}
+stops=$folder/${stage}_route_stops.txt
 : > "$stops"
 attempt=1
 while :; do
-    log=$folder/patch_route_$attempt.log
+    log=$folder/${stage}_route_$attempt.log
     echo "== route: flow/route_patch_route.tcl, attempt $attempt"
-    PATCH_ATTEMPT=$attempt PATCH_STOPS=$stops "$@" flow/route_patch_route.tcl > "$log" 2>&1
+    PATCH_STAGE=$stage PATCH_ATTEMPT=$attempt PATCH_STOPS=$stops "$@" flow/route_patch_route.tcl > "$log" 2>&1
     status=$?
     grep -hE '^route[_a-z]*:' "$log"
     if [ $status -eq 0 ]; then
-        cp "$log" "$folder/patch_route.log"
+        cp "$log" "$folder/${stage}_route.log"
         exit 0
     fi
     if [ $status -ne 3 ]; then
