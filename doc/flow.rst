@@ -191,8 +191,15 @@ fails prints the last lines of its log and stops the build.
        the kept wires of 25 and 30 min (``runs/r33-incremental-patch.rst``);
        run r32's full route of the block took 2 h 8 min
      - 12
+   * - ``route-repatch``
+     - ``route_patch.tcl``, ``route_patch_route.tcl`` on ``route/patched.odb``
+       (``PATCH_INPUT=patched PATCH_STAGE=repatch``)
+     - ``route/repatched.odb``
+     - 43 min in run r36: 7 min of repair, then two routing attempts from
+       the kept wires of 11 and 25 min
+     - 12
    * - ``route-trim``
-     - ``route_eco.tcl``, ``route_eco_apply.tcl`` on ``route/patched.odb``
+     - ``route_eco.tcl``, ``route_eco_apply.tcl`` on ``route/repatched.odb``
      - ``route/trimmed.odb``
      - 10 min in run r33 (two extractions and the swaps)
      - 12
@@ -418,7 +425,7 @@ to other pins of one cell, so both are routed again, and in run r34 a swap
 at an OA222 of the resolver's carried-state loop sent its 34-pin select net
 to the patch's route, which gave the swapped pin 170.8 ps of slew and the
 loop -44.0 ps (run r35, without swaps: -5.3 ps after the patch, from
--32.5 ps after the swaps). No global-route session is open during the repair, since the
+-32.5 ps after the swaps). No global-route session is open during the first patch's repair, since the
 resizer then builds its trees from the global route's guides and stopped on
 a net whose guides reached one of its 17 pins (``RSZ-0074``, trial t35). The
 new and resized cells are legalized around every other cell, locked, and
@@ -441,15 +448,41 @@ register's scan input and the second ended clean after seven passes (49
 minutes for both), and in run r35 the first stopped on a resolver
 register's scan enable and the second ended clean after eight passes. Each attempt raises the clock trunk rule's spacing on
 M6 and M7 to the LEF's 72 nm wherever the database holds less, which
-``route-detail`` already sets (below). The stage fails on any router marker
-or unrouted net, writes ``route/patched.odb``, then extracts and reports
-``route_patch`` timing and its slew and capacitance counts. Since that
-detailed route moves wires, ``route-trim`` runs the swap stage's two
-sessions again on the patched database (``ECO_INPUT=patched
-ECO_OUTPUT=trimmed``), and ``finish.tcl`` reads ``route/trimmed.odb``: run
-r32's patch ended at -2.2 ps setup on one endpoint and -0.6 ps hold on
-three, extracted, and run r33's at -2.8 ps and +0.7 ps, which its trim took
-to +1.5 ps and +2.0 ps.
+``route-detail`` already sets (below), and draws every kept trunk wire on
+those layers once more as a rectangle over its own outline. The router's
+checker holds a path of a non-default rule to the spacing of the minimum
+width but a rectangle to the LEF's value for its drawn width: run r35's
+patched database, checked in a box around each of its sign-off routing
+markers, showed none with the trunk as the database held it and every one
+once the trunk's M6 wires were added as rectangles, so its patch had routed
+new wires 64 nm from the trunk. The rectangles add no metal. The stage
+fails on any router marker or unrouted net, writes ``route/patched.odb``,
+then extracts and reports ``route_patch`` timing and its slew and
+capacitance counts.
+
+``route-repatch`` runs both sessions again on ``route/patched.odb`` and
+its SPEF (``PATCH_INPUT=patched PATCH_STAGE=repatch``), so that the nets
+that the first patch made are repaired on their extracted wires, which its
+placement estimate misjudged: run r35's patch left 6 pins over the slew
+limit on one net that its slew repair had split, and -5.3 ps. On that
+database (trial t38) the second repair mended the slew pins and took setup
+to +1.5 ps on the estimate with 6 new cells; its route was not run. The
+resizer there stopped the tool in the global router's database callbacks
+(signal 11, both when rebuffering and when sizing) unless an incremental
+global-route session is open, so the second patch opens one before its
+setup repair, never closes it, and takes the changed nets' wires off as
+the first one does. The session's callbacks also take the wires off the
+nets of cells moved to a twin, which the first patch keeps routed: in run
+r36, 30 of the 65 nets that the second route took (``runs/r36-trunk-rectangles-and-second-patch.rst``),
+and the route gave -17.4 ps where the repair's estimate gave +1.5 ps. A repair that changes no net leaves nothing to route:
+the route session then writes the database as it read it and extracts it.
+The stage writes ``route/repatched.odb`` and reports ``route_repatch``.
+Since these detailed routes move wires, ``route-trim`` runs the swap
+stage's two sessions again on the repatched database
+(``ECO_INPUT=repatched ECO_OUTPUT=trimmed``), and ``finish.tcl`` reads
+``route/trimmed.odb``: run r32's patch ended at -2.2 ps setup on one
+endpoint and -0.6 ps hold on three, extracted, and run r33's at -2.8 ps and
++0.7 ps, which its trim took to +1.5 ps and +2.0 ps.
 
 ``route-buffer`` (``route_buffer.tcl``) repairs with buffers and sizing. It
 reads ``route/eco.odb`` and the SPEF that the swap session wrote after

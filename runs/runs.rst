@@ -469,3 +469,43 @@ command's main figures; ``signoff run --record`` wrote it, in run r33 (run r22's
      - router clean after fifteen passes, the patch after eight
      - \-
      - r35-patch-without-pin-swaps.rst
+   * - t37
+     - ``59e4da7``'s patch route (trunk wires drawn again as rectangles) on run r35's ``patch_placed.odb``, four threads
+     - first attempt stopped by DRT-1231 as in run r35; the second stopped by hand in its first pass to leave the memory to run r36
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - r36-trunk-rectangles-and-second-patch.rst
+   * - t38
+     - the second patch's repair on run r35's ``patched.odb`` and SPEF, three and four threads
+     - without a global-route session the tool stopped (signal 11) in the router's callbacks, with and without rebuffering; with one, +1.5 ps on the estimate and 6 new cells (-1.6 ps without rebuffering); not routed
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - r36-trunk-rectangles-and-second-patch.rst
+   * - r36
+     - ``59e4da7`` on run r35's saved databases to ``route-eco`` (stamps unchanged), brought to ``38ff11a`` (pending list) before the sign-off command
+     - every stage from ``route-patch`` to the GDS, both patches routed in two attempts (each first stopped by DRT-1231); SIGNOFF OPEN, 26 pass: slack open (-17.467 ps on 2 endpoints); routing and electrical pass
+     - -17.5 extracted after ``route-trim`` (-17.4 after the second patch, -5.3 after the first, -32.5 after the swaps)
+     - -0.032
+     - +2.0 extracted after ``route-trim``
+     - 0 (187 and 66 nets)
+     - the patch's router clean after eight passes, the second patch's after six
+     - \-
+     - r36-trunk-rectangles-and-second-patch.rst
+   * - t39
+     - the second patch's repair on run r36's ``patched.odb`` and SPEF without threshold-voltage moves (``-skip_vt_swap -skip_crit_vt_swap``), two threads
+     - +1.6 ps on the estimate, 11 new cells, 18 changed in outline, no twin; 60 nets without wires, not those of run r36's worst path (run r36's second patch: 65 with both); not routed
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - r36-trunk-rectangles-and-second-patch.rst

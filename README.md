@@ -22,71 +22,79 @@ handshake now reports every `clk` reset to the ring node). The testbench's
 `latency`, `reset` and `ring` runs check each of them; those checks fail on
 the RTL before the mends (commit 91f5cd8) and pass now.
 
-Run r35 (`runs/r35-patch-without-pin-swaps.rst`) laid out that RTL from a
-clean checkout of commit f965620 (a clone of a8c5015 brought to it before
-any stage read the one flow file that it changes) with `make -k -j3 signoff NUM_THREADS=12
-SIGNOFF_ARGS=--record`: every stage to the GDS in 3 h 52 min, and the
-sign-off command on its final database, with the pending list of commit
-1a24719. Its verdict is SIGNOFF FAIL: 24 checks pass, routing fails, and slack and
-electrical are open.
+Run r36 (`runs/r36-trunk-rectangles-and-second-patch.rst`) is that RTL's
+latest layout: `make -k -j3 signoff NUM_THREADS=12 SIGNOFF_ARGS=--record`
+in a fresh clone of commit 59e4da7 with a build folder copied from run
+r35's, a clean checkout of f965620 (see its record), so every stage
+before `route-patch`, whose inputs' content was unchanged, kept run r35's
+databases; it is not a run from an empty build folder. It reran
+`route-patch`, the new `route-repatch` and `route-trim` to the GDS in 1 h
+33 min, and the sign-off command ran on its final database with the
+pending list of commit 38ff11a. Its verdict is SIGNOFF OPEN: 26 checks pass, and slack alone is open.
 
-- Routing fails on three metal spacing markers on M6 between the clock
-  tree's trunk nets and signal wires, two of them nets that the patch made
-  (`net19303`, `net19322`); the patch routes those beside the kept trunk
-  wires, and although its session holds the trunk rule at the LEF's 72 nm
-  the router left them closer. Not yet traced; it is the open item that
-  needs the next change of the flow.
-- Slack is open: setup at SS is -5.317 ps on three endpoints (worst
-  `u_resolver.state_position[1]` to `stream_segment_low[3]`, through a
-  repeater 114.5 ps down a 43.8 fF net), hold +2.0 ps. The patch no longer
-  swaps pins, which in run r34 sent a 34-pin select net of the resolver's
-  loop to a new route and lost 36 ps; here it took the extracted setup
-  from -32.5 ps after the swaps to -5.3 ps.
-- Electrical is open: six pins of one net over the 320 ps slew limit at SS
-  (worst 385.6 ps), a net that the patch's slew repair split and judged on
-  its placement estimate, routed slower than that.
+- Routing passes: the patch's route session draws the kept clock trunk
+  wires on M6 and M7 once more as rectangles, since the router's checker
+  holds a path of a non-default rule to the minimum width's spacing and
+  so had let run r35's patch route three wires 64 nm from the 96 nm trunk,
+  where the LEF asks 72 nm.
+- Electrical passes: a second patch (`route-repatch`) repairs on the first
+  one's extracted wires and mended the 6 slew pins that run r35 left.
+- Slack is open: setup at SS is -17.467 ps on two endpoints (worst
+  `u_resolver.state_position[6]` to `stream_segment_low[3]`, through a
+  BUFx24 whose 18-pin net takes 105.2 ps), hold +2.0 ps in the flow's
+  extraction. The first patch left -5.3 ps, as in run r35; the second
+  patch's repair gave +1.5 ps on its estimate but -17.4 ps once routed,
+  because its open global-route session took the wires off 30 nets whose
+  only change was a sink moved to a twin of another threshold voltage,
+  among them both nets of that repeater chain. A second patch without
+  twin moves (trial t39) keeps those two nets routed and gave +1.6 ps on
+  its estimate; it has not been routed.
 - RC correlation (71.2% of nets within 10%, total -0.86%) and stage
-  margins (40, 40 and 20 ps held on 22.1%, 73.3% and 64.9% of the 1,000
+  margins (40, 40 and 20 ps held on 21.9%, 73.1% and 65.7% of the 1,000
   worst endpoints) fail as own checks; the cell count stays over the
   specification's estimate. Each open item stands in `signoff/pending`.
 
-drc, LVS, clocks, IR drop, power, the port budgets and exceptions, the
-logic checks (size, structure, equivalence, gate-level simulation,
-crossings, RTL match), bench, coverage and mutants pass on run r35, and
-the own checks `slvt-share` (4.25%), `clock-check` (26.1 ps at SS),
-`scan-shift` (26,156 bits), both four-state checks and the floorplan check
-pass. The CI trial of commit 1a24719 passed (fresh clone, empty HOME).
+drc, LVS, routing, electrical, clocks, IR drop, power, the port budgets
+and exceptions, the logic checks (size, structure, equivalence, gate-level
+simulation, crossings, RTL match), bench, coverage and mutants pass on run
+r36, and the own checks `slvt-share` (4.27%), `clock-check` (26.1 ps at
+SS), `scan-shift` (26,156 bits), both four-state checks and the floorplan
+check pass.
+
+Run r35 (`runs/r35-patch-without-pin-swaps.rst`), the last run of every
+stage from an empty build folder, reached the GDS in 3 h 52 min and
+ended SIGNOFF FAIL on three trunk spacing markers, with slack (-5.317 ps)
+and electrical (6 slew pins) open.
 
 The way there, failed runs included, is in the run table (`runs/runs.rst`)
 and its records; run r33 (`runs/r33-incremental-patch.rst`) was the last
-sign-off of the RTL before the mends (slack +1.486 ps, routing failed on
-eight trunk spacing markers that the detailed route now prevents). Only
-SIGNOFF PASS from `signoff` signs the block off.
+sign-off of the RTL before the mends (slack +1.486 ps). Only SIGNOFF PASS
+from `signoff` signs the block off.
 
-![Cells, macros and signal wires of run r35's final database](runs/r35-final.png)
+![Cells, macros and signal wires of run r36's final database](runs/r36-final.png)
 
 ## Targets and results
 
 | Target (from the specification) | Limit | Result | Run |
 |---|---|---|---|
-| Sustained workload | at least 200 Gb/s | 214.5 Gb/s | bench `workload`, r35 sign-off (`runs/signoff.csv` is r35's) |
-| Latency without contention | at most 16 cycles | 16 cycles | bench `latency`, r35 sign-off |
-| Bench, coverage, mutants | all runs pass; 90% lines and branches; 85% and 70% of mutants | 16 of 16 bench items pass; 100.0% lines, 99.8% branches; 93.3% of mutants and 90.0% in control logic caught, four survivors argued below | r35 sign-off (the CI trials of 2a5e5f7 and 1a24719 agree) |
-| Size | about 50,000 placed cells (planned ceiling 100,000; sign-off allows 150,000 after synthesis) | 117,641 cells after synthesis by sign-off's count (117,650 by the synthesis report; `size` passes), 135,402 placed, 148,388 after the clock tree and its repair, 148,485 at global route, 148,575 in the final database with 140,766 placed cells beside taps and fill | r35 |
-| Main clock, setup | 1.0 GHz at SS, 0.63 V, 100 C with 5% OCV and 30 ps uncertainty | open: sign-off -5.317 ps at SS on 3 endpoints, 9.1 ps in all (r35); r33, before the RTL mends: +1.486 ps. r35's flow: global route -0.8 ps, extracted after the detailed route -32.5 ps, after the swaps -32.5 ps, after the patch -5.3 ps | r35 |
-| Main clock, hold | at FF, 8 ps uncertainty | met: sign-off +2.006 ps (r35; r33: +2.013 ps) | r35 |
-| Slew and capacitance | as locked: 320 ps and 23.04 fF | open: sign-off `electrical` finds 6 pins of one net over the slew limit at SS in both modes (worst 385.6 ps), none over the capacitance limit (r35; r33 and r32: none) | r35 |
-| Clock at port registers | within 50 ps of the mean arrival at every corner | sign-off `clocks` passes; `clock-check`: 26.1 ps at SS (r35; r33: 28.3 ps) | r35 |
-| Clock pin slew | at most 60 ps at TT | sign-off `clocks` passes (r10: 159.7 ps) | r35 |
+| Sustained workload | at least 200 Gb/s | 214.5 Gb/s | bench `workload`, r36 sign-off (`runs/signoff.csv` is r36's) |
+| Latency without contention | at most 16 cycles | 16 cycles | bench `latency`, r36 sign-off |
+| Bench, coverage, mutants | all runs pass; 90% lines and branches; 85% and 70% of mutants | 16 of 16 bench items pass; 100.0% lines, 99.8% branches; 93.3% of mutants and 90.0% in control logic caught, four survivors argued below | r36 sign-off (r35's and the CI trials of 2a5e5f7 and 1a24719 agree) |
+| Size | about 50,000 placed cells (planned ceiling 100,000; sign-off allows 150,000 after synthesis) | 117,641 cells after synthesis by sign-off's count (117,650 by the synthesis report; `size` passes), 135,402 placed, 148,388 after the clock tree and its repair, 148,485 at global route (r35, whose databases r36 kept to `route-eco`); 148,581 in r36's final database with 140,772 placed cells beside taps and fill | r35, r36 |
+| Main clock, setup | 1.0 GHz at SS, 0.63 V, 100 C with 5% OCV and 30 ps uncertainty | open: sign-off -17.467 ps at SS on 2 endpoints, 31.6 ps in all (r36); r35: -5.317 ps; r33, before the RTL mends: +1.486 ps. r36's flow: global route -0.8 ps, extracted after the detailed route and the swaps -32.5 ps, after the patch -5.3 ps, after the second patch -17.4 ps, after `route-trim` -17.5 ps | r36 |
+| Main clock, hold | at FF, 8 ps uncertainty | met: sign-off +2.006 ps (r36; r35: +2.006 ps, r33: +2.013 ps) | r36 |
+| Slew and capacitance | as locked: 320 ps and 23.04 fF | met: sign-off `electrical` passes (r36); r35's 6 pins over the slew limit (worst 385.6 ps) were mended by the second patch | r36 |
+| Clock at port registers | within 50 ps of the mean arrival at every corner | sign-off `clocks` passes; `clock-check`: 26.1 ps at SS (r36; r33: 28.3 ps) | r36 |
+| Clock pin slew | at most 60 ps at TT | sign-off `clocks` passes (r10: 159.7 ps) | r36 |
 | Outline | about 1.25:1, 46% at start; die area at most 66,002 um2 | die 286.578 x 230.310 um (66,002 um2), core 282.258 x 225.990 um (1.249), 46.0% at start | r12 |
-| Port budgets, exceptions, constrained endpoints | as locked | sign-off `sdc`, `constrained` and `exceptions` pass | r35 |
-| Signals on M2 to M7, M8 and M9 for power | | open: sign-off `routing` fails on 3 M6 spacing markers between clock trunk nets and wires of the patch's route (r35; r33: 8); drc and lvs pass, drc with no marker beyond the 14 rules that stock blocks break; detailed route clean after fifteen passes (1 h 8 min, 27.7 GB), the patch after eight | r35 |
-| SLVT share | at most 28% of cells | 4.25% of the final database's placed cells (`slvt-share`; r33: 4.27%) | r35 |
-| Scan chains | at most 400 flip-flops, 100 MHz shift | 70 chains, none over 400 flip-flops (longest 361); `scan-shift` flushes every chain of the final netlist (26,156 bits, pass) | r35 |
-| Static IR drop | within 3% per rail | sign-off `ir` passes (r35); worst rail 2.74% (r26); VDD 1.84%, VSS 2.74% (r22) | r35, r26, r22 |
-| RC correlation | 10% on 90% of nets over 20 um, 5% in total | open: 71.2% of nets within 10%, total -0.86%, with the global-route estimate scaled by the track fill along each route (r35); 71.2% on r33's, 71.0% on r26's, 71.1% on r22's, 73.2% on r10's | r35, `r12-rc-estimate.rst` |
-| Logic checks of signoff | size, structure, equivalence, gate-level simulation, crossings, RTL match | all pass on r35's final netlist | r35 |
-| Stage margins | at most 80 ps, no more optimistic than extracted slack on 95% of the 1,000 worst endpoints | open: 40, 40 and 20 ps held on 22.1%, 73.3% and 64.9% of r35's endpoints (r33: 32.3%, 50.9%, 62.9%) | r35 |
+| Port budgets, exceptions, constrained endpoints | as locked | sign-off `sdc`, `constrained` and `exceptions` pass | r36 |
+| Signals on M2 to M7, M8 and M9 for power | | met: sign-off `routing`, `drc` and `lvs` pass (r36; r35 failed on 3 M6 spacing markers at clock trunk nets, r33 on 8), drc with no marker beyond the 14 rules that stock blocks break; detailed route clean after fifteen passes (r35: 1 h 8 min, 27.7 GB), the patch after eight and the second patch after six | r36 |
+| SLVT share | at most 28% of cells | 4.27% of the final database's placed cells (`slvt-share`; r35: 4.25%) | r36 |
+| Scan chains | at most 400 flip-flops, 100 MHz shift | 70 chains, none over 400 flip-flops (longest 361); `scan-shift` flushes every chain of the final netlist (26,156 bits, pass) | r36 |
+| Static IR drop | within 3% per rail | sign-off `ir` passes (r36); worst rail 2.74% (r26); VDD 1.84%, VSS 2.74% (r22) | r36, r26, r22 |
+| RC correlation | 10% on 90% of nets over 20 um, 5% in total | open: 71.2% of nets within 10%, total -0.86%, with the global-route estimate scaled by the track fill along each route (r35 and r36, the same global and detailed routes); 71.2% on r33's, 71.0% on r26's, 71.1% on r22's, 73.2% on r10's | r35, `r12-rc-estimate.rst` |
+| Logic checks of signoff | size, structure, equivalence, gate-level simulation, crossings, RTL match | all pass on r36's final netlist | r36 |
+| Stage margins | at most 80 ps, no more optimistic than extracted slack on 95% of the 1,000 worst endpoints | open: 40, 40 and 20 ps held on 21.9%, 73.1% and 65.7% of r36's endpoints, against its extracted -17.5 ps (r35: 22.1%, 73.3%, 64.9%) | r36 |
 
 The design is flat, so flat timing across a hierarchy does not apply.
 
@@ -205,10 +213,20 @@ argued here. The mutant check passes with them (CI trial of commit
   min in run r32). Planning access for every pin first has not been tried.
 - The patch's repairs judge the nets that they change on the placement
   estimate, and those nets are then routed beside kept wires: in run r35
-  one net that its slew repair split routed to 385.6 ps of slew at SS,
-  and three of the patch's wires ended within the LEF's spacing of clock
-  trunk nets on M6 though its session holds the trunk rule at 72 nm.
-  Neither is repaired after the patch's route.
+  one net that its slew repair split routed to 385.6 ps of slew at SS.
+  The second patch (`route-repatch`) repairs on the first one's extracted
+  wires and mended that, but in run r36 its route lost 12 ps of setup
+  where its estimate gained 7: the global-route session that it needs
+  open (without one the tool stopped in the router's callbacks) took the
+  wires off 30 nets whose only change was a sink moved to a twin, among
+  them both nets of the worst path's repeater chain. Leaving the twin moves
+  to `route-trim` (trial t39) is not yet routed.
+- The router's checker holds a wire of the clock trunk's non-default rule
+  to the minimum width's spacing; the patch's session draws the kept trunk
+  wires once more as rectangles so that it sees the LEF's 72 nm (run r35's
+  three markers). The full detailed route in `route-detail` has no such
+  step and relies on the rule's raised spacing while it routes the trunk
+  itself; run r35's and r36's sign-off found no marker from it.
 - The buffered routed repair (`route-buffer`) costs a second full detailed
   route (55 minutes, 34.1 GB at twelve threads, run r26), since a route of
   the changed nets alone stopped on pins without an access point (run r25).
@@ -269,15 +287,16 @@ own checks side by side once the GDS is written, and each part runs even
 when another fails. From an empty build folder at twelve threads it reached
 the GDS in 3 hours 52 minutes on this machine (run r35: `make -k -j3 signoff
 NUM_THREADS=12`, with the detailed routes run to convergence; run r33: 3
-hours 36 minutes), and the sign-off command runs after that (88 minutes in
-run r35, beside the views and the own checks), so start it early and in
+hours 36 minutes); the second patch, added since, took 43 minutes more in
+run r36. The sign-off command runs after that (88 minutes in run r35, 72
+in run r36, beside the views and the own checks), so start it early and in
 a build folder of its own (`RUN=name`). `SIGNOFF_ARGS=--record` also
 writes `runs/signoff.csv`.
 
 Other targets, one a stage, each redone only when the content of its inputs
 changes: `make synth`, `floorplan`, `scan`, `pdn`, `place-global`, `place`,
 `cts-tree`, `stitch`, `cts`, `route-global`, `route-detail`, `route-eco`,
-`route-patch`, `route-trim`, `final`, `gds` and `views`. `cts-tree` builds the clock tree and brings the port
+`route-patch`, `route-repatch`, `route-trim`, `final`, `gds` and `views`. `cts-tree` builds the clock tree and brings the port
 registers' clocks to the mean arrival, the scan chains are then stitched
 leaf by leaf of the tree, and `cts` repairs timing.
 `make picture PICTURE_DB=...` draws a database's cells, macros and signal
@@ -292,8 +311,9 @@ database kept (`cts-failed.odb`, `global-failed.odb`). `make route-eco`
 repairs setup and hold on the extracted routed design by threshold-voltage
 swaps, which keep every wire; `make route-patch` repairs what they leave
 with buffers and sizing and routes the changed nets from every other net's
-wires, and
-`make route-trim` swaps once more on the patched route, ahead of fill. `make views` writes the
+wires, `make route-repatch` does so once more on the patched route's
+extracted wires, and `make route-trim` swaps once more on that route,
+ahead of fill. `make views` writes the
 hand-off views (GDS, LEF, Liberty at SS, TT and FF, netlists, SPEF per
 corner, SDC per mode) and `make views-read` reads them back in a two-block
 top and in `sta`. A stage's stamp counts the settings of the arrays that its
