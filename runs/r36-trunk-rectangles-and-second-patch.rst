@@ -153,8 +153,17 @@ Trial t39 ran the second patch's repair on this run's ``patched.odb``
 without threshold-voltage moves (``-skip_vt_swap -skip_crit_vt_swap``,
 leaving those to ``route-trim``, which makes them without a route): +1.6 ps
 on the estimate with 11 new cells and 18 changed in outline, and 60 nets
-without wires, neither of those two among them. It was not routed, so
-whether it keeps the first patch's -5.3 ps or closes it is open.
+without wires, neither of those two among them. Routed after this run's
+sign-off (``route_patch_route.sh`` at twelve threads, two attempts, the
+first stopped by DRT-1231 at the same pin as this run's, the second clean
+after six passes), it gave -13.9 ps extracted, TNS -22.5 ps, hold +1.9 ps
+and no slew pin: better than this run's -17.4 ps, still short of the first
+patch's -5.3 ps. Its worst path is again a resolver state register's
+fan-out: from ``u_resolver.state_position[18]`` through two repeaters on
+29.4 and 42.0 fF nets to ``wire8776``, whose net takes 114.5 ps, then to
+``stream_segment_low[3]``. So leaving the twins alone is not enough: each
+patch route of the resolver's state fan-out nets gives back what its
+estimate gained.
 
 Sign-off and own checks
 -----------------------

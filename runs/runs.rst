@@ -500,11 +500,11 @@ command's main figures; ``signoff run --record`` wrote it, in run r33 (run r22's
      - \-
      - r36-trunk-rectangles-and-second-patch.rst
    * - t39
-     - the second patch's repair on run r36's ``patched.odb`` and SPEF without threshold-voltage moves (``-skip_vt_swap -skip_crit_vt_swap``), two threads
-     - +1.6 ps on the estimate, 11 new cells, 18 changed in outline, no twin; 60 nets without wires, not those of run r36's worst path (run r36's second patch: 65 with both); not routed
-     - \-
-     - \-
-     - \-
+     - the second patch's repair on run r36's ``patched.odb`` and SPEF without threshold-voltage moves (``-skip_vt_swap -skip_crit_vt_swap``), two threads, and its route
+     - +1.6 ps on the estimate, 11 new cells, 18 changed in outline, no twin; 60 nets without wires, not those of run r36's worst path (run r36's second patch: 65 with both); routed at twelve threads in two attempts (the first stopped by DRT-1231 as in run r36), clean after six passes
+     - -13.9 extracted after the route (no ``route-trim``)
+     - -0.023
+     - +1.9
      - \-
      - \-
      - \-

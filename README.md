@@ -47,8 +47,10 @@ pending list of commit 38ff11a. Its verdict is SIGNOFF OPEN: 26 checks pass, and
   because its open global-route session took the wires off 30 nets whose
   only change was a sink moved to a twin of another threshold voltage,
   among them both nets of that repeater chain. A second patch without
-  twin moves (trial t39) keeps those two nets routed and gave +1.6 ps on
-  its estimate; it has not been routed.
+  twin moves (trial t39) kept those two nets routed and gave +1.6 ps on
+  its estimate but -13.9 ps once routed, the worst path again through the
+  resolver state registers' long fan-out nets; that is what needs closing
+  next.
 - RC correlation (71.2% of nets within 10%, total -0.86%) and stage
   margins (40, 40 and 20 ps held on 21.9%, 73.1% and 65.7% of the 1,000
   worst endpoints) fail as own checks; the cell count stays over the
@@ -220,7 +222,9 @@ argued here. The mutant check passes with them (CI trial of commit
   open (without one the tool stopped in the router's callbacks) took the
   wires off 30 nets whose only change was a sink moved to a twin, among
   them both nets of the worst path's repeater chain. Leaving the twin moves
-  to `route-trim` (trial t39) is not yet routed.
+  to `route-trim` (trial t39, routed outside the flow) gave -13.9 ps
+  extracted, still short of the first patch's -5.3 ps, with the worst path
+  again through a resolver state register's long fan-out nets.
 - The router's checker holds a wire of the clock trunk's non-default rule
   to the minimum width's spacing; the patch's session draws the kept trunk
   wires once more as rectangles so that it sees the LEF's 72 nm (run r35's
