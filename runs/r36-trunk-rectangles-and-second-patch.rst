@@ -132,7 +132,7 @@ traced; trial t38 had not run the route.
 The worst path after ``route-trim`` (``reports/route_trimmed.timing.rpt``)
 runs from ``u_resolver.state_position[6]`` to ``stream_segment_low[3]``,
 -17.5 ps, through the same kind of repeater chain as run r35's: a BUFx24
-on a 37.8 fF, 20-pin net, then another whose 30.3 fF, 18-pin net takes
+on a 37.8 fF net to 20 pins, then another whose 30.3 fF net to 18 pins takes
 105.2 ps to the OA222 after it.
 
 .. code-block:: text

@@ -25,7 +25,7 @@ the RTL before the mends (commit 91f5cd8) and pass now.
 Run r36 (`runs/r36-trunk-rectangles-and-second-patch.rst`) is that RTL's
 latest layout: `make -k -j3 signoff NUM_THREADS=12 SIGNOFF_ARGS=--record`
 in a fresh clone of commit 59e4da7 with a build folder copied from run
-r35's, a clean checkout of f965620 (see its record), so every stage
+r35's (itself a clean checkout of f965620; see its record), so every stage
 before `route-patch`, whose inputs' content was unchanged, kept run r35's
 databases; it is not a run from an empty build folder. It reran
 `route-patch`, the new `route-repatch` and `route-trim` to the GDS in 1 h
@@ -41,8 +41,7 @@ pending list of commit 38ff11a. Its verdict is SIGNOFF OPEN: 26 checks pass, and
   one's extracted wires and mended the 6 slew pins that run r35 left.
 - Slack is open: setup at SS is -17.467 ps on two endpoints (worst
   `u_resolver.state_position[6]` to `stream_segment_low[3]`, through a
-  BUFx24 whose 18-pin net takes 105.2 ps), hold +2.0 ps in the flow's
-  extraction. The first patch left -5.3 ps, as in run r35; the second
+  BUFx24 whose net to 18 pins takes 105.2 ps), hold +2.006 ps. The first patch left -5.3 ps, as in run r35; the second
   patch's repair gave +1.5 ps on its estimate but -17.4 ps once routed,
   because its open global-route session took the wires off 30 nets whose
   only change was a sink moved to a twin of another threshold voltage,
@@ -61,7 +60,8 @@ and exceptions, the logic checks (size, structure, equivalence, gate-level
 simulation, crossings, RTL match), bench, coverage and mutants pass on run
 r36, and the own checks `slvt-share` (4.27%), `clock-check` (26.1 ps at
 SS), `scan-shift` (26,156 bits), both four-state checks and the floorplan
-check pass.
+check pass. The CI trials of commits 0c80ec4 and 22e8463 passed (fresh clone, empty
+HOME).
 
 Run r35 (`runs/r35-patch-without-pin-swaps.rst`), the last run of every
 stage from an empty build folder, reached the GDS in 3 h 52 min and
