@@ -24,8 +24,8 @@ set block [ord::get_db_block]
 
 # Time the routed wires
 # The nets that the repair makes or changes are estimated on placement, with signal wires scaled
-# to what the patch's own routes gave (see patch in flow/settings.tcl); the extracted SPEF stands
-# for every other net.
+# as for the buffered repair after the tree (see flow/route_buffer.tcl); the extracted SPEF
+# stands for every other net.
 scale_signal_wires $patch(wire_resistance_scale) $patch(wire_capacitance_scale)
 estimate_parasitics -placement
 foreach corner $place(corners) {
@@ -85,20 +85,12 @@ set_case_analysis 0 [get_ports scan_en]
 # callbacks stop the tool without an open session (trial t38 on run r35's patched database: signal
 # 11 in the router's pin grid query when rebuffering, and in its dirty net list when sizing), so
 # the second patch opens one, as the swap stage does; it is never closed, and the wires that the
-# repair changes are taken off below as in the first patch. In that session a move to a twin of
-# another threshold voltage takes the wires off the cell's nets as well (run r36: 30 nets whose
-# only change was such a move were routed again, among them both nets of the repeater chain on
-# the worst path, which went from -5.3 to -17.4 ps), so the second patch leaves threshold
-# voltages to the swap stage that follows it.
-set twin_moves {}
-if {$patch_stage ne "patch"} {
-    global_route -start_incremental
-    set twin_moves {-skip_vt_swap -skip_crit_vt_swap}
-}
+# repair changes are taken off below as in the first patch.
+if {$patch_stage ne "patch"} { global_route -start_incremental }
 allow_vt $place(repair_vt)
 set_dont_use $sequential_cells
 repair_timing -setup -setup_margin $patch(setup_margin) -max_passes $patch(repair_passes) -repair_tns 100 \
-    -skip_pin_swap -skip_buffer_removal -skip_gate_cloning {*}$twin_moves -verbose
+    -skip_pin_swap -skip_buffer_removal -skip_gate_cloning -verbose
 puts [format "route: $patch_stage setup repair left WNS %.1f ps on %d endpoints" \
           [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::endpoint_violation_count max]]
 puts "route: [sta::endpoint_violation_count min] endpoints short of hold before the patch repair"

@@ -106,20 +106,16 @@ set eco(hold_setup_margin) 25
 
 # Patch on the routed design
 # After the swaps, slew and capacitance are repaired to 10% inside their limits, setup to a 5 ps
-# margin and hold to the swap stage's 2 ps, with at most 1% of the cells in buffers. On run r31's
+# margin and hold to the swap stage's 2 ps, with at most 1% of the cells in buffers; new and
+# changed nets are estimated on signal wires scaled as in the buffered repair below. On run r31's
 # database a 4 ps hold margin took 1,225 buffers, where 2 ps was reached after 11 (trial t35).
-# New and changed nets are estimated with 3 times the unit resistance of signal wires: the patch
-# routes them in what room the kept wires leave, and on run r36's repatched database the wire
-# delays of the 40 worst extracted paths were 2.9 times the unit-resistance estimate on nets that
-# the first patch routed and 3.3 times on those of the second (1.7 times on kept nets), where the
-# factor of 1.6 taken from the buffered repair had judged the worst path at least 47 ps too well.
 set patch(slew_margin) 10
 set patch(cap_margin) 10
 set patch(setup_margin) 5
 set patch(repair_passes) 50
 set patch(hold_margin) 2
 set patch(hold_buffer_percent) 1
-set patch(wire_resistance_scale) 3.0
+set patch(wire_resistance_scale) 1.6
 set patch(wire_capacitance_scale) 1.05
 # The patch is routed in detail from the kept wires; an attempt that stops on a pin without an
 # access point is followed by another with that pin's net cleared as well, and attempt number
