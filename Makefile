@@ -175,10 +175,26 @@ $(BUILD)/route/patched.odb: $(STAMPS)/route-patch
 	$(call openroad_stage,route,flow/route_patch.tcl,patch)
 	@flow/route_patch_route.sh $(BUILD)/route $(OPENROAD)
 
-# Second patch on the patched design
+# Repeaters on the patched design
+# Long wires on the worst paths of endpoints near or below zero slack get repeaters, judged on the
+# extracted wires of every other net, and only the nets that the repeaters change are routed again,
+# as in the patch (flow/route_mend.tcl).
+route-mend: $(BUILD)/route/mended.odb
+
+$(STAMPS)/route-mend: $(BUILD)/route/patched.odb FORCE
+	@flow/stamp.sh $@ $(COMMON) $< flow/route_mend.tcl flow/route_patch_route.tcl flow/route_patch_route.sh \
+	    constraints/func.sdc
+
+$(BUILD)/route/mended.odb: $(STAMPS)/route-mend
+	$(call openroad_stage,route,flow/route_mend.tcl,mend)
+	@PATCH_STAGE=mend flow/route_patch_route.sh $(BUILD)/route $(OPENROAD)
+
+# Second patch on the patched design (a trial stage, not on the way to the final database)
 # The same repair again, now on the first patch's extracted wires, which its placement estimate
 # misjudged (run r35: 6 pins over the slew limit on one net that the patch split, and -5.3 ps).
-# A repair that changes no net writes the patched database again without a route.
+# A repair that changes no net writes the patched database again without a route. It cost setup
+# once routed (run r36: -17.4 ps from -5.3 ps; trial t39, without twin moves: -13.9 ps), so the
+# final database is made from the repeaters' database.
 route-repatch: $(BUILD)/route/repatched.odb
 
 $(STAMPS)/route-repatch: $(BUILD)/route/patched.odb FORCE
@@ -194,12 +210,12 @@ $(BUILD)/route/repatched.odb: $(STAMPS)/route-repatch
 # -2.2 ps setup and -0.6 ps hold extracted after the patch).
 route-trim: $(BUILD)/route/trimmed.odb
 
-$(STAMPS)/route-trim: $(BUILD)/route/repatched.odb FORCE
+$(STAMPS)/route-trim: $(BUILD)/route/mended.odb FORCE
 	@flow/stamp.sh $@ $(COMMON) $< flow/route_eco.tcl flow/route_eco_apply.tcl constraints/func.sdc
 
 $(BUILD)/route/trimmed.odb: $(STAMPS)/route-trim
-	$(call openroad_stage,route,flow/route_eco.tcl,trim,ECO_INPUT=repatched ECO_OUTPUT=trimmed)
-	$(call openroad_stage,route,flow/route_eco_apply.tcl,trim_apply,ECO_INPUT=repatched ECO_OUTPUT=trimmed)
+	$(call openroad_stage,route,flow/route_eco.tcl,trim,ECO_INPUT=mended ECO_OUTPUT=trimmed)
+	$(call openroad_stage,route,flow/route_eco_apply.tcl,trim_apply,ECO_INPUT=mended ECO_OUTPUT=trimmed)
 
 # Buffered repair on the routed design (a trial stage, not on the way to the final database)
 # Slew, capacitance, setup and hold are repaired with buffers and sizing, and the block is routed
