@@ -131,9 +131,11 @@ proc insert_repeater {driver sink index} {
     set count [llength $loads]
     set x [ord::dbu_to_microns [expr {($dx + $cx / $count) / 2}]]
     set y [ord::dbu_to_microns [expr {($dy + $cy / $count) / 2}]]
-    set name mend_repeater_$index
-    insert_buffer -buffer_cell $mend(buffer_cell) -net [get_nets -of_objects [get_pins $sink]] -load_pins $loads \
-        -location [list $x $y] -buffer_name $name -net_name mend_net_$index
+    # The command adds a number to the names that it is given
+    set inst [insert_buffer -buffer_cell $mend(buffer_cell) -net [get_nets -of_objects [get_pins $sink]] \
+                  -load_pins $loads -location [list $x $y] -buffer_name mend_repeater_$index -net_name mend_net_$index]
+    set name [get_full_name $inst]
+    if {![string match mend_repeater_* $name]} { error "the repeater on $driver -> $sink came back as '$name'" }
     return $name
 }
 
@@ -180,7 +182,10 @@ while {$index < $mend(max_tries)} {
         puts [format "route: mend keeps %s at %s on %s -> %s (%.1f ps of wire): %s from %.1f to %.1f ps, WNS %.1f ps" \
                   $name $where $driver $sink $delay $endpoint $before $after $wns_after]
     } else {
-        remove_buffers [get_cells $name]
+        # An empty list would take every buffer of the block
+        set repeater [get_cells $name]
+        if {[llength $repeater] != 1} { error "no repeater $name to take off" }
+        remove_buffers $repeater
         puts [format "route: mend takes %s off %s -> %s again (%.1f ps of wire): %s %.1f ps against %.1f ps, WNS %.1f ps" \
                   $name $driver $sink $delay $endpoint $after $before $wns_after]
     }
