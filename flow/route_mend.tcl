@@ -1,22 +1,23 @@
 # Fetlar-QFP repeaters on long wires of the patched design, first session: insert and legalize
 #
-# Reads the patch's routed and extracted database (route/patched.odb and its SPEF). For the
-# endpoints short of the mend margin, it walks each one's worst path and puts a repeater on the
-# longest wire of the path that has no repeater tried yet, where the wire's extracted delay from
-# its driver to the path's sink is at least the mend threshold: on a wire with one sink halfway
-# between driver and sink; on a wire with more sinks, driving the path's sink and those near it,
-# halfway between the driver and their centre. A repeater stays only if the endpoint gains and
-# neither the worst nor the total negative slack falls; the wires that it changes are timed on the
-# placement estimate with the resistance that the patch's routes gave (see mend in
-# flow/settings.tcl), every other net on the extracted SPEF. The new cells are legalized around
-# every other cell, the changed nets lose their wires, and route/mend_placed.odb is written for
-# flow/route_patch_route.sh (PATCH_STAGE=mend), which routes those nets from every other net's
-# wires and writes route/mended.odb and its SPEF.
+# Reads the patch's routed and extracted database (route/patched.odb and its SPEF), repairs slew
+# and capacitance as the patch does, and then, for the endpoints short of the mend margin, walks
+# each one's worst path and puts a repeater on each long wire of it: a wire whose extracted delay
+# from its driver to the path's sink is at least the mend threshold, whose sinks all lie within the
+# group radius of the path's sink and whose driver is at least the mend distance from that sink.
+# The repeater goes halfway between the driver and the sinks' centre and drives every sink. The
+# new cells are legalized around every other cell, the changed nets lose their wires, and
+# route/mend_placed.odb is written for flow/route_patch_route.sh (PATCH_STAGE=mend), which
+# routes those nets from every other net's wires and writes route/mended.odb and its SPEF.
 #
-# Why: the patch's repair judges the nets that it changes on the placement estimate, and on run
-# r36's patched database the worst path ran through wires whose extracted delay was three times
-# that estimate (one wire of one sink, 108 um on M5, 37 ps after a 55 ps AO21x2), which sizing
-# and the repair's own buffering did not mend.
+# Why: on run r36's patched database the worst path ran through a wire of one sink 108 um long on
+# M5, 37 ps of extracted delay after 55 ps in the AO21x2 that drives its 22 fF, which the patch's
+# repair had not split. A repeater halves the wire's resistance and capacitance on each side,
+# which the wire's quadratic delay repays where the wire is long. The repeaters are chosen by
+# these rules and not by the estimate, since a placement estimate of a split wire's halves is
+# not comparable to the extracted delay of the whole: at three times the unit resistance, the
+# patch's measured ratio, the estimate judged this split 19.5 ps worse, and the split of a wire of
+# 23 sinks 18.9 ps worse (trial t43).
 
 source flow/load.tcl
 read_db $run_dir/route/patched.odb
@@ -25,7 +26,7 @@ read_constraints $design(func_sdc)
 set_propagated_clock [all_clocks]
 set_wires_and_cells
 set block [ord::get_db_block]
-scale_signal_wires $mend(wire_resistance_scale) $mend(wire_capacitance_scale)
+scale_signal_wires $patch(wire_resistance_scale) $patch(wire_capacitance_scale)
 estimate_parasitics -placement
 foreach corner $place(corners) {
     read_spef -corner $corner $run_dir/route/patched.spef
@@ -56,11 +57,6 @@ foreach net [$block getNets] {
 }
 
 proc worst_slack {} { sta::time_sta_ui [sta::worst_slack_cmd max] }
-proc endpoint_slack {pin} {
-    set ends [find_timing_paths -path_delay max -to [get_pins $pin] -group_path_count 1 -endpoint_path_count 1]
-    if {![llength $ends]} { error "no path to $pin" }
-    return [sta::time_sta_ui [[lindex $ends 0] slack]]
-}
 # The database's instance of a timing report's name, which the report prints without escapes
 proc db_inst {name} {
     set inst [[ord::get_db_block] findInst $name]
@@ -84,8 +80,20 @@ proc centre {iterm} {
     return [list $x $y]
 }
 
-# The wires of an endpoint's worst path: driver pin, sink pin and extracted delay, longest first
-# The report gives each pin's arrival; a sink's delay is its wire's.
+# Repair slew and capacitance as the patch does
+# The patch's route misses some that its estimate did not see (run r35: 6 pins on one net).
+set sequential_cells [get_lib_cells {*/SDF* */DFF* */DHL* */DLL* */ICG*}]
+set_dont_use $sequential_cells
+unset_case_analysis [get_ports scan_en]
+puts [format "route_mend_start: %d pins over the slew limit, %d over the capacitance limit" \
+          [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
+repair_design -slew_margin $patch(slew_margin) -cap_margin $patch(cap_margin) -verbose
+puts [format "route_mend_design: %d pins over the slew limit, %d over the capacitance limit" \
+          [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
+set_case_analysis 0 [get_ports scan_en]
+
+# The wires of an endpoint's worst path: driver pin, sink pin and extracted delay
+# The report gives each pin's delay; a sink's delay is its wire's.
 proc path_wires {endpoint} {
     tee -variable text -quiet [list report_checks -path_delay max -to [get_pins $endpoint] -group_path_count 1 \
         -endpoint_path_count 1 -fields {input_pins} -format full -digits 3]
@@ -105,15 +113,17 @@ proc path_wires {endpoint} {
         }
     }
     if {!$lines} { error "no path lines in the report to $endpoint" }
-    return [lsort -real -decreasing -index 2 $wires]
+    return $wires
 }
 
-# Put one repeater on a wire; returns its name, or "" where the wire cannot take one
-proc insert_repeater {driver sink index} {
+# The loads and place of a repeater on a wire, or a reason why the wire takes none
+proc repeater_plan {driver sink} {
     global mend
     set sink_iterm [db_iterm $sink]
     set net [$sink_iterm getNet]
-    if {[$net getSigType] eq "CLOCK" || [$net getNonDefaultRule] ne "NULL" || [$net getBTermCount]} { return "" }
+    if {[$net getSigType] eq "CLOCK" || [$net getNonDefaultRule] ne "NULL" || [$net getBTermCount]} {
+        return [list reason "a clock, rule or port net"]
+    }
     lassign [centre [db_iterm $driver]] dx dy
     lassign [centre $sink_iterm] sx sy
     set radius [ord::microns_to_dbu $mend(group_radius)]
@@ -123,81 +133,82 @@ proc insert_repeater {driver sink index} {
     foreach iterm [$net getITerms] {
         if {[$iterm isOutputSignal]} continue
         lassign [centre $iterm] x y
-        if {abs($x - $sx) + abs($y - $sy) > $radius} continue
-        lappend loads [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+        if {abs($x - $sx) + abs($y - $sy) > $radius} {
+            return [list reason "a sink beyond $mend(group_radius) um of the path's sink"]
+        }
+        lappend loads "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
         set cx [expr {$cx + $x}]
         set cy [expr {$cy + $y}]
     }
     set count [llength $loads]
-    set x [ord::dbu_to_microns [expr {($dx + $cx / $count) / 2}]]
-    set y [ord::dbu_to_microns [expr {($dy + $cy / $count) / 2}]]
-    # The command adds a number to the names that it is given
-    set inst [insert_buffer -buffer_cell $mend(buffer_cell) -net [get_nets -of_objects [get_pins $sink]] \
-                  -load_pins $loads -location [list $x $y] -buffer_name mend_repeater_$index -net_name mend_net_$index]
-    set name [get_full_name $inst]
-    if {![string match mend_repeater_* $name]} { error "the repeater on $driver -> $sink came back as '$name'" }
-    return $name
+    set cx [expr {$cx / $count}]
+    set cy [expr {$cy / $count}]
+    set distance [ord::dbu_to_microns [expr {abs($dx - $cx) + abs($dy - $cy)}]]
+    if {$distance < $mend(distance)} { return [list reason [format "%.1f um from its driver" $distance]] }
+    return [list loads $loads x [ord::dbu_to_microns [expr {($dx + $cx) / 2}]] \
+                y [ord::dbu_to_microns [expr {($dy + $cy) / 2}]] distance $distance]
 }
 
-# Endpoints short of the margin, worst first, one repeater at a time
+# Endpoints short of the margin, worst first, until no path has a long wire left
 allow_vt $place(repair_vt)
 set tried [dict create]
 set kept 0
-set index 0
 set start_wns [worst_slack]
 puts [format "route: mend starts at WNS %.1f ps, %d endpoints below %.1f ps" $start_wns \
-          [llength [find_timing_paths -path_delay max -slack_max $mend(margin) -group_path_count 100000 -endpoint_path_count 1]] $mend(margin)]
-while {$index < $mend(max_tries)} {
-    set candidate {}
+          [llength [find_timing_paths -path_delay max -slack_max $mend(margin) -group_path_count 100000 -endpoint_path_count 1]] \
+          $mend(margin)]
+while {$kept < $mend(max_repeaters)} {
+    set added 0
     foreach end [find_timing_paths -path_delay max -slack_max $mend(margin) -group_path_count 100000 \
                      -endpoint_path_count 1 -sort_by_slack] {
         set endpoint [get_full_name [$end pin]]
         foreach wire [path_wires $endpoint] {
             lassign $wire driver sink delay
-            if {$delay < $mend(wire_delay)} break
-            if {[dict exists $tried "$driver $sink"]} continue
-            set candidate [list $endpoint $driver $sink $delay]
+            if {$delay < $mend(wire_delay) || [dict exists $tried "$driver $sink"]} continue
+            # A repeater's own wires are estimated, not extracted
+            if {[string match mend_repeater_* $driver] || [string match mend_repeater_* $sink]} continue
+            dict set tried "$driver $sink" 1
+            set plan [repeater_plan $driver $sink]
+            if {[dict exists $plan reason]} {
+                puts [format "route: mend leaves %s -> %s (%.1f ps of wire): %s" $driver $sink $delay [dict get $plan reason]]
+                continue
+            }
+            set before [sta::time_sta_ui [$end slack]]
+            # The command adds a number to the names that it is given
+            set inst [insert_buffer -buffer_cell $mend(buffer_cell) -net [get_nets -of_objects [get_pins $sink]] \
+                          -load_pins [get_pins [dict get $plan loads]] -location [list [dict get $plan x] [dict get $plan y]] \
+                          -buffer_name mend_repeater_$kept -net_name mend_net_$kept]
+            set name [get_full_name $inst]
+            if {![string match mend_repeater_* $name]} { error "the repeater on $driver -> $sink came back as '$name'" }
+            incr kept
+            set added 1
+            puts [format "route: mend puts %s on %s -> %s (%.1f ps of wire, %d sinks %.1f um away) for %s at %.1f ps" \
+                      $name $driver $sink $delay [llength [dict get $plan loads]] [dict get $plan distance] $endpoint $before]
             break
         }
-        if {[llength $candidate]} break
+        if {$added} break
     }
-    if {![llength $candidate]} break
-    lassign $candidate endpoint driver sink delay
-    dict set tried "$driver $sink" 1
-    set before [endpoint_slack $endpoint]
-    set wns_before [worst_slack]
-    set tns_before [sta::time_sta_ui [sta::total_negative_slack_cmd max]]
-    set name [insert_repeater $driver $sink $index]
-    incr index
-    if {$name eq ""} {
-        puts "route: mend leaves $driver -> $sink ($delay ps), a clock, rule or port net"
-        continue
-    }
-    set after [endpoint_slack $endpoint]
-    set wns_after [worst_slack]
-    set tns_after [sta::time_sta_ui [sta::total_negative_slack_cmd max]]
-    if {$after >= $before + $mend(min_gain) && $wns_after >= $wns_before - 0.05 && $tns_after >= $tns_before - 0.05} {
-        incr kept
-        set where [[[ord::get_db_block] findInst $name] getLocation]
-        puts [format "route: mend keeps %s at %s on %s -> %s (%.1f ps of wire): %s from %.1f to %.1f ps, WNS %.1f ps" \
-                  $name $where $driver $sink $delay $endpoint $before $after $wns_after]
-    } else {
-        # An empty list would take every buffer of the block
-        set repeater [get_cells $name]
-        if {[llength $repeater] != 1} { error "no repeater $name to take off" }
-        remove_buffers $repeater
-        puts [format "route: mend takes %s off %s -> %s again (%.1f ps of wire): %s %.1f ps against %.1f ps, WNS %.1f ps" \
-                  $name $driver $sink $delay $endpoint $after $before $wns_after]
-    }
+    if {!$added} break
 }
-puts [format "route: mend kept %d of %d repeaters; WNS %.1f ps from %.1f ps on this estimate" $kept $index [worst_slack] $start_wns]
+puts [format "route: mend put %d repeaters; WNS %.1f ps from %.1f ps on the estimate of their wires" $kept [worst_slack] $start_wns]
 
-# Legalize the new cells only
+# Legalize the new and resized cells only
+# Every cell that kept its outline and place is locked, so the placer moves only the others.
+proc outline {master} { regsub {_ASAP7_75t_(L|R|SL)$} $master {} }
 set locked {}
+set changed_cells [dict create]
 set new_cells 0
 foreach inst [$block getInsts] {
-    if {![dict exists $cells_before [$inst getName]]} {
+    set name [$inst getName]
+    if {![dict exists $cells_before $name]} {
+        dict set changed_cells $name 1
         incr new_cells
+        continue
+    }
+    set old [dict get $cells_before $name]
+    if {[outline [lindex $old 0]] ne [outline [[$inst getMaster] getName]] || \
+            [lrange $old 1 end] ne [list {*}[$inst getLocation] [$inst getOrient]]} {
+        dict set changed_cells $name 1
         continue
     }
     if {[$inst getPlacementStatus] eq "PLACED"} {
@@ -205,23 +216,29 @@ foreach inst [$block getInsts] {
         lappend locked $inst
     }
 }
-puts "route: mend made $new_cells cells; [llength $locked] locked"
+puts "route: mend made $new_cells cells, changed [expr {[dict size $changed_cells] - $new_cells}] in outline; [llength $locked] locked"
 detailed_placement
 foreach inst $locked { $inst setPlacementStatus PLACED }
 check_placement
 
-# Take the wires off every net whose pins changed
+# Take the wires off every net whose pins changed or whose cells changed outline or place
 set cleared 0
 set new_nets 0
 foreach net [$block getNets] {
     if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
     set name [$net getName]
+    set dirty 0
     if {![dict exists $nets_before $name]} {
+        set dirty 1
         incr new_nets
-    } elseif {[dict get $nets_before $name] eq [net_pins $net]} {
-        continue
+    } elseif {[dict get $nets_before $name] ne [net_pins $net]} {
+        set dirty 1
+    } else {
+        foreach iterm [$net getITerms] {
+            if {[dict exists $changed_cells [[$iterm getInst] getName]]} { set dirty 1; break }
+        }
     }
-    if {[$net getWire] ne "NULL"} {
+    if {$dirty && [$net getWire] ne "NULL"} {
         odb::dbWire_destroy [$net getWire]
         incr cleared
     }

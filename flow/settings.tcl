@@ -123,20 +123,15 @@ set patch(wire_capacitance_scale) 1.05
 set patch(route_attempts) 4
 
 # Repeaters on long wires of the patched design
-# Endpoints below a 10 ps margin get repeaters on wires of their worst path with at least 15 ps of
-# extracted delay, at most 20 tried; a repeater drives the path's sink and the sinks within 10 um
-# of it, and stays if the endpoint gains 1 ps. Its wires are estimated with 3 times the unit
-# resistance of signal wires: on run r36's repatched database the wire delays of the 40 worst
-# extracted paths were 2.9 times the unit-resistance estimate on nets that the first patch had
-# routed and 3.3 times on those of the second (1.7 times on kept nets).
+# Endpoints below a 10 ps margin get a repeater on each wire of their worst path with at least
+# 20 ps of extracted delay whose sinks lie within 10 um of the path's sink and at least 50 um from
+# the driver, at most 20 in all; a BUFx4f drives about 10 fF of wire in some 17 ps at SS.
 set mend(margin) 10
-set mend(wire_delay) 15
-set mend(max_tries) 20
+set mend(wire_delay) 20
 set mend(group_radius) 10
-set mend(min_gain) 1
+set mend(distance) 50
+set mend(max_repeaters) 20
 set mend(buffer_cell) BUFx4f_ASAP7_75t_SL
-set mend(wire_resistance_scale) 3.0
-set mend(wire_capacitance_scale) 1.05
 
 # Buffered repair on the routed design
 # Slew and capacitance to 10% inside their limits, setup to zero, hold to a small margin with at
