@@ -1,12 +1,12 @@
 # Fetlar-QFP repeaters on long wires of the patched design, first session: insert and legalize
 #
-# Reads the patch's routed and extracted database (route/patched.odb and its SPEF), repairs slew
-# and capacitance as the patch does, and then, for the endpoints short of the mend margin, walks
-# each one's worst path and puts a repeater on each long wire of it: a wire whose extracted delay
+# Reads the patch's routed and extracted database (route/patched.odb and its SPEF) and, for the
+# endpoints short of the mend margin, walks each one's worst path and puts a repeater on each
+# long wire of it: a wire whose extracted delay
 # from its driver to the path's sink is at least the mend threshold, whose sinks all lie within the
 # group radius of the path's sink and whose driver is at least the mend distance from that sink.
-# The repeater goes halfway between the driver and the sinks' centre and drives every sink. The
-# new cells are legalized around every other cell, the changed nets lose their wires, and
+# The repeater goes halfway between the driver and the sinks' centre and drives every sink. Slew
+# and capacitance are then repaired as in the patch. The new cells are legalized around every other cell, the changed nets lose their wires, and
 # route/mend_placed.odb is written for flow/route_patch_route.sh (PATCH_STAGE=mend), which
 # routes those nets from every other net's wires and writes route/mended.odb and its SPEF.
 #
@@ -79,18 +79,6 @@ proc centre {iterm} {
     }
     return [list $x $y]
 }
-
-# Repair slew and capacitance as the patch does
-# The patch's route misses some that its estimate did not see (run r35: 6 pins on one net).
-set sequential_cells [get_lib_cells {*/SDF* */DFF* */DHL* */DLL* */ICG*}]
-set_dont_use $sequential_cells
-unset_case_analysis [get_ports scan_en]
-puts [format "route_mend_start: %d pins over the slew limit, %d over the capacitance limit" \
-          [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
-repair_design -slew_margin $patch(slew_margin) -cap_margin $patch(cap_margin) -verbose
-puts [format "route_mend_design: %d pins over the slew limit, %d over the capacitance limit" \
-          [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
-set_case_analysis 0 [get_ports scan_en]
 
 # The wires of an endpoint's worst path: driver pin, sink pin and extracted delay
 # The report gives each pin's delay; a sink's delay is its wire's.
@@ -191,6 +179,20 @@ while {$kept < $mend(max_repeaters)} {
     if {!$added} break
 }
 puts [format "route: mend put %d repeaters; WNS %.1f ps from %.1f ps on the estimate of their wires" $kept [worst_slack] $start_wns]
+
+# Repair slew and capacitance as the patch does
+# The patch's route misses some that its estimate did not see (run r35: 6 pins on one net). The
+# repair runs after the repeaters: a repeater put in after it stopped the tool (signal 11, trial
+# t44).
+set sequential_cells [get_lib_cells {*/SDF* */DFF* */DHL* */DLL* */ICG*}]
+set_dont_use $sequential_cells
+unset_case_analysis [get_ports scan_en]
+puts [format "route_mend_start: %d pins over the slew limit, %d over the capacitance limit" \
+          [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
+repair_design -slew_margin $patch(slew_margin) -cap_margin $patch(cap_margin) -verbose
+puts [format "route_mend_design: %d pins over the slew limit, %d over the capacitance limit" \
+          [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
+set_case_analysis 0 [get_ports scan_en]
 
 # Legalize the new and resized cells only
 # Every cell that kept its outline and place is locked, so the placer moves only the others.
