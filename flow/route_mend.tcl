@@ -147,9 +147,13 @@ puts [format "route: mend starts at WNS %.1f ps, %d endpoints below %.1f ps" $st
           $mend(margin)]
 while {$kept < $mend(max_repeaters)} {
     set added 0
+    # A path search frees the paths of the one before, so only names are kept
+    set endpoints {}
     foreach end [find_timing_paths -path_delay max -slack_max $mend(margin) -group_path_count 100000 \
                      -endpoint_path_count 1 -sort_by_slack] {
-        set endpoint [get_full_name [$end pin]]
+        lappend endpoints [get_full_name [$end pin]] [sta::time_sta_ui [$end slack]]
+    }
+    foreach {endpoint before} $endpoints {
         foreach wire [path_wires $endpoint] {
             lassign $wire driver sink delay
             if {$delay < $mend(wire_delay) || [dict exists $tried "$driver $sink"]} continue
@@ -161,7 +165,6 @@ while {$kept < $mend(max_repeaters)} {
                 puts [format "route: mend leaves %s -> %s (%.1f ps of wire): %s" $driver $sink $delay [dict get $plan reason]]
                 continue
             }
-            set before [sta::time_sta_ui [$end slack]]
             # The command adds a number to the names that it is given
             set inst [insert_buffer -buffer_cell $mend(buffer_cell) -net [get_nets -of_objects [get_pins $sink]] \
                           -load_pins [get_pins [dict get $plan loads]] -location [list [dict get $plan x] [dict get $plan y]] \
