@@ -184,9 +184,7 @@ while {$kept < $mend(max_repeaters)} {
 puts [format "route: mend put %d repeaters; WNS %.1f ps from %.1f ps on the estimate of their wires" $kept [worst_slack] $start_wns]
 
 # Repair slew and capacitance as the patch does
-# The patch's route misses some that its estimate did not see (run r35: 6 pins on one net). The
-# repair runs after the repeaters: a repeater put in after it stopped the tool (signal 11, trial
-# t44).
+# The patch's route misses some that its estimate did not see (run r35: 6 pins on one net).
 set sequential_cells [get_lib_cells {*/SDF* */DFF* */DHL* */DLL* */ICG*}]
 set_dont_use $sequential_cells
 unset_case_analysis [get_ports scan_en]
