@@ -1,23 +1,24 @@
 # Fetlar-QFP repeaters on long wires of the patched design, first session: insert and legalize
 #
-# Reads the patch's routed and extracted database (route/patched.odb and its SPEF) and, for the
-# endpoints short of the mend margin, walks each one's worst path and puts a repeater on each
-# long wire of it: a wire whose extracted delay
-# from its driver to the path's sink is at least the mend threshold, whose sinks all lie within the
-# group radius of the path's sink and whose driver is at least the mend distance from that sink.
-# The repeater goes halfway between the driver and the sinks' centre and drives every sink. Slew
-# and capacitance are then repaired as in the patch. The new cells are legalized around every other cell, the changed nets lose their wires, and
-# route/mend_placed.odb is written for flow/route_patch_route.sh (PATCH_STAGE=mend), which
-# routes those nets from every other net's wires and writes route/mended.odb and its SPEF.
+# Reads the patch's routed and extracted database (route/patched.odb and its SPEF), repairs slew
+# and capacitance as the patch does, and walks the worst path of each endpoint short of the mend
+# margin. A wire of such a path may take a repeater if its extracted delay from driver to the
+# path's sink is at least the mend threshold, all its sinks lie within the group radius of that
+# sink, and the driver is at least the mend distance from them. Every net is then timed on the
+# placement estimate, and each such wire is tried with each repeater cell at each fraction of the
+# way from its driver to its sinks' centre, driving every sink; the try that gains the endpoint
+# most is kept if it gains at least the mend gain. The new and resized cells are legalized around
+# every other cell, the changed nets lose their wires, and route/mend_placed.odb is written for
+# flow/route_patch_route.sh (PATCH_STAGE=mend), which routes those nets from every other net's
+# wires and writes route/mended.odb and its SPEF.
 #
 # Why: on run r36's patched database the worst path ran through a wire of one sink 108 um long on
 # M5, 37 ps of extracted delay after 55 ps in the AO21x2 that drives its 22 fF, which the patch's
-# repair had not split. A repeater halves the wire's resistance and capacitance on each side,
-# which the wire's quadratic delay repays where the wire is long. The repeaters are chosen by
-# these rules and not by the estimate, since a placement estimate of a split wire's halves is
-# not comparable to the extracted delay of the whole: at three times the unit resistance, the
-# patch's measured ratio, the estimate judged this split 19.5 ps worse, and the split of a wire of
-# 23 sinks 18.9 ps worse (trial t43).
+# repair had not split. On the estimate, whose delay of that wire (39.9 ps) is close to the
+# extracted one, a BUFx12f a fifth of the way along gains 20.9 ps and a BUFx4f halfway 6.1 ps
+# (trial t45). A split is judged against the estimate of the whole wire, never against its
+# extracted delay: with the other nets extracted, a split of a wire of 23 sinks and that of the
+# long wire were judged 18.9 and 19.5 ps worse at three times the unit resistance (trial t43).
 
 source flow/load.tcl
 read_db $run_dir/route/patched.odb
@@ -133,59 +134,14 @@ proc repeater_plan {driver sink} {
     set cy [expr {$cy / $count}]
     set distance [ord::dbu_to_microns [expr {abs($dx - $cx) + abs($dy - $cy)}]]
     if {$distance < $mend(distance)} { return [list reason [format "%.1f um from its driver" $distance]] }
-    return [list loads $loads x [ord::dbu_to_microns [expr {($dx + $cx) / 2}]] \
-                y [ord::dbu_to_microns [expr {($dy + $cy) / 2}]] distance $distance]
+    return [list loads $loads dx $dx dy $dy cx $cx cy $cy distance $distance]
 }
-
-# Endpoints short of the margin, worst first, until no path has a long wire left
-allow_vt $place(repair_vt)
-set tried [dict create]
-set kept 0
-set start_wns [worst_slack]
-puts [format "route: mend starts at WNS %.1f ps, %d endpoints below %.1f ps" $start_wns \
-          [llength [find_timing_paths -path_delay max -slack_max $mend(margin) -group_path_count 100000 -endpoint_path_count 1]] \
-          $mend(margin)]
-while {$kept < $mend(max_repeaters)} {
-    set added 0
-    # A path search frees the paths of the one before, so only names are kept
-    set endpoints {}
-    foreach end [find_timing_paths -path_delay max -slack_max $mend(margin) -group_path_count 100000 \
-                     -endpoint_path_count 1 -sort_by_slack] {
-        lappend endpoints [get_full_name [$end pin]] [sta::time_sta_ui [$end slack]]
-    }
-    foreach {endpoint before} $endpoints {
-        foreach wire [path_wires $endpoint] {
-            lassign $wire driver sink delay
-            if {$delay < $mend(wire_delay) || [dict exists $tried "$driver $sink"]} continue
-            # A repeater's own wires are estimated, not extracted
-            if {[string match mend_repeater_* $driver] || [string match mend_repeater_* $sink]} continue
-            dict set tried "$driver $sink" 1
-            set plan [repeater_plan $driver $sink]
-            if {[dict exists $plan reason]} {
-                puts [format "route: mend leaves %s -> %s (%.1f ps of wire): %s" $driver $sink $delay [dict get $plan reason]]
-                continue
-            }
-            # The command adds a number to the names that it is given
-            set inst [insert_buffer -buffer_cell $mend(buffer_cell) -net [get_nets -of_objects [get_pins $sink]] \
-                          -load_pins [get_pins [dict get $plan loads]] -location [list [dict get $plan x] [dict get $plan y]] \
-                          -buffer_name mend_repeater_$kept -net_name mend_net_$kept]
-            set name [get_full_name $inst]
-            if {![string match mend_repeater_* $name]} { error "the repeater on $driver -> $sink came back as '$name'" }
-            incr kept
-            set added 1
-            puts [format "route: mend puts %s on %s -> %s (%.1f ps of wire, %d sinks %.1f um away) for %s at %.1f ps" \
-                      $name $driver $sink $delay [llength [dict get $plan loads]] [dict get $plan distance] $endpoint $before]
-            break
-        }
-        if {$added} break
-    }
-    if {!$added} break
-}
-puts [format "route: mend put %d repeaters; WNS %.1f ps from %.1f ps on the estimate of their wires" $kept [worst_slack] $start_wns]
 
 # Repair slew and capacitance as the patch does
 # The patch's route misses some that its estimate did not see (run r35: 6 pins on one net).
 set sequential_cells [get_lib_cells {*/SDF* */DFF* */DHL* */DLL* */ICG*}]
+set_dont_use $sequential_cells
+allow_vt $place(repair_vt)
 set_dont_use $sequential_cells
 unset_case_analysis [get_ports scan_en]
 puts [format "route_mend_start: %d pins over the slew limit, %d over the capacitance limit" \
@@ -194,6 +150,95 @@ repair_design -slew_margin $patch(slew_margin) -cap_margin $patch(cap_margin) -v
 puts [format "route_mend_design: %d pins over the slew limit, %d over the capacitance limit" \
           [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
 set_case_analysis 0 [get_ports scan_en]
+
+# The wires that may take a repeater, from the extracted timing
+# A path search frees the paths of the one before, so only names are kept.
+set endpoints {}
+foreach end [find_timing_paths -path_delay max -slack_max $mend(margin) -group_path_count 100000 \
+                 -endpoint_path_count 1 -sort_by_slack] {
+    lappend endpoints [get_full_name [$end pin]] [sta::time_sta_ui [$end slack]]
+}
+puts [format "route: mend starts at WNS %.1f ps, %d endpoints below %.1f ps" [worst_slack] [expr {[llength $endpoints] / 2}] \
+          $mend(margin)]
+set candidates {}
+set seen [dict create]
+foreach {endpoint slack} $endpoints {
+    foreach wire [path_wires $endpoint] {
+        lassign $wire driver sink delay
+        if {$delay < $mend(wire_delay)} continue
+        set plan [repeater_plan $driver $sink]
+        if {[dict exists $plan reason]} {
+            if {![dict exists $seen "$driver $sink"]} {
+                puts [format "route: mend leaves %s -> %s (%.1f ps of wire): %s" $driver $sink $delay [dict get $plan reason]]
+            }
+            dict set seen "$driver $sink" 1
+            continue
+        }
+        # A wire on the paths of several endpoints is tried for the worst of them
+        set net [[[db_iterm $sink] getNet] getName]
+        if {[dict exists $seen $net]} continue
+        dict set seen $net 1
+        lappend candidates [list $endpoint $slack $driver $sink $delay $plan]
+    }
+}
+
+# Choose each repeater on the placement estimate of every wire
+# The estimate of a wire split in two is compared with that of the same wire whole, never with its
+# extracted delay (trial t43): every net is estimated from here on, with the buffered repair's
+# scaling. Each cell and place is tried, the best kept if the endpoint gains enough.
+estimate_parasitics -placement
+proc endpoint_slack {pin} {
+    set ends [find_timing_paths -path_delay max -to [get_pins $pin] -group_path_count 1 -endpoint_path_count 1]
+    if {![llength $ends]} { error "no path to $pin" }
+    return [sta::time_sta_ui [[lindex $ends 0] slack]]
+}
+proc put_repeater {cell fraction sink plan name} {
+    set x [ord::dbu_to_microns [expr {round([dict get $plan dx] + $fraction * ([dict get $plan cx] - [dict get $plan dx]))}]]
+    set y [ord::dbu_to_microns [expr {round([dict get $plan dy] + $fraction * ([dict get $plan cy] - [dict get $plan dy]))}]]
+    # The command adds a number to the names that it is given
+    set inst [insert_buffer -buffer_cell $cell -net [get_nets -of_objects [get_pins $sink]] \
+                  -load_pins [get_pins [dict get $plan loads]] -location [list $x $y] -buffer_name $name]
+    set full [get_full_name $inst]
+    if {![string match ${name}* $full]} { error "the repeater on $sink came back as '$full'" }
+    return $full
+}
+puts [format "route: mend tries %d wires; WNS %.1f ps on the estimate" [llength $candidates] [worst_slack]]
+set kept 0
+set trial 0
+foreach candidate $candidates {
+    lassign $candidate endpoint slack driver sink delay plan
+    if {$kept >= $mend(max_repeaters)} break
+    set before [endpoint_slack $endpoint]
+    set best {}
+    set best_gain $mend(min_gain)
+    foreach cell $mend(buffer_cells) {
+        foreach fraction $mend(fractions) {
+            set name [put_repeater $cell $fraction $sink $plan mend_trial_$trial]
+            incr trial
+            set gain [expr {[endpoint_slack $endpoint] - $before}]
+            # An empty list would take every buffer of the block
+            set repeater [get_cells $name]
+            if {[llength $repeater] != 1} { error "no repeater $name to take off" }
+            remove_buffers $repeater
+            if {$gain >= $best_gain} {
+                set best [list $cell $fraction]
+                set best_gain $gain
+            }
+        }
+    }
+    if {![llength $best]} {
+        puts [format "route: mend finds no repeater on %s -> %s (%.1f ps of wire, %.1f um) that gains %.1f ps for %s" \
+                  $driver $sink $delay [dict get $plan distance] $mend(min_gain) $endpoint]
+        continue
+    }
+    lassign $best cell fraction
+    set name [put_repeater $cell $fraction $sink $plan mend_repeater_$kept]
+    incr kept
+    puts [format "route: mend puts %s %s at %.2f of the way on %s -> %s (%.1f ps of wire, %d sinks %.1f um away): %s %.1f ps on the estimate, %.1f ps extracted before" \
+              $name $cell $fraction $driver $sink $delay [llength [dict get $plan loads]] [dict get $plan distance] \
+              $endpoint [endpoint_slack $endpoint] $slack]
+}
+puts [format "route: mend put %d repeaters; WNS %.1f ps on the estimate" $kept [worst_slack]]
 
 # Legalize the new and resized cells only
 # Every cell that kept its outline and place is locked, so the placer moves only the others.
