@@ -125,7 +125,8 @@ proc repeater_plan {driver sink} {
         if {abs($x - $sx) + abs($y - $sy) > $radius} {
             return [list reason "a sink beyond $mend(group_radius) um of the path's sink"]
         }
-        lappend loads "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+        # The timing tool's name of the pin, without the database's escapes
+        lappend loads [string map {\\[ [ \\] ]} "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
         set cx [expr {$cx + $x}]
         set cy [expr {$cy + $y}]
     }
@@ -195,9 +196,15 @@ proc endpoint_slack {pin} {
 proc put_repeater {cell fraction sink plan name} {
     set x [ord::dbu_to_microns [expr {round([dict get $plan dx] + $fraction * ([dict get $plan cx] - [dict get $plan dx]))}]]
     set y [ord::dbu_to_microns [expr {round([dict get $plan dy] + $fraction * ([dict get $plan cy] - [dict get $plan dy]))}]]
+    set pins {}
+    foreach load [dict get $plan loads] {
+        set pin [get_pins $load]
+        if {[llength $pin] != 1} { error "no single pin $load" }
+        lappend pins $pin
+    }
     # The command adds a number to the names that it is given
     set inst [insert_buffer -buffer_cell $cell -net [get_nets -of_objects [get_pins $sink]] \
-                  -load_pins [get_pins [dict get $plan loads]] -location [list $x $y] -buffer_name $name]
+                  -load_pins $pins -location [list $x $y] -buffer_name $name]
     set full [get_full_name $inst]
     if {![string match ${name}* $full]} { error "the repeater on $sink came back as '$full'" }
     return $full
