@@ -191,15 +191,22 @@ fails prints the last lines of its log and stops the build.
        the kept wires of 25 and 30 min (``runs/r33-incremental-patch.rst``);
        run r32's full route of the block took 2 h 8 min
      - 12
+   * - ``route-mend``
+     - ``route_mend.tcl``, ``route_patch_route.tcl`` on ``route/patched.odb``
+       (``PATCH_STAGE=mend``)
+     - ``route/mended.odb``
+     - MEND_TIME
+     - 12
    * - ``route-repatch``
      - ``route_patch.tcl``, ``route_patch_route.tcl`` on ``route/patched.odb``
        (``PATCH_INPUT=patched PATCH_STAGE=repatch``)
      - ``route/repatched.odb``
-     - 43 min in run r36: 7 min of repair, then two routing attempts from
-       the kept wires of 11 and 25 min
+     - trial stage, not on the way to ``final``: 43 min in run r36, 7 min
+       of repair, then two routing attempts from the kept wires of 11 and
+       25 min
      - 12
    * - ``route-trim``
-     - ``route_eco.tcl``, ``route_eco_apply.tcl`` on ``route/repatched.odb``
+     - ``route_eco.tcl``, ``route_eco_apply.tcl`` on ``route/mended.odb``
      - ``route/trimmed.odb``
      - 10 min in run r33 (two extractions and the swaps)
      - 12
@@ -460,7 +467,34 @@ fails on any router marker or unrouted net, writes ``route/patched.odb``,
 then extracts and reports ``route_patch`` timing and its slew and
 capacitance counts.
 
-``route-repatch`` runs both sessions again on ``route/patched.odb`` and
+``route-mend`` (``route_mend.tcl``) puts repeaters on long wires of the
+patched design's worst paths. It reads ``route/patched.odb`` and its SPEF,
+opens an incremental global-route session (the router's callbacks stop the
+tool on this database without one, trial t38), and repairs slew and
+capacitance as the patch does, which mends the pins that the patch's route
+left over the slew limit (run r35: 6 pins on one net). It then walks the
+worst extracted path of each endpoint below ``mend(margin)`` (10 ps) and
+lists each wire of at least ``mend(wire_delay)`` (8 ps) from driver to the
+path's sink whose sinks all lie within ``mend(group_radius)`` (10 um) of
+that sink and at least ``mend(distance)`` (20 um) from the driver; a wire
+on several such paths is listed for the worst. Every net is then timed on
+the placement estimate with the buffered repair's scaling, and each listed
+wire is tried with a BUFx6f, BUFx12f and BUFx16f at 10, 20 and 35% of the
+way from its driver to its sinks' centre, driving every sink; the try that
+gains the endpoint most is kept where it gains at least ``mend(min_gain)``
+(3 ps). A split is judged against the estimate of the whole wire and never
+against its extracted delay: with every other net extracted, the split of
+run r36's worst wire (108 um on M5, one sink, 37.2 ps extracted and 39.9
+ps on the estimate) was judged worse by 19.5 ps at three times the unit
+resistance (trial t43), where on the estimate alone a BUFx12f a fifth of
+the way gains 20.9 ps and a BUFx4f halfway 6.1 ps (trial t45). The new
+and resized cells are legalized around every other cell, the changed nets
+lose their wires, and ``route/mend_placed.odb`` goes to the patch's route
+session (``PATCH_STAGE=mend``), which writes ``route/mended.odb``, its SPEF
+and the ``route_mend`` reports.
+
+``route-repatch``, a trial stage that ``final`` no longer follows, runs
+both of the patch's sessions again on ``route/patched.odb`` and
 its SPEF (``PATCH_INPUT=patched PATCH_STAGE=repatch``), so that the nets
 that the first patch made are repaired on their extracted wires, which its
 placement estimate misjudged: run r35's patch left 6 pins over the slew
@@ -477,9 +511,17 @@ r36, 30 of the 65 nets that the second route took (``runs/r36-trunk-rectangles-a
 and the route gave -17.4 ps where the repair's estimate gave +1.5 ps. A repair that changes no net leaves nothing to route:
 the route session then writes the database as it read it and extracts it.
 The stage writes ``route/repatched.odb`` and reports ``route_repatch``.
-Since these detailed routes move wires, ``route-trim`` runs the swap
-stage's two sessions again on the repatched database
-(``ECO_INPUT=repatched ECO_OUTPUT=trimmed``), and ``finish.tcl`` reads
+Its routes cost setup: -17.4 ps in run r36 from the first patch's -5.3
+ps, and -13.9 ps in trial t39, which left threshold voltages alone. Its
+resizer could not rebuffer in the session (``RSZ-0075`` on every driver it
+tried, in trials t39, t40 and t41, the last with the session opened and
+closed again), and estimating the patch's new nets at three times the unit
+resistance, the ratio that run r36's patched nets showed, took the first
+patch's repair from -7.4 ps to -42.6 ps on its own estimate by its end
+(trial t42), since every net that a move touches is then estimated anew.
+Since detailed routes move wires, ``route-trim`` runs the swap
+stage's two sessions again on the mended database
+(``ECO_INPUT=mended ECO_OUTPUT=trimmed``), and ``finish.tcl`` reads
 ``route/trimmed.odb``: run r32's patch ended at -2.2 ps setup on one
 endpoint and -0.6 ps hold on three, extracted, and run r33's at -2.8 ps and
 +0.7 ps, which its trim took to +1.5 ps and +2.0 ps.

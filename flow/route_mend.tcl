@@ -3,11 +3,13 @@
 # Reads the patch's routed and extracted database (route/patched.odb and its SPEF), repairs slew
 # and capacitance as the patch does, and walks the worst path of each endpoint short of the mend
 # margin. A wire of such a path may take a repeater if its extracted delay from driver to the
-# path's sink is at least the mend threshold, all its sinks lie within the group radius of that
-# sink, and the driver is at least the mend distance from them. Every net is then timed on the
-# placement estimate, and each such wire is tried with each repeater cell at each fraction of the
-# way from its driver to its sinks' centre, driving every sink; the try that gains the endpoint
-# most is kept if it gains at least the mend gain. The new and resized cells are legalized around
+# path's sink is at least the mend threshold and the driver is at least the mend distance from
+# the sinks within the group radius of that sink; the repeater drives those sinks, and a wire
+# with sinks beyond them may take one only if it has at most the mend's count of sinks. Every net
+# is then timed on the placement estimate, and each such wire is tried with each repeater cell
+# at each fraction of the way from its driver to those sinks' centre; the try that gains the
+# endpoint most is kept if it gains at least the mend gain and the total negative slack falls
+# by no more than the mend's loss. The new and resized cells are legalized around
 # every other cell, the changed nets lose their wires, and route/mend_placed.odb is written for
 # flow/route_patch_route.sh (PATCH_STAGE=mend), which routes those nets from every other net's
 # wires and writes route/mended.odb and its SPEF.
@@ -116,6 +118,7 @@ proc repeater_plan {driver sink} {
     lassign [centre [db_iterm $driver]] dx dy
     lassign [centre $sink_iterm] sx sy
     set radius [ord::microns_to_dbu $mend(group_radius)]
+    set sinks [expr {[$net getITermCount] - 1}]
     set loads {}
     set cx 0
     set cy 0
@@ -123,7 +126,11 @@ proc repeater_plan {driver sink} {
         if {[$iterm isOutputSignal]} continue
         lassign [centre $iterm] x y
         if {abs($x - $sx) + abs($y - $sy) > $radius} {
-            return [list reason "a sink beyond $mend(group_radius) um of the path's sink"]
+            # The sinks far from the path's stay on the driver, on a wire that is routed again
+            if {$sinks > $mend(max_sinks)} {
+                return [list reason "$sinks sinks, some beyond $mend(group_radius) um of the path's sink"]
+            }
+            continue
         }
         # The timing tool's name of the pin, without the database's escapes
         lappend loads [string map {\\[ [ \\] ]} "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
@@ -135,7 +142,7 @@ proc repeater_plan {driver sink} {
     set cy [expr {$cy / $count}]
     set distance [ord::dbu_to_microns [expr {abs($dx - $cx) + abs($dy - $cy)}]]
     if {$distance < $mend(distance)} { return [list reason [format "%.1f um from its driver" $distance]] }
-    return [list loads $loads dx $dx dy $dy cx $cx cy $cy distance $distance]
+    return [list loads $loads sinks $sinks dx $dx dy $dy cx $cx cy $cy distance $distance]
 }
 
 # Repair slew and capacitance as the patch does
@@ -216,6 +223,7 @@ foreach candidate $candidates {
     lassign $candidate endpoint slack driver sink delay plan
     if {$kept >= $mend(max_repeaters)} break
     set before [endpoint_slack $endpoint]
+    set tns_before [sta::time_sta_ui [sta::total_negative_slack_cmd max]]
     set best {}
     set best_gain $mend(min_gain)
     foreach cell $mend(buffer_cells) {
@@ -223,6 +231,8 @@ foreach candidate $candidates {
             set name [put_repeater $cell $fraction $sink $plan mend_trial_$trial]
             incr trial
             set gain [expr {[endpoint_slack $endpoint] - $before}]
+            # A repeater that serves some sinks must not cost the others' endpoints
+            if {[sta::time_sta_ui [sta::total_negative_slack_cmd max]] < $tns_before - $mend(tns_loss)} { set gain -1e9 }
             # An empty list would take every buffer of the block
             set repeater [get_cells $name]
             if {[llength $repeater] != 1} { error "no repeater $name to take off" }
@@ -241,9 +251,9 @@ foreach candidate $candidates {
     lassign $best cell fraction
     set name [put_repeater $cell $fraction $sink $plan mend_repeater_$kept]
     incr kept
-    puts [format "route: mend puts %s %s at %.2f of the way on %s -> %s (%.1f ps of wire, %d sinks %.1f um away): %s %.1f ps on the estimate, %.1f ps extracted before" \
-              $name $cell $fraction $driver $sink $delay [llength [dict get $plan loads]] [dict get $plan distance] \
-              $endpoint [endpoint_slack $endpoint] $slack]
+    puts [format "route: mend puts %s %s at %.2f of the way on %s -> %s (%.1f ps of wire, %d of %d sinks %.1f um away): %s %.1f ps on the estimate, %.1f ps extracted before" \
+              $name $cell $fraction $driver $sink $delay [llength [dict get $plan loads]] [dict get $plan sinks] \
+              [dict get $plan distance] $endpoint [endpoint_slack $endpoint] $slack]
 }
 puts [format "route: mend put %d repeaters; WNS %.1f ps on the estimate" $kept [worst_slack]]
 

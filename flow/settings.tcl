@@ -124,9 +124,12 @@ set patch(route_attempts) 4
 
 # Repeaters on long wires of the patched design
 # Endpoints below a 10 ps margin may get a repeater on each wire of their worst path with at least
-# 8 ps of extracted delay whose sinks lie within 10 um of the path's sink and at least 20 um from
-# the driver, at most 20 in all. Each is tried as a BUFx6f, BUFx12f and BUFx16f at 10%, 20% and
-# 35% of the way from the driver, and kept if the endpoint gains 3 ps on the estimate.
+# 8 ps of extracted delay, driving the sinks within 10 um of the path's sink, at least 20 um from
+# the driver, at most 20 in all; a wire with sinks beyond those only if it has at most 8 sinks, so
+# that no wide fan-out net is routed again (the patches' routes of the resolver's state fan-out
+# nets cost run r36 its setup). Each is tried as a BUFx6f, BUFx12f and BUFx16f at 10%, 20% and
+# 35% of the way from the driver, and kept if the endpoint gains 3 ps on the estimate and the
+# total negative slack falls by no more than 1 ps.
 set mend(margin) 10
 set mend(wire_delay) 8
 set mend(group_radius) 10
@@ -135,6 +138,8 @@ set mend(max_repeaters) 20
 set mend(buffer_cells) {BUFx6f_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
 set mend(fractions) {0.1 0.2 0.35}
 set mend(min_gain) 3
+set mend(max_sinks) 8
+set mend(tns_loss) 1
 
 # Buffered repair on the routed design
 # Slew and capacitance to 10% inside their limits, setup to zero, hold to a small margin with at
