@@ -214,17 +214,19 @@ argued here. The mutant check passes with them (CI trial of commit
   r33); after three, the fourth attempt routes the whole block again (2 h 8
   min in run r32). Planning access for every pin first has not been tried.
 - The patch's repairs judge the nets that they change on the placement
-  estimate, and those nets are then routed beside kept wires: in run r35
-  one net that its slew repair split routed to 385.6 ps of slew at SS.
-  The second patch (`route-repatch`) repairs on the first one's extracted
-  wires and mended that, but in run r36 its route lost 12 ps of setup
-  where its estimate gained 7: the global-route session that it needs
-  open (without one the tool stopped in the router's callbacks) took the
-  wires off 30 nets whose only change was a sink moved to a twin, among
-  them both nets of the worst path's repeater chain. Leaving the twin moves
-  to `route-trim` (trial t39, routed outside the flow) gave -13.9 ps
-  extracted, still short of the first patch's -5.3 ps, with the worst path
-  again through a resolver state register's long fan-out nets.
+  estimate, and those nets are then routed beside kept wires, where their
+  extracted wire delay on run r36's worst paths was 2.9 times the estimate
+  at the unit resistance (1.7 times on kept nets; the patch assumes 1.6).
+  Raising the patch's factor to 3 made its repair worse, not better (trial
+  t42), and the second patch (`route-repatch`), which cannot rebuffer in
+  the global-route session that it needs, cost setup once routed (run r36:
+  -17.4 ps from -5.3 ps), so it is a trial stage. `route-mend` chooses its
+  repeaters on the estimate too; where a repeater drives only some of a
+  wire's sinks, the rest stay on a wire that is routed again. The resolver
+  state registers' wide fan-out nets (BUFx24 repeaters on 30 to 44 fF
+  nets to some 20 sinks, 58 to 72 ps of wire to the far sinks) are left as
+  they are; a register copy or a placement-time buffer tree would shorten
+  them and has not been tried.
 - The router's checker holds a wire of the clock trunk's non-default rule
   to the minimum width's spacing; the patch's session draws the kept trunk
   wires once more as rectangles so that it sees the LEF's 72 nm (run r35's
@@ -300,7 +302,10 @@ writes `runs/signoff.csv`.
 Other targets, one a stage, each redone only when the content of its inputs
 changes: `make synth`, `floorplan`, `scan`, `pdn`, `place-global`, `place`,
 `cts-tree`, `stitch`, `cts`, `route-global`, `route-detail`, `route-eco`,
-`route-patch`, `route-repatch`, `route-trim`, `final`, `gds` and `views`. `cts-tree` builds the clock tree and brings the port
+`route-patch`, `route-mend`, `route-remend`, `route-trim`, `final`, `gds`
+and `views`
+(`route-repatch` and `route-buffer` are trial stages that `final` does not
+follow). `cts-tree` builds the clock tree and brings the port
 registers' clocks to the mean arrival, the scan chains are then stitched
 leaf by leaf of the tree, and `cts` repairs timing.
 `make picture PICTURE_DB=...` draws a database's cells, macros and signal
@@ -315,9 +320,10 @@ database kept (`cts-failed.odb`, `global-failed.odb`). `make route-eco`
 repairs setup and hold on the extracted routed design by threshold-voltage
 swaps, which keep every wire; `make route-patch` repairs what they leave
 with buffers and sizing and routes the changed nets from every other net's
-wires, `make route-repatch` does so once more on the patched route's
-extracted wires, and `make route-trim` swaps once more on that route,
-ahead of fill. `make views` writes the
+wires, `make route-mend` puts repeaters on long wires of the patched
+route's worst paths and routes the nets that they change in the same way,
+`make route-remend` does so once more on that route and keeps the better
+of the two, and `make route-trim` swaps once more on it, ahead of fill. `make views` writes the
 hand-off views (GDS, LEF, Liberty at SS, TT and FF, netlists, SPEF per
 corner, SDC per mode) and `make views-read` reads them back in a two-block
 top and in `sta`. A stage's stamp counts the settings of the arrays that its
