@@ -294,7 +294,10 @@ section Resets, gives the full behaviour. What a chip must respect is this:
 
 Note that the payload port never opens while the ring domain is held in
 reset or ``ring_clk`` is stopped. Release ``ring_rst_n`` and run
-``ring_clk`` before you expect ``in_ready``. The testbench's ``reset`` and
+``ring_clk`` before you expect ``in_ready``. Either domain may leave reset
+first, but hold ``ring_rst_n`` low from power-up until ``ring_clk`` has
+sampled it, so that the ring domain never runs unreset beside a released
+``clk`` domain. The testbench's ``reset`` and
 ``ring_reset`` runs assert each reset alone in mid-traffic and access the
 block in the first cycle after it. Both passed on the RTL and on the final
 netlist in run r10.

@@ -398,6 +398,8 @@ level signals through two-flop synchronizers:
 - reset status, from ``qfp_config_sync`` to the ring node: every ``clk`` reset
   raises it, and it stays up until the ring node has acknowledged it and the
   reset has ended, so the ring domain sees even a reset of one ``clk`` edge;
+  the ring node acknowledges only once it sees ``rst_n`` high, and the
+  ``clk`` side takes the acknowledge as low while it sees ``ring_rst_n`` low;
 - configuration, from the ring node to ``qfp_config_sync``, with its data
   held in a register while the request is up, sent after every write, after
   a ring reset, and once the ring node sees the reset status fall;
@@ -409,7 +411,12 @@ snapshot whose counter was not yet copied, and answers SNAPSHOT with ERROR
 until the status falls. The ``clk`` side takes no request while the status is
 up, and after it only a request that it has first seen low, so a request
 raised before the release, or held by ring flip-flops that were never
-clocked, is never taken. The exchange relies on a ``ring_clk`` period of more
+clocked, is never taken. Each side also synchronizes the other domain's reset
+pin, because a known pin is the only defined input that a side has while the
+other's clock has not yet run. In a four-state simulation the acknowledge is
+then low and known through the ``clk`` reset, and through the ring reset
+where ``rst_n`` was released first, so the status settles in either order.
+The exchange relies on a ``ring_clk`` period of more
 than three ``clk`` periods: with three ``clk`` resets within about two
 ``ring_clk`` cycles, the ring node could rewrite the held configuration while
 the ``clk`` side captures it.

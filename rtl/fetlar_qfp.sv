@@ -542,6 +542,7 @@ module fetlar_qfp #(
   qfp_config_sync u_config_sync (
     .clk               (clk),
     .rst_logic         (rst_logic),
+    .ring_rst_n        (ring_rst_n),
     .config_request    (config_request),
     .config_hold_role  (config_hold_role),
     .config_hold_enable(config_hold_enable),
@@ -587,6 +588,7 @@ module fetlar_qfp #(
   qfp_ring_node u_ring (
     .ring_clk            (ring_clk),
     .ring_rst_n          (ring_rst_n),
+    .rst_n               (rst_n),
     .ring_in_valid       (ring_in_valid),
     .ring_in_data        (ring_in_data),
     .ring_out_valid      (ring_out_valid),

@@ -3,6 +3,7 @@
 module qfp_config_sync (
   input  logic       clk,
   input  logic       rst_logic,
+  input  logic       ring_rst_n,
 
   // From the ring node
   input  logic       config_request,
@@ -22,6 +23,9 @@ module qfp_config_sync (
 );
 
   logic reset_acknowledge_seen;
+  logic ring_reset_seen;
+  logic ring_reset_held;
+  logic acknowledge_high;
   logic reset_pending;
   logic status_delayed;
   logic acknowledge_cleared;
@@ -39,6 +43,23 @@ module qfp_config_sync (
     .sync_out(reset_acknowledge_seen)
   );
 
+  // Take the acknowledge as low while the ring domain is in reset
+  // A ring node that has not been clocked since power-up holds an unknown
+  // acknowledge, and a ring reset clears it. The extra cycle covers the
+  // acknowledge falling at the same ring_clk edge as ring_rst_n rises.
+  qfp_sync u_ring_reset_sync (
+    .clk     (clk),
+    .rst     (1'b0),
+    .async_in(~ring_rst_n),
+    .sync_out(ring_reset_seen)
+  );
+
+  always_ff @(posedge clk) begin
+    ring_reset_held <= ring_reset_seen;
+  end
+
+  assign acknowledge_high = reset_acknowledge_seen & ~ring_reset_seen & ~ring_reset_held;
+
   // Report every reset to the ring domain
   // The status rises with the reset and stays up until the ring node has
   // acknowledged it after the reset. An acknowledge not seen low since the
@@ -49,13 +70,13 @@ module qfp_config_sync (
       reset_status  <= 1'b1;
       reset_pending <= 1'b1;
     end else if (reset_status) begin
-      if (reset_acknowledge_seen) begin
+      if (acknowledge_high) begin
         reset_status <= 1'b0;
         if (acknowledge_cleared) begin
           reset_pending <= 1'b0;
         end
       end
-    end else if (reset_pending && !reset_acknowledge_seen) begin
+    end else if (reset_pending && !acknowledge_high) begin
       reset_status <= 1'b1;
     end
   end
@@ -66,7 +87,7 @@ module qfp_config_sync (
 
     if (!reset_status) begin
       acknowledge_cleared <= 1'b0;
-    end else if (status_delayed && !reset_acknowledge_seen) begin
+    end else if (status_delayed && !acknowledge_high) begin
       acknowledge_cleared <= 1'b1;
     end
   end

@@ -3,6 +3,7 @@
 module qfp_ring_node (
   input  logic        ring_clk,
   input  logic        ring_rst_n,
+  input  logic        rst_n,
 
   // Ring
   input  logic        ring_in_valid,
@@ -60,6 +61,7 @@ module qfp_ring_node (
   logic        snapshot_done;
   logic        snapshot_acknowledge_seen;
   logic        reset_status_seen;
+  logic        clk_reset_seen;
 
   logic [2:0]  response_operation;
   logic [31:0] response_data;
@@ -100,17 +102,25 @@ module qfp_ring_node (
     .sync_out(reset_status_seen)
   );
 
+  // Synchronize rst_n
+  qfp_sync u_clk_reset_sync (
+    .clk     (ring_clk),
+    .rst     (1'b0),
+    .async_in(~rst_n),
+    .sync_out(clk_reset_seen)
+  );
+
   // Acknowledge the reset status
-  // The acknowledge rises at the edge that drops both requests, so a request
-  // that the clk side sees low after the acknowledge is never one from before
-  // its reset. A ring reset clears it, which gives the clk side a defined low
-  // to note after power-up; the clk side then waits for the acknowledge to
-  // rise again.
+  // The acknowledge rises no earlier than the edge that drops both requests, so
+  // a request that the clk side sees low after the acknowledge is never one from
+  // before its reset. It stays low while rst_n is low, which gives the clk side
+  // a defined low to note during its reset even where the status was sampled
+  // before clk ran, and a ring reset clears it too.
   always_ff @(posedge ring_clk) begin
     if (ring_reset) begin
       reset_acknowledge <= 1'b0;
     end else begin
-      reset_acknowledge <= reset_status_seen;
+      reset_acknowledge <= reset_status_seen & ~clk_reset_seen;
     end
   end
 
