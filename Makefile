@@ -30,7 +30,7 @@ endef
 
 SHELL := /bin/bash
 
-.PHONY: all tech synth floorplan scan pdn place-global place cts-tree stitch cts route-global route-detail route-eco route-patch route-mend route-remend route-repatch route-trim route-buffer final gds \
+.PHONY: all tech synth floorplan scan pdn place-global place cts-tree stitch cts route-global route-detail route-eco route-patch route-repatch route-trim route-buffer final gds \
         views picture signoff signoff-run signoff-checks ci ci-flow check-flow check-floorplan check-floorplan-bad early ci-function clean FORCE
 
 all: place
@@ -176,9 +176,9 @@ $(BUILD)/route/patched.odb: $(STAMPS)/route-patch
 	@flow/route_patch_route.sh $(BUILD)/route $(OPENROAD)
 
 # Repeaters on the patched design
-# Long wires on the worst extracted paths of endpoints near or below zero slack get repeaters,
-# each chosen on the placement estimate of every wire, and only the nets that the repeaters change
-# are routed again, as in the patch (flow/route_mend.tcl).
+# Long wires on the worst paths of endpoints near or below zero slack get repeaters, judged on the
+# extracted wires of every other net, and only the nets that the repeaters change are routed again,
+# as in the patch (flow/route_mend.tcl).
 route-mend: $(BUILD)/route/mended.odb
 
 $(STAMPS)/route-mend: $(BUILD)/route/patched.odb FORCE
@@ -188,20 +188,6 @@ $(STAMPS)/route-mend: $(BUILD)/route/patched.odb FORCE
 $(BUILD)/route/mended.odb: $(STAMPS)/route-mend
 	$(call openroad_stage,route,flow/route_mend.tcl,mend)
 	@PATCH_STAGE=mend flow/route_patch_route.sh $(BUILD)/route $(OPENROAD)
-
-# A second round of repeaters on the first round's extracted route
-# The first round's route moves the worst paths; the round is repeated once on its database, and
-# the better of the two routes on extracted wires is kept (flow/mend_keep.sh).
-route-remend: $(BUILD)/route/remended.odb
-
-$(STAMPS)/route-remend: $(BUILD)/route/mended.odb FORCE
-	@flow/stamp.sh $@ $(COMMON) $< flow/route_mend.tcl flow/route_patch_route.tcl flow/route_patch_route.sh \
-	    flow/mend_keep.sh constraints/func.sdc
-
-$(BUILD)/route/remended.odb: $(STAMPS)/route-remend
-	$(call openroad_stage,route,flow/route_mend.tcl,remend,PATCH_STAGE=remend MEND_INPUT=mended)
-	@PATCH_STAGE=remend flow/route_patch_route.sh $(BUILD)/route $(OPENROAD)
-	@flow/mend_keep.sh $(BUILD)/route
 
 # Second patch on the patched design (a trial stage, not on the way to the final database)
 # The same repair again, now on the first patch's extracted wires, which its placement estimate
@@ -224,12 +210,12 @@ $(BUILD)/route/repatched.odb: $(STAMPS)/route-repatch
 # -2.2 ps setup and -0.6 ps hold extracted after the patch).
 route-trim: $(BUILD)/route/trimmed.odb
 
-$(STAMPS)/route-trim: $(BUILD)/route/remended.odb FORCE
+$(STAMPS)/route-trim: $(BUILD)/route/mended.odb FORCE
 	@flow/stamp.sh $@ $(COMMON) $< flow/route_eco.tcl flow/route_eco_apply.tcl constraints/func.sdc
 
 $(BUILD)/route/trimmed.odb: $(STAMPS)/route-trim
-	$(call openroad_stage,route,flow/route_eco.tcl,trim,ECO_INPUT=remended ECO_OUTPUT=trimmed)
-	$(call openroad_stage,route,flow/route_eco_apply.tcl,trim_apply,ECO_INPUT=remended ECO_OUTPUT=trimmed)
+	$(call openroad_stage,route,flow/route_eco.tcl,trim,ECO_INPUT=mended ECO_OUTPUT=trimmed)
+	$(call openroad_stage,route,flow/route_eco_apply.tcl,trim_apply,ECO_INPUT=mended ECO_OUTPUT=trimmed)
 
 # Buffered repair on the routed design (a trial stage, not on the way to the final database)
 # Slew, capacitance, setup and hold are repaired with buffers and sizing, and the block is routed

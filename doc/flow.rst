@@ -195,14 +195,7 @@ fails prints the last lines of its log and stops the build.
      - ``route_mend.tcl``, ``route_patch_route.tcl`` on ``route/patched.odb``
        (``PATCH_STAGE=mend``)
      - ``route/mended.odb``
-     - about 50 min in run r37: 7 min of repeaters, then two routing
-       attempts from the kept wires (21 min in the router for the second)
-     - 12
-   * - ``route-remend``
-     - the same on ``route/mended.odb`` (``PATCH_STAGE=remend
-       MEND_INPUT=mended``), then ``mend_keep.sh``
-     - ``route/remended.odb``, the better of the two rounds
-     - about as long as ``route-mend``
+     - MEND_TIME
      - 12
    * - ``route-repatch``
      - ``route_patch.tcl``, ``route_patch_route.tcl`` on ``route/patched.odb``
@@ -213,7 +206,7 @@ fails prints the last lines of its log and stops the build.
        25 min
      - 12
    * - ``route-trim``
-     - ``route_eco.tcl``, ``route_eco_apply.tcl`` on ``route/remended.odb``
+     - ``route_eco.tcl``, ``route_eco_apply.tcl`` on ``route/mended.odb``
      - ``route/trimmed.odb``
      - 10 min in run r33 (two extractions and the swaps)
      - 12
@@ -482,17 +475,14 @@ capacitance as the patch does, which mends the pins that the patch's route
 left over the slew limit (run r35: 6 pins on one net). It then walks the
 worst extracted path of each endpoint below ``mend(margin)`` (10 ps) and
 lists each wire of at least ``mend(wire_delay)`` (8 ps) from driver to the
-path's sink whose sinks within ``mend(group_radius)`` (10 um) of that sink
-lie at least ``mend(distance)`` (20 um) from the driver; a wire with sinks
-beyond that group is listed only if it has at most ``mend(max_sinks)`` (8)
-sinks, so that no wide fan-out net is routed again, and a wire on several
-such paths is listed for the worst. Every net is then timed on the
-placement estimate with the buffered repair's scaling, and each listed
+path's sink whose sinks all lie within ``mend(group_radius)`` (10 um) of
+that sink and at least ``mend(distance)`` (20 um) from the driver; a wire
+on several such paths is listed for the worst. Every net is then timed on
+the placement estimate with the buffered repair's scaling, and each listed
 wire is tried with a BUFx6f, BUFx12f and BUFx16f at 10, 20 and 35% of the
-way from its driver to the group's centre, driving the group; the try that
+way from its driver to its sinks' centre, driving every sink; the try that
 gains the endpoint most is kept where it gains at least ``mend(min_gain)``
-(3 ps) and the total negative slack falls by no more than
-``mend(tns_loss)`` (1 ps). A split is judged against the estimate of the whole wire and never
+(3 ps). A split is judged against the estimate of the whole wire and never
 against its extracted delay: with every other net extracted, the split of
 run r36's worst wire (108 um on M5, one sink, 37.2 ps extracted and 39.9
 ps on the estimate) was judged worse by 19.5 ps at three times the unit
@@ -502,20 +492,6 @@ and resized cells are legalized around every other cell, the changed nets
 lose their wires, and ``route/mend_placed.odb`` goes to the patch's route
 session (``PATCH_STAGE=mend``), which writes ``route/mended.odb``, its SPEF
 and the ``route_mend`` reports.
-
-``route-remend`` runs the same two sessions once more on the first round's
-extracted route (``PATCH_STAGE=remend MEND_INPUT=mended``), since that
-route moves wires and the worst paths with them (run r37's first round
-took -5.3 ps to -3.2 ps). Its repeaters are named ``remend_repeater_*``. The second round
-chooses on the estimate as the first does, and its route can give back
-what the estimate gained, so ``mend_keep.sh`` keeps its database only if
-it has no more pins over the slew or capacitance limit than the first
-round's and a better extracted setup WNS (or the same WNS and a better
-TNS), taking the figures from the last ``route_mend:`` and
-``route_remend:`` lines of the two route logs; otherwise it copies
-``route/mended.odb`` and its SPEF over ``route/remended.odb``, and says
-which it kept in a ``route_keep:`` line. A log without those lines fails
-the stage.
 
 ``route-repatch``, a trial stage that ``final`` no longer follows, runs
 both of the patch's sessions again on ``route/patched.odb`` and
@@ -544,8 +520,8 @@ resistance, the ratio that run r36's patched nets showed, took the first
 patch's repair from -7.4 ps to -42.6 ps on its own estimate by its end
 (trial t42), since every net that a move touches is then estimated anew.
 Since detailed routes move wires, ``route-trim`` runs the swap
-stage's two sessions again on the repeaters' database
-(``ECO_INPUT=remended ECO_OUTPUT=trimmed``), and ``finish.tcl`` reads
+stage's two sessions again on the mended database
+(``ECO_INPUT=mended ECO_OUTPUT=trimmed``), and ``finish.tcl`` reads
 ``route/trimmed.odb``: run r32's patch ended at -2.2 ps setup on one
 endpoint and -0.6 ps hold on three, extracted, and run r33's at -2.8 ps and
 +0.7 ps, which its trim took to +1.5 ps and +2.0 ps.

@@ -3,8 +3,7 @@
 source flow/load.tcl
 
 # The stage runs twice: on the detailed route (route-eco, detail.odb to eco.odb) and on the
-# route of the repeaters (route-trim, remended.odb to trimmed.odb), named by ECO_INPUT and
-# ECO_OUTPUT.
+# patched route (route-trim, patched.odb to trimmed.odb), named by ECO_INPUT and ECO_OUTPUT.
 set eco_input [expr {[info exists ::env(ECO_INPUT)] ? $::env(ECO_INPUT) : "detail"}]
 set eco_output [expr {[info exists ::env(ECO_OUTPUT)] ? $::env(ECO_OUTPUT) : "eco"}]
 read_db $run_dir/route/$eco_input.odb

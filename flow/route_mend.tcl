@@ -1,7 +1,6 @@
 # Fetlar-QFP repeaters on long wires of the patched design, first session: insert and legalize
 #
-# Reads the patch's routed and extracted database (route/patched.odb and its SPEF; in the second
-# round, route/mended.odb, the first round's), repairs slew
+# Reads the patch's routed and extracted database (route/patched.odb and its SPEF), repairs slew
 # and capacitance as the patch does, and walks the worst path of each endpoint short of the mend
 # margin. A wire of such a path may take a repeater if its extracted delay from driver to the
 # path's sink is at least the mend threshold and the driver is at least the mend distance from
@@ -11,9 +10,9 @@
 # at each fraction of the way from its driver to those sinks' centre; the try that gains the
 # endpoint most is kept if it gains at least the mend gain and the total negative slack falls
 # by no more than the mend's loss. The new and resized cells are legalized around
-# every other cell, the changed nets lose their wires, and route/mend_placed.odb (remend_placed.odb)
-# is written for flow/route_patch_route.sh (PATCH_STAGE=mend or remend), which routes those nets
-# from every other net's wires and writes route/mended.odb (remended.odb) and its SPEF.
+# every other cell, the changed nets lose their wires, and route/mend_placed.odb is written for
+# flow/route_patch_route.sh (PATCH_STAGE=mend), which routes those nets from every other net's
+# wires and writes route/mended.odb and its SPEF.
 #
 # Why: on run r36's patched database the worst path ran through a wire of one sink 108 um long on
 # M5, 37 ps of extracted delay after 55 ps in the AO21x2 that drives its 22 fF, which the patch's
@@ -24,11 +23,7 @@
 # long wire were judged 18.9 and 19.5 ps worse at three times the unit resistance (trial t43).
 
 source flow/load.tcl
-# PATCH_STAGE names the round (mend, remend) and MEND_INPUT the database that it reads (patched,
-# mended); the round writes route/${PATCH_STAGE}_placed.odb.
-set mend_stage [expr {[info exists ::env(PATCH_STAGE)] ? $::env(PATCH_STAGE) : "mend"}]
-set mend_input [expr {[info exists ::env(MEND_INPUT)] ? $::env(MEND_INPUT) : "patched"}]
-read_db $run_dir/route/$mend_input.odb
+read_db $run_dir/route/patched.odb
 set ::clock_tree_built 1
 read_constraints $design(func_sdc)
 set_propagated_clock [all_clocks]
@@ -37,9 +32,9 @@ set block [ord::get_db_block]
 scale_signal_wires $patch(wire_resistance_scale) $patch(wire_capacitance_scale)
 estimate_parasitics -placement
 foreach corner $place(corners) {
-    read_spef -corner $corner $run_dir/route/$mend_input.spef
+    read_spef -corner $corner $run_dir/route/patched.spef
 }
-report_stage route_${mend_stage}_start
+report_stage route_mend_start
 
 # The global router's database callbacks stop the tool on this database without an open session
 # (trial t38), so one is opened as in the swap stage; it is never closed.
@@ -157,10 +152,10 @@ set_dont_use $sequential_cells
 allow_vt $place(repair_vt)
 set_dont_use $sequential_cells
 unset_case_analysis [get_ports scan_en]
-puts [format "route_%s_start: %d pins over the slew limit, %d over the capacitance limit" $mend_stage \
+puts [format "route_mend_start: %d pins over the slew limit, %d over the capacitance limit" \
           [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
 repair_design -slew_margin $patch(slew_margin) -cap_margin $patch(cap_margin) -verbose
-puts [format "route_%s_design: %d pins over the slew limit, %d over the capacitance limit" $mend_stage \
+puts [format "route_mend_design: %d pins over the slew limit, %d over the capacitance limit" \
           [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
 set_case_analysis 0 [get_ports scan_en]
 
@@ -233,7 +228,7 @@ foreach candidate $candidates {
     set best_gain $mend(min_gain)
     foreach cell $mend(buffer_cells) {
         foreach fraction $mend(fractions) {
-            set name [put_repeater $cell $fraction $sink $plan ${mend_stage}_trial_$trial]
+            set name [put_repeater $cell $fraction $sink $plan mend_trial_$trial]
             incr trial
             set gain [expr {[endpoint_slack $endpoint] - $before}]
             # A repeater that serves some sinks must not cost the others' endpoints
@@ -254,7 +249,7 @@ foreach candidate $candidates {
         continue
     }
     lassign $best cell fraction
-    set name [put_repeater $cell $fraction $sink $plan ${mend_stage}_repeater_$kept]
+    set name [put_repeater $cell $fraction $sink $plan mend_repeater_$kept]
     incr kept
     puts [format "route: mend puts %s %s at %.2f of the way on %s -> %s (%.1f ps of wire, %d of %d sinks %.1f um away): %s %.1f ps on the estimate, %.1f ps extracted before" \
               $name $cell $fraction $driver $sink $delay [llength [dict get $plan loads]] [dict get $plan sinks] \
@@ -315,5 +310,5 @@ foreach net [$block getNets] {
 }
 puts "route: mend took the wires off $cleared nets; $new_nets nets new"
 
-write_db $run_dir/route/${mend_stage}_placed.odb
-puts "route: wrote $run_dir/route/${mend_stage}_placed.odb"
+write_db $run_dir/route/mend_placed.odb
+puts "route: wrote $run_dir/route/mend_placed.odb"

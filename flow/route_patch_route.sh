@@ -7,7 +7,7 @@
 # (patch(route_attempts) in flow/settings.tcl) routes the whole block and never ends with 3.
 # Any other end, or a stop that names no new line, fails the stage.
 #
-# Usage: [PATCH_STAGE=patch|repatch|mend|remend] flow/route_patch_route.sh ROUTE_FOLDER OPENROAD_COMMAND...
+# Usage: [PATCH_STAGE=patch|repatch] flow/route_patch_route.sh ROUTE_FOLDER OPENROAD_COMMAND...
 set -uo pipefail
 folder=$1
 shift

@@ -8,9 +8,8 @@
 # pins that stopped the attempts before it. The last attempt takes the wires off every net and
 # routes the whole block along its guides, as run r32 did in 2 h 8 min.
 #
-# Environment: PATCH_STAGE, patch, repatch (see flow/route_patch.tcl), mend or remend (see
-# flow/route_mend.tcl), which names the database read (patch_placed.odb, mend_placed.odb, ...) and
-# those written (patched.odb, mended.odb, ...);
+# Environment: PATCH_STAGE, patch or repatch (see flow/route_patch.tcl), which names the database
+# read (patch_placed.odb, repatch_placed.odb) and those written (patched.odb, repatched.odb);
 # PATCH_ATTEMPT, the attempt's number from 1; PATCH_STOPS, a file of the router's DRT-1231 lines
 # from the attempts before it. A repair that changed no net leaves nothing to route: the session
 # then writes the database as it read it and extracts it.
