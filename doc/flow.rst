@@ -839,9 +839,15 @@ stopped before its verdict, for a missing database say, fails the case.
      - margins that credit each stage 300 ps
      - fail, 17.5%, 41.9% and 71.3% held
    * - ``fourstate``
-     - no control output unknown after reset, RTL and netlist
-     - resets never applied
-     - pass, 300 samples
+     - no control output unknown after reset, and ``in_ready`` rising
+       within 100 ``ring_clk`` cycles of the later release, RTL and
+       netlist, in three power-up orders: both clocks running, ``clk``
+       and ``rst_n`` before ``ring_clk`` starts, ``ring_clk`` and
+       ``ring_rst_n`` before ``clk`` starts
+     - resets never applied; the netlist of the RTL before the reset pins
+       crossed between the domains (commit ``2391bcc``'s parent
+       ``ecf58bb`` synthesized) fails the two late orders
+     - pass, about 2,100 samples an order
    * - ``check-floorplan``
      - outline, utilization, macro grid, orientation and halos, pin
        channels, pin sides and byte order, chain lengths, routing layers

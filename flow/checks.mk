@@ -149,18 +149,41 @@ stage-margins-bad:
 # The kit ships cell Verilog for RVT only, so the LVT and SLVT models are renamed copies.
 FOURSTATE_DIR = $(CHECKS)/fourstate
 FOURSTATE_CELLS = $(wildcard $(CELL_VERILOG)/asap7sc7p5t_*_RVT_*.v)
+FOURSTATE_ORDERS ?= together clk_first ring_first
+
+# Run the bench once per power-up order, each with a log of its own
+# $(1) view, $(2) time limit of a run in seconds, $(3) runs at once
+define fourstate_orders
+	@for order in $(FOURSTATE_ORDERS); do \
+	    while [ $$(jobs -pr | wc -l) -ge $(3) ]; do wait -n; done; \
+	    echo "fourstate-$(1): running order $$order"; \
+	    { timeout $(2) stdbuf -oL vvp -n $(FOURSTATE_DIR)/$(1).vvp +order=$$order $(FOURSTATE_ARGS) 2>&1 | \
+	          tee $(FOURSTATE_DIR)/$(1)_$$order.log | grep --line-buffered -iE '^fourstate'; \
+	      [ $${PIPESTATUS[0]} -ne 124 ] || echo "fourstate $$order: timed out after $(2) s" | tee -a $(FOURSTATE_DIR)/$(1)_$$order.log; } & \
+	done; \
+	wait; \
+	failed=; \
+	for order in $(FOURSTATE_ORDERS); do \
+	    log=$(FOURSTATE_DIR)/$(1)_$$order.log; \
+	    grep -q "^FOURSTATE PASS $$order" $$log && continue; \
+	    failed="$$failed $$order"; \
+	    grep -q '^FOURSTATE FAIL' $$log || echo "FOURSTATE FAIL $$order: the simulation stopped, see $$log"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "FOURSTATE FAIL $(1), orders failed:$$failed"; exit 1; fi; \
+	echo "fourstate-$(1): every order passes"
+endef
 
 fourstate: fourstate-rtl fourstate-netlist
 
 fourstate-rtl:
 	@echo "== fourstate-rtl"
 	@mkdir -p $(FOURSTATE_DIR)
+	@echo "fourstate-rtl: compiling"
 	@iverilog -g2012 -o $(FOURSTATE_DIR)/rtl.vvp tests/fourstate/fourstate_tb.sv $(RTL_FILES) models/ICGx1_ASAP7_75t_R.v $(SRAM_MODELS) \
 	    > $(FOURSTATE_DIR)/rtl_compile.log 2>&1 || { cat $(FOURSTATE_DIR)/rtl_compile.log; echo "FOURSTATE FAIL RTL does not compile"; exit 1; }
-	@timeout 600 vvp -n $(FOURSTATE_DIR)/rtl.vvp $(FOURSTATE_ARGS) 2>&1 | tee $(FOURSTATE_DIR)/rtl.log | grep -iE '^fourstate' || true
-	@grep -q '^FOURSTATE PASS' $(FOURSTATE_DIR)/rtl.log || \
-	    { grep -q '^FOURSTATE FAIL' $(FOURSTATE_DIR)/rtl.log || echo "FOURSTATE FAIL the simulation stopped, see $(FOURSTATE_DIR)/rtl.log"; exit 1; }
+	$(call fourstate_orders,rtl,600,1)
 
+# The netlist runs take minutes each, so they run side by side.
 fourstate-netlist:
 	@echo "== fourstate-netlist: $(FOURSTATE_NETLIST)"
 	@test -f $(FOURSTATE_NETLIST) || { echo "FOURSTATE FAIL no netlist at $(FOURSTATE_NETLIST)"; exit 1; }
@@ -170,12 +193,11 @@ fourstate-netlist:
 	    sed 's/_ASAP7_75t_R\b/_ASAP7_75t_L/g' $$file > $(FOURSTATE_DIR)/cells/$${name/RVT/LVT}; \
 	    sed 's/_ASAP7_75t_R\b/_ASAP7_75t_SL/g' $$file > $(FOURSTATE_DIR)/cells/$${name/RVT/SLVT}; \
 	done
+	@echo "fourstate-netlist: compiling"
 	@iverilog -g2012 -o $(FOURSTATE_DIR)/netlist.vvp tests/fourstate/fourstate_tb.sv $(FOURSTATE_NETLIST) \
 	    $(FOURSTATE_DIR)/cells/*.v $(SRAM_MODELS) > $(FOURSTATE_DIR)/netlist_compile.log 2>&1 || \
 	    { tail -20 $(FOURSTATE_DIR)/netlist_compile.log; echo "FOURSTATE FAIL the netlist does not compile"; exit 1; }
-	@timeout 1800 vvp -n $(FOURSTATE_DIR)/netlist.vvp 2>&1 | tee $(FOURSTATE_DIR)/netlist.log | grep -iE '^fourstate' || true
-	@grep -q '^FOURSTATE PASS' $(FOURSTATE_DIR)/netlist.log || \
-	    { grep -q '^FOURSTATE FAIL' $(FOURSTATE_DIR)/netlist.log || echo "FOURSTATE FAIL the simulation stopped, see $(FOURSTATE_DIR)/netlist.log"; exit 1; }
+	$(call fourstate_orders,netlist,1800,3)
 
 # Show that the check fails when the resets are never applied
 fourstate-bad:
