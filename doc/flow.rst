@@ -844,9 +844,9 @@ stopped before its verdict, for a missing database say, fails the case.
        netlist, in three power-up orders: both clocks running, ``clk``
        and ``rst_n`` before ``ring_clk`` starts, ``ring_clk`` and
        ``ring_rst_n`` before ``clk`` starts
-     - resets never applied; the netlist of the RTL before the reset pins
-       crossed between the domains (commit ``2391bcc``'s parent
-       ``ecf58bb`` synthesized) fails the two late orders
+     - resets never applied; the synthesized netlist of commit
+       ``ecf58bb``, before each domain synchronized the other's reset pin,
+       fails the two late orders
      - pass, about 2,100 samples an order
    * - ``check-floorplan``
      - outline, utilization, macro grid, orientation and halos, pin
