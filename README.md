@@ -302,8 +302,7 @@ writes `runs/signoff.csv`.
 Other targets, one a stage, each redone only when the content of its inputs
 changes: `make synth`, `floorplan`, `scan`, `pdn`, `place-global`, `place`,
 `cts-tree`, `stitch`, `cts`, `route-global`, `route-detail`, `route-eco`,
-`route-patch`, `route-mend`, `route-remend`, `route-trim`, `final`, `gds`
-and `views`
+`route-patch`, `route-mend`, `route-trim`, `final`, `gds` and `views`
 (`route-repatch` and `route-buffer` are trial stages that `final` does not
 follow). `cts-tree` builds the clock tree and brings the port
 registers' clocks to the mean arrival, the scan chains are then stitched
@@ -322,8 +321,7 @@ swaps, which keep every wire; `make route-patch` repairs what they leave
 with buffers and sizing and routes the changed nets from every other net's
 wires, `make route-mend` puts repeaters on long wires of the patched
 route's worst paths and routes the nets that they change in the same way,
-`make route-remend` does so once more on that route and keeps the better
-of the two, and `make route-trim` swaps once more on it, ahead of fill. `make views` writes the
+and `make route-trim` swaps once more on that route, ahead of fill. `make views` writes the
 hand-off views (GDS, LEF, Liberty at SS, TT and FF, netlists, SPEF per
 corner, SDC per mode) and `make views-read` reads them back in a two-block
 top and in `sta`. A stage's stamp counts the settings of the arrays that its
