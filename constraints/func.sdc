@@ -94,6 +94,12 @@ set_input_delay -clock clk 0 [get_ports rst_n]
 set_max_delay -ignore_clock_latency 1000 -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]
 
+# Bound ring_rst_n into the clk domain
+# ring_rst_n also enters a two-flop synchronizer on clk, which must read the pin even while
+# ring_clk is stopped. Its arrival counts the ring budget's outside share, so the bound is that
+# share plus one clk period.
+set_max_delay -ignore_clock_latency 3000 -from [get_ports ring_rst_n] -to [get_clocks clk]
+
 # Bound the clock domain crossings
 # Every path between clk and ring_clk is a four-phase handshake through two-flop synchronizers
 # with its data held while the request is up. One clk period keeps the held data settled before

@@ -264,7 +264,9 @@ enters a two-flop synchronizer only, so it needs no timing relation to ``clk``
 at the chip level. A pulse takes effect only where a rising edge of ``clk``
 samples ``rst_n`` low, so hold it low for at least one ``clk`` period.
 ``ring_rst_n`` resets the ring domain. It is active low and
-must be synchronous to ``ring_clk``, as the ring master drives it. A reset of
+must be synchronous to ``ring_clk``, as the ring master drives it. It also
+enters a two-flop synchronizer on ``clk``, whose path the block bounds to one
+``clk`` period after the ring ports' outside share. A reset of
 one domain alone leaves the other domain running. The interface document,
 section Resets, gives the full behaviour. What a chip must respect is this:
 

@@ -20,7 +20,15 @@ could begin before the release, and a `clk` reset shorter than a `ring_clk`
 period that a snapshot could miss (a held reset status with its own
 handshake now reports every `clk` reset to the ring node). The testbench's
 `latency`, `reset` and `ring` runs check each of them; those checks fail on
-the RTL before the mends (commit 91f5cd8) and pass now.
+the RTL before the mends (commit 91f5cd8) and pass now. Each domain also
+synchronizes the other's reset pin: the ring node acknowledges the reset
+status only once it sees `rst_n` high, and the `clk` side takes the
+acknowledge as low while it sees `ring_rst_n` low, so that the handshake
+settles in a four-state simulation whichever domain leaves reset first. The
+four-state check runs three power-up orders on RTL and netlist; on the
+synthesized netlist of commit ecf58bb, before that change, `in_ready` stays
+unknown to the end in the two orders where one clock starts late, and
+every order passes now.
 
 Run r36 (`runs/r36-trunk-rectangles-and-second-patch.rst`) is that RTL's
 latest layout: `make -k -j3 signoff NUM_THREADS=12 SIGNOFF_ARGS=--record`
