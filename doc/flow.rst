@@ -393,7 +393,14 @@ input is timed whatever the scan enable.
 ``route-eco`` repairs the routed design before fill without touching a
 wire. It extracts the routed wires with OpenRCX and the kit's rules, writes
 the SPEF and reads it back. Setup is then repaired by moving cells to their
-SLVT twins only, and hold by moving cells on short paths to their next slower
+SLVT twins only. The resizer leaves registers alone, so the stage then moves
+each LVT or RVT register that launches one of the 200 worst paths below
+``eco(launch_margin)`` (5 ps) to its SLVT twin, whose clock-to-output at SS
+is 10 to 14 ps shorter (SDFHx1: 48.0 against 58.9 ps at the table's second
+load); a swap is kept only where the worst setup slack through the register
+gains 1 ps, the total negative slack does not fall, and the hold slack
+through its pins stays at the 2 ps hold margin or does not fall. Hold is
+then repaired by moving cells on short paths to their next slower
 twin (SLVT to LVT, LVT to RVT), one cell a path per round, chosen where setup
 slack is largest and kept above 25 ps. Clock gates, latches and the clock
 network keep their masters. A register may move to its slower twin when its

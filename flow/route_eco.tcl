@@ -47,6 +47,67 @@ repair_timing -setup -setup_margin 0 -sequence vt_swap -max_passes $eco(repair_p
 puts [format "route: setup repair left WNS %.1f ps on %d endpoints" \
           [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::endpoint_violation_count max]]
 
+# Speed up registers that launch short paths
+# The repair leaves registers alone, and an SLVT register is 10 to 14 ps faster from clock to
+# output at SS than its LVT twin (SDFHx1, 48.0 against 58.9 ps at the second load of the table).
+# A register is moved to its SLVT twin only where the worst setup slack through its output gains
+# at least eco(launch_gain), the total negative slack does not fall, and the hold slack through
+# its pins stays at the hold margin or above, or does not fall where it was below.
+proc pin_slack {inst kind} {
+    set worst 1e9
+    foreach pin [get_pins -of_objects $inst] {
+        if {[sta::is_clock $pin]} continue
+        set slack [get_property $pin $kind]
+        if {[string is double -strict $slack] && $slack < $worst} { set worst $slack }
+    }
+    return $worst
+}
+proc output_slack {inst} {
+    set worst 1e9
+    foreach pin [get_pins -of_objects $inst -filter "direction == output"] {
+        set slack [get_property $pin slack_max]
+        if {[string is double -strict $slack] && $slack < $worst} { set worst $slack }
+    }
+    return $worst
+}
+set launches {}
+foreach path_end [find_timing_paths -path_delay max -slack_max $eco(launch_margin) -group_path_count $eco(launch_paths) \
+                      -endpoint_path_count 1] {
+    # A path lists its pins from the endpoint back
+    foreach pin [lreverse [[$path_end path] pins]] {
+        if {[get_property $pin direction] ne "output" || [sta::is_clock $pin]} continue
+        set inst [get_cells -of_objects $pin]
+        if {[regexp {^(SDF|DFF)\w*_ASAP7_75t_(L|R)$} [get_property $inst ref_name]]} {
+            lappend launches [get_full_name $inst]
+        }
+        break
+    }
+}
+set launch_swaps 0
+foreach name [lsort -unique $launches] {
+    set inst [get_cells $name]
+    set master [get_property $inst ref_name]
+    regsub {_ASAP7_75t_(L|R)$} $master {_ASAP7_75t_SL} faster
+    set setup_before [output_slack $inst]
+    set hold_before [pin_slack $inst slack_min]
+    set tns_before [sta::time_sta_ui [sta::total_negative_slack_cmd max]]
+    replace_cell $name [lindex [get_lib_cells */$faster] 0]
+    set setup_after [output_slack $inst]
+    set hold_after [pin_slack $inst slack_min]
+    set tns_after [sta::time_sta_ui [sta::total_negative_slack_cmd max]]
+    set hold_kept [expr {$hold_after >= $eco(hold_margin) || $hold_after >= $hold_before}]
+    if {$setup_after >= $setup_before + $eco(launch_gain) && $tns_after >= $tns_before && $hold_kept} {
+        incr launch_swaps
+        puts [format "route: %s to %s, setup %.1f to %.1f ps, hold %.1f to %.1f ps" $name $faster \
+                  $setup_before $setup_after $hold_before $hold_after]
+    } else {
+        replace_cell $name [lindex [get_lib_cells */$master] 0]
+    }
+}
+puts [format "route: %d of %d launching registers moved to SLVT; WNS %.1f ps on %d endpoints" $launch_swaps \
+          [llength [lsort -unique $launches]] [sta::time_sta_ui [sta::worst_slack_cmd max]] \
+          [sta::endpoint_violation_count max]]
+
 # Slow cells on short paths
 # Each round takes the worst short path to every endpoint below the hold margin and moves one
 # cell on it to its next slower twin (SLVT to LVT, LVT to RVT), choosing the cell with the most

@@ -103,6 +103,11 @@ set eco(hold_rounds) 30
 set eco(hold_paths) 2000
 set eco(hold_margin) 2
 set eco(hold_setup_margin) 25
+# Registers that launch the paths below this slack, at most this many paths, may move to SLVT
+# where the slack through them gains this much.
+set eco(launch_margin) 5
+set eco(launch_paths) 200
+set eco(launch_gain) 1
 
 # Patch on the routed design
 # After the swaps, slew and capacitance are repaired to 10% inside their limits, setup to a 5 ps
