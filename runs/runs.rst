@@ -518,7 +518,7 @@ command's main figures; ``signoff run --record`` wrote it, in run r33 (run r22's
      - \-
      - \-
      - \-
-     - r39-long-wire-repeaters.rst
+     - r38-long-wire-repeaters.rst
    * - t41
      - the second patch's repair on run r36's ``patched.odb`` and SPEF with the global-route session opened and closed again before it, four threads
      - no stop in the router's callbacks, but no rebuffering either (69 ``RSZ-0075``); +1.5 ps on the estimate with the same 6 new cells as run r36; not routed
@@ -528,7 +528,7 @@ command's main figures; ``signoff run --record`` wrote it, in run r33 (run r22's
      - \-
      - \-
      - \-
-     - r39-long-wire-repeaters.rst
+     - r38-long-wire-repeaters.rst
    * - t42
      - ``7e5cc07`` (the patch's new nets at three times the unit wire resistance, the second patch without twin moves) on run r36's databases to ``route-eco``, twelve threads
      - the first patch's repair reached -7.4 ps on its estimate, then fell to -42.6 ps on 48 endpoints (TNS -0.55 ns) by its end; stopped in the route's first attempt, and the change reverted (``020c630``)
@@ -538,7 +538,7 @@ command's main figures; ``signoff run --record`` wrote it, in run r33 (run r22's
      - \-
      - \-
      - \-
-     - r39-long-wire-repeaters.rst
+     - r38-long-wire-repeaters.rst
    * - t43
      - ``b1c11f4`` and ``0078c0f``: ``route-mend`` with each repeater judged on the extracted wires of every other net and its own at three times the unit resistance, on run r36's ``patched.odb``, twelve threads
      - the first stopped when ``remove_buffers`` was given no cell (it then takes every buffer); the second judged a repeater on a 23-sink wire 18.9 ps worse and one on the 108 um wire of the worst path 19.5 ps worse, and was stopped
@@ -548,7 +548,7 @@ command's main figures; ``signoff run --record`` wrote it, in run r33 (run r22's
      - \-
      - \-
      - \-
-     - r39-long-wire-repeaters.rst
+     - r38-long-wire-repeaters.rst
    * - t44
      - ``e565345`` to ``6c3ca05``: ``route-mend`` with repeaters by rule (a BUFx4f halfway on wires of at least 20 ps, 50 um), twelve threads
      - stopped twice by signal 11 (a path object that the next path search had freed); the third put 2 repeaters, and its route was stopped in the first attempt for the change below
@@ -558,7 +558,7 @@ command's main figures; ``signoff run --record`` wrote it, in run r33 (run r22's
      - \-
      - \-
      - \-
-     - r39-long-wire-repeaters.rst
+     - r38-long-wire-repeaters.rst
    * - t45
      - a probe outside the flow on run r36's ``patched.odb``, every net on the placement estimate: repeaters of four sizes at three places on three wires of the worst paths, two threads
      - on the worst path's 108 um wire a BUFx12f a fifth of the way gains 20.9 ps, a BUFx6f there 18.7 ps, a BUFx4f halfway 6.1 ps; on ``stream_segment_low[1]``'s 16.4 ps; on ``datagram_segment_low[3]``'s 60 um wire at most 2.0 ps
@@ -568,7 +568,7 @@ command's main figures; ``signoff run --record`` wrote it, in run r33 (run r22's
      - \-
      - \-
      - \-
-     - r39-long-wire-repeaters.rst
+     - r38-long-wire-repeaters.rst
    * - t46
      - ``cc60de2``'s ``route-mend`` on run r36's ``patched.odb``, three threads
      - chose 7 repeaters, then stopped on a register pin whose name holds brackets (``05c24f8`` names loads as the timing tool does)
@@ -578,7 +578,7 @@ command's main figures; ``signoff run --record`` wrote it, in run r33 (run r22's
      - \-
      - \-
      - \-
-     - r39-long-wire-repeaters.rst
+     - r38-long-wire-repeaters.rst
    * - r37
      - ``05c24f8`` on run r36's saved databases to ``route-patch`` (stamps unchanged), twelve threads
      - ``route-mend`` (8 repeaters, slew repair), its route in two attempts (the first stopped by DRT-1231), ``route-trim``, final database and GDS; no sign-off, since run r38 followed
@@ -588,7 +588,7 @@ command's main figures; ``signoff run --record`` wrote it, in run r33 (run r22's
      - 0 (20 nets)
      - the mend's router clean after eight passes
      - \-
-     - r39-long-wire-repeaters.rst
+     - r38-long-wire-repeaters.rst
    * - r38
      - ``af880e4`` on run r37's databases to ``route-patch``, twelve threads
      - ``route-mend`` (10 repeaters), its route's first attempt stopped by DRT-1231; cut off in the second attempt when the machine was replaced
@@ -598,4 +598,4 @@ command's main figures; ``signoff run --record`` wrote it, in run r33 (run r22's
      - \-
      - \-
      - \-
-     - r39-long-wire-repeaters.rst
+     - r38-long-wire-repeaters.rst

@@ -1,13 +1,11 @@
-Runs r37 to r39: repeaters on long wires of the patched design
-==============================================================
+Runs r37 and r38: repeaters on long wires of the patched design
+===============================================================
 
 Runs r37 and r38 lay out the same RTL as runs r35 and r36 with a new
 stage, ``route-mend``, which puts repeaters on long wires of the patched
 design's worst paths and routes only the nets that they change;
 ``route-trim`` reads its database, and the second patch
-(``route-repatch``) is left as a trial stage. Run r39 adds a second round
-of repeaters (``route-remend``) and lays the block out from an empty build
-folder.
+(``route-repatch``) is left as a trial stage.
 
 - Run r37: ``make -j3 gds NUM_THREADS=12`` in a fresh clone, brought from
   ``7e5cc07`` to ``05c24f8`` by ``git pull`` between the trials below,
@@ -23,8 +21,6 @@ folder.
   ``af880e4`` with run r37's build folder up to ``route-patch``. It was
   cut off in its route: the machine that held its build folder was
   replaced, and every database of runs r35 to r38 went with it.
-- Run r39: ``make -k -j3 signoff NUM_THREADS=12 SIGNOFF_ARGS=--record`` in
-  a fresh clone of ``015e422`` with an empty build folder.
 
 Why repeaters
 -------------
@@ -121,10 +117,3 @@ BUFx12f at 0.35 of the way on ``_185024_``'s wire that serves the path's
 one sink. Its route's first attempt stopped on the same DRT-1231 as run
 r37's; the run was cut off in the second attempt, so it gave no extracted
 figure.
-
-Run r39
--------
-
-STAGES_TABLE
-
-RESULT_TEXT
