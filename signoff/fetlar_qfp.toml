@@ -66,8 +66,14 @@ reason = "requests and acknowledges of the three four-phase handshakes between t
 [[crossing]]
 scheme = "reset"
 from = ["rst_n"]
-to = ["u_reset_sync.u_sync.stage_1"]
-reason = "rst_n is asynchronous and enters the two-flop reset synchronizer of the clk domain only"
+to = ["u_reset_sync.u_sync.stage_1", "u_ring.u_clk_reset_sync.stage_1"]
+reason = "rst_n is asynchronous and enters two-flop synchronizers only: the reset synchronizer of the clk domain, and one in the ring domain whose output holds the reset status acknowledge low during a clk reset"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["ring_rst_n"]
+to = ["u_config_sync.u_ring_reset_sync.stage_1"]
+reason = "ring_rst_n, synchronous to ring_clk, also enters a two-flop synchronizer of the clk domain, so that the clk side takes the reset status acknowledge as low while the ring domain is held in reset, ring_clk running or not"
 
 [[crossing]]
 scheme = "qualified"
