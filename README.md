@@ -30,8 +30,18 @@ synthesized netlist of commit ecf58bb, before that change, `in_ready` stays
 unknown to the end in the two orders where one clock starts late, and
 every order passes now.
 
-Run r36 (`runs/r36-trunk-rectangles-and-second-patch.rst`) is that RTL's
-latest layout: `make -k -j3 signoff NUM_THREADS=12 SIGNOFF_ARGS=--record`
+The present RTL (commit 884ba4c and its constraints of commit 8a769a0)
+has no finished layout. Run r40 (`runs/r40-reset-pin-crossings.rst`, `make
+-k -j3 signoff NUM_THREADS=14 SIGNOFF_ARGS=--record` from an empty build
+folder) reached the detailed route, where its thirteenth pass still left 139
+markers at the end of the working time, so it has no extracted figure, GDS
+or sign-off. Its global route ended at -4.9 ps setup and -4.8 ps hold with
+no overflow. A run from an empty build folder to the sign-off now takes
+longer than a working day on this machine.
+
+Run r36 (`runs/r36-trunk-rectangles-and-second-patch.rst`) is the latest
+layout, of the RTL before the reset pin crossings (commit 59e4da7): `make
+-k -j3 signoff NUM_THREADS=12 SIGNOFF_ARGS=--record`
 in a fresh clone of commit 59e4da7 with a build folder copied from run
 r35's (itself a clean checkout of f965620; see its record), so every stage
 before `route-patch`, whose inputs' content was unchanged, kept run r35's
@@ -39,6 +49,9 @@ databases; it is not a run from an empty build folder. It reran
 `route-patch`, the new `route-repatch` and `route-trim` to the GDS in 1 h
 33 min, and the sign-off command ran on its final database with the
 pending list of commit 38ff11a. Its verdict is SIGNOFF OPEN: 26 checks pass, and slack alone is open.
+Runs r37 and r38 (`runs/r38-long-wire-repeaters.rst`) tried repeaters on
+its patched route (`route-mend`): -3.2 ps after `route-trim` in run r37,
+against -5.3 ps; neither had a sign-off.
 
 - Routing passes: the patch's route session draws the kept clock trunk
   wires on M6 and M7 once more as rectangles, since the router's checker
@@ -85,11 +98,15 @@ from `signoff` signs the block off.
 
 ## Targets and results
 
+The results are run r36's, a layout of the RTL before the reset pin
+crossings, except the bench, coverage and mutant figures, which are the CI
+trial's of commit c5d7101 on the present RTL.
+
 | Target (from the specification) | Limit | Result | Run |
 |---|---|---|---|
 | Sustained workload | at least 200 Gb/s | 214.5 Gb/s | bench `workload`, r36 sign-off (`runs/signoff.csv` is r36's) |
 | Latency without contention | at most 16 cycles | 16 cycles | bench `latency`, r36 sign-off |
-| Bench, coverage, mutants | all runs pass; 90% lines and branches; 85% and 70% of mutants | 16 of 16 bench items pass; 100.0% lines, 99.8% branches; 93.3% of mutants and 90.0% in control logic caught, four survivors argued below | r36 sign-off (r35's and the CI trials of 2a5e5f7 and 1a24719 agree) |
+| Bench, coverage, mutants | all runs pass; 90% lines and branches; 85% and 70% of mutants | 16 of 16 bench items pass; 99.9% lines, 99.4% branches; 90.0% of mutants and 90.0% in control logic caught, five survivors argued below | CI trial of c5d7101 (r36's sign-off on the RTL before the reset pin crossings: 100.0%, 99.8%, 93.3%, 90.0%) |
 | Size | about 50,000 placed cells (planned ceiling 100,000; sign-off allows 150,000 after synthesis) | 117,641 cells after synthesis by sign-off's count (117,650 by the synthesis report; `size` passes), 135,402 placed, 148,388 after the clock tree and its repair, 148,485 at global route (r35, whose databases r36 kept to `route-eco`); 148,581 in r36's final database with 140,772 placed cells beside taps and fill | r35, r36 |
 | Main clock, setup | 1.0 GHz at SS, 0.63 V, 100 C with 5% OCV and 30 ps uncertainty | open: sign-off -17.467 ps at SS on 2 endpoints, 31.6 ps in all (r36); r35: -5.317 ps; r33, before the RTL mends: +1.486 ps. r36's flow: global route -0.8 ps, extracted after the detailed route and the swaps -32.5 ps, after the patch -5.3 ps, after the second patch -17.4 ps, after `route-trim` -17.5 ps | r36 |
 | Main clock, hold | at FF, 8 ps uncertainty | met: sign-off +2.006 ps (r36; r35: +2.006 ps, r33: +2.013 ps) | r36 |
@@ -142,9 +159,22 @@ from a report, a review or a failing test.
 
 ## Mutants that survive
 
-Four mutants of signoff's default draw survive the bench, and each is
+Five mutants of signoff's default draw survive the bench, and each is
 argued here. The mutant check passes with them (CI trial of commit
-2a5e5f7 and run r35's sign-off).
+c5d7101; the first four also in the CI trial of commit 2a5e5f7 and run
+r35's sign-off).
+
+- The `clk` side's copy of `ring_rst_n` held high (`u_config_sync.ring_rst_n`
+  stuck at 1 in `~ring_rst_n`), so that side never takes the reset status
+  acknowledge as low during a ring reset. In a two-state simulation the
+  ring node's own reset clears the acknowledge within one `ring_clk` cycle
+  anyway, so by the handshake's timing the mutation can only move by a few
+  cycles when `in_ready` rises, inside its bound (reasoned, not simulated). What the input is for, a known
+  acknowledge while the ring domain has never been clocked, shows only in a
+  four-state simulation: the project's four-state check, run by hand on the
+  synthesized netlist of the RTL with this mutation, fails in the order where
+  `clk` and `rst_n` come first (`in_ready` unknown to the end) and passes in
+  the other two. signoff's mutant check runs the bench only.
 
 - A look-ahead bit held at 1 (`u_lookahead.held_reach[5]`). It only matters
   for a byte past the packet end, where it decides between two outcomes that
@@ -205,6 +235,15 @@ argued here. The mutant check passes with them (CI trial of commit
   modes). The bounds for `in_ready` after `rst_n` and for SNAPSHOT refusals
   come from counting synchronizer stages; the bench measured them only at
   the specified 5:1 ratio, at a few phases.
+- The reset status handshake settles in a four-state simulation only where
+  `ring_rst_n` is low from power-up until `ring_clk` has sampled it, or where
+  the ring domain is reset before `rst_n` is released (integration guide,
+  Resets). A ring domain that runs unreset beside a released `clk` domain
+  leaves the `clk` side's configuration state unknown until the next
+  `rst_n`; the four-state check does not run that order.
+- The swap stage moves registers that launch failing paths to SLVT and
+  judges hold through each in functional mode only; shift mode's hold with
+  the shorter clock-to-output is left to the sign-off's timing check.
 - The `reset` run's check that `in_ready` stays 0 after power-up with
   `ring_clk` never toggling passes on the RTL before the reset mends too,
   because Verilator starts every flip-flop at zero; from an all-ones start,
