@@ -340,9 +340,12 @@ own checks side by side once the GDS is written, and each part runs even
 when another fails. From an empty build folder at twelve threads it reached
 the GDS in 3 hours 52 minutes on this machine (run r35: `make -k -j3 signoff
 NUM_THREADS=12`, with the detailed routes run to convergence; run r33: 3
-hours 36 minutes); the second patch, added since, took 43 minutes more in
-run r36. The sign-off command runs after that (88 minutes in run r35, 72
-in run r36, beside the views and the own checks), so start it early and in
+hours 36 minutes); `route-mend`, added since, took about 50 minutes more in
+run r37. Run r40 (fourteen threads) had spent over two hours on its
+detailed route without converging when the working time ended, about five
+hours after its start, so it reached no GDS. The
+sign-off command runs after the GDS (88 minutes in run r35, 72 in run r36,
+beside the views and the own checks), so start it early and in
 a build folder of its own (`RUN=name`). `SIGNOFF_ARGS=--record` also
 writes `runs/signoff.csv`.
 
