@@ -36,8 +36,10 @@ has no finished layout. Run r40 (`runs/r40-reset-pin-crossings.rst`, `make
 folder) reached the detailed route, where its thirteenth pass still left 139
 markers at the end of the working time, so it has no extracted figure, GDS
 or sign-off. Its global route ended at -4.9 ps setup and -4.8 ps hold with
-no overflow. A run from an empty build folder to the sign-off now takes
-longer than a working day on this machine.
+no overflow. The swap stage's move of launching registers to SLVT (commit
+c838f21) has run only on a placed database, outside the flow. A run from an
+empty build folder to the sign-off now takes longer than a working day on
+this machine.
 
 Run r36 (`runs/r36-trunk-rectangles-and-second-patch.rst`) is the latest
 layout, of the RTL before the reset pin crossings (commit 59e4da7): `make
