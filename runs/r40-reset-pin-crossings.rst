@@ -55,11 +55,11 @@ Stages
    * - detailed route
      - not ended
      - 22,337 markers after the second pass, 426 / 264 / 192 / 157 / 144
-       / 141 / 139 after the seventh to thirteenth, about ten minutes a pass
-       at the end; still running at the session's end
+       / 141 / 139 / 107 after the seventh to fourteenth, ten to twenty
+       minutes a pass at the end; still running at the session's end
      - clean after fifteen passes, 1 h 8 min
 
-The thirteenth pass left 139 markers, most of them shorts and end-of-line
+The thirteenth pass left 139 markers and the fourteenth 107, most of them shorts and end-of-line
 spacing on M2 (25 and 16), where run r35's route was down to 14. The later
 passes of the router change their rip-up costs, and run r35 went from 77 to
 0 in its last five, so the slow passes here do not yet show that the route

@@ -601,7 +601,7 @@ command's main figures; ``signoff run --record`` wrote it, in run r33 (run r22's
      - r38-long-wire-repeaters.rst
    * - r40
      - ``884ba4c``'s RTL, from an empty build folder; ``8a769a0`` from the floorplan on, ``c5d7101`` in the end, fourteen threads
-     - detailed route, not ended at the session's end (139 markers after the thirteenth pass)
+     - detailed route, not ended at the session's end (107 markers after the fourteenth pass)
      - -4.9 at global route
      - -0.007 at global route
      - -4.8 at global route

@@ -33,7 +33,7 @@ every order passes now.
 The present RTL (commit 884ba4c and its constraints of commit 8a769a0)
 has no finished layout. Run r40 (`runs/r40-reset-pin-crossings.rst`, `make
 -k -j3 signoff NUM_THREADS=14 SIGNOFF_ARGS=--record` from an empty build
-folder) reached the detailed route, where its thirteenth pass still left 139
+folder) reached the detailed route, where its fourteenth pass still left 107
 markers at the end of the working time, so it has no extracted figure, GDS
 or sign-off. Its global route ended at -4.9 ps setup and -4.8 ps hold with
 no overflow. The swap stage's move of launching registers to SLVT (commit
